@@ -2,7 +2,7 @@
 
 PLATFORM_OUT := $(BUILD)/platform/tests
 
-CDC_TESTS    := cdc_fifo pulse_sync cdc_snapshot sync_bit
+CDC_TESTS    := cdc_fifo cdc_fifo_ebr pulse_sync cdc_snapshot sync_bit
 ECP5_TESTS   := $(patsubst tb/ecp5/tb_%.sv,%,$(filter-out tb/ecp5/tb_vl_%,$(wildcard tb/ecp5/tb_*.sv)))
 ECP5_VL_ONLY := $(patsubst tb/ecp5/tb_%.sv,%,$(wildcard tb/ecp5/tb_vl_*.sv))
 CLOCK_TESTS  := $(patsubst tb/clock/tb_%.sv,%,$(wildcard tb/clock/tb_*.sv))
@@ -21,9 +21,11 @@ VERILATOR_TB := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
   -Wno-ZERODLY -CFLAGS -O0 -DHNIC_RAM_INJECT -Isim/ecp5
 
 tb_source = $(strip \
+  $(if $(filter cdc_fifo_ebr,$(1)),tb/cdc/tb_cdc_fifo_ebr.sv tb/cdc/tb_cdc_fifo.sv $(CDC_SRC) \
+    rtl/core/ebr_512x36.sv $(ECP5_SRC), \
   $(if $(filter $(1),$(CDC_TESTS)),tb/cdc/tb_$(1).sv $(CDC_SRC), \
   $(if $(filter $(1),$(CLOCK_TESTS)),tb/clock/tb_$(1).sv $(CLOCK_SRC), \
-  tb/ecp5/tb_$(1).sv $(ECP5_SRC))))
+  tb/ecp5/tb_$(1).sv $(ECP5_SRC)))))
 
 .PHONY: test-platform platform-force
 test: test-platform

@@ -63,7 +63,7 @@ module hornfels_top
     .wr_clk(lrx_sclk), .wr_rst(lrx_rst), .wr_peer_lost(1'b0),
     .wr_valid(ctrl_valid), .wr_ready(ctrl_ready), .wr_data(ctrl_word),
     .rd_clk(core_clk), .rd_rst(por), .rd_peer_lost(lrx_lost),
-    .rd_valid(reg_ctrl_valid), .rd_ready(reg_ctrl_ready), .rd_data(reg_ctrl_word)
+    .rd_valid(reg_ctrl_valid), .rd_ready(reg_ctrl_ready), .rd_data(reg_ctrl_word), .rd_active()
   );
 
   logic [3:0] lrx_events;
@@ -152,7 +152,7 @@ module hornfels_top
       .wr_clk(rx_clk[n]), .wr_rst(rx_rst[n]), .wr_peer_lost(ltx_lost_rx[n]),
       .wr_valid(rx_valid), .wr_ready(rx_ready), .wr_data({rx_bad, rx_end, rx_count, rx_data}),
       .rd_clk(ltx_sclk), .rd_rst(ltx_rst), .rd_peer_lost(rx_lost_ltx[n]),
-      .rd_valid(ret_valid[n]), .rd_ready(ret_ready[n]), .rd_data(ret_word[n])
+      .rd_valid(ret_valid[n]), .rd_ready(ret_ready[n]), .rd_data(ret_word[n]), .rd_active()
     );
   end
 
@@ -186,7 +186,7 @@ module hornfels_top
     .wr_clk(core_clk), .wr_rst(por), .wr_peer_lost(ltx_lost),
     .wr_valid(resp_valid), .wr_ready(resp_ready), .wr_data(resp_word),
     .rd_clk(ltx_sclk), .rd_rst(ltx_rst), .rd_peer_lost(1'b0),
-    .rd_valid(ltx_resp_valid), .rd_ready(ltx_resp_ready), .rd_data(ltx_resp_word)
+    .rd_valid(ltx_resp_valid), .rd_ready(ltx_resp_ready), .rd_data(ltx_resp_word), .rd_active()
   );
 
   // Credits, epoch and generation cross as one consistent copy

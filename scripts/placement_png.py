@@ -53,12 +53,10 @@ def main():
         print("placement_png: no placed cells found", file=sys.stderr)
         return 1
 
-    ppm = sys.argv[2] + ".ppm"
-    with open(ppm, "wb") as f:
-        f.write(b"P6 %d %d 255\n" % (COLUMNS * SCALE, ROWS * SCALE))
-        for row in image:
-            f.write(bytes(v for pixel in row for v in pixel))
-    subprocess.run(["convert", ppm, sys.argv[2]], check=True)
+    # ImageMagick reads the picture from a pipe, so no intermediate file is left
+    ppm = b"P6 %d %d 255\n" % (COLUMNS * SCALE, ROWS * SCALE)
+    ppm += b"".join(bytes(v for pixel in row for v in pixel) for row in image)
+    subprocess.run(["convert", "ppm:-", sys.argv[2]], input=ppm, check=True)
     print(f"placement_png: {placed} cells drawn")
     return 0
 

@@ -109,6 +109,15 @@ RAM of a wide FIFO spreads between the writer and the reader:
   entry is never visible before it is written. Every transfer through a
   ``cdc_fifo`` takes one write cycle longer than the synchronizers alone.
 
+With ``BLOCK_RAM`` set the entries are held in PDPW16KD blocks of 512 x 36
+written in ``wr_clk`` and read in ``rd_clk``, 512 deep. The read side keeps
+a binary copy of its pointer and fetches entries ahead into a queue of
+three registers. An entry counts as read, and its slot goes back to the
+writer, when it is fetched. ``rd_data`` comes from the queue, so the reader
+never waits on the RAM, and three entries keep one pop per cycle with the
+fetch decided on registered counts. The queue is emptied whenever the read
+side closes. Only the segment FIFO uses this form.
+
 ``pulse_sync`` and ``cdc_snapshot`` use toggles without reset, so a reset
 of either side alone never makes a false pulse or stalls the snapshot. A
 pulse sent while the source is in reset, or arriving while the destination
@@ -132,7 +141,7 @@ acknowledge lets it be used.
      - Bound
    * - Segment FIFO
      - ``lrx_clk``, ``core_clk``
-     - ``cdc_fifo``, 16 entries
+     - ``cdc_fifo``, 173 bits, 512 entries in five EBRs
      - ``u_core.u_seg_fifo``
      - 8.33 ns
    * - Control words

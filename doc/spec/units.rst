@@ -71,9 +71,10 @@ Shared library
 ``cdc_snapshot #(WIDTH)`` (``src_clk``, ``src_rst``, ``src_data``,
 ``dst_clk``, ``dst_rst``, ``dst_data``; a consistent copy refreshed by
 request and acknowledge) and
-``cdc_fifo #(WIDTH, DEPTH_LOG2)`` (``wr_clk``, ``wr_rst``,
+``cdc_fifo #(WIDTH, DEPTH_LOG2, BLOCK_RAM)`` (``wr_clk``, ``wr_rst``,
 ``wr_peer_lost``, ``wr_valid``, ``wr_ready``, ``wr_data``, ``rd_clk``,
-``rd_rst``, ``rd_peer_lost``, ``rd_valid``, ``rd_ready``, ``rd_data``). A
+``rd_rst``, ``rd_peer_lost``, ``rd_valid``, ``rd_ready``, ``rd_data``,
+``rd_active``, which is high while the read side is open). A
 reset on either side of a ``cdc_fifo`` clears both pointers, and neither
 side is ready until both resets have ended and each side has seen the
 other's reset end. ``wr_peer_lost`` (in ``wr_clk``) and ``rd_peer_lost``

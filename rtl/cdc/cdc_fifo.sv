@@ -2,7 +2,8 @@
 // verilator lint_off PROCASSINIT
 module cdc_fifo #(
   parameter int WIDTH      = 8,
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH_LOG2 = 4,
+  parameter bit BLOCK_RAM  = 1'b0      // EBR of 512 x 36 with a registered output, DEPTH_LOG2 9
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -16,7 +17,8 @@ module cdc_fifo #(
   input  logic             rd_peer_lost,  // write clock stopped, rd_clk domain
   output logic             rd_valid,
   input  logic             rd_ready,
-  output logic [WIDTH-1:0] rd_data
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_active      // read side open, both sides out of reset
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -39,7 +41,6 @@ module cdc_fifo #(
   // cleared in a handshake while the peer ignores it.
   logic [PW-1:0] wr_gray = '0;
   logic [PW-1:0] rd_gray = '0;
-  logic [WIDTH-1:0] memory [DEPTH];
 
   (* async_reg = "true" *) logic [PW-1:0] rd_gray_w1 = '0, rd_gray_w2 = '0;
   (* async_reg = "true" *) logic [PW-1:0] wr_gray_r1 = '0, wr_gray_r2 = '0;
@@ -120,8 +121,6 @@ module cdc_fifo #(
     wr_gray_sent <= wr_gray;
   end
 
-  always_ff @(posedge wr_clk)
-    if (wr_write) memory[wr_address] <= wr_word;
 
   // READ SIDE
   // A read reset or a lost write clock holds rd_down high until the write
@@ -147,14 +146,85 @@ module cdc_fifo #(
     else if (wr_gray_r2 == '0 && rd_gray == '0) rd_open <= 1'b1;
 
   assign acknowledge = rd_open;
+  assign rd_active   = rd_open;
+
+  logic rd_take;                        // entry leaves the RAM side
 
   always_ff @(posedge rd_clk)
     if (!rd_open && !req_r[1]) rd_gray <= '0;
-    else if (rd_pop) rd_gray <= to_gray(rd_binary + 1'b1);
+    else if (rd_take) rd_gray <= to_gray(rd_binary + 1'b1);
 
-  assign rd_valid = rd_open && rd_gray != wr_gray_r2;
-  assign rd_pop   = rd_valid && rd_ready;
-  assign rd_binary = to_binary(rd_gray);
-  assign rd_data   = memory[rd_binary[DEPTH_LOG2-1:0]];
+  if (!BLOCK_RAM) begin : g_lut
+    logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge wr_clk)
+      if (wr_write) memory[wr_address] <= wr_word;
+
+    assign rd_valid  = rd_open && rd_gray != wr_gray_r2;
+    assign rd_pop    = rd_valid && rd_ready;
+    assign rd_take   = rd_pop;
+    assign rd_binary = to_binary(rd_gray);
+    assign rd_data   = memory[rd_binary[DEPTH_LOG2-1:0]];
+  end else begin : g_ebr
+    // The read pointer runs ahead of the reader. An entry is fetched into
+    // a three-entry output queue of flops and its RAM slot handed back at
+    // once, so rd_ready and rd_data never reach the RAM. Three entries keep
+    // one pop per cycle with the fetch decided on registered counts only.
+    localparam int COLUMNS = (WIDTH + 35) / 36;
+
+    logic [PW-1:0]         rd_next;     // binary read pointer, kept beside rd_gray
+    logic                  fetched;     // RAM output holds a fetched entry
+    logic [1:0]            level;       // entries queued or in flight
+    logic [1:0]            head, tail;
+    logic [WIDTH-1:0]      queue [3];
+    logic [2:0]            queue_full;
+    logic [36*COLUMNS-1:0] ram_word;
+    logic [36*COLUMNS-1:0] ram_q;
+
+    assign ram_word = (36*COLUMNS)'(wr_word);
+
+    for (genvar k = 0; k < COLUMNS; k++) begin : g_col
+      ebr_512x36 u_ram (
+        .clk     (wr_clk),
+        .wr_en   (wr_write),
+        .wr_row  (9'(wr_address)),
+        .wr_data (ram_word[36*k +: 36]),
+        .rd_clk  (rd_clk),
+        .rd_en   (rd_take),
+        .rd_row  (rd_next[8:0]),
+        .rd_zero (1'b0),
+        .rd_data (ram_q[36*k +: 36])
+      );
+    end
+
+    assign rd_take   = rd_open && rd_gray != wr_gray_r2 && level != 2'd3;
+    assign rd_binary = rd_next;
+    assign rd_valid  = rd_open && queue_full[head];
+    assign rd_pop    = rd_valid && rd_ready;
+    assign rd_data   = queue[head];
+
+    always_ff @(posedge rd_clk)
+      if (!rd_open) begin
+        rd_next    <= '0;
+        fetched    <= 1'b0;
+        level      <= '0;
+        head       <= '0;
+        tail       <= '0;
+        queue_full <= '0;
+      end else begin
+        fetched <= rd_take;
+        level   <= level + 2'(rd_take) - 2'(rd_pop);
+        if (rd_take) rd_next <= rd_next + 1'b1;
+        if (rd_pop) begin
+          queue_full[head] <= 1'b0;
+          head <= head == 2'd2 ? 2'd0 : head + 1'b1;
+        end
+        if (fetched) begin
+          queue[tail]      <= WIDTH'(ram_q);
+          queue_full[tail] <= 1'b1;
+          tail <= tail == 2'd2 ? 2'd0 : tail + 1'b1;
+        end
+      end
+  end
 
 endmodule

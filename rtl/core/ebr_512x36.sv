@@ -6,6 +6,7 @@ module ebr_512x36 #(
   input  logic        wr_en,
   input  logic [8:0]  wr_row,
   input  logic [35:0] wr_data,
+  input  logic        rd_clk,
   input  logic        rd_en,
   input  logic [8:0]  rd_row,
   input  logic        rd_zero,          // clear the output instead of reading
@@ -35,7 +36,7 @@ module ebr_512x36 #(
     .DI16(wr_data[16]), .DI17(wr_data[17]), .DI18(wr_data[18]), .DI19(wr_data[19]), .DI20(wr_data[20]), .DI21(wr_data[21]), .DI22(wr_data[22]), .DI23(wr_data[23]),
     .DI24(wr_data[24]), .DI25(wr_data[25]), .DI26(wr_data[26]), .DI27(wr_data[27]), .DI28(wr_data[28]), .DI29(wr_data[29]), .DI30(wr_data[30]), .DI31(wr_data[31]),
     .DI32(wr_data[32]), .DI33(wr_data[33]), .DI34(wr_data[34]), .DI35(wr_data[35]),
-    .CLKR(clk), .CER(rd_en), .OCER(1'b1), .RST(rd_zero), .CSR0(1'b0), .CSR1(1'b0), .CSR2(1'b0),
+    .CLKR(rd_clk), .CER(rd_en), .OCER(1'b1), .RST(rd_zero), .CSR0(1'b0), .CSR1(1'b0), .CSR2(1'b0),
     .ADR0(rd_ad[0]), .ADR1(rd_ad[1]), .ADR2(rd_ad[2]), .ADR3(rd_ad[3]), .ADR4(rd_ad[4]), .ADR5(rd_ad[5]), .ADR6(rd_ad[6]),
     .ADR7(rd_ad[7]), .ADR8(rd_ad[8]), .ADR9(rd_ad[9]), .ADR10(rd_ad[10]), .ADR11(rd_ad[11]), .ADR12(rd_ad[12]), .ADR13(rd_ad[13]),
     .DO0(rd_data[0]), .DO1(rd_data[1]), .DO2(rd_data[2]), .DO3(rd_data[3]), .DO4(rd_data[4]), .DO5(rd_data[5]), .DO6(rd_data[6]), .DO7(rd_data[7]),

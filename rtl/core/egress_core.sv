@@ -50,20 +50,42 @@ module egress_core
 );
 
   // SEGMENT FIFO
-  localparam int ENTRY_W = $bits(seg_entry_t);
+  // An abort entry carries no data, so its mask and cause travel in the low
+  // data bits and the entry fits five EBRs of 36 bits.
+  localparam int SLOT_W = $bits(seg_entry_t) - 10;
+
+  typedef logic [SLOT_W-1:0] slot_t;
+
+  function automatic slot_t to_slot(input seg_entry_t entry);
+    logic [143:0] data;
+    data = entry.data;
+    if (entry.kind == ENTRY_ABORT) data[9:0] = {entry.abort_cause, entry.abort_mask};
+    return {entry.kind, entry.port, entry.sos, entry.eos, entry.first, entry.last,
+            entry.frame_len, entry.count, entry.status, data};
+  endfunction
+
+  function automatic seg_entry_t from_slot(input slot_t slot);
+    seg_entry_t entry;
+    {entry.kind, entry.port, entry.sos, entry.eos, entry.first, entry.last,
+     entry.frame_len, entry.count, entry.status, entry.data} = slot;
+    entry.abort_mask  = entry.data[7:0];
+    entry.abort_cause = entry.data[9:8];
+    if (entry.kind == ENTRY_ABORT) entry.data[9:0] = '0;
+    return entry;
+  endfunction
 
   logic         in_valid, in_ready;
   seg_entry_t   in_entry;
-  logic [ENTRY_W-1:0] in_bits;
+  slot_t        in_slot;
 
-  cdc_fifo #(.WIDTH(ENTRY_W), .DEPTH_LOG2(8)) u_seg_fifo (
+  cdc_fifo #(.WIDTH(SLOT_W), .DEPTH_LOG2(9), .BLOCK_RAM(1'b1)) u_seg_fifo (
     .wr_clk(lrx_clk), .wr_rst(lrx_rst), .wr_peer_lost(1'b0),
-    .wr_valid(seg_valid), .wr_ready(seg_ready), .wr_data(seg_entry),
+    .wr_valid(seg_valid), .wr_ready(seg_ready), .wr_data(to_slot(seg_entry)),
     .rd_clk(clk), .rd_rst(rst), .rd_peer_lost(link_lost),
-    .rd_valid(in_valid), .rd_ready(in_ready), .rd_data(in_bits)
+    .rd_valid(in_valid), .rd_ready(in_ready), .rd_data(in_slot), .rd_active()
   );
 
-  assign in_entry = seg_entry_t'(in_bits);
+  assign in_entry = from_slot(in_slot);
 
   // PACKER
   logic         qm_ready;

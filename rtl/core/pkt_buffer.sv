@@ -180,6 +180,7 @@ module pkt_buffer
         .wr_en   (row_we[R][b]),
         .wr_row  (row_wr_row[R]),
         .wr_data (row_wr_word[R][36*k +: 36]),
+        .rd_clk  (clk),
         .rd_en   (row_re[R][b]),
         .rd_row  (row_rd_row[R]),
         .rd_zero (row_zero[R][b]),

@@ -246,6 +246,7 @@ module queue_manager
         .wr_en   (push && !to_head && wr_ptr[9] == h[0]),
         .wr_row  (wr_ptr[8:0]),
         .wr_data (36'(commit_desc)),
+        .rd_clk  (clk),
         .rd_en   (read && rd_ptr[9] == h[0]),
         .rd_row  (rd_ptr[8:0]),
         .rd_zero (1'b0),

@@ -1,6 +1,8 @@
 // Random traffic through cdc_fifo with drifting clocks, resets and stopped clocks.
 `timescale 1ps/1ps
-module tb_cdc_fifo;
+module tb_cdc_fifo #(
+  parameter bit BLOCK_RAM = 1'b0
+);
 
   localparam int WIDTH = 32;
 
@@ -10,9 +12,12 @@ module tb_cdc_fifo;
   logic wr_valid = 1'b0, wr_ready;
   logic [WIDTH-1:0] wr_data = '0;
   logic rd_valid, rd_ready = 1'b0;
+  logic fifo_open;
   logic [WIDTH-1:0] rd_data;
 
-  cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(3)) dut (.*);
+  cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(BLOCK_RAM ? 9 : 3), .BLOCK_RAM(BLOCK_RAM)) dut (
+    .*, .rd_active(fifo_open)
+  );
 
   // CLOCKS
   integer seed = 1;
