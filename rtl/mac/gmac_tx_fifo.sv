@@ -17,18 +17,19 @@ module gmac_tx_fifo
   output logic        rd_open,
   output logic        rd_valid,
   output logic [8:0]  rd_entry,
-  output logic [11:0] rd_pos,         // entry position of rd_entry
+  output logic [11:0] rd_pos,         // entry position of rd_entry if it is a start
   output logic [2:0]  rd_kind,        // rd_entry is a start, good end, bad end
   input  logic        rd_pop,
   output logic [11:0] rd_written,     // entries written, as seen by the read side
-  input  logic        peek_req,
-  input  logic [11:0] peek_pos,
+  input  logic        peek_req,       // held until peek_valid
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [11:0] peek_pos,       // entry position, bit 11 unused
+  // verilator lint_on UNUSEDSIGNAL
   output logic        peek_valid,
   output logic        peek_good       // the peeked entry is a good end
 );
 
-  localparam int SKID_DEPTH = 4;
-  localparam int LINE_DEPTH = 3;
+  localparam int SKID_DEPTH = 5;
 
   function automatic logic [9:0] gray10(input logic [9:0] b);
     return b ^ (b >> 1);
@@ -172,39 +173,45 @@ module gmac_tx_fifo
   );
 
   // PREFETCH
-  // Reads run ahead of the line into a small skid buffer, and pad entries
-  // are dropped on the way in. A peek reads one entry out of order for the
-  // end check of a frame and does not move the read pointer.
+  // Reads run ahead of the start gate into a small skid buffer, and pad
+  // entries are dropped on the way in. A peek reads one entry out of order
+  // for the end check of a frame and does not move the read pointer.
   logic [11:0] available;
-  logic [2:0]  skid_count;
-  logic [1:0]  flight;
+  logic        more_one, more_two;     // entries left to read, one cycle old
+  logic        issued;                 // a prefetch read went out last cycle
+  logic        unread;
+  logic [2:0]  reserved;               // skid entries held or on their way
+  logic        skid_room;
   logic        issue;
   logic        peek_issue;
-  logic        peek_want;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [11:0] peek_addr;
-  // verilator lint_on UNUSEDSIGNAL
-  logic        s1_valid, s1_peek;
-  logic [11:0] s1_pos;
-  logic        s2_valid, s2_peek;
-  logic [11:0] s2_pos;
-  logic [8:0]  s2_entry;
   logic        peek_wait;
+  logic        s1_valid, s1_peek;
+  logic [9:0]  s1_word;
+  logic        s2_valid, s2_peek;
+  logic [9:0]  s2_word;
+  logic        s3_valid;
+  logic        s3_pad;
+  logic [8:0]  s3_entry;
+  logic [9:0]  s3_word;
+  logic [2:0]  s3_kind;
 
-  // The peek request is registered on its way from the line logic, and a
-  // request is served once however long it is held.
+  // The level is compared a cycle late, so a read issued in that cycle is
+  // allowed for by asking for two entries instead of one. The write pointer
+  // only grows while the FIFO is open, so the old level never overstates.
+  assign available = rd_written - rd_ptr;
+
   always_ff @(posedge rd_clk) begin
-    peek_want <= peek_req;
-    peek_addr <= peek_pos;
+    more_one <= available != '0;
+    more_two <= available > 12'd1;
+    issued   <= issue;
   end
 
-  assign available  = rd_written - rd_ptr;
-  assign flight     = 2'(s1_valid && !s1_peek) + 2'(s2_valid && !s2_peek);
-  assign peek_issue = rd_open && peek_want && !peek_wait;
-  assign issue      = rd_open && !peek_issue && available != '0 &&
-                      3'(skid_count) + 3'(flight) < 3'(SKID_DEPTH);
+  assign unread      = issued ? more_two : more_one;
+  assign skid_room   = reserved < 3'(SKID_DEPTH);
+  assign peek_issue  = rd_open && peek_req && !peek_wait;
+  assign issue       = rd_open && !peek_issue && unread && skid_room;
   assign ram_rd_en   = issue || peek_issue;
-  assign ram_rd_addr = peek_issue ? peek_addr[10:0] : rd_ptr[10:0];
+  assign ram_rd_addr = peek_issue ? peek_pos[10:0] : rd_ptr[10:0];
 
   always_ff @(posedge rd_clk)
     if (!rd_open && !req_r[1]) begin
@@ -215,6 +222,8 @@ module gmac_tx_fifo
       rd_gray <= gray12(rd_ptr + 1'b1);
     end
 
+  // The EBR output register holds the entry in the second cycle after the
+  // read, which is stage s2.
   always_ff @(posedge rd_clk)
     if (!rd_open) begin
       s1_valid   <= 1'b0;
@@ -224,26 +233,22 @@ module gmac_tx_fifo
     end else begin
       s1_valid   <= ram_rd_en;
       s1_peek    <= peek_issue;
-      s1_pos     <= rd_ptr;
+      s1_word    <= rd_ptr[11:2];
       s2_valid   <= s1_valid;
       s2_peek    <= s1_peek;
-      s2_pos     <= s1_pos;
-      s2_entry   <= ram_rd_data;
+      s2_word    <= s1_word;
       peek_valid <= s2_valid && s2_peek;
-      peek_good  <= s2_entry == {1'b1, TXF_END_GOOD};
+      peek_good  <= ram_rd_data == {1'b1, TXF_END_GOOD};
       if (peek_issue) peek_wait <= 1'b1;
-      else if (!peek_want) peek_wait <= 1'b0;
+      else if (!peek_req) peek_wait <= 1'b0;
     end
 
-  // SKID BUFFER
-  // A shift register, so the head is always a flop and the line logic sees
-  // no read multiplexer.
-  logic [8:0]  skid_entry [SKID_DEPTH];
-  logic [11:0] skid_pos [SKID_DEPTH];
-  logic [2:0]  skid_kind [SKID_DEPTH];
+  // ENTRY DECODE
+  // Pads are dropped and entry kinds decoded at s2, straight from the EBR
+  // output register, and both results are registered at s3 before the skid
+  // buffer. A pad gives back its skid slot from s3. Length entries are never
+  // taken for a pad, start or end.
   logic [2:0]  s2_kind;
-  logic        skid_push;
-  logic        skid_pop;
   logic        pad;
 
   // The two length entries after a start can equal the pad or start code (a
@@ -255,113 +260,78 @@ module gmac_tx_fifo
     if (!rd_open) length_entries <= '0;
     else if (s2_valid && !s2_peek)
       length_entries <= length_entries != '0 ? length_entries - 1'b1
-                      : s2_entry == {1'b1, TXF_START} ? 2'd2 : 2'd0;
+                      : ram_rd_data == {1'b1, TXF_START} ? 2'd2 : 2'd0;
 
-  assign pad       = s2_entry == {1'b1, TXF_PAD} && length_entries == '0;
-  assign skid_push = s2_valid && !s2_peek && !pad;
+  assign pad     = ram_rd_data == {1'b1, TXF_PAD} && length_entries == '0;
+  assign s2_kind = {ram_rd_data == {1'b1, TXF_START} && length_entries == '0,
+                    ram_rd_data == {1'b1, TXF_END_GOOD} && length_entries == '0,
+                    ram_rd_data == {1'b1, TXF_END_BAD} && length_entries == '0};
 
-  // Entry kinds are decoded on the way in, to keep the compare off the line
-  // logic path. Length entries are never taken for a start.
-  assign s2_kind = {s2_entry == {1'b1, TXF_START} && length_entries == '0,
-                    s2_entry == {1'b1, TXF_END_GOOD} && length_entries == '0,
-                    s2_entry == {1'b1, TXF_END_BAD} && length_entries == '0};
+  always_ff @(posedge rd_clk) begin
+    s3_valid <= rd_open && s2_valid && !s2_peek && !pad;
+    s3_pad   <= rd_open && s2_valid && !s2_peek && pad;
+    s3_entry <= ram_rd_data;
+    s3_word  <= s2_word;
+    s3_kind  <= s2_kind;
+  end
+
+  // SKID BUFFER
+  // A shift register with its occupancy as a thermometer, so the head entry
+  // and its valid flag are flops and the gate sees no read multiplexer. The
+  // slots count the reads on their way (s1 to s3), and three in flight plus
+  // one at the head take five slots for one entry per cycle. Only the word
+  // of an entry is kept, because the gate needs the position of a start
+  // alone, and a start is always entry 0 of its word.
+  logic [8:0]  skid_entry [SKID_DEPTH];
+  logic [9:0]  skid_word [SKID_DEPTH];
+  logic [2:0]  skid_kind [SKID_DEPTH];
+  logic [SKID_DEPTH-1:0] skid_full;
+  logic [SKID_DEPTH-1:0] skid_load;
+  logic        skid_push;
+  logic        skid_pop;
+
+  assign skid_push = s3_valid;
+  assign skid_pop  = rd_pop && skid_full[0];
 
   always_ff @(posedge rd_clk)
-    if (!rd_open) skid_count <= '0;
-    else skid_count <= skid_count + 3'(skid_push) - 3'(skid_pop);
+    if (!rd_open) reserved <= '0;
+    else reserved <= reserved + 3'(issue) - 3'(skid_pop) - 3'(s3_pad);
+
+  always_comb
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      logic above, below;
+      above = i < SKID_DEPTH - 1 ? skid_full[i+1] : 1'b0;
+      below = i > 0 ? skid_full[i-1] : 1'b1;
+      skid_load[i] = skid_push && (skid_pop ? skid_full[i] && !above : !skid_full[i] && below);
+    end
+
+  always_ff @(posedge rd_clk)
+    if (!rd_open) skid_full <= '0;
+    else if (skid_push && !skid_pop) skid_full <= {skid_full[SKID_DEPTH-2:0], 1'b1};
+    else if (skid_pop && !skid_push) skid_full <= {1'b0, skid_full[SKID_DEPTH-1:1]};
 
   always_ff @(posedge rd_clk)
     for (int i = 0; i < SKID_DEPTH; i++) begin
-      if (skid_push && 3'(i) == skid_count - 3'(skid_pop)) begin
-        skid_entry[i] <= s2_entry;
-        skid_pos[i]   <= s2_pos;
-        skid_kind[i]  <= s2_kind;
+      if (skid_load[i]) begin
+        skid_entry[i] <= s3_entry;
+        skid_word[i]  <= s3_word;
+        skid_kind[i]  <= s3_kind;
       end else if (skid_pop && i < SKID_DEPTH - 1) begin
         skid_entry[i] <= skid_entry[i+1];
-        skid_pos[i]   <= skid_pos[i+1];
+        skid_word[i]  <= skid_word[i+1];
         skid_kind[i]  <= skid_kind[i+1];
       end
     end
 
-  // LINE QUEUE
-  // The EBR and the skid buffer sit wherever the block RAM is placed, and
-  // the line logic sits at the pins. The skid buffer hands entries on
-  // through a register into a queue of three flop entries at the line, against
-  // credits that come back through a register, so no path runs from the
-  // line state to the skid buffer or back. Three entries cover the round
-  // trip of a credit and keep one entry per cycle flowing.
-  logic [1:0]  credit;
-  logic        returned;               // a line entry was popped last cycle
-  logic        send;
-  logic        send_valid;
-  logic [8:0]  send_entry;
-  logic [11:0] send_pos;
-  logic [2:0]  send_kind;
-  logic [LINE_DEPTH-1:0] line_full;   // slots in use, from slot 0 up
-  logic [8:0]  line_entry [LINE_DEPTH];
-  logic [11:0] line_pos [LINE_DEPTH];
-  logic [2:0]  line_kind [LINE_DEPTH];
-  logic        line_pop;
-  logic [LINE_DEPTH-1:0] line_load;
-
-  assign send     = skid_count != '0 && (credit != '0 || returned);
-  assign skid_pop = send;
-
-  always_ff @(posedge rd_clk)
-    if (!rd_open) begin
-      credit     <= 2'(LINE_DEPTH);
-      returned   <= 1'b0;
-      send_valid <= 1'b0;
-    end else begin
-      credit     <= credit - 2'(send) + 2'(returned);
-      returned   <= line_pop;
-      send_valid <= send;
-    end
-
-  always_ff @(posedge rd_clk) begin
-    send_entry <= skid_entry[0];
-    send_pos   <= skid_pos[0];
-    send_kind  <= skid_kind[0];
-  end
-
-  // Occupancy is kept as a thermometer, so the valid flag of the head is a
-  // flop and the line logic decodes no count.
-  assign line_pop = rd_pop && rd_valid;
-  assign rd_valid = line_full[0];
-  assign rd_entry = line_entry[0];
-  assign rd_pos   = line_pos[0];
-  assign rd_kind  = line_kind[0];
-
-  always_comb
-    for (int i = 0; i < LINE_DEPTH; i++) begin
-      logic above, below;
-      above = i < LINE_DEPTH - 1 ? line_full[i+1] : 1'b0;
-      below = i > 0 ? line_full[i-1] : 1'b1;
-      line_load[i] = send_valid && (line_pop ? line_full[i] && !above : !line_full[i] && below);
-    end
-
-  always_ff @(posedge rd_clk)
-    if (!rd_open) line_full <= '0;
-    else if (send_valid && !line_pop) line_full <= {line_full[LINE_DEPTH-2:0], 1'b1};
-    else if (line_pop && !send_valid) line_full <= {1'b0, line_full[LINE_DEPTH-1:1]};
-
-  always_ff @(posedge rd_clk)
-    for (int i = 0; i < LINE_DEPTH; i++) begin
-      if (line_load[i]) begin
-        line_entry[i] <= send_entry;
-        line_pos[i]   <= send_pos;
-        line_kind[i]  <= send_kind;
-      end else if (line_pop && i < LINE_DEPTH - 1) begin
-        line_entry[i] <= line_entry[i+1];
-        line_pos[i]   <= line_pos[i+1];
-        line_kind[i]  <= line_kind[i+1];
-      end
-    end
+  assign rd_valid = skid_full[0];
+  assign rd_entry = skid_entry[0];
+  assign rd_pos   = {skid_word[0], 2'b00};
+  assign rd_kind  = skid_kind[0];
 
 `ifndef SYNTHESIS
   always_ff @(posedge rd_clk)
-    if (rd_open && send_valid && line_full[LINE_DEPTH-1] && !line_pop)
-      $error("gmac_tx_fifo: entry sent to a full line queue");
+    if (rd_open && skid_push && skid_full[SKID_DEPTH-1] && !skid_pop)
+      $error("gmac_tx_fifo: entry pushed into a full skid buffer");
 `endif
 
 endmodule

@@ -10,13 +10,16 @@ module gmac_tx_ram (
   output logic [8:0]  rd_data
 );
 
-  // Read data is valid one cycle after rd_en. The 9-bit read takes its entry
-  // on ADR[13:3] and gives it on DO[8:0]. Entry k of the word written at row
-  // W is read at entry address 4W+k and holds DI[9k+8:9k]. This is the order
-  // both the Yosys ECP5 block RAM mapping and the nextpnr lowering of
-  // PDPW16KD (DI[17:0] to DIA, DI[35:18] to DIB, DO[17:0] from DOB) assume.
-  // The Lattice memory usage guide could not be consulted, so the order is
-  // still to be confirmed on hardware.
+  // Read data comes from the EBR output register, two cycles after rd_en.
+  // Without that register nextpnr puts the EBR clock-to-output at 4.3 ns on
+  // grade 8 and 5.1 ns on grade 7.
+  //
+  // The 9-bit read takes its entry on ADR[13:3] and gives it on DO[8:0].
+  // Entry k of the word written at row W is read at entry address 4W+k and
+  // holds DI[9k+8:9k]. This is the order both the Yosys ECP5 block RAM
+  // mapping and the nextpnr lowering of PDPW16KD (DI[17:0] to DIA, DI[35:18]
+  // to DIB, DO[17:0] from DOB) assume. The Lattice memory usage guide could
+  // not be consulted, so the order is still to be confirmed on hardware.
   logic [13:0] rd_ad;
   // verilator lint_off UNUSEDSIGNAL
   logic [35:0] rd_word;
@@ -28,7 +31,7 @@ module gmac_tx_ram (
   PDPW16KD #(
     .DATA_WIDTH_W(36),
     .DATA_WIDTH_R(9),
-    .REGMODE("NOREG"),
+    .REGMODE("OUTREG"),
     .RESETMODE("SYNC"),
     .ASYNC_RESET_RELEASE("SYNC"),
     .CSDECODE_W("0b000"),
