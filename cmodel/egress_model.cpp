@@ -346,6 +346,8 @@ struct EgressModel::Impl {
     int cause = kDiscLink;
     if (e.abort_cause == kAbortLen) {
       cause = kDiscLen;
+    } else if (e.abort_cause == kAbortOverflow) {
+      cause = kDiscOverflow;
     } else if (e.abort_cause != kAbortLink) {
       violation("abort cause " + std::to_string(e.abort_cause) + " taken as link loss");
     }
@@ -402,7 +404,7 @@ struct EgressModel::Impl {
     // SEGMENT END
     if (!e.eos) return;
     if (e.status != kSegOk) {
-      static const int cause_of[4] = {kDiscCrc, kDiscCrc, kDiscLen, kDiscQuota};
+      static const int cause_of[4] = {kDiscCrc, kDiscCrc, kDiscLen, kDiscOverflow};
       discard_in_frame(port, cause_of[e.status & 3], e);
     } else if (e.last) {
       if (w.received != w.declared)

@@ -22,8 +22,8 @@ constexpr int kLimitMax = 240;
 
 // Segment status and abort cause, as in hnic_pkg
 constexpr int kSegOk = 0, kSegCrcErr = 1, kSegLenErr = 2, kSegOverflow = 3;
-constexpr int kAbortLink = 0, kAbortLen = 1;
-constexpr int kDiscCrc = 0, kDiscLen = 1, kDiscLink = 2, kDiscQuota = 3;
+constexpr int kAbortLink = 0, kAbortLen = 1, kAbortOverflow = 2;
+constexpr int kDiscCrc = 0, kDiscLen = 1, kDiscLink = 2, kDiscQuota = 3, kDiscOverflow = 4;
 
 // SECDED per 64 bits, H matrix as in the specification
 uint8_t secded_check(uint64_t data);

@@ -8,8 +8,8 @@ Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. A row stays open until
 that test or run exists and passes.
 
-Rows R8 and R9 are open because the receive path is not built. Row R1 is
-closed as an unmet board constraint with its arithmetic in the pin plan.
+Row R1 is closed as an unmet board constraint with its arithmetic in the
+pin plan.
 Every other row has its test or run in the repository: the link protocol
 and buffer pipeline models (``make model``), the C++ model's tests
 (``test-cmodeltest``), the unit benches, the top-level tests of
@@ -96,13 +96,17 @@ placement.
      - medium
      - Length and status go in the last header only, and a segment leaves
        only when its end is known.
-     - return path tests (not built yet)
+     - ``test-ret`` (frames of 252, 253, 256, 260, 504, 516, 1,028 and
+       1,518 bytes, bad frames, overrun and cut), the top-level receive
+       tests
    * - R9
      - Eight 512-byte LUT RAM return FIFOs cost about 3,500 LUTs that no
        unit estimate holds.
      - medium
      - Small LUT RAM crossings feed a shared return buffer of 4 EBRs.
-     - return path full-load run (not built yet)
+     - ``test-ret`` full load: eight ports at line rate with 9,073 to
+       9,208-byte and short frames, no overrun, at most 52 of 128 words
+       held per port; the top-level full-length run
    * - R10
      - The right-side edge clocks had no PLL reference pin.
      - medium

@@ -30,6 +30,9 @@ What the host sends
   within the credit of the port.
 * CTRL words, one outstanding at a time, with the tag stepping by one for
   each new request.
+* After every stop of its forward clock, however short, 30 all-zero words
+  before any other word, so that the forward receiver drops its lock
+  (*Training* in the specification's *Link* section).
 
 What the host receives
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -57,6 +60,17 @@ chooses the word.
 
 The payload words of a segment always follow their header without a gap.
 Training blocks and STATUS words wait for the last payload word.
+
+Return segments carry received frames without their FCS, in the SEG format
+of the specification's *Word formats*. Every segment but the last of a
+frame carries exactly 252 bytes, and the last carries 1 to 252. Only the
+last header holds the frame length and the bad flag. The segments of one
+port arrive in order, and ports interleave at segment boundaries. The host
+rebuilds each frame from its first segment to its last and takes a frame
+with the bad flag set as received in error. A frame that found its port's
+share of the return buffer full, or whose receive path or the link
+transmitter was reset under it, arrives cut with the bad flag (or not at
+all if none of it was stored), and is counted in RET_OVERRUN or RET_CUT.
 
 STATUS slots are 128 words apart. The first word after training is a STATUS
 word and starts the slot count. A STATUS word whose slot falls inside a
@@ -140,8 +154,43 @@ and bad frames dropped, except frames lost in a reset before they started.
 Receive
 ~~~~~~~
 
-The receive path is not built. ``rgmii_rxd`` and ``rgmii_rx_ctl`` are
-captured and ignored, and nothing returns to the host.
+Each port takes a frame from its RX pins as the specification's *MAC
+receive* states: a preamble of one or more ``0x55`` bytes, the SFD
+``0xD5``, then every byte up to the fall of RX_DV. The last four of those
+bytes are the FCS. The PHY must be strapped without its receive clock delay.
+
+The frame data goes back to the host without the FCS, in the return
+segments of the section *Return path*. Every frame that had an SFD ends in
+one of these outcomes, the first that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Frame on the RX pins
+     - What the host receives
+   * - overrun
+     - the receive FIFO had no room for a data byte
+     - the data up to the cut, flagged bad, or nothing
+   * - length error
+     - fewer than 64 bytes after the SFD, or more than 9,216
+     - the data of a short frame, or its first 9,212 bytes, flagged bad,
+       and nothing for fewer than 5 bytes
+   * - RX_ER
+     - RX_ER seen with RX_DV from the SFD on
+     - the data, flagged bad
+   * - FCS error
+     - wrong FCS
+     - the data, flagged bad
+   * - good
+     - none of the above
+     - the data, 60 to 9,212 bytes, not flagged
+
+Each outcome is counted in the port's receive registers, and the data bytes
+of good frames in RX_BYTES. A bad frame never reaches the host as a clean
+frame. A frame in flight when its port's receive path or the link
+transmitter is reset is lost without a count in these registers. If some of its data had already reached
+the return buffer, the return path cuts it and counts it in RET_CUT.
 
 MDIO
 ~~~~
@@ -257,7 +306,7 @@ ignore writes.
      - segment entries dropped because the segment FIFO was full
 
 Port ``n`` (0 to 7) has the registers below at ``0x0100 + 0x40 * n`` plus
-the offset. Offset 0x1C and offsets from 0x30 up are not mapped.
+the offset. Offsets from 0x34 up are not mapped.
 
 .. list-table:: Port registers
    :header-rows: 1
@@ -303,6 +352,11 @@ the offset. Offset 0x1C and offsets from 0x30 up are not mapped.
      - 0
      - RO
      - bad frames dropped before their start
+   * - 0x1C
+     - TX_BYTES
+     - 0
+     - RO
+     - data bytes of the frames in TX_OK, FCS excluded
    * - 0x20
      - DISC_CRC
      - 0
@@ -323,6 +377,70 @@ the offset. Offset 0x1C and offsets from 0x30 up are not mapped.
      - 0
      - RO
      - frames discarded because the port could not take a page
+   * - 0x30
+     - DISC_OVERFLOW
+     - 0
+     - RO
+     - frames discarded because the segment FIFO overflowed
+
+The receive side of port ``n`` has the registers below at
+``0x0400 + 0x40 * n`` plus the offset. Offsets from 0x20 up are not
+mapped.
+
+.. list-table:: Receive registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Reset
+     - Access
+     - Meaning
+   * - 0x00
+     - RX_OK
+     - 0
+     - RO
+     - good frames received
+   * - 0x04
+     - RX_BYTES
+     - 0
+     - RO
+     - data bytes of the frames in RX_OK, FCS excluded
+   * - 0x08
+     - RX_FCS_ERR
+     - 0
+     - RO
+     - frames with a wrong FCS
+   * - 0x0C
+     - RX_LEN_ERR
+     - 0
+     - RO
+     - frames of fewer than 64 or more than 9,216 bytes after the SFD
+   * - 0x10
+     - RX_ERR
+     - 0
+     - RO
+     - frames with RX_ER
+   * - 0x14
+     - RX_OVERRUN
+     - 0
+     - RO
+     - frames cut or dropped because the MAC's receive FIFO was full
+   * - 0x18
+     - RET_OVERRUN
+     - 0
+     - RO
+     - frames cut because the return buffer was full
+   * - 0x1C
+     - RET_CUT
+     - 0
+     - RO
+     - frames cut in the return buffer by a reset of the receive path or a
+       loss of its RX clock
+
+A frame received on the RX pins is counted in exactly one of RX_OK,
+RX_FCS_ERR, RX_LEN_ERR, RX_ERR and RX_OVERRUN, except a frame lost to a
+reset of the port's receive path. RET_OVERRUN and RET_CUT count what the
+return path does with a frame after that.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -384,11 +502,19 @@ The frame takes 64 MDC periods, 27.3 us. The host polls MDIO_DATA until bit
 Counter events
 ~~~~~~~~~~~~~~
 
-The link counters count the pulses of the link receiver, which cross into
-``core_clk`` through ``pulse_sync``. Two pulses less than four ``core_clk``
-cycles apart may count once, so a burst of errors on the forward link can be
-under-counted. Every other event is already in ``core_clk`` and is never
-lost.
+The link counters count the pulses of the link receiver, and the MAC
+counters (TX_OK to TX_DROP, RX_OK to RX_OVERRUN) those of the MACs. They
+cross into ``core_clk`` through ``pulse_sync``. Two pulses less than four
+``core_clk`` cycles apart may count once, so a burst of errors on the
+forward link can be under-counted. MAC events come at most one per frame,
+and only receive fragments of a few bytes with gaps of one or two byte
+times can come that close. Every other event is already in ``core_clk`` and
+is never lost.
+
+TX_BYTES and RX_BYTES are kept in the MAC's own clock and copied into
+``core_clk`` continuously. A read returns a copy at most about 10
+``core_clk`` cycles (133 ns) old, so right after a frame it can lag the
+frame counter of the same port.
 
 Requests that meet
 ------------------
@@ -402,6 +528,11 @@ Requests that meet
      - A read samples its register in one cycle, the second after the CTRL
        word is taken from the control FIFO. An increment in that cycle is
        not in the value returned and is kept in the counter.
+   * - A read of TX_BYTES or RX_BYTES and a frame counted at about the same
+       time
+     - The read returns the copy held in ``core_clk`` in its decode cycle,
+       up to about 133 ns old. A frame already in TX_OK or RX_OK may be
+       missing from the byte count, and is in it on a later read.
    * - A write of 1 to ECC_STICKY bit 0 and a new double-bit error in one
        cycle
      - The flag stays set and ECC_DED_ADDR takes the address of the new

@@ -74,6 +74,8 @@ a multiple of it. PLL B is therefore held in reset until PLL A has locked.
 
 .. include:: spec/mac.rst
 
+.. include:: spec/return.rst
+
 .. include:: spec/units.rst
 
 .. include:: spec/budgets.rst

@@ -1,7 +1,7 @@
 # Unit tests of the packet buffer, segment packer and queue manager.
 
 BUFQM_OUT := $(BUILD)/bufqm
-BUFQM_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+BUFQM_VERILATOR := verilator --binary --timing -j 2 $(VERILATOR_UNROLL) -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ps/1ps -Isim/ecp5 sim/ecp5/lint.vlt
 
 $(BUFQM_OUT)/pkt_buffer/sim: rtl/hnic_pkg.sv rtl/core/ebr_512x36.sv rtl/core/pkt_buffer.sv \
@@ -13,6 +13,10 @@ $(BUFQM_OUT)/pkt_buffer/sim: rtl/hnic_pkg.sv rtl/core/ebr_512x36.sv rtl/core/pkt
 # The packer and queue manager run together against the C++ model.
 BUFQM_MODEL_LIB := $(BUILD)/cmodel/libegress_model.a
 
+# Compiled at the default -Os. At -O0 the build takes 20 s instead of about
+# 8 minutes, but the bench then fails reset_mid_traffic with a credit limit
+# that -Os does not give, so the C++ of the bench or of the model has a
+# fault that optimization hides or shows. Its cause is not found.
 $(BUFQM_OUT)/packer_qm/sim: rtl/hnic_pkg.sv rtl/core/ebr_512x36.sv rtl/core/ebr_1024x18.sv \
     rtl/core/seg_packer.sv rtl/core/queue_manager.sv sim/ecp5/DP16KD.v sim/ecp5/PDPW16KD.v \
     tb/packer_qm/tb_packer_qm.sv $(BUFQM_MODEL_LIB)

@@ -11,9 +11,10 @@ $(LINKTX_OUT)/tb_link_tx.vvp: $(LINKTX_MODELS) $(LINKTX_RTL) tb/link_tx/tb_link_
 	iverilog -g2012 -Wall -Wno-timescale -Wno-sensitivity-entire-array -o $@ -s tb_link_tx $^ \
 	  > $(LINKTX_OUT)/tb_link_tx_build.log 2>&1 || { cat $(LINKTX_OUT)/tb_link_tx_build.log; exit 1; }
 
+# Compiled at -O0, which halves the build. Each run still takes under a second.
 $(LINKTX_OUT)/regs/Vtb_reg_bus: $(REGS_RTL) tb/regs/tb_reg_bus.sv
 	@mkdir -p $(@D)
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_reg_bus \
+	verilator --binary --timing -j 2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --top-module tb_reg_bus \
 	  -Mdir $(@D) $^ > $(LINKTX_OUT)/regs_build.log 2>&1 || { cat $(LINKTX_OUT)/regs_build.log; exit 1; }
 
 # A clean run adds its own totals. A run with a planted fault (+fault=N)
@@ -54,5 +55,6 @@ test-linktx: $(LINKTX_OUT)/tb_link_tx.vvp $(LINKTX_OUT)/regs/Vtb_reg_bus
 	run tb_reg_bus_fault2 2 $(LINKTX_OUT)/regs/Vtb_reg_bus +fault=2; \
 	run tb_reg_bus_fault3 3 $(LINKTX_OUT)/regs/Vtb_reg_bus +fault=3; \
 	run tb_reg_bus_fault4 4 $(LINKTX_OUT)/regs/Vtb_reg_bus +fault=4; \
+	run tb_reg_bus_fault5 5 $(LINKTX_OUT)/regs/Vtb_reg_bus +fault=5; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ] && [ $$pass -gt 0 ]

@@ -1,13 +1,14 @@
 MAC_OUT := $(BUILD)/mac
 
-MAC_RTL := rtl/hnic_pkg.sv rtl/cdc/sync_bit.sv rtl/cdc/pulse_sync.sv \
-  rtl/mac/gmac_tx_ram.sv rtl/mac/gmac_tx_fifo.sv rtl/mac/gmac_gearbox.sv \
-  rtl/mac/gmac_tx.sv rtl/mac/gmac_core.sv rtl/mac/gmac.sv
+MAC_RTL := rtl/hnic_pkg.sv rtl/cdc/sync_bit.sv rtl/cdc/pulse_sync.sv rtl/cdc/reset_sync.sv \
+  rtl/cdc/cdc_snapshot.sv rtl/mac/gmac_tx_ram.sv rtl/mac/gmac_tx_fifo.sv rtl/mac/gmac_gearbox.sv \
+  rtl/mac/gmac_tx.sv rtl/mac/gmac_core.sv rtl/mac/gmac_rx.sv rtl/mac/gmac.sv
 MAC_MODELS := sim/ecp5/PDPW16KD.v sim/ecp5/ODDRX1F.v sim/ecp5/IDDRX1F.v sim/ecp5/DELAYG.v
 # The DDR models drive their output from both clock edges, which the lint
 # reports as MULTIDRIVEN in the module that instantiates them.
 MAC_LINT := -Wall -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-PINCONNECTEMPTY -Wno-MULTIDRIVEN
-MAC_TB_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Isim/ecp5 sim/ecp5/lint.vlt
+MAC_TB_FLAGS := --binary --timing -j 2 $(VERILATOR_UNROLL) -Wno-fatal -Wno-lint -Wno-style \
+  -Isim/ecp5 sim/ecp5/lint.vlt
 
 .PHONY: test-mac
 test: test-mac
@@ -18,6 +19,12 @@ $(MAC_OUT)/gmac/Vtb_gmac: $(MAC_RTL) $(MAC_MODELS) tb/mac/tb_gmac.sv
 	  $(MAC_RTL) $(MAC_MODELS) tb/mac/tb_gmac.sv > $(MAC_OUT)/gmac_build.log 2>&1 \
 	  || { cat $(MAC_OUT)/gmac_build.log; exit 1; }
 
+$(MAC_OUT)/gmac_rx/Vtb_gmac_rx: $(MAC_RTL) $(MAC_MODELS) tb/mac/tb_gmac_rx.sv
+	@mkdir -p $(MAC_OUT)
+	verilator $(MAC_TB_FLAGS) --top-module tb_gmac_rx -Mdir $(MAC_OUT)/gmac_rx \
+	  $(MAC_RTL) $(MAC_MODELS) tb/mac/tb_gmac_rx.sv > $(MAC_OUT)/gmac_rx_build.log 2>&1 \
+	  || { cat $(MAC_OUT)/gmac_rx_build.log; exit 1; }
+
 $(MAC_OUT)/sched/Vtb_port_sched: rtl/core/port_sched.sv tb/mac/tb_port_sched.sv
 	@mkdir -p $(MAC_OUT)
 	verilator $(MAC_TB_FLAGS) --top-module tb_port_sched -Mdir $(MAC_OUT)/sched \
@@ -25,28 +32,41 @@ $(MAC_OUT)/sched/Vtb_port_sched: rtl/core/port_sched.sv tb/mac/tb_port_sched.sv
 	  || { cat $(MAC_OUT)/sched_build.log; exit 1; }
 
 # Every step runs even if an earlier one fails, so the totals count them all.
-# A testbench that exits non-zero or prints no totals counts as a failure.
-test-mac: $(MAC_OUT)/gmac/Vtb_gmac $(MAC_OUT)/sched/Vtb_port_sched
+# A testbench that exits non-zero or prints no totals counts as a failure. A
+# run with a planted fault (+fault=N) counts as one pass only if it reports a
+# failed test.
+MAC_BENCHES := $(MAC_OUT)/gmac/Vtb_gmac $(MAC_OUT)/gmac_rx/Vtb_gmac_rx $(MAC_OUT)/sched/Vtb_port_sched
+
+test-mac: $(MAC_BENCHES)
 	@pass=0; fail=0; \
-	if verilator --lint-only $(MAC_LINT) -Isim/ecp5 sim/ecp5/lint.vlt --top-module gmac \
-	     $(MAC_RTL) $(MAC_MODELS) > $(MAC_OUT)/lint_gmac.log 2>&1; then \
-	  pass=$$((pass + 1)); echo "pass lint gmac"; \
-	else fail=$$((fail + 1)); echo "FAIL lint gmac (see $(MAC_OUT)/lint_gmac.log)"; fi; \
-	if verilator --lint-only $(MAC_LINT) rtl/core/port_sched.sv > $(MAC_OUT)/lint_sched.log 2>&1; then \
-	  pass=$$((pass + 1)); echo "pass lint port_sched"; \
-	else fail=$$((fail + 1)); echo "FAIL lint port_sched (see $(MAC_OUT)/lint_sched.log)"; fi; \
-	for bench in gmac/Vtb_gmac sched/Vtb_port_sched; do \
-	  log=$(MAC_OUT)/$$(dirname $$bench).log; \
-	  timeout 120 $(MAC_OUT)/$$bench > $$log 2>&1; status=$$?; \
-	  grep -e '^PASS' -e '^FAIL' -e '^line rate' $$log; \
+	lint() { \
+	  if verilator --lint-only $(MAC_LINT) -Isim/ecp5 sim/ecp5/lint.vlt --top-module $$1 $$2 \
+	       > $(MAC_OUT)/lint_$$1.log 2>&1; then pass=$$((pass + 1)); echo "pass lint $$1"; \
+	  else fail=$$((fail + 1)); echo "FAIL lint $$1 (see $(MAC_OUT)/lint_$$1.log)"; fi; \
+	}; \
+	run() { \
+	  name=$$1; fault=$$2; shift 2; log=$(MAC_OUT)/$$name.log; \
+	  timeout 300 "$$@" > $$log 2>&1; status=$$?; \
 	  line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -1); \
-	  if [ -n "$$line" ]; then \
-	    pass=$$((pass + $$(echo "$$line" | cut -d' ' -f1))); \
-	    fail=$$((fail + $$(echo "$$line" | cut -d' ' -f3))); \
+	  if [ -z "$$line" ]; then fail=$$((fail + 1)); echo "FAIL $$name: no totals, exit $$status (see $$log)"; return; fi; \
+	  failed=$$(echo "$$line" | cut -d' ' -f3); \
+	  if [ $$fault -ne 0 ]; then \
+	    if [ $$failed -gt 0 ]; then pass=$$((pass + 1)); echo "pass $$name: planted fault caught"; \
+	    else fail=$$((fail + 1)); echo "FAIL $$name: planted fault not caught"; fi; \
+	    return; \
 	  fi; \
-	  if [ -z "$$line" ] || { [ $$status -ne 0 ] && [ $$(echo "$$line" | cut -d' ' -f3) -eq 0 ]; }; then \
-	    fail=$$((fail + 1)); echo "FAIL $$bench exit $$status (see $$log)"; \
-	  fi; \
-	done; \
+	  grep -E '^(PASS|FAIL|ERROR|line rate|overrun|fragments)' $$log; \
+	  pass=$$((pass + $$(echo "$$line" | cut -d' ' -f1))); fail=$$((fail + failed)); \
+	  if [ $$status -ne 0 ] && [ $$failed -eq 0 ]; then fail=$$((fail + 1)); echo "FAIL $$name: exit $$status"; fi; \
+	}; \
+	lint gmac "$(MAC_RTL) $(MAC_MODELS)"; \
+	lint port_sched rtl/core/port_sched.sv; \
+	run tb_gmac 0 $(MAC_OUT)/gmac/Vtb_gmac; \
+	run tb_gmac_rx 0 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx; \
+	run tb_gmac_rx_fault1 1 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=1; \
+	run tb_gmac_rx_fault2 2 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=2; \
+	run tb_gmac_rx_fault3 3 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=3; \
+	run tb_gmac_rx_fault4 4 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=4; \
+	run tb_port_sched 0 $(MAC_OUT)/sched/Vtb_port_sched; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ] && [ $$pass -gt 0 ]

@@ -17,7 +17,7 @@ PLATFORM_RUNS := \
   $(foreach t,$(ECP5_VL_ONLY),$(PLATFORM_OUT)/$(t).verilator.log) \
   $(PLATFORM_OUT)/pinplan.check.log $(PLATFORM_OUT)/lint.check.log
 
-VERILATOR_TB := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+VERILATOR_TB := verilator --binary --timing -j 2 $(VERILATOR_UNROLL) -Wno-fatal -Wno-lint -Wno-style \
   -Wno-ZERODLY -CFLAGS -O0 -DHNIC_RAM_INJECT -Isim/ecp5
 
 tb_source = $(strip \

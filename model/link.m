@@ -21,7 +21,9 @@ type
   tag_t: 0..TAGS-1;
   held_t: 0..WINDOW;
 
-  kind_t: enum { SEG, CTRL, IDLE, TRAIN, STATUS, RESP };
+  -- ZERO stands for the run of all-zero words that the host sends after a
+  -- stop of its clock. One of them always falls where a header is due.
+  kind_t: enum { SEG, CTRL, IDLE, TRAIN, STATUS, RESP, ZERO };
 
   -- Fields a kind does not use stay undefined.
   word_t: record
@@ -315,6 +317,8 @@ begin
     fpga_control(w);
   case IDLE, TRAIN:
     fpga_view := w.locked;
+  case ZERO:
+    forward_down();
   else
     error "unexpected word on the forward link";
   endswitch;
@@ -596,6 +600,24 @@ rule "forward link lost"
 ==>
 begin
   forward_down();
+end;
+
+-- A stop of the host's forward clock of any length. Words already on the
+-- link arrive, and a stop that garbles them is a forward link loss too.
+-- The host pauses and, when the clock runs again, sends the zero words
+-- before any other word, so that a receiver that saw nothing of a short
+-- stop still drops its lock. Both are one step here. The host can only
+-- read while its clock is stopped, and every word it sends later follows
+-- the zero words, so its reads may as well come after the step.
+rule "host clock stop"
+  forward_room()
+==>
+var w: word_t;
+begin
+  host_pause();
+  undefine w;
+  w.kind := ZERO;
+  push(forward_link, w);
 end;
 
 rule "return link lost"

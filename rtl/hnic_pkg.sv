@@ -36,6 +36,7 @@ package hnic_pkg;
   localparam logic [71:0] MARKER_WORD = {18{4'b0111}};
   localparam int TRAIN_BLOCK   = 16;   // 12 training, 1 marker, 3 idle
   localparam int STATUS_PERIOD = 128;  // return link words per status word
+  localparam int STOP_ZEROS    = 30;   // all-zero words a host sends after its clock stops
 
   // CRC-8, x^8 + x^2 + x + 1, MSB first, zero start value
   function automatic logic [7:0] hcheck(input logic [63:0] w);
@@ -58,8 +59,9 @@ package hnic_pkg;
   localparam logic [1:0] SEG_LEN_ERR  = 2'd2;
   localparam logic [1:0] SEG_OVERFLOW = 2'd3;
 
-  localparam logic [1:0] ABORT_LINK = 2'd0;
-  localparam logic [1:0] ABORT_LEN  = 2'd1;
+  localparam logic [1:0] ABORT_LINK     = 2'd0;
+  localparam logic [1:0] ABORT_LEN      = 2'd1;
+  localparam logic [1:0] ABORT_OVERFLOW = 2'd2;
 
   typedef struct packed {
     logic         kind;        // ENTRY_DATA or ENTRY_ABORT
@@ -85,10 +87,11 @@ package hnic_pkg;
   } desc_t;
 
   // DISCARD CAUSES
-  localparam logic [1:0] DISC_CRC   = 2'd0;
-  localparam logic [1:0] DISC_LEN   = 2'd1;
-  localparam logic [1:0] DISC_LINK  = 2'd2;
-  localparam logic [1:0] DISC_QUOTA = 2'd3;
+  localparam logic [2:0] DISC_CRC      = 3'd0;
+  localparam logic [2:0] DISC_LEN      = 3'd1;
+  localparam logic [2:0] DISC_LINK     = 3'd2;
+  localparam logic [2:0] DISC_QUOTA    = 3'd3;
+  localparam logic [2:0] DISC_OVERFLOW = 3'd4;
 
   // TX FIFO CONTROL CODES, entries are {ctl, byte}
   localparam logic [7:0] TXF_END_GOOD = 8'h00;

@@ -61,7 +61,7 @@ module hornfels_top
 
   cdc_fifo #(.WIDTH(64), .DEPTH_LOG2(2)) u_ctrl_fifo (
     .wr_clk(lrx_sclk), .wr_rst(lrx_rst), .wr_peer_lost(1'b0),
-    .wr_valid(ctrl_valid), .wr_ready(ctrl_ready), .wr_data(ctrl_word),
+    .wr_valid(ctrl_valid), .wr_ready(ctrl_ready), .wr_data(ctrl_word), .wr_active(),
     .rd_clk(core_clk), .rd_rst(por), .rd_peer_lost(lrx_lost),
     .rd_valid(reg_ctrl_valid), .rd_ready(reg_ctrl_ready), .rd_data(reg_ctrl_word), .rd_active()
   );
@@ -105,7 +105,7 @@ module hornfels_top
   logic         core_ready;
   logic         disc_valid;
   logic [2:0]   disc_port;
-  logic [1:0]   disc_cause;
+  logic [2:0]   disc_cause;
   logic         sec_event, ded_event;
   waddr_t       err_addr;
 
@@ -122,11 +122,14 @@ module hornfels_top
 
   // MACS
   logic [7:0]  ev_tx_ok, ev_tx_cut, ev_tx_drop;
-  logic [7:0]  ret_valid, ret_ready;
+  logic [7:0]  ev_rx_ok, ev_rx_fcs, ev_rx_len, ev_rx_err, ev_rx_overrun;
+  logic [31:0] tx_bytes [NPORTS];
+  logic [31:0] rx_bytes [NPORTS];
+  logic [7:0]  ret_valid, ret_ready, ret_open;
   logic [77:0] ret_word [NPORTS];
 
   for (genvar n = 0; n < NPORTS; n++) begin : g_mac
-    logic        rx_valid, rx_ready, rx_end, rx_bad;
+    logic        rx_valid, rx_ready, rx_open, rx_end, rx_bad;
     logic [71:0] rx_data;
     logic [3:0]  rx_count;
 
@@ -135,7 +138,7 @@ module hornfels_top
     DCCA u_rxc_buf (.CLKI(rgmii_rxc[n]), .CE(1'b1), .CLKO(rx_clk[n]));
 
     gmac u_mac (
-      .core_clk, .core_rst,
+      .por, .core_clk, .core_rst,
       .in_valid(mac_valid[n]), .in_data(mac_data[n]), .in_count(mac_count[n]),
       .in_sof(mac_sof[n]), .in_eof(mac_eof[n]), .in_bad(mac_bad[n]), .in_len(mac_len[n]),
       .in_ready(mac_ready[n]),
@@ -143,16 +146,35 @@ module hornfels_top
       .rgmii_tx_ctl(rgmii_tx_ctl[n]),
       .rx_clk(rx_clk[n]), .rx_rst(rx_rst[n]), .rgmii_rxd(rgmii_rxd[4*n +: 4]),
       .rgmii_rx_ctl(rgmii_rx_ctl[n]),
-      .rx_valid, .rx_ready, .rx_data, .rx_count, .rx_end, .rx_bad,
-      .ev_tx_ok(ev_tx_ok[n]), .ev_tx_cut(ev_tx_cut[n]), .ev_tx_drop(ev_tx_drop[n])
+      .rx_valid, .rx_ready, .rx_open, .rx_data, .rx_count, .rx_end, .rx_bad,
+      .ev_tx_ok(ev_tx_ok[n]), .ev_tx_cut(ev_tx_cut[n]), .ev_tx_drop(ev_tx_drop[n]),
+      .ev_rx_ok(ev_rx_ok[n]), .ev_rx_fcs(ev_rx_fcs[n]), .ev_rx_len(ev_rx_len[n]),
+      .ev_rx_err(ev_rx_err[n]), .ev_rx_overrun(ev_rx_overrun[n]),
+      .tx_bytes(tx_bytes[n]), .rx_bytes(rx_bytes[n])
     );
 
     // Received words cross into ltx_clk in LUT RAM
     cdc_fifo #(.WIDTH(78), .DEPTH_LOG2(4)) u_rx_fifo (
       .wr_clk(rx_clk[n]), .wr_rst(rx_rst[n]), .wr_peer_lost(ltx_lost_rx[n]),
       .wr_valid(rx_valid), .wr_ready(rx_ready), .wr_data({rx_bad, rx_end, rx_count, rx_data}),
+      .wr_active(rx_open),
       .rd_clk(ltx_sclk), .rd_rst(ltx_rst), .rd_peer_lost(rx_lost_ltx[n]),
-      .rd_valid(ret_valid[n]), .rd_ready(ret_ready[n]), .rd_data(ret_word[n]), .rd_active()
+      .rd_valid(ret_valid[n]), .rd_ready(ret_ready[n]), .rd_data(ret_word[n]), .rd_active(ret_open[n])
+    );
+  end
+
+  // RETURN BUFFER EVENTS
+  // Declared here for the register bus; the return buffer is further down.
+  logic [7:0] ret_overrun, ret_cut, ev_ret_overrun, ev_ret_cut;
+
+  for (genvar n = 0; n < NPORTS; n++) begin : g_ret_event
+    pulse_sync u_overrun (
+      .src_clk(ltx_sclk), .src_rst(ltx_rst), .src_pulse(ret_overrun[n]),
+      .dst_clk(core_clk), .dst_rst(por), .dst_pulse(ev_ret_overrun[n])
+    );
+    pulse_sync u_cut (
+      .src_clk(ltx_sclk), .src_rst(ltx_rst), .src_pulse(ret_cut[n]),
+      .dst_clk(core_clk), .dst_rst(por), .dst_pulse(ev_ret_cut[n])
     );
   end
 
@@ -170,6 +192,8 @@ module hornfels_top
     .limit_wr, .limit_wr_port, .limit_wr_value, .limit_wr_done, .limit_wr_ok, .limit,
     .shape_enable, .shape_rate, .shape_burst,
     .ev_lrx(lrx_events), .ev_tx_ok, .ev_tx_cut, .ev_tx_drop,
+    .ev_rx_ok, .ev_rx_fcs, .ev_rx_len, .ev_rx_err, .ev_rx_overrun,
+    .ev_ret_overrun, .ev_ret_cut, .tx_bytes, .rx_bytes,
     .disc_valid, .disc_port, .disc_cause, .sec_event, .ded_event, .err_addr,
     .epoch, .core_ready, .fwd_locked(fwd_locked_core),
     .pll_a_locked, .pll_b_locked, .lrx_lost, .rx_lost,
@@ -184,7 +208,7 @@ module hornfels_top
 
   cdc_fifo #(.WIDTH(64), .DEPTH_LOG2(2)) u_resp_fifo (
     .wr_clk(core_clk), .wr_rst(por), .wr_peer_lost(ltx_lost),
-    .wr_valid(resp_valid), .wr_ready(resp_ready), .wr_data(resp_word),
+    .wr_valid(resp_valid), .wr_ready(resp_ready), .wr_data(resp_word), .wr_active(),
     .rd_clk(ltx_sclk), .rd_rst(ltx_rst), .rd_peer_lost(1'b0),
     .rd_valid(ltx_resp_valid), .rd_ready(ltx_resp_ready), .rd_data(ltx_resp_word), .rd_active()
   );
@@ -219,8 +243,9 @@ module hornfels_top
 
   return_buffer u_ret (
     .clk(ltx_sclk), .rst(ltx_rst),
-    .in_valid(ret_valid), .in_ready(ret_ready), .in_word(ret_word),
-    .seg_valid(rseg_valid), .seg_ready(rseg_ready), .seg_word(rseg_word)
+    .in_valid(ret_valid), .in_ready(ret_ready), .in_word(ret_word), .in_open(ret_open),
+    .seg_valid(rseg_valid), .seg_ready(rseg_ready), .seg_word(rseg_word),
+    .ev_overrun(ret_overrun), .ev_cut(ret_cut)
   );
 
   link_tx u_ltx (

@@ -290,7 +290,9 @@ void Bench::shadow_commit(int index) {
 
 void Bench::shadow_entry(const SegEntry &e) {
   if (e.abort) {
-    int cause = e.abort_cause == kAbortLen ? kDiscLen : kDiscLink;
+    int cause = e.abort_cause == kAbortLen        ? kDiscLen
+                : e.abort_cause == kAbortOverflow ? kDiscOverflow
+                                                  : kDiscLink;
     for (int p = 0; p < kPorts; ++p)
       if ((e.abort_mask >> p & 1) && ports_[p].open) {
         shadow_discard(p, cause);
@@ -342,7 +344,7 @@ void Bench::shadow_entry(const SegEntry &e) {
   port.count += e.count;
 
   if (e.eos && e.status != kSegOk) {
-    static const int cause[4] = {kDiscCrc, kDiscCrc, kDiscLen, kDiscQuota};
+    static const int cause[4] = {kDiscCrc, kDiscCrc, kDiscLen, kDiscOverflow};
     shadow_discard(e.port, cause[e.status & 3]);
     port.dropping = !frame_end;
     return;

@@ -8,7 +8,7 @@ using namespace hnic;
 
 namespace {
 
-enum class Cause { kCrc, kSegLen, kShort, kLong, kAbortLen, kAbortLink, kLinkLost, kOverflow };
+enum class Cause { kCrc, kSegLen, kShort, kLong, kAbortLen, kAbortLink, kLinkLost, kOverflow, kAbortOverflow };
 
 // Port 0 commits 200 bytes, then a 1,000-byte frame from byte 200 of page
 // 0 enters pages 1, 16 and 17 (and 18) and takes 16 to 18 (or 19) before it
@@ -40,12 +40,14 @@ void run(Cause cause, int expected_cause, std::vector<int> expected_pages) {
   std::vector<Segment> other_segments = cut_frame(bench.random, 4, other, FramePlan{{200, 500}, 18});
   bench.segment(other_segments[0]);
 
-  bool cut_short = cause == Cause::kAbortLen || cause == Cause::kAbortLink || cause == Cause::kLinkLost;
+  bool cut_short = cause == Cause::kAbortLen || cause == Cause::kAbortLink || cause == Cause::kLinkLost ||
+                   cause == Cause::kAbortOverflow;
   uint32_t released = m.credit(0).released;
   int generation = m.generation();
   for (size_t i = 0; i < segments.size() && (!cut_short || i < 3); ++i) bench.segment(segments[i]);
   if (cause == Cause::kAbortLen) bench.entry(abort_entry(0x09, kAbortLen));
   if (cause == Cause::kAbortLink) bench.entry(abort_entry(0x19, kAbortLink));
+  if (cause == Cause::kAbortOverflow) bench.entry(abort_entry(0x09, kAbortOverflow));
   if (cause == Cause::kLinkLost) bench.link_lost();
 
   // the discard itself, against fixed values
@@ -111,7 +113,45 @@ TEST(discard_long_frame) { run(Cause::kLong, kDiscLen, {16, 17, 18, 19}); }
 TEST(discard_abort_len) { run(Cause::kAbortLen, kDiscLen, {16, 17, 18}); }
 TEST(discard_abort_link) { run(Cause::kAbortLink, kDiscLink, {16, 17, 18}); }
 TEST(discard_link_lost) { run(Cause::kLinkLost, kDiscLink, {16, 17, 18}); }
-TEST(discard_seg_overflow) { run(Cause::kOverflow, kDiscQuota, {16, 17, 18}); }
+TEST(discard_seg_overflow) { run(Cause::kOverflow, kDiscOverflow, {16, 17, 18}); }
+TEST(discard_abort_overflow) { run(Cause::kAbortOverflow, kDiscOverflow, {16, 17, 18}); }
+
+// LOSS AND ABORT IN ONE CYCLE
+// The packer takes the clock alarm ahead of an abort entry that reaches it
+// in the same cycle, so every open frame goes as a link loss in port order.
+// A link abort reports a loss of its own and steps the generation again.
+// Ports 1, 4 and 6 have frames open and port 6 carries the abort.
+void alarm_with_abort(int cause, int steps) {
+  const uint64_t seed = 66 + uint64_t(cause);
+  check::note(check::format("seed %llu", static_cast<unsigned long long>(seed)));
+  Bench bench(seed);
+  EgressModel &m = bench.model();
+  for (int port : {1, 4, 6}) {
+    std::vector<Segment> segments =
+        cut_frame(bench.random, port, random_bytes(bench.random, 500), FramePlan{{250, 250}, 18});
+    bench.segment(segments[0]);
+  }
+  int generation = m.generation();
+  bench.link_lost();
+  bench.entry(abort_entry(0x40, cause));
+  check::expect(bench.discard_log.size() == 3, check::format("%zu discards", bench.discard_log.size()));
+  const int order[3] = {1, 4, 6};
+  for (size_t i = 0; i < bench.discard_log.size() && i < 3; ++i) {
+    const Discard &d = bench.discard_log[i];
+    check::expect(d.port == order[i] && d.cause == kDiscLink && d.length == 500,
+                  check::format("discard %zu: port %d cause %d length %d", i, d.port, d.cause, d.length));
+  }
+  check::expect(m.generation() == ((generation + steps) & 15),
+                check::format("generation stepped by %d, expected %d", (m.generation() - generation) & 15, steps));
+  for (int port : {1, 4, 6}) bench.frame(port, random_bytes(bench.random, 700));
+  bench.push_all_frees();
+  bench.drain();
+  bench.final_check();
+}
+
+TEST(alarm_with_link_abort) { alarm_with_abort(kAbortLink, 2); }
+TEST(alarm_with_len_abort) { alarm_with_abort(kAbortLen, 1); }
+TEST(alarm_with_overflow_abort) { alarm_with_abort(kAbortOverflow, 1); }
 
 // QUOTA
 // The host overruns its credit on port 2 and the page take at the limit is

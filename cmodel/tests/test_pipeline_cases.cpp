@@ -220,7 +220,8 @@ class Runner {
       });
     } else if (kind == "discard") {
       static const std::map<std::string, int> causes = {
-          {"crc", kDiscCrc}, {"len", kDiscLen}, {"link", kDiscLink}, {"quota", kDiscQuota}};
+          {"crc", kDiscCrc}, {"len", kDiscLen}, {"link", kDiscLink}, {"quota", kDiscQuota},
+          {"overflow", kDiscOverflow}};
       auto cause = causes.find(w[3]);
       if (cause == causes.end()) {
         fail(line, "unknown cause");

@@ -48,6 +48,42 @@ most three reads for a 60-byte frame, 35.7 M reads/s for eight ports of
 including the tail flush. The link can deliver at most 15 M such frames/s
 (eight words each), so at most 60 M writes/s, against 75 M cycles.
 
+Return buffer rate
+~~~~~~~~~~~~~~~~~~
+
+The return buffer writes one word and reads one word in every ``ltx_clk``
+cycle, 120 M words/s each way (see *Return path*).
+
+* Writes. A frame of ``L`` data bytes arrives as ``ceil(L/9)`` words in
+  ``max(L + 4, 64) + 20`` byte times of 8 ns. Over ``L`` from 60 to 9,212
+  the most words per second come at ``L`` = 9,208 (9 x 1,023 + 1), 1,024
+  words in 73.86 us. That is 13.86 M words/s a port and 110.9 M/s for eight
+  ports, 92.4 % of the write cycles.
+* Reads. The link also carries one header per segment, ``ceil(L/252)``.
+  The worst is ``L`` = 9,073 (36 x 252 + 1), 1,009 payload words and 37
+  headers in 72.78 us, 14.37 M words/s a port and 115.0 M/s for eight.
+  STATUS words add 0.94 M/s, so the return link carries 115.9 M of its
+  120 M words/s (96.6 %). The frame data alone is 110.8 M words/s, so
+  headers and unused bytes take 3.5 % of the link and STATUS words 0.8 %,
+  under the 7 % of the link budget.
+* 60-byte frames need 7 words and one header each, 83.3 M writes/s and
+  95.2 M reads/s for eight ports.
+* Inside the buffer, stage E of the reader spends one cycle more than a
+  segment's word count on it, and at least three. The worst is ``L`` =
+  253 (a full segment and one byte), 32 cycles per frame in 2.22 us, 115.5 M
+  of its 120 M cycles per second. The finish queue takes one cycle per
+  close plus one per two bytes of CRC correction, at most 59.5 M cycles
+  per second (frames of one or two bytes).
+
+The unit testbench ran eight ports at line rate with 9,073-byte and
+9,208-byte frames, then 60, 253 and 64-byte frames. Segments filled 95.8 %
+of the return link words during the 9,073-byte frames, no receive FIFO
+held more than 2 words, and no region held more than 52 of its 128 words.
+The top-level full-length runs will record the same figures at the pins
+(write and read rates, link share, high-water marks of
+``return_buffer.high_water``) once the MAC receivers deliver frames. They
+have not been run.
+
 Latency
 ~~~~~~~
 
@@ -108,5 +144,5 @@ Resources
      - 2
      - 4
 
-The return buffer's 4 EBRs come with the receive path, which is not built
-yet.
+The return buffer adds 4 EBRs (DP16KD, 1,024 x 18 each), 142 in all. The
+figures above are from the last full placement, made before it was built.

@@ -80,9 +80,10 @@ pushes the descriptor (start page, start byte, length). The next frame's
 first bytes rewrite the same word, and the committed bytes in it do not
 change.
 
-A frame that fails (CRC, length, link loss, quota) is discarded. The write
-pointer goes back to the frame start, the tail word saved at the frame start
-is restored, and the declared length is released as credit. The page that
+A frame that fails (CRC, length, link loss, quota, segment FIFO overflow) is
+discarded. The write pointer goes back to the frame start, the tail word
+saved at the frame start is restored, and the declared length is released
+as credit. The page that
 ``link[start page]`` names stays with the port as its prefetched page, and
 every page the port took after it is returned, in chain order. A discard is
 counted per port and cause.

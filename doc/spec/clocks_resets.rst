@@ -74,7 +74,9 @@ has been seen.
 
 A forward link clock loss is therefore seen within 3.5 us and the link
 receiver is reset until the clock is back. This fits the 1 ms retrain
-budget of the link.
+budget of the link. A shorter stop raises no alarm. The link receiver then
+sees it through the zero words that the host sends after every stop of its
+clock, which fail the header check (see *Link*, *Training*).
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -174,10 +176,25 @@ acknowledge lets it be used.
      - ``pulse_sync``
      - ``g_mac[n].u_mac``
      - 8.00 ns
+   * - MAC receive events
+     - ``rx_clk[n]``, ``core_clk`` (``por``)
+     - ``pulse_sync``
+     - ``g_mac[n].u_mac.g_rx_event[i].u_sync``
+     - 8.00 ns
+   * - MAC byte counts
+     - ``tx_clk``, ``rx_clk[n]``, ``core_clk`` (``por``)
+     - ``cdc_snapshot``, 32 bits each
+     - ``g_mac[n].u_mac.u_tx_bytes``, ``u_rx_bytes``
+     - 8.00 ns
    * - Link receiver events
      - ``lrx_clk``, ``core_clk``
      - ``pulse_sync``
      - ``g_lrx_event[i].u_sync``
+     - 8.33 ns
+   * - Return buffer events
+     - ``ltx_clk``, ``core_clk``
+     - ``pulse_sync``
+     - ``g_ret_event[n].u_overrun``, ``g_ret_event[n].u_cut``
      - 8.33 ns
    * - Clock monitors
      - ``lrx_clk``, ``rx_clk[n]``, ``core_clk``
@@ -213,6 +230,11 @@ acknowledge lets it be used.
      - ``core_clk``, every domain
      - ``reset_sync``
      - ``u_clk``
+     - asynchronous assert, not timed
+   * - Power-on for the byte counts
+     - ``core_clk``, ``tx_clk``, ``rx_clk[n]``
+     - ``reset_sync``
+     - ``g_mac[n].u_mac.u_tx_por``, ``u_rx_por``
      - asynchronous assert, not timed
 
 No path inside one clock is declared multicycle or false.
@@ -253,8 +275,10 @@ waits for a start entry.
 **PHY RX ``n``.** Everything but that port's receive path is kept. The
 frame being received and the port's receive FIFO are discarded. The return
 path sees the FIFO close and ends the port's open return frame with the bad
-flag in its last segment header, and the frame is counted. In the first
-cycle after the reset the receiver waits for a preamble.
+flag in its last segment header, and the frame is counted. The MAC counts
+nothing for that frame and keeps its counters and byte counts. In the first
+cycle after the reset the receiver waits for a sample with RX_DV low, then
+for a preamble.
 
 **Link transmitter.** The register file, the buffer and the forward link
 are kept. The return buffer, the response FIFO and the read side of every

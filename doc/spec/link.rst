@@ -154,14 +154,45 @@ A locked receiver ignores a word equal to the training or marker word and
 treats any other failed header as lost lock. It then retrains at once. The
 forward receiver also retrains when ``core_clk`` logic sees ``lrx_clk`` stop.
 
+A stop of the forwarded clock freezes the receiver, and the clock alarm of
+the core side needs 3.41 us to see it. After a shorter stop the receiver
+carries on from the word where it stopped, and it would not see the host
+start again either, because a locked receiver ignores training words. The
+host therefore sends ``STOP_ZEROS`` (30) all-zero words before any other
+word after every stop of its forward clock, however short. A segment cut by
+the stop has at most 29 payload words left, so at least one zero word falls
+where a header is expected and fails the check. A phase jump does not
+change this, because a lane with no edges reads zero at any delay. The
+receiver drops its lock at that word, and both ends then see the retrain.
+
+What the receiver sees of a stop, without the zero words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stop
+     - Receiver
+   * - under 3.41 us, no phase jump
+     - stays locked. The words of the cut segment's remaining payload
+       positions come from the host's next words, so the segment fails its
+       payload CRC, and training words in header positions are ignored.
+   * - under 3.41 us, phase jump of part of a bit
+     - stays locked if the new sampling point is still inside the eye,
+       otherwise sees bit errors and loses lock at the next bad header
+   * - under 3.41 us, slip of whole bits
+     - loses lock at the next header position, because no rotation of a
+       training word passes the check
+   * - 3.41 us or longer
+     - reset by the clock alarm until about 4 us after the clock returns
+
 Retrain budget, from loss to lock, at most 1 ms:
 
-* delay sweep, 128 taps x 45 cycles x 8.33 ns = 48.0 us (32 words of
-  sampling and 13 cycles of moving and settling per tap)
+* delay sweep, 128 taps x 46 cycles x 8.33 ns = 49.1 us (32 words of
+  sampling and 14 cycles of moving and settling per tap)
 * centring, 2,332 cycles = 19.4 us, because the lanes share one evaluator
   and are moved one MOVE pulse per 18 cycles
 * alignment one lane at a time, deskew and check, under 21 us
-* waiting at tap 0 for training blocks, under 21.5 us
+* waiting at tap 0 for training blocks, under 22.1 us
 * the host reacting to ``locked`` = 0 in a STATUS or IDLE word, taken as
   under 10 us (assumed)
 
@@ -199,7 +230,17 @@ Loss, reset and restart:
 
 * On a loss of the forward link the FPGA discards every partial frame
   (cause DISC_LINK, declared length released), steps the generation and
-  drops every word until it has relocked on training.
+  drops every word until it has relocked on training. The generation steps
+  once for each report of a loss that reaches the packer, an ABORT_LINK
+  entry from the receiver or a rise of the core's clock alarm, so a long
+  clock stop, which both report, steps it twice. A segment FIFO overflow
+  is no loss and leaves it alone.
+* A stop of the host's forward clock, of any length, is a loss of the
+  forward link for the host. It pauses every port and forgets every
+  partial frame, as on a report of the forward receiver not locked, and
+  when the clock runs again it sends the 30 zero words of *Training*
+  before any other word. It then trains and restarts by the rules that
+  follow.
 * A core reset empties the buffer, clears ``accepted``, ``released`` and
   ``credit_limit`` to 0, 0 and the window, steps the epoch, and makes the
   forward receiver drop lock, so no word sent before the reset reaches the

@@ -24,8 +24,11 @@ buffer, or a fault.
 * Either side trains its receiver only on training words, and the lock bit
   carried by training and IDLE words tells each side about the other.
 * A fault can strike in every state, any number of times: loss of the
-  forward link, loss of the return link, a core reset, and a payload CRC
-  error on the next segment.
+  forward link, loss of the return link, a core reset, a payload CRC error
+  on the next segment, and a stop of the host's forward clock. At a stop
+  the host pauses and puts a ZERO word on the forward link ahead of any
+  other word. The words already on the link still arrive, and a stop that
+  garbles them is the forward link loss above.
 
 A word that the receiving side does not expect in its state stops the
 check. These are a segment without a first segment, a first segment on an
@@ -68,8 +71,11 @@ Size
 * 2 words in flight on the forward link and 1 on the return link
 
 That is the smallest size at which segments of two ports, a register
-request and the lock indications of both links meet in flight. The run
-covers 1,794,740 states in about 50 s (the record is in ``runs/model``).
+request and the lock indications of both links meet in flight. With the
+clock stop fault the run covers 2,652,065 states, against 1,794,740
+without it, in 164 s on a machine busy with other jobs. That is inside the
+five minutes that ``make model`` allows, but one run under a heavier load
+ran past them (the record is in ``runs/model``).
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -83,6 +89,15 @@ What it leaves out
 * Time. Time-outs are free choices, a training block is one word, and a
   request is repeated only when no copy of it is on the forward link,
   because the 20 us time-out is far longer than a word's flight.
+* The length of a stop and the payload words of a segment. The 30 zero
+  words are one ZERO word, which the FPGA takes where it expects a header.
+  In the RTL the count of 30 gives the same outcome.
+* Host reads during a stop. The stop and the ZERO word are one step, and
+  the host's reads come after it. Every word the host sends later follows
+  the ZERO word, so the FPGA sees the same words either way. A first
+  version with a separate step for the ZERO word passed at 5,410,266
+  states in 206 s and did not finish in five minutes in a second run, so
+  it was cut down to this one.
 * IDLE words that carry no news, and the epoch and generation fields.
 * Page limits, quota overruns, register reads and the register map.
 
@@ -113,6 +128,18 @@ unlocked. The model found these faults, and each is now a case in
 * **Replay.** Without the saved response a repeated write is executed
   twice, and with a saved tag that is valid after power-on the first write
   is never executed. The saved tag is invalid after power-on only.
+
+A short stop of the host's clock was added later, when the clock alarm was
+found to miss stops under 3.41 us.
+
+* **Short clock stop.** With a host that paused on a stop of its clock and
+  then trained at once, the checker stopped after 98,843 states on "first
+  segment while a frame is open". The FPGA never saw the stop and still
+  held the frame that the host had cut and forgotten. The host restarted
+  by the rules, and its next first segment for that port met the stale
+  frame. The host now sends the zero words first, so the FPGA drops its
+  lock and closes every frame. The short-stop runs of the link receiver
+  testbench cover this case.
 
 We also decided these points, which the model keeps:
 

@@ -23,7 +23,8 @@ modules under ``link_rx_core``:
   training and marker flags, and the length fold used by the framer.
 * ``link_rx_frame`` checks headers while the receiver is locked, decodes the
   word types, parses segments, checks the payload CRC, tracks frames per
-  port and writes the segment FIFO.
+  port and writes the segment FIFO through an output register in
+  ``link_rx_core``.
 
 Training
 ~~~~~~~~
@@ -43,8 +44,8 @@ adds one tap, and DIRECTION is tied to 0 (more delay).
      - LOADN low for 4 cycles, tap 0
      - after 8 cycles
    * - SWEEP_SETTLE, SAMPLE, COUNT
-     - wait 6 cycles, sample 32 words, count the good lanes
-     - after 40 cycles
+     - wait 7 cycles, sample 32 words, count the good lanes
+     - after 41 cycles
    * - SWEEP_RATE
      - start a ring turn that updates each lane's runs of good taps
      - at tap 0, repeated until half the lanes are good (at most 63
@@ -70,7 +71,9 @@ adds one tap, and DIRECTION is tied to 0 (more delay).
      - words go to the framer
      - the framer reports a bad header
 
-A failed step goes back to SWEEP_LOAD.
+A failed step goes back to SWEEP_LOAD. A failed CHECK passes through
+RESTART, one cycle that clears the timer, so that the word flags do not
+reach the timer.
 
 **Lane history.** Each lane writes its nibble into its own 16 x 4 LUT RAM
 in every cycle. During sampling the RAM is read 16 words back, and after
@@ -94,7 +97,9 @@ lane, so every lane passes the evaluator once and the ring is back in
 place after 18 cycles. The rating turn of a tap runs while the next tap is
 moved and sampled, so the sweep is no longer than with one evaluator per
 lane. A one-hot slot register turns with the ring and names the lane at the
-head.
+head. The ring is cleared while a sweep loads tap 0. The increment of a
+run and its compare with the longest run are registered as the entry moves
+up to the head, so the evaluator starts from flops.
 
 **Centre.** The centre tap is ``end - length / 2`` of the longest run. With
 the 25 ps taps of DELAYF, 128 taps span 3.2 ns, one and a half bits at
@@ -107,19 +112,26 @@ centre.
 **Waiting for training.** A loss of lock is noticed by the receiver before
 the host stops sending traffic. The sweep therefore holds tap 0 and
 resamples it until at least 9 lanes see a good tap, which needs periodic
-training blocks, or until 63 retries (21.5 us) have passed.
+training blocks, or until 63 retries (22.1 us) have passed.
+
+**Lane controls.** LOADN, MOVE and ALIGNWD reach the lane cells through one
+more register after the sequencer, so that the sequencer need not be
+placed next to the pins. Every settling wait counts that cycle, which makes
+each tap one cycle longer than the sequence alone needs.
 
 **Alignment.** IDDRX2F delays its word by one more bit on each ALIGNWD
 pulse. The lanes are aligned one at a time, in ring order, and the nibble
 of the lane in the slot is selected in two registered steps. The lane is
 pulsed when four nibbles in a row agree on a rotation of ``0001`` other than
-``0001`` itself, and then waits 9 cycles, 7 for the IDDRX2F output to settle
-and 2 for the select pipeline. It is aligned when it reads ``0001`` four
-times in a row, and the next lane follows after 3 cycles. At most three
-pulses are needed per lane.
+``0001`` itself, and then waits 10 cycles, 1 for the lane control register,
+7 for the IDDRX2F output to settle and 2 for the select pipeline. It is
+aligned when it reads ``0001`` four times in a row, and the next lane
+follows after 3 cycles. At most three pulses are needed per lane.
 
 **Deskew.** The first marker nibble (``0111``) on any lane opens a window of
-four words. Every lane that has shown its marker counts the words until the
+four words. The marker flags are registered, so the window runs one cycle
+behind the nibbles. That moves every lane alike and leaves the delays as
+they were. Every lane that has shown its marker counts the words until the
 last lane shows its own, and that count becomes its delay, so the latest
 lane is delayed by 0 words. The count runs in the delay register itself,
 which is harmless because no deskewed word is used before the window
@@ -131,6 +143,11 @@ those are copies of the words 16 places back because the host sends whole
 training blocks. The deskewed word is registered, and the header check, the
 comparisons with the training and marker words and the length fold are
 registered once more, so the framer sees a word and its flags from flops.
+Each parity of the header check is summed in four parts of 16 bits from the
+history RAM output and registered beside the deskewed word. The read
+address of the RAM is itself a register, which follows ``look_back`` one
+cycle late. That changes only the first word of a sampling window and the
+word after it, and neither is compared.
 
 **Lock.** The receiver is locked after the marker word and three IDLE words
 with a good header check. ``locked`` goes to the framer and to the unit
@@ -152,9 +169,9 @@ Retrain time
    * - Step
      - Cycles
      - Time at 120 MHz
-   * - Sweep, 128 taps of 45 cycles
-     - 5,760
-     - 48.0 us
+   * - Sweep, 128 taps of 46 cycles
+     - 5,888
+     - 49.1 us
    * - Centre, two turns, LOADN and 127 turns of 18 cycles
      - 2,332
      - 19.4 us
@@ -162,21 +179,23 @@ Retrain time
      - up to 2,304 (148 to 737 measured)
      - up to 19.2 us
    * - Deskew and check
-     - up to 196 (30 measured)
+     - up to 196 (29 to 42 measured)
      - up to 1.6 us
-   * - Wait for training blocks at tap 0
-     - up to 2,583
-     - up to 21.5 us
+   * - Wait for training blocks at tap 0, 63 tries of 42 cycles
+     - up to 2,646
+     - up to 22.1 us
 
-Each tap spends 13 cycles moving and settling besides its 32 sampled
-words. The worst case without the host is 13,175 cycles (109.8 us). With
-the assumed 10 us host reaction the total is about 120 us, an eighth of the
+Each tap spends 14 cycles moving and settling besides its 32 sampled
+words. The worst case without the host is 13,366 cycles (111.4 us). With
+the assumed 10 us host reaction the total is about 121 us, an eighth of the
 1 ms requirement.
 
 In the unit testbench, with a host reaction of 2 us, the receiver locked
-72.4 us after the start of training from reset, 71.0 us after a failed
-header and 74.9 us after a clock loss with reset (``make test-linkrx``,
-seed 1). The testbench prints the cycles spent in each step.
+73.4 us after the start of training from reset, 72.2 us after a failed
+header, 72.4 to 75.9 us after the clock returned from a short stop and
+74.9 us after a clock loss with reset (``make test-linkrx``, seed 1). After
+a short stop it dropped the lock 242 ns after the clock returned. The
+testbench prints the cycles spent in each step.
 
 Framing
 ~~~~~~~
@@ -194,12 +213,20 @@ The framer is a pipeline of five registered stages behind the word stage.
 * Stage D adds the share of the previous CRC value.
 * Stage E registers the CRC compare and the length checks of a header, and
   stores the bytes left of a header's port.
-* Stage F tracks each port's frame and writes the segment FIFO.
+* Stage F tracks each port's frame and offers each entry to the output
+  register, which writes the segment FIFO.
 
-Stage F sees a word four cycles after the word stage, so an entry leaves
-four cycles after the word that completes it. No entry waits for another,
-and the pipeline needs no buffer. From the lane pins to the segment FIFO
-the latency is about 11 ``lrx_clk`` cycles.
+Stage F sees a word four cycles after the word stage, so an entry is
+offered four cycles after the word that completes it and reaches the FIFO
+one cycle later. No entry waits for another, and the pipeline needs no
+buffer. From the lane pins to the segment FIFO the latency is about 12
+``lrx_clk`` cycles.
+
+The output register keeps the full flag of the segment FIFO away from the
+output decision of stage F, which would otherwise feed the FIFO's write
+side in the same cycle. It takes an entry while it is empty or while the
+FIFO takes the entry it holds, so to stage F it is one more FIFO entry.
+It adds one ``lrx_clk`` cycle (8.3 ns) to the latency.
 
 The CRC register holds a segment's result only in the cycle its ``eos``
 entry is in stage E, because the header behind it reloads the register in
@@ -272,10 +299,26 @@ segment of ``n`` bytes gives ``ceil(n/18)`` DATA entries:
   the others.
 
 An ENTRY_ABORT entry carries ``abort_mask`` and ``abort_cause``. Its other
-control fields are zero, and its ``data`` field has no meaning. It discards the open frame of each port in the mask, and
-a port without an open frame ignores it. Aborts are written only between
-segments. The first entry after ``rst`` is an abort of every port with cause
-ABORT_LINK.
+control fields are zero, and its ``data`` field has no meaning. It discards
+the open frame of each port in the mask, and a port without an open frame
+ignores it. Aborts are written only between segments. The first entry after
+``rst`` is an abort of every port with cause ABORT_LINK.
+
+.. list-table:: Abort causes
+   :header-rows: 1
+
+   * - ``abort_cause``
+     - Written for
+     - Packer discard cause
+   * - 0, ABORT_LINK
+     - loss of lock or ``rst``, every port
+     - DISC_LINK, and the generation steps
+   * - 1, ABORT_LEN
+     - a first segment on an open frame, its own port
+     - DISC_LEN
+   * - 2, ABORT_OVERFLOW
+     - an entry or abort lost to a full segment FIFO
+     - DISC_OVERFLOW
 
 Frame rules
 ~~~~~~~~~~~
@@ -326,19 +369,28 @@ frame.
 Segment FIFO full
 ~~~~~~~~~~~~~~~~~
 
-``seg_ready`` low means the segment FIFO is full. An entry offered in that
-cycle is dropped and ``ev_overflow`` pulses.
+The output register cannot take an entry when it holds one and
+``seg_ready`` is low, which means the segment FIFO is full. An entry offered
+in that cycle is dropped and ``ev_overflow`` pulses.
 
 * A middle entry dropped marks its segment. The segment's later entries
   are not offered and its ``eos`` entry carries SEG_OVERFLOW.
-* A dropped ``sos`` or ``eos`` entry, or a dropped abort, leaves the port
-  owed an abort, and the rest of the segment is not offered. The abort is
-  offered in the next slot with no entry outside a segment, with cause
-  ABORT_LINK, and it is merged into any other abort on the way. An entry of
-  a port that is owed an abort gives its slot to the abort, and its
-  segment is lost.
+* A dropped ``sos`` or ``eos`` entry, or a dropped ABORT_LEN or
+  ABORT_OVERFLOW abort, leaves the port owed an abort of cause
+  ABORT_OVERFLOW, and the rest of the segment is not offered. A dropped
+  ABORT_LINK abort leaves every port owed an abort of cause ABORT_LINK.
+* The owed abort is offered in the next slot with no entry outside a
+  segment, with all owed ports in its mask. An entry of a port that is owed
+  an abort gives its slot to the abort, and its segment is lost.
+* An ABORT_LEN abort names its own port only and clears that port's owed
+  abort when it is written, because it discards the same open frame. While
+  an ABORT_LINK abort is owed, it is offered in the slot of an ABORT_LEN
+  abort, since it covers every port.
 * An owed abort that waits is offered again every cycle and is not counted
   again.
+
+The packer counts an overflow as DISC_OVERFLOW and does not step the
+generation, because the link stayed up.
 
 This must not happen in service. Every entry needs at least two link words
 (a header and a payload word, or two payload words), so the link fills at
@@ -368,7 +420,8 @@ Counter pulses
      - ``eos`` entry written with SEG_LEN_ERR, abort with cause ABORT_LEN,
        and segment dropped for want of an open frame
    * - ``ev_overflow``
-     - entry or new abort dropped because ``seg_ready`` was low
+     - entry or new abort dropped because the output register was full,
+       one cycle after the drop
 
 Unit testbench
 ~~~~~~~~~~~~~~
@@ -401,10 +454,22 @@ runs are, in order:
   following IDLE words;
 * a bad header with frames open on two ports, which must drop the lock,
   abort every port and retrain;
+* clock stops of 20 ns, 200 ns with every lane moved by half a bit, 2 us,
+  and 2 us with new skews of up to 7 bits, each in the middle of a segment
+  with frames open on two ports. After the stop the host forgets its
+  frames and sends the 30 zero words of *Link*. The receiver must drop the
+  lock, write one ABORT_LINK abort and lock again within 1 ms of the
+  restart, and traffic then runs as before;
 * ``seg_ready`` low at random for 3,000 cycles under traffic, after which
-  no committed frame may differ from a frame sent good;
+  no committed frame may differ from a frame sent good, at least one abort
+  must have cause ABORT_OVERFLOW and none ABORT_LINK;
 * a clock stop with reset, new skews of up to 11 bits, and traffic.
 
 Every word the receiver passes on after lock is also compared with the word
 sent, and the two register copies of stage F are compared with their
-sources in every cycle. The run prints 67 checks.
+sources in every cycle. The run prints 112 checks.
+
+With ``+stop_zeros=0`` the host leaves the zero words out and trains at once
+after a stop, as it did before the rule. The two stops without a phase jump
+then leave the receiver locked, the other two lose it only through bit
+errors, and the run fails 18 of its 112 checks.

@@ -35,33 +35,40 @@ TX FIFO
 ~~~~~~~
 
 The FIFO is one PDPW16KD with a 512 x 36 write port in ``core_clk`` and a
-2048 x 9 read port in ``tx_clk``, without output register. Entry ``k`` of the
-word written at row ``W`` is read at entry address ``4W + k`` and holds write
-bits ``[9k+8:9k]``. We take this order from the Yosys ECP5 block RAM mapping
-and the nextpnr lowering of PDPW16KD to DP16KD. It has not been checked
-against the Lattice memory usage guide or on hardware.
+2048 x 9 read port in ``tx_clk``, read through its output register. Entry
+``k`` of the word written at row ``W`` is read at entry address ``4W + k``
+and holds write bits ``[9k+8:9k]``. We take this order from the Yosys ECP5
+block RAM mapping and the nextpnr lowering of PDPW16KD to DP16KD. It has not
+been checked against the Lattice memory usage guide or on hardware.
 
 * The write pointer counts 36-bit words and the read pointer counts entries.
   Both cross as gray codes through two flops. The write side counts a word as
   free once all four of its entries have been read.
 * The write side registers its room flag, so at most 511 of the 512 words are
   used. A frame of 2,000 bytes needs 502 words including its start write.
-* The read side reads ahead into a skid buffer of four entries and drops pads
-  on the way. The two entries after a start are length bytes and are never
-  taken for a pad, start or end, because a length such as 2,047 (``0x7FF``)
-  or 688 (``0x2B0``) holds those codes.
-* The skid buffer hands its head on through a register into a line queue of
-  three entries in flops, and takes one credit for each. The line logic pops
-  the line queue, and each pop returns its credit through a register. An
-  entry popped is replaced three cycles later, so three entries keep one
-  entry per ``tx_clk`` cycle flowing.
+* The read side reads ahead into a skid buffer of five entries. An entry
+  leaves the EBR output register two cycles after its read, and a register
+  stage after that drops pads and holds the decoded kind (start, good end,
+  bad end). The skid buffer counts the three reads on their way, so five
+  entries keep one entry per ``tx_clk`` cycle flowing.
+* The two entries after a start are length bytes and are never taken for a
+  pad, start or end, because a length such as 2,047 (``0x7FF``) or 688
+  (``0x2B0``) holds those codes.
+* A start gate pops the skid buffer and applies the rules of *Start rules*.
+  It hands each frame on through a send register into a line queue of six
+  entries in flops, against credits that come back through two registers.
+  The round trip is four cycles, so the queue runs two entries ahead of the
+  line while data flows at one entry per cycle.
+* The line logic pops only the line queue, and its output byte passes a
+  second register on the way to the ODDRs.
 
-The line queue is there for placement. Each MAC sits at its pins on the top
-or bottom edge, and its EBR may be placed in the middle rows. With the
-queue, a path from the line logic to the skid buffer or the EBR, or back,
-passes a register on the way. The peek request and address are registered
-on their way to the EBR, and the peek result returns as a registered flag
-(good end or not).
+The split is made for placement. Each MAC has its pins on the top or bottom
+edge, and its EBR may be placed in the middle rows. The gate, the skid
+buffer, the peek and the level compare stay by the EBR, and the line state
+takes no input from that side except through flops. A path that crosses
+the die therefore runs flop to flop (credit return, line byte to output
+register) or has one LUT at its far end (send register into the line
+queue, FIFO open flag into the line abort).
 
 A reset of either side clears both pointers in a handshake. The pointers have
 no reset of their own. The write side closes, clears its pointer once the read
@@ -72,7 +79,7 @@ write side accepts nothing and ``in_ready`` stays low.
 Start rules
 ~~~~~~~~~~~
 
-The line logic reads a start entry and the length, then waits until enough of
+The start gate reads a start entry and the length, then waits until enough of
 the frame is in the FIFO:
 
 .. list-table::
@@ -89,26 +96,48 @@ the frame is in the FIFO:
      - dropped whole if the end entry is already in the FIFO at that point,
        otherwise cut off at the end
 
-The line logic registers the number of entries of the frame in the FIFO and
-then registers its compare with the start level, so it decides on a level
-two cycles old. A level that lags never starts a frame early. Whenever the
-end entry is in the FIFO at the start decision, the line logic reads it out
-of order first (a peek). A dropped frame is skipped at one entry
-per ``tx_clk`` cycle, so a dropped 2,000-byte frame keeps the line idle for
-16 us. A frame on the line is never held back by the one behind it.
+The gate registers the number of entries of the frame in the FIFO and then
+registers its compare with the start level, so it decides on a level two
+cycles old. A level that lags never starts a frame early. Whenever the end
+entry is in the FIFO at the start decision, the gate reads it out of order
+first (a peek). A frame that may start is passed to the line queue as a
+start token followed by its data and end entries, with the last data byte
+flagged from the length. A dropped frame leaves a drop marker in the queue,
+which the line counts as ``ev_tx_drop``, and the rest of the frame is
+skipped at one entry per ``tx_clk`` cycle. A dropped 2,000-byte frame
+therefore holds back the frame behind it by 16 us. A frame on the line is
+never held back by the one behind it.
 
 Latency
 ~~~~~~~
 
-The registers between the EBR and the line logic cost five ``tx_clk``
-cycles (40 ns) ahead of the preamble of a frame of up to 2,000 bytes: two
-for the line queue, one for the level compare and two for the peek. This
-counts against the 2 us latency bound of a 64-byte frame.
+On an idle port, the first preamble byte of a frame of up to 2,000 bytes
+reaches the DDR registers 12 ``tx_clk`` cycles (96 ns) after the read side
+sees the write pointer step that brings in its end entry. This counts
+against the 2 us latency bound of a 64-byte frame.
 
-The same cycles are spent in the IFG when the next frame is already in the
-FIFO. Its start, length, level compare and peek take 11 of the 12 IFG
-cycles, so back-to-back frames still leave with an IFG of exactly 12 bytes,
-with one cycle to spare.
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``tx_clk`` cycles
+   * - level subtract and registered start compare
+     - 2
+   * - peek request, EBR read through the output register, registered result
+     - 4
+   * - send register, line queue
+     - 2
+   * - ``S_HOLD``, ``S_PRE``
+     - 2
+   * - line byte register, output register
+     - 2
+
+When the next frame is already in the FIFO, the gate clears it while the
+line still sends the frame ahead. The line takes its start token at least
+three cycles before the IFG ends, so back-to-back frames leave with an IFG
+of exactly 12 bytes. The tightest case is a frame whose last word
+leaves three pads (60 or 64 bytes, for example), because the pads take
+read cycles between its end entry and the next start.
 
 Line format
 ~~~~~~~~~~~
@@ -116,8 +145,7 @@ Line format
 A frame is sent as 7 bytes of ``0x55``, the SFD ``0xD5``, the data, the FCS
 (IEEE 802.3 CRC-32 of the data, least significant byte first) and at least 12
 idle bytes of IFG. Back-to-back 60-byte frames therefore leave every 84 byte
-times, 1.488 Mframe/s at 125 MHz. The header of the next frame is read during
-the IFG, so the IFG is exactly 12 bytes when the FIFO holds the next frame.
+times, 1.488 Mframe/s at 125 MHz.
 
 Cut-off
 ~~~~~~~
@@ -181,7 +209,7 @@ RGMII transmit pins
 ~~~~~~~~~~~~~~~~~~~
 
 Every pin is driven by an ODDRX1F on ``tx_clk``. The line logic registers one
-byte per cycle.
+byte per cycle, and a second register without logic feeds the ODDRs.
 
 .. list-table::
    :header-rows: 1
@@ -235,15 +263,6 @@ the PHY and ECP5 data sheet values before sign-off.
 The margins are small because the tap spread is taken wide. With the nominal
 2.0 ns delay both margins are 0.5 ns or more.
 
-Receive side
-~~~~~~~~~~~~
-
-The receive path is not built yet. ``rgmii_rxd`` and ``rgmii_rx_ctl`` are
-captured by IDDRX1F on ``rx_clk`` so that placement and the pin plan see them.
-``rx_valid``, ``rx_end`` and ``rx_bad`` are held low and ``rx_data`` and
-``rx_count`` at zero, so the return path never receives a word. ``rx_ready``
-is ignored.
-
 Port scheduler
 ~~~~~~~~~~~~~~
 
@@ -259,3 +278,280 @@ positive level and charged when its word leaves the reader, so a port can go
 up to two words (64 bytes) beyond its burst. The deficit is carried, and the
 long-term rate is exact. Only frame bytes are counted (no preamble, FCS or
 IFG). A rate of 427 is about 1 Gb/s of frame data at 75 MHz.
+
+No other tolerance for the rate is specified, so we derive one from these
+rules for verification. A port always has a frame waiting and has spent
+its burst. Between the first preambles of two of its frames at the PHY, the
+frame bytes sent differ from ``SHAPE_RATE * 75e6 / 256`` bytes per second
+times the elapsed time by at most 96 bytes plus 1 us at that rate:
+
+* Three words (96 bytes) cover the two words a grant can overdraw and the
+  last word of a frame, which can be granted up to one word away from the
+  level that would send it exactly.
+* The microsecond covers the round robin wait, the reader pipeline, the
+  gearbox and the TX FIFO crossing. They delay the start of a frame of up
+  to 2,000 bytes by an amount that varies by well under 1 us.
+
+MAC receive
+-----------
+
+Each ``gmac`` receives the frames of its PHY in that PHY's own ``rx_clk``,
+checks and strips the FCS, and writes the data nine bytes a word into the
+port's receive FIFO (``u_rx_fifo``, a ``cdc_fifo`` of 78 bits and 16
+entries) on the way to the return buffer. The logic sits in ``gmac_rx``.
+``gmac`` adds the IDDRX1F cells, the counter crossings and the byte counts.
+
+Line decode
+~~~~~~~~~~~
+
+Every RXD and RX_CTL pin is captured by an IDDRX1F on ``rx_clk``. The
+rising-edge sample (Q0) and the falling-edge sample after it (Q1) come out
+together. We take:
+
+* the byte as ``{Q1, Q0}`` of ``rgmii_rxd[3:0]``, low nibble first on the
+  line;
+* RX_DV as Q0 of RX_CTL;
+* RX_ER as Q0 xor Q1 of RX_CTL.
+
+The IDDRX1F cells and the first register of ``gmac_rx`` have no reset, so
+the receiver always works on real line samples, three ``rx_clk`` cycles
+after the pins.
+
+Framing
+~~~~~~~
+
+After ``rx_rst`` the receiver waits for a sample with RX_DV low, so a frame
+already on the line when the reset ends is never picked up in the middle.
+It then hunts for a frame:
+
+* A frame starts at the SFD ``0xD5`` after one or more ``0x55`` bytes, with
+  RX_DV high throughout. Any other byte before the SFD makes the receiver
+  wait for RX_DV low again, so a ``0x55 0xD5`` pair inside frame data never
+  starts a frame. Preambles of 1 to 7 bytes are taken.
+* The frame bytes are the bytes after the SFD up to the last one with
+  RX_DV high. Their number, FCS included, is the wire length.
+* RX_ER is counted against the frame if it is seen in any cycle from the
+  SFD on. RX_ER with RX_DV low (false carrier, carrier extension) is
+  ignored.
+* The CRC register starts at all ones and takes every frame byte, least
+  significant bit first. A good frame leaves ``0xDEBB20E3`` in it.
+
+Bytes pass through a delay of four bytes. A byte becomes data once four more
+frame bytes have followed it, so the last four, the FCS, are never written.
+A frame of fewer than 5 wire bytes therefore has no data byte and writes
+nothing.
+
+Output words
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``rx_valid``, ``rx_ready``
+     - a word is offered, and the FIFO takes it in a cycle with both high
+   * - ``rx_open``
+     - the FIFO's write side is open; words held while it is low are dropped
+   * - ``rx_data[71:0]``
+     - byte ``i`` of the word at ``[8i+7:8i]``, zero above ``rx_count``
+   * - ``rx_count[3:0]``
+     - data bytes in the word, 9 in every word but the end word, 1 to 9 there
+   * - ``rx_end``
+     - the word holds the last data byte of the frame
+   * - ``rx_bad``
+     - with ``rx_end`` only, the frame is bad (any event but ``ev_rx_ok``)
+
+Data bytes collect in a pack register of nine byte lanes. A full pack is
+written when the next data byte arrives, because only then is it known not
+to be the end word. The end word is written once the frame has ended or has
+been cut. Both go through an output register that holds the word until
+``rx_ready``. An end word that finds the output register busy waits in the
+pack, so a frame that has fully arrived is never lost to back-pressure.
+``rx_valid`` rises for the end word four ``rx_clk`` cycles after the first
+sample of RX_DV low at the pins if the output register is free.
+
+Status and cut-off
+~~~~~~~~~~~~~~~~~~
+
+Every frame that had an SFD ends in exactly one counter event, the first
+that applies in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Frame
+     - Words written
+   * - ``ev_rx_overrun``
+     - a data byte found no room, see below
+     - the words up to the cut, the last one with ``rx_bad``, or none
+   * - ``ev_rx_len``
+     - fewer than 64 wire bytes, or more than 9,216
+     - all data bytes of a short frame, the first 9,212 of a long one, the
+       end word with ``rx_bad``, none below 5 wire bytes
+   * - ``ev_rx_err``
+     - RX_ER seen from the SFD on
+     - all data bytes, the end word with ``rx_bad``
+   * - ``ev_rx_fcs``
+     - CRC residue wrong
+     - all data bytes, the end word with ``rx_bad``
+   * - ``ev_rx_ok``
+     - none of the above, 64 to 9,216 wire bytes (60 to 9,212 data bytes)
+     - all data bytes, the end word without ``rx_bad``
+
+Two rules cut a frame before RX_DV falls. The rest of a cut frame is dropped
+and the receiver waits for RX_DV low.
+
+* Oversize. The 9,217th frame byte cuts the frame at once. The pack holds
+  data bytes 9,208 to 9,212 at that point and is written as the bad end
+  word, so no frame on the return path is longer than 9,212 data bytes.
+* Overrun. The output register gives one word of slack. A data byte that
+  arrives while the pack is full, or still holds the end word of the
+  previous frame, and the output register still waits for ``rx_ready``,
+  has nowhere to go. A full pack is then marked as the bad end word of its
+  frame and written as soon as the output register is free. If the pack
+  holds the previous frame's end word, that word keeps its own status and
+  the new frame is dropped whole, with nothing written.
+
+A cut frame therefore never appears on the return path as a clean short
+frame. Overrun cannot happen while the FIFO takes every word at most four
+``rx_clk`` cycles after it is offered. The tightest case is an end word
+behind a full word, followed by a gap and a preamble of one byte time each,
+where the next frame's first data byte comes seven cycles after the end.
+The unit testbench holds ``rx_ready`` low for up to 4 cycles at a time and
+sees no overrun.
+
+Counter events and byte counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five receive events are one-cycle pulses in ``rx_clk``, each carried to
+``core_clk`` by its own ``pulse_sync`` (destination reset ``por``). Their
+flops see power-on only, so an event raised just before ``rx_rst`` still
+arrives. The counters are in the register bus, port register block
+*Receive* of the interface document.
+
+``gmac`` also keeps two 32-bit byte counts that wrap and are cleared only by
+``por``, which ``reset_sync`` releases into each clock:
+
+* ``rx_bytes``, in ``rx_clk``, adds the data bytes (wire length less 4) of
+  every frame that ends in ``ev_rx_ok``.
+* ``tx_bytes``, in ``tx_clk``, adds the length of every frame that ends in
+  ``ev_tx_ok``, FCS excluded. The length is taken from the TX_EN run on the
+  line less 12 bytes of preamble, SFD and FCS, so the count does not depend
+  on the pipeline of the line logic.
+
+Each is carried to ``core_clk`` as one 32-bit value by a ``cdc_snapshot``,
+so a read returns a count that was true at most about 10 ``core_clk``
+cycles earlier.
+
+A ``pulse_sync`` merges two pulses less than about four ``core_clk`` cycles
+(53 ns) apart. Receive events are at least one frame apart, and only
+fragments of a few bytes with gaps of one or two byte times can come that
+close. In the unit testbench 100 fragments at one per 3 to 7 byte times
+were all counted, but this is not guaranteed.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What the receiver does
+   * - ``rx_rst`` alone
+     - The frame in flight and a word waiting in the pack or the output
+       register are lost without an event. ``rx_valid`` is low during the
+       reset and in the first cycle after it. Afterwards the receiver waits
+       for RX_DV low, then hunts for a preamble. Counters and byte counts
+       are kept.
+   * - ``ltx_rst`` or ``ltx_lost``
+     - The FIFO write side closes (``rx_open`` low, ``rx_ready`` low). The
+       receiver drops the words it holds and the rest of the frame in
+       flight without an event, then waits for RX_DV low and hunts for a
+       preamble. Frames that start while the FIFO is closed are cut by an
+       overrun or dropped whole and counted. The return buffer cuts the
+       frame whose start it already holds and counts it in RET_CUT.
+   * - ``por``
+     - Resets the byte counts and the event crossings too.
+
+The FIFO empties when it opens again, so a word held across the closure
+would arrive as the tail of a frame whose start was discarded, possibly
+with a good end word. ``rx_open`` is the FIFO's write-side open flag
+(``wr_active``) for that reason, and the receiver treats its fall like
+``rx_rst`` for the data path while keeping the counters.
+
+RGMII receive pins
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Rising edge of RXC (Q0)
+     - Falling edge of RXC (Q1)
+   * - ``rgmii_rxd[3:0]``
+     - byte bits 3:0
+     - byte bits 7:4
+   * - ``rgmii_rx_ctl``
+     - RX_DV
+     - RX_DV xor RX_ER
+   * - ``rgmii_rxc``
+     - ``rx_clk`` through a DCCA onto the global network
+     -
+
+Receive timing budget
+~~~~~~~~~~~~~~~~~~~~~
+
+The PHY must be strapped without its receive clock delay, so RXC and the
+data change together at the PHY. The FPGA delays RXC. Its clock path from
+the pin through the DCCA and the global network to the IDDRX1F is longer
+than the data path, and that difference puts the sampling point inside the
+nibble. No DELAYG is placed on the receive pins.
+
+The budget below is the data eye of one nibble at the IDDRX1F. Every figure
+is assumed, because nextpnr does not time the global clock routes and no
+data sheet value has been entered yet. All must be replaced by ECP5 and PHY
+data sheet values before sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Ports 0 to 5
+     - Ports 6 and 7
+   * - Half period of RXC at 125 MHz, less duty cycle error of 0.2 ns
+       (assumed)
+     - 3.8 ns
+     - 3.8 ns
+   * - Skew of RXD and RX_CTL against RXC at the PHY (assumed, RGMII figure)
+     - +-0.5 ns
+     - +-0.5 ns
+   * - Board trace mismatch (assumed)
+     - +-0.1 ns
+     - +-0.1 ns
+   * - Clock path less data path, pin to IDDRX1F, over the dedicated clock
+       input (assumed)
+     - 1.5 to 2.5 ns
+     - 1.5 to 2.5 ns
+   * - Fabric routing from a general pin to the DCCA (assumed)
+     - 0
+     - 1.0 to 3.0 ns
+   * - IDDRX1F setup and hold (assumed)
+     - 0.2 ns each
+     - 0.2 ns each
+   * - Setup margin, smallest clock delay - 0.5 - 0.1 - 0.2
+     - 0.7 ns
+     - 1.7 ns
+   * - Hold margin, 3.8 - 0.5 - 0.1 - largest clock delay - 0.2
+     - 0.5 ns
+     - -2.5 ns
+
+Ports 0 to 5 close with these figures. Ports 6 and 7 do not, because their
+RXC reaches the global network through fabric routing (section *Receive
+clocks* of the pin plan) and the sampling point moves past the end of the
+nibble. A DELAYG on their RXD and RX_CTL inputs, set to the routed clock
+delay, would restore the margins of the other ports, but only if that delay
+is known to about +-0.6 ns, and the 2.0 ns spread assumed here is wider than
+that. This budget is open. Neither the routed delay nor the DELAYG has been
+built or checked.

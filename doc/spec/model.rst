@@ -92,13 +92,15 @@ The frame checks run in this order:
    * - ``SEG_LEN_ERR``, short or long frame, ``ABORT_LEN``, segment
        without a frame
      - ``DISC_LEN``
-   * - ``SEG_OVERFLOW``, refused page take
+   * - refused page take
      - ``DISC_QUOTA``
    * - ``ABORT_LINK``, link clock lost
      - ``DISC_LINK``
+   * - ``SEG_OVERFLOW``, ``ABORT_OVERFLOW``
+     - ``DISC_OVERFLOW``
 
-A segment FIFO overflow is counted with quota overruns because both mean
-that the FPGA had no room for a credited frame.
+A segment FIFO overflow has a cause of its own. It is neither a quota
+overrun, since the port had room, nor a link loss, since the link stayed up.
 
 A commit writes the partial tail word, if the fill is not zero, with zero in
 the bytes beyond the fill, then pushes the descriptor. A discard writes
@@ -123,11 +125,19 @@ earlier frame without a count.
 
 An ABORT entry discards the open frame of every port in its mask and ends
 the dropping of any port in it. A port in the mask with neither is left
-alone. Every ``ABORT_LINK`` entry steps
-the link generation once, even with an empty mask, because the host waits
-for a new generation after each loss. The link clock alarm discards every
-open frame, in port order, ends all dropping and also steps the generation. A loss reported
-both ways steps it twice, which the host accepts.
+alone. Every ``ABORT_LINK`` entry steps the link generation once, even with
+an empty mask, because the host waits for a new generation after each loss.
+``ABORT_LEN`` and ``ABORT_OVERFLOW`` entries do not step it. The link clock
+alarm discards every open frame, in port order, ends all dropping and also
+steps the generation. A loss reported both ways steps it twice, which the
+host accepts.
+
+The alarm can rise in the cycle in which the packer holds an abort entry.
+The RTL then takes the alarm first, so the testbench calls the alarm before
+the entry. Every open frame goes as ``DISC_LINK`` in port order and the
+entry finds none left. An ``ABORT_LINK`` entry still steps the generation,
+one cycle after the alarm's step. It was written before the clock stopped,
+because the segment FIFO closes on the alarm, so it is a report of its own.
 
 Credits and page limits
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -223,8 +233,8 @@ Inputs that the model cannot place are recorded as violations and do not
 stop it:
 
 * an entry with a byte count outside 1 to 18, which is dropped
-* an abort cause other than ``ABORT_LINK`` or ``ABORT_LEN``, taken as a link
-  loss
+* an abort cause other than ``ABORT_LINK``, ``ABORT_LEN`` or
+  ``ABORT_OVERFLOW``, taken as a link loss
 * a commit to a ring that already holds 1,024 descriptors
 * a grant to a port with no work
 * a reader that leaves a page whose link was never written
@@ -314,3 +324,28 @@ Verilator testbench links with the include path of ``svdpi.h``
 program with a few directed and random cases and drives one frame through
 the DPI functions from SystemVerilog with ``seg_entry_t`` and ``desc_t``
 from ``hnic_pkg``.
+
+Packer testbench
+~~~~~~~~~~~~~~~~
+
+``tb/packer_qm/tb_packer_qm.sv`` runs ``seg_packer`` and ``queue_manager``
+under Verilator against this model (``make test-bufqm``). Every buffer
+write, link write, commit, discard and free push of the RTL is compared
+with the model as it happens, and the credit counters, limits, held pages
+and generation at the end of each case. Besides random traffic and the
+pipeline cases it has these directed cases:
+
+* ``alarm_with_link_abort``, ``alarm_with_len_abort`` and
+  ``alarm_with_overflow_abort`` raise the link clock alarm in the cycle in
+  which the packer holds an abort entry for port 6, with frames open on
+  ports 1, 4 and 6. The testbench counts the cycles in which the alarm edge
+  meets an abort in hand and requires exactly one per case. The three
+  frames must go as DISC_LINK in port order, and the generation must step
+  twice for ABORT_LINK and once for the other causes.
+* ``overflow_causes`` ends one frame with SEG_OVERFLOW and cuts another
+  with an ABORT_OVERFLOW entry. Both must go as DISC_OVERFLOW, and the
+  generation must not step.
+
+With the earlier generation and cause rules put back in a copy of the
+packer, ``alarm_with_link_abort`` and ``overflow_causes`` failed, and the
+two cases between them failed on the generation count they inherited.

@@ -90,13 +90,21 @@ Every test uses a fixed seed, printed under its name.
    * - ``discard_crc``, ``discard_seg_len``, ``discard_short_frame``,
        ``discard_long_frame``, ``discard_abort_len``,
        ``discard_abort_link``, ``discard_link_lost``,
-       ``discard_seg_overflow``
+       ``discard_seg_overflow``, ``discard_abort_overflow``
      - a 1,000-byte frame from byte 200 that fails after taking three or
        four pages (a bad status on the third of four segments, the rest
        sent and dropped), the returned pages taken by port 1, then port 0
        frames through its kept prefetched page
      - cause, length, rewound pointer, prefetched page kept, pages returned
-       in chain order, generation, ``link[1]`` rewritten
+       in chain order, generation, ``link[1]`` rewritten. Both overflow
+       tests give ``DISC_OVERFLOW`` and no generation step.
+   * - ``alarm_with_link_abort``, ``alarm_with_len_abort``,
+       ``alarm_with_overflow_abort``
+     - frames open on ports 1, 4 and 6, then the link clock alarm and an
+       abort of port 6 of each cause, in the order the packer takes them in
+       one cycle
+     - three ``DISC_LINK`` discards in port order, the generation stepped
+       twice for ``ABORT_LINK`` and once otherwise
    * - ``discard_quota``
      - three jumbo frames and one more without reads, an empty
        ``ABORT_LINK``
@@ -236,15 +244,6 @@ Choices made where the rules leave room
   nothing and records 0 as its length. The model may record it as a
   violation.
 
-Misses
-~~~~~~
-
-``stray_segment`` fails. The model ignores a segment for a port with no
-open frame and counts nothing, as *Reference model* states, while *Link*
-requires the FPGA to drop it and count it as DISC_LEN. One of the two
-sections must change, and if ``link_rx`` is to count it instead, the model
-and this test must say so.
-
 Not checked
 ~~~~~~~~~~~
 
@@ -257,8 +256,9 @@ Not checked
   limit is above the new value, where the wordings of *Buffer* and
   *Reference model* differ. The random limit runs may reach it, and there
   the shadow follows *Reference model*.
-* A commit to a full ring, an abort cause other than ``ABORT_LINK`` and
-  ``ABORT_LEN``, and entries with a count outside 1 to 18.
+* A commit to a full ring, an abort cause other than ``ABORT_LINK``,
+  ``ABORT_LEN`` and ``ABORT_OVERFLOW``, and entries with a count outside 1
+  to 18.
 * The DPI-C functions, which ``make test-cmodel`` exercises.
 * The credit epoch, the register bus, the SEC and DED counters, the TX
   FIFOs and the MACs, which the model leaves out.

@@ -139,6 +139,15 @@ stopped.
      - out
      - discard counter event
 
+An entry taken at a clock edge is merged in the next cycle. The state of its
+port is read from the LUT RAM stores in the cycle of the take, addressed by
+``in_entry.port``, so the segment FIFO must give that field from its output
+registers. ``in_ready`` is a register and never depends on ``in_valid``. It
+is high in the run phase while no discard scan is pending and the entry in
+hand is not a first segment for a port whose frame is still open, because
+that frame is discarded first. ``commit_desc`` and ``commit_port`` are valid
+only with ``commit_valid``.
+
 ``queue_manager``
 ~~~~~~~~~~~~~~~~~
 
@@ -298,6 +307,9 @@ output ``eligible``. With shaping off a port is limited only by its MAC.
    * - Port
      - Dir
      - Meaning
+   * - ``por``
+     - in
+     - power-on, asserted asynchronously, resets the byte counts
    * - ``core_clk``, ``core_rst``
      - in
      - core side
@@ -317,9 +329,19 @@ output ``eligible``. With shaping off a port is limited only by its MAC.
        ``rx_end``, ``rx_bad``
      - out, in, out
      - received bytes for the return path, ``rx_clk`` domain
+   * - ``rx_open``
+     - in
+     - write side of the receive FIFO open (its ``wr_active``)
    * - ``ev_tx_ok``, ``ev_tx_cut``, ``ev_tx_drop``
      - out
      - ``core_clk`` pulses: frame sent, frame cut off, bad frame dropped
+   * - ``ev_rx_ok``, ``ev_rx_fcs``, ``ev_rx_len``, ``ev_rx_err``,
+       ``ev_rx_overrun``
+     - out
+     - ``core_clk`` pulses, one per received frame (*MAC receive*)
+   * - ``tx_bytes[31:0]``, ``rx_bytes[31:0]``
+     - out
+     - ``core_clk`` copies of the byte counts of good frames
 
 ``link_tx``
 ~~~~~~~~~~~
@@ -338,6 +360,17 @@ segment's ``ceil(n/9)`` payload words in the following cycles, so the return
 buffer must offer a segment only when it holds all of it and keep
 ``seg_valid`` high up to its last payload word. The word logic is in
 ``link_tx_core``.
+
+``return_buffer``
+~~~~~~~~~~~~~~~~~
+
+In ``ltx_clk`` with ``ltx_rst``: ``in_valid[7:0]``, ``in_ready[7:0]``,
+``in_word[8]`` and ``in_open[7:0]`` from the eight receive FIFOs (their
+``rd_valid``, ``rd_ready``, ``rd_data`` and ``rd_active``), ``seg_valid``,
+``seg_ready`` and ``seg_word[71:0]`` to ``link_tx``, and the pulses
+``ev_overrun[7:0]`` and ``ev_cut[7:0]``, which cross into ``core_clk``
+through ``pulse_sync`` in the top level. The section *Return path* gives
+the rules.
 
 ``link_rx``
 ~~~~~~~~~~~
@@ -393,12 +426,20 @@ register map is in the interface document.
    * - ``ev_lrx[3:0]``
      - in
      - link receiver pulses ``{overflow, len, crc, hcheck}``
-   * - ``ev_tx_ok[7:0]``, ``ev_tx_cut[7:0]``, ``ev_tx_drop[7:0]``
+   * - ``ev_tx_ok[7:0]``, ``ev_tx_cut[7:0]``, ``ev_tx_drop[7:0]``,
+       ``ev_rx_ok[7:0]``, ``ev_rx_fcs[7:0]``, ``ev_rx_len[7:0]``,
+       ``ev_rx_err[7:0]``, ``ev_rx_overrun[7:0]``
      - in
      - MAC pulses
-   * - ``disc_valid``, ``disc_port[2:0]``, ``disc_cause[1:0]``
+   * - ``ev_ret_overrun[7:0]``, ``ev_ret_cut[7:0]``
      - in
-     - one discard
+     - return path pulses
+   * - ``disc_valid``, ``disc_port[2:0]``, ``disc_cause[2:0]``
+     - in
+     - one discard, causes 0 to 4
+   * - ``tx_bytes[8]``, ``rx_bytes[8]``
+     - in
+     - byte counts from the MACs, ``[31:0]`` each, read as they are
    * - ``sec_event``, ``ded_event``, ``err_addr``
      - in
      - buffer errors, ``err_addr`` (``waddr_t``) valid with ``ded_event``
@@ -417,12 +458,30 @@ The queue manager must answer every ``limit_wr`` while ``core_rst`` is low.
 If ``core_rst`` asserts before the answer, ``reg_bus`` stops waiting and
 answers the request as refused.
 
-The 62 counters are kept in LUT RAM and brought up to date one at a time.
-Every counter input has its own 7-bit LFSR event count, so each input may
-pulse in every cycle, all of them at once, and no event is lost. A scan
-visits every counter at least once in 68 cycles, and a counter access takes
-a visit in its decode cycle, which gives the read outcome of the interface
-document. The store is cleared by the first scan after ``por``, so
-``ctrl_ready`` stays low for 64 cycles after ``por`` is released. The event
-rates and the margin are derived in the out-of-context record of
-``reg_bus``.
+The 126 counters (six global and fifteen a port) are kept in a LUT RAM of
+128 slots and brought up to date one at a time. Slot ``{port, kind}`` holds
+a port counter and slot ``{n, 15}`` global counter ``n``. Every counter
+input has its own 8-bit LFSR event count (x^8 + x^6 + x^5 + x^4 + 1,
+period 255), and a slot adds the events since its last visit, at most 254.
+A scan visits the slots in turn, and a counter access takes a visit in its
+decode cycle, which gives the read outcome of the interface document. The
+store is cleared by the first scan after ``por``, so ``ctrl_ready`` stays
+low for 128 cycles after ``por`` is released.
+
+An input is safe while fewer than 255 events fall between the visit that
+wrote a slot and the visit that reads it:
+
+* The scan comes round every 128 cycles. A host slot holds it for one
+  cycle, and host slots are at least 20 cycles apart, so at most 7 fall in
+  one round (eight would need 140 cycles from the first to the last, and
+  such a round lasts 136) and visits are at most 135 cycles apart.
+* A visit up to three cycles after another visit of the same slot reads the
+  entry from before that visit, so the window is at most 138 cycles.
+* SEC and DED (one buffer read per cycle) and the link counters (through
+  ``pulse_sync``) can pulse in every cycle, 138 events in a window. MAC
+  and return path events are at least one frame apart.
+
+138 is inside 254. The 7-bit count of the 64-slot store took at most 126
+events, which one event per cycle exceeds in a 128-cycle round, so the count
+grew to 8 bits. The unit testbench checks every visit against 254 cycles and
+measured a widest window of 137 with every input pulsing at once.

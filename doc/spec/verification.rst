@@ -25,17 +25,27 @@ Structure
    * - ``tb/top/link_serializer.sv``, ``link_deserializer.sv``
      - 18 lanes and a forwarded clock in each direction
    * - ``tb/top/host_link.sv``
-     - training, segments, credits, register requests, STATUS and RESP
+     - training, segments, credits, register requests, STATUS and RESP, and
+       the return segments rebuilt into frames
    * - ``tb/top/phy_model.sv``
-     - RGMII transmit checker and idle receive driver of one port
+     - RGMII transmit checker and receive frame generator of one port
    * - ``tb/top/tb_pkg.sv``
      - frames, the CRC-32 and the scoreboard
    * - ``tb/top/tb_regs.svh``
      - register addresses, the only place they are written
    * - ``tb/top/tb_probes.svh``
-     - comparison with the model, planted RAM errors
+     - comparison with the model, planted RAM errors, reset probes and the
+       events of directed cases
    * - ``tb/top/tb_tests.svh``
      - the named tests and the replay of ``tests/cases``
+   * - ``tb/top/tb_tests_rx.svh``
+     - the return scoreboard, the receive path tests and the runs with
+       both directions at line rate
+   * - ``tb/top/tb_tests_ctl.svh``
+     - shaper, MDIO and counter tests, reset probe checks, and the replay
+       of directed cases
+   * - ``tb/top/mdio_phy.sv``
+     - a Clause 22 PHY at ``mdc`` and ``mdio`` with its own registers
    * - ``tb/top/ram_inject.cpp``
      - ``hnic_ram_read_mask`` for the DP16KD model
    * - ``tb/top/tb_xcheck.sv``
@@ -86,7 +96,8 @@ generation rules of *Credits, epoch and register tags*:
 * A new epoch or generation abandons the partial frame of that port after
   the segment on the wire and loads ``sent = accepted``.
 * A segment on the wire is always finished, so training starts only between
-  segments.
+  segments. After a stop of its clock the host sends the 30 zero words of
+  *Training* before anything else.
 * The host keeps one register request outstanding and repeats it after
   20 us or after a retrain. Tags start at 1 after power-on and step by one.
 
@@ -119,6 +130,10 @@ Each frame the host starts is queued for its PHY with one of four fates.
      - frames in flight at a core or TX reset, frames completed within 2 us
        before a loss
 
+The 2 us are counted back from the first loss. A second loss before every
+port has restarted, as when the forward receiver drops lock again during
+its retrain, keeps the time of the first.
+
 A frame that arrives skips every frame ahead of it in its port's queue.
 Skipping an OK frame is an error. A clean frame must have the expected
 length and bytes. A cut-off frame must end with four bytes under TX_ER
@@ -139,8 +154,83 @@ with an undelayed clock. It checks:
 * no TX_ER outside a frame,
 * the FCS, TX_ER and frame content rules above.
 
-The receive side drives idle (``rx_ctl`` and ``rxd`` low) on its own
-drifting RXC, because the receive path is not built.
+Received frames
+~~~~~~~~~~~~~~~
+
+Each PHY sends the frames that a test queues for it on its own drifting
+RXC. RXD and RX_CTL change a quarter period after each RXC edge, as from a
+PHY with its receive clock delay on, so every edge is in the middle of its
+eye. A frame is 7 bytes of ``0x55``, the SFD, the bytes queued (FCS
+included) and at least 12 idle bytes. One byte may be sent under RX_ER, and
+RXC may be stopped at a given byte for a given time, after which the frame
+ends. Frames carry their identity in the first bytes, as on the forward
+link, with numbers from ``0x01000000`` up.
+
+The host checks every return segment: the header check, the CRC-32 of the
+payload, exactly 252 bytes and zero length and bad fields in every segment
+but the last of a frame, 1 to 252 bytes in the last, the first flag against
+the open frame of the port, and the frame length in the last header. It
+rebuilds the frames of each port and hands them to the return scoreboard.
+A relock of its return receiver forgets the partial frames, and their later
+segments are skipped up to the next first segment. A first segment for a
+port whose frame was open across training also ends that frame without an
+error, because a reset of the link transmitter empties the return buffer
+behind its training. A STATUS word may come up to 29 words after its slot
+only when the slot fell inside a segment, and the next slot stays where it
+was.
+
+The host sends an IDLE word as soon as the lock it reports changes,
+because IDLE words are rare while the forward link is full. A test can
+hold the return link off by reporting the return receiver unlocked while
+it stays locked. The FPGA then sends training, which the host skips.
+
+Every frame a PHY sends is expected with one of four fates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fate
+     - Frames
+     - Must
+   * - clean
+     - 64 to 9,216 bytes on the wire with a good FCS and no RX_ER
+     - come back clean, intact and in order on its own port
+   * - bad
+     - runts of 5 to 63 bytes, oversize frames, RX_ER, a bad FCS, and
+       frames cut by a receive reset or an RXC stop
+     - come back flagged bad, holding the first bytes sent, and with every
+       data byte unless oversize or cut
+   * - none
+     - fewer than 5 bytes after the SFD
+     - never come back
+   * - maybe
+     - frames around a return link hold-off, a link loss or a reset
+     - be missing or come back bad, or come back intact
+
+A frame that comes back skips every frame ahead of it on its port, and
+skipping a clean or bad frame is an error. A returned frame too short to
+hold its identity is matched to the first frame that may come back. Every
+frame with an SFD steps one receive counter, by the precedence overrun,
+length, RX_ER, FCS, else RX_OK. The tests read the eight receive counters
+of every port before and after and compare the steps exactly. A frame cut
+by a receive reset or an RXC stop may step any one of the five frame
+counters, or none.
+
+MDIO
+~~~~
+
+The MDIO PHY model answers at address 9. It drives read data 300 ns after
+each rising edge of MDC, the latest the interface document allows, and
+checks:
+
+* MDC high and low for 213.3 ns within 1 ns during a frame, and low
+  between frames,
+* 32 preamble ones, the start bits and a known operation,
+* every change of MDIO from the FPGA with MDC low and within a quarter
+  period of its falling edge,
+* the FPGA's MDIO pad released from the first turnaround bit to the end of
+  a read, taken from the pad's output enable because a two-state simulator
+  shows a released line at the level of its pull-up.
 
 Model comparison
 ~~~~~~~~~~~~~~~~
@@ -200,6 +290,50 @@ Two more probes check that no port takes a transfer while the logic behind
 it is in reset. The packer must take no entry while ``core_rst`` is high,
 and the write side of the segment FIFO must take none from the fourth
 ``lrx_clk`` cycle of ``core_rst`` on.
+
+First cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before a soft reset is written, the test arms a probe on each handshake
+into or out of that domain. In the first cycle of the probe's clock after
+the reset ends, a transfer is attempted there. Either the side outside the
+reset still holds it, or the probe forces valid for that one cycle and then
+hands the signal back to its driver. The probe records ready in that cycle
+and counts the cycles until ready rises. The specification refuses each of
+these transfers until the handshake of the crossing has reopened it, so
+ready must be low in the first cycle and must rise within the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Handshake and clock
+     - Attempt
+     - Ready low for
+   * - core
+     - packer entry, ``core_clk``
+     - forced
+     - 896 to 1,792 cycles, the free page fill
+   * - core, link receiver
+     - segment and control FIFO writes, ``lrx_clk``
+     - forced
+     - 1 to 200 cycles
+   * - link transmitter
+     - response FIFO write, ``core_clk``
+     - the response to the SOFT_RESET write, held by ``reg_bus``
+     - 1 to 200 cycles
+   * - link transmitter
+     - receive FIFO write of every port, ``rx_clk[n]``
+     - forced
+     - 1 to 200 cycles
+   * - TX
+     - reader words to the MACs, ``core_clk``
+     - a port with a frame waiting (``has_work``)
+     - 1 to 200 cycles
+   * - PHY RX ``n``
+     - receive FIFO write of port ``n``, ``rx_clk[n]``
+     - forced
+     - 1 to 200 cycles
 
 At the end of a test every queue of predictions must be empty, and
 ``accepted`` and ``credit_limit`` of the last STATUS word of each port must
@@ -331,10 +465,11 @@ the limits were not changed, that the idle window is 28,160 bytes. Every
        across it
      - epoch stepped on every port, frames after it intact, scratch kept
    * - ``domain_resets``
-     - the same for the link receiver, the link transmitter, TX and PHY RX 0
-       and 1 (all eight full)
+     - the same for the link receiver, the link transmitter, TX and the
+       receive path of every PHY, with received frames around the resets of
+       the return side and of each PHY
      - generation stepped by the link receiver reset only, epoch unchanged,
-       register reads answered, later traffic intact
+       register reads answered, later traffic intact, the reset probes
    * - ``ecc_single``
      - a single error planted in a middle word of four 1,000-byte frames
      - frames intact, SEC count up by 4
@@ -343,6 +478,56 @@ the limits were not changed, that the idle window is 28,160 bytes. Every
        5,000-byte frame
      - the first dropped, the second cut off, DED flag and address set,
        DED count up by 2
+   * - ``shaper``
+     - port 5 shaped to rate 214 with a burst of 2,048 bytes and fed
+       1,000-byte frames, the other seven kept at line rate with 64-byte
+       frames after about 6 KB each was queued
+     - rate of port 5 between first preambles over about 160 us (1 ms
+       full) within the tolerance of *Port scheduler*, which is 1.6 % here,
+       and line use of the others at least 99.5 %
+   * - ``mdio``
+     - three writes and four reads of the registers of the PHY model, a
+       command while busy, a read of an address with no PHY
+     - data both ways, the refusal with MDIO_CMD unchanged, 0xFFFF from the
+       pull-up, 64 MDC edges a frame, and the checks of *MDIO*
+   * - ``counters``
+     - a known pattern: ``p + 1`` good frames on port ``p``, payload CRC and
+       length errors, one single and two double errors, a frame over the
+       credit of a held port, and a bad header check with one frame open
+     - every transmit, discard, buffer and link counter stepped by exactly
+       its events in the pattern, the others by 0
+   * - ``counters_rx``
+     - ``p + 1`` good frames each way on port ``p``, and received frames
+       that are too short, have a bad FCS or carry RX_ER
+     - TX_BYTES and every receive counter stepped by exactly its events,
+       the overrun and cut counters by 0
+   * - ``rx_all_ports``
+     - on every port in random order: 12 back-to-back 64-byte frames,
+       random lengths, 256, 260, 516, 1,028 and 1,518 bytes (one with a bad
+       FCS), 252 x 1 to 8 data bytes, 9,216, 9,217 and 9,300 to 9,800 bytes
+       on two ports each, bad FCS, RX_ER, both, runts of 5 to 63 bytes and
+       of 0 to 4 bytes (ten rounds full). Then a receive reset and a 6 us
+       RXC stop in mid-frame on two ports while the others receive.
+     - the fate of every frame, the receive counters exactly, RET_CUT by
+       one on the two ports, later frames intact, high-water marks printed
+   * - ``rx_overrun``
+     - port 0 takes 40, then 80 back-to-back 64-byte frames while the host
+       holds the return link off for 2 us, then 30 us. The other ports take
+       64 to 254 bytes at one eighth of the line.
+     - no overrun at 2 us. At 30 us, port 0 overruns on at least
+       ``stall / 672 ns - 21`` frames, RET_OVERRUN equals its frames lost
+       or returned bad, and the other ports lose nothing.
+   * - ``duplex_64``, ``duplex_mixed``
+     - ``rate_64`` or ``rate_mixed`` with every PHY also sending 64-byte or
+       mixed frames back to back, then the host's return receiver dropped
+       in mid-segment and the host clock stopped for 20 us in mid-segment
+     - line use at least 99.5 % to and from every PHY over 60 us (1 ms
+       full), under 1,548 received bytes of a port not yet returned, no
+       frame lost, both latency distributions and the high-water marks
+       printed. RET_OVERRUN stays at 0 over the return lock drop and equals
+       the frames lost or cut over the forward loss. DISC_LINK of a port
+       steps by no more than its frames open at the stop or sent in the
+       2 us before it. Later traffic intact, receive counters exact.
    * - ``case``
      - one file of ``tests/cases`` (``+case=FILE``)
      - as the file says, plus the common checks
@@ -390,6 +575,56 @@ fails the test.
        1 link receiver) and wait 20 us. Frames in flight at a core or TX
        reset may be lost.
 
+A file whose first command is ``case NAME`` holds directed cases, each up
+to its ``end``. The pipeline and reader cases have the format of *Buffer
+pipeline model* (*Directed cases*), and the reader cases add ``ded`` and
+``expect bad``. At the top level:
+
+* Traffic lines become segments on the forward link, back to back in the
+  order given. The host charges its credit as usual and waits for it,
+  except on a port whose case expects a quota discard.
+* Every port of the case is held by shaping (rate and burst 0) until
+  ``drain`` or ``grant P continuous``, so the reader reads where the case
+  says.
+* A case with page numbers in its expect lines, or with a ``limit`` line,
+  starts from a core reset, which restores the reset allocation of pages.
+  Any other case first moves each of its ports to byte 0 of a page with a
+  filler frame.
+* Frames under 60 bytes cannot cross the link, so they are lengthened by
+  256 bytes. Every start and end byte stays where it was in its page, and
+  the expected lengths follow. Page numbers after such a frame move, so a
+  case with one compares no page numbers.
+* ``idle N`` waits N ``core_clk`` cycles after the last word on the wire.
+* ``ded`` plants a double error in the second word of the frame, found
+  from its descriptor at commit. Such a frame must be dropped if it has up
+  to 2,000 bytes and cut off otherwise.
+* The probes log descriptors, link writes, frees, discards, frames out and
+  grants that read nothing. The expect lines are matched against them at
+  the end of the case, in order for each kind and, for the reader's
+  events, for each port.
+* Short runs take the first, middle and last value of a sweep.
+
+Link cases are prose. ``tb/top/tb_tests_ctl.svh`` holds a task for each
+that runs its steps at the pins and checks its expect lines. The text of
+every case is hashed, and a case whose text differs from the one its task
+was written from fails, so an edited case must be translated again. In the
+tasks:
+
+* Lanes of either link are cut by holding them at 0.
+* A core reset that cannot use a register request, because one is
+  outstanding, drives the soft-reset pulse for one ``core_clk`` cycle.
+* The host pauses on a word that reports the forward receiver unlocked. It
+  restarts a port on its first STATUS word after the response to a request
+  sent after the pause, loading ``sent = accepted``, as *Credits, epoch and
+  register tags* states.
+* In ``return_loss_only`` and ``register_response_lost`` the host keeps
+  sending while its return receiver is unlocked and reports that only in
+  its IDLE words. Otherwise it trains, as described under *Host model*.
+* The write-one-to-pulse bit is the receive reset of PHY 7, and its pulses
+  are counted in ``reg_bus``.
+* ``register_first_after_power_on`` pulls the board reset, so the FPGA
+  starts from power-on.
+
 Running
 ~~~~~~~
 
@@ -399,7 +634,7 @@ Running
    * - Target
      - Runs
    * - ``make test-tb``
-     - the self-tests below, about three minutes on two cores
+     - the self-tests below, about six minutes on two cores
    * - ``make tb-top-short``
      - every named test and case short, and the Icarus check
    * - ``make tb-top-full``
@@ -432,7 +667,11 @@ Self-tests
 ``make test-tb`` runs the host and PHY models against a behavioural FPGA
 (``tb/top/loop``). It decodes the forward link, keeps credits, answers
 registers, refuses bad limits and sends committed frames through
-behavioural MACs. Every loopback-capable test above runs on it, and each
+behavioural MACs. It also receives the PHYs' frames and returns them by the
+rules of *Return path*, with 128 words and eight segments per port, on a
+return link with its own clock error and lane skews. It trains the return
+link while its forward receiver is unlocked or the host reports its return
+receiver unlocked. Every loopback-capable test above runs on it, and each
 check of the scoreboard and the host is shown to fail once on a planted
 fault, selected with ``+fault=``:
 
@@ -463,6 +702,67 @@ fault, selected with ``+fault=``:
    * - ``credit``, the host over its credit
      - ``limit_240``
      - the behavioural FPGA and the credit count
+   * - ``rx_corrupt``, a flipped byte in a returned frame
+     - ``rx_all_ports``
+     - byte compare
+   * - ``rx_clean_bad``, bad frames returned without the bad flag
+     - ``rx_all_ports``
+     - fate check
+   * - ``rx_drop``, a good frame not returned
+     - ``rx_all_ports``
+     - order check
+   * - ``rx_seg_crc``, a wrong payload CRC in the header
+     - ``rx_all_ports``
+     - segment CRC check
+   * - ``rx_seg_size``, a segment of 243 bytes before the last
+     - ``rx_all_ports``
+     - segment size check
+   * - ``rx_precedence``, FCS taken ahead of RX_ER in the counters
+     - ``rx_all_ports``
+     - receive counters
+   * - ``deskew``, the host aligns every return lane on lane 0
+     - ``rx_all_ports``
+     - lock within 2 ms
+   * - ``status_slot``, STATUS slots moved by a late STATUS word
+     - ``rx_all_ports``
+     - STATUS slot check
+   * - ``rx_share``, shares and slots eight times larger
+     - ``rx_overrun``
+     - least overrun by the numbers
+   * - ``rx_uncounted``, overruns not counted
+     - ``rx_overrun``
+     - RET_OVERRUN against the frames lost
+
+The top-level tests of the control side and the case replay each have a
+planted fault of their own, which must make them fail. ``tb-top-short``
+runs those of ``core_reset`` and the case files, which end early, and
+``tb-top-full`` runs them all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Test
+     - Caught by
+   * - ``shaper_rate``, the shaper of port 5 runs 12.5 % fast
+     - ``shaper``
+     - rate tolerance
+   * - ``mdio_late``, the PHY drives read data 420 ns after the rising edge
+     - ``mdio``
+     - read data compare
+   * - ``counter_event``, one extra CRC discard event of port 3 at the
+       register bus
+     - ``counters``
+     - DISC_CRC of port 3
+   * - ``reset_ready``, ready of the segment, control and receive FIFO
+       writes forced high in the first cycle after a reset
+     - ``core_reset``
+     - reset probes
+   * - ``case_length``, the last segment of every injected frame one byte
+       short
+     - ``case``, each of the three files of directed cases
+     - expect lines and scoreboard, the replay stops at the first case
+       that fails
 
 The RAM hook has its own C++ test, run once as is and once with a planted
 fault. The four-state check runs on a stand-in top level
@@ -472,14 +772,23 @@ for half of the time, which must fail.
 Not checked
 ~~~~~~~~~~~
 
-* The return path. The PHYs send idle, and a return segment is an error.
-* MDIO and the PHY receive pins beyond idle.
+* A receive FIFO overrun. RX_OVERRUN is only checked to stay at 0.
+* Preambles shorter than 7 bytes, false carrier and in-band status on the
+  PHY receive pins.
+* The return rate of a short duplex run is printed, not checked, because
+  60 us holds too few mixed frames. The backlog bound stands in for it.
+* A loss of the return link is made by the host dropping its own lock. No
+  fault on the FPGA's return lanes is modelled.
 * The host receiver samples in the middle of each bit and does not sweep a
   delay, so the return link's eye is not measured.
-* The access in the first cycle after a reset is approached by keeping the
-  link full across the reset. The probe records the cycles from the core
-  reset release to the first packer entry, but no test forces a transfer
-  into that exact cycle.
-* A loss of a PHY's RXC, PLL lock loss and the board reset in mid-traffic.
-* Coverage, the synthesized netlist and the shaper's rate.
+* A forced transfer in the first cycle after a reset lasts that cycle
+  only. The data of a transfer accepted in the cycle a crossing reopens is
+  checked only where traffic happens to meet it.
+* The link cases take the order of events at the pins as it comes. In
+  ``restart_after_stale_lock`` the host may or may not read a STATUS word
+  of the first relock after its response, and ``register_repeat_in_flight``
+  sends its repeat four words behind the first request rather than 1 us,
+  so that it is certain to arrive before the response.
+* PLL lock loss and the board reset in mid-traffic.
+* Coverage and the synthesized netlist.
 * The check bits written to the buffer, except through the errors planted.

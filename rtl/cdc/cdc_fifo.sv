@@ -11,6 +11,7 @@ module cdc_fifo #(
   input  logic             wr_valid,
   output logic             wr_ready,
   input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_active,     // write side open, both sides out of reset
 
   input  logic             rd_clk,
   input  logic             rd_rst,
@@ -76,6 +77,7 @@ module cdc_fifo #(
   // and can only be late to clear.
   assign wr_peer_closed = !ack_w[1] || down_w[1] || wr_peer_lost;
   assign wr_ready     = wr_state == W_OPEN && !wr_full;
+  assign wr_active    = wr_state == W_OPEN;
   assign wr_push      = wr_valid && wr_ready;
   assign wr_gray_next = to_gray(wr_binary + 1'b1);
   assign wr_full_at   = {~rd_gray_w2[PW-1:PW-2], rd_gray_w2[PW-3:0]};

@@ -43,7 +43,7 @@ module egress_core
   // COUNTER EVENTS
   output logic         disc_valid,
   output logic [2:0]   disc_port,
-  output logic [1:0]   disc_cause,
+  output logic [2:0]   disc_cause,
   output logic         sec_event,
   output logic         ded_event,
   output waddr_t       err_addr
@@ -80,7 +80,7 @@ module egress_core
 
   cdc_fifo #(.WIDTH(SLOT_W), .DEPTH_LOG2(9), .BLOCK_RAM(1'b1)) u_seg_fifo (
     .wr_clk(lrx_clk), .wr_rst(lrx_rst), .wr_peer_lost(1'b0),
-    .wr_valid(seg_valid), .wr_ready(seg_ready), .wr_data(to_slot(seg_entry)),
+    .wr_valid(seg_valid), .wr_ready(seg_ready), .wr_data(to_slot(seg_entry)), .wr_active(),
     .rd_clk(clk), .rd_rst(rst), .rd_peer_lost(link_lost),
     .rd_valid(in_valid), .rd_ready(in_ready), .rd_data(in_slot), .rd_active()
   );

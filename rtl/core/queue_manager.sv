@@ -285,96 +285,136 @@ module queue_manager
   // Limits are register state and survive a core reset, so they take their
   // default from the configuration and are never reset here.
   logic [7:0] limit_value [NPORTS];
+  logic [7:0] limit_base [NPORTS];      // limit - 2, pages of the credit window
   logic [7:0] window_limit [NPORTS];
+  logic [7:0] window_base [NPORTS];
   logic       limits_loaded;
 
   initial
-    for (int p = 0; p < NPORTS; p++) limit_value[p] = 8'(LIMIT_DEFAULT);
+    for (int p = 0; p < NPORTS; p++) begin
+      limit_value[p] = 8'(LIMIT_DEFAULT);
+      limit_base[p]  = 8'(LIMIT_DEFAULT - 2);
+    end
 
   assign limit = limit_value;
 
-  // The write is checked over two cycles against a running total of the limits.
+  // Each port keeps the pages that the other ports' limits leave it, so a
+  // write is checked with one compare in the cycle it arrives and applied in
+  // the next. The limits never sum to more than NPAGES, so a room lies
+  // between LIMIT_MIN and NPAGES and never wraps.
+  logic [9:0]  room [NPORTS];
   logic        request;
-  logic [2:0]  request_port;
-  logic [15:0] request_value;
-  logic [11:0] other_total, limit_total;
-  logic        request_ok;
+  logic [NPORTS-1:0] request_take;      // accepted write, one-hot by port
+  logic [7:0]  request_value;
+  logic [9:0]  request_step;            // new limit - old limit, modulo 2^10
 
-  initial limit_total = 12'(NPORTS * LIMIT_DEFAULT);
-
-  assign request_ok = request_value >= 16'(LIMIT_MIN) && request_value <= 16'(LIMIT_MAX) &&
-                      other_total + 12'(request_value) <= 12'(NPAGES);
+  initial
+    for (int p = 0; p < NPORTS; p++) room[p] = 10'(NPAGES - (NPORTS - 1) * LIMIT_DEFAULT);
 
   always_ff @(posedge clk) begin
+    logic accept;
+    accept = limit_wr && limit_wr_value >= 16'(LIMIT_MIN) && limit_wr_value <= 16'(LIMIT_MAX) &&
+             10'(limit_wr_value) <= room[limit_wr_port];
+
     request       <= limit_wr;
-    request_port  <= limit_wr_port;
-    request_value <= limit_wr_value;
-    other_total   <= limit_total - 12'(limit_value[limit_wr_port]);
+    request_take  <= accept ? NPORTS'(1) << limit_wr_port : '0;
+    request_value <= 8'(limit_wr_value);
+    request_step  <= 10'(limit_wr_value[7:0]) - 10'(limit_value[limit_wr_port]);
     limit_wr_done <= request;
-    limit_wr_ok   <= request && request_ok;
-    if (request && request_ok) begin
-      limit_value[request_port] <= 8'(request_value);
-      limit_total               <= other_total + 12'(request_value);
-    end
+    limit_wr_ok   <= request_take != '0;
+    for (int p = 0; p < NPORTS; p++)
+      if (request_take[p]) begin
+        limit_value[p] <= request_value;
+        limit_base[p]  <= request_value - 8'd2;
+      end else if (request_take != '0) begin
+        room[p] <= room[p] - request_step;
+      end
   end
 
   // HELD PAGES AND CREDIT
   logic [7:0]  held [NPORTS];
-  credit_t     released [NPORTS];
+  credit_t     outstanding [NPORTS];    // credit given and not yet released
   logic [8:0]  effective [NPORTS];
-  logic [8:0]  need [NPORTS];
+  logic [9:0]  need_pair [NPORTS/2];    // needs of ports 2i and 2i+1
   logic [11:0] need_total;
-  logic [2:0]  settle;                  // cycles until need_total counts the last raise
-  logic [NPORTS-1:0] raise_ok;
+  logic        total_fits;              // need_total within NPAGES, a cycle later
+  logic [11:0] raised_total [NPORTS];   // need_total - need + limit, modulo 2^12
+  logic [2:0]  settle;                  // cycles until the sums count the last raise
+  logic        settled;                 // settle is zero
+  logic [NPORTS-1:0] raise_ok, raise_now;
 
-  // A raise reaches need_total three cycles after window_limit moves
-  // (effective, need, sum), so the next raise is held off for four cycles.
-  // The raised port counts at the larger of its need and its new limit, which
-  // is the same as both sums fitting. Its need is a cycle newer than the
-  // total, but outside the hold-off a need can only fall.
-  always_comb
+  // A page count above NPAGES, as plain logic. A compare with a constant
+  // would map to a carry chain behind the addition of the raise test.
+  function automatic logic above_pages(input logic [11:0] count);
+    logic [11:0] pages;
+    logic        equal;
+    pages = 12'(NPAGES);
+    equal = 1'b1;
+    above_pages = 1'b0;
+    for (int i = 11; i >= 0; i--) begin
+      if (equal && count[i] && !pages[i]) above_pages = 1'b1;
+      equal = equal && count[i] == pages[i];
+    end
+  endfunction
+
+  // A raise reaches the registered sums three cycles after window_limit
+  // moves (effective, need, sum), so the next raise is held off for four
+  // cycles. The raised port counts at the larger of its need and its new
+  // limit, which is the same as both sums fitting. Its need is a cycle newer
+  // than the total, but outside the hold-off a need can only fall.
+  always_comb begin
+    logic lower;
     for (int p = 0; p < NPORTS; p++)
-      raise_ok[p] = limit_value[p] > window_limit[p] && need_total <= 12'(NPAGES) &&
-                    need_total - 12'(need[p]) + 12'(limit_value[p]) <= 12'(NPAGES);
+      raise_ok[p] = limit_value[p] > window_limit[p] && !above_pages(raised_total[p]);
+    lower = 1'b0;
+    for (int p = 0; p < NPORTS; p++) begin
+      raise_now[p] = raise_ok[p] && !lower && settled && total_fits;
+      lower = lower || raise_ok[p];
+    end
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       for (int p = 0; p < NPORTS; p++) begin
         held[p]         <= '0;
-        released[p]     <= '0;
+        outstanding[p]  <= '0;
         accepted[p]     <= '0;
         credit_limit[p] <= '0;
         effective[p]    <= 9'd2;
         window_limit[p] <= 8'(LIMIT_DEFAULT);
+        window_base[p]  <= 8'(LIMIT_DEFAULT - 2);
       end
       limits_loaded <= 1'b0;
       settle        <= 3'd4;
+      settled       <= 1'b0;
       generation    <= '0;
     end else begin
-      logic raised;
-
       for (int p = 0; p < NPORTS; p++) begin
-        credit_t target, outstanding;
+        credit_t window, growth, freed;
         logic    grow;
 
         held[p] <= held[p] + 8'(alloc_pop && alloc_valid && alloc_port == 3'(p))
                            - 8'(rd_free_valid && rd_free_port == 3'(p))
                            - 8'(free_valid && free_ready && free_port == 3'(p));
         if (accept_valid && accept_port == 3'(p)) accepted[p] <= accepted[p] + credit_t'(accept_len);
-        released[p] <= released[p]
-                       + (release_valid && release_port == 3'(p) ? credit_t'(release_len) : '0)
-                       + (rd_release_valid && rd_release_port == 3'(p) ? credit_t'(rd_release_len) : '0);
+        freed = (release_valid && release_port == 3'(p) ? credit_t'(release_len) : '0)
+                + (rd_release_valid && rd_release_port == 3'(p) ? credit_t'(rd_release_len) : '0);
 
-        // Credit is never given back, so none is granted before the limits
-        // are loaded after a reset.
-        target = released[p] + credit_t'({window_limit[p] - 8'd2, 8'h00});
-        grow   = limits_loaded && $signed(target - credit_limit[p]) > 0;
-        if (grow) credit_limit[p] <= target;
+        // Credit grows to the released bytes plus the window and is never
+        // given back, so none is granted before the limits are loaded after
+        // a reset. The outstanding credit is held in its own register, so the
+        // test is one subtraction. A growth of zero is let through because it
+        // leaves every register as it was.
+        window = credit_t'({window_base[p], 8'h00});
+        growth = window - outstanding[p];
+        grow   = limits_loaded && !growth[23];
+        if (grow) credit_limit[p] <= credit_limit[p] + growth;
+        outstanding[p] <= (grow ? window : outstanding[p]) - freed;
 
         // Take the effective limit from the new credit limit. The old one
         // would dip for a cycle after every release and refuse a page.
-        outstanding  = credit_limit[p] - released[p];
-        effective[p] <= grow ? 9'(window_limit[p]) : 9'd2 + outstanding[16:8] + 9'(|outstanding[7:0]);
+        effective[p] <= grow ? 9'(window_limit[p])
+                             : 9'd2 + outstanding[p][16:8] + 9'(|outstanding[p][7:0]);
       end
 
       // WINDOW LIMITS
@@ -384,41 +424,50 @@ module queue_manager
       if (!limits_loaded) begin
         limits_loaded <= 1'b1;
         window_limit  <= limit_value;
+        window_base   <= limit_base;
       end else begin
-        raised = 1'b0;
-        for (int p = 0; p < NPORTS; p++) begin
-          if (limit_value[p] < window_limit[p]) begin
+        for (int p = 0; p < NPORTS; p++)
+          if (limit_value[p] < window_limit[p] || raise_now[p]) begin
             window_limit[p] <= limit_value[p];
-          end else if (raise_ok[p] && settle == 0 && !raised) begin
-            raised = 1'b1;
-            window_limit[p] <= limit_value[p];
+            window_base[p]  <= limit_base[p];
           end
-        end
-        if (raised)          settle <= 3'd4;
+        if (raise_now != '0)  settle <= 3'd4;
         else if (settle != 0) settle <= settle - 1'b1;
+        settled <= raise_now == '0 && settle <= 3'd1;
       end
 
       if (gen_step) generation <= generation + 1'b1;
     end
 
-  // Pages each port can need, summed a cycle later
+  // Pages each port can need, registered in pairs and summed a cycle later
+  always_comb begin
+    logic [10:0] quad [2];
+    for (int i = 0; i < 2; i++) quad[i] = 11'(need_pair[2*i]) + 11'(need_pair[2*i+1]);
+    need_total = 12'(quad[0]) + 12'(quad[1]);
+  end
+
+  // Each port's raise sum is registered from the need and the limit of the
+  // next cycle, so the raise test itself is a compare with a constant.
   always_ff @(posedge clk) begin
-    logic [11:0] total;
-    total = '0;
+    logic [8:0] need_next [NPORTS];
     for (int p = 0; p < NPORTS; p++) begin
-      need[p] <= effective[p] > 9'(held[p]) ? effective[p] : 9'(held[p]);
-      total   = total + 12'(need[p]);
+      logic [7:0] limit_next;
+      need_next[p] = effective[p] > 9'(held[p]) ? effective[p] : 9'(held[p]);
+      limit_next   = request_take[p] ? request_value : limit_value[p];
+      raised_total[p] <= need_total + (12'(limit_next) - 12'(need_next[p]));
     end
-    need_total <= total;
+    for (int i = 0; i < NPORTS / 2; i++)
+      need_pair[i] <= 10'(need_next[2*i]) + 10'(need_next[2*i+1]);
+    total_fits <= !above_pages(need_total);
   end
 
 `ifndef SYNTHESIS
-  // Raise rule on the live counters, to catch a need_total that lags
+  // Raise rule on the live counters, to catch a sum that lags
   always_ff @(posedge clk)
-    if (limits_loaded && settle == 0 && raise_ok != 0) begin
+    if (limits_loaded && raise_now != 0) begin
       int port, pages, need_now;
       port = 0;
-      for (int p = NPORTS - 1; p >= 0; p--) if (raise_ok[p]) port = p;
+      for (int p = 0; p < NPORTS; p++) if (raise_now[p]) port = p;
       pages = 0;
       for (int q = 0; q < NPORTS; q++) begin
         need_now = effective[q] > 9'(held[q]) ? int'(effective[q]) : int'(held[q]);

@@ -51,8 +51,12 @@ module realign_reader
     logic [2:0] word;
     logic       wrap;          // next read is word 0 of the linked page
     logic [4:0] shift;         // start byte within its word
-    logic [9:0] words;         // input words still to read
-    flen_t      bytes;         // output bytes still to emit
+    logic [9:0] reads;         // input words still to read
+    logic       reads_last;    // one read left
+    logic       reads_done;    // no read left
+    logic [8:0] outs;          // output words still to emit
+    logic       outs_last;     // one output word left
+    logic [5:0] last_count;    // bytes of the last output word
     flen_t      length;
     logic       end_aligned;   // last byte of the frame is byte 31 of a word
     logic       sent;          // first output word emitted
@@ -74,50 +78,63 @@ module realign_reader
   } side_t;
 
   // ARBITER
+  // The round robin pick is one-hot against a registered mask of the ports
+  // after the last grant. It is written as plain prefix ORs because a
+  // subtraction would map to a carry chain in the loop from inflight back
+  // to inflight.
   logic [7:0] request;
-  logic       pick_valid;
+  logic [7:0] after_last;      // ports after the last grant
+  logic [7:0] upper, upper_below, request_below, pick;
+  logic       pick_valid, any_upper;
   logic [2:0] pick_port;
-  logic [2:0] last_port;
   logic       grant_valid;     // every grant, for the testbench
   logic [2:0] grant_port;
+  logic [7:0] grant_pick;      // one-hot copy for the descriptor select
 
   assign request = eligible & ~inflight;
+  assign upper   = request & after_last;
 
   always_comb begin
-    pick_valid = 1'b0;
-    pick_port  = last_port;
-    for (int i = 1; i <= NPORTS; i++) begin
-      logic [2:0] port;
-      port = last_port + 3'(i);
-      if (!pick_valid && request[port]) begin
-        pick_valid = 1'b1;
-        pick_port  = port;
-      end
+    logic upper_seen, request_seen;
+    upper_seen   = 1'b0;
+    request_seen = 1'b0;
+    for (int i = 0; i < NPORTS; i++) begin
+      upper_below[i]   = upper_seen;
+      request_below[i] = request_seen;
+      upper_seen       = upper_seen | upper[i];
+      request_seen     = request_seen | request[i];
     end
+    any_upper = upper != '0;
+    pick = any_upper ? upper & ~upper_below : request & ~request_below;
+    pick_port = '0;
+    for (int i = 0; i < NPORTS; i++)
+      if (pick[i]) pick_port |= 3'(i);
   end
+
+  assign pick_valid = request != '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       grant_valid <= 1'b0;
-      last_port   <= 3'd7;
+      after_last  <= '0;
     end else begin
       grant_valid <= pick_valid;
-      if (pick_valid) last_port <= pick_port;
+      if (pick_valid) after_last <= any_upper ? upper_below : request_below;
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     grant_port <= pick_port;
+    grant_pick <= pick;
+  end
 
   // IN-FLIGHT PORTS
   // A port stays in flight until its word enters the output register, so the
   // MAC never has more than one word of the port inside the reader.
-  logic       done_valid;
-  logic [2:0] done_port;
+  logic [7:0] done;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) inflight <= '0;
-    else     inflight <= (inflight | (pick_valid ? 8'(1) << pick_port : 8'd0))
-                         & ~(done_valid ? 8'(1) << done_port : 8'd0);
+    else     inflight <= (inflight | pick) & ~done;
 
   // PER-PORT STATE
   // No bypass is needed, because the next grant of a port comes long after
@@ -132,7 +149,14 @@ module realign_reader
   page_t       fetch_next;
   desc_t       fetch_desc;
   desc_t       head;
-  logic [9:0]  fetch_words;     // input words of the head frame
+  logic [9:0]  fetch_reads;     // input words of the head frame
+  logic        fetch_one_read;
+  logic        fetch_two_reads;
+  logic [8:0]  fetch_outs;      // output words of the head frame
+  logic        fetch_one_out;
+  logic        fetch_two_outs;
+  logic [5:0]  fetch_last_count;
+  logic        fetch_emit_first;
   logic        fetch_aligned;
   logic        fetch_has_desc;
   logic        fetch_busy;
@@ -141,23 +165,48 @@ module realign_reader
     if (rst) fetch_valid <= 1'b0;
     else     fetch_valid <= grant_valid;
 
-  assign head = desc_head[grant_port];
+  // The head is selected with the one-hot grant, and its word counts are
+  // tested for one and two with equality logic, so a single carry chain
+  // follows the select.
+  always_comb begin
+    head = '0;
+    for (int p = 0; p < NPORTS; p++)
+      if (grant_pick[p]) head |= desc_head[p];
+  end
 
   always_ff @(posedge clk) begin
-    fetch_port     <= grant_port;
-    fetch_state    <= state_mem[grant_port];
-    fetch_next     <= next_mem[grant_port];
-    fetch_desc     <= head;
-    fetch_words    <= 10'((15'(head.start_byte[4:0]) + 15'(head.length) + 15'd31) >> 5);
-    fetch_aligned  <= head.start_byte[4:0] + head.length[4:0] == 5'd0;
-    fetch_has_desc <= desc_valid[grant_port];
-    fetch_busy     <= busy[grant_port];
+    logic [9:0] reads;
+    logic [8:0] outs;
+    flen_t      length;
+    length = head.length;
+    reads  = 10'((15'(head.start_byte[4:0]) + 15'(length) + 15'd31) >> 5);
+    outs   = 9'((15'(length) + 15'd31) >> 5);
+
+    fetch_port       <= grant_port;
+    fetch_state      <= state_mem[grant_port];
+    fetch_next       <= next_mem[grant_port];
+    fetch_desc       <= head;
+    fetch_reads      <= reads;
+    fetch_one_read   <= reads == 10'd1;
+    fetch_two_reads  <= reads == 10'd2;
+    fetch_outs       <= outs;
+    fetch_one_out    <= length[13:6] == '0 && (!length[5] || length[4:0] == '0);
+    fetch_two_outs   <= length[13:7] == '0 && (length[6] ? length[5:0] == '0
+                                                         : length[5] && length[4:0] != '0);
+    fetch_last_count <= {length[4:0] == '0, length[4:0]};
+    fetch_emit_first <= reads == 10'd1 || head.start_byte[4:0] == '0;
+    fetch_aligned    <= head.start_byte[4:0] + length[4:0] == 5'd0;
+    fetch_has_desc   <= (desc_valid & grant_pick) != '0;
+    fetch_busy       <= (busy & grant_pick) != '0;
   end
 
   // DECIDE
+  // Word counts and their last-word flags are kept side by side, so no
+  // count is compared or subtracted on the way to the state store.
   logic        start, live;
   port_state_t now, after;
   logic        read, last_read, emit, eof, free, link, low_current;
+  logic        two_reads, two_outs;
   logic [5:0]  count;
 
   assign start = !fetch_busy;
@@ -169,25 +218,33 @@ module realign_reader
       now.word        = fetch_desc.start_byte[7:5];
       now.wrap        = 1'b0;
       now.shift       = fetch_desc.start_byte[4:0];
-      now.words       = fetch_words;
-      now.bytes       = fetch_desc.length;
+      now.reads       = fetch_reads;
+      now.reads_last  = fetch_one_read;
+      now.reads_done  = 1'b0;
+      now.outs        = fetch_outs;
+      now.outs_last   = fetch_one_out;
+      now.last_count  = fetch_last_count;
       now.length      = fetch_desc.length;
       now.end_aligned = fetch_aligned;
       now.sent        = 1'b0;
+      two_reads       = fetch_two_reads;
+      two_outs        = fetch_two_outs;
     end else begin
       now = fetch_state;
       if (fetch_state.wrap) now.page = fetch_next;
+      two_reads = fetch_state.reads == 10'd2;
+      two_outs  = fetch_state.outs == 9'd2;
     end
   end
 
   // A read emits the oldest output word it completes. With a nonzero shift
   // the first read completes none unless it is also the last, and a last
   // read that completes two leaves the second for a flush grant.
-  assign read        = now.words != '0;
-  assign last_read   = now.words == 10'd1;
-  assign emit        = !read || last_read || now.shift == '0 || !start;
-  assign count       = now.bytes > flen_t'(WORD_BYTES) ? 6'(WORD_BYTES) : 6'(now.bytes);
-  assign eof         = now.bytes <= flen_t'(WORD_BYTES);
+  assign read        = !now.reads_done;
+  assign last_read   = now.reads_last;
+  assign emit        = !start || fetch_emit_first;
+  assign eof         = now.outs_last;
+  assign count       = now.outs_last ? now.last_count : 6'(WORD_BYTES);
   assign low_current = start || now.shift == '0;
 
   // A page is freed by the read of its word 7 unless the frame stops in it.
@@ -198,13 +255,16 @@ module realign_reader
   always_comb begin
     after = now;
     if (read) begin
-      after.word  = now.word + 3'd1;
-      after.wrap  = now.word == 3'd7;
-      after.words = now.words - 10'd1;
+      after.word       = now.word + 3'd1;
+      after.wrap       = now.word == 3'd7;
+      after.reads      = now.reads - 10'd1;
+      after.reads_last = two_reads;
+      after.reads_done = now.reads_last;
     end
     if (emit) begin
-      after.bytes = now.bytes - flen_t'(count);
-      after.sent  = 1'b1;
+      after.outs      = now.outs - 9'd1;
+      after.outs_last = two_outs;
+      after.sent      = 1'b1;
     end
   end
 
@@ -349,8 +409,7 @@ module realign_reader
       shift_keep[i] <= 6'(i) < data.count;
   end
 
-  assign done_valid = shift_valid;
-  assign done_port  = shift_port;
+  assign done = shift_valid ? 8'(1) << shift_port : 8'd0;
 
   // SHIFT BY BYTES AND OUTPUT
   logic [31:0][7:0] aligned;

@@ -53,7 +53,7 @@ module seg_packer
 
   output logic              disc_valid,
   output logic [2:0]        disc_port,
-  output logic [1:0]        disc_cause
+  output logic [2:0]        disc_cause
 );
 
   // PORT STATE
@@ -67,6 +67,7 @@ module seg_packer
     page_t        start_page;
     logic [7:0]   start_byte;
     page_t        saved_prefetched;     // as at the frame start, for a rewind
+    logic         restored;             // tail is in the saved tail store
   } port_state_t;
 
   typedef struct packed {
@@ -82,6 +83,7 @@ module seg_packer
   // at a frame start has its own store, and a rewind or the initial pages
   // only mark the port as restored, so the tail write of the store takes the
   // merge result alone. A restored port loads its tail from the saved store.
+  // The flag lives in the state store so that it arrives with the read data.
   port_state_t       store [NPORTS];
   logic              store_we;
   logic [2:0]        store_port;
@@ -93,7 +95,6 @@ module seg_packer
   logic              saved_we;
   logic [2:0]        saved_port;
   logic [255:0]      saved_value;
-  logic [NPORTS-1:0] restored;
 
   logic [NPORTS-1:0] frame_open;
   logic [NPORTS-1:0] dropping;          // rest of a discarded or stray frame
@@ -104,13 +105,20 @@ module seg_packer
   assign load_value = store[load_port];
 
   // ENTRY AND PORT SELECT
-  seg_entry_t  entry;
-  logic        entry_valid;
-  port_state_t loaded;                  // store value of entry.port
-  port_state_t work;                    // latest state of work_port
-  logic        work_valid;
-  logic [2:0]  work_port;
-  logic        take_entry, hold, merging;
+  seg_entry_t        entry;
+  logic              entry_valid;
+  logic [255:0]      loaded_tail;       // tail of entry.port from the stores
+  port_state_t       selected;          // state of entry.port, tail unused
+  logic              owed_small;        // selected.remaining < 32
+  logic              frame_small;       // entry.frame_len < 32
+  port_state_t       work;              // latest state of work_port
+  logic              work_valid;
+  logic [2:0]        work_port;
+  logic              take_entry, hold, merging;
+  logic              open_q;            // frame_open of entry.port
+  logic [2:0]        read_port;         // store address while nothing is taken
+  logic              ready_next;
+  logic [NPORTS-1:0] frame_open_next;
 
   typedef enum logic [3:0] {
     S_INIT_CURRENT, S_INIT_NEXT, S_RUN, S_FLUSH, S_SCAN, S_CAPTURE,
@@ -121,13 +129,16 @@ module seg_packer
   logic [7:0] scan_mask;
   logic [2:0] disc_port_q;
 
-  assign in_ready   = phase == S_RUN && !hold && scan_mask == 0;
+  // The segment FIFO is read in the run phase while no scan is pending and
+  // no entry is held. The rule is evaluated a cycle early on the next state
+  // and registered, so the take and the store read address wait on no check.
   assign take_entry = in_valid && in_ready;
 
   // The merge takes the working register when the entry continues a
   // segment or starts one on the port merged last, and the stored state
-  // otherwise. The select fans out to every state bit, so it is decided a
-  // cycle ahead from the segment FIFO output and registered.
+  // otherwise. The select is decided a cycle ahead from the segment FIFO
+  // output. Every field but the tail is chosen before its register, and
+  // only the tail keeps a mux behind the registered select.
   logic       use_work, use_work_next, work_valid_next;
   logic [2:0] work_port_next, entry_port_next;
   logic       entry_sos_next;
@@ -142,12 +153,15 @@ module seg_packer
     end else if (phase == S_REWIND && work_port == disc_port_q) begin
       work_valid_next = 1'b0;
     end
-    entry_sos_next  = take_entry ? in_entry.sos : entry.sos;
-    entry_port_next = take_entry ? in_entry.port : entry.port;
+    entry_sos_next  = in_ready ? in_entry.sos : entry.sos;
+    entry_port_next = in_ready ? in_entry.port : entry.port;
     use_work_next   = !entry_sos_next || work_valid_next && work_port_next == entry_port_next;
   end
 
-  assign current = use_work ? work : loaded;
+  always_comb begin
+    current      = selected;
+    current.tail = use_work ? work.tail : loaded_tail;
+  end
 
   // MERGE
   logic         active;
@@ -155,14 +169,16 @@ module seg_packer
   logic [391:0] merged;
   logic [5:0]   fill_after;
   logic [8:0]   offset_after;
-  logic         word_done, page_done, take_ok, length_over, opening, stale, stray;
+  logic         word_done, page_done, take_ok, length_over, length_met, opening, stale, stray;
+  logic [4:0]   owed_low;
+  logic         owed_fits;
   logic         commit_now, flush_later, discard_now;
-  logic [1:0]   discard_cause;
+  logic [2:0]   discard_cause;
   waddr_t       word_addr;
 
   assign active  = phase == S_RUN && entry_valid && entry.kind == ENTRY_DATA;
   assign opening = entry.sos && entry.first;
-  assign stale   = !opening && !frame_open[entry.port];
+  assign stale   = !opening && !open_q;
   assign stray   = stale && entry.sos && !dropping[entry.port];
   assign merging = active && !stale && !hold;
 
@@ -175,11 +191,15 @@ module seg_packer
     page_done     = 1'b0;
     take_ok       = 1'b0;
     length_over   = 1'b0;
+    length_met    = 1'b0;
+    owed_low      = '0;
+    owed_fits     = 1'b0;
     commit_now    = 1'b0;
     flush_later   = 1'b0;
     discard_now   = 1'b0;
     discard_cause = DISC_LEN;
     word_addr     = {current.page, current.offset[7:5]};
+    next.restored = 1'b0;
 
     if (opening) begin
       next.declared         = entry.frame_len;
@@ -189,7 +209,13 @@ module seg_packer
       next.saved_prefetched = current.prefetched;
     end
 
-    length_over = flen_t'(entry.count) > next.remaining;
+    // The bytes owed are compared with the count before the subtraction,
+    // and whether they are below 32 is known from a register, so no carry
+    // chain lies in front of the commit and discard decisions.
+    owed_low    = opening ? entry.frame_len[4:0] : current.remaining[4:0];
+    owed_fits   = opening ? frame_small : owed_small;
+    length_over = owed_fits && owed_low < entry.count;
+    length_met  = owed_fits && owed_low == entry.count;
 
     merged       = {136'h0, current.tail} | ({248'h0, entry.data} << {current.offset[4:0], 3'b000});
     fill_after   = 6'(current.offset[4:0]) + 6'(entry.count);
@@ -198,13 +224,16 @@ module seg_packer
     page_done    = offset_after[8];
     take_ok      = alloc_valid && page_ok[entry.port];
 
+    // The tail is merged even when the checks fail, because a discard
+    // marks the port restored and its stored tail is then never read.
+    next.tail = word_done ? {120'h0, merged[391:256]} : merged[255:0];
+
     if (length_over) begin
       discard_now   = 1'b1;
       discard_cause = DISC_LEN;
     end else begin
       next.remaining = next.remaining - flen_t'(entry.count);
       next.offset    = offset_after[7:0];
-      next.tail   = word_done ? {120'h0, merged[391:256]} : merged[255:0];
       if (page_done) begin
         if (take_ok) begin
           next.page       = current.prefetched;
@@ -221,9 +250,9 @@ module seg_packer
         if (entry.status != SEG_OK) begin
           discard_now   = 1'b1;
           discard_cause = entry.status == SEG_CRC_ERR ? DISC_CRC :
-                          entry.status == SEG_LEN_ERR ? DISC_LEN : DISC_QUOTA;
+                          entry.status == SEG_LEN_ERR ? DISC_LEN : DISC_OVERFLOW;
         end else if (entry.last) begin
-          if (next.remaining == '0) begin
+          if (length_met) begin
             commit_now  = 1'b1;
             flush_later = word_done && next.offset[4:0] != 5'd0;
           end else begin
@@ -236,18 +265,17 @@ module seg_packer
   end
 
   // DISCARD STATE
-  logic [1:0]   disc_cause_q;
+  logic [2:0]   disc_cause_q;
   victim_t      victim;
   page_t        walk_at;
-  logic [1:0]   scan_cause;
+  logic [2:0]   scan_cause;
   logic         lost_q, lost_edge;
-  desc_t        flush_desc;
-  logic [2:0]   flush_port;
+  logic         gen_owed;             // second step of a loss met in the same cycle
   waddr_t       flush_addr;
   logic [255:0] flush_word;
 
   assign hold = entry_valid && entry.kind == ENTRY_DATA && entry.sos && entry.first &&
-                frame_open[entry.port] && phase == S_RUN;
+                open_q && phase == S_RUN;
   assign lost_edge = link_lost && !lost_q;
 
   function automatic victim_t victim_of(port_state_t state);
@@ -256,13 +284,7 @@ module seg_packer
                   saved_prefetched: state.saved_prefetched};
   endfunction
 
-  always_comb
-    if (phase == S_CAPTURE)
-      load_port = disc_port_q;
-    else if (take_entry)
-      load_port = in_entry.port;
-    else
-      load_port = entry.port;
+  assign load_port = in_ready ? in_entry.port : read_port;
 
   // SEQUENCE
   logic [2:0] init_port;
@@ -273,6 +295,7 @@ module seg_packer
       init_port     <= '0;
       ready         <= 1'b0;
       entry_valid   <= 1'b0;
+      in_ready      <= 1'b0;
       frame_open    <= '0;
       dropping      <= '0;
       wr_en         <= 1'b0;
@@ -284,6 +307,7 @@ module seg_packer
       release_valid <= 1'b0;
       disc_valid    <= 1'b0;
       gen_step      <= 1'b0;
+      gen_owed      <= 1'b0;
       scan_mask     <= '0;
       lost_q        <= 1'b0;
     end else begin
@@ -294,12 +318,17 @@ module seg_packer
       accept_valid  <= 1'b0;
       release_valid <= 1'b0;
       disc_valid    <= 1'b0;
-      gen_step      <= 1'b0;
+      gen_step      <= gen_owed;
+      gen_owed      <= 1'b0;
       lost_q        <= link_lost;
 
       if (take_entry) entry_valid <= 1'b1;
       else if (active && !hold || phase == S_RUN && entry_valid && entry.kind == ENTRY_ABORT)
         entry_valid <= 1'b0;
+
+      in_ready   <= ready_next;
+      frame_open <= frame_open_next;
+      if (phase == S_RUN) disc_port_q <= entry.port;
 
       // A lost link clock discards every open frame once the entry in hand is done
       if (lost_edge) begin
@@ -330,14 +359,21 @@ module seg_packer
             phase <= S_SCAN;
           end else if (hold) begin
             // a first segment on an open frame discards that frame first
-            disc_port_q  <= entry.port;
             disc_cause_q <= DISC_LEN;
             phase        <= S_CAPTURE;
           end else if (entry_valid && entry.kind == ENTRY_ABORT) begin
             scan_mask  <= entry.abort_mask | (lost_edge ? 8'hFF : 8'h00);
-            scan_cause <= entry.abort_cause == ABORT_LEN && !lost_edge ? DISC_LEN : DISC_LINK;
+            scan_cause <= lost_edge                           ? DISC_LINK :
+                          entry.abort_cause == ABORT_LEN      ? DISC_LEN :
+                          entry.abort_cause == ABORT_OVERFLOW ? DISC_OVERFLOW : DISC_LINK;
             dropping   <= lost_edge ? '0 : dropping & ~entry.abort_mask;
-            if (entry.abort_cause != ABORT_LEN || lost_edge) gen_step <= 1'b1;
+            // A link abort met by the alarm edge was written before the
+            // clock stopped and is a report of its own, so the generation
+            // steps again in the next cycle.
+            if (entry.abort_cause != ABORT_LEN && entry.abort_cause != ABORT_OVERFLOW) begin
+              gen_step <= 1'b1;
+              gen_owed <= lost_edge;
+            end
             if (entry.abort_mask != 0 || lost_edge) phase <= S_SCAN;
           end else if (active && stale) begin
             // A stray segment is counted once and the rest of its frame dropped
@@ -357,30 +393,20 @@ module seg_packer
               link_we <= 1'b1;
             end
             if (opening) begin
-              frame_open[entry.port] <= 1'b1;
               dropping[entry.port]   <= 1'b0;
               accept_valid           <= 1'b1;
               accept_port            <= entry.port;
               accept_len             <= entry.frame_len;
             end
             if (discard_now) begin
-              victim       <= victim_of(next);
-              disc_port_q  <= entry.port;
               disc_cause_q <= discard_cause;
               dropping[entry.port] <= !(entry.eos && entry.last);
               phase        <= S_REWIND;
             end else if (commit_now) begin
-              frame_open[entry.port] <= 1'b0;
-              flush_desc  <= '{spare: '0, start_page: next.start_page,
-                               start_byte: next.start_byte, length: next.declared};
-              flush_port  <= entry.port;
               if (flush_later) begin
                 phase <= S_FLUSH;
               end else begin
                 commit_valid <= 1'b1;
-                commit_port  <= entry.port;
-                commit_desc  <= '{spare: '0, start_page: next.start_page,
-                                  start_byte: next.start_byte, length: next.declared};
                 if (!word_done && next.offset[4:0] != 5'd0) wr_en <= 1'b1;
               end
             end
@@ -390,8 +416,6 @@ module seg_packer
         S_FLUSH: begin
           wr_en        <= 1'b1;
           commit_valid <= 1'b1;
-          commit_port  <= flush_port;
-          commit_desc  <= flush_desc;
           phase        <= S_RUN;
         end
 
@@ -411,12 +435,9 @@ module seg_packer
             end
           if (!found) phase <= S_RUN;
         end
-        S_CAPTURE: begin
-          victim <= victim_of(work_valid && work_port == disc_port_q ? work : load_value);
-          phase  <= S_REWIND;
-        end
+        S_CAPTURE:
+          phase <= S_REWIND;
         S_REWIND: begin
-          frame_open[disc_port_q] <= 1'b0;
           release_valid <= 1'b1;
           release_port  <= disc_port_q;
           release_len   <= victim.declared;
@@ -451,6 +472,117 @@ module seg_packer
       endcase
     end
 
+  // LOOKAHEAD
+  // Next values of in_ready, of frame_open for the entry in hand, of the
+  // store read address and of the selected state. Each register equals what
+  // its combinational form would give in the following cycle.
+  logic [2:0]  scan_port;
+  logic        scan_open, run_next, entry_valid_next, hold_next;
+  logic        entry_kind_next, entry_first_next;
+  port_state_t selected_next;
+
+  always_comb
+    if (!use_work_next)
+      selected_next = load_value;
+    else if (merging)
+      selected_next = next;
+    else
+      selected_next = work;
+
+  always_comb begin
+    frame_open_next = frame_open;
+    if (merging && opening)
+      frame_open_next[entry.port] = 1'b1;
+    if (merging && commit_now)
+      frame_open_next[entry.port] = 1'b0;
+    if (phase == S_REWIND)
+      frame_open_next[disc_port_q] = 1'b0;
+  end
+
+  always_comb begin
+    scan_port = '0;
+    scan_open = 1'b0;
+    for (int p = NPORTS - 1; p >= 0; p--)
+      if (scan_mask[p]) begin
+        scan_port = 3'(p);
+        scan_open = frame_open[p];
+      end
+  end
+
+  always_comb begin
+    case (phase)
+      S_INIT_NEXT:
+        run_next = alloc_valid && init_port == 3'(NPORTS - 1) && scan_mask == 0;
+      S_FLUSH, S_SCAN, S_AFTER:
+        run_next = scan_mask == 0;
+      S_RUN:
+        run_next = in_ready &&
+                   !(entry_valid && entry.kind == ENTRY_ABORT && entry.abort_mask != 0) &&
+                   !(merging && (discard_now || commit_now && flush_later));
+      default:
+        run_next = 1'b0;
+    endcase
+
+    entry_valid_next = in_ready ? in_valid : entry_valid;
+    entry_kind_next  = in_ready ? in_entry.kind : entry.kind;
+    entry_first_next = in_ready ? in_entry.sos && in_entry.first : entry.sos && entry.first;
+    hold_next        = entry_valid_next && entry_kind_next == ENTRY_DATA && entry_first_next &&
+                       frame_open_next[entry_port_next];
+    ready_next       = run_next && !lost_edge && !hold_next;
+  end
+
+  always_ff @(posedge clk) begin
+    open_q     <= frame_open_next[entry_port_next];
+    read_port  <= phase == S_SCAN && scan_mask != 0 && scan_open ? scan_port : entry_port_next;
+    selected   <= selected_next;
+    owed_small <= selected_next.remaining[13:5] == '0;
+  end
+
+  // The discard record and the descriptor are loaded in every run cycle, so
+  // their enables wait on no frame check. Each is read only after S_RUN has
+  // been left or with commit_valid, and S_FLUSH keeps the descriptor.
+  always_ff @(posedge clk)
+    if (phase == S_RUN) begin
+      victim      <= victim_of(next);
+      commit_port <= entry.port;
+      commit_desc <= '{spare: '0, start_page: next.start_page, start_byte: next.start_byte,
+                       length: next.declared};
+    end else if (phase == S_CAPTURE) begin
+      victim <= victim_of(work_valid && work_port == disc_port_q ? work : load_value);
+    end
+
+`ifndef SYNTHESIS
+  // LOOKAHEAD CHECKS
+  // Simulation stops if a registered copy differs from its source.
+  port_state_t loaded_check, selected_check;
+
+  always_ff @(posedge clk)
+    loaded_check <= load_value;
+
+  always_comb begin
+    selected_check          = use_work ? work : loaded_check;
+    selected_check.tail     = selected.tail;
+    selected_check.restored = selected.restored;
+  end
+
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (in_ready != (phase == S_RUN && scan_mask == 0 &&
+                       !(entry_valid && entry.kind == ENTRY_DATA && entry.sos && entry.first &&
+                         frame_open[entry.port])))
+        $error("seg_packer: in_ready %b does not match the phase and the entry", in_ready);
+      if (entry_valid && open_q != frame_open[entry.port])
+        $error("seg_packer: open_q %b, frame_open of port %0d is %b", open_q, entry.port,
+               frame_open[entry.port]);
+      if (active && (selected != selected_check || owed_small != (selected.remaining < 14'd32)))
+        $error("seg_packer: selected state of port %0d differs from its source", entry.port);
+      if (entry_valid && frame_small != (entry.frame_len < 14'd32))
+        $error("seg_packer: frame_small %b for a frame of %0d bytes", frame_small, entry.frame_len);
+      if (phase == S_CAPTURE && load_port != disc_port_q)
+        $error("seg_packer: capture reads port %0d for port %0d", load_port, disc_port_q);
+    end
+`endif
+
   // ALLOCATION
   always_comb begin
     alloc_pop  = 1'b0;
@@ -478,29 +610,38 @@ module seg_packer
   end
 
   // STORE WRITES
-  // A discard at a segment end still writes the merge result. The rewind
-  // overwrites it before the port is loaded again.
+  // A discard at a segment end still writes the merge result, which the
+  // rewind overwrites before the port is loaded again. The initial and
+  // rewind values come from registers and are chosen by the phase alone, so
+  // the merge result passes a single mux.
+  logic        restore;
+  port_state_t restore_value;
+
   always_comb begin
-    store_we    = 1'b0;
+    restore                = phase == S_INIT_NEXT || phase == S_REWIND;
+    restore_value          = '0;
+    restore_value.tail     = next.tail;
+    restore_value.restored = 1'b1;
+    if (phase == S_INIT_NEXT) begin
+      restore_value.page       = init_current;
+      restore_value.prefetched = alloc_page;
+    end else begin
+      restore_value.page       = victim.start_page;
+      restore_value.offset     = victim.start_byte;
+      restore_value.prefetched = victim.saved_prefetched;
+    end
+  end
+
+  always_comb begin
+    store_we    = merging && entry.eos;
     store_port  = entry.port;
-    store_value = next;
-    if (phase == S_INIT_NEXT && alloc_valid) begin
-      store_we    = 1'b1;
-      store_port  = init_port;
-      store_value = '0;
-      store_value.page       = init_current;
-      store_value.prefetched = alloc_page;
-      store_value.tail       = next.tail;
+    store_value = restore ? restore_value : next;
+    if (phase == S_INIT_NEXT) begin
+      store_we   = alloc_valid;
+      store_port = init_port;
     end else if (phase == S_REWIND) begin
-      store_we    = 1'b1;
-      store_port  = disc_port_q;
-      store_value = '0;
-      store_value.page       = victim.start_page;
-      store_value.offset     = victim.start_byte;
-      store_value.prefetched = victim.saved_prefetched;
-      store_value.tail       = next.tail;
-    end else if (merging && entry.eos) begin
-      store_we    = 1'b1;
+      store_we   = 1'b1;
+      store_port = disc_port_q;
     end
   end
 
@@ -518,16 +659,6 @@ module seg_packer
 
   always_ff @(posedge clk)
     if (saved_we) saved_tail[saved_port] <= saved_value;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      restored <= '0;
-    else if (phase == S_INIT_NEXT && alloc_valid)
-      restored[init_port] <= 1'b1;
-    else if (phase == S_REWIND)
-      restored[disc_port_q] <= 1'b1;
-    else if (merging && entry.eos)
-      restored[entry.port] <= 1'b0;
 
   // BUFFER WRITE
   // Every write in S_RUN is the low word of the merge: a completed word, or
@@ -561,9 +692,11 @@ module seg_packer
 
   always_ff @(posedge clk) begin
     if (merging) work <= next;
-    if (take_entry) entry <= in_entry;
-    loaded <= load_value;
-    if (restored[load_port]) loaded.tail <= saved_tail[load_port];
+    if (in_ready) begin
+      entry       <= in_entry;
+      frame_small <= in_entry.frame_len[13:5] == '0;
+    end
+    loaded_tail <= load_value.restored ? saved_tail[load_port] : load_value.tail;
   end
 
 endmodule

@@ -30,6 +30,9 @@ module link_rx_core
   logic        word_marker;
   logic [5:0]  word_fold;
   logic        lost;
+  logic        frame_valid;
+  logic        frame_ready;
+  seg_entry_t  frame_entry;
 
   link_rx_train u_train (
     .clk            (clk),
@@ -57,9 +60,9 @@ module link_rx_core
     .in_marker    (word_marker),
     .in_fold      (word_fold),
     .lost         (lost),
-    .seg_valid    (seg_valid),
-    .seg_ready    (seg_ready),
-    .seg_entry    (seg_entry),
+    .seg_valid    (frame_valid),
+    .seg_ready    (frame_ready),
+    .seg_entry    (frame_entry),
     .ctrl_valid   (ctrl_valid),
     .ctrl_ready   (ctrl_ready),
     .ctrl_word    (ctrl_word),
@@ -69,5 +72,18 @@ module link_rx_core
     .ev_len       (ev_len),
     .ev_overflow  (ev_overflow)
   );
+
+  // SEGMENT OUTPUT REGISTER
+  // Entries leave from a register, so the full flag of the segment FIFO is
+  // not computed behind the output decision of the framer. The framer sees
+  // the register as one more FIFO entry.
+  assign frame_ready = !seg_valid || seg_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) seg_valid <= 1'b0;
+    else if (frame_ready) seg_valid <= frame_valid;
+
+  always_ff @(posedge clk)
+    if (frame_ready) seg_entry <= frame_entry;
 
 endmodule

@@ -77,7 +77,8 @@ module link_rx_frame
   logic [71:0] held;
   logic [71:0] previous;
   logic [3:0]  pad;                    // zero bytes ahead of the first CRC block
-  logic [8:0]  tail_bytes;             // byte enables of the final word
+  logic [8:0]  keep;                   // byte enables of this payload word
+  logic [3:0]  last_count;             // bytes in this payload word
   logic [3:0]  word_type;
   logic        type_known;
   logic [71:0] masked;
@@ -89,11 +90,16 @@ module link_rx_frame
   assign joined     = 72'({in_word, previous} >> (8 * (9 - pad)));
   assign header_pad = PAD[4*in_fold +: 4];
 
+  // Byte enables of the final word, 9 - pad bytes, by pad
+  function automatic logic [143:0] tail_table();
+    for (int p = 0; p < 16; p++)
+      for (int j = 0; j < 9; j++) tail_table[9*p + j] = j < 9 - p;
+  endfunction
+
+  localparam logic [143:0] TAIL = tail_table();
+
   always_comb
-    for (int j = 0; j < 9; j++) begin
-      tail_bytes[j]    = 4'(j) < 4'd9 - pad;
-      masked[8*j +: 8] = !final_word || tail_bytes[j] ? in_word[8*j +: 8] : 8'h00;
-    end
+    for (int j = 0; j < 9; j++) masked[8*j +: 8] = keep[j] ? in_word[8*j +: 8] : 8'h00;
 
   logic [14:0] remaining [NPORTS];     // declared length minus bytes so far
   logic [14:0] c_base;
@@ -165,7 +171,16 @@ module link_rx_frame
   end
 
   // Data registers load every cycle and are qualified by the kinds above.
+  // The byte enables and the byte count of the next payload word are
+  // registered with final_word, so the entry data takes one mask.
   always_ff @(posedge clk) begin
+    if (!in_payload) begin
+      keep        <= in_word[54:47] < 8'd9 ? TAIL[9*header_pad +: 9] : 9'h1FF;
+      last_count  <= in_word[54:47] < 8'd9 ? 4'd9 - header_pad : 4'd9;
+    end else begin
+      keep        <= bytes_left <= 9'd9 ? TAIL[9*pad +: 9] : 9'h1FF;
+      last_count  <= bytes_left <= 9'd9 ? 4'd9 - pad : 4'd9;
+    end
     if (!in_payload) begin
       bytes_left  <= 9'(in_word[54:47]) + 9'd1 - 9'd9;
       final_word  <= in_word[54:47] < 8'd9;
@@ -194,7 +209,7 @@ module link_rx_frame
     c_block     <= joined;
     c_sos       <= first_entry;
     c_eos       <= final_word;
-    c_count     <= (final_word ? 5'd9 - 5'(pad) : 5'd9) + (half ? 5'd9 : 5'd0);
+    c_count     <= 5'(last_count) + (half ? 5'd9 : 5'd0);
     c_data      <= half ? {masked, held} : {72'h0, masked};
   end
 
@@ -378,6 +393,8 @@ module link_rx_frame
   frame_t      frame_state [NPORTS];
   logic [7:0]  owed;                   // ports that still need an abort, all after reset
   logic [7:0]  owed_next;
+  logic        owed_link;              // the owed abort is a link loss, every port owed
+  logic        owed_link_next;
   logic        seg_owed;               // owed[seg_port], registered
   logic        owed_at_port;
   logic        seg_owed_next;
@@ -394,6 +411,10 @@ module link_rx_frame
   logic        seg_overflow;           // a middle entry was not written
   logic        segment_open;           // sos written, eos not yet offered
   logic        running;                // low in the cycle reset ends
+  logic        drop_data;              // an entry was dropped in the last cycle
+  logic        drop_abort;             // an abort was dropped in the last cycle
+  logic [7:0]  drop_mask;
+  logic [7:0]  drop_owed;
 
   frame_t      header_state;
   logic        header_pass;
@@ -419,17 +440,22 @@ module link_rx_frame
     else                    eos_status = SEG_OK;
 
     // An entry of a port that is owed an abort gives its slot to the abort.
+    // A length abort carries its own port only, and an owed link abort,
+    // which covers every port, takes its slot.
     offer_data  = entry_live && !seg_owed;
     offer_abort = 1'b0;
     abort_mask  = owed;
-    abort_cause = ABORT_LINK;
+    abort_cause = owed_link ? ABORT_LINK : ABORT_OVERFLOW;
     if (f_kind == K_LOST) begin
       offer_abort = 1'b1;
       abort_mask  = 8'hFF;
+      abort_cause = ABORT_LINK;
     end else if (f_kind == K_HEADER && header_abort) begin
       offer_abort = 1'b1;
-      abort_mask  = owed | (8'h01 << f_port);
-      abort_cause = ABORT_LEN;
+      if (!owed_link) begin
+        abort_mask  = 8'h01 << f_port;
+        abort_cause = ABORT_LEN;
+      end
     end else if (!offer_data && owed != 8'h00 && !segment_open) begin
       offer_abort = 1'b1;
     end
@@ -455,8 +481,12 @@ module link_rx_frame
       seg_entry.status    = f_eos ? eos_status : SEG_OK;
     end
 
-    owed_next = owed;
-    if (offer_abort && running) owed_next = seg_ready ? owed & ~abort_mask : owed | abort_mask;
+    owed_next      = owed;
+    owed_link_next = owed_link;
+    if (offer_abort && running) begin
+      owed_next = seg_ready ? owed & ~abort_mask : owed | abort_mask;
+      if (abort_cause == ABORT_LINK) owed_link_next = !seg_ready;
+    end
     if (offer_data && !seg_ready && (f_sos || f_eos)) owed_next[seg_port] = 1'b1;
 
     // owed_next of the segment's port, written out so that only a header
@@ -505,6 +535,7 @@ module link_rx_frame
     if (rst) begin
       running       <= 1'b0;
       owed          <= 8'hFF;
+      owed_link     <= 1'b1;
       seg_owed      <= 1'b1;
       seg_pass      <= 1'b0;
       seg_lost      <= 1'b0;
@@ -514,17 +545,28 @@ module link_rx_frame
       ev_crc        <= 1'b0;
       ev_len        <= 1'b0;
       ev_overflow   <= 1'b0;
+      drop_data     <= 1'b0;
+      drop_abort    <= 1'b0;
+      drop_mask     <= '0;
+      drop_owed     <= '0;
       for (int p = 0; p < NPORTS; p++) frame_state[p] <= F_IDLE;
     end else begin
       running     <= 1'b1;
       ev_crc      <= 1'b0;
       ev_len      <= 1'b0;
-      ev_overflow <= !seg_ready && running
-                     && (offer_data || (offer_abort && (abort_mask & ~owed) != 8'h00));
+
+      // The overflow pulse is decided a cycle after the drop, from
+      // registers, to keep it off the output decision.
+      drop_data   <= !seg_ready && running && offer_data;
+      drop_abort  <= !seg_ready && running && offer_abort;
+      drop_mask   <= abort_mask;
+      drop_owed   <= owed;
+      ev_overflow <= drop_data || (drop_abort && (drop_mask & ~drop_owed) != 8'h00);
 
       // Owed aborts
-      owed     <= owed_next;
-      seg_owed <= seg_owed_next;
+      owed      <= owed_next;
+      owed_link <= owed_link_next;
+      seg_owed  <= seg_owed_next;
 
       case (f_kind)
         K_LOST: begin

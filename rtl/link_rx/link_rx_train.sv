@@ -37,7 +37,8 @@ module link_rx_train
     S_ALIGN,
     S_DESKEW,
     S_CHECK,
-    S_LOCKED
+    S_LOCKED,
+    S_RESTART
   } state_t;
 
   typedef enum logic [1:0] {
@@ -66,11 +67,14 @@ module link_rx_train
   logic [5:0] attempts;
   logic [3:0] holdoff;
   logic [3:0] pointer;
-  logic [3:0] pointer_before;          // pointer of the last cycle
   logic       look_back;               // read 16 words back for the block compare
+  logic [3:0] read_at;                 // history read address
+  logic       sample_first;            // first cycle of a sampling window
+  logic       sample_late;             // second half of a sampling window
   logic [1:0] window;
   logic       watching;
   logic       judge;
+  logic       all_seen;                // every lane has shown its marker
   logic [2:0] check_count;
 
   // INPUT REGISTER
@@ -92,16 +96,21 @@ module link_rx_train
   logic             align_same;            // a rotation, equal to the nibble before
   logic             align_one;             // reads 0001
   logic [1:0]       repeats;
-  logic [LANES-1:0] marker;
+  logic [LANES-1:0] marker;                // registered, a cycle behind the nibble
+  logic             any_marker;
   logic [LANES-1:0] seen;
   logic [1:0]       lane_delay [LANES];    // counts during the marker window
   logic             opening;               // a marker opens the deskew window
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      good_tap[l] = steady[l] && rotations[l][3];
-      marker[l]   = nibble[l] == 4'b0111;
-    end
+  always_comb
+    for (int l = 0; l < LANES; l++) good_tap[l] = steady[l] && rotations[l][3];
+
+  // Marker flags are registered, so the deskew window runs a cycle behind
+  // the nibbles. The delays are differences between lanes and stay the same.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) marker[l] <= nibble[l] == 4'b0111;
+    any_marker <= 1'b0;
+    for (int l = 0; l < LANES; l++) if (nibble[l] == 4'b0111) any_marker <= 1'b1;
   end
 
   // GOOD LANE COUNT
@@ -123,10 +132,11 @@ module link_rx_train
   // One 16 x 4 LUT RAM per lane, written every cycle. During the sweep it
   // is read 16 words back for the block compare, and afterwards 1 word
   // back for the deskew, which writes each lane ahead by its own delay.
-  logic [3:0]         read_at;
+  // The read address is a register that follows look_back a cycle late.
+  // That moves only the first word of a sampling window and the word after
+  // it, and neither is compared.
   logic [4*LANES-1:0] deskewed;
-
-  assign read_at = look_back ? pointer : pointer_before;
+  logic [4*LANES-1:0] history_out;
 
   for (genvar l = 0; l < LANES; l++) begin : g_history
     logic [3:0] memory [16];
@@ -137,26 +147,28 @@ module link_rx_train
     end
 
     assign block_copy[l] = memory[read_at];
+    assign history_out[4*l +: 4] = block_copy[l];
   end
 
   // RUN RING
   // The runs of good taps of all lanes circulate through one evaluator.
   // A turn shifts the ring once per lane, so lane k is at the head in the
   // k-th cycle of the turn and the ring is back in place at its end. The
-  // entries have no reset because the first rating of a sweep ignores them.
+  // ring is cleared while a sweep loads its delays. The increment and the
+  // compare of an entry are registered as it moves up to the head, so the
+  // evaluator starts from flops.
   logic             turning;
   turn_t            turn_mode;
   logic [LANES-1:0] slot;                  // lane at the head, one-hot
   logic [LANES-1:0] rating;                // good taps, shifted with the ring
   logic [6:0]       rate_tap;
-  logic             rate_first;
+  logic             ring_clear;
   logic             narrow_any;
   logic [7:0]       ring_run [LANES];
   logic [7:0]       ring_best [LANES];
   logic [6:0]       ring_end [LANES];      // last tap of the longest run, then its centre
-  logic [7:0]       head_run;
-  logic [7:0]       head_best;
-  logic [6:0]       head_end;
+  logic [7:0]       head_longer;           // ring_run[0] + 1
+  logic             head_beats;            // ring_run[0] >= ring_best[0]
   logic [7:0]       next_run;
   logic [7:0]       next_best;
   logic [6:0]       next_end;
@@ -164,30 +176,35 @@ module link_rx_train
   logic             turn_end;
 
   assign turn_end   = turning && slot[LANES-1];
-  assign head_moves = turning && turn_mode == T_MOVE && tap < head_end;
+  assign head_moves = turning && turn_mode == T_MOVE && tap < ring_end[0];
 
   always_comb begin
-    head_run  = rate_first ? '0 : ring_run[0];
-    head_best = rate_first ? '0 : ring_best[0];
-    head_end  = rate_first ? '0 : ring_end[0];
-    next_run  = head_run;
-    next_best = head_best;
-    next_end  = head_end;
+    next_run  = ring_run[0];
+    next_best = ring_best[0];
+    next_end  = ring_end[0];
     case (turn_mode)
       T_RATE: begin
-        next_run = rating[0] ? head_run + 8'd1 : 8'd0;
-        if (rating[0] && head_run >= head_best) begin
-          next_best = head_run + 8'd1;
+        next_run = rating[0] ? head_longer : 8'd0;
+        if (rating[0] && head_beats) begin
+          next_best = head_longer;
           next_end  = rate_tap;
         end
       end
-      T_CENTRE: next_end = head_end - 7'(head_best[7:1]);
+      T_CENTRE: next_end = ring_end[0] - 7'(ring_best[0][7:1]);
       default: ;
     endcase
   end
 
   always_ff @(posedge clk) begin
-    if (turning) begin
+    if (ring_clear) begin
+      for (int k = 0; k < LANES; k++) begin
+        ring_run[k]  <= '0;
+        ring_best[k] <= '0;
+        ring_end[k]  <= '0;
+      end
+      head_longer <= 8'd1;
+      head_beats  <= 1'b1;
+    end else if (turning) begin
       for (int k = 0; k < LANES - 1; k++) begin
         ring_run[k]  <= ring_run[k+1];
         ring_best[k] <= ring_best[k+1];
@@ -196,6 +213,8 @@ module link_rx_train
       ring_run[LANES-1]  <= next_run;
       ring_best[LANES-1] <= next_best;
       ring_end[LANES-1]  <= next_end;
+      head_longer <= ring_run[1] + 8'd1;
+      head_beats  <= ring_run[1] >= ring_best[1];
     end
   end
 
@@ -219,10 +238,13 @@ module link_rx_train
 
   // WORD STAGE
   // The check is built as one parity per bit over constant masks, so that
-  // synthesis makes balanced trees instead of the serial CRC. The length
-  // fold for the framer's block pad is taken from every word, a cycle before
-  // the framer knows whether the word is a header.
+  // synthesis makes balanced trees instead of the serial CRC. Each parity is
+  // summed in four parts of 16 bits from the history RAM output, registered
+  // beside the deskewed word, and the parts are joined here. The length fold
+  // for the framer's block pad is taken from every word, a cycle before the
+  // framer knows whether the word is a header.
   logic [63:0] check_mask [8];
+  logic [3:0]  check_part [8];
   logic [7:0]  check_bits;
 
   for (genvar j = 0; j < 64; j++) begin : g_column
@@ -232,8 +254,13 @@ module link_rx_train
     end
   end
 
+  always_ff @(posedge clk)
+    for (int i = 0; i < 8; i++)
+      for (int k = 0; k < 4; k++)
+        check_part[i][k] <= ^(history_out[16*k +: 16] & check_mask[i][16*k +: 16]);
+
   for (genvar i = 0; i < 8; i++) begin : g_check
-    assign check_bits[i] = ^(deskewed[63:0] & check_mask[i]) ^ HCHECK_XOR[i];
+    assign check_bits[i] = ^check_part[i] ^ HCHECK_XOR[i];
   end
 
   always_ff @(posedge clk) begin
@@ -248,19 +275,17 @@ module link_rx_train
   // No reset, the sequence clears these before they are used. The lane
   // delays count in place, because the deskewed words are not looked at
   // before the window has closed.
-  assign opening = state == S_DESKEW && !judge && !watching && timer[8:2] != 7'd0 && |marker;
+  assign opening = state == S_DESKEW && !judge && !watching && timer[8:2] != 7'd0 && any_marker;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (state == S_SWEEP_SAMPLE) begin
-        if (sample == 5'd0) begin
-          steady[l]    <= 1'b1;
-          rotations[l] <= '0;
-        end
-        if (sample[4]) begin
-          if (nibble[l] != block_copy[l]) steady[l] <= 1'b0;
-          if (rotation(nibble[l]) && !rotations[l][3]) rotations[l] <= rotations[l] + 4'd1;
-        end
+      if (sample_first) begin
+        steady[l]    <= 1'b1;
+        rotations[l] <= '0;
+      end
+      if (sample_late) begin
+        if (nibble[l] != block_copy[l]) steady[l] <= 1'b0;
+        if (rotation(nibble[l]) && !rotations[l][3]) rotations[l] <= rotations[l] + 4'd1;
       end
 
       if (state == S_SWEEP_LOAD || opening) lane_delay[l] <= '0;
@@ -269,6 +294,9 @@ module link_rx_train
   end
 
   // SEQUENCE
+  logic             lane_loadn;
+  logic [LANES-1:0] lane_move;
+  logic [LANES-1:0] lane_align;
   logic [LANES-1:0] move_held;             // second cycle of a centring pulse
 
   always_ff @(posedge clk or posedge rst) begin
@@ -283,48 +311,54 @@ module link_rx_train
       window      <= '0;
       watching    <= 1'b0;
       judge       <= 1'b0;
+      all_seen    <= 1'b0;
       check_count <= '0;
-      delay_loadn <= 1'b0;
-      delay_move  <= '0;
+      lane_loadn  <= 1'b0;
+      lane_move   <= '0;
       move_held   <= '0;
-      align_word  <= '0;
+      lane_align  <= '0;
       locked      <= 1'b0;
       seen        <= '0;
       pointer     <= '0;
-      pointer_before <= '0;
       look_back   <= 1'b0;
+      read_at     <= '0;
+      sample_first <= 1'b0;
+      sample_late <= 1'b0;
       repeats     <= '0;
       turning     <= 1'b0;
       turn_mode   <= T_RATE;
       slot        <= LANES'(1);
       rating      <= '0;
       rate_tap    <= '0;
-      rate_first  <= 1'b0;
+      ring_clear  <= 1'b0;
       narrow_any  <= 1'b0;
-      for (int l = 0; l < LANES; l++) begin
-      end
     end else begin
-      align_word <= '0;
+      lane_align <= '0;
       timer      <= timer + 9'd1;
       pointer    <= pointer + 4'd1;
-      pointer_before <= pointer;
+      read_at    <= look_back ? pointer + 4'd1 : pointer;
+      ring_clear <= state == S_SWEEP_LOAD;
+
+      // Sampling window flags, decoded a cycle ahead
+      sample_first <= state == S_SWEEP_SETTLE && timer == 9'd6;
+      sample_late  <= state == S_SWEEP_SAMPLE && sample >= 5'd15 && sample != 5'd31;
 
       // Ring turns
       if (turning) begin
         slot   <= {slot[LANES-2:0], slot[LANES-1]};
         rating <= {rating[0], rating[LANES-1:1]};
         if (turn_end && turn_mode != T_MOVE) turning <= 1'b0;
-        if (turn_mode == T_CENTRE && head_best < 8'(EYE_MIN)) narrow_any <= 1'b1;
+        if (turn_mode == T_CENTRE && ring_best[0] < 8'(EYE_MIN)) narrow_any <= 1'b1;
       end
 
       // Centring pulses, two cycles high and sixteen low per lane
       move_held <= slot & {LANES{head_moves}};
-      if (state != S_SWEEP_MOVE) delay_move <= move_held | (slot & {LANES{head_moves}});
+      if (state != S_SWEEP_MOVE) lane_move <= move_held | (slot & {LANES{head_moves}});
 
       case (state)
         // Every lane back to tap 0, then sweep upwards.
         S_SWEEP_LOAD: begin
-          delay_loadn <= timer[8:2] != 7'd0;
+          lane_loadn  <= timer[8:2] != 7'd0;
           locked      <= 1'b0;
           tap         <= '0;
           waiting     <= 1'b1;
@@ -338,7 +372,7 @@ module link_rx_train
 
         // MOVE is held two cycles high and two low for each tap.
         S_SWEEP_MOVE: begin
-          delay_move <= {LANES{timer[8:1] == 8'd0}};
+          lane_move <= {LANES{timer[8:1] == 8'd0}};
           if (timer == 9'd3) begin
             state <= S_SWEEP_SETTLE;
             timer <= '0;
@@ -348,7 +382,7 @@ module link_rx_train
 
         S_SWEEP_SETTLE: begin
           sample <= '0;
-          if (timer == 9'd5) begin
+          if (timer == 9'd6) begin
             state     <= S_SWEEP_SAMPLE;
             look_back <= 1'b1;
           end
@@ -384,7 +418,6 @@ module link_rx_train
             turn_mode  <= T_RATE;
             rating     <= good_tap;
             rate_tap   <= tap;
-            rate_first <= tap == 7'd0;
             if (tap == 7'(TAPS - 1)) state <= S_CENTRE_FIND;
             else state <= S_SWEEP_MOVE;
           end
@@ -396,7 +429,6 @@ module link_rx_train
           if (timer == 9'(LANES)) begin
             turning    <= 1'b1;
             turn_mode  <= T_CENTRE;
-            rate_first <= 1'b0;
             narrow_any <= 1'b0;
           end
           if (timer == 9'(2 * LANES + 1)) begin
@@ -409,7 +441,7 @@ module link_rx_train
         // Reload tap 0 and step each lane up to its centre. A lane gets one
         // MOVE pulse per turn while the turn count is below its centre.
         S_CENTRE_LOAD: begin
-          delay_loadn <= timer[8:2] != 7'd0;
+          lane_loadn  <= timer[8:2] != 7'd0;
           if (timer == 9'd7) begin
             state     <= S_CENTRE_MOVE;
             tap       <= '0;
@@ -425,7 +457,7 @@ module link_rx_train
             if (tap == 7'(TAPS - 2)) begin
               turning <= 1'b0;
               state   <= S_ALIGN;
-              holdoff <= 4'd9;
+              holdoff <= 4'd10;
             end
           end
         end
@@ -456,8 +488,8 @@ module link_rx_train
                 judge    <= 1'b0;
               end
             end else begin
-              align_word <= slot;
-              holdoff    <= 4'd9;
+              lane_align <= slot;
+              holdoff    <= 4'd10;
             end
           end
         end
@@ -468,7 +500,7 @@ module link_rx_train
         S_DESKEW: begin
           if (judge) begin
             judge <= 1'b0;
-            if (&seen) begin
+            if (all_seen) begin
               state       <= S_CHECK;
               timer       <= '0;
               check_count <= '0;
@@ -477,8 +509,9 @@ module link_rx_train
               timer      <= '0;
             end
           end else if (watching) begin
-            window <= window + 2'd1;
-            seen   <= seen | marker;
+            window   <= window + 2'd1;
+            seen     <= seen | marker;
+            all_seen <= &(seen | marker);
             if (window == 2'd3 || &(seen | marker)) begin
               watching <= 1'b0;
               judge    <= 1'b1;
@@ -490,14 +523,13 @@ module link_rx_train
           end
         end
 
-        // Marker, then three good IDLE words.
+        // Marker, then three good IDLE words. A failure goes through
+        // RESTART, which clears the timer, so that the word flags do not
+        // reach the timer.
         S_CHECK: begin
           if (check_count == 3'd0) begin
             if (word_marker) check_count <= 3'd1;
-            if (timer == 9'd63) begin
-              state      <= S_SWEEP_LOAD;
-              timer      <= '0;
-            end
+            if (timer == 9'd63) state <= S_RESTART;
           end else if (word_hcheck_ok && word[63:60] == WT_IDLE) begin
             check_count <= check_count + 3'd1;
             if (check_count == 3'd3) begin
@@ -505,8 +537,7 @@ module link_rx_train
               state  <= S_LOCKED;
             end
           end else begin
-            state      <= S_SWEEP_LOAD;
-            timer      <= '0;
+            state <= S_RESTART;
           end
         end
 
@@ -518,9 +549,29 @@ module link_rx_train
           end
         end
 
+        S_RESTART: begin
+          timer <= '0;
+          state <= S_SWEEP_LOAD;
+        end
+
         default: state <= S_SWEEP_LOAD;
       endcase
     end
   end
+
+  // LANE CONTROL REGISTERS
+  // The lane cells sit at the pins, so their controls leave through one
+  // more register and the sequencer can be placed away from the edge. The
+  // settling waits above are one cycle longer to allow for it.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      delay_loadn <= 1'b0;
+      delay_move  <= '0;
+      align_word  <= '0;
+    end else begin
+      delay_loadn <= lane_loadn;
+      delay_move  <= lane_move;
+      align_word  <= lane_align;
+    end
 
 endmodule

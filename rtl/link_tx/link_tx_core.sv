@@ -66,9 +66,17 @@ module link_tx_core
     end
   end
 
-  // Payload words of a segment of len_minus_one + 1 bytes, 9 bytes a word
+  // Payload words of a segment of len_minus_one + 1 bytes, 9 bytes a word.
+  // The count is read from a table because a divider by 9 put four carry
+  // chains behind the segment word.
+  function automatic logic [5*256-1:0] payload_table();
+    for (int i = 0; i < 256; i++) payload_table[5*i +: 5] = 5'((i + 9) / 9);
+  endfunction
+
+  localparam logic [5*256-1:0] PAYLOAD_WORDS = payload_table();
+
   function automatic logic [4:0] payload_words(input logic [7:0] len_minus_one);
-    return 5'((9'(len_minus_one) + 9'd9) / 9'd9);
+    return PAYLOAD_WORDS[5*len_minus_one +: 5];
   endfunction
 
   // SCHEDULE

@@ -1,7 +1,8 @@
-// Gigabit MAC of one port: TX FIFO, transmit framing and RGMII pins.
+// Gigabit MAC of one port: TX FIFO, framing, counters and RGMII pins.
 module gmac
   import hnic_pkg::*;
 (
+  input  logic         por,          // power-on, asynchronous, for the counters
   input  logic         core_clk,
   input  logic         core_rst,
   input  logic         in_valid,
@@ -24,9 +25,8 @@ module gmac
   input  logic [3:0]   rgmii_rxd,
   input  logic         rgmii_rx_ctl,
   output logic         rx_valid,
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic         rx_ready,     // unused while the receive path is idle
-  // verilator lint_on UNUSEDSIGNAL
+  input  logic         rx_ready,
+  input  logic         rx_open,      // receive crossing FIFO open
   output logic [71:0]  rx_data,
   output logic [3:0]   rx_count,
   output logic         rx_end,
@@ -34,16 +34,27 @@ module gmac
 
   output logic         ev_tx_ok,
   output logic         ev_tx_cut,
-  output logic         ev_tx_drop
+  output logic         ev_tx_drop,
+  output logic         ev_rx_ok,
+  output logic         ev_rx_fcs,
+  output logic         ev_rx_len,
+  output logic         ev_rx_err,
+  output logic         ev_rx_overrun,
+  output logic [31:0]  tx_bytes,     // core_clk copies of the byte counts
+  output logic [31:0]  rx_bytes
 );
 
   // TXC is the ODDR clock pattern delayed by 80 taps of about 25 ps, 2.0 ns
   // after the data edges, so the PHY needs no delay of its own.
   localparam int TXC_DELAY_TAPS = 80;
 
-  logic [7:0] txd;
-  logic       tx_en;
-  logic       tx_er;
+  logic [7:0]  txd;
+  logic        tx_en;
+  logic        tx_er;
+  logic        tx_por;
+  logic [31:0] tx_bytes_line;
+
+  reset_sync u_tx_por (.clk(tx_clk), .arst(por), .rst(tx_por));
 
   gmac_core u_core (
     .core_clk   (core_clk),
@@ -61,6 +72,8 @@ module gmac
     .txd        (txd),
     .tx_en      (tx_en),
     .tx_er      (tx_er),
+    .count_rst  (tx_por),
+    .tx_bytes   (tx_bytes_line),
     .ev_tx_ok   (ev_tx_ok),
     .ev_tx_cut  (ev_tx_cut),
     .ev_tx_drop (ev_tx_drop)
@@ -85,18 +98,69 @@ module gmac
   );
 
   // RGMII RECEIVE PINS
-  // The receive path is not built yet. The pins are captured so that the
-  // placement and the pin plan see them, and the return port stays idle.
+  // The DDR registers have no reset, so the receiver sees the real line
+  // level in its first cycle after rx_rst.
+  logic [3:0] rxd_rise, rxd_fall;
+  logic       ctl_rise, ctl_fall;
+
   for (genvar i = 0; i < 4; i++) begin : g_rxd
-    (* keep *) IDDRX1F u_iddr (.D(rgmii_rxd[i]), .SCLK(rx_clk), .RST(rx_rst), .Q0(), .Q1());
+    IDDRX1F u_iddr (.D(rgmii_rxd[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
   end
 
-  (* keep *) IDDRX1F u_iddr_ctl (.D(rgmii_rx_ctl), .SCLK(rx_clk), .RST(rx_rst), .Q0(), .Q1());
+  IDDRX1F u_iddr_ctl (.D(rgmii_rx_ctl), .SCLK(rx_clk), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
 
-  assign rx_valid = 1'b0;
-  assign rx_data  = '0;
-  assign rx_count = '0;
-  assign rx_end   = 1'b0;
-  assign rx_bad   = 1'b0;
+  // RECEIVE
+  logic        rx_por;
+  logic        rx_ok, rx_fcs, rx_len, rx_err, rx_overrun;
+  logic [31:0] rx_bytes_line;
+
+  reset_sync u_rx_por (.clk(rx_clk), .arst(por), .rst(rx_por));
+
+  gmac_rx u_rx (
+    .clk        (rx_clk),
+    .rst        (rx_rst),
+    .count_rst  (rx_por),
+    .rxd        ({rxd_fall, rxd_rise}),
+    .rx_dv      (ctl_rise),
+    .rx_er      (ctl_rise ^ ctl_fall),
+    .out_valid  (rx_valid),
+    .out_ready  (rx_ready),
+    .out_open   (rx_open),
+    .out_data   (rx_data),
+    .out_count  (rx_count),
+    .out_end    (rx_end),
+    .out_bad    (rx_bad),
+    .ev_ok      (rx_ok),
+    .ev_fcs     (rx_fcs),
+    .ev_len     (rx_len),
+    .ev_err     (rx_err),
+    .ev_overrun (rx_overrun),
+    .byte_count (rx_bytes_line)
+  );
+
+  // RECEIVE EVENTS
+  logic [4:0] rx_events;
+  logic [4:0] rx_pulses;
+
+  assign rx_events = {rx_overrun, rx_err, rx_len, rx_fcs, rx_ok};
+  assign {ev_rx_overrun, ev_rx_err, ev_rx_len, ev_rx_fcs, ev_rx_ok} = rx_pulses;
+
+  for (genvar i = 0; i < 5; i++) begin : g_rx_event
+    pulse_sync u_sync (
+      .src_clk (rx_clk), .src_rst (1'b0), .src_pulse (rx_events[i]),
+      .dst_clk (core_clk), .dst_rst (por), .dst_pulse (rx_pulses[i])
+    );
+  end
+
+  // BYTE COUNTS
+  cdc_snapshot #(.WIDTH(32)) u_tx_bytes (
+    .src_clk (tx_clk), .src_rst (tx_por), .src_data (tx_bytes_line),
+    .dst_clk (core_clk), .dst_rst (por), .dst_data (tx_bytes)
+  );
+
+  cdc_snapshot #(.WIDTH(32)) u_rx_bytes (
+    .src_clk (rx_clk), .src_rst (rx_por), .src_data (rx_bytes_line),
+    .dst_clk (core_clk), .dst_rst (por), .dst_data (rx_bytes)
+  );
 
 endmodule

@@ -18,6 +18,8 @@ module gmac_core
   output logic [7:0]   txd,          // byte for the DDR registers, low nibble first
   output logic         tx_en,
   output logic         tx_er,
+  input  logic         count_rst,    // power-on only, in tx_clk
+  output logic [31:0]  tx_bytes,     // data bytes of good frames, wraps
 
   output logic         ev_tx_ok,
   output logic         ev_tx_cut,
@@ -118,6 +120,42 @@ module gmac_core
     .ev_cut       (line_cut),
     .ev_drop      (line_drop)
   );
+
+  // TRANSMIT BYTE COUNT
+  // The length is taken from the TX_EN run on the line, less the preamble,
+  // SFD and FCS, so the count does not depend on the line logic's pipeline.
+  // A run is added once it has ended and line_ok has been seen for it.
+  localparam int LINE_OVERHEAD = 12;
+
+  logic [13:0] line_run;
+  logic        line_was_on;
+  logic        run_done;
+  logic        ok_seen;
+
+  always_ff @(posedge tx_clk or posedge count_rst)
+    if (count_rst) begin
+      line_run    <= '0;
+      line_was_on <= 1'b0;
+      run_done    <= 1'b0;
+      ok_seen     <= 1'b0;
+      tx_bytes    <= '0;
+    end else begin
+      line_was_on <= tx_en;
+      if (tx_en && !line_was_on) begin
+        line_run <= 14'd1;
+        run_done <= 1'b0;
+      end else if (tx_en) begin
+        line_run <= line_run + 1'b1;
+      end else if (line_was_on) begin
+        run_done <= 1'b1;
+      end
+      if (line_ok) ok_seen <= 1'b1;
+      if (run_done && ok_seen) begin
+        tx_bytes <= tx_bytes + 32'(line_run - 14'(LINE_OVERHEAD));
+        run_done <= 1'b0;
+        ok_seen  <= 1'b0;
+      end
+    end
 
   // COUNTER EVENTS
   // Neither side of these crossings is reset, so a frame cut by a core reset

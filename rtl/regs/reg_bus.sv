@@ -42,12 +42,23 @@ module reg_bus
   input  logic [7:0]   ev_tx_ok,
   input  logic [7:0]   ev_tx_cut,
   input  logic [7:0]   ev_tx_drop,
+  input  logic [7:0]   ev_rx_ok,
+  input  logic [7:0]   ev_rx_fcs,
+  input  logic [7:0]   ev_rx_len,
+  input  logic [7:0]   ev_rx_err,
+  input  logic [7:0]   ev_rx_overrun,
+  input  logic [7:0]   ev_ret_overrun,
+  input  logic [7:0]   ev_ret_cut,
   input  logic         disc_valid,
   input  logic [2:0]   disc_port,
-  input  logic [1:0]   disc_cause,
+  input  logic [2:0]   disc_cause,
   input  logic         sec_event,
   input  logic         ded_event,
   input  waddr_t       err_addr,
+
+  // BYTE COUNTS, core_clk copies
+  input  logic [31:0]  tx_bytes [NPORTS],
+  input  logic [31:0]  rx_bytes [NPORTS],
 
   // STATUS
   output logic [3:0]   epoch,
@@ -69,21 +80,29 @@ module reg_bus
   localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
 
   // COUNTER SLOTS
-  // Slot {port, kind} holds a port counter (kind 0 to 6) and slot {n, 7}
+  // Slot {port, kind} holds a port counter (kind 0 to 14) and slot {n, 15}
   // holds global counter n, so no slot number needs a multiply.
-  localparam int K_TX_OK   = 0;
-  localparam int K_TX_CUT  = 1;
-  localparam int K_TX_DROP = 2;
-  localparam int K_DISC    = 3;        // four causes
-  localparam int K_GLOBAL  = 7;
-  localparam int G_SEC     = 4;        // 0 to 3 are the link counters
-  localparam int G_DED     = 5;
-  localparam int NSLOTS    = 64;
+  localparam int K_TX_OK       = 0;
+  localparam int K_TX_CUT      = 1;
+  localparam int K_TX_DROP     = 2;
+  localparam int K_DISC        = 3;    // five causes
+  localparam int K_RX_OK       = 8;
+  localparam int K_RX_FCS      = 9;
+  localparam int K_RX_LEN      = 10;
+  localparam int K_RX_ERR      = 11;
+  localparam int K_RX_OVERRUN  = 12;
+  localparam int K_RET_OVERRUN = 13;
+  localparam int K_RET_CUT     = 14;
+  localparam int K_GLOBAL      = 15;
+  localparam int G_SEC         = 4;    // 0 to 3 are the link counters
+  localparam int G_DED         = 5;
+  localparam int NCAUSES       = 5;
+  localparam int NSLOTS        = 128;
 
-  typedef logic [5:0] slot_t;
+  typedef logic [6:0] slot_t;
 
   function automatic slot_t slot_of(int group, int kind);
-    return slot_t'(group * 8 + kind);
+    return slot_t'(group * 16 + kind);
   endfunction
 
   // EVENTS
@@ -98,25 +117,36 @@ module reg_bus
       event_hit[slot_of(p, K_TX_OK)]   = ev_tx_ok[p];
       event_hit[slot_of(p, K_TX_CUT)]  = ev_tx_cut[p];
       event_hit[slot_of(p, K_TX_DROP)] = ev_tx_drop[p];
-      for (int c = 0; c < 4; c++)
-        event_hit[slot_of(p, K_DISC + c)] = disc_valid && disc_port == 3'(p) && disc_cause == 2'(c);
+      for (int c = 0; c < NCAUSES; c++)
+        event_hit[slot_of(p, K_DISC + c)] = disc_valid && disc_port == 3'(p) && disc_cause == 3'(c);
+      event_hit[slot_of(p, K_RX_OK)]       = ev_rx_ok[p];
+      event_hit[slot_of(p, K_RX_FCS)]      = ev_rx_fcs[p];
+      event_hit[slot_of(p, K_RX_LEN)]      = ev_rx_len[p];
+      event_hit[slot_of(p, K_RX_ERR)]      = ev_rx_err[p];
+      event_hit[slot_of(p, K_RX_OVERRUN)]  = ev_rx_overrun[p];
+      event_hit[slot_of(p, K_RET_OVERRUN)] = ev_ret_overrun[p];
+      event_hit[slot_of(p, K_RET_CUT)]     = ev_ret_cut[p];
     end
   end
 
   // EVENT COUNTS
-  // Every slot has a free-running event count, a 7-bit LFSR (x^7 + x^6 + 1,
-  // period 127) because it needs one LUT where a binary count needs eight.
-  // The store keeps, with every counter, the events already added as a
-  // position in that sequence, so the events still to add are the
-  // difference modulo 127.
-  typedef logic [6:0] position_t;
+  // Every slot has a free-running event count, an 8-bit LFSR
+  // (x^8 + x^6 + x^5 + x^4 + 1, period 255) because it needs one LUT where
+  // a binary count needs eight. The store keeps, with every counter, the
+  // events already added as a position in that sequence, so the events
+  // still to add are the difference modulo 255. Seven bits are too few for
+  // 128 slots, since a scan round is longer than 127 cycles and some inputs
+  // pulse in every cycle.
+  localparam int LFSR_PERIOD = 255;
+
+  typedef logic [7:0] position_t;
 
   function automatic position_t lfsr_next(position_t state);
-    return {state[5:0], state[6] ^ state[5]};
+    return {state[6:0], state[7] ^ state[5] ^ state[4] ^ state[3]};
   endfunction
 
   function automatic position_t lfsr_at(int steps);
-    position_t state = 7'd1;
+    position_t state = 8'd1;
     for (int n = 0; n < steps; n++) state = lfsr_next(state);
     return state;
   endfunction
@@ -125,20 +155,20 @@ module reg_bus
 
   for (genvar i = 0; i < NSLOTS; i++) begin : g_event
     always_ff @(posedge clk or posedge por)
-      if (por)               event_state[i] <= 7'd1;
+      if (por)               event_state[i] <= 8'd1;
       else if (event_hit[i]) event_state[i] <= lfsr_next(event_state[i]);
   end
 
-  position_t lfsr_position [128];
+  position_t lfsr_position [LFSR_PERIOD + 1];
 
   assign lfsr_position[0] = '0;
-  for (genvar n = 0; n < 127; n++) begin : g_position
+  for (genvar n = 0; n < LFSR_PERIOD; n++) begin : g_position
     assign lfsr_position[lfsr_at(n)] = position_t'(n);
   end
 
   // COUNTER STORE
   // One slot enters the update in every cycle, which reads, converts,
-  // subtracts and adds in four steps. The scan visits each slot once in 64
+  // subtracts and adds in four steps. The scan visits each slot once in 128
   // cycles, and a counter access takes the slot in its decode cycle instead.
   typedef struct packed {
     logic [31:0] count;
@@ -173,7 +203,7 @@ module reg_bus
   // A slot can be read before the write of its visit up to three cycles
   // earlier has landed, when a host slot meets the scan on one counter.
   // The older entry still gives the right sum, because its count and its
-  // position belong together and fewer than 127 events separate them, so
+  // position belong together and fewer than 255 events separate them, so
   // nothing is forwarded.
   assign slot_entry = clearing ? '0 : counter_ram[slot_index];
 
@@ -191,7 +221,7 @@ module reg_bus
       clearing      <= 1'b1;
       read_index    <= '0;
       read_entry    <= '0;
-      read_state    <= 7'd1;
+      read_state    <= 8'd1;
       convert_index <= '0;
       convert_count <= '0;
       convert_added <= '0;
@@ -251,21 +281,32 @@ module reg_bus
   logic        replay;
   logic        counter_hit;
 
-  function automatic logic [6:0] counter_lookup(logic [15:0] address);
+  function automatic logic [7:0] counter_lookup(logic [15:0] address);
     logic [2:0] group;
     group = 3'(address[9:6] - 4'd4);
     if (address[15:10] == '0 && (address[9:8] == 2'd1 || address[9:8] == 2'd2))
       case (address[5:0])
-        6'h10: return {1'b1, group, 3'(K_TX_OK)};
-        6'h14: return {1'b1, group, 3'(K_TX_CUT)};
-        6'h18: return {1'b1, group, 3'(K_TX_DROP)};
-        6'h20, 6'h24, 6'h28, 6'h2C: return {1'b1, group, 3'(K_DISC) + {1'b0, address[3:2]}};
+        6'h10: return {1'b1, group, 4'(K_TX_OK)};
+        6'h14: return {1'b1, group, 4'(K_TX_CUT)};
+        6'h18: return {1'b1, group, 4'(K_TX_DROP)};
+        6'h20, 6'h24, 6'h28, 6'h2C, 6'h30: return {1'b1, group, 4'(K_DISC) + {1'b0, address[4:2]}};
+        default: return '0;
+      endcase
+    if (address[15:9] == 7'b0000_010)
+      case (address[5:0])
+        6'h00: return {1'b1, address[8:6], 4'(K_RX_OK)};
+        6'h08: return {1'b1, address[8:6], 4'(K_RX_FCS)};
+        6'h0C: return {1'b1, address[8:6], 4'(K_RX_LEN)};
+        6'h10: return {1'b1, address[8:6], 4'(K_RX_ERR)};
+        6'h14: return {1'b1, address[8:6], 4'(K_RX_OVERRUN)};
+        6'h18: return {1'b1, address[8:6], 4'(K_RET_OVERRUN)};
+        6'h1C: return {1'b1, address[8:6], 4'(K_RET_CUT)};
         default: return '0;
       endcase
     case (address)
       16'h0020: return {1'b1, slot_of(G_SEC, K_GLOBAL)};
       16'h0024: return {1'b1, slot_of(G_DED, K_GLOBAL)};
-      16'h0040, 16'h0044, 16'h0048, 16'h004C: return {2'b10, address[3:2], 3'(K_GLOBAL)};
+      16'h0040, 16'h0044, 16'h0048, 16'h004C: return {2'b10, address[3:2], 4'(K_GLOBAL)};
       default: return '0;
     endcase
   endfunction
@@ -284,7 +325,9 @@ module reg_bus
 
   // ADDRESS DECODE
   logic        port_space;
+  logic        receive_space;
   logic [2:0]  port;
+  logic [2:0]  receive_port;
   logic [5:0]  offset;
   logic        mapped;
   logic        writable;
@@ -300,8 +343,10 @@ module reg_bus
 
   assign port_space = cmd_address[15:10] == '0 && cmd_address[9:8] != 2'd0 &&
                       cmd_address[9:8] != 2'd3;
-  assign port       = 3'(cmd_address[9:6] - 4'd4);
-  assign offset     = cmd_address[5:0];
+  assign receive_space = cmd_address[15:9] == 7'b0000_010;
+  assign port          = 3'(cmd_address[9:6] - 4'd4);
+  assign receive_port  = cmd_address[8:6];
+  assign offset        = cmd_address[5:0];
 
   assign status_value = {16'd0, rx_lost, 3'd0, lrx_lost, core_ready, fwd_locked,
                          pll_b_locked, pll_a_locked};
@@ -318,7 +363,14 @@ module reg_bus
         6'h04: begin read_value = {31'd0, shape_enable[port]}; writable = 1'b1; end
         6'h08: begin read_value = {16'd0, shape_rate[port]}; writable = 1'b1; end
         6'h0C: begin read_value = {16'd0, shape_burst[port]}; writable = 1'b1; end
-        6'h10, 6'h14, 6'h18, 6'h20, 6'h24, 6'h28, 6'h2C: ;
+        6'h10, 6'h14, 6'h18, 6'h20, 6'h24, 6'h28, 6'h2C, 6'h30: ;
+        6'h1C: read_value = tx_bytes[port];
+        default: mapped = 1'b0;
+      endcase
+    end else if (receive_space) begin
+      case (offset)
+        6'h00, 6'h08, 6'h0C, 6'h10, 6'h14, 6'h18, 6'h1C: ;
+        6'h04: read_value = rx_bytes[receive_port];
         default: mapped = 1'b0;
       endcase
     end else begin

@@ -12,11 +12,11 @@ module tb_cdc_fifo #(
   logic wr_valid = 1'b0, wr_ready;
   logic [WIDTH-1:0] wr_data = '0;
   logic rd_valid, rd_ready = 1'b0;
-  logic fifo_open;
+  logic fifo_open, fifo_writable;
   logic [WIDTH-1:0] rd_data;
 
   cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(BLOCK_RAM ? 9 : 3), .BLOCK_RAM(BLOCK_RAM)) dut (
-    .*, .rd_active(fifo_open)
+    .*, .rd_active(fifo_open), .wr_active(fifo_writable)
   );
 
   // CLOCKS

@@ -89,6 +89,8 @@ module tb_link_rx;
   bit          clock_run = 1'b1;
   int          block_index = 0;
   longint      words_sent = 0;
+  int          zeros_left = 0;    // all-zero words owed after a clock stop
+  realtime     train_until = 0;   // host trains until then whatever it has seen
 
   real skew[18];                  // ps, data behind clock
   real wander_phase[18];
@@ -101,7 +103,11 @@ module tb_link_rx;
 
   function automatic logic [71:0] next_word();
     logic [71:0] w;
-    if (!host_seen_locked || block_index != 0) begin
+    if (zeros_left > 0) begin
+      zeros_left--;
+      return '0;
+    end
+    if (!host_seen_locked || block_index != 0 || $realtime < train_until) begin
       if (block_index < 12) w = TRAIN_WORD;
       else if (block_index == 12) w = MARKER_WORD;
       else w = idle_word(host_rx_locked);
@@ -167,11 +173,12 @@ module tb_link_rx;
   int  words_matched = 0;
   int  words_wrong = 0;
   bit  tracking = 1'b0;
+  bit  words_ignored = 1'b0;      // from a clock stop until the lock drops
 
   always @(posedge lrx_clk) begin
     logic [71:0] w;
     w = dut.u_core.u_train.word;
-    if (!locked || !dut.u_core.u_train.locked) begin
+    if (!locked || !dut.u_core.u_train.locked || words_ignored) begin
       tracking <= 1'b0;
     end else if (!tracking) begin
       if (sent_after.size() > 0 && w == sent_after[0]) begin
@@ -477,10 +484,14 @@ module tb_link_rx;
     end
   endtask
 
+  int aborts_link = 0, aborts_overflow = 0;
+
   always @(posedge lrx_clk) begin
     if (seg_valid && seg_ready) begin
       if (strict) check_entry(seg_entry);
       packer_model(seg_entry);
+      if (seg_entry.kind == ENTRY_ABORT && seg_entry.abort_cause == ABORT_LINK) aborts_link++;
+      if (seg_entry.kind == ENTRY_ABORT && seg_entry.abort_cause == ABORT_OVERFLOW) aborts_overflow++;
     end
     if (ctrl_valid && ctrl_ready) begin
       if (expect_ctrl.size() == 0 || ctrl_word != expect_ctrl[0]) begin
@@ -603,6 +614,70 @@ module tb_link_rx;
     @(negedge lrx_clk) rst = 1'b0;
   endtask
 
+  task automatic forget_expected();
+    exp_abort.delete(); exp_port.delete(); exp_first.delete(); exp_last.delete();
+    exp_frame_len.delete(); exp_length.delete(); exp_status.delete(); exp_mask.delete();
+    exp_cause.delete(); exp_bytes.delete(); good_port.delete(); good_length.delete(); good_crc.delete();
+    expect_ctrl.delete();
+    byte_offset = 0;
+    for (int p = 0; p < 8; p++) begin
+      ref_state[p] = IDLE;
+      frame_good[p] = 1'b0;
+      pk_open[p] = 1'b0;
+    end
+  endtask
+
+  // SHORT CLOCK STOPS
+  // The host stops its clock for less than the 3.41 us clock alarm, in the
+  // middle of a segment with frames open on two ports, and forgets its
+  // frames. When the clock runs again it sends STOP_ZEROS all-zero words
+  // and then follows its usual rules. A jump of 1 moves every lane by half
+  // a bit against the clock, and a jump of 2 gives new skews of whole bits.
+  int  stop_zeros = STOP_ZEROS;   // +stop_zeros=0 leaves the words out
+  int  link_aborts_before;
+
+  task automatic short_stop(input real length, input int jump, input string what);
+    realtime resumed, dropped;
+    queue_segment(2, 1'b1, 1'b0, 256, 900);
+    queue_segment(6, 1'b1, 1'b0, 200, 900);
+    queue_segment(2, 1'b0, 1'b0, 256, 900);
+    while (traffic.size() > 20) #(1000.0);
+    clock_run = 1'b0;
+    words_ignored = 1'b1;
+    strict = 1'b0;
+    link_aborts_before = aborts_link;
+    #(length);
+    traffic.delete();
+    if (jump == 1) foreach (skew[l]) skew[l] += NOMINAL_UI / 2.0;
+    if (jump == 2) set_skew(7);
+    zeros_left = stop_zeros;
+    if (stop_zeros == 0) train_until = $realtime + HOST_REACT;
+    resumed = $realtime;
+    clock_run = 1'b1;
+
+    fork
+      wait (!locked);
+      #(5.0e6);
+    join_any
+    disable fork;
+    dropped = $realtime;
+    check(!locked, {what, ": the stop drops the lock"});
+    words_ignored = 1'b0;
+    if (!locked) $display("%s: lock dropped %0.0f ns after the clock resumed", what, (dropped - resumed) / 1.0e3);
+    #(1.0e6);
+    forget_expected();
+    check(aborts_link == link_aborts_before + 1,
+          $sformatf("%s: %0d link aborts written", what, aborts_link - link_aborts_before));
+    strict = 1'b1;
+    wait_lock(resumed, 1.0e9, what);
+    wait (host_seen_locked);
+    exp_crc_events = got_crc_events;
+    exp_len_events = got_len_events;
+    queue_mixed(8);
+    drain();
+    check_phase(what);
+  endtask
+
   // SEQUENCE
   realtime start;
   int seed;
@@ -611,6 +686,7 @@ module tb_link_rx;
   initial begin
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     void'($value$plusargs("max_skew_bits=%d", max_skew_bits));
+    void'($value$plusargs("stop_zeros=%d", stop_zeros));
     for (int p = 0; p < 8; p++) begin
       ref_state[p] = IDLE;
       pk_open[p] = 1'b0;
@@ -714,8 +790,15 @@ module tb_link_rx;
     drain();
     check_phase("after a loss of lock");
 
+    // Clock stops shorter than the clock alarm, with and without a jump
+    short_stop(20.0e3, 0, "stop of 20 ns");
+    short_stop(200.0e3, 1, "stop of 200 ns, half-bit jump");
+    short_stop(2.0e6, 0, "stop of 2 us");
+    short_stop(2.0e6, 2, "stop of 2 us, new skews");
+
     // Segment FIFO full: entries are dropped and no bad frame commits
     strict = 1'b0;
+    link_aborts_before = aborts_link;
     fork
       begin
         repeat (3000) begin
@@ -729,16 +812,15 @@ module tb_link_rx;
     drain();
     check(got_overflow_events > 0, $sformatf("overflow: %0d entries dropped", got_overflow_events));
     check(frames_corrupt == 0, $sformatf("overflow: %0d frames committed that were not sent good", frames_corrupt));
-    $display("overflow: %0d entries dropped, %0d good frames skipped", got_overflow_events, frames_skipped);
+    check(aborts_overflow > 0 && aborts_link == link_aborts_before,
+          $sformatf("overflow: %0d overflow aborts, %0d link aborts", aborts_overflow, aborts_link - link_aborts_before));
+    $display("overflow: %0d entries dropped, %0d overflow aborts, %0d good frames skipped", got_overflow_events,
+             aborts_overflow, frames_skipped);
 
     // Clock loss with reset, lanes skewed by up to 11 bits
     seg_ready = 1'b0;
     restart_clock(max_skew_bits);
-    exp_abort.delete(); exp_port.delete(); exp_first.delete(); exp_last.delete();
-    exp_frame_len.delete(); exp_length.delete(); exp_status.delete(); exp_mask.delete();
-    exp_cause.delete(); exp_bytes.delete(); good_port.delete(); good_length.delete(); good_crc.delete();
-    expect_ctrl.delete();
-    byte_offset = 0;
+    forget_expected();
     expect_abort(8'hFF, ABORT_LINK);
     strict = 1'b1;
     start = $realtime;

@@ -34,11 +34,15 @@ module tb_gmac;
   logic [71:0]  rx_data;
   logic [3:0]   rx_count;
   logic         ev_tx_ok, ev_tx_cut, ev_tx_drop;
+  logic         por = 1'b1;
+  logic [31:0]  tx_bytes;
 
   gmac u_dut (
+    .por, .tx_bytes, .rx_bytes(),
+    .ev_rx_ok(), .ev_rx_fcs(), .ev_rx_len(), .ev_rx_err(), .ev_rx_overrun(),
     .core_clk, .core_rst, .in_valid, .in_data, .in_count, .in_sof, .in_eof, .in_bad, .in_len,
     .in_ready, .tx_clk, .tx_rst, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
-    .rx_clk, .rx_rst, .rgmii_rxd(4'h0), .rgmii_rx_ctl(1'b0), .rx_valid, .rx_ready(1'b1),
+    .rx_clk, .rx_rst, .rgmii_rxd(4'h0), .rgmii_rx_ctl(1'b0), .rx_valid, .rx_ready(1'b1), .rx_open(1'b1),
     .rx_data, .rx_count, .rx_end, .rx_bad, .ev_tx_ok, .ev_tx_cut, .ev_tx_drop
   );
 
@@ -186,6 +190,7 @@ module tb_gmac;
   longint       frame_start[$];
   int           rx_good = 0, rx_cut = 0, rx_skipped_bad = 0, rx_lost = 0;
   int           data_bytes_seen = 0;    // of the frame on the line, for the tests
+  logic [31:0]  good_bytes = '0;
 
   always @(posedge rgmii_txc) begin
     low_nibble = rgmii_txd;
@@ -266,6 +271,7 @@ module tb_gmac;
         if (f.bad) error($sformatf("bad frame %0d sent clean", f.id));
         if (data_len != f.len) error($sformatf("frame %0d has %0d bytes, expected %0d", f.id, data_len, f.len));
         rx_good++;
+        good_bytes += 32'(data_len);
       end
       for (int i = 0; i < data_len && i < f.len; i++)
         if (line_bytes[8 + i] != f.data[i]) begin
@@ -279,11 +285,13 @@ module tb_gmac;
 
   // SCENARIO CONTROL
   int base_ok, base_cut, base_drop, base_good, base_rxcut, base_skipped;
+  logic [31:0] base_tx_bytes, base_good_bytes;
 
   task automatic begin_scenario();
     scenario_errors = 0;
     base_ok = ev_ok; base_cut = ev_cut; base_drop = ev_drop;
     base_good = rx_good; base_rxcut = rx_cut; base_skipped = rx_skipped_bad;
+    base_tx_bytes = tx_bytes; base_good_bytes = good_bytes;
   endtask
 
   // Waits until every frame has left the reader model and the MAC, and the
@@ -322,6 +330,9 @@ module tb_gmac;
     if (ev_drop - base_drop != rx_skipped_bad - base_skipped)
       error($sformatf("ev_tx_drop %0d, bad frames missing from the line %0d", ev_drop - base_drop,
                       rx_skipped_bad - base_skipped));
+    if (tx_bytes - base_tx_bytes != good_bytes - base_good_bytes)
+      error($sformatf("tx_bytes grew by %0d, good frames carried %0d bytes", tx_bytes - base_tx_bytes,
+                      good_bytes - base_good_bytes));
     if (scenario_errors == 0) begin
       passes++;
       $display("PASS %s (%0d good, %0d cut, %0d dropped)", name, good, cut, ev_drop - base_drop);
@@ -460,6 +471,7 @@ module tb_gmac;
     $display("tb_gmac: core_clk 75.0 MHz, tx_clk 125.0 MHz");
     repeat (5) @(posedge core_clk);
     core_rst <= 1'b0;
+    por <= 1'b0;
     @(posedge tx_clk) tx_rst <= 1'b0;
     rx_rst <= 1'b0;
     repeat (20) @(posedge core_clk);

@@ -31,7 +31,7 @@ module tb_packer_qm;
   logic [255:0]      wr_data;
   logic              disc_valid;
   logic [2:0]        disc_port;
-  logic [1:0]        disc_cause;
+  logic [2:0]        disc_cause;
 
   logic              rd_link_en = 1'b0;
   page_t             rd_link_page = '0, rd_link_next;
@@ -233,6 +233,8 @@ module tb_packer_qm;
   seg_entry_t offered;
   int         error_kinds = 7;          // CRC, long, short
   bit         offer_valid, offer_taken;
+  bit         alarm_armed;              // raise link_lost as the next abort is taken
+  int         alarm_met;                // cycles with the alarm edge and an abort in hand
 
   function automatic seg_entry_t data_entry(int port, bit sos, bit eos, bit first, bit last,
                                             int frame_len, int count, int status);
@@ -454,6 +456,11 @@ module tb_packer_qm;
           end
         end
         // the entry offered in the last cycle was taken at the edge
+        if (offer_taken && alarm_armed && offered.kind == ENTRY_ABORT) begin
+          alarm_armed = 1'b0;
+          link_lost = 1'b1;
+          hnic_model_link_lost();
+        end
         if (offer_taken) begin
           hnic_model_entry(offered);
           void'(source.pop_front());
@@ -726,7 +733,8 @@ module tb_packer_qm;
               want_discard.push_back('{port: w[2].atoi(),
                                        a: w[3] == "crc" ? int'(DISC_CRC) :
                                           w[3] == "len" ? int'(DISC_LEN) :
-                                          w[3] == "link" ? int'(DISC_LINK) : int'(DISC_QUOTA),
+                                          w[3] == "link" ? int'(DISC_LINK) :
+                                          w[3] == "overflow" ? int'(DISC_OVERFLOW) : int'(DISC_QUOTA),
                                        b: 0, c: 0});
             "out":
               want_out.push_back('{port: w[2].atoi(), a: number(w[3], variable, value), b: 0, c: 0});
@@ -812,6 +820,98 @@ module tb_packer_qm;
     end
   endtask
 
+  // ALARM AND ABORT IN ONE CYCLE
+  // The alarm edge arrives in the cycle in which the abort entry taken at
+  // the last edge is in hand. Ports 1, 4 and 6 have frames open and the
+  // abort names port 6. The model takes the alarm first.
+  always @(posedge clk)
+    if (!rst && u_packer.lost_edge && u_packer.entry_valid && u_packer.entry.kind == ENTRY_ABORT &&
+        u_packer.phase == u_packer.S_RUN)
+      alarm_met++;
+
+  task automatic alarm_with_abort(string name, logic [1:0] cause, int steps);
+    int start_errors, met_before, generation_before, discards_before;
+    int ports[3];
+    ports = '{1, 4, 6};
+    start_errors = errors;
+    met_before = alarm_met;
+    if (u_packer.frame_open != '0) fail($sformatf("%s: frames open at the start", name));
+    foreach (ports[i]) begin
+      seg_entry_t entries[$];
+      int hash;
+      hash = 0;
+      make_segment(ports[i], 1'b1, 1'b0, 250, 500, SEG_OK, entries, hash);
+      foreach (entries[k]) source.push_back(entries[k]);
+      record_frame(ports[i], 500, hash);
+      sent[ports[i]] += 500;
+    end
+    settle();
+    generation_before = int'(generation);
+    discards_before = log_discard.size();
+    alarm_armed = 1'b1;
+    source.push_back(abort_entry(8'h40, cause));
+    settle();
+    link_lost = 1'b0;
+    run_cycles(4);
+    if (alarm_met != met_before + 1)
+      fail($sformatf("%s: alarm edge met an abort in hand %0d times", name, alarm_met - met_before));
+    if (((int'(generation) - generation_before) & 15) != steps)
+      fail($sformatf("%s: generation stepped by %0d, expected %0d", name,
+                     (int'(generation) - generation_before) & 15, steps));
+    if (log_discard.size() - discards_before != 3)
+      fail($sformatf("%s: %0d discards", name, log_discard.size() - discards_before));
+    else
+      foreach (ports[k])
+        if (log_discard[discards_before + k].port != ports[k] ||
+            log_discard[discards_before + k].a != int'(DISC_LINK))
+          fail($sformatf("%s: discard %0d on port %0d cause %0d", name, k,
+                         log_discard[discards_before + k].port, log_discard[discards_before + k].a));
+    for (int p = 0; p < NPORTS; p++) begin
+      int acc, rel, climit, lim, wlim, eff, held;
+      void'(hnic_model_credit(p, acc, rel, climit, lim, wlim, eff, held));
+      sent[p] = acc;
+    end
+    queue_traffic(20, 0, 1000);
+    drain_reader();
+    finish_case(name, start_errors);
+  endtask
+
+  // A segment lost to a full segment FIFO, reported by its status or by an
+  // owed abort, is its own discard cause and leaves the generation alone.
+  task automatic overflow_causes();
+    int start_errors, generation_before, discards_before;
+    seg_entry_t entries[$];
+    int hash;
+    start_errors = errors;
+    generation_before = int'(generation);
+    discards_before = log_discard.size();
+    make_frame(2, 700, 700, SEG_OVERFLOW, entries, hash);
+    record_frame(2, 700, hash);
+    sent[2] += 700;
+    foreach (entries[k]) source.push_back(entries[k]);
+    entries.delete();
+    hash = 0;
+    make_segment(5, 1'b1, 1'b0, 200, 900, SEG_OK, entries, hash);
+    record_frame(5, 900, hash);
+    sent[5] += 900;
+    foreach (entries[k]) source.push_back(entries[k]);
+    source.push_back(abort_entry(8'h24, ABORT_OVERFLOW));
+    settle();
+    if (int'(generation) != generation_before)
+      fail($sformatf("overflow_causes: generation stepped from %0d to %0d", generation_before, generation));
+    if (log_discard.size() - discards_before != 2)
+      fail($sformatf("overflow_causes: %0d discards", log_discard.size() - discards_before));
+    else
+      for (int k = 0; k < 2; k++)
+        if (log_discard[discards_before + k].port != (k == 0 ? 2 : 5) ||
+            log_discard[discards_before + k].a != int'(DISC_OVERFLOW))
+          fail($sformatf("overflow_causes: discard %0d on port %0d cause %0d", k,
+                         log_discard[discards_before + k].port, log_discard[discards_before + k].a));
+    queue_traffic(20, 0, 1000);
+    drain_reader();
+    finish_case("overflow_causes", start_errors);
+  endtask
+
   // CASES
   task automatic run_cases();
     int start_errors;
@@ -883,6 +983,11 @@ module tb_packer_qm;
     end
     drain_reader();
     finish_case("link_loss", start_errors);
+
+    alarm_with_abort("alarm_with_link_abort", ABORT_LINK, 2);
+    alarm_with_abort("alarm_with_len_abort", ABORT_LEN, 1);
+    alarm_with_abort("alarm_with_overflow_abort", ABORT_OVERFLOW, 1);
+    overflow_causes();
 
     // Stray segments are counted once, and the rest of a frame discarded in
     // a middle segment is dropped without a count.

@@ -26,10 +26,18 @@ module tb_reg_bus;
   localparam logic [15:0] P_TX_OK     = 16'h10;
   localparam logic [15:0] P_TX_CUT    = 16'h14;
   localparam logic [15:0] P_TX_DROP   = 16'h18;
-  localparam logic [15:0] P_DISC      = 16'h20;     // four causes
+  localparam logic [15:0] P_TX_BYTES  = 16'h1C;
+  localparam logic [15:0] P_DISC      = 16'h20;     // five causes
+  localparam logic [15:0] R_OK        = 16'h00;
+  localparam logic [15:0] R_BYTES     = 16'h04;
+  localparam logic [15:0] R_FCS       = 16'h08;     // then length, RX_ER, overrun, return overrun, cut
 
   function automatic logic [15:0] port_reg(int p, logic [15:0] offset);
     return 16'h0100 + 16'h0040 * 16'(p) + offset;
+  endfunction
+
+  function automatic logic [15:0] rx_reg(int p, logic [15:0] offset);
+    return 16'h0400 + 16'h0040 * 16'(p) + offset;
   endfunction
 
   // DUT
@@ -53,9 +61,12 @@ module tb_reg_bus;
   logic [15:0]  shape_burst [NPORTS];
   logic [3:0]   ev_lrx = '0;
   logic [7:0]   ev_tx_ok = '0, ev_tx_cut = '0, ev_tx_drop = '0;
+  logic [7:0]   ev_rx [7];                // ok, FCS, length, RX_ER, overrun, return overrun, cut
   logic         disc_valid = 1'b0;
   logic [2:0]   disc_port = '0;
-  logic [1:0]   disc_cause = '0;
+  logic [2:0]   disc_cause = '0;
+  logic [31:0]  tx_bytes [NPORTS];
+  logic [31:0]  rx_bytes [NPORTS];
   logic         sec_event = 1'b0, ded_event = 1'b0;
   waddr_t       err_addr = '0;
   logic [3:0]   epoch;
@@ -75,12 +86,23 @@ module tb_reg_bus;
     .limit_wr, .limit_wr_port, .limit_wr_value, .limit_wr_done, .limit_wr_ok, .limit,
     .shape_enable, .shape_rate, .shape_burst,
     .ev_lrx, .ev_tx_ok, .ev_tx_cut, .ev_tx_drop,
+    .ev_rx_ok(ev_rx[0]), .ev_rx_fcs(ev_rx[1]), .ev_rx_len(ev_rx[2]), .ev_rx_err(ev_rx[3]),
+    .ev_rx_overrun(ev_rx[4]), .ev_ret_overrun(ev_rx[5]), .ev_ret_cut(ev_rx[6]),
     .disc_valid, .disc_port, .disc_cause, .sec_event, .ded_event, .err_addr,
+    .tx_bytes, .rx_bytes,
     .epoch, .core_ready, .fwd_locked, .pll_a_locked, .pll_b_locked, .lrx_lost, .rx_lost,
     .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio)
   );
 
   always #(HALF_CLK) clk = !clk;
+
+  initial begin
+    foreach (ev_rx[i]) ev_rx[i] = '0;
+    for (int p = 0; p < NPORTS; p++) begin
+      tx_bytes[p] = 32'h7000_0000 + 32'(p);
+      rx_bytes[p] = 32'h0B00_0000 + 32'(p << 8);
+    end
+  end
 
   // RESULTS
   int passed = 0;
@@ -285,6 +307,7 @@ module tb_reg_bus;
 
   // EVENTS
   localparam int E_LRX = 0, E_TX_OK = 1, E_TX_CUT = 2, E_TX_DROP = 3, E_SEC = 4, E_DED = 5;
+  localparam int E_RX = 6;               // E_RX + k for receive kind k
 
   task automatic set_event(int kind, int index, logic value);
     case (kind)
@@ -293,7 +316,8 @@ module tb_reg_bus;
       E_TX_CUT:  ev_tx_cut[index] = value;
       E_TX_DROP: ev_tx_drop[index] = value;
       E_SEC:     sec_event = value;
-      default:   ded_event = value;
+      E_DED:     ded_event = value;
+      default:   ev_rx[kind - E_RX][index] = value;
     endcase
   endtask
 
@@ -321,11 +345,15 @@ module tb_reg_bus;
 
   // COUNTER MODEL
   // Counter j is numbered as in the register map: the four link counters,
-  // SEC, DED, then seven a port. The model counts every event the inputs
-  // carry at a rising edge and is read at the falling edge of the decode
-  // cycle, so it holds what a read must return.
-  localparam int NCOUNTERS = 6 + 7 * NPORTS;
-  localparam logic [15:0] PORT_COUNTER [7] = '{16'h10, 16'h14, 16'h18, 16'h20, 16'h24, 16'h28, 16'h2C};
+  // SEC, DED, then fifteen a port, eight in the port block and seven in the
+  // receive block. The model counts every event the inputs carry at a
+  // rising edge and is read at the falling edge of the decode cycle, so it
+  // holds what a read must return.
+  localparam int PER_PORT  = 15;
+  localparam int NCOUNTERS = 6 + PER_PORT * NPORTS;
+  localparam logic [15:0] PORT_COUNTER [PER_PORT] = '{
+    16'h10, 16'h14, 16'h18, 16'h20, 16'h24, 16'h28, 16'h2C, 16'h30,
+    16'h00, 16'h08, 16'h0C, 16'h10, 16'h14, 16'h18, 16'h1C};
 
   logic [31:0] model [NCOUNTERS];
   logic [31:0] decode_model;
@@ -336,14 +364,15 @@ module tb_reg_bus;
     if (j < 4) return A_LINK + 16'(4 * j);
     if (j == 4) return A_SEC;
     if (j == 5) return A_DED;
-    return port_reg((j - 6) / 7, PORT_COUNTER[(j - 6) % 7]);
+    if ((j - 6) % PER_PORT < 8) return port_reg((j - 6) / PER_PORT, PORT_COUNTER[(j - 6) % PER_PORT]);
+    return rx_reg((j - 6) / PER_PORT, PORT_COUNTER[(j - 6) % PER_PORT]);
   endfunction
 
   // Slot of counter j in the counter store, used only to aim accesses at
   // the scan.
   function automatic int counter_slot(int j);
-    if (j < 6) return 8 * j + 7;
-    return 8 * ((j - 6) / 7) + (j - 6) % 7;
+    if (j < 6) return 16 * j + 15;
+    return 16 * ((j - 6) / PER_PORT) + (j - 6) % PER_PORT;
   endfunction
 
   function automatic int counter_of(logic [15:0] address);
@@ -356,13 +385,14 @@ module tb_reg_bus;
     if (j < 4) return ev_lrx[j];
     if (j == 4) return sec_event;
     if (j == 5) return ded_event;
-    p = (j - 6) / 7;
-    k = (j - 6) % 7;
+    p = (j - 6) / PER_PORT;
+    k = (j - 6) % PER_PORT;
     case (k)
       0: return ev_tx_ok[p];
       1: return ev_tx_cut[p];
       2: return ev_tx_drop[p];
-      default: return disc_valid && disc_port == 3'(p) && disc_cause == 2'(k - 3);
+      3, 4, 5, 6, 7: return disc_valid && disc_port == 3'(p) && disc_cause == 3'(k - 3);
+      default: return ev_rx[k - 8][p];
     endcase
   endfunction
 
@@ -398,7 +428,7 @@ module tb_reg_bus;
   task automatic check_counter_aimed(int j, int lead, string what);
     int target;
     int waited;
-    target = (counter_slot(j) - lead) & 63;
+    target = (counter_slot(j) - lead) & 127;
     waited = 0;
     do begin
       @(negedge clk);
@@ -410,7 +440,7 @@ module tb_reg_bus;
   endtask
 
   function automatic bit is_discard(int j);
-    return j >= 6 && (j - 6) % 7 >= 3;
+    return j >= 6 && (j - 6) % PER_PORT >= 3 && (j - 6) % PER_PORT <= 7;
   endfunction
 
   // Drives the input of counter j, a discard on the shared discard port
@@ -420,17 +450,18 @@ module tb_reg_bus;
     else if (j == 4) sec_event = value;
     else if (j == 5) ded_event = value;
     else begin
-      p = (j - 6) / 7;
-      k = (j - 6) % 7;
+      p = (j - 6) / PER_PORT;
+      k = (j - 6) % PER_PORT;
       case (k)
         0: ev_tx_ok[p] = value;
         1: ev_tx_cut[p] = value;
         2: ev_tx_drop[p] = value;
-        default: begin
+        3, 4, 5, 6, 7: begin
           disc_valid = value;
           disc_port = 3'(p);
-          disc_cause = 2'(k - 3);
+          disc_cause = 3'(k - 3);
         end
+        default: ev_rx[k - 8][p] = value;
       endcase
     end
   endtask
@@ -448,6 +479,7 @@ module tb_reg_bus;
         ev_tx_ok = '1;
         ev_tx_cut = '1;
         ev_tx_drop = '1;
+        foreach (ev_rx[i]) ev_rx[i] = '1;
         sec_event = 1'b1;
         ded_event = 1'b1;
         disc_valid = 1'b1;
@@ -456,11 +488,12 @@ module tb_reg_bus;
         ev_tx_ok = 8'($urandom);
         ev_tx_cut = 8'($urandom);
         ev_tx_drop = 8'($urandom);
+        foreach (ev_rx[i]) ev_rx[i] = 8'($urandom);
         sec_event = 1'($urandom);
         ded_event = 1'($urandom);
         disc_valid = 1'($urandom);
       end
-      {disc_port, disc_cause} = 5'(n);
+      {disc_port, disc_cause} = 6'(n);
       err_addr = 13'(n);
     end
     @(negedge clk);
@@ -468,6 +501,7 @@ module tb_reg_bus;
     ev_tx_ok = '0;
     ev_tx_cut = '0;
     ev_tx_drop = '0;
+    foreach (ev_rx[i]) ev_rx[i] = '0;
     sec_event = 1'b0;
     ded_event = 1'b0;
     disc_valid = 1'b0;
@@ -487,9 +521,9 @@ module tb_reg_bus;
 
   // Event window of every slot visit. A visit in cycle t reads the entry
   // written by the last visit in cycle t - 4 or before, and the events of
-  // the cycles between the two must stay below the LFSR period of 127.
+  // the cycles between the two must stay below the LFSR period of 255.
   int cycle = 0;
-  int visits [64][$];
+  int visits [128][$];
   int widest_window = 0;
 
   always @(negedge clk) begin
@@ -502,7 +536,7 @@ module tb_reg_bus;
       foreach (visits[slot][k]) if (visits[slot][k] <= cycle - 4) landed = visits[slot][k];
       if (landed >= 0) begin
         if (cycle - landed > widest_window) widest_window = cycle - landed;
-        if (cycle - landed > 126) error($sformatf("slot %0d visited after %0d cycles", slot, cycle - landed));
+        if (cycle - landed > 254) error($sformatf("slot %0d visited after %0d cycles", slot, cycle - landed));
       end
       visits[slot].push_back(cycle);
       if (visits[slot].size() > 4) void'(visits[slot].pop_front());
@@ -510,8 +544,8 @@ module tb_reg_bus;
   end
 
   // Power-on leaves a store that has not been cleared
-  task automatic fill_store(logic [38:0] value);
-    for (int i = 0; i < 64; i++) dut.counter_ram[i] = value;
+  task automatic fill_store(logic [39:0] value);
+    for (int i = 0; i < 128; i++) dut.counter_ram[i] = value;
   endtask
 
   task automatic power_on();
@@ -554,6 +588,7 @@ module tb_reg_bus;
     if (fault == 1) force dut.saved_valid = 1'b0;
     if (fault == 2) force dut.mdio_oe = 1'b1;
     if (fault == 4) force dut.clearing = 1'b0;
+    if (fault == 5) force dut.receive_space = 1'b0;
     fill_store('1);
     power_on();
 
@@ -583,7 +618,11 @@ module tb_reg_bus;
       expect_read(port_reg(p, P_TX_OK), 0, "reset");
       expect_read(port_reg(p, P_TX_CUT), 0, "reset");
       expect_read(port_reg(p, P_TX_DROP), 0, "reset");
-      for (int c = 0; c < 4; c++) expect_read(port_reg(p, P_DISC + 16'(4 * c)), 0, "reset");
+      expect_read(port_reg(p, P_TX_BYTES), tx_bytes[p], "byte count input");
+      for (int c = 0; c < 5; c++) expect_read(port_reg(p, P_DISC + 16'(4 * c)), 0, "reset");
+      expect_read(rx_reg(p, R_OK), 0, "reset");
+      expect_read(rx_reg(p, R_BYTES), rx_bytes[p], "byte count input");
+      for (int k = 0; k < 6; k++) expect_read(rx_reg(p, R_FCS + 16'(4 * k)), 0, "reset");
     end
     if (shape_enable != 0 || shape_rate[3] != 427 || shape_burst[7] != 9216) error("shaper outputs after reset");
     finish_test("reset values", first_error);
@@ -601,10 +640,20 @@ module tb_reg_bus;
     if (!refused || data != 0) error("unmapped 0018 not refused");
     access(1, 16'h0050, 5, data, refused);
     if (!refused) error("unmapped 0050 not refused");
-    access(0, port_reg(3, 16'h1C), 0, data, refused);
-    if (!refused) error("unmapped port offset 1C not refused");
+    access(0, port_reg(3, 16'h34), 0, data, refused);
+    if (!refused) error("unmapped port offset 34 not refused");
+    access(0, rx_reg(7, 16'h20), 0, data, refused);
+    if (!refused) error("unmapped receive offset 20 not refused");
     access(0, 16'h0300, 0, data, refused);
     if (!refused) error("unmapped 0300 not refused");
+    access(0, 16'h0600, 0, data, refused);
+    if (!refused) error("unmapped 0600 not refused");
+    access(0, 16'h0C04, 0, data, refused);
+    if (!refused) error("unmapped 0C04 not refused");
+    expect_write(port_reg(4, P_TX_BYTES), 32'h1, 1, tx_bytes[4], "read-only byte count");
+    expect_write(rx_reg(1, R_BYTES), 32'h1, 1, rx_bytes[1], "read-only byte count");
+    expect_write(rx_reg(6, R_FCS), 32'h1, 1, 0, "read-only receive counter");
+    expect_read(rx_reg(6, R_FCS), 0, "receive counter after a write");
     access(0, 16'h0006, 0, data, refused);
     if (!refused) error("unaligned address not refused");
     expect_write(port_reg(5, P_SHAPE), 32'hFFFF_FFFF, 0, 1, "shaper enable");
@@ -700,10 +749,11 @@ module tb_reg_bus;
       repeat (p + 1) pulse(E_TX_OK, p);
       repeat (2) pulse(E_TX_CUT, p);
       pulse(E_TX_DROP, p);
-      for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 7; k++) repeat ((p + k) % 4 + 1) pulse(E_RX + k, p);
+      for (int c = 0; c < 5; c++) begin
         @(negedge clk);
         disc_port = 3'(p);
-        disc_cause = 2'(c);
+        disc_cause = 3'(c);
         repeat (c + 1) begin
           disc_valid = 1'b1;
           @(negedge clk);
@@ -724,9 +774,40 @@ module tb_reg_bus;
       expect_read(port_reg(p, P_TX_OK), p + 1, "frames sent");
       expect_read(port_reg(p, P_TX_CUT), 2, "frames cut off");
       expect_read(port_reg(p, P_TX_DROP), 1, "bad frames dropped");
-      for (int c = 0; c < 4; c++) expect_read(port_reg(p, P_DISC + 16'(4 * c)), c + 1, "discards");
+      for (int c = 0; c < 5; c++) expect_read(port_reg(p, P_DISC + 16'(4 * c)), c + 1, "discards");
+      expect_read(rx_reg(p, R_OK), p % 4 + 1, "frames received");
+      for (int k = 1; k < 7; k++) expect_read(rx_reg(p, R_FCS + 16'(4 * (k - 1))), (p + k) % 4 + 1, "receive counters");
     end
     finish_test("counters by event, kept across core reset", first_error);
+
+    // Byte counts are read from their inputs as they were in the decode cycle
+    first_error = errors;
+    for (int p = 0; p < NPORTS; p++) begin
+      tx_bytes[p] = $urandom;
+      rx_bytes[p] = $urandom;
+    end
+    for (int p = 0; p < NPORTS; p++) begin
+      expect_read(port_reg(p, P_TX_BYTES), tx_bytes[p], "transmit byte count");
+      expect_read(rx_reg(p, R_BYTES), rx_bytes[p], "receive byte count");
+    end
+    for (int n = 0; n < 4; n++) begin
+      automatic logic [31:0] at_decode;
+      automatic int p = $urandom_range(0, NPORTS - 1);
+      automatic bit receive = n[0];
+      fork
+        access(0, receive ? rx_reg(p, R_BYTES) : port_reg(p, P_TX_BYTES), 0, data, refused);
+        begin
+          while (dut.state != dut.S_DECODE) @(negedge clk);
+          at_decode = receive ? rx_bytes[p] : tx_bytes[p];
+          @(negedge clk);
+          if (receive) rx_bytes[p] = ~at_decode;
+          else tx_bytes[p] = ~at_decode;
+        end
+      join
+      if (refused || data != at_decode)
+        error($sformatf("byte count read returned %08x, %08x in the decode cycle", data, at_decode));
+    end
+    finish_test("byte counts", first_error);
 
     // A counter read in the cycle of its increment returns the old value
     first_error = errors;
@@ -833,7 +914,7 @@ module tb_reg_bus;
           if (j % 3 == 0) check_counter(j % NCOUNTERS, "full rate");
           else check_counter_aimed(j % NCOUNTERS, j % 6 - 1, "full rate, aimed");
           j += 7;
-          if (fault == 3 && j > 40) force dut.scan_index = 6'd0;
+          if (fault == 3 && j > 40) force dut.scan_index = 7'd0;
         end
       end
     join
@@ -871,10 +952,10 @@ module tb_reg_bus;
 
     // Counter wrap, from a count placed in the store
     first_error = errors;
-    check_counter(6 + 7 * 7, "before wrap");
-    do @(negedge clk); while (!(dut.state == dut.S_IDLE && dut.scan_index == 6'(counter_slot(6 + 7 * 7) + 20)));
-    dut.counter_ram[counter_slot(6 + 7 * 7)].count = 32'hFFFF_FFFD;
-    model[6 + 7 * 7] = 32'hFFFF_FFFD;
+    check_counter(6 + PER_PORT * 7, "before wrap");
+    do @(negedge clk); while (!(dut.state == dut.S_IDLE && dut.scan_index == 7'(counter_slot(6 + PER_PORT * 7) + 20)));
+    dut.counter_ram[counter_slot(6 + PER_PORT * 7)].count = 32'hFFFF_FFFD;
+    model[6 + PER_PORT * 7] = 32'hFFFF_FFFD;
     repeat (5) pulse(E_TX_OK, 7);
     expect_read(port_reg(7, P_TX_OK), 2, "wrap from 0xFFFFFFFF to 0");
     finish_test("counter wrap", first_error);

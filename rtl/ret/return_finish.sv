@@ -1,0 +1,102 @@
+// Return buffer finish queue: corrects the CRC of a segment's last word, then writes its descriptor.
+module return_finish (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        close_valid,
+  input  logic [55:0] close_entry,      // {port, slot, write, crc, rewind, count, words, last, bad, ready}
+  output logic        hold,             // the writer stops picking
+
+  output logic        desc_we,
+  output logic [5:0]  desc_addr,
+  output logic [42:0] desc_data,        // {crc, count, words, last, bad}
+  output logic [2:0]  ready_port,
+  output logic [1:0]  ready_add
+);
+
+  localparam logic [31:0] CRC_POLY = 32'hEDB8_8320;
+  localparam int DEPTH = 16;
+
+  // Undo zero bytes of the CRC register. A zero-data step shifts the low bit
+  // out and XORs the polynomial in, and the polynomial's top bit tells
+  // which happened, so the step can be run backwards.
+  function automatic logic [31:0] rewind(input logic [31:0] state, input int bytes);
+    logic [31:0] s;
+    s = state;
+    for (int i = 0; i < 8 * bytes; i++) s = s[31] ? (((s ^ CRC_POLY) << 1) | 32'h1) : (s << 1);
+    return s;
+  endfunction
+
+  // QUEUE
+  // A close from the writer carries the CRC run over whole words and the
+  // number of zero bytes that run went past the end of the segment. Closes
+  // and confirmations of one port keep their order, so a descriptor is
+  // always written before its segment is counted ready.
+  logic [55:0] queue_ram [DEPTH];
+  logic [4:0]  queue_wr, queue_rd;
+  logic [4:0]  queue_count;
+  logic        load;
+  logic        commit;
+
+  always_ff @(posedge clk)
+    if (close_valid) queue_ram[queue_wr[3:0]] <= close_entry;
+
+  // Up to three closes are on their way from a pick, plus the pick itself.
+  // hold is a cycle late, and the count grows by one a cycle at most.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      queue_wr    <= '0;
+      queue_rd    <= '0;
+      queue_count <= '0;
+      hold        <= 1'b0;
+    end else begin
+      hold        <= queue_count >= 5'(DEPTH - 4);
+      if (close_valid) queue_wr <= queue_wr + 1'b1;
+      if (load)        queue_rd <= queue_rd + 1'b1;
+      queue_count <= queue_count + 5'(close_valid) - 5'(load);
+    end
+
+  // FINISH
+  // Two zero bytes are undone per cycle, so a segment ending in a word of
+  // one byte waits five cycles here.
+  logic        f_valid;
+  logic [2:0]  f_port;
+  logic [2:0]  f_slot;
+  logic        f_write;
+  logic [31:0] f_crc;
+  logic [3:0]  f_bytes;
+  logic [10:0] f_fields;                // {count, words, last, bad}
+  logic [1:0]  f_ready;
+
+  assign commit = f_valid && f_bytes == '0;
+  assign load   = queue_count != '0 && (!f_valid || commit);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)         f_valid <= 1'b0;
+    else if (load)   f_valid <= 1'b1;
+    else if (commit) f_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (load) begin
+      {f_port, f_slot, f_write, f_crc, f_bytes, f_fields, f_ready} <= queue_ram[queue_rd[3:0]];
+    end else if (f_bytes >= 4'd2) begin
+      f_crc   <= rewind(f_crc, 2);
+      f_bytes <= f_bytes - 4'd2;
+    end else if (f_bytes == 4'd1) begin
+      f_crc   <= rewind(f_crc, 1);
+      f_bytes <= '0;
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (close_valid && !load && queue_count == 5'(DEPTH))
+      $error("return_finish: close pushed into a full queue");
+`endif
+
+  assign desc_we    = commit && f_write;
+  assign desc_addr  = {f_port, f_slot};
+  assign desc_data  = {~f_crc, f_fields};
+  assign ready_port = f_port;
+  assign ready_add  = commit ? f_ready : 2'd0;
+
+endmodule

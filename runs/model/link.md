@@ -51,3 +51,30 @@ Each row was found by the checker on the rule set named, and its fix is in the f
 - The runner was shown to fail on a copy whose host ignores credit (`make model-selftest`, the checker stops at 233 states on "FPGA accepted more than was sent"), on a missing model file and on a PATH without rumur (exit 2 each), and on a time-out (`MURPHI_TIMEOUT=5`, exit 1).
 - `make model` also runs `model/pipeline.m`. In our one run it timed out at 300 s, so that target failed.
 - The rule that a first segment on an open frame discards the open frame was checked only in the earlier version. The final model treats that word as an error and shows it cannot occur under the final rules.
+
+## Short clock stops
+
+A stop of the host's forward clock under the 3.41 us clock alarm was not
+seen by the FPGA. We added it as a fault: the host pauses and puts a ZERO
+word on the forward link ahead of its other words, and a locked FPGA that
+takes a ZERO word drops its lock as on a failed header check. The ZERO word
+stands for the 30 all-zero words of the specification.
+
+```
+make model-link
+link: 2652065 states, 15086865 rules fired in 164s., 164 s wall
+make model-selftest
+model-selftest: planted credit bug caught
+```
+
+A copy with the same rules that still declared an unused stop flag had
+taken 69 s. The machine was running other place-and-route and simulation
+jobs throughout, and one run of this model under a load of about 47 ran
+past the five-minute limit.
+
+| Rule set checked | States to error | Error | Fix |
+|---|---|---|---|
+| Host pauses on a stop of its clock and trains at once | 98,843 | first segment while a frame is open | Host sends the zero words before any other word |
+| ZERO word as a separate host step after the stop | no error, 5,410,266 states in 206 s, a second run past 300 s | none | Stop and ZERO word made one step, to stay inside five minutes |
+
+`model/pipeline.m` was not rerun for this change.

@@ -312,3 +312,140 @@ Info: Max frequency for clock '$glbnet$lrx_sclk': 135.43 MHz (PASS at 120.02 MHz
 Info:   clk-to-q  0.40  0.40 Source u_lrx.u_core.u_frame.f_eos_TRELLIS_FF_Q.Q
 Info:      setup  0.00  7.38 Source u_core.u_seg_fifo.wr_full_TRELLIS_FF_Q.DI
 ```
+
+## Margin for grade 7
+
+In the second full placement `lrx_sclk` made 135.4 to 136.7 MHz on grade 8,
+13 % above 120 MHz. Its worst paths left the unit. On seed 1 the trainer's
+sequencer fed `delay_loadn` (7.32 ns, 4.94 ns of it routing), and on seed
+2 the framer's `eos` flag fed the full flag of the segment FIFO (7.38 ns).
+Both registers are pulled towards a far end, the 18 lane cells at the
+bank 6 pins and the FIFO write side next to the core. Grade 7 is about
+15 % slower, which would leave no margin. Out of context the unit made
+154.5 MHz on grade 7 on both seeds, limited by the byte masking of stage
+B (seed 1) and the block compare of the sweep (seed 2).
+
+We changed the unit in five steps and timed each on seeds 1 and 2 on both
+grades, still asked for 160 MHz:
+
+1. LOADN, MOVE and ALIGNWD leave the trainer through one more register,
+   and the settling waits are one cycle longer (a tap takes 46 cycles, an
+   ALIGNWD pulse is followed by 10). Segment entries leave `link_rx_core`
+   from an output register, which the framer sees as one more FIFO entry.
+2. The eight check parities are summed in four registered parts of 16 bits
+   from the history RAM output. The byte enables and the byte count of the
+   next payload word are registered with `final_word`. The marker flags
+   and their OR are registered, so the deskew window runs a cycle late.
+3. The history read address is a register, and the flags of the sampling
+   window are decoded a cycle ahead.
+4. The run ring is cleared while a sweep loads tap 0, instead of masking
+   its head during the first rating, and the increment and compare of the
+   entry behind the head are registered as it moves up.
+5. After the first full placement below: a failed lock check leaves
+   through a RESTART state that clears the timer, so the word flags no
+   longer reach the timer, the deskew judge reads a registered all-seen
+   flag, and `ev_overflow` is decided a cycle after the drop from
+   registers.
+
+```
+S=build/linkfix/after5
+SRC="$S/hnic_pkg.sv $S/link_rx/link_rx_train.sv $S/link_rx/link_rx_frame.sv $S/link_rx/link_rx_core.sv"
+scripts/ooc.sh link_rx_core 160 build/linkfix/ooc/after5_g8_s1 1 -- $SRC
+SPEED=7 scripts/ooc.sh link_rx_core 160 build/linkfix/ooc/after5_g7_s2 2 -- $SRC
+```
+
+The sources of each step were copied under `build/linkfix/` before the
+run, and the four seed and grade pairs ran side by side. `ooc.sh` stops
+with an error when a run misses 160 MHz, so those figures were read from
+the nextpnr log.
+
+| Run | Change | Grade 8, seed 1 | Grade 8, seed 2 | Grade 7, seed 1 | Grade 7, seed 2 | LUT4 | Flops |
+|---|---|---|---|---|---|---|---|
+| 26 | sources of run 25 | 174.31 | 176.49 | 154.54 | 154.51 | 3,058 | 2,371 |
+| 27 | step 1 | 165.78 | 174.67 | 150.76 | 154.51 | 3,006 | 2,593 |
+| 28 | step 2 | 167.34 | 170.97 | 153.40 | 152.63 | 3,039 | 2,666 |
+| 29 | step 3 | 178.28 | 186.85 | 158.96 | 156.01 | 3,004 | 2,668 |
+| 30 | step 4 | 180.38 | 181.55 | 166.44 | 162.10 | 3,023 | 2,677 |
+| 31 | step 5 | 183.18 | 192.49 | 156.69 | 167.73 | 3,012 | 2,697 |
+
+MHz against 160 MHz. Step 1 shows nothing out of context, because there
+the lane cells and the FIFO are not placed. Run 30 met 160 MHz on grade 7
+on both seeds. Run 31, the sources as they stand, missed it on seed 1 at
+156.69 MHz, in the sequencer's decode into a clock enable, and made
+167.73 MHz on seed 2, where the worst path is the header pad table into
+the byte enables:
+
+```
+ERROR: Max frequency for clock 'clk': 156.69 MHz (FAIL at 160.00 MHz)
+Info:      setup  0.00  6.38 Source u_train.enough_good_LUT4_D_Z_LUT4_Z_2_D_TRELLIS_FF_Q_CE_TRELLIS_FF_CE.CE
+Info: 1.50 ns logic, 4.88 ns routing
+Info: Max frequency for clock 'clk': 167.73 MHz (PASS at 160.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source u_train.word_fold_TRELLIS_FF_Q_3.Q
+Info: 1.86 ns logic, 4.11 ns routing
+```
+
+The unit gained 326 flops and lost 46 LUT4. Entries reach the segment FIFO
+one `lrx_clk` cycle (8.3 ns) later, and the worst retrain without the host
+grew from 109.8 to 111.4 us (128 cycles in the sweep, 63 in the wait at
+tap 0). The unit testbench passed after each step, 112 checks in the last.
+
+### Full device on grade 7
+
+Out of context the unit cannot show the paths to the lane cells and the
+segment FIFO, so we placed the whole design on grade 7. The tree of commit
+3eed635 was taken with `git archive`, and for the later runs its
+`rtl/link_rx` and `rtl/hnic_pkg.sv` were replaced by the new ones. The
+other units are those of the commit, so `core_clk` fails as it does on
+grade 8.
+
+```
+scripts/synth.sh synth
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --seed 1 --placer static \
+  --lpf constraints/hornfels.lpf --json synth/hornfels_top.json --report g7_s1.json --log g7_s1.log
+```
+
+| Sources | `lrx_sclk`, seed 1 | `lrx_sclk`, seed 2 | `ltx_sclk`, seeds 1 and 2 |
+|---|---|---|---|
+| commit 3eed635 | 115.62 FAIL | 110.99 FAIL | 143.86, 141.28 |
+| steps 1 to 4 | 125.31 | 122.46 | 149.86, 137.10 |
+| steps 1 to 5 | 130.01 | 135.45 | 147.36, 154.51 |
+
+MHz against 120.02 MHz. With the committed sources the worst path on both
+seeds ran from the word register of the trainer into stage B of the
+framer, 8.65 and 9.01 ns with 6.5 to 6.9 ns of routing. With steps 1 to 4
+it moved to the sequencer's timer, through the lock check flags (seed 1),
+and to `ev_overflow` from the output decision of stage F (seed 2):
+
+```
+Info: Max frequency for clock '$glbnet$lrx_sclk': 125.31 MHz (PASS at 120.02 MHz)
+Info:      setup  0.00  7.98 Source u_lrx.u_core.u_train.word_marker_LUT4_A_D_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_CCU2C_S0_B0_LUT4_D_Z_TRELLIS_FF_Q.DI
+Info: 2.33 ns logic, 5.65 ns routing
+Info: Max frequency for clock '$glbnet$lrx_sclk': 122.46 MHz (PASS at 120.02 MHz)
+Info:   clk-to-q  0.46  0.46 Source u_lrx.u_core.u_frame.e_kind_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+Info: 2.33 ns logic, 5.83 ns routing
+```
+
+Step 5 took both paths apart, and `lrx_sclk` then closed on grade 7 with
+8 % and 13 % to spare, against 13 % for the committed sources on grade 8.
+On both seeds the worst path is now the output decision of stage F into
+the owed-abort register, 9 cells deep:
+
+```
+Info: Max frequency for clock '$glbnet$lrx_sclk': 130.01 MHz (PASS at 120.02 MHz)
+Info:   clk-to-q  0.46  0.46 Source u_lrx.u_core.u_frame.e_entry_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.69 Source u_lrx.u_core.u_frame.owed_TRELLIS_FF_Q_5.DI
+Info: 2.33 ns logic, 5.36 ns routing
+Info: Max frequency for clock '$glbnet$lrx_sclk': 135.45 MHz (PASS at 120.02 MHz)
+Info:      setup  0.00  7.38 Source u_lrx.u_core.u_frame.owed_TRELLIS_FF_Q_3.DI
+```
+
+If more margin is needed, the next step is to decide the owed bits a cycle
+later from registered drops, as `ev_overflow` now is.
+
+## Not checked after this change
+
+- Hold, the clock crossings and the other clocks of the grade 7 runs were
+  not looked at, and no grade 8 full placement was made with the new
+  sources.
+- The full placements used the other units of commit 3eed635, not the
+  tree as it stands, because those were being changed at the same time.

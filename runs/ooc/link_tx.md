@@ -52,9 +52,43 @@ TRELLIS_FF                                    166 of 83640
 | parity check | 1 | 192.53 | 672 | 166 |
 | parity check | 2 | 190.91 | 672 | 166 |
 
+## With the return buffer
+
+We timed `link_tx_core` again behind `return_buffer`, joined in the harness
+`tb/ret/ooc_return_link.sv`, so that `seg_valid`, `seg_ready` and
+`seg_word` run between registers (commands in the `return_buffer`
+record).
+
+The first joined run made 66.4 MHz:
+
+```
+ERROR: Max frequency for clock 'clk': 66.41 MHz (FAIL at 160.00 MHz)
+Info: 5.91 ns logic, 9.15 ns routing
+```
+
+The payload word count of a header, `(len + 9) / 9` in `payload_words`,
+had been built as a constant divider, several carry chains deep, between
+`seg_word` and `payload_left`. In the runs above `seg_word` was an
+unconstrained input, so the path was never timed. The count is now read
+from a 256-entry table built at elaboration. The unit test passes
+unchanged. The return buffer then registered `seg_word`, because its LUT
+RAM read in front of the table was the next worst path.
+
+| Run | Seed | clk MHz | LUTs | FFs |
+|---|---|---|---|---|
+| `link_tx_core` alone, table | 1 | 200.84 | 698 | 166 |
+| `link_tx_core` alone, table | 2 | 201.57 | 698 | 166 |
+| with `return_buffer`, divider | 1 | 66.41 | 3,692 | 978 |
+| with `return_buffer`, table | 1 | 145.77 | 3,683 | 978 |
+| with `return_buffer`, final sources | 1 | 158.18 | 3,992 | 1,183 |
+| with `return_buffer`, final sources | 2 | 166.17 | 3,992 | 1,183 |
+
+The joined run misses 160 MHz on seed 1, in the return buffer's finish
+queue (see its record). `link_tx_core` alone meets it with 25 % to spare.
+
 ## Not checked
 
-Hold is not reported by this flow. The input ports (credits, locks, segment
-and response words) are unconstrained out of context, so their crossings and
-the return buffer's paths are timed only in the top-level run. The ODDRX2F
-load paths at 120 MHz and the 240 MHz edge clock are not timed here.
+Hold is not reported by this flow. The credit, lock and response inputs
+are unconstrained out of context, so their crossings are timed only in the
+top-level run. The ODDRX2F load paths at 120 MHz and the 240 MHz edge
+clock are not timed here.

@@ -156,9 +156,10 @@ the link counters can be short, and only by what `pulse_sync` merges before
 | four-step update, grade 7 | 1 | 133.32 | 1860 | 1256 | 40 |
 | four-step update, grade 7 | 2 | 139.12 | 1860 | 1256 | 40 |
 
-The last four rows are the committed RTL, in `build/regarea/ooc/final_s1`,
-`final_s2`, `final_g7_s1` and `final_g7_s2`. The grade-7 runs used
-`SPEED=7 scripts/ooc.sh` with the same arguments.
+The four-step update rows were the committed RTL until the receive
+counters below, in `build/regarea/ooc/final_s1`, `final_s2`, `final_g7_s1`
+and `final_g7_s2`. The grade-7 runs used `SPEED=7 scripts/ooc.sh` with the
+same arguments.
 
 The three LFSR runs differ among themselves only in writing the RAM data as
 a concatenation instead of a named assignment pattern, which Icarus does not
@@ -181,3 +182,86 @@ elaborated the unit alone with yosys (`proc`, as the four-state flow does)
 and ran the netlist under Icarus for 300 events and one read. It returned
 300 and no control output was unknown. That small check is not part of
 `make test`.
+
+## Receive counters and byte counts
+
+The receive side added seven counters a port (RX_OK, RX_FCS_ERR,
+RX_LEN_ERR, RX_ERR, RX_OVERRUN, RET_OVERRUN, RET_CUT) and a fifth discard
+cause (DISC_OVERFLOW), 126 counters in all, so the store grew to 128 slots
+of 40 bits. Slots are now `{port, kind}` with kinds 0 to 14 and `{n, 15}`
+for the globals. TX_BYTES and RX_BYTES are not counters here. They are read
+from the MACs' `core_clk` copies through the read multiplexer.
+
+A scan round is now 128 cycles, plus up to 7 host slots, and a visit can
+read an entry from three cycles before the last visit, so the window grows
+to 138 cycles. The 7-bit LFSR takes at most 126 events, and SEC, DED and
+the link counters can pulse in every cycle. We checked this with the 7-bit
+count put back in a copy of the new RTL. The full-rate test of the unit
+testbench then failed on every counter it read:
+
+```
+ERROR 208323749 ps: full rate, aimed: counter 14 at 0400 reads 59, expected 186
+ERROR 208603763 ps: full rate: counter 21 at 0150 reads 81, expected 208
+```
+
+The event counts are therefore 8-bit LFSRs (x^8 + x^6 + x^5 + x^4 + 1,
+period 255), and an update adds up to 254 events. The testbench now checks
+every visit against 254 cycles and printed a widest window of 137. The
+arithmetic is in the specification, unit `reg_bus`.
+
+```
+scripts/ooc.sh reg_bus 100 build/macrx/ooc/regs_s1 1 -- rtl/hnic_pkg.sv rtl/regs/mdio_master.sv rtl/regs/reg_bus.sv
+scripts/ooc.sh reg_bus 100 build/macrx/ooc/regs_s2 2 -- rtl/hnic_pkg.sv rtl/regs/mdio_master.sv rtl/regs/reg_bus.sv
+```
+
+From `build/macrx/ooc/regs_s1/pnr.log`:
+
+```
+Info:     Total LUT4s:      3439/83640     4%
+Info:         logic LUTs:   2877/83640     3%
+Info:         carry LUTs:     82/83640     0%
+Info:           RAM LUTs:    320/10455     3%
+Info:          RAMW LUTs:    160/20910     0%
+Info: Max frequency for clock 'clk': 128.16 MHz (PASS at 100.00 MHz)
+```
+
+| Run | Seed | clk MHz | TRELLIS_COMB | FFs | RAMW |
+|---|---|---|---|---|---|
+| four-step update, 64 slots | 1 | 143.53 | 1860 | 1256 | 40 |
+| 128 slots, 8-bit LFSR, byte counts | 1 | 128.16 | 3473 | 1841 | 80 |
+| same | 2 | 130.24 | 3473 | 1841 | 80 |
+| same, grade 7 | 1 | 112.12 | 3473 | 1841 | 80 |
+| same, grade 7 | 2 | 110.49 | 3473 | 1841 | 80 |
+
+The worst path on both grade-8 seeds runs from the slot select through the
+128-way event state multiplexer into the read register, 1.65 ns of logic
+and 6.15 ns of routing.
+
+We split the growth with yosys alone (`synth_ecp5 -nowidelut`, `stat`,
+logic LUT4 only):
+
+| Version | LUT4 | CCU2C | DPR16X4 | Flops |
+|---|---|---|---|---|
+| 64 slots, before this change | 1,535 | 40 | 40 | 1,256 |
+| 128 slots, 7-bit LFSR (loses events) | 2,614 | 41 | 80 | 1,709 |
+| 128 slots, 8-bit LFSR, no byte counts | 2,419 | 41 | 80 | 1,841 |
+| committed, with byte counts | 2,877 | 41 | 80 | 1,841 |
+
+The 7-bit row includes the byte counts. They cost 458 LUT4, for the 16
+inputs of 32 bits in the read multiplexer. The eighth LFSR bit costs about
+260 LUT4 and 130 flops, and the second half of the store with its event
+logic about 620 LUT4 and 40 more DPR16X4 (240 LUT4 as nextpnr counts
+them).
+
+| Unit | Estimate | Now |
+|---|---|---|
+| Register bus and MDIO | 2,500 | 3,439 LUT4 (nextpnr total), 3,473 TRELLIS_COMB |
+| Gigabit MAC with RGMII and counters, a port | 2,000 | about 1,830 LUT4 for `gmac` (record of `gmac_rx`) plus 15 counters of the store |
+
+The register bus is 38% over its estimate. Most of the growth is counters
+that the estimate splits between the MACs and the register bus: 120 of the
+126 counters belong to the ports. We made no change to fit the figure.
+
+Not checked here: hold, the unconstrained inputs as above, and the unit in
+the top-level testbench, whose top level does not yet connect the new
+inputs.
