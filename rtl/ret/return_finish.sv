@@ -76,14 +76,39 @@ module return_finish (
     else if (load)   f_valid <= 1'b1;
     else if (commit) f_valid <= 1'b0;
 
+  // The rewind is linear, so each bit is the parity of a fixed set of CRC
+  // bits. Written that way it maps to a three-level XOR tree instead of the
+  // 16-step chain of the loop above, which was the slowest ltx_clk path.
+  function automatic logic [32*32-1:0] rewind_masks(input int bytes);
+    logic [32*32-1:0] masks;
+    logic [31:0] column;
+    masks = '0;
+    for (int i = 0; i < 32; i++) begin
+      column = rewind(32'd1 << i, bytes);
+      for (int j = 0; j < 32; j++) masks[32*j + i] = column[j];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [32*32-1:0] REWIND_ONE = rewind_masks(1);
+  localparam logic [32*32-1:0] REWIND_TWO = rewind_masks(2);
+
+  logic [31:0] crc_less_one, crc_less_two;
+
+  always_comb
+    for (int j = 0; j < 32; j++) begin
+      crc_less_one[j] = ^(f_crc & REWIND_ONE[32*j +: 32]);
+      crc_less_two[j] = ^(f_crc & REWIND_TWO[32*j +: 32]);
+    end
+
   always_ff @(posedge clk)
     if (load) begin
       {f_port, f_slot, f_write, f_crc, f_bytes, f_fields, f_ready} <= queue_ram[queue_rd[3:0]];
     end else if (f_bytes >= 4'd2) begin
-      f_crc   <= rewind(f_crc, 2);
+      f_crc   <= crc_less_two;
       f_bytes <= f_bytes - 4'd2;
     end else if (f_bytes == 4'd1) begin
-      f_crc   <= rewind(f_crc, 1);
+      f_crc   <= crc_less_one;
       f_bytes <= '0;
     end
 
