@@ -2,18 +2,23 @@
 # the four-state reset check.
 
 TB_OUT := $(BUILD)/tb
-TB_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
+TB_VERILATOR_FLAGS := --timing -j 4 $(VERILATOR_UNROLL) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
+TB_VERILATOR := verilator --binary $(TB_VERILATOR_FLAGS)
 
 # SELF-TESTS OF THE MODELS
 TB_LOOP_SRC := $(shell cat tb/top/loop/files.f)
 TB_LOOP_TESTS := random page_cross back_to_back full_queue limit_240 limit_refuse \
-  length_mismatch crc_error latency rate_64 rate_mixed link_loss
+  length_mismatch crc_error latency rate_64 rate_mixed link_loss \
+  rx_all_ports rx_overrun duplex_64 duplex_mixed
 TB_LOOP_FAULTS := random:corrupt random:short random:ifg random:cut random:drop random:order \
-  latency:late limit_240:credit
+  latency:late limit_240:credit \
+  rx_all_ports:rx_corrupt rx_all_ports:rx_clean_bad rx_all_ports:rx_drop rx_all_ports:rx_seg_crc \
+  rx_all_ports:rx_seg_size rx_all_ports:rx_precedence rx_all_ports:deskew rx_all_ports:status_slot \
+  rx_overrun:rx_share rx_overrun:rx_uncounted rx_all_ports:rx_line rx_overrun:hold_off duplex_64:rx_gap
 
-$(TB_OUT)/loop/tb_loop: $(TB_LOOP_SRC) tb/top/tb_tests.svh tb/top/tb_regs.svh
+$(TB_OUT)/loop/tb_loop: $(TB_LOOP_SRC) tb/top/tb_tests.svh tb/top/tb_tests_rx.svh tb/top/tb_regs.svh
 	@mkdir -p $(TB_OUT)/loop
-	$(TB_VERILATOR) --top-module tb_loop +incdir+tb/top -f tb/top/loop/files.f \
+	$(TB_VERILATOR) -DHNIC_LOOP --top-module tb_loop +incdir+tb/top -f tb/top/loop/files.f \
 	  -Mdir $(TB_OUT)/loop -o tb_loop > $(TB_OUT)/loop_build.log 2>&1 \
 	  || { cat $(TB_OUT)/loop_build.log; exit 1; }
 
@@ -60,16 +65,40 @@ test-tb: $(TB_OUT)/loop/tb_loop $(TB_OUT)/ram_inject_test $(TB_OUT)/xcheck_stub/
 # The RTL file list is tb/top/files.f. The C++ model comes from mk/cmodel.mk.
 TB_TOP_TESTS := random page_cross back_to_back full_queue limit_240 limit_refuse \
   length_mismatch crc_error latency rate_64 rate_mixed link_loss core_reset domain_resets \
-  ecc_single ecc_double
+  ecc_single ecc_double rx_all_ports rx_overrun duplex_64 duplex_mixed shaper mdio counters \
+  counters_rx
 TB_CASES := $(sort $(wildcard tests/cases/*.txt))
+
+# Planted faults of the control and receive tests and the case replay, each must fail.
+# The short run takes those that end early, the full run every one.
+TB_TOP_FAULTS_SHORT := core_reset:reset_ready rx_overrun:hold_off \
+  $(foreach file,link_cases pipeline_cases reader_cases,casefault=tests/cases/$(file).txt:case_length)
+TB_TOP_FAULTS := $(TB_TOP_FAULTS_SHORT) shaper:shaper_rate mdio:mdio_late counters:counter_event \
+  rx_all_ports:rx_line duplex_64:rx_gap
 TB_SVDPI := $(shell verilator --getenv VERILATOR_ROOT 2>/dev/null)/include/vltstd
 
+# The test sequence of tb_top is one coroutine with every task inlined, over
+# 100,000 lines of C++ that gcc needs six minutes for at -Os and 40 s at -O0.
+# So the model is verilated without --build, each generated file holding an
+# initial-block coroutine of more than 10,000 lines is moved to the slow
+# classes, which are compiled without optimization, and the rest is compiled
+# at -O2. The tests then run 6 to 18 % faster than with everything at -Os.
 $(TB_OUT)/top/tb_top: tb/top/files.f $(wildcard rtl/*.sv rtl/*/*.sv sim/ecp5/*.v sim/ecp5/*.vh) \
     $(wildcard tb/top/*.sv tb/top/*.svh) tb/top/ram_inject.cpp cmodel/egress_model_dpi.svh $(CMODEL_LIB)
 	@mkdir -p $(TB_OUT)/top
-	$(TB_VERILATOR) -DHNIC_DUT -DHNIC_RAM_INJECT --top-module tb_top -f tb/top/files.f \
-	  $(abspath tb/top/ram_inject.cpp) $(abspath $(CMODEL_LIB)) -CFLAGS -I$(TB_SVDPI) \
-	  -Mdir $(TB_OUT)/top -o tb_top > $(TB_OUT)/top_build.log 2>&1 \
+	( verilator --cc --exe --main $(TB_VERILATOR_FLAGS) -DHNIC_DUT -DHNIC_RAM_INJECT --top-module tb_top \
+	    -f tb/top/files.f $(abspath tb/top/ram_inject.cpp) $(abspath $(CMODEL_LIB)) -CFLAGS -I$(TB_SVDPI) \
+	    -Mdir $(TB_OUT)/top -o tb_top \
+	  && cd $(TB_OUT)/top \
+	  && for file in $$(awk '/^VlCoroutine .*_eval_initial_.*\) \{$$/ { start = FNR } \
+	       /^}$$/ && start && FNR - start > 10000 { print FILENAME } /^}$$/ { start = 0 }' \
+	       Vtb_top___024root__*[0-9].cpp | sort -u); do \
+	       sed -i "/^  $${file%.cpp} \\\\$$/d" Vtb_top_classes.mk; \
+	       find . -maxdepth 1 -name 'Vtb_top_vm_classes_[0-9]*.cpp' -exec sed -i "/#include \"$$file\"/d" {} +; \
+	       echo "VM_CLASSES_SLOW += $${file%.cpp}" >> Vtb_top_classes.mk; \
+	     done \
+	  && $(MAKE) -f Vtb_top.mk $(if $(findstring jobserver,$(MAKEFLAGS)),,-j 4) OPT_FAST=-O2 OPT_GLOBAL=-O2 ) \
+	  > $(TB_OUT)/top_build.log 2>&1 \
 	  || { grep -oE "(missing module/interface|Cannot find file containing module): '[A-Za-z0-9_]*'" $(TB_OUT)/top_build.log | sort -u; \
 	       grep -m 10 '%Error' $(TB_OUT)/top_build.log; \
 	       echo "FAIL tb_top (does not build, see $(TB_OUT)/top_build.log)"; echo "0 passed, 1 failed"; exit 1; }
@@ -103,7 +132,7 @@ $(TB_OUT)/xcheck/sim: $(TB_OUT)/xcheck/hornfels_top.v tb/top/tb_xcheck.sv
 define tb_top_run
 	@result=0; \
 	tb/top/run_tests.sh $(TB_OUT)/top/tb_top $(TB_OUT)/top/$(1) $(2) "$(3)" -- $(TB_TOP_TESTS) \
-	  $(addprefix case=,$(TB_CASES)) > $(TB_OUT)/top/$(1).txt; \
+	  $(4) $(addprefix case=,$(TB_CASES)) > $(TB_OUT)/top/$(1).txt; \
 	grep -E '^(PASS|FAIL)' $(TB_OUT)/top/$(1).txt; \
 	pass=$$(grep -c '^PASS' $(TB_OUT)/top/$(1).txt); fail=$$(grep -c '^FAIL' $(TB_OUT)/top/$(1).txt); \
 	if [ -z "$(TB_CASES)" ]; then fail=$$((fail + 1)); echo "FAIL cases (no files in tests/cases)"; fi; \
@@ -119,9 +148,9 @@ endef
 TB_SEED ?= 1
 
 tb-top-short: $(TB_OUT)/top/tb_top $(TB_OUT)/xcheck/sim
-	$(call tb_top_run,short,900,+verilator+seed+$(TB_SEED))
+	$(call tb_top_run,short,900,+verilator+seed+$(TB_SEED),$(TB_TOP_FAULTS_SHORT))
 
 tb-top-full: $(TB_OUT)/top/tb_top $(TB_OUT)/xcheck/sim
-	$(call tb_top_run,full,7200,+full +verilator+seed+$(TB_SEED))
+	$(call tb_top_run,full,7200,+full +verilator+seed+$(TB_SEED),$(TB_TOP_FAULTS))
 
 full: tb-top-full

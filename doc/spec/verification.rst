@@ -171,8 +171,9 @@ payload, exactly 252 bytes and zero length and bad fields in every segment
 but the last of a frame, 1 to 252 bytes in the last, the first flag against
 the open frame of the port, and the frame length in the last header. It
 rebuilds the frames of each port and hands them to the return scoreboard.
-A relock of its return receiver forgets the partial frames, and their later
-segments are skipped up to the next first segment. A first segment for a
+A relock of its return receiver forgets the partial frames, and every port
+skips segments up to its next first segment, because a first segment may
+have been lost while the receiver was unlocked. A first segment for a
 port whose frame was open across training also ends that frame without an
 error, because a reset of the link transmitter empties the return buffer
 behind its training. A STATUS word may come up to 29 words after its slot
@@ -623,7 +624,11 @@ tasks:
 * The write-one-to-pulse bit is the receive reset of PHY 7, and its pulses
   are counted in ``reg_bus``.
 * ``register_first_after_power_on`` pulls the board reset, so the FPGA
-  starts from power-on.
+  starts from power-on. It writes the page limits back to 112 first (see
+  *Not checked*).
+* The page limits of ports 0 to 6 stay at 38 from the first link case that
+  names a port to the end of the file, so one core reset sets the window
+  for all of them.
 
 Running
 ~~~~~~~
@@ -791,4 +796,7 @@ Not checked
   so that it is certain to arrive before the response.
 * PLL lock loss and the board reset in mid-traffic.
 * Coverage and the synthesized netlist.
+* PAGE_LIMIT after a board reset. The queue manager keeps the limits over
+  it, where the interface document gives 112 after power-on, and this is
+  open.
 * The check bits written to the buffer, except through the errors planted.

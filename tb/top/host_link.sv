@@ -9,6 +9,9 @@ module host_link (
   import hnic_pkg::*;
   import tb_pkg::*;
 
+  localparam int RET_SEG_BYTES = 252;     // every return segment but the last of a frame
+  localparam int RET_SEG_WORDS = 29;      // its header and payload words
+
   link_serializer   u_tx (.clk_pin(lrx_clk), .data_pin(lrx_data));
   link_deserializer u_rx (.clk_pin(ltx_clk), .data_pin(ltx_data));
 
@@ -19,6 +22,7 @@ module host_link (
   real     maybe_window = 2.0e6;    // ps before a loss where commit is uncertain
   realtime maybe_until;             // frames started before this may be lost
   bit      shaping_held;            // MACs held back, latency not measured
+  bit      train_on_return_loss = 1; // clear to keep sending and only report the loss in IDLE
   int      credit_slack;            // planted fault, bytes of credit ignored
 
   // LINK STATE
@@ -28,6 +32,7 @@ module host_link (
   realtime loss_time;
   int      train_pos;
   bit      was_training = 1;
+  int      zero_words;              // owed after a stop of the forward clock
 
   // CREDIT STATE, per port
   logic [23:0] sent[NPORTS];
@@ -68,10 +73,36 @@ module host_link (
   int          ctrl_repeats;
 
   // RETURN LINK
+  bit          hold_off;                // report the return receiver unlocked
+  bit          peer_told;               // peer_locked in the last IDLE word sent
+  bit          hold_off_ignored;        // planted fault
   longint      rx_words;
   int          return_segments;
   int          rx_payload_left;
   int          rx_lock_losses;
+  longint      status_slot;             // word index of the current STATUS slot
+  longint      seg_header_word;         // word index of the last SEG header
+  longint      seg_end_word = -1;       // word index of the last payload word
+
+  // RETURN SEGMENTS AND FRAMES
+  logic [63:0]  seg_header;
+  byte unsigned seg_bytes[$];
+  byte unsigned ret_data[NPORTS][$];
+  bit           ret_open[NPORTS];
+  bit           ret_resync[NPORTS];     // partial frame forgotten, skip to a first segment
+  bit           ret_trained[NPORTS];    // training seen while the frame was open
+  realtime      ret_time[$];            // frames rebuilt, taken by the scoreboard
+  int           ret_port[$];
+  bit           ret_bad[$];
+  byte unsigned ret_frames[$][$];
+  event         frame_returned;
+  int           ret_frames_rebuilt;
+  int           ret_crc_errors;
+  int           ret_forgotten;
+  int           ret_skipped;
+  longint       ret_bytes[NPORTS];      // payload bytes of good segments
+  realtime      train_first;            // training seen while locked
+  realtime      train_last;
 
   initial begin
     for (int p = 0; p < NPORTS; p++) begin
@@ -82,7 +113,22 @@ module host_link (
     end
     u_tx.fill_word = idle_word(0);
     if ($test$plusargs("fault=credit")) credit_slack = 32768;
+    u_rx.skip_deskew = $test$plusargs("fault=deskew");
+    hold_off_ignored = $test$plusargs("fault=hold_off");
   end
+
+  function automatic bit holding();
+    return hold_off && !hold_off_ignored;
+  endfunction
+
+  function automatic bit peer_report();
+    return !holding() && (u_rx.locked || train_on_return_loss);
+  endfunction
+
+  function automatic logic [71:0] peer_idle(bit peer);
+    peer_told = peer;
+    return idle_word(peer);
+  endfunction
 
   // WORD BUILDERS
   function automatic logic [71:0] header(logic [63:0] w);
@@ -96,7 +142,7 @@ module host_link (
   function automatic logic [71:0] training_word(int position);
     if (position < 12) return TRAIN_WORD;
     if (position == 12) return MARKER_WORD;
-    return idle_word(u_rx.locked);
+    return peer_idle(u_rx.locked && !holding());
   endfunction
 
   // CREDIT
@@ -182,6 +228,13 @@ module host_link (
     int p;
     word_tag = 0;
 
+    // After a clock stop the zero words go first, so that a receiver which
+    // saw nothing of a short stop still fails a header check and drops lock.
+    if (zero_words > 0) begin
+      zero_words--;
+      return '0;
+    end
+
     // A segment on the wire is finished before training starts, so a
     // receiver that is still locked never loses its framing.
     if (payload.size() > 0) begin
@@ -189,7 +242,7 @@ module host_link (
       return payload.pop_front();
     end
 
-    if (!(u_rx.locked && fpga_locked)) begin
+    if (!((u_rx.locked || !train_on_return_loss) && fpga_locked)) begin
       logic [71:0] w;
       if (!was_training) begin
         retrains++;
@@ -206,6 +259,9 @@ module host_link (
     end
     was_training = 0;
 
+    // A change of the reported return lock goes out at once, because IDLE
+    // words are rare while the forward link is full.
+    if (peer_told != peer_report()) return peer_idle(peer_report());
     if (ctrl_pending && !ctrl_sent) begin
       ctrl_sent = 1;
       ctrl_time = $realtime;
@@ -214,7 +270,7 @@ module host_link (
     end
     p = pick_port();
     if (p >= 0) return start_segment(p);
-    return idle_word(1);
+    return peer_idle(peer_report());
   endfunction
 
   initial forever begin
@@ -242,8 +298,12 @@ module host_link (
     end
   endfunction
 
+  // A second loss before every port has restarted keeps the time of the
+  // first, because the frames sent just before it are not yet forgotten.
   function automatic void note_loss();
-    if (loss_time < fpga_lock_time || loss_time == 0) loss_time = $realtime;
+    bit restarted = 1;
+    for (int p = 0; p < NPORTS; p++) if (blocked[p]) restarted = 0;
+    if ((restarted && loss_time < fpga_lock_time) || loss_time == 0) loss_time = $realtime;
     for (int p = 0; p < NPORTS; p++)
       if (!blocked[p]) begin
         blocked[p] = 1;
@@ -259,18 +319,34 @@ module host_link (
 
   function automatic void take_word(logic [71:0] w);
     rx_words++;
+    // A reset of the link transmitter cuts a segment short with training.
+    if (rx_payload_left > 0 && w == TRAIN_WORD) begin
+      rx_lock_losses++;
+      rx_relock();
+      status_last_port = -1;
+      return;
+    end
     if (rx_payload_left > 0) begin
+      for (int b = 0; b < 9 && seg_bytes.size() <= int'(seg_header[54:47]); b++)
+        seg_bytes.push_back(w[8 * b +: 8]);
       rx_payload_left--;
+      if (rx_payload_left == 0) begin
+        seg_end_word = rx_words;
+        end_segment();
+      end
       return;
     end
     // Training on the return link restarts the STATUS sequence.
     if (w == TRAIN_WORD || w == MARKER_WORD) begin
       status_last_port = -1;
+      if (train_first == 0) train_first = $realtime;
+      train_last = $realtime;
+      ret_trained = ret_open;
       return;
     end
     if (w[71:64] != hcheck(w[63:0])) begin
       rx_lock_losses++;
-      u_rx.relock();
+      rx_relock();
       return;
     end
     case (w[63:60])
@@ -279,13 +355,101 @@ module host_link (
       WT_RESP: take_resp(w[63:0]);
       WT_SEG: begin
         return_segments++;
+        seg_header = w[63:0];
+        seg_header_word = rx_words;
+        seg_bytes.delete();
         rx_payload_left = (int'(w[54:47]) + 1 + 8) / 9;
       end
       default: begin
         rx_lock_losses++;
-        u_rx.relock();
+        rx_relock();
       end
     endcase
+  endfunction
+
+  // Drop the return lock and forget every partial return frame. The first
+  // segment of any port may be lost while the receiver is unlocked, so
+  // every port skips segments up to its next first segment.
+  function automatic void rx_relock();
+    u_rx.relock();
+    if (rx_payload_left > 0 && seg_header[56] && !ret_open[seg_header[59:57]]) ret_forgotten++;
+    rx_payload_left = 0;
+    for (int p = 0; p < NPORTS; p++) begin
+      if (ret_open[p]) ret_forgotten++;
+      ret_open[p] = 0;
+      ret_resync[p] = 1;
+      ret_data[p].delete();
+    end
+  endfunction
+
+  // RETURN SEGMENTS
+  // Non-last segments carry exactly 252 bytes. Length and status are in the
+  // last header only.
+  function automatic void end_segment();
+    int          p = seg_header[59:57];
+    bit          first = seg_header[56];
+    bit          last = seg_header[55];
+    int          size = int'(seg_header[54:47]) + 1;
+    int          length = seg_header[46:33];
+    bit          bad = seg_header[32];
+    logic [31:0] crc = crc32_bytes(seg_bytes, 0, size);
+
+    if (crc != seg_header[31:0]) begin
+      ret_crc_errors++;
+      sb.error($sformatf("port %0d: return segment of %0d bytes has CRC %08h, header says %08h",
+                         p, size, crc, seg_header[31:0]));
+      ret_open[p] = 0;
+      ret_resync[p] = !first || !last;
+      return;
+    end
+    if (!last && size != RET_SEG_BYTES)
+      sb.error($sformatf("port %0d: return segment of %0d bytes is not the last of its frame", p, size));
+    if (last && size > RET_SEG_BYTES)
+      sb.error($sformatf("port %0d: last return segment of %0d bytes", p, size));
+    if (!last && (length != 0 || bad))
+      sb.error($sformatf("port %0d: return segment before the last carries length %0d, bad %0d",
+                         p, length, bad));
+
+    // A reset of the link transmitter empties the return buffer behind
+    // its training, so a frame open across training may never end.
+    if (first) begin
+      if (ret_open[p] && ret_trained[p]) ret_forgotten++;
+      else if (ret_open[p])
+        sb.error($sformatf("port %0d: first return segment with %0d bytes of a frame open", p,
+                           ret_data[p].size()));
+      ret_data[p].delete();
+      ret_open[p] = 1;
+      ret_resync[p] = 0;
+    end else if (!ret_open[p]) begin
+      if (!ret_resync[p]) sb.error($sformatf("port %0d: return segment with no frame open", p));
+      ret_skipped++;
+      return;
+    end
+    foreach (seg_bytes[i]) ret_data[p].push_back(seg_bytes[i]);
+    ret_bytes[p] += size;
+    if (!last) return;
+
+    if (length != ret_data[p].size())
+      sb.error($sformatf("port %0d: return frame of %0d bytes has length %0d in its last header",
+                         p, ret_data[p].size(), length));
+    ret_open[p] = 0;
+    ret_frames_rebuilt++;
+    ret_port.push_back(p);
+    ret_bad.push_back(bad);
+    ret_time.push_back($realtime);
+    ret_frames.push_back(ret_data[p]);
+    ret_data[p].delete();
+    -> frame_returned;
+  endfunction
+
+  function automatic bit take_returned(output int p, output byte unsigned data[$], output bit bad,
+                                       output realtime t);
+    if (ret_port.size() == 0) return 0;
+    p = ret_port.pop_front();
+    bad = ret_bad.pop_front();
+    t = ret_time.pop_front();
+    data = ret_frames.pop_front();
+    return 1;
   endfunction
 
   function automatic void set_fpga_locked(bit locked);
@@ -300,11 +464,21 @@ module host_link (
     int          new_generation = w[52:49];
     bit          locked = w[48];
 
+    // A STATUS word whose slot falls inside a segment follows the segment's
+    // last payload word, and the next slot stays where it was.
     if (status_last_port >= 0 && status_last_port != (p + NPORTS - 1) % NPORTS)
       sb.error($sformatf("STATUS for port %0d follows port %0d", p, status_last_port));
-    if (status_last_port >= 0 && rx_words - status_last_word != STATUS_PERIOD &&
-        u_rx.lock_count == status_lock_count)
-      sb.error($sformatf("STATUS words %0d words apart", rx_words - status_last_word));
+    if (status_last_port >= 0 && u_rx.lock_count == status_lock_count) begin
+      longint late;
+      status_slot += STATUS_PERIOD;
+      late = rx_words - status_slot;
+      if (late < 0 || late > RET_SEG_WORDS ||
+          (late > 0 && !(seg_end_word == rx_words - 1 && seg_header_word <= status_slot)))
+        sb.error($sformatf("STATUS word %0d words after the previous one, %0d after its slot",
+                           rx_words - status_last_word, late));
+    end else begin
+      status_slot = rx_words;
+    end
     status_last_port = p;
     status_last_word = rx_words;
     status_lock_count = u_rx.lock_count;
@@ -443,6 +617,7 @@ module host_link (
     end
     train_pos = 0;
     fpga_locked = 0;
+    zero_words = STOP_ZEROS;
   endtask
 
 endmodule

@@ -1,6 +1,5 @@
-// Receiver of one 18-lane link, centre sampling with per-lane bit alignment
+// Receiver of one 18-lane link with centre sampling and marker deskew.
 `timescale 1ps/1fs
-// and marker deskew.
 module link_deserializer #(
   parameter int LANES = 18
 ) (
@@ -16,6 +15,7 @@ module link_deserializer #(
   event        word_ready;
   bit          locked;
   int          lock_count;
+  bit          skip_deskew;  // planted fault, every lane aligned on lane 0
 
   bit          hist[LANES][HIST];
   longint      nbits;
@@ -69,7 +69,7 @@ module link_deserializer #(
       if (marker_at[l] > high) high = marker_at[l];
     end
     if (high - low > 16) return;
-    for (int l = 0; l < LANES; l++) base[l] = marker_at[l] + 4;
+    for (int l = 0; l < LANES; l++) base[l] = (skip_deskew ? marker_at[0] : marker_at[l]) + 4;
     aligned = 1;
     checked = 0;
     next_word = 0;

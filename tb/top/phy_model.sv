@@ -1,4 +1,4 @@
-// RGMII PHY of one port: checks what the FPGA transmits, sends idle.
+// RGMII PHY of one port: checks what the FPGA transmits and sends received frames.
 `timescale 1ps/1fs
 module phy_model #(
   parameter int PORT = 0
@@ -19,13 +19,99 @@ module phy_model #(
   longint  busy_bytes;              // byte times with TX_EN
   longint  idle_bytes;
 
-  // RECEIVE SIDE, idle on a drifting clock
+  // RECEIVE SIDE
+  // Data changes a quarter period after each RXC edge, so every edge sits in
+  // the middle of its eye, as from a PHY with its receive clock delay on.
+  typedef struct {
+    int           id;
+    byte unsigned line_bytes[$];    // bytes after the SFD, FCS included
+    int           error_at;         // byte sent under RX_ER, -1 for none
+    int           stop_at;          // byte at which RXC stops, -1 for none
+    realtime      stop_for;
+    int           gap;              // idle bytes after the frame
+  } rx_job_t;
+
+  rx_job_t rx_jobs[$];
+  int      rx_done_id[$];           // frames ended on the line, taken by the tests
+  realtime rx_done_time[$];
+  event    rx_frame_done;
+  int      rx_frames;
+  longint  rx_busy_bytes;           // byte times with RX_DV, preamble included
+  longint  rx_frame_bytes;          // bytes after the SFD, FCS included
+  longint  rx_idle_bytes;
+  bit      rx_stopped;              // RXC held low
+  int      rx_gap_extra;            // planted fault, longer gaps
+  bit      rx_corrupt;              // planted fault, a line error in frame 5
+
+  function automatic void queue_frame(int id, byte unsigned line_bytes[$], int error_at, int stop_at,
+                                      realtime stop_for, int gap);
+    rx_job_t job;
+    job.id = id;
+    job.line_bytes = line_bytes;
+    job.error_at = error_at;
+    job.stop_at = stop_at;
+    job.stop_for = stop_for;
+    job.gap = gap < 12 ? 12 : gap;
+    rx_jobs.push_back(job);
+  endfunction
+
+  function automatic int rx_queued();
+    return rx_jobs.size();
+  endfunction
+
+  task automatic rx_byte(logic [7:0] value, bit dv, bit er);
+    real quarter = 2000.0 / (1.0 + rx_ppm * 1.0e-6);
+    rxd = value[3:0];
+    rx_ctl = dv;
+    #(quarter);
+    rxc = 1'b1;
+    #(quarter);
+    rxd = value[7:4];
+    rx_ctl = dv ^ er;
+    #(quarter);
+    rxc = 1'b0;
+    #(quarter);
+    if (dv) rx_busy_bytes++;
+    else rx_idle_bytes++;
+  endtask
+
   initial begin
     rxc = 1'b0;
     rxd = 4'h0;
     rx_ctl = 1'b0;
+    rx_gap_extra = $test$plusargs("fault=rx_gap");
+    rx_corrupt = $test$plusargs("fault=rx_line") && PORT == 0;
     #(100ns + PORT * 1.37ns);
-    forever #(4000.0 / (1.0 + rx_ppm * 1.0e-6)) rxc = ~rxc;
+    forever begin
+      rx_job_t job;
+      bit      stopped;
+      if (rx_jobs.size() == 0) begin
+        rx_byte(8'h00, 0, 0);
+        continue;
+      end
+      job = rx_jobs.pop_front();
+      stopped = 0;
+      if (rx_corrupt && rx_frames == 4) job.line_bytes[job.line_bytes.size() / 2] ^= 8'h01;
+      for (int i = 0; i < 7; i++) rx_byte(8'h55, 1, 0);
+      rx_byte(8'hD5, 1, 0);
+      foreach (job.line_bytes[i]) begin
+        if (i == job.stop_at) begin
+          rx_stopped = 1;
+          #(job.stop_for);
+          rx_stopped = 0;
+          stopped = 1;
+          break;
+        end
+        rx_byte(job.line_bytes[i], 1, i == job.error_at);
+        rx_frame_bytes++;
+      end
+      rx_frames++;
+      rx_done_id.push_back(job.id);
+      rx_done_time.push_back($realtime);
+      -> rx_frame_done;
+      if (stopped) rx_byte(8'h00, 0, 0);
+      repeat (job.gap + rx_gap_extra) rx_byte(8'h00, 0, 0);
+    end
   end
 
   // TRANSMIT SIDE

@@ -1,8 +1,9 @@
 #!/bin/bash
-# Runs testbench simulations two at a time and counts their PASS and FAIL lines.
+# Runs testbench simulations, TB_JOBS at a time (two by default), and counts
+# their PASS and FAIL lines.
 # usage: run_tests.sh BINARY OUTDIR TIMEOUT_S [PLUSARGS] -- SPEC...
 # SPEC is a test name, name:fault (must report FAIL), case=FILE, or
-# badcase=FILE (must report FAIL).
+# badcase=FILE and casefault=FILE:fault (both must report FAIL).
 set -u
 binary=$1; out=$2; limit=$3; shift 3
 extra=""
@@ -16,6 +17,8 @@ run_one() {
   case "$spec" in
     case=*) file=${spec#case=}; name="case_$(basename "$file" .txt)"; args="+test=case +case=$file" ;;
     badcase=*) file=${spec#badcase=}; name="badcase_$(basename "$file" .txt)"; args="+test=case +case=$file" ;;
+    casefault=*) file=${spec#casefault=}; fault=${file##*:}; file=${file%:*}
+            name="case_$(basename "$file" .txt)_fault_$fault"; args="+test=case +case=$file +fault=$fault" ;;
     *:*)    name="${spec%%:*}_fault_${spec##*:}"; args="+test=${spec%%:*} +fault=${spec##*:}" ;;
     *)      name=$spec; args="+test=$spec" ;;
   esac
@@ -37,7 +40,7 @@ export -f run_one
 export binary out limit extra
 
 [ -x "$binary" ] || { echo "FAIL all (no simulator at $binary)"; echo "0 passed, 1 failed"; exit 1; }
-printf '%s\n' "$@" | xargs -P 2 -I{} bash -c 'run_one "$@"' _ {} | tee "$out/results.txt"
+printf '%s\n' "$@" | xargs -P "${TB_JOBS:-2}" -I{} bash -c 'run_one "$@"' _ {} | tee "$out/results.txt"
 passed=$(grep -c '^PASS' "$out/results.txt")
 failed=$(grep -c '^FAIL' "$out/results.txt")
 echo "$passed passed, $failed failed"

@@ -107,8 +107,7 @@ task automatic finish_checks();
   end
   if (u_host.u_tx.underruns > 0)
     sb.error($sformatf("host link ran dry %0d times", u_host.u_tx.underruns));
-  if (u_host.return_segments > 0)
-    sb.error($sformatf("%0d return segments with every PHY idle", u_host.return_segments));
+  rx_final_checks();
 `ifdef HNIC_DUT
   model_final_checks();
 `endif
@@ -446,8 +445,9 @@ endtask
 
 `ifdef HNIC_DUT
 // Soft reset of one domain in mid-traffic, with register reads kept going
-// across it so that an access meets the first cycle after the reset.
-task automatic domain_reset(int reset_bit, string name);
+// across it. The reset probes check the transfer attempted in the first
+// cycle after the reset ends.
+task automatic domain_reset(int reset_bit, string name, int frames = 24);
   bit      refused;
   int      epochs = u_host.epoch_changes;
   int      generations = u_host.generation_changes;
@@ -455,8 +455,22 @@ task automatic domain_reset(int reset_bit, string name);
   logic [31:0] data;
   foreach (epoch_before[p]) epoch_before[p] = u_host.epoch[p];
   u_host.interleave = 1;
-  random_traffic(24);
+  random_traffic(frames);
+  if (reset_bit == RST_BIT_TX) begin
+    for (int p = 0; p < NPORTS; p += 3) void'(u_host.send(p, FRAME_MAX));
+    wait_mac_work();
+  end
+  // Frames received around a reset of their port or of the return side
+  // may be cut or lost.
+  if (reset_bit == RST_BIT_LTX || reset_bit >= RST_BIT_RX0)
+    for (int p = 0; p < NPORTS; p++)
+      if (reset_bit == RST_BIT_LTX || p == reset_bit - RST_BIT_RX0)
+        for (int i = 0; i < 3; i++) begin
+          int id = rx_frame(p, $urandom_range(1000, 64));
+          rx_set_maybe(p, id, 0);
+        end
   #5us;
+  arm_reset_probes(reset_bit);
   if (reset_bit == RST_BIT_LRX) u_host.note_loss();
   if (reset_bit == RST_BIT_CORE || reset_bit == RST_BIT_TX) begin
     for (int p = 0; p < NPORTS; p++) sb.mark_outstanding(p, FATE_MAYBE);
@@ -465,15 +479,17 @@ task automatic domain_reset(int reset_bit, string name);
   u_host.reg_write(REG_SOFT_RESET, 32'h1 << reset_bit, refused);
   fork
     begin
-      for (int i = 0; i < 40; i++) begin
+      for (int i = 0; i < (frames < 24 ? 10 : 40); i++) begin
         u_host.reg_read(REG_SCRATCH, data);
         if (data != 32'h0BAD_F00D) sb.error($sformatf("scratch reads %08h after %s reset", data, name));
       end
     end
-    random_traffic(full_length ? 1000 : 40);
+    random_traffic(full_length ? 1000 : frames < 24 ? frames : 40);
   join
   wait_link_up();
   drain();
+  rx_drain();
+  check_reset_probes(name);
   if (reset_bit == RST_BIT_CORE) begin
     for (int p = 0; p < NPORTS; p++)
       if (((u_host.epoch[p] - epoch_before[p]) & 15) != 1)
@@ -502,8 +518,20 @@ task automatic test_domain_resets();
   domain_reset(RST_BIT_LRX, "link receiver");
   domain_reset(RST_BIT_LTX, "link transmitter");
   domain_reset(RST_BIT_TX, "MAC transmit");
-  for (int n = 0; n < (full_length ? NPORTS : 2); n++)
-    domain_reset(RST_BIT_RX0 + n, $sformatf("MAC receive %0d", n));
+  for (int n = 0; n < NPORTS; n++)
+    domain_reset(RST_BIT_RX0 + n, $sformatf("MAC receive %0d", n), full_length ? 24 : 6);
+endtask
+
+task automatic wait_mac_work();
+  realtime start = $realtime;
+  forever begin
+    for (int n = 0; n < NPORTS; n++) if (mac_has_work(n)) return;
+    if ($realtime - start > 100.0e6) begin
+      sb.error("no port has a frame waiting for its MAC");
+      return;
+    end
+    #100ns;
+  end
 endtask
 
 // An error planted in a middle word of a lone frame, the n-th buffer write
@@ -599,6 +627,14 @@ task automatic test_case_file();
     number++;
     split_words(line, words);
     if (words.size() == 0 || words[0][0] == "#") continue;
+`ifdef HNIC_DUT
+    // Files of directed cases, from "case NAME" to "end"
+    if (words[0] == "case") begin
+      $fclose(fd);
+      replay_cases(case_file);
+      return;
+    end
+`endif
     ok = numbers(words, values);
     case (words[0])
       "frame": begin
@@ -673,11 +709,19 @@ task automatic run_named_test();
     "rate_mixed":      line_rate(1);
     "link_loss":       test_link_loss();
     "case":            test_case_file();
+    "rx_all_ports":    test_rx_all_ports();
+    "rx_overrun":      test_rx_overrun();
+    "duplex_64":       test_duplex(0);
+    "duplex_mixed":    test_duplex(1);
 `ifdef HNIC_DUT
     "core_reset":      test_core_reset();
     "domain_resets":   test_domain_resets();
     "ecc_single":      test_ecc_single();
     "ecc_double":      test_ecc_double();
+    "shaper":          test_shaper();
+    "mdio":            test_mdio();
+    "counters":        test_counters();
+    "counters_rx":     test_counters_rx();
 `endif
     default: sb.error($sformatf("unknown test %s", test_name));
   endcase
@@ -688,6 +732,7 @@ initial begin
   void'($value$plusargs("case=%s", case_file));
   full_length = $test$plusargs("full");
   if (full_length) test_timeout = 60.0e9;
+  else if (test_name == "case") test_timeout = 10.0e9;    // directed cases start from a core reset each
   fork
     begin
       #(test_timeout);
@@ -714,3 +759,5 @@ function automatic void report_and_finish();
   else $display("FAIL %s (%0d errors)", name, sb.errors);
   $finish;
 endfunction
+
+`include "tb_tests_rx.svh"

@@ -23,6 +23,8 @@ module tb_top;
 
   host_link u_host (.lrx_clk, .lrx_data, .ltx_clk, .ltx_data);
 
+  mdio_phy #(.ADDRESS(5'd9)) u_mdio_phy (.mdc, .mdio, .fpga_oe(u_dut.mdio_oe));
+
   for (genvar n = 0; n < NPORTS; n++) begin : g_phy
     phy_model #(.PORT(n)) u_phy (
       .txc(rgmii_txc[n]), .txd(rgmii_txd[4*n+3:4*n]), .tx_ctl(rgmii_tx_ctl[n]),
@@ -67,4 +69,5 @@ module tb_top;
 
   `include "tb_probes.svh"
   `include "tb_tests.svh"
+  `include "tb_tests_ctl.svh"
 endmodule
