@@ -53,7 +53,7 @@ for target in targets:
     print(f"{'ok  ' if rc == 0 else 'FAIL'} {target}")
 
 for t, pattern in known:
-    if not any(entry.startswith(f"{t}:") and pattern.search(entry) for entry in known_seen):
+    if t in targets and not any(entry.startswith(f"{t}:") and pattern.search(entry) for entry in known_seen):
         print(f"note: known miss no longer seen: {t}: {pattern.pattern}")
 
 for entry in known_seen:
