@@ -99,7 +99,6 @@ def placement(seed_dir, png):
         raise Missing(f"no {placed}")
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "placement_png.py")
     subprocess.run([sys.executable, script, placed, png], check=True, stdout=subprocess.DEVNULL)
-    os.remove(png + ".ppm")
     subprocess.run(["convert", png, "-colors", "16", "-define", "png:exclude-chunk=date,time",
                     "-set", "comment", GENERATED, png], check=True)
     size = os.path.getsize(png)
