@@ -97,8 +97,8 @@ placement.
      - Length and status go in the last header only, and a segment leaves
        only when its end is known.
      - ``test-ret`` (frames of 252, 253, 256, 260, 504, 516, 1,028 and
-       1,518 bytes, bad frames, overrun and cut), the top-level receive
-       tests
+       1,518 bytes, bad frames, overrun and cut), the top-level
+       ``rx_all_ports`` and ``rx_overrun``
    * - R9
      - Eight 512-byte LUT RAM return FIFOs cost about 3,500 LUTs that no
        unit estimate holds.
@@ -106,7 +106,9 @@ placement.
      - Small LUT RAM crossings feed a shared return buffer of 4 EBRs.
      - ``test-ret`` full load: eight ports at line rate with 9,073 to
        9,208-byte and short frames, no overrun, at most 52 of 128 words
-       held per port; the top-level full-length run
+       held per port; the top-level ``duplex_64`` and ``duplex_mixed`` at
+       full length, 1 ms at line rate both ways with no frame lost and at
+       most 12 and 49 of 128 words held per port
    * - R10
      - The right-side edge clocks had no PLL reference pin.
      - medium
