@@ -30,12 +30,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs every unit test (`make test`), lints the RTL with Verilator and
-Yosys `read_slang`, synthesizes the whole design with `synth_ecp5`, packs
-it with nextpnr, and runs the planted-fault table. The tools are the ones
-on the machine image: Yosys 0.69, nextpnr-ecp5 0.11, Verilator 5.046,
-Icarus Verilog 13. `build/` holds every product and can be a link to a
-cache folder.
+It runs every unit test (`make test`), the short top-level tests at the
+pins with the four-state check, lints the RTL with Verilator and Yosys
+`read_slang`, synthesizes the whole design with `synth_ecp5`, packs it with
+nextpnr, and runs the planted-fault table. The tools are the ones on the
+machine image: Yosys 0.69, nextpnr-ecp5 0.11, Verilator 5.046, Icarus
+Verilog 13. `build/` holds every product and can be a link to a cache
+folder.
 
 Outside CI:
 
@@ -43,104 +44,154 @@ Outside CI:
 |---|---|
 | `make model` | both Murphi models (Debian package `rumur`) |
 | `make full` | full-length top-level runs, coverage, netlist smoke test, four seeds of place and route on grade 8 and grade 7 |
+| `scripts/unit_area.sh DIR` | cells of every unit from a synthesis that keeps the hierarchy |
+
+The last CI run, `.ci/run` on a fresh clone of commit 503708a with two
+place-and-route runs sharing the machine, took 17 min 28 s. Its stages, four
+at a time, longest first (wall and CPU seconds from `build/ci/times.txt`):
+
+| Stage | Wall | CPU |
+|---|---|---|
+| `tb-top-short` (34 tests and the four-state check) | 1,044 | 2,697 |
+| `faults` (6 rows) | 513 | 763 |
+| `test-bufqm` | 508 | 874 |
+| `test-tb` (model self-tests) | 459 | 923 |
+| `test-linkrx` | 339 | 176 |
+| `pack` (synthesis and nextpnr pack) | 318 | 317 |
+| `test-linktx` | 212 | 133 |
+| `test-mac` | 146 | 163 |
+| `test-platform` | 139 | 254 |
+| `test-ret` | 95 | 125 |
+| `lint` | 82 | 85 |
+| others | under 60 each | |
+
+That run failed two checks, both fixed in the commits after it and each
+rerun alone: `test-release` (the run-record self-test, after the placement
+picture stopped leaving an intermediate file; 22 of 22 after the fix) and
+`test-bufqm` (see the known issues).
 
 ## Status
 
-Figures below come from the runs named with them, made on commits up to
-4b44db9 and recorded in `runs/`. The last CI run before this README was
-written (a fresh clone, `.ci/run`, 23 min 49 s) passed every unit test and
-every top-level test except `core_reset` and the three listed case files;
-`core_reset` passes after the later fix that resets the link receiver with
-the core.
+Figures come from the runs named with them, on the commits named there.
 
 Met, with the run that shows it:
 
 | Target | Result | Run |
 |---|---|---|
-| Line rate, 64-byte frames, eight ports | 1.483 to 1.500 Mframe/s per port, line 100 % in use | `tb-top-short`, test `rate_64` |
-| Latency of a 64-byte frame to an idle port, bound 2 us | 692 ns min, 825 ns mean, 870 ns max over 64 frames | `tb-top-short`, test `latency` |
-| Link retrain within 1 ms | 55 us after the host's clock restarts; 110 us worst case without the host | `tb-top-short` `link_loss`; `test-linkrx` |
-| Frames intact and in order against the bit-exact model | random, page-crossing, back-to-back, full queues, limit 240, length errors, ECC single and double | `tb-top-short` |
-| Both Murphi models pass | 1,794,740 and 288,153 states | `runs/model/make-model.md` |
-| Hold on grade 8 | clean on every seed | `runs/pnr-first-full`, `runs/pnr-grade8-second` |
+| Line rate, 64-byte frames, eight ports, both directions at once | 1,488 frames per port in each 1 ms window to the PHYs, 99.99 to 100.00 % from the PHYs, 99.99 to 100.06 % returned | `duplex_64` at full length, commit 5477c8c |
+| Line rate, mixed frames, both directions | 100.00 % to and from the PHYs, 99.85 to 100.10 % returned | `duplex_mixed` at full length |
+| Latency of a 64-byte frame to an idle port, bound 2 us | 755 to 922 ns | `tb-top-short`, test `latency` |
+| Link retrain within 1 ms | forward link back 103.5 us after a stop mid-frame under full load; return link relocks in 0.39 us; stops of 20 ns to 2 us seen and retrained | `duplex_64` full length, `test-linkrx` |
+| Frames intact and in order against the bit-exact model | random, page-crossing, back-to-back, full queues, limit 240, length errors, ECC single and double, the three case files replayed at the pins | `tb-top-short` |
+| Received frames returned intact, in order, on their own port, bad ones flagged | every frame kind on every port, R8 lengths, RX reset and RXC stop mid-frame | `rx_all_ports` |
+| Return buffer overrun on one port while the others run clean | 0 overruns at a 2 us hold-off, 36 of 80 frames cut at 30 us, other ports lose nothing | `rx_overrun` |
+| Return buffer high-water mark at line rate | 9 to 12 of 128 words (64-byte frames), 43 to 49 (mixed) | `duplex_64`, `duplex_mixed` full length |
+| Shaper, one port rated, the others at line rate | within 0.28 % of the set rate, bound 1.6 % | `shaper` |
+| MDIO against a Clause 22 PHY model, MDC timing | 9 frames, 576 MDC edges, no timing error | `mdio` |
+| Every counter after a known pattern | 70 of 70 and 72 of 72 | `counters`, `counters_rx` |
+| Each domain reset alone in mid-traffic, a transfer in the first cycle after it | all 11 domains, every `rx_clk` and the link transmitter | `domain_resets`, `core_reset` |
+| Both Murphi models pass | 2,652,065 and 288,153 states | `runs/model/link.md`, `runs/model/make-model.md` |
+| `core_clk` at 75 MHz on grade 8 | 77.4, 88.0 and 78.0 MHz on seeds 1, 3 and 4 | `runs/pnr-grade8-closure`, commit 967de52 |
+| `lrx_sclk`, `tx_clk` on grade 8 | 150.1 to 170.9 and 152.5 to 164.2 MHz | same |
+| Hold on grade 8 and grade 7 | clean on all eight seeds | same, `runs/pnr-grade7-first` |
+| Clock crossings bounded in routed delays | 39 of 39 within bound | same |
 | Pins and I/O standards | every port placed, bank 8 accepted, bottom RXC on the global network | `runs/pnr-first-full`, `runs/pnr-platform` |
-| Clock crossings bounded in routed delays | 23 of 23 within bound | `runs/pnr-grade8-second` |
-| `lrx_sclk`, `ltx_sclk`, `tx_clk` and every `rx_clk` on grade 8 | met on seeds 1, 2 and 3 | `runs/pnr-grade8-second` |
 
 Out-of-context timing of each unit, grade 8, against a third above its
-clock (records in `runs/ooc/`):
+clock, with grade 7 where it was run (records in `runs/ooc/`). LUTs are
+nextpnr's TRELLIS_COMB count out of context.
 
-| Unit | Target | Fmax | LUTs | Estimate |
-|---|---|---|---|---|
-| link receiver (fabric part) | 160 MHz | 180.0, 175.2 | 2,597 LUT4 + 79 CCU2C | 3,000 |
-| link transmitter (word logic) | 160 MHz | 192.5, 190.9 | 672 | 2,000 |
-| segment packer | 100 MHz | 104.4, 97.8 (heap placer) | 4,235 | 6,000 |
-| packet buffer | 100 MHz | 120.8 | 3,081 | 2,500 |
-| queue manager | 100 MHz | 108.9 (heap placer) | 4,327 | 4,500 |
-| realigning reader | 100 MHz | 124.2, 120.5 | 3,387 | 7,000 |
-| port scheduler | 100 MHz | 145.0 | 143 | 600 |
-| MAC transmit, `tx_clk` | 166 MHz | 179.5, 169.2 | 1,373 | 2,000 |
-| register bus | 100 MHz | 143.5, 153.3 | 1,860 | 2,500 |
+| Unit | Target | Fmax grade 8 | Fmax grade 7 | LUTs | Estimate |
+|---|---|---|---|---|---|
+| link receiver (fabric part) | 160 MHz | 183.2, 192.5 | 156.7, 167.7 | 3,012 | 3,000 |
+| link transmitter word logic | 160 MHz | 200.8, 201.6 | | 698 | 2,000 with the return buffer |
+| return buffer | 160 MHz | 173.6, 170.3, 172.4 | 142.9 | 3,320, 4 EBRs | (in the transmitter) |
+| return buffer with the transmitter | 160 MHz | 158.2, 166.2 | | 3,992, 4 EBRs | 2,000, 2 RAMs |
+| segment packer | 100 MHz | 129.6, 132.4 | 113.4, 110.5 | 4,380 | 6,000 |
+| packet buffer | 100 MHz | 120.8 | | 3,081 | 2,500 |
+| queue manager | 100 MHz | 137.2, 137.7 | 117.2, 116.8 | 4,384 | 4,500 |
+| realigning reader | 100 MHz | 135.5, 140.0 | 123.2, 122.8 | 3,365 | 7,000 |
+| port scheduler | 100 MHz | 145.0 | | 143 | 600 |
+| MAC transmit, `tx_clk` | 190 MHz | 220.1, 235.2 | 198.1, 203.5 | 1,480 | 2,000 a port with receive |
+| MAC receive, `rx_clk` | 166 MHz | 228.2, 231.7 | 199.4, 211.3 | 301 LUT4 | (in the MAC) |
+| register bus | 100 MHz | 128.2, 130.2 | 112.1, 110.5 | 3,439 LUT4 | 2,500 |
 
-Full design on grade 8 (`runs/pnr-grade8-second`, seeds 1 to 3): 40,607
-LUT4 of 83,640, 138 EBRs of 208, 12 global clocks. `core_clk` makes 58.4
-to 59.9 MHz against 75 MHz and is not met.
+Unit growth from the core retiming is in `runs/units` (cells per unit from
+`scripts/unit_area.sh` at commits 3eed635 and 967de52): packer 3,621 to
+3,510 LUTs, queue manager 3,789 to 3,857, reader 2,923 to 2,891, the MACs
+8,976 to 13,096 (the receive side and byte counts added), the register bus
+1,692 to 3,178 (the new counters). The whole design at 967de52 uses 44,716
+LUT4 (53.5 %) and 147 EBRs of 208 as placed.
 
 ## Known issues
 
 Each failing test stays in the CI run and is listed in
 `tests/known_misses.txt` as well as here.
 
-- **`core_clk` is not met on grade 8** (58 to 60 MHz against 75). The
-  worst path runs from the 256-entry segment FIFO's read pointer through its
-  LUT RAM select into the packer's state (17.1 ns, 13.7 of it routing). The
-  FIFO was deepened from 32 entries so that a discard walk cannot overflow
-  it, which fixed the `crc_error` test and cost this path. The next step is
-  a registered binary read pointer and FIFO output, or the FIFO in EBR. The
-  segment packer also makes 100 MHz out of context on only one of two
-  seeds. `tx_clk` passes with only 0.6 to 1.7 % margin, and seed 4 of the
-  last run was not finished.
-- **Grade 7 has not been run** on the full design. Out of context the
-  link receiver made 149 and 153 MHz, the reader 104.5 MHz and the register
-  bus 133 and 139 MHz on grade 7.
-- **The receive path is not built.** The MAC receivers capture their pins
-  with IDDRX1F and report nothing, the return buffer drops received words,
-  and the link transmitter sends no return segments. Review rows R8 and R9
-  stay open.
-- **Three case files are not replayed at the top level.**
-  `tests/cases/link_cases.txt`, `pipeline_cases.txt` and `reader_cases.txt`
-  are written in a format the top-level testbench does not yet read, so
-  `tb-top-short` reports each as failed. The pipeline and reader cases do run
-  in the packer and reader unit benches and in the C++ model's tests.
+- **`ltx_sclk` and two `rx_clk` are not met on grade 8** at commit
+  967de52: `ltx_sclk` made 108.3 to 115.0 MHz against 120 on three of four
+  seeds (122.2 on seed 3), on the return buffer's finish-queue CRC loop and
+  the writer's pick from the eight receive FIFO flags, and one or two
+  `rx_clk` missed on seeds 1 to 3 (down to 104.8 MHz), where the bottom
+  pins are far from receive logic placed beside the return buffer. No seed
+  met every clock; seed 3 missed only `rx_clk[0]`. Commit 286d9d2
+  registers the pick's FIFO flags, writes the CRC rewind as parity masks
+  and puts three registers behind the receive pins. Its placement was
+  started but not finished in this session, so it is not measured. A register slice between the receiver and its FIFO, which
+  the placement asks for, was tried and taken out because a directed
+  receive test depends on the receiver seeing the FIFO's ready directly.
+  `core_clk` missed on seed 2 (73.9 MHz) at 967de52. Three different
+  steps of the core (segment FIFO in EBR, packer, reader and queue manager
+  retiming) brought it from 58 to 60 MHz to 74 to 88 MHz.
+- **Grade 7 is not met.** Commit 967de52 on grade 7 made `core_clk` 69.7
+  to 76.5 MHz, `ltx_sclk` 96.4 to 108.2, `rx_clk` down to 94.5, with
+  `lrx_sclk` and `tx_clk` met and hold clean on all four seeds
+  (`runs/pnr-grade7-first`).
+- **`test-bufqm` depends on build settings.** With the loop unroll limit
+  that the other Verilator builds now use, the packer bench fails
+  `reset_mid_traffic` with a credit limit that the default build does not
+  give (seen at -O0 and at -Os). The bench is built without that limit, and
+  the cause, in the bench or the RTL, is not found.
 - **Coverage and the netlist smoke test are not met.** Line coverage was
   measured once, on a trial with stub units, at 55 %. The gate-level run of
   the smoke test builds but takes hours at about 1.5 us of simulated time
   per second, and has not passed.
-- **The packet buffer is over its estimate**: 3,081 LUTs against 2,500,
-  mostly the per-row register copies of the write bus and the forwarding of
-  writes in flight.
-- **The CI run is longer than its twenty-minute aim.** The top-level
-  Verilator build takes about 12 minutes and the packer bench build about 15
-  on a loaded machine.
+- **Units over their estimates**: the packet buffer (3,081 LUTs against
+  2,500, the per-row write copies and forwarding), the register bus (3,439
+  against 2,500, the 128-slot counter store and the byte-count read
+  multiplexer), the link transmitter with the return buffer (3,992 LUTs and
+  4 EBRs against 2,000 and 2) and the link receiver (3,012 against 3,000).
+- **Return buffer margin.** With 253-byte frames on all eight ports the
+  reader's payload stage needs 115.5 M of its 120 M cycles a second, and
+  the receive FIFO overrun counter (RX_OVERRUN) is never provoked at the
+  top level.
+- **Receive timing budget of ports 6 and 7 does not close on assumed
+  figures**: their RXC reaches the global network through fabric routing of
+  an assumed 1.0 to 3.0 ns, which gives a hold margin of -2.5 ns. Ports 0
+  to 5 close with 0.7 ns setup and 0.5 ns hold margin (assumed figures,
+  *MAC receive* in the specification).
+- **The page limit survives a board reset.** The interface document says
+  PAGE_LIMIT is 112 after power-on; the queue manager keeps it across a
+  board reset. The test writes 112 first to stay clear of it.
 - **I/O timing is not constrained.** The LPF has pin locations, standards
-  and clock frequencies but no input or output delays. The RGMII transmit
-  budget in the MAC section rests on assumed PHY figures and an assumed
-  25 ps DELAYG tap, and the link receiver's retrain time on the same tap.
+  and clock frequencies but no input or output delays. The RGMII budgets
+  rest on assumed PHY figures and an assumed 25 ps DELAYG tap.
 - **Primitive models rest on our reading of the vendor's behaviour.** The
   36-in, 9-out mapping of PDPW16KD and the direction of an IDDRX2F ALIGNWD
-  slip were not confirmed against Lattice documentation, which the search
-  tool did not have.
+  slip were not confirmed against Lattice documentation.
 - **Board constraint unmet for two ports.** The receive clocks of PHYs 6 and
   7 are on general bank 4 pins routed to the global network, because the
   bottom edge has no clock-capable input (review row R1).
-- **Model limits.** The final link model checks frames of two segments and
-  one frame per port in the buffer. The pipeline model cannot reach a quota
-  discard or a discard walk of two or more pages at its size, so those are
-  covered only by the C++ model's tests and the packer bench.
-- **Smaller open points.** A link stop shorter than the 3.41 us clock alarm
-  is not seen as a loss, so the host waits for a restart that never comes.
-  A segment FIFO overflow is reported as a link-loss abort and steps the
-  generation. If a link-loss edge and an ABORT_LINK entry reach the packer
-  in the same cycle the generation steps once where the model steps twice.
-  The discard walk stalls the packer for about five cycles a page, which the
-  256-entry segment FIFO absorbs.
+- **Model limits.** The link model checks frames of two segments and one
+  frame per port in the buffer, and now runs in 164 s on a quiet machine,
+  near its five-minute limit under load. The pipeline model cannot reach a
+  quota discard or a discard walk of two or more pages at its size.
+- **Host model limits in the top-level testbench.** The host unblocks ports
+  only on a new generation and drops a response that arrives after it
+  decided to repeat the request, so two tests drive the restart rule and
+  the soft-reset pulse directly. It does not send an IDLE word every 128
+  forward words.
+- **Not run at this landing:** `tb-top-full` and `make full` as whole
+  targets (the four receive tests were run at full length alone), the
+  netlist testbench, coverage, and the placement of commit 286d9d2 and
+  later.
