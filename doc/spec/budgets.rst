@@ -107,14 +107,17 @@ preamble nibble at an idle port.
      - 170 ns
    * - gearbox and TX FIFO write of 64 bytes plus the start word
      - 230 ns
-   * - TX FIFO crossing and MAC start, about 6 ``tx_clk`` cycles
-     - 50 ns
+   * - TX FIFO crossing and MAC start, 12 ``tx_clk`` cycles and the pointer
+       synchronizers
+     - 120 ns
    * - total
-     - about 730 ns
+     - about 800 ns
 
 The top-level testbench measures every 64-byte frame to an idle port and
-asserts the bound. The short run of the ``latency`` test measured 64 frames
-at 692 ns minimum, 825 ns mean and 870 ns maximum.
+asserts the bound. The short run of the ``latency`` test at commit 5477c8c
+measured 755 to 922 ns. Earlier commits measured 692 to 870 ns, before the
+segment FIFO moved to block RAM, the link receiver registered its entries
+and the MAC start gate added two ``tx_clk`` cycles.
 
 Retrain
 ~~~~~~~
