@@ -1,0 +1,50 @@
+# Full-length runs of the receive and duplex tests
+
+The four receive-path tests were run at full length (`+full`, seed 1) on
+the top-level testbench built from the tree of commit 5477c8c, one at a
+time on a machine with a load average of 12 to 20. `tb-top-full` as a
+whole target was not run. The simulation ran at 6 to 10 us of simulated
+time per second of wall time.
+
+| Test | Simulated | Wall | Result |
+|---|---|---|---|
+| `duplex_64` | 1.93 ms | 312 s | pass |
+| `duplex_mixed` | 1.84 ms | 305 s | pass |
+| `rx_all_ports` | 2.59 ms | 362 s | pass |
+| `rx_overrun` | 0.42 ms | 109 s | pass |
+
+Rates over a 1 ms window with all eight ports loaded in both directions:
+
+| Run | To the PHYs | From the PHYs | Returned to the host |
+|---|---|---|---|
+| `duplex_64` | 100.00 % (1,488 frames a port) | 99.99 to 100.00 % | 99.99 to 100.06 % |
+| `duplex_mixed` | 100.00 % | 100.00 % | 99.85 to 100.10 % |
+
+The returned rate is measured over the same window as the received one, so
+frames in flight at its edges move it a little above or below 100 %.
+
+Latency:
+
+- Return path, last FCS byte at the PHY to the last link word of the
+  frame: 64-byte frames median 557 ns, 99th percentile 829 ns, maximum
+  841 ns; mixed frames median 751 ns, maximum 1,947 ns.
+- Forward path under full load: median 209 us, maximum 315 us, which is
+  queueing behind the 28 KB credit window. The 2 us bound applies to an
+  idle port and is checked by the `latency` test (755 to 922 ns).
+
+Return buffer high-water marks (`u_dut.u_ret.high_water[n]`, of 128
+words): 9 to 12 with 64-byte frames, 43 to 49 with mixed frames, 70 on the
+port that `rx_overrun` overruns.
+
+Link loss mid-frame, in each direction:
+
+- Return link: the host drops its receiver lock in the middle of a
+  segment. It relocked after 0.39 us; 4 (64-byte) and 8 (mixed) received
+  frames were lost, with no overrun counted.
+- Forward link: the host stops its clock for 20 us in the middle of a
+  segment. The link was up again 103.5 us after the stop. During the
+  retrain 1,046 (64-byte) and 88 (mixed) received frames found the return
+  path full and were counted in RET_OVERRUN, which the test checks frame
+  by frame.
+
+Not run: `make full` as a whole, the netlist testbench and coverage.
