@@ -161,6 +161,12 @@ Each failing test stays in the CI run and is listed in
   against 2,500, the 128-slot counter store and the byte-count read
   multiplexer), the link transmitter with the return buffer (3,992 LUTs and
   4 EBRs against 2,000 and 2) and the link receiver (3,012 against 3,000).
+- **Received frames are lost during a forward retrain.** The return link
+  sends training while the forward receiver is unlocked, as the link
+  section requires, so no return segment leaves for the 100 us or so of a
+  forward retrain and the frames received meanwhile overrun the return
+  buffer (1,046 frames at full 64-byte load in `runs/full-length`). They
+  are counted in RET_OVERRUN and never returned clean.
 - **Return buffer margin.** With 253-byte frames on all eight ports the
   reader's payload stage needs 115.5 M of its 120 M cycles a second, and
   the receive FIFO overrun counter (RX_OVERRUN) is never provoked at the
