@@ -147,11 +147,14 @@ Each failing test stays in the CI run and is listed in
   to 76.5 MHz, `ltx_sclk` 96.4 to 108.2, `rx_clk` down to 94.5, with
   `lrx_sclk` and `tx_clk` met and hold clean on all four seeds
   (`runs/pnr-grade7-first`).
-- **`test-bufqm` depends on build settings.** With the loop unroll limit
-  that the other Verilator builds now use, the packer bench fails
-  `reset_mid_traffic` with a credit limit that the default build does not
-  give (seen at -O0 and at -Os). The bench is built without that limit, and
-  the cause, in the bench or the RTL, is not found.
+- **A packer bench case fails on other random stimulus.** With the loop
+  unroll limit of the other Verilator builds, Verilator merges the bench's
+  byte draws of `$urandom` differently, so the bench runs other random
+  traffic, and `reset_mid_traffic` then fails with a credit limit above the
+  model's after the core reset. Whether the bench or the RTL is at fault is
+  not found. The bench is built without the limit, which gives the stimulus
+  it was written with, and passes; the failing stimulus is a case still to
+  be explained.
 - **Coverage and the netlist smoke test are not met.** Line coverage was
   measured once, on a trial with stub units, at 55 %. The gate-level run of
   the smoke test builds but takes hours at about 1.5 us of simulated time
