@@ -29,13 +29,6 @@ module cdc_fifo #(
     return b ^ (b >> 1);
   endfunction
 
-  function automatic logic [PW-1:0] to_binary(input logic [PW-1:0] g);
-    logic [PW-1:0] b;
-    b[PW-1] = g[PW-1];
-    for (int i = PW - 2; i >= 0; i--) b[i] = b[i+1] ^ g[i];
-    return b;
-  endfunction
-
   // Both pointers are gray registers without reset. A reset only stops their
   // increment, and an increment cut by an asynchronous reset changes one bit,
   // so the peer always reads a pointer that was really held. Each pointer is
@@ -162,11 +155,19 @@ module cdc_fifo #(
     always_ff @(posedge wr_clk)
       if (wr_write) memory[wr_address] <= wr_word;
 
+    // The read pointer is also kept in binary, so that the RAM address
+    // comes straight from a flop.
+    logic [PW-1:0] rd_count = '0;
+
+    always_ff @(posedge rd_clk)
+      if (!rd_open && !req_r[1]) rd_count <= '0;
+      else if (rd_take) rd_count <= rd_count + 1'b1;
+
     assign rd_valid  = rd_open && rd_gray != wr_gray_r2;
     assign rd_pop    = rd_valid && rd_ready;
     assign rd_take   = rd_pop;
-    assign rd_binary = to_binary(rd_gray);
-    assign rd_data   = memory[rd_binary[DEPTH_LOG2-1:0]];
+    assign rd_binary = rd_count;
+    assign rd_data   = memory[rd_count[DEPTH_LOG2-1:0]];
   end else begin : g_ebr
     // The read pointer runs ahead of the reader. An entry is fetched into
     // a three-entry output queue of flops and its RAM slot handed back at

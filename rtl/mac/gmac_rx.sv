@@ -39,27 +39,36 @@ module gmac_rx (
 
   // PIN SAMPLES
   // No reset here, so the first sample after rst is a real one and a frame
-  // already on the pins is never taken for an idle line. Three stages,
-  // because the pins are on the die edge and the frame logic sits near the
-  // crossing FIFO, and on ports 6 and 7 the route between them is longer
-  // than a cycle.
-  logic [7:0] pin_byte, mid_byte, in_byte;
-  logic       pin_dv, mid_dv, in_dv;
-  logic       pin_er, mid_er, in_er;
+  // already on the pins is never taken for an idle line. The pins are on the
+  // die edge and the frame logic sits near the crossing FIFO, so the route
+  // between them can take most of a cycle wherever the placer cuts it. The
+  // samples therefore feed only shallow logic up to the pack, and the byte
+  // compares and the CRC term of the byte are taken a stage early.
+  logic [7:0]  pin_byte, mid_byte, in_byte;
+  logic        pin_dv, mid_dv, in_dv;
+  logic        pin_er, mid_er, in_er;
+  logic        in_preamble;             // in_byte is 0x55
+  logic        in_sfd;                  // in_byte is 0xD5
+  logic [31:0] in_term;                 // CRC term of in_byte alone
 
   always_ff @(posedge clk) begin
-    pin_byte <= rxd;
-    pin_dv   <= rx_dv;
-    pin_er   <= rx_er;
-    mid_byte <= pin_byte;
-    mid_dv   <= pin_dv;
-    mid_er   <= pin_er;
-    in_byte  <= mid_byte;
-    in_dv    <= mid_dv;
-    in_er    <= mid_er;
+    pin_byte    <= rxd;
+    pin_dv      <= rx_dv;
+    pin_er      <= rx_er;
+    mid_byte    <= pin_byte;
+    mid_dv      <= pin_dv;
+    mid_er      <= pin_er;
+    in_byte     <= mid_byte;
+    in_dv       <= mid_dv;
+    in_er       <= mid_er;
+    in_preamble <= mid_byte == 8'h55;
+    in_sfd      <= mid_byte == 8'hD5;
+    in_term     <= crc_byte('0, mid_byte);
   end
 
   // FRAME STATE
+  // The framing half takes a byte a cycle and hands data bytes and frame
+  // ends to the pack half one cycle later.
   typedef enum logic [1:0] {S_WAIT, S_IDLE, S_PRE, S_FRAME} state_t;
 
   state_t      state;
@@ -67,11 +76,86 @@ module gmac_rx (
   logic        have_data;              // four bytes held, so the next one pushes
   logic        at_max;                 // wire_count is WIRE_MAX
   logic        runt;                   // wire_count below WIRE_MIN
-  logic        frame_data;             // a data byte of this frame is in the pack
   logic [31:0] crc;
+  logic        crc_good;               // crc of the cycle before is the residue
   logic        er_seen;
   logic [31:0] delay;                  // last four frame bytes, oldest in 7:0
+  logic        cut;                    // the pack half dropped this frame
 
+  logic        frame_byte;
+  logic        frame_done;
+  logic        oversize;
+  logic        frame_start;
+
+  assign frame_byte  = state == S_FRAME && in_dv;
+  assign frame_done  = state == S_FRAME && !in_dv;
+  assign oversize    = frame_byte && at_max;
+  assign frame_start = state == S_PRE && in_dv && in_sfd;
+
+  // The CRC is linear, so the term of the byte is added to that of the
+  // register.
+  always_ff @(posedge clk) begin
+    crc_good <= crc == FCS_RESIDUE;
+    if (frame_start) begin
+      wire_count <= '0;
+      have_data  <= 1'b0;
+      at_max     <= 1'b0;
+      runt       <= 1'b1;
+      crc        <= '1;
+      er_seen    <= in_er;
+    end else if (frame_byte && !at_max) begin
+      wire_count <= wire_count + 1'b1;
+      have_data  <= have_data || wire_count == 14'd3;
+      at_max     <= wire_count == 14'(WIRE_MAX - 1);
+      runt       <= wire_count < 14'(WIRE_MIN - 1);
+      crc        <= crc_byte(crc, 8'h00) ^ in_term;
+      er_seen    <= er_seen || in_er;
+      delay      <= {in_byte, delay[31:8]};
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) state <= S_WAIT;
+    else if (cut && state == S_FRAME) state <= S_WAIT;
+    else
+      case (state)
+        S_WAIT:  if (!in_dv) state <= S_IDLE;
+        S_IDLE:  if (in_dv) state <= in_preamble ? S_PRE : S_WAIT;
+        S_PRE:
+          if (!in_dv) state <= S_IDLE;
+          else if (in_sfd) state <= S_FRAME;
+          else if (!in_preamble) state <= S_WAIT;
+        S_FRAME:
+          if (frame_done) state <= S_IDLE;
+          else if (oversize) state <= S_WAIT;
+        default: state <= S_WAIT;
+      endcase
+
+  // HAND-OVER TO THE PACK
+  // wire_count, runt, er_seen and crc_good hold their frame end values for
+  // the cycle after frame_done, because the next SFD is two bytes away.
+  logic       push_byte;               // byte_in is a data byte
+  logic [7:0] byte_in;
+  logic       end_in;                  // the frame ended
+  logic       over_in;                 // the frame reached WIRE_MAX + 1 bytes
+  logic       start_in;                // a frame started
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      push_byte <= 1'b0;
+      end_in    <= 1'b0;
+      over_in   <= 1'b0;
+      start_in  <= 1'b0;
+    end else begin
+      push_byte <= frame_byte && !at_max && have_data;
+      end_in    <= frame_done;
+      over_in   <= oversize;
+      start_in  <= frame_start;
+    end
+
+  always_ff @(posedge clk) byte_in <= delay[7:0];
+
+  // PACK
   // The pack lanes are written without clearing, and pack_lanes masks the
   // stale ones as a word leaves.
   logic [71:0] pack_data;
@@ -79,26 +163,24 @@ module gmac_rx (
   logic [3:0]  pack_count;
   logic        pack_end;               // pack holds a finished end word
   logic        pack_bad;
+  logic        frame_data;             // a data byte of this frame is in the pack
+  logic        dropping;               // rest of the frame is dropped
 
   logic        out_free;
-  logic        frame_byte;
-  logic        frame_done;
-  logic        oversize;
   logic        push;
+  logic        ended;
+  logic        too_long;
   logic        restart;
   logic        blocked;
   logic        move_end;
-  logic        good_fcs;
   logic [8:0]  lane_write;
   logic [71:0] pack_masked;
 
-  assign out_free   = !out_valid || out_ready;
-  assign frame_byte = state == S_FRAME && in_dv;
-  assign frame_done = state == S_FRAME && !in_dv;
-  assign oversize   = frame_byte && at_max;
-  assign push       = frame_byte && !at_max && have_data;
-  assign restart    = pack_end || pack_lanes[8];
-  assign good_fcs   = crc == FCS_RESIDUE;
+  assign out_free = !out_valid || out_ready;
+  assign push     = push_byte && !dropping;
+  assign ended    = end_in && !dropping;
+  assign too_long = over_in && !dropping;
+  assign restart  = pack_end || pack_lanes[8];
 
   // A byte with nowhere to go cuts the frame. That happens when the pack
   // is full, or still holds the end word of the previous frame, while the
@@ -113,20 +195,22 @@ module gmac_rx (
     assign pack_masked[8*i +: 8] = pack_lanes[i] ? pack_data[8*i +: 8] : 8'h00;
 
     always_ff @(posedge clk)
-      if (lane_write[i]) pack_data[8*i +: 8] <= delay[7:0];
+      if (lane_write[i]) pack_data[8*i +: 8] <= byte_in;
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state      <= S_WAIT;
       pack_lanes <= '0;
       pack_count <= '0;
       pack_end   <= 1'b0;
       pack_bad   <= 1'b0;
+      dropping   <= 1'b0;
+      cut        <= 1'b0;
       out_valid  <= 1'b0;
       out_end    <= 1'b0;
       out_bad    <= 1'b0;
     end else begin
+      cut <= blocked || !out_open;
       if (out_valid && out_ready) out_valid <= 1'b0;
 
       // Finished end word to the output
@@ -141,58 +225,24 @@ module gmac_rx (
         pack_count <= '0;
       end
 
-      case (state)
-        S_WAIT:
-          if (!in_dv) state <= S_IDLE;
+      // Frame end
+      if (ended && frame_data) begin
+        pack_end <= 1'b1;
+        pack_bad <= runt || er_seen || !crc_good;
+      end
+      if (too_long) begin
+        pack_end <= 1'b1;
+        pack_bad <= 1'b1;
+      end
 
-        S_IDLE:
-          if (in_dv) state <= state_t'(in_byte == 8'h55 ? S_PRE : S_WAIT);
-
-        S_PRE:
-          if (!in_dv) state <= S_IDLE;
-          else if (in_byte == 8'hD5) begin
-            wire_count <= '0;
-            have_data  <= 1'b0;
-            at_max     <= 1'b0;
-            runt       <= 1'b1;
-            frame_data <= 1'b0;
-            crc        <= '1;
-            er_seen    <= in_er;
-            state      <= S_FRAME;
-          end else if (in_byte != 8'h55) state <= S_WAIT;
-
-        S_FRAME:
-          if (frame_done) begin
-            if (frame_data) begin
-              pack_end <= 1'b1;
-              pack_bad <= runt || er_seen || !good_fcs;
-            end
-            state <= S_IDLE;
-          end else if (oversize) begin
-            pack_end <= 1'b1;
-            pack_bad <= 1'b1;
-            state    <= S_WAIT;
-          end else begin
-            wire_count <= wire_count + 1'b1;
-            have_data  <= have_data || wire_count == 14'd3;
-            at_max     <= wire_count == 14'(WIRE_MAX - 1);
-            runt       <= wire_count < 14'(WIRE_MIN - 1);
-            crc        <= crc_byte(crc, in_byte);
-            er_seen    <= er_seen || in_er;
-            delay      <= {in_byte, delay[31:8]};
-          end
-
-        default: state <= S_WAIT;
-      endcase
-
-      // DATA BYTE INTO THE PACK
+      // Data byte into the pack
       if (push) begin
         if (blocked) begin
           if (!pack_end) begin
             pack_end <= 1'b1;
             pack_bad <= 1'b1;
           end
-          state <= S_WAIT;
+          dropping <= 1'b1;
         end else begin
           frame_data <= 1'b1;
           if (restart) begin
@@ -213,6 +263,11 @@ module gmac_rx (
         end
       end
 
+      if (start_in) begin
+        frame_data <= 1'b0;
+        dropping   <= 1'b0;
+      end
+
       // A closed crossing FIFO is empty when it opens again, so words still
       // held here would arrive without the start of their frame. They are
       // dropped with the rest of the frame, which the return buffer cuts.
@@ -221,7 +276,7 @@ module gmac_rx (
         pack_end   <= 1'b0;
         pack_lanes <= '0;
         pack_count <= '0;
-        if (state == S_FRAME) state <= S_WAIT;
+        dropping   <= 1'b1;
       end
     end
 
@@ -243,11 +298,11 @@ module gmac_rx (
       byte_count <= '0;
     end else begin
       ev_overrun <= blocked;
-      ev_len     <= oversize || frame_done && runt;
-      ev_err     <= frame_done && !runt && er_seen;
-      ev_fcs     <= frame_done && !runt && !er_seen && !good_fcs;
-      ev_ok      <= frame_done && !runt && !er_seen && good_fcs;
-      add_valid  <= frame_done && !runt && !er_seen && good_fcs;
+      ev_len     <= too_long || ended && runt;
+      ev_err     <= ended && !runt && er_seen;
+      ev_fcs     <= ended && !runt && !er_seen && !crc_good;
+      ev_ok      <= ended && !runt && !er_seen && crc_good;
+      add_valid  <= ended && !runt && !er_seen && crc_good;
       add_bytes  <= wire_count - 14'd4;
       if (add_valid) byte_count <= byte_count + 32'(add_bytes);
     end

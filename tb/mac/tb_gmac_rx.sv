@@ -683,7 +683,7 @@ module tb_gmac_rx;
   // MAIN
   initial begin
     if (!$value$plusargs("fault=%d", fault)) fault = 0;
-    if (fault == 1) force u_dut.u_rx.good_fcs = 1'b1;
+    if (fault == 1) force u_dut.u_rx.crc_good = 1'b1;
     if (fault == 2) force u_dut.u_rx.out_free = 1'b1;
     if (fault == 3) force u_dut.u_rx.runt = 1'b0;
     if (fault == 4) force u_dut.u_rx.out_open = 1'b1;
