@@ -110,6 +110,8 @@ RAM of a wide FIFO spreads between the writer and the reader:
   the pointer sent to the read side is delayed by the same cycle, so an
   entry is never visible before it is written. Every transfer through a
   ``cdc_fifo`` takes one write cycle longer than the synchronizers alone.
+* Each side also keeps its pointer in binary, so the RAM addresses come
+  straight from registers.
 
 With ``BLOCK_RAM`` set the entries are held in PDPW16KD blocks of 512 x 36
 written in ``wr_clk`` and read in ``rd_clk``, 512 deep. The read side keeps

@@ -317,6 +317,17 @@ The IDDRX1F cells and the first register of ``gmac_rx`` have no reset, so
 the receiver always works on real line samples, three ``rx_clk`` cycles
 after the pins.
 
+The pins are on the die edge and the receiver sits near its crossing FIFO,
+which is near the return buffer, so the placer has to cut a long route
+somewhere between them. The receiver is built so that any cut lands in
+front of shallow logic. A framing half takes the line samples (state, wire
+count, CRC and the four-byte delay) with the byte compares and the CRC term
+of the byte taken a stage early. It hands data bytes and frame ends through
+flops to a pack half one cycle later, which holds the pack, the output
+register and the events. A cut of the pack half reaches the framing half a
+cycle later through a flop, and the pack half drops whatever the framing
+half still sends of that frame.
+
 Framing
 ~~~~~~~
 
@@ -368,7 +379,7 @@ to be the end word. The end word is written once the frame has ended or has
 been cut. Both go through an output register that holds the word until
 ``rx_ready``. An end word that finds the output register busy waits in the
 pack, so a frame that has fully arrived is never lost to back-pressure.
-``rx_valid`` rises for the end word four ``rx_clk`` cycles after the first
+``rx_valid`` rises for the end word five ``rx_clk`` cycles after the first
 sample of RX_DV low at the pins if the output register is free.
 
 Status and cut-off
