@@ -13,15 +13,11 @@ $(BUFQM_OUT)/pkt_buffer/sim: rtl/hnic_pkg.sv rtl/core/ebr_512x36.sv rtl/core/pkt
 # The packer and queue manager run together against the C++ model.
 BUFQM_MODEL_LIB := $(BUILD)/cmodel/libegress_model.a
 
-# Built without the unroll limit of the other builds. The limit changes how
-# Verilator draws the bench's random bytes, and on that other stimulus the
-# bench fails reset_mid_traffic with a credit limit above the model's. The
-# cause, in the bench or the RTL, is not found.
 $(BUFQM_OUT)/packer_qm/sim: rtl/hnic_pkg.sv rtl/core/ebr_512x36.sv rtl/core/ebr_1024x18.sv \
     rtl/core/seg_packer.sv rtl/core/queue_manager.sv sim/ecp5/DP16KD.v sim/ecp5/PDPW16KD.v \
     tb/packer_qm/tb_packer_qm.sv $(BUFQM_MODEL_LIB)
 	@mkdir -p $(@D)
-	$(BUFQM_VERILATOR) -Icmodel --top-module tb_packer_qm -Mdir $(@D) -o sim \
+	$(BUFQM_VERILATOR) $(VERILATOR_UNROLL) -Icmodel --top-module tb_packer_qm -Mdir $(@D) -o sim \
 	  $(filter-out $(BUFQM_MODEL_LIB),$^) $(abspath $(BUFQM_MODEL_LIB)) \
 	  > $(@D)/build.log 2>&1 || { cat $(@D)/build.log; exit 1; }
 

@@ -236,10 +236,15 @@ module tb_packer_qm;
   bit         alarm_armed;              // raise link_lost as the next abort is taken
   int         alarm_met;                // cycles with the alarm edge and an abort in hand
 
+  // Payload bytes are cut from 32-bit draws. Verilator can merge the draws
+  // of an unrolled loop into one wide draw, which steps the generator once
+  // per 32 bits, so byte draws changed with --unroll-count.
   function automatic seg_entry_t data_entry(int port, bit sos, bit eos, bit first, bit last,
                                             int frame_len, int count, int status);
     seg_entry_t e;
+    logic [31:0] word;
     e = '0;
+    word = '0;
     e.kind      = ENTRY_DATA;
     e.port      = 3'(port);
     e.sos       = sos;
@@ -249,7 +254,10 @@ module tb_packer_qm;
     e.frame_len = sos && first ? flen_t'(frame_len) : '0;
     e.count     = 5'(count);
     e.status    = eos ? 2'(status) : SEG_OK;
-    for (int i = 0; i < count; i++) e.data[8*i +: 8] = 8'($urandom);
+    for (int i = 0; i < count; i++) begin
+      if (i % 4 == 0) word = $urandom;
+      e.data[8*i +: 8] = word[8*(i%4) +: 8];
+    end
     return e;
   endfunction
 
@@ -542,9 +550,16 @@ module tb_packer_qm;
     end
   endtask
 
+  // The reader strobes are dropped as the reset asserts, as those of the
+  // reader RTL are. A release left on the wires through the reset would be
+  // added to the new credit in every cycle until the packer is ready.
   task automatic start_up();
     rst = 1'b1;
     in_valid <= 1'b0;
+    rd_free_valid    <= 1'b0;
+    rd_release_valid <= 1'b0;
+    desc_pop         <= 1'b0;
+    rd_link_en       <= 1'b0;
     offer_valid = 1'b0;
     offer_taken = 1'b0;
     source.delete();
@@ -1035,10 +1050,21 @@ module tb_packer_qm;
     end
     finish_case("limit_writes", start_errors);
 
-    // Reset in mid-traffic, then traffic from the first cycle after it
+    // Reset in mid-traffic, then traffic from the first cycle after it. The
+    // reset asserts in the cycle in which the reader releases a frame.
     start_errors = errors;
     queue_traffic(50, 0, 1600);
     run_cycles(30);
+    begin
+      int frames_before, guard;
+      frames_before = frames_out;
+      guard = 0;
+      while (frames_out == frames_before && guard < 10000) begin
+        run_cycles(1);
+        guard++;
+      end
+      if (frames_out == frames_before) fail("reset_mid_traffic: no frame left before the reset");
+    end
     rst = 1'b1;
     source.delete();
     start_up();

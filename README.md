@@ -68,7 +68,9 @@ at a time, longest first (wall and CPU seconds from `build/ci/times.txt`):
 That run failed two checks, both fixed in the commits after it and each
 rerun alone: `test-release` (the run-record self-test, after the placement
 picture stopped leaving an intermediate file; 22 of 22 after the fix) and
-`test-bufqm` (see the known issues).
+`test-bufqm` (`reset_mid_traffic`, where the testbench held a reader
+release through the core reset; with the reader strobes dropped at the
+reset it passes 44 of 44 with the unroll limit of the other builds).
 
 ## Status
 
@@ -147,14 +149,6 @@ Each failing test stays in the CI run and is listed in
   to 76.5 MHz, `ltx_sclk` 96.4 to 108.2, `rx_clk` down to 94.5, with
   `lrx_sclk` and `tx_clk` met and hold clean on all four seeds
   (`runs/pnr-grade7-first`).
-- **A packer bench case fails on other random stimulus.** With the loop
-  unroll limit of the other Verilator builds, Verilator merges the bench's
-  byte draws of `$urandom` differently, so the bench runs other random
-  traffic, and `reset_mid_traffic` then fails with a credit limit above the
-  model's after the core reset. Whether the bench or the RTL is at fault is
-  not found. The bench is built without the limit, which gives the stimulus
-  it was written with, and passes; the failing stimulus is a case still to
-  be explained.
 - **Coverage and the netlist smoke test are not met.** Line coverage was
   measured once, on a trial with stub units, at 55 %. The gate-level run of
   the smoke test builds but takes hours at about 1.5 us of simulated time
