@@ -13,11 +13,14 @@ $(BUFQM_OUT)/pkt_buffer/sim: rtl/hnic_pkg.sv rtl/core/ebr_512x36.sv rtl/core/pkt
 # The packer and queue manager run together against the C++ model.
 BUFQM_MODEL_LIB := $(BUILD)/cmodel/libegress_model.a
 
+# Compiled at -O0. Verilator inlines the whole test sequence into one
+# coroutine of about 75,000 lines, which takes gcc about 8 minutes at -Os
+# and 20 s at -O0, while the bench runs in 21 s instead of 3 s.
 $(BUFQM_OUT)/packer_qm/sim: rtl/hnic_pkg.sv rtl/core/ebr_512x36.sv rtl/core/ebr_1024x18.sv \
     rtl/core/seg_packer.sv rtl/core/queue_manager.sv sim/ecp5/DP16KD.v sim/ecp5/PDPW16KD.v \
     tb/packer_qm/tb_packer_qm.sv $(BUFQM_MODEL_LIB)
 	@mkdir -p $(@D)
-	$(BUFQM_VERILATOR) $(VERILATOR_UNROLL) -Icmodel --top-module tb_packer_qm -Mdir $(@D) -o sim \
+	$(BUFQM_VERILATOR) $(VERILATOR_UNROLL) -CFLAGS -O0 -Icmodel --top-module tb_packer_qm -Mdir $(@D) -o sim \
 	  $(filter-out $(BUFQM_MODEL_LIB),$^) $(abspath $(BUFQM_MODEL_LIB)) \
 	  > $(@D)/build.log 2>&1 || { cat $(@D)/build.log; exit 1; }
 
