@@ -78,6 +78,7 @@ module queue_manager
   logic [9:0]  fill_count;
   logic        filling;
   logic [10:0] ram_count;
+  logic [10:0] ram_count_up, ram_count_down;
   logic [9:0]  ram_wr_ptr, ram_rd_ptr;
   logic        ram_read, read_pending;
   logic [1:0]  head_count;
@@ -90,6 +91,8 @@ module queue_manager
   page_t push_page;
 
   assign free_ready = !staged_valid;
+  assign ram_count_up   = ram_count + 1'b1;
+  assign ram_count_down = ram_count - 1'b1;
 
   always_comb begin
     push_valid = 1'b0;
@@ -165,7 +168,13 @@ module queue_manager
         ram_wr_ptr <= ram_wr_ptr + 1'b1;
       end
       if (ram_read) ram_rd_ptr <= ram_rd_ptr + 1'b1;
-      ram_count <= ram_count + 11'(push_valid && !push_to_head) - 11'(ram_read);
+      // The sums are formed from the register alone, so the pop decided
+      // in the packer this cycle only selects one.
+      case ({push_valid && !push_to_head, ram_read})
+        2'b10:   ram_count <= ram_count_up;
+        2'b01:   ram_count <= ram_count_down;
+        default: ram_count <= ram_count;
+      endcase
       read_pending <= ram_read;
 
       head_count <= head_count_next;
@@ -343,6 +352,24 @@ module queue_manager
   logic        settled;                 // settle is zero
   logic [NPORTS-1:0] raise_ok, raise_now;
 
+  // Credit grows to the released bytes plus the window and is never given
+  // back, so none is granted before the limits are loaded after a reset.
+  // The effective limit is taken from the new credit limit, because the old
+  // one would dip for a cycle after every release and refuse a page.
+  credit_t    window [NPORTS];
+  credit_t    growth [NPORTS];
+  logic       grow [NPORTS];
+  logic [8:0] effective_next [NPORTS];
+
+  always_comb
+    for (int p = 0; p < NPORTS; p++) begin
+      window[p]         = credit_t'({window_base[p], 8'h00});
+      growth[p]         = window[p] - outstanding[p];
+      grow[p]           = limits_loaded && !growth[p][23];
+      effective_next[p] = grow[p] ? 9'(window_limit[p])
+                                  : 9'd2 + outstanding[p][16:8] + 9'(|outstanding[p][7:0]);
+    end
+
   // A page count above NPAGES, as plain logic. A compare with a constant
   // would map to a carry chain behind the addition of the raise test.
   function automatic logic above_pages(input logic [11:0] count);
@@ -390,8 +417,7 @@ module queue_manager
       generation    <= '0;
     end else begin
       for (int p = 0; p < NPORTS; p++) begin
-        credit_t window, growth, freed;
-        logic    grow;
+        credit_t freed;
 
         held[p] <= held[p] + 8'(alloc_pop && alloc_valid && alloc_port == 3'(p))
                            - 8'(rd_free_valid && rd_free_port == 3'(p))
@@ -400,21 +426,13 @@ module queue_manager
         freed = (release_valid && release_port == 3'(p) ? credit_t'(release_len) : '0)
                 + (rd_release_valid && rd_release_port == 3'(p) ? credit_t'(rd_release_len) : '0);
 
-        // Credit grows to the released bytes plus the window and is never
-        // given back, so none is granted before the limits are loaded after
-        // a reset. The outstanding credit is held in its own register, so the
-        // test is one subtraction. A growth of zero is let through because it
-        // leaves every register as it was.
-        window = credit_t'({window_base[p], 8'h00});
-        growth = window - outstanding[p];
-        grow   = limits_loaded && !growth[23];
-        if (grow) credit_limit[p] <= credit_limit[p] + growth;
-        outstanding[p] <= (grow ? window : outstanding[p]) - freed;
+        // The outstanding credit is held in its own register, so the growth
+        // test is one subtraction. A growth of zero is let through because
+        // it leaves every register as it was.
+        if (grow[p]) credit_limit[p] <= credit_limit[p] + growth[p];
+        outstanding[p] <= (grow[p] ? window[p] : outstanding[p]) - freed;
 
-        // Take the effective limit from the new credit limit. The old one
-        // would dip for a cycle after every release and refuse a page.
-        effective[p] <= grow ? 9'(window_limit[p])
-                             : 9'd2 + outstanding[p][16:8] + 9'(|outstanding[p][7:0]);
+        effective[p] <= effective_next[p];
       end
 
       // WINDOW LIMITS
@@ -477,10 +495,37 @@ module queue_manager
       if (pages > NPAGES)
         $error("raise of port %0d to %0d pages with %0d pages needed", port, limit_value[port], pages);
     end
+
+  // The registered page room against the live counters
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int p = 0; p < NPORTS; p++)
+        if (page_ok[p] != (9'(held[p]) < effective[p]))
+          $error("port %0d page_ok %0d with %0d pages held of %0d", p, page_ok[p], held[p], effective[p]);
 `endif
 
+  // PAGE ROOM
+  // page_ok is held[p] < effective[p], registered from the values both take
+  // in the next cycle. The margin between them is formed from registers,
+  // and this cycle's take and frees only select which bound it must clear,
+  // so the packer's take decision never waits on a compare of ours.
   for (genvar p = 0; p < NPORTS; p++) begin : g_page_ok
-    assign page_ok[p] = 9'(held[p]) < effective[p];
+    logic              take, free_one, free_two;
+    logic signed [9:0] margin;          // effective_next - held
+
+    assign take     = alloc_pop && alloc_valid && alloc_port == 3'(p);
+    assign free_one = rd_free_valid && rd_free_port == 3'(p);
+    assign free_two = free_valid && free_ready && free_port == 3'(p);
+    assign margin   = signed'({1'b0, effective_next[p]}) - signed'({2'b00, held[p]});
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) page_ok[p] <= 1'b1;
+      else case ({take, free_one, free_two})
+        3'b000, 3'b110, 3'b101: page_ok[p] <= margin > 0;
+        3'b100:                 page_ok[p] <= margin > 1;
+        3'b010, 3'b001, 3'b111: page_ok[p] <= margin >= 0;
+        default:                page_ok[p] <= margin >= -1;
+      endcase
   end
 
 endmodule

@@ -173,6 +173,7 @@ module gmac_rx (
   logic        restart;
   logic        blocked;
   logic        move_end;
+  logic        out_load;               // output register takes a word
   logic [8:0]  lane_write;
   logic [71:0] pack_masked;
 
@@ -207,19 +208,12 @@ module gmac_rx (
       dropping   <= 1'b0;
       cut        <= 1'b0;
       out_valid  <= 1'b0;
-      out_end    <= 1'b0;
-      out_bad    <= 1'b0;
     end else begin
-      cut <= blocked || !out_open;
-      if (out_valid && out_ready) out_valid <= 1'b0;
+      cut       <= blocked || !out_open;
+      out_valid <= out_load || out_valid && !out_ready;
 
       // Finished end word to the output
       if (move_end) begin
-        out_valid  <= 1'b1;
-        out_data   <= pack_masked;
-        out_count  <= pack_count;
-        out_end    <= 1'b1;
-        out_bad    <= pack_bad;
         pack_end   <= 1'b0;
         pack_lanes <= '0;
         pack_count <= '0;
@@ -246,14 +240,8 @@ module gmac_rx (
         end else begin
           frame_data <= 1'b1;
           if (restart) begin
-            // A full word leaves here. An end word leaves through move_end.
-            if (!pack_end) begin
-              out_valid <= 1'b1;
-              out_data  <= pack_data;
-              out_count <= 4'(WORD_BYTES);
-              out_end   <= 1'b0;
-              out_bad   <= 1'b0;
-            end
+            // A full word leaves through out_load, an end word through
+            // move_end.
             pack_lanes <= 9'b1;
             pack_count <= 4'd1;
           end else begin
@@ -278,6 +266,26 @@ module gmac_rx (
         pack_count <= '0;
         dropping   <= 1'b1;
       end
+    end
+
+  // OUTPUT REGISTER
+  // Loaded whenever it is free and a word leaves, with no term of the cut
+  // decision, because a blocked byte implies a busy output register.
+  assign out_load = out_free && (pack_end || push && pack_lanes[8]);
+
+  always_ff @(posedge clk)
+    if (out_load) begin
+      out_data  <= pack_end ? pack_masked : pack_data;
+      out_count <= pack_end ? pack_count : 4'(WORD_BYTES);
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      out_end <= 1'b0;
+      out_bad <= 1'b0;
+    end else if (out_load) begin
+      out_end <= pack_end;
+      out_bad <= pack_end && pack_bad;
     end
 
   // EVENTS AND BYTE COUNT
