@@ -100,66 +100,34 @@ module return_writer
   // was popped in the last two cycles, which the rule above excludes, or
   // whose FIFO has just closed, and the pop itself checks in_valid again.
   logic [7:0] open_q;
-  logic [7:0] cut_new;
+  logic [7:0] waiting_q;
   logic [7:0] cut_pending;
-  logic [7:0] cut_kept;                 // cut_pending of the cycle before, with its new cuts
-  logic [7:0] cut_new_q;                // cuts seen in the cycle before
-  logic [7:0] candidate;                // request before this cycle's grant_q and hold
   logic [7:0] request;
   logic [7:0] grant;
   logic [7:0] grant_q;                  // popped in this cycle
+  logic [7:0] grant_q2;
   logic [7:0] cut_pending_q;            // cut_pending when grant_q was chosen
   logic       grant_cut;
 
-  // The grant is applied to the cuts through grant_q, so a cut leaves
-  // cut_pending in the cycle after its grant and no flop waits on the
-  // arbiter but grant_q and the arbiter's own. The rest of the request is
-  // registered as candidate, which leaves one gate in front of the arbiter.
-  assign cut_new     = open_q & ~in_open;
-  assign cut_pending = (cut_kept & ~grant_q) | cut_new_q;
-  assign request     = candidate & ~grant_q & {8{cleared && !close_hold}};
+  assign request = (waiting_q | cut_pending) & ~grant_q & ~grant_q2 & {8{cleared && !close_hold}};
 
   return_arbiter u_arbiter (.clk, .rst, .request, .grant);
-
-`ifndef SYNTHESIS
-  // The request in its first form, with the grant in front of cut_pending,
-  // against the registered form
-  logic [7:0] first_waiting, first_cut, first_grant_q2;
-  logic [7:0] first_request;
-
-  assign first_request = (first_waiting | first_cut) & ~grant_q & ~first_grant_q2 &
-                         {8{cleared && !close_hold}};
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      first_waiting  <= '0;
-      first_cut      <= '0;
-      first_grant_q2 <= '0;
-    end else begin
-      if (cut_pending != first_cut || request != first_request)
-        $error("request %b and cuts %b, first form %b and %b", request, cut_pending,
-               first_request, first_cut);
-      first_waiting  <= in_valid & in_open;
-      first_cut      <= (first_cut & ~grant) | (open_q & ~in_open);
-      first_grant_q2 <= grant_q;
-    end
-`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       open_q        <= '0;
-      candidate     <= '0;
-      cut_kept      <= '0;
-      cut_new_q     <= '0;
+      waiting_q     <= '0;
+      cut_pending   <= '0;
       cut_pending_q <= '0;
       grant_q       <= '0;
+      grant_q2      <= '0;
     end else begin
       open_q        <= in_open;
-      candidate     <= ((in_valid & in_open) | cut_pending | cut_new) & ~grant_q;
-      cut_kept      <= cut_pending | cut_new;
-      cut_new_q     <= cut_new;
+      waiting_q     <= in_valid & in_open;
+      cut_pending   <= (cut_pending & ~grant) | (open_q & ~in_open);
       cut_pending_q <= cut_pending;
       grant_q       <= grant;
+      grant_q2      <= grant_q;
     end
 
   assign grant_cut = |(grant_q & cut_pending_q);
