@@ -99,3 +99,26 @@ in a copy of the RTL, that test failed with four frames of wrong length.
   and does not close for ports 6 and 7.
 - The paths from `gmac_rx` into the `pulse_sync` and `cdc_snapshot`
   crossings are not bounded here.
+
+## Framing and pack halves (commit a0ab204)
+
+On the full device the receive logic sits beside its crossing FIFO near the
+return buffer, and the route from the bottom pins of port 7 landed in front
+of six LUT levels on two seeds (`runs/pnr-grade8-final`, run seven). The
+receiver is now split: the framing half takes the samples with the byte
+compares and the CRC term of the byte taken a stage early, and hands data
+bytes and frame ends to the pack half through flops. The output register
+loads whenever it is free and a word leaves.
+
+```
+scripts/ooc.sh gmac_rx 166 build/s3ooc/rx_s1 1 -- rtl/mac/gmac_rx.sv
+scripts/ooc.sh gmac_rx 166 build/s3ooc/rx_s2 2 -- rtl/mac/gmac_rx.sv
+clk                                        258.53 MHz  target 166.00
+TRELLIS_COMB                                  349 of 83640
+TRELLIS_FF                                    379 of 83640
+```
+
+Both seeds gave the same placement and the same figure. The unit is 48
+LUT4 and 65 flip-flops larger than run 2. `test-mac` passes 34 of 34 with
+its four planted faults caught, and the full-device receive clocks made
+136.6 MHz and above on all four grade-8 seeds of run nine.

@@ -140,6 +140,8 @@ Info: 5.46 ns logic, 3.10 ns routing
 | 15 | | 8 | 2 | 137.70 | 4,384 | 1,860 |
 | 15 | | 7 | 1 | 117.19 | 4,384 | 1,860 |
 | 15 | | 7 | 2 | 116.75 | 4,384 | 1,860 |
+| 16 | `page_ok` registered from next-cycle counts | 8 | 1 | 108.19 | 4,763 | 1,868 |
+| 16 | | 8 | 2 | 111.07 | 4,763 | 1,868 |
 
 LUTs are the placed TRELLIS_COMB cells. Every run also uses 18 EBRs: the
 sixteen halves of the descriptor rings (PDPW16KD, 512 x 36), the free page
@@ -175,3 +177,27 @@ in the model). With the earlier `seg_packer`, run 5 passed all 44.
   would then show a cycle later after a pop.
 - `page_ok` is still a compare of `held` and the effective limit on the
   way out. Out of context the paths into `seg_packer` are not timed.
+
+## Registered page room (run 16, commit a0ab204)
+
+On the full device the worst `core_clk` path ran from the `page_ok`
+compare through the packer's take decision back into the free-page pool
+(`runs/pnr-grade8-final`, run eight). `page_ok` is now a register loaded
+with `held < effective` for the next cycle. The margin of the next
+effective limit over `held` is formed from registers, and the cycle's take
+and frees only select the bound it must clear. `ram_count` selects between
+precomputed sums. In simulation the queue manager compares `page_ok` with
+the live counters every cycle and stops on a difference. With the bound
+for a take planted one page off, the packer bench stopped at the first
+take at the limit (`port 0 page_ok 1 with 38 pages held of 38`).
+
+Alone the unit is slower, 108.19 and 111.07 MHz against the 125 MHz of
+these runs, because the margin now follows the effective limit's growth
+test and its own subtraction in one cycle (9.24 ns into `page_ok`). That
+is still a third above `core_clk`, and on the full device the loop through
+the packer, which it removes, was the longer path. The new worst path is
+inside the unit and can be cut by keeping the margin itself as a counter
+if grade 7 needs it.
+
+The credit error of `reset_mid_traffic` named above was the packer bench
+holding a reader release through the core reset, fixed in the bench.
