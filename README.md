@@ -46,31 +46,30 @@ Outside CI:
 | `make full` | full-length top-level runs, coverage, netlist smoke test, four seeds of place and route on grade 8 and grade 7 |
 | `scripts/unit_area.sh DIR` | cells of every unit from a synthesis that keeps the hierarchy |
 
-The last CI run, `.ci/run` on a fresh clone of commit 503708a with two
-place-and-route runs sharing the machine, took 17 min 28 s. Its stages, four
-at a time, longest first (wall and CPU seconds from `build/ci/times.txt`):
+The last CI run, `.ci/run` on a fresh clone of commit 165dd4c with an empty
+`HOME` on an otherwise quiet machine, took 12 min 8 s and passed 589 checks
+with none failed. Its stages, four at a time, longest first (wall and CPU
+seconds from `build/ci/times.txt`):
 
 | Stage | Wall | CPU |
 |---|---|---|
-| `tb-top-short` (34 tests and the four-state check) | 1,044 | 2,697 |
-| `faults` (6 rows) | 513 | 763 |
-| `test-bufqm` | 508 | 874 |
-| `test-tb` (model self-tests) | 459 | 923 |
-| `test-linkrx` | 339 | 176 |
-| `pack` (synthesis and nextpnr pack) | 318 | 317 |
-| `test-linktx` | 212 | 133 |
-| `test-mac` | 146 | 163 |
-| `test-platform` | 139 | 254 |
-| `test-ret` | 95 | 125 |
-| `lint` | 82 | 85 |
-| others | under 60 each | |
+| `tb-top-short` (34 tests and the four-state check) | 724 | 2,447 |
+| `faults` (6 rows) | 369 | 674 |
+| `pack` (synthesis and nextpnr pack) | 271 | 298 |
+| `test-tb` (model self-tests) | 217 | 807 |
+| `test-linkrx` | 138 | 138 |
+| `test-bufqm` | 114 | 273 |
+| `test-ret` | 113 | 144 |
+| `lint` | 92 | 97 |
+| `test-platform` | 85 | 250 |
+| `test-mac` | 84 | 142 |
+| `test-linktx` | 76 | 93 |
+| others | under 30 each | |
 
-That run failed two checks, both fixed in the commits after it and each
-rerun alone: `test-release` (the run-record self-test, after the placement
-picture stopped leaving an intermediate file; 22 of 22 after the fix) and
-`test-bufqm` (`reset_mid_traffic`, where the testbench held a reader
-release through the core reset; with the reader strobes dropped at the
-reset it passes 44 of 44 with the unroll limit of the other builds).
+The packer bench is compiled at -O0, because gcc took about 8 minutes at
+-Os on the one coroutine into which Verilator inlines its test sequence.
+That stage took 508 s in the CI run of commit 503708a, on a machine shared
+with two placements, and 114 s in this one.
 
 ## Status
 
@@ -80,23 +79,25 @@ Met, with the run that shows it:
 
 | Target | Result | Run |
 |---|---|---|
-| Line rate, 64-byte frames, eight ports, both directions at once | 1,488 frames per port in each 1 ms window to the PHYs, 99.99 to 100.00 % from the PHYs, 99.99 to 100.06 % returned | `duplex_64` at full length, commit 5477c8c |
-| Line rate, mixed frames, both directions | 100.00 % to and from the PHYs, 99.85 to 100.10 % returned | `duplex_mixed` at full length |
+| Line rate, 64-byte frames, eight ports, both directions at once | 1,488 frames per port in each 1 ms window to the PHYs, 99.99 to 100.00 % from the PHYs, 99.99 to 100.06 % returned | `duplex_64` at full length, commit 165dd4c (`runs/full-length`) |
+| Line rate, mixed frames, both directions | 100.00 % to and from the PHYs, 99.93 to 100.11 % returned | `duplex_mixed` at full length, same |
 | Latency of a 64-byte frame to an idle port, bound 2 us | 755 to 922 ns | `tb-top-short`, test `latency` |
 | Link retrain within 1 ms | forward link back 103.5 us after a stop mid-frame under full load; return link relocks in 0.39 us; stops of 20 ns to 2 us seen and retrained | `duplex_64` full length, `test-linkrx` |
 | Frames intact and in order against the bit-exact model | random, page-crossing, back-to-back, full queues, limit 240, length errors, ECC single and double, the three case files replayed at the pins | `tb-top-short` |
 | Received frames returned intact, in order, on their own port, bad ones flagged | every frame kind on every port, R8 lengths, RX reset and RXC stop mid-frame | `rx_all_ports` |
-| Return buffer overrun on one port while the others run clean | 0 overruns at a 2 us hold-off, 36 of 80 frames cut at 30 us, other ports lose nothing | `rx_overrun` |
-| Return buffer high-water mark at line rate | 9 to 12 of 128 words (64-byte frames), 43 to 49 (mixed) | `duplex_64`, `duplex_mixed` full length |
+| Return buffer overrun on one port while the others run clean | 0 overruns at a 2 us hold-off, 36 and 38 of 80 frames cut at 30 us in the two full-length runs, other ports lose nothing | `rx_overrun` |
+| Return buffer high-water mark at line rate | 8 to 12 of 128 words (64-byte frames), 42 to 46 (mixed) | `duplex_64`, `duplex_mixed` full length, commit 165dd4c |
 | Shaper, one port rated, the others at line rate | within 0.28 % of the set rate, bound 1.6 % | `shaper` |
 | MDIO against a Clause 22 PHY model, MDC timing | 9 frames, 576 MDC edges, no timing error | `mdio` |
 | Every counter after a known pattern | 70 of 70 and 72 of 72 | `counters`, `counters_rx` |
 | Each domain reset alone in mid-traffic, a transfer in the first cycle after it | all 11 domains, every `rx_clk` and the link transmitter | `domain_resets`, `core_reset` |
 | Both Murphi models pass | 2,652,065 and 288,153 states | `runs/model/link.md`, `runs/model/make-model.md` |
-| `core_clk` at 75 MHz on grade 8 | 77.4, 88.0 and 78.0 MHz on seeds 1, 3 and 4 | `runs/pnr-grade8-closure`, commit 967de52 |
-| `lrx_sclk`, `tx_clk` on grade 8 | 150.1 to 170.9 and 152.5 to 164.2 MHz | same |
-| Hold on grade 8 and grade 7 | clean on all eight seeds | same, `runs/pnr-grade7-first` |
-| Clock crossings bounded in routed delays | 39 of 39 within bound | same |
+| Every clock on grade 8, whole design with the receive path, real pins and I/O cells | met on all four seeds, committed seed 1 included | `runs/pnr-grade8-final`, commit a0ab204 |
+| `core_clk` at 75 MHz on grade 8 | 80.2 to 89.2 MHz | same |
+| `ltx_sclk` and `lrx_sclk` at 120 MHz on grade 8 | 125.9 to 137.9 and 156.6 to 175.1 MHz | same |
+| `tx_clk` and every `rx_clk` at 125 MHz on grade 8 | 159.3 to 165.3 MHz, slowest `rx_clk` 136.6 to 150.4 MHz | same |
+| Hold on grade 8 and grade 7 | clean on all eight seeds | same, `runs/pnr-grade7-final` |
+| Clock crossings bounded in routed delays | 39 of 39 within bound on all eight seeds | same |
 | Pins and I/O standards | every port placed, bank 8 accepted, bottom RXC on the global network | `runs/pnr-first-full`, `runs/pnr-platform` |
 
 Out-of-context timing of each unit, grade 8, against a third above its
@@ -111,44 +112,40 @@ nextpnr's TRELLIS_COMB count out of context.
 | return buffer with the transmitter | 160 MHz | 158.2, 166.2 | | 3,992, 4 EBRs | 2,000, 2 RAMs |
 | segment packer | 100 MHz | 129.6, 132.4 | 113.4, 110.5 | 4,380 | 6,000 |
 | packet buffer | 100 MHz | 120.8 | | 3,081 | 2,500 |
-| queue manager | 100 MHz | 137.2, 137.7 | 117.2, 116.8 | 4,384 | 4,500 |
+| queue manager | 100 MHz | 108.2, 111.1 | 117.2, 116.8 before `page_ok` was registered | 4,763 | 4,500 |
 | realigning reader | 100 MHz | 135.5, 140.0 | 123.2, 122.8 | 3,365 | 7,000 |
 | port scheduler | 100 MHz | 145.0 | | 143 | 600 |
 | MAC transmit, `tx_clk` | 190 MHz | 220.1, 235.2 | 198.1, 203.5 | 1,480 | 2,000 a port with receive |
-| MAC receive, `rx_clk` | 166 MHz | 228.2, 231.7 | 199.4, 211.3 | 301 LUT4 | (in the MAC) |
+| MAC receive, `rx_clk` | 166 MHz | 258.5 | | 349 LUT4 | (in the MAC) |
 | register bus | 100 MHz | 128.2, 130.2 | 112.1, 110.5 | 3,439 LUT4 | 2,500 |
 
-Unit growth from the core retiming is in `runs/units` (cells per unit from
-`scripts/unit_area.sh` at commits 3eed635 and 967de52): packer 3,621 to
-3,510 LUTs, queue manager 3,789 to 3,857, reader 2,923 to 2,891, the MACs
-8,976 to 13,096 (the receive side and byte counts added), the register bus
-1,692 to 3,178 (the new counters). The whole design at 967de52 uses 44,716
-LUT4 (53.5 %) and 147 EBRs of 208 as placed.
+Unit growth from the pipelining is in `runs/units` (cells per unit from
+`scripts/unit_area.sh` at commits 3eed635, 967de52 and a0ab204). From
+3eed635 to a0ab204 the packer went from 3,621 to 3,510 LUTs, the queue
+manager from 3,789 to 4,160, the reader from 2,923 to 2,891 and the
+register bus from 1,692 to 3,178 (the new counters). The MACs went from
+8,976 to 12,680, with the receive side and byte counts added. The whole
+design at a0ab204 uses 44,958 LUT4 (53.8 %) and 147 EBRs of 208 as placed.
 
 ## Known issues
 
 Each failing test stays in the CI run and is listed in
 `tests/known_misses.txt` as well as here.
 
-- **`ltx_sclk` and two `rx_clk` are not met on grade 8** at commit
-  967de52: `ltx_sclk` made 108.3 to 115.0 MHz against 120 on three of four
-  seeds (122.2 on seed 3), on the return buffer's finish-queue CRC loop and
-  the writer's pick from the eight receive FIFO flags, and one or two
-  `rx_clk` missed on seeds 1 to 3 (down to 104.8 MHz), where the bottom
-  pins are far from receive logic placed beside the return buffer. No seed
-  met every clock; seed 3 missed only `rx_clk[0]`. Commit 286d9d2
-  registers the pick's FIFO flags, writes the CRC rewind as parity masks
-  and puts three registers behind the receive pins. Its placement was
-  started but not finished in this session, so it is not measured. A register slice between the receiver and its FIFO, which
-  the placement asks for, was tried and taken out because a directed
-  receive test depends on the receiver seeing the FIFO's ready directly.
-  `core_clk` missed on seed 2 (73.9 MHz) at 967de52. Three different
-  steps of the core (segment FIFO in EBR, packer, reader and queue manager
-  retiming) brought it from 58 to 60 MHz to 74 to 88 MHz.
-- **Grade 7 is not met.** Commit 967de52 on grade 7 made `core_clk` 69.7
-  to 76.5 MHz, `ltx_sclk` 96.4 to 108.2, `rx_clk` down to 94.5, with
-  `lrx_sclk` and `tx_clk` met and hold clean on all four seeds
-  (`runs/pnr-grade7-first`).
+- **Grade 7 is not met.** Commit a0ab204 on grade 7 meets every clock on
+  some seed but no seed meets all (`runs/pnr-grade7-final`): `core_clk`
+  71.9 to 76.0 MHz, `ltx_sclk` 109.7 to 120.8, one `rx_clk` at 124.0 on
+  seed 1, `lrx_sclk` and `tx_clk` met, hold clean. The limits are the
+  packer's take decision reaching the free-page pool in the same cycle,
+  the packer's merge and decision logic, and the return writer's
+  round-robin arbiter, which maps to about nine LUT levels. A rewrite of
+  the writer's request without the arbiter changed nothing and was taken
+  back.
+- **The queue manager takes reader strobes before it is ready.** During
+  the free-page fill after a core reset it still counts releases and frees
+  from the reader. The reader RTL clears them on the same reset, so only a
+  testbench can show it, as the packer bench did before its strobes were
+  dropped at the reset.
 - **Coverage and the netlist smoke test are not met.** Line coverage was
   measured once, on a trial with stub units, at 55 %. The gate-level run of
   the smoke test builds but takes hours at about 1.5 us of simulated time
@@ -157,12 +154,15 @@ Each failing test stays in the CI run and is listed in
   2,500, the per-row write copies and forwarding), the register bus (3,439
   against 2,500, the 128-slot counter store and the byte-count read
   multiplexer), the link transmitter with the return buffer (3,992 LUTs and
-  4 EBRs against 2,000 and 2) and the link receiver (3,012 against 3,000).
+  4 EBRs against 2,000 and 2), the link receiver (3,012 against 3,000) and
+  the queue manager (4,763 out of context against 4,500, since `page_ok`
+  is registered from the next cycle's margin).
 - **Received frames are lost during a forward retrain.** The return link
   sends training while the forward receiver is unlocked, as the link
   section requires, so no return segment leaves for the 100 us or so of a
   forward retrain and the frames received meanwhile overrun the return
-  buffer (1,046 frames at full 64-byte load in `runs/full-length`). They
+  buffer (1,046 and 1,040 frames at full 64-byte load in the two runs of
+  `runs/full-length`). They
   are counted in RET_OVERRUN and never returned clean.
 - **Return buffer margin.** With 253-byte frames on all eight ports the
   reader's payload stage needs 115.5 M of its 120 M cycles a second, and
@@ -195,6 +195,5 @@ Each failing test stays in the CI run and is listed in
   the soft-reset pulse directly. It does not send an IDLE word every 128
   forward words.
 - **Not run at this landing:** `tb-top-full` and `make full` as whole
-  targets (the four receive tests were run at full length alone), the
-  netlist testbench, coverage, and the placement of commit 286d9d2 and
-  later.
+  targets (the four receive tests were run at full length alone, at commit
+  165dd4c), the netlist testbench and coverage.

@@ -48,3 +48,35 @@ Link loss mid-frame, in each direction:
   by frame.
 
 Not run: `make full` as a whole, the netlist testbench and coverage.
+
+## Rerun with the split receiver (commit 165dd4c)
+
+The same four tests were run again at full length (`+full`, seed 1) on the
+top-level testbench of the CI build of commit 165dd4c, whose RTL is that of
+a0ab204 (receiver in framing and pack halves, registered `page_ok`), four at
+a time on an otherwise quiet machine. All four passed.
+
+| Test | Simulated | Wall | Result |
+|---|---|---|---|
+| `duplex_64` | 1.93 ms | 193 s | pass |
+| `duplex_mixed` | 1.89 ms | 197 s | pass |
+| `rx_all_ports` | 2.59 ms | 253 s | pass |
+| `rx_overrun` | 0.42 ms | 46 s | pass |
+
+| Run | To the PHYs | From the PHYs | Returned to the host |
+|---|---|---|---|
+| `duplex_64` | 99.99 to 100.00 % (1,488 frames a port) | 99.99 to 100.00 % | 99.99 to 100.06 % |
+| `duplex_mixed` | 100.00 % | 100.00 % | 99.93 to 100.11 % |
+
+- Return latency, 64-byte frames: median 543 ns, 99th percentile 831 ns,
+  maximum 846 ns. Mixed frames: median 771 ns, maximum 2,152 ns.
+- Return buffer high-water marks: 8 to 12 words (64-byte), 42 to 46
+  (mixed), 44 to 47 in `rx_all_ports`, 63 on the overrun port at a 30 us
+  hold-off, where 38 of 80 frames overran against 36 before.
+- Link loss: the return link relocked after 0.43 us and 5 received frames
+  were lost. The forward link was up again 103 us after its clock stopped,
+  and 1,040 (64-byte) and 93 (mixed) received frames were counted in
+  RET_OVERRUN meanwhile.
+
+The forward path under full load is unchanged in kind (median 209 us,
+maximum 315 us, queueing behind the credit window).
