@@ -32,8 +32,8 @@ plain registers does not help for that reason. Seed 2 was stopped after
 **Run eight** (commit eac9bcc) splits the receiver in two. The framing half
 takes the line samples with the byte compares and the CRC term of the byte
 taken a stage early, and hands data bytes and frame ends through flops to
-the pack half a cycle later. Wherever the long route lands, it is followed
-by at most three levels. The LUT form of `cdc_fifo` also keeps its read
+the pack half a cycle later. Wherever the long route lands, only shallow
+logic follows it. The LUT form of `cdc_fifo` also keeps its read
 pointer in binary, which took a four-level gray-to-binary chain out of the
 worst `ltx_sclk` path of run seven (rd_gray to the writer's s1_word). The
 receive clocks came up to 124.8 MHz and more on the slowest port and 145 to
@@ -113,10 +113,11 @@ queue manager's page margin). Cells per unit are in `runs/units/a0ab204.txt`.
 The queue manager grew from 3,857 to 4,160 LUTs (7.9 %), the eight MACs
 went from 13,096 to 12,680 and the return buffer did not change.
 
-No floorplan was needed. Placement was the cause of the receive misses, but
-the fix that holds on every seed was to make the receiver tolerate a long
-route anywhere behind its pins, not to pin the receiver down. A region
-would have pulled the wide FIFO words across the die instead.
+No floorplan was used. Placement was the cause of the receive misses, and
+the fix that held on every seed was to make the receiver tolerate a long
+route anywhere behind its pins. A region keeping the receiver near its pins
+was not tried, because by the same wirelength argument it would move the
+long route onto the 78-bit FIFO words.
 
 ## What failed or went unchecked
 
