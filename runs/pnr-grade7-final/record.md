@@ -46,6 +46,19 @@ The grade-8 margins of this netlist are 7 to 19 % on `core_clk` and 5 to
 `core_clk` and 4 to 20 % slower on `ltx_sclk`, so these clocks have no
 room to spare on grade 7.
 
+One more idea was tried and dropped before routing. ABC maps a flat
+netlist against the depth of its deepest path, so logic of the 120 and
+125 MHz domains may be mapped as deep as the 75 MHz core. A synthesis that
+maps each unit on its own (`read_slang --best-effort-hierarchy`,
+`synth_ecp5 -noflatten`, then `flatten`) was placed on both grades from
+commit 446a83b. It used 470 more LUT4, and after placement nextpnr
+estimated `core_clk` at 56.5 and 61.8 MHz on grade-8 seeds 3 and 4,
+against 66.0 and 67.1 for run nine on the same seeds, while the return
+buffer clock improved. Flattening after synthesis also renamed the clock
+nets (`rx_clk[7]` became a net inside a pulse synchronizer), so the release
+checks could not find them. The runs were stopped and the flow left as it
+is.
+
 Not checked: I/O timing. Seed 3 was stopped once after 721 s by a mistaken
 kill and rerun with the same per-seed commands from the same netlist; the
 summary was made again with `scripts/pnr_summary.py`.
