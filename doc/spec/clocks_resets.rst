@@ -139,105 +139,205 @@ acknowledge lets it be used.
    :header-rows: 1
 
    * - Crossing
-     - From, to
+     - From
+     - To
      - Synchronizer
      - Instance
      - Bound
    * - Segment FIFO
-     - ``lrx_clk``, ``core_clk``
+     - ``lrx_clk``
+     - ``core_clk``
      - ``cdc_fifo``, 173 bits, 512 entries in five EBRs
      - ``u_core.u_seg_fifo``
      - 8.33 ns
    * - Control words
-     - ``lrx_clk``, ``core_clk`` (``por``)
-     - ``cdc_fifo`` 64 bits, 4 entries
+     - ``lrx_clk``
+     - ``core_clk`` (``por``)
+     - ``cdc_fifo``, 64 bits, 4 entries
      - ``u_ctrl_fifo``
      - 8.33 ns
    * - Register responses
-     - ``core_clk`` (``por``), ``ltx_clk``
-     - ``cdc_fifo`` 64 bits, 4 entries
+     - ``core_clk`` (``por``)
+     - ``ltx_clk``
+     - ``cdc_fifo``, 64 bits, 4 entries
      - ``u_resp_fifo``
      - 8.33 ns
    * - Credits, epoch, generation, forward lock
-     - ``core_clk``, ``ltx_clk``
+     - ``core_clk``
+     - ``ltx_clk``
      - ``cdc_snapshot``, 393 bits
      - ``u_status_snap``
      - 8.33 ns
    * - TX FIFO
-     - ``core_clk``, ``tx_clk``
-     - EBR with gray pointers
-     - ``g_mac[n].u_mac``
+     - ``core_clk``
+     - ``tx_clk``
+     - ``gmac_tx_fifo``, one EBR with gray pointers
+     - ``g_mac[n].u_mac.u_core.u_fifo``
      - 8.00 ns
    * - Received words
-     - ``rx_clk[n]``, ``ltx_clk``
-     - ``cdc_fifo`` 78 bits, 16 entries
+     - ``rx_clk[n]``
+     - ``ltx_clk``
+     - ``cdc_fifo``, 78 bits, 16 entries
      - ``g_mac[n].u_rx_fifo``
      - 8.00 ns
    * - MAC counter events
-     - ``tx_clk``, ``core_clk``
+     - ``tx_clk``
+     - ``core_clk``
      - ``pulse_sync``
-     - ``g_mac[n].u_mac``
+     - ``g_mac[n].u_mac.u_core.u_ev_ok``, ``u_ev_cut``, ``u_ev_drop``
      - 8.00 ns
    * - MAC receive events
-     - ``rx_clk[n]``, ``core_clk`` (``por``)
+     - ``rx_clk[n]``
+     - ``core_clk`` (``por``)
      - ``pulse_sync``
      - ``g_mac[n].u_mac.g_rx_event[i].u_sync``
      - 8.00 ns
-   * - MAC byte counts
-     - ``tx_clk``, ``rx_clk[n]``, ``core_clk`` (``por``)
-     - ``cdc_snapshot``, 32 bits each
-     - ``g_mac[n].u_mac.u_tx_bytes``, ``u_rx_bytes``
+   * - MAC transmit byte count
+     - ``tx_clk``
+     - ``core_clk`` (``por``)
+     - ``cdc_snapshot``, 32 bits
+     - ``g_mac[n].u_mac.u_tx_bytes``
+     - 8.00 ns
+   * - MAC receive byte count
+     - ``rx_clk[n]``
+     - ``core_clk`` (``por``)
+     - ``cdc_snapshot``, 32 bits
+     - ``g_mac[n].u_mac.u_rx_bytes``
      - 8.00 ns
    * - Link receiver events
-     - ``lrx_clk``, ``core_clk``
+     - ``lrx_clk``
+     - ``core_clk``
      - ``pulse_sync``
      - ``g_lrx_event[i].u_sync``
      - 8.33 ns
    * - Return buffer events
-     - ``ltx_clk``, ``core_clk``
+     - ``ltx_clk``
+     - ``core_clk``
      - ``pulse_sync``
-     - ``g_ret_event[n].u_overrun``, ``g_ret_event[n].u_cut``
+     - ``g_ret_event[n].u_overrun``, ``u_cut``
      - 8.33 ns
-   * - Clock monitors
-     - ``lrx_clk``, ``rx_clk[n]``, ``core_clk``
+   * - Forward link clock monitor
+     - ``lrx_clk``
+     - ``core_clk``
      - ``sync_bit``, 3 stages
-     - ``u_clk.g_monitor[i]``
+     - ``u_clk.g_monitor[0].u_monitor.u_sync``
+     - 8.00 ns
+   * - PHY receive clock monitors
+     - ``rx_clk[n]``
+     - ``core_clk``
+     - ``sync_bit``, 3 stages
+     - ``u_clk.g_monitor[i].u_monitor.u_sync``
      - 8.00 ns
    * - Forward lock
-     - ``lrx_clk``, ``core_clk``
+     - ``lrx_clk``
+     - ``core_clk``
      - ``sync_bit``
      - ``u_locked_core``
      - 8.33 ns
    * - Host receiver lock
-     - ``lrx_clk``, ``ltx_clk``
+     - ``lrx_clk``
+     - ``ltx_clk``
      - ``sync_bit``
      - ``u_peer_locked``
      - 8.33 ns
-   * - PLL lock flags
-     - PLL, ``core_clk``
+   * - PLL A lock flag
+     - ``u_clk.u_pll_a.LOCK``
+     - ``core_clk``
      - ``sync_bit``
-     - ``u_clk.u_lock_a``, ``u_clk.u_lock_b``
+     - ``u_clk.u_lock_a``
+     - 13.33 ns
+   * - PLL B lock flag
+     - ``u_clk.u_pll_b.LOCK``
+     - ``core_clk``
+     - ``sync_bit``
+     - ``u_clk.u_lock_b``
      - 13.33 ns
    * - RX clock alarms
-     - ``core_clk``, ``ltx_clk``
+     - ``core_clk``
+     - ``ltx_clk``
      - ``sync_bit``
      - ``u_clk.g_rx[n].u_rx_lost``
      - 8.33 ns
    * - PLL B alarm
-     - ``core_clk``, ``rx_clk[n]``
+     - ``core_clk``
+     - ``rx_clk[n]``
      - ``sync_bit``
      - ``u_clk.g_rx[n].u_ltx_lost``
      - 8.00 ns
-   * - Reset release
-     - ``core_clk``, every domain
+   * - MDIO read data
+     - ``mdio``
+     - ``core_clk``
+     - ``mdio_master``, two flops
+     - ``u_regs.u_mdio``
+     - pin, not timed
+   * - Power-on reset
+     - ``rst_n``, ``u_clk.u_pll_a.LOCK``
+     - ``core_clk``
      - ``reset_sync``
-     - ``u_clk``
+     - ``u_clk.u_por_sync``
+     - asynchronous assert, not timed
+   * - TX reset
+     - ``core_clk``
+     - ``tx_clk``
+     - ``reset_sync``
+     - ``u_clk.u_tx_sync``
+     - asynchronous assert, not timed
+   * - Link receiver reset
+     - ``core_clk``
+     - ``lrx_clk``
+     - ``reset_sync``
+     - ``u_clk.u_lrx_sync``
+     - asynchronous assert, not timed
+   * - Link transmitter reset
+     - ``core_clk``, ``u_clk.u_pll_b.LOCK``
+     - ``ltx_clk``
+     - ``reset_sync``
+     - ``u_clk.u_ltx_sync``
+     - asynchronous assert, not timed
+   * - PHY RX resets
+     - ``core_clk``
+     - ``rx_clk[n]``
+     - ``reset_sync``
+     - ``u_clk.g_rx[n].u_rx_sync``
      - asynchronous assert, not timed
    * - Power-on for the byte counts
-     - ``core_clk``, ``tx_clk``, ``rx_clk[n]``
+     - ``core_clk``
+     - ``tx_clk``
      - ``reset_sync``
-     - ``g_mac[n].u_mac.u_tx_por``, ``u_rx_por``
+     - ``g_mac[n].u_mac.u_tx_por``
      - asynchronous assert, not timed
+   * - Power-on for the byte counts
+     - ``core_clk``
+     - ``rx_clk[n]``
+     - ``reset_sync``
+     - ``g_mac[n].u_mac.u_rx_por``
+     - asynchronous assert, not timed
+
+Each row names one synchronizer module and the full path of each instance.
+An index ``[n]`` is the port, and it must be the same in the instance and in
+``rx_clk[n]``, while ``[i]`` stands for any index. For ``cdc_fifo``,
+``gmac_tx_fifo`` and ``cdc_snapshot`` the row gives the direction of the data,
+and it also covers the pointers and acknowledges that return the other way.
+
+``scripts/cdc_check.py`` reads this table and checks the synthesized netlist
+against it, as part of ``make pack`` or alone as ``make cdc``. It traces the
+clock of every flop, RAM port and DDR register back to a pin, a PLL output
+or a CLKDIVF output through DCCA and ECLKSYNCB. It then follows the
+combinational fan-in of every register and RAM input to the registers and
+RAMs that launch it. A path between two clocks is accepted when it ends on
+the first stage of a listed synchronizer, or when it runs from the RAM of a
+listed FIFO or the hold register of a listed snapshot into that instance's
+read clock. A data pin may feed a DDR input register directly. A first
+stage may feed only the next stage of its own module, and every asynchronous
+reset must come from a ``reset_sync`` output in the register's own clock.
+Every crossing found must match a row and every row must match a crossing,
+so the table and the netlist cannot drift apart. The
+netlist calls the divided link clocks ``lrx_sclk`` and ``ltx_sclk``, and the
+script reports them as ``lrx_clk`` and ``ltx_clk``, as this document does. A
+clock that cannot be traced, a cell type the script does not know or a row
+it cannot parse fails the check. The check is structural only. Whether a
+handshake is correct is left to the unit tests of the synchronizers, and the
+routed delay of each crossing to ``scripts/cdc_bounds.py``.
 
 No path inside one clock is declared multicycle or false.
 
