@@ -1,0 +1,71 @@
+Placement
+---------
+
+The image is placed without a floorplan. The LPF holds pins, I/O standards,
+the clock frequencies and the configuration settings, and nothing else.
+nextpnr's static placer places every cell from that, on the committed seed 1
+and on seeds 2 to 4, as *Release flow* describes. The PLLs, edge clocks
+and clock buffers land where the pins put them (*Clock plan*).
+
+.. figure:: ../../runs/pnr-grade8-final/placement.png
+
+   Run nine on grade 8, seed 1, commit a0ab204
+   (``runs/pnr-grade8-final/placement.png``). Grey is logic, green EBR,
+   blue I/O, orange clock buffers and red the PLLs.
+
+The grade-7 placement of the same netlist is in
+``runs/pnr-grade7-final/placement.png``. At this size the design fills most
+of the die (44,958 LUT4, 53.8 %) and uses 147 of the 208 EBRs.
+
+Why there is no floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closure runs four to eight on grade 8 (``runs/pnr-grade8-closure``,
+``runs/pnr-grade8-final``) missed an ``rx_clk`` on some seeds. The placer
+put the receive logic of every port beside its crossing FIFO, next to the
+return writer at x 106 to 114, because the 78-bit word into that FIFO is the
+widest bundle of the receiver. The pins of port 7 are at x 12 to 50 on the
+bottom edge, so in run seven a route of about 4 ns crossed the die and
+landed in front of six LUT levels:
+
+.. code-block:: text
+
+   rx_clk[7]: 8.97 ns (1.66 logic, 7.31 routing)
+     g_mac[7].u_mac.u_rx.in_dv at (32,72) -> 4.01 ns route to (93,43)
+     -> have_data -> blocked (4 LUTs) -> lane_write -> pack_data enable
+
+We changed the RTL instead of constraining the placement:
+
+* The receiver was split into a framing half and a pack half, joined by
+  flops, so a long route anywhere behind the pins meets only shallow logic
+  (run eight, commit eac9bcc).
+* The MAC transmit side was already split the same way. The TX FIFO start
+  gate stays by its EBR and the line logic by the pins, and every path
+  between them runs flop to flop or has one LUT at its far end (*TX FIFO*
+  in the specification).
+
+Run nine (commit a0ab204) also registered ``page_ok`` in the queue manager
+and took the cut decision out of the receiver's output register enable. It
+met every clock on all four grade-8 seeds. A
+region that keeps each receiver near its pins was not tried, because by the
+same wirelength argument it would move the long route onto the 78-bit FIFO
+words.
+
+Grade 7
+~~~~~~~
+
+The remaining grade-7 misses are mostly routing (``runs/pnr-grade7-final``):
+
+.. code-block:: text
+
+   core_clk, seed 1: 13.91 ns (2.54 logic, 11.37 routing)
+     u_core.u_packer take decision -> u_qm.ram_read
+   ltx_sclk, seed 2:  9.12 ns (2.54 logic, 6.58 routing)
+     u_ret.u_writer.cleared -> request -> round-robin arbiter -> cut_pending
+
+The run record names the packer's take decision reaching the free page
+pool in the same cycle, and the return writer's arbiter of about nine LUT
+levels, as the next changes. No floorplan has been tried on grade 7 either.
+A synthesis that maps each unit on its own was placed on both grades and
+dropped before routing, because it used 470 more LUT4 and the placer's
+estimate of ``core_clk`` fell.
