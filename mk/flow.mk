@@ -24,7 +24,17 @@ $(BUILD)/lint/slang.ok: $(RTL_FILES)
 # SYNTHESIS AND PACKING
 synth: $(SYNTH_OUT)/hornfels_top.json
 
-$(SYNTH_OUT)/hornfels_top.json: $(RTL_FILES) scripts/synth.sh
+# The netlist carries BUILD_ID, so a new commit or a change to the tree
+# rebuilds it even when no RTL file is newer.
+$(SYNTH_OUT)/build_id.stamp: synth-id-force
+	@mkdir -p $(@D)
+	@scripts/synth.sh --build-id $(RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: synth-id-force
+synth-id-force:
+
+$(SYNTH_OUT)/hornfels_top.json: $(RTL_FILES) scripts/synth.sh $(SYNTH_OUT)/build_id.stamp
 	scripts/synth.sh $(SYNTH_OUT) $(RTL_FILES)
 	@grep -A40 "Printing statistics" $(SYNTH_OUT)/stat.txt | grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD|EHXPLLL" || true
 

@@ -56,5 +56,7 @@ test-linktx: $(LINKTX_OUT)/tb_link_tx.vvp $(LINKTX_OUT)/regs/Vtb_reg_bus
 	run tb_reg_bus_fault3 3 $(LINKTX_OUT)/regs/Vtb_reg_bus +fault=3; \
 	run tb_reg_bus_fault4 4 $(LINKTX_OUT)/regs/Vtb_reg_bus +fault=4; \
 	run tb_reg_bus_fault5 5 $(LINKTX_OUT)/regs/Vtb_reg_bus +fault=5; \
+	run tb_reg_bus_fault6 6 $(LINKTX_OUT)/regs/Vtb_reg_bus +fault=6; \
+	run tb_reg_bus_fault7 7 $(LINKTX_OUT)/regs/Vtb_reg_bus +fault=7; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ] && [ $$pass -gt 0 ]

@@ -3,7 +3,8 @@ module reg_bus
   import hnic_pkg::*;
 #(
   parameter int MDIO_HALF_PERIOD = 16,
-  parameter int RESP_HOLD        = 16  // core_clk cycles from execution to response
+  parameter int RESP_HOLD        = 16,  // core_clk cycles from execution to response
+  parameter logic [31:0] BUILD_ID = 32'hFFFF_FFFF  // unstamped build
 ) (
   input  logic         clk,
   input  logic         por,
@@ -181,6 +182,8 @@ module reg_bus
   slot_t       host_index;
   slot_t       scan_index;
   logic        clearing;               // first pass after power-on
+  logic [2:0]  clearing_stage;         // clearing flag of the read, convert and add stages
+  logic        store_ready;
   slot_t       slot_index;
   entry_t      slot_entry;
 
@@ -207,6 +210,11 @@ module reg_bus
   // nothing is forwarded.
   assign slot_entry = clearing ? '0 : counter_ram[slot_index];
 
+  // The last slots of the clearing pass are written up to three cycles
+  // after the pass ends, and the store holds old counts after a board
+  // reset. Requests therefore wait until the flag has left the add stage.
+  assign store_ready = !clearing_stage[2];
+
   assign difference = convert_added >= convert_prior ? convert_added - convert_prior
                                                      : convert_added - convert_prior - 1'b1;
 
@@ -219,6 +227,7 @@ module reg_bus
     if (por) begin
       scan_index    <= '0;
       clearing      <= 1'b1;
+      clearing_stage <= '1;
       read_index    <= '0;
       read_entry    <= '0;
       read_state    <= 8'd1;
@@ -235,6 +244,8 @@ module reg_bus
         scan_index <= scan_index + 1'b1;
         if (scan_index == slot_t'(NSLOTS - 1)) clearing <= 1'b0;
       end
+
+      clearing_stage <= {clearing_stage[1:0], clearing};
 
       read_index <= slot_index;
       read_entry <= slot_entry;
@@ -317,7 +328,7 @@ module reg_bus
   logic [$clog2(RESP_HOLD+1)-1:0] hold_count;
 
   // Requests wait for the first pass of the counter store, which clears it
-  assign ctrl_ready = state == S_IDLE && !clearing;
+  assign ctrl_ready = state == S_IDLE && store_ready;
   assign host_slot  = state == S_DECODE && counter_hit;
   assign resp_valid = state == S_RESP && hold_count == '0;
   assign resp_word  = saved_resp;
@@ -381,6 +392,7 @@ module reg_bus
         16'h000C: read_value = status_value;
         16'h0010: writable = 1'b1;
         16'h0014: read_value = {28'd0, epoch};
+        16'h0018: read_value = BUILD_ID;
         16'h0020, 16'h0024: ;
         16'h0028: begin read_value = {31'd0, ded_sticky}; writable = 1'b1; end
         16'h002C: read_value = {19'd0, ded_address};
@@ -452,7 +464,7 @@ module reg_bus
       else if (hold_count != '0) hold_count <= hold_count - 1'b1;
       case (state)
         S_IDLE:
-          if (ctrl_valid && !clearing) begin
+          if (ctrl_valid && store_ready) begin
             cmd_tag     <= ctrl_word[59:52];
             cmd_write   <= ctrl_word[51];
             cmd_address <= ctrl_word[47:32];

@@ -12,6 +12,7 @@ module tb_reg_bus;
   localparam logic [15:0] A_STATUS    = 16'h000C;
   localparam logic [15:0] A_SOFT      = 16'h0010;
   localparam logic [15:0] A_EPOCH     = 16'h0014;
+  localparam logic [15:0] A_BUILD_ID  = 16'h0018;
   localparam logic [15:0] A_SEC       = 16'h0020;
   localparam logic [15:0] A_DED       = 16'h0024;
   localparam logic [15:0] A_STICKY    = 16'h0028;
@@ -31,6 +32,9 @@ module tb_reg_bus;
   localparam logic [15:0] R_OK        = 16'h00;
   localparam logic [15:0] R_BYTES     = 16'h04;
   localparam logic [15:0] R_FCS       = 16'h08;     // then length, RX_ER, overrun, return overrun, cut
+
+  localparam logic [31:0] VERSION_1_0      = 32'h0001_0000;
+  localparam logic [31:0] BUILD_ID_DEFAULT = 32'hFFFF_FFFF;   // reg_bus without a synthesis stamp
 
   function automatic logic [15:0] port_reg(int p, logic [15:0] offset);
     return 16'h0100 + 16'h0040 * 16'(p) + offset;
@@ -560,6 +564,39 @@ module tb_reg_bus;
     repeat (2) @(posedge clk);
   endtask
 
+  // Every register at its power-on value, with STATUS inputs 0x0000A50F
+  task automatic expect_reset_values(string what);
+    expect_read(A_ID, 32'h484E_4943, what);
+    expect_read(A_SCRATCH, 0, what);
+    expect_read(A_VERSION, VERSION_1_0, what);
+    expect_read(A_STATUS, 32'h0000_A50F, what);
+    expect_read(A_SOFT, 0, what);
+    expect_read(A_EPOCH, 0, what);
+    expect_read(A_BUILD_ID, BUILD_ID_DEFAULT, what);
+    expect_read(A_SEC, 0, what);
+    expect_read(A_DED, 0, what);
+    expect_read(A_STICKY, 0, what);
+    expect_read(A_DED_ADDR, 0, what);
+    expect_read(A_MDIO_CMD, 0, what);
+    expect_read(A_MDIO_DATA, 0, what);
+    for (int i = 0; i < 4; i++) expect_read(A_LINK + 16'(4 * i), 0, what);
+    for (int p = 0; p < NPORTS; p++) begin
+      expect_read(port_reg(p, P_LIMIT), LIMIT_DEFAULT, what);
+      expect_read(port_reg(p, P_SHAPE), 0, what);
+      expect_read(port_reg(p, P_RATE), 427, what);
+      expect_read(port_reg(p, P_BURST), 9216, what);
+      expect_read(port_reg(p, P_TX_OK), 0, what);
+      expect_read(port_reg(p, P_TX_CUT), 0, what);
+      expect_read(port_reg(p, P_TX_DROP), 0, what);
+      expect_read(port_reg(p, P_TX_BYTES), tx_bytes[p], {what, ", byte count input"});
+      for (int c = 0; c < 5; c++) expect_read(port_reg(p, P_DISC + 16'(4 * c)), 0, what);
+      expect_read(rx_reg(p, R_OK), 0, what);
+      expect_read(rx_reg(p, R_BYTES), rx_bytes[p], {what, ", byte count input"});
+      for (int k = 0; k < 6; k++) expect_read(rx_reg(p, R_FCS + 16'(4 * k)), 0, what);
+    end
+    if (shape_enable != 0 || shape_rate[3] != 427 || shape_burst[7] != 9216) error({what, ": shaper outputs"});
+  endtask
+
   // SOFT RESET MONITOR
   int soft_high [12];
   int soft_longest [12];
@@ -574,6 +611,16 @@ module tb_reg_bus;
         if (soft_run[i] > soft_longest[i]) soft_longest[i] = soft_run[i];
       end else soft_run[i] = 0;
     end
+  end
+
+  // Planted fault 6 leaves BUILD_ID out of the address decode, and fault 7
+  // takes requests as soon as the clearing pass ends
+  always @(negedge clk) begin
+    if (fault == 6) begin
+      if (dut.cmd_address == A_BUILD_ID) force dut.mapped = 1'b0;
+      else release dut.mapped;
+    end
+    if (fault == 7) force dut.store_ready = !dut.clearing;
   end
 
   // TESTS
@@ -597,34 +644,7 @@ module tb_reg_bus;
     core_ready = 1'b1;
     fwd_locked = 1'b1;
     rx_lost = 8'hA5;
-    expect_read(A_ID, 32'h484E_4943, "reset");
-    expect_read(A_SCRATCH, 0, "reset");
-    expect_read(A_VERSION, 32'h0001_0000, "reset");
-    expect_read(A_STATUS, 32'h0000_A50F, "reset");
-    expect_read(A_SOFT, 0, "reset");
-    expect_read(A_EPOCH, 0, "reset");
-    expect_read(A_SEC, 0, "reset");
-    expect_read(A_DED, 0, "reset");
-    expect_read(A_STICKY, 0, "reset");
-    expect_read(A_DED_ADDR, 0, "reset");
-    expect_read(A_MDIO_CMD, 0, "reset");
-    expect_read(A_MDIO_DATA, 0, "reset");
-    for (int i = 0; i < 4; i++) expect_read(A_LINK + 16'(4 * i), 0, "reset");
-    for (int p = 0; p < NPORTS; p++) begin
-      expect_read(port_reg(p, P_LIMIT), LIMIT_DEFAULT, "reset");
-      expect_read(port_reg(p, P_SHAPE), 0, "reset");
-      expect_read(port_reg(p, P_RATE), 427, "reset");
-      expect_read(port_reg(p, P_BURST), 9216, "reset");
-      expect_read(port_reg(p, P_TX_OK), 0, "reset");
-      expect_read(port_reg(p, P_TX_CUT), 0, "reset");
-      expect_read(port_reg(p, P_TX_DROP), 0, "reset");
-      expect_read(port_reg(p, P_TX_BYTES), tx_bytes[p], "byte count input");
-      for (int c = 0; c < 5; c++) expect_read(port_reg(p, P_DISC + 16'(4 * c)), 0, "reset");
-      expect_read(rx_reg(p, R_OK), 0, "reset");
-      expect_read(rx_reg(p, R_BYTES), rx_bytes[p], "byte count input");
-      for (int k = 0; k < 6; k++) expect_read(rx_reg(p, R_FCS + 16'(4 * k)), 0, "reset");
-    end
-    if (shape_enable != 0 || shape_rate[3] != 427 || shape_burst[7] != 9216) error("shaper outputs after reset");
+    expect_reset_values("reset");
     finish_test("reset values", first_error);
 
     // Access rules
@@ -636,8 +656,11 @@ module tb_reg_bus;
     expect_write(port_reg(2, P_TX_OK), 32'h1, 1, 0, "read-only counter");
     expect_read(A_SEC, 0, "counter after a write");
     expect_read(port_reg(2, P_TX_OK), 0, "counter after a write");
-    access(0, 16'h0018, 0, data, refused);
-    if (!refused || data != 0) error("unmapped 0018 not refused");
+    expect_write(A_VERSION, 32'h0002_0001, 1, VERSION_1_0, "read-only version");
+    expect_write(A_BUILD_ID, 32'h1234_5678, 1, BUILD_ID_DEFAULT, "read-only build identifier");
+    expect_read(A_BUILD_ID, BUILD_ID_DEFAULT, "build identifier after a write");
+    access(0, 16'h001C, 0, data, refused);
+    if (!refused || data != 0) error("unmapped 001C not refused");
     access(1, 16'h0050, 5, data, refused);
     if (!refused) error("unmapped 0050 not refused");
     access(0, port_reg(3, 16'h34), 0, data, refused);
@@ -996,6 +1019,46 @@ module tb_reg_bus;
       end
     for (int j = 0; j < NCOUNTERS; j++) expect_read(counter_address(j), 3 * j + 1, "known count");
     finish_test("every counter against a known count", first_error);
+
+    // Board reset after every register was moved from its power-on value,
+    // in the middle of an MDIO write
+    first_error = errors;
+    expect_write(A_SCRATCH, 32'h5A5A_0F0F, 0, 32'h5A5A_0F0F, "before board reset");
+    for (int p = 0; p < NPORTS; p++) begin
+      expect_write(port_reg(p, P_SHAPE), 1, 0, 1, "before board reset");
+      expect_write(port_reg(p, P_RATE), 16'(100 + p), 0, 32'(100 + p), "before board reset");
+      expect_write(port_reg(p, P_BURST), 16'(2000 + p), 0, 32'(2000 + p), "before board reset");
+    end
+    @(negedge clk);
+    err_addr = 13'h0777;
+    ded_event = 1'b1;
+    @(negedge clk);
+    ded_event = 1'b0;
+    @(negedge clk);
+    core_rst = 1'b1;
+    repeat (3) @(negedge clk);
+    core_rst = 1'b0;
+    if (epoch == 0) error("epoch did not step before the board reset");
+    expect_write(A_MDIO_CMD, {5'd0, 1'b0, 5'd5, 5'd4, 16'h1234}, 0,
+                 {1'b1, 4'd0, 1'b0, 5'd5, 5'd4, 16'h1234}, "before board reset");
+    repeat (300) @(posedge clk);
+    if (!mdio_oe) error("MDIO frame not running at the board reset");
+    power_on();
+    foreach (limit[p]) limit[p] = 8'(LIMIT_DEFAULT);
+    if (mdio_oe || mdc) error("MDIO still driven after the board reset");
+    expect_reset_values("after board reset");
+    finish_test("every register after a board reset", first_error);
+
+    // Each counter as the first access after a board reset, with the store
+    // holding old counts. The last slots of the clearing pass are written
+    // after the pass ends.
+    first_error = errors;
+    for (int j = 0; j < NCOUNTERS; j++) begin
+      for (int i = 0; i < 128; i++) dut.counter_ram[i] = {$urandom, 8'($urandom)};
+      power_on();
+      check_counter(j, "first access after board reset");
+    end
+    finish_test("every counter first after a board reset", first_error);
 
     $display("widest event window %0d cycles", widest_window);
     if (fault != 0) $display("planted fault %0d", fault);
