@@ -345,7 +345,24 @@ pipeline cases it has these directed cases:
 * ``overflow_causes`` ends one frame with SEG_OVERFLOW and cuts another
   with an ABORT_OVERFLOW entry. Both must go as DISC_OVERFLOW, and the
   generation must not step.
+* ``reader_strobes_in_fill`` resets the core in mid-traffic while a stand-in
+  reader strobes frees and releases of random pages, ports and lengths in
+  about half of the cycles of the free page fill. The counters must match
+  the model as the packer becomes ready, and traffic then runs as usual.
+* ``board_reset_limits`` sets port 0 to 240 and the other ports to 38,
+  which a core reset must keep. It then asserts ``por`` and the core reset
+  together in mid-traffic, releases ``por`` two cycles ahead of the core
+  reset, as the reset synchronizers do, and restarts the model. Every limit
+  must read 112, a write of 113 to port 0 must be refused, and 38 on port 1
+  followed by 186 on port 0 accepted.
 
 With the earlier generation and cause rules put back in a copy of the
 packer, ``alarm_with_link_abort`` and ``overflow_causes`` failed, and the
 two cases between them failed on the generation count they inherited.
+
+The two reset cases were run against the queue manager of commit 5f6a5bd,
+with an unused ``por`` input added. ``reader_strobes_in_fill`` stopped at
+the queue manager's own page room check (``port 5 page_ok 1 with 255 pages
+held of 112``). With the reader strobes ignored in the fill but the limits
+still without a reset, ``board_reset_limits`` failed with the limits kept
+at 240 and 38 and the write of 113 accepted.

@@ -160,6 +160,9 @@ only with ``commit_valid``.
    * - ``clk``, ``rst``
      - in
      - ``core_clk``, core reset
+   * - ``por``
+     - in
+     - power-on reset, for the page limits only
    * - ``ready``
      - out
      - free page FIFO filled
@@ -199,6 +202,14 @@ only with ``commit_valid``.
    * - ``free_push_valid``, ``free_push_page``
      - internal
      - every push into the free page FIFO, for the testbench
+
+The page limits and the room each port has left are register state. They
+are reset by ``por`` alone, so a core reset keeps them and a board reset or
+a loss of PLL A lock sets every limit back to 112.
+
+While ``ready`` is low, during the free page fill after a core reset, the
+queue manager ignores ``rd_free_valid`` and ``rd_release_valid``. Such a
+strobe pushes no page and changes neither ``held`` nor the credit.
 
 ``pkt_buffer``
 ~~~~~~~~~~~~~~

@@ -11,6 +11,7 @@ module egress_core
 
   input  logic         clk,
   input  logic         rst,
+  input  logic         por,             // power-on reset, page limits only
   input  logic         link_lost,
   output logic         ready,
 
@@ -146,7 +147,7 @@ module egress_core
   logic [2:0]   desc_pop_port;
 
   queue_manager u_qm (
-    .clk, .rst,
+    .clk, .rst, .por,
     .ready(qm_ready),
     .alloc_valid, .alloc_page, .alloc_pop, .alloc_port,
     .page_ok,

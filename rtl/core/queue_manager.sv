@@ -4,6 +4,7 @@ module queue_manager
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 por,     // power-on reset, page limits only
   output logic                 ready,
 
   output logic                 alloc_valid,
@@ -90,6 +91,14 @@ module queue_manager
   logic  push_valid;
   page_t push_page;
 
+  // Reader frees and releases are ignored while the free page FIFO fills.
+  // The reader RTL holds them low then, but one taken here would lower held
+  // and add to the credit of the emptied buffer.
+  logic  reader_free, reader_release;
+
+  assign reader_free    = rd_free_valid && ready;
+  assign reader_release = rd_release_valid && ready;
+
   assign free_ready = !staged_valid;
   assign ram_count_up   = ram_count + 1'b1;
   assign ram_count_down = ram_count - 1'b1;
@@ -100,7 +109,7 @@ module queue_manager
     if (filling) begin
       push_valid = 1'b1;
       push_page  = page_t'(fill_count);
-    end else if (rd_free_valid) begin
+    end else if (reader_free) begin
       push_valid = 1'b1;
       push_page  = rd_free_page;
     end else if (staged_valid) begin
@@ -159,9 +168,9 @@ module queue_manager
         end
       end
 
-      if (free_valid && free_ready && rd_free_valid)
+      if (free_valid && free_ready && reader_free)
         staged_valid <= 1'b1;
-      else if (staged_valid && !rd_free_valid)
+      else if (staged_valid && !reader_free)
         staged_valid <= 1'b0;
 
       if (push_valid && !push_to_head) begin
@@ -202,7 +211,7 @@ module queue_manager
   // A packer page that meets a reader page waits in the stage.
   always_ff @(posedge clk) begin
     head_page <= head_page_next;
-    if (free_valid && free_ready && rd_free_valid) staged_page <= free_page;
+    if (free_valid && free_ready && reader_free) staged_page <= free_page;
   end
 
   assign alloc_valid = head_count != 0 && ready;
@@ -291,19 +300,13 @@ module queue_manager
   end
 
   // PAGE LIMITS
-  // Limits are register state and survive a core reset, so they take their
-  // default from the configuration and are never reset here.
+  // Limits are register state, so they and the room derived from them are
+  // reset by por alone and survive a core reset.
   logic [7:0] limit_value [NPORTS];
   logic [7:0] limit_base [NPORTS];      // limit - 2, pages of the credit window
   logic [7:0] window_limit [NPORTS];
   logic [7:0] window_base [NPORTS];
   logic       limits_loaded;
-
-  initial
-    for (int p = 0; p < NPORTS; p++) begin
-      limit_value[p] = 8'(LIMIT_DEFAULT);
-      limit_base[p]  = 8'(LIMIT_DEFAULT - 2);
-    end
 
   assign limit = limit_value;
 
@@ -317,9 +320,6 @@ module queue_manager
   logic [7:0]  request_value;
   logic [9:0]  request_step;            // new limit - old limit, modulo 2^10
 
-  initial
-    for (int p = 0; p < NPORTS; p++) room[p] = 10'(NPAGES - (NPORTS - 1) * LIMIT_DEFAULT);
-
   always_ff @(posedge clk) begin
     logic accept;
     accept = limit_wr && limit_wr_value >= 16'(LIMIT_MIN) && limit_wr_value <= 16'(LIMIT_MAX) &&
@@ -331,14 +331,24 @@ module queue_manager
     request_step  <= 10'(limit_wr_value[7:0]) - 10'(limit_value[limit_wr_port]);
     limit_wr_done <= request;
     limit_wr_ok   <= request_take != '0;
-    for (int p = 0; p < NPORTS; p++)
-      if (request_take[p]) begin
-        limit_value[p] <= request_value;
-        limit_base[p]  <= request_value - 8'd2;
-      end else if (request_take != '0) begin
-        room[p] <= room[p] - request_step;
-      end
   end
+
+  always_ff @(posedge clk or posedge por)
+    if (por) begin
+      for (int p = 0; p < NPORTS; p++) begin
+        limit_value[p] <= 8'(LIMIT_DEFAULT);
+        limit_base[p]  <= 8'(LIMIT_DEFAULT - 2);
+        room[p]        <= 10'(NPAGES - (NPORTS - 1) * LIMIT_DEFAULT);
+      end
+    end else begin
+      for (int p = 0; p < NPORTS; p++)
+        if (request_take[p]) begin
+          limit_value[p] <= request_value;
+          limit_base[p]  <= request_value - 8'd2;
+        end else if (request_take != '0) begin
+          room[p] <= room[p] - request_step;
+        end
+    end
 
   // HELD PAGES AND CREDIT
   logic [7:0]  held [NPORTS];
@@ -420,11 +430,11 @@ module queue_manager
         credit_t freed;
 
         held[p] <= held[p] + 8'(alloc_pop && alloc_valid && alloc_port == 3'(p))
-                           - 8'(rd_free_valid && rd_free_port == 3'(p))
+                           - 8'(reader_free && rd_free_port == 3'(p))
                            - 8'(free_valid && free_ready && free_port == 3'(p));
         if (accept_valid && accept_port == 3'(p)) accepted[p] <= accepted[p] + credit_t'(accept_len);
         freed = (release_valid && release_port == 3'(p) ? credit_t'(release_len) : '0)
-                + (rd_release_valid && rd_release_port == 3'(p) ? credit_t'(rd_release_len) : '0);
+                + (reader_release && rd_release_port == 3'(p) ? credit_t'(rd_release_len) : '0);
 
         // The outstanding credit is held in its own register, so the growth
         // test is one subtraction. A growth of zero is let through because
@@ -514,7 +524,7 @@ module queue_manager
     logic signed [9:0] margin;          // effective_next - held
 
     assign take     = alloc_pop && alloc_valid && alloc_port == 3'(p);
-    assign free_one = rd_free_valid && rd_free_port == 3'(p);
+    assign free_one = reader_free && rd_free_port == 3'(p);
     assign free_two = free_valid && free_ready && free_port == 3'(p);
     assign margin   = signed'({1'b0, effective_next[p]}) - signed'({2'b00, held[p]});
 

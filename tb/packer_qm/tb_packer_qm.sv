@@ -5,6 +5,7 @@ module tb_packer_qm;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic por = 1'b1;                     // board reset
 
   always #5 clk = ~clk;
 
@@ -65,7 +66,7 @@ module tb_packer_qm;
   );
 
   queue_manager u_qm (
-    .clk, .rst, .ready(qm_ready),
+    .clk, .rst, .por, .ready(qm_ready),
     .alloc_valid, .alloc_page, .alloc_pop, .alloc_port, .page_ok,
     .link_we, .link_page, .link_next, .walk_en, .walk_page, .walk_valid, .walk_next,
     .free_valid, .free_ready, .free_page, .free_port,
@@ -550,11 +551,34 @@ module tb_packer_qm;
     end
   endtask
 
+  // STALE READER
+  // Frees and releases of random pages, ports and lengths, strobed in the
+  // cycles of the free page fill. The queue manager must drop every one.
+  int stale_frees, stale_releases;
+
+  task automatic strobe_stale_reader();
+    bit free_now, release_now;
+    free_now    = $urandom_range(1);
+    release_now = $urandom_range(1);
+    rd_free_valid    <= free_now;
+    rd_free_page     <= page_t'($urandom_range(NPAGES - 1));
+    rd_free_port     <= 3'($urandom_range(NPORTS - 1));
+    rd_release_valid <= release_now;
+    rd_release_port  <= 3'($urandom_range(NPORTS - 1));
+    rd_release_len   <= flen_t'($urandom_range(60, 9216));
+    stale_frees    += int'(free_now);
+    stale_releases += int'(release_now);
+  endtask
+
   // The reader strobes are dropped as the reset asserts, as those of the
   // reader RTL are. A release left on the wires through the reset would be
-  // added to the new credit in every cycle until the packer is ready.
-  task automatic start_up();
+  // taken in every cycle from the end of the fill until the packer is ready.
+  // A board reset also restarts the model, and por is released two cycles
+  // ahead of the core reset, as the reset synchronizers release them.
+  task automatic start_up(input bit board_reset = 1'b0, input bit stale_reader = 1'b0);
+    int guard;
     rst = 1'b1;
+    if (board_reset) por = 1'b1;
     in_valid <= 1'b0;
     rd_free_valid    <= 1'b0;
     rd_release_valid <= 1'b0;
@@ -576,9 +600,26 @@ module tb_packer_qm;
     end
     link_check_delay = 0;
     repeat (3) @(negedge clk);
+    if (por) begin
+      por = 1'b0;
+      repeat (2) @(negedge clk);
+    end
     rst = 1'b0;
+    if (board_reset) hnic_model_power_on();
     hnic_model_reset();
-    while (!packer_ready) run_cycles(1);
+
+    guard = 0;
+    while (!packer_ready && guard < 4 * NPAGES) begin
+      if (stale_reader && !qm_ready) begin
+        strobe_stale_reader();
+      end else begin
+        rd_free_valid    <= 1'b0;
+        rd_release_valid <= 1'b0;
+      end
+      run_cycles(1);
+      guard++;
+    end
+    if (!packer_ready) fail($sformatf("packer not ready %0d cycles after the reset", guard));
     run_cycles(4);
     clear_log();
   endtask
@@ -1071,6 +1112,57 @@ module tb_packer_qm;
     queue_traffic(100, 5, 1600);
     drain_reader();
     finish_case("reset_mid_traffic", start_errors);
+
+    // Core reset in mid-traffic with a reader that strobes frees and
+    // releases through the free page fill. The counters must come out of
+    // the fill as the model has them.
+    start_errors = errors;
+    queue_traffic(50, 0, 1600);
+    run_cycles(30);
+    rst = 1'b1;
+    source.delete();
+    stale_frees    = 0;
+    stale_releases = 0;
+    start_up(.stale_reader(1'b1));
+    $display("%0d frees and %0d releases strobed in the fill", stale_frees, stale_releases);
+    if (stale_frees == 0 || stale_releases == 0) fail("reader_strobes_in_fill: no strobe in the fill");
+    compare_counters();
+    if (errors == start_errors) begin
+      queue_traffic(100, 5, 1600);
+      drain_reader();
+    end
+    finish_case("reader_strobes_in_fill", start_errors);
+
+    // Page limits across a core reset, which keeps them, and a board reset
+    // in mid-traffic, which sets every limit and the room between them back
+    // to the power-on values. 113 on port 0 fits only in a stale room.
+    start_errors = errors;
+    for (int p = 1; p < NPORTS; p++) write_limit(p, LIMIT_MIN);
+    write_limit(0, LIMIT_MAX);
+    queue_traffic(40, 0, 1600);
+    run_cycles(30);
+    rst = 1'b1;
+    source.delete();
+    start_up();
+    compare_counters();
+    if (limit[0] != 8'(LIMIT_MAX) || limit[1] != 8'(LIMIT_MIN))
+      fail($sformatf("board_reset_limits: limits %0d and %0d after a core reset", limit[0], limit[1]));
+    queue_traffic(40, 0, 1600);
+    run_cycles(30);
+    rst = 1'b1;
+    source.delete();
+    start_up(.board_reset(1'b1));
+    compare_counters();
+    for (int p = 0; p < NPORTS; p++)
+      if (limit[p] != 8'(LIMIT_DEFAULT))
+        fail($sformatf("board_reset_limits: limit of port %0d is %0d after a board reset", p, limit[p]));
+    write_limit(0, LIMIT_DEFAULT + 1);
+    write_limit(1, LIMIT_MIN);
+    write_limit(0, 2 * LIMIT_DEFAULT - LIMIT_MIN);
+    queue_traffic(40, 0, 1600);
+    drain_reader();
+    default_limits();
+    finish_case("board_reset_limits", start_errors);
 
     run_directed(case_file);
 

@@ -201,3 +201,43 @@ if grade 7 needs it.
 
 The credit error of `reset_mid_traffic` named above was the packer bench
 holding a reader release through the core reset, fixed in the bench.
+
+## Page limits on por, reader strobes ignored in the fill (run 17)
+
+Two defects were fixed in this run. The page limits and the room between
+them had no reset, only their configuration values, so a board reset
+(`rst_n`, which reaches the core only as `core_rst` through `por`) left
+them as the host had last written them. They are now reset by `por`, which
+reaches the queue manager as a new input through `egress_core`, and still
+ignore `core_rst`. Reader frees and releases were also taken during the
+free page fill after a core reset, so a stale strobe lowered `held` and
+added to the new credit. Both are now gated with `ready`.
+
+The synthesis and placement are those of runs 6 to 16 (`--placer heap`,
+`--freq 125`). Run 16 was placed again from commit 5f6a5bd beside it and
+gave the recorded figures exactly. The worst path of run 17
+is the same one as in run 16, the growth test of the effective limit into
+`page_ok`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source effective_next_LUT4_Z_37_C_CCU2C_S0_B0_LUT4_C_Z_CCU2C_A0_S1_CCU2C_S1_7_B1_LUT4_Z_A_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  9.39 Source page_ok_TRELLIS_FF_Q_1.DI
+Info: 3.17 ns logic, 6.22 ns routing
+```
+
+| Run | Change | Grade | Seed | clk MHz | LUTs | FFs |
+|---|---|---|---|---|---|---|
+| 16 | commit 5f6a5bd, placed again | 8 | 1 | 108.19 | 4,763 | 1,868 |
+| 16 | | 8 | 2 | 111.07 | 4,763 | 1,868 |
+| 17 | limits on `por`, strobes gated with `ready` | 8 | 1 | 106.54 | 4,764 | 1,868 |
+| 17 | | 8 | 2 | 108.21 | 4,764 | 1,868 |
+
+The flip-flop count is unchanged because the limit registers existed
+before and only gained an asynchronous reset. The loss of 1.6 to 2.9 MHz
+is within the spread of the seeds, and both seeds stay above the 100 MHz
+target of `core_clk` units.
+
+`scripts/ooc.sh` with its static placer was also run on run 17 for seeds
+1 and 2. After 5,331 and 5,568 iterations it still reported `RAM=33.3%`
+and `RAM=38.9%` overlap and was stopped, as in the earlier runs. Grade 7
+and the full device were not placed with this version.
