@@ -67,6 +67,7 @@ test-mac: $(MAC_BENCHES)
 	run tb_gmac_rx_fault2 2 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=2; \
 	run tb_gmac_rx_fault3 3 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=3; \
 	run tb_gmac_rx_fault4 4 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=4; \
+	run tb_gmac_rx_fault5 5 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=5; \
 	run tb_port_sched 0 $(MAC_OUT)/sched/Vtb_port_sched; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ] && [ $$pass -gt 0 ]

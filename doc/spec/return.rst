@@ -201,8 +201,9 @@ Reset
 ``ltx_rst`` clears every count, pointer and FIFO of the buffer. The port
 states are written to idle in the eight cycles after the release, and
 ``in_ready`` stays low until they are. Every region is then empty and no
-frame is open. The receive FIFOs close with ``ltx_rst`` and their MACs drop
-and count the frames they were receiving. ``link_tx_core`` sends training
+frame is open. The receive FIFOs close with ``ltx_rst``. Their MACs drop
+the frames they were receiving without a count, and count the frames that
+start during the closure as overruns. ``link_tx_core`` sends training
 after the reset, and the host forgets its partial return frames when it
 sees training. Frames lost in the buffer give no event.
 

@@ -293,6 +293,15 @@ module gmac_rx (
   // still reaches its counter together with its bytes.
   logic        add_valid;
   logic [13:0] add_bytes;
+  logic        overrun_cut;            // a data byte found no room
+  logic        overrun_closed;         // a frame started into a closed FIFO
+
+  // A frame is lost to the closure when out_open is low as its start
+  // reaches the pack, or was low one cycle earlier, because cut then stops
+  // the framing half. The two overrun flops are ORed after their registers
+  // to keep the cone of the blocked term as it was. They never fire
+  // together, because no data byte reaches the pack in the cycle of a start.
+  assign ev_overrun = overrun_cut || overrun_closed;
 
   always_ff @(posedge clk or posedge count_rst)
     if (count_rst) begin
@@ -300,12 +309,14 @@ module gmac_rx (
       ev_fcs     <= 1'b0;
       ev_len     <= 1'b0;
       ev_err     <= 1'b0;
-      ev_overrun <= 1'b0;
+      overrun_cut    <= 1'b0;
+      overrun_closed <= 1'b0;
       add_valid  <= 1'b0;
       add_bytes  <= '0;
       byte_count <= '0;
     end else begin
-      ev_overrun <= blocked;
+      overrun_cut    <= blocked;
+      overrun_closed <= start_in && (cut || !out_open);
       ev_len     <= too_long || ended && runt;
       ev_err     <= ended && !runt && er_seen;
       ev_fcs     <= ended && !runt && !er_seen && !crc_good;

@@ -79,6 +79,8 @@ module tb_gmac_rx;
     int           gap = 12;          // idle byte times after the frame
     int           status;
     int           outcome = -1;
+    bit           closed;            // started into a closed FIFO, overrun only
+    bit           near_open;         // either closed or its own status
     byte unsigned data[$];           // bytes the MAC must write
 
     // Frame of data_len bytes, its FCS good or not, RX_ER on byte er_at
@@ -226,6 +228,7 @@ module tb_gmac_rx;
   int rx_tally [5];
   int core_tally [5];
   bit overrun_allowed = 0;
+  int closed_counted = 0;
   longint unsigned bytes_model = 0;
 
   always @(posedge rx_clk) begin
@@ -238,15 +241,23 @@ module tb_gmac_rx;
       if (event_q.size() == 0) error($sformatf("%s event without a frame", STATUS_NAME[kind]));
       else begin
         automatic RxFrame f = event_q.pop_front();
-        if (kind == ST_OVERRUN) begin
-          if (!overrun_allowed) error($sformatf("frame %0d overrun without back-pressure", f.id));
-          if (f.data.size() == 0) error($sformatf("frame %0d without data bytes overrun", f.id));
-        end else if (kind != f.status)
-          error($sformatf("frame %0d of %0d wire bytes: %s, expected %s", f.id, f.frame_bytes.size(),
-                          STATUS_NAME[kind], STATUS_NAME[f.status]));
-        f.outcome = kind;
-        if (kind == ST_OK) bytes_model += longint'(f.frame_bytes.size() - 4);
-        if (kind == ST_OVERRUN || f.data.size() != 0) word_q.push_back(f);
+        if (f.closed || f.near_open && kind == ST_OVERRUN) begin
+          if (kind != ST_OVERRUN)
+            error($sformatf("frame %0d started into a closed FIFO: %s, expected overrun", f.id,
+                            STATUS_NAME[kind]));
+          f.outcome = kind;
+          closed_counted++;
+        end else begin
+          if (kind == ST_OVERRUN) begin
+            if (!overrun_allowed) error($sformatf("frame %0d overrun without back-pressure", f.id));
+            if (f.data.size() == 0) error($sformatf("frame %0d without data bytes overrun", f.id));
+          end else if (kind != f.status)
+            error($sformatf("frame %0d of %0d wire bytes: %s, expected %s", f.id, f.frame_bytes.size(),
+                            STATUS_NAME[kind], STATUS_NAME[f.status]));
+          f.outcome = kind;
+          if (kind == ST_OK) bytes_model += longint'(f.frame_bytes.size() - 4);
+          if (kind == ST_OVERRUN || f.data.size() != 0) word_q.push_back(f);
+        end
       end
     end
   end
@@ -638,6 +649,85 @@ module tb_gmac_rx;
     end_scenario("crossing FIFO closed mid-frame", 3);
   endtask
 
+  // Frames whose SFD arrives while the crossing FIFO is closed are dropped
+  // whole and each counted once as an overrun, whatever their kind. Then
+  // the FIFO opens at every cycle offset around an SFD, where a frame must
+  // either come back with its own status or count one overrun and leave no
+  // word.
+  task automatic frames_while_closed();
+    RxFrame f;
+    int words_before;
+    int counted_before;
+    begin_scenario(BP_NONE);
+    send(new_frame(100));
+    wait_line();
+
+    // Inside the closure
+    words_before = words_seen;
+    counted_before = closed_counted;
+    @(negedge rx_clk);
+    rx_open = 1'b0;
+    repeat (10) @(negedge rx_clk);
+    for (int n = 0; n < 5; n++) begin
+      f = raw_frame(n);
+      f.closed = 1;
+      send(f);
+    end
+    f = new_frame(60);
+    f.closed = 1;
+    send(f);
+    f = new_frame(60);
+    f.closed = 1;
+    f.gap = 1;
+    f.preamble = 1;
+    send(f);
+    f = new_frame(1500, 0);
+    f.closed = 1;
+    send(f);
+    f = new_frame(300, 1, 100);
+    f.closed = 1;
+    send(f);
+    f = raw_frame(20);
+    f.closed = 1;
+    send(f);
+    f = raw_frame(WIRE_MAX + 40);
+    f.closed = 1;
+    send(f);
+    f = new_frame(9212);
+    f.closed = 1;
+    send(f);
+    wait_line();
+    repeat (10) @(negedge rx_clk);
+    rx_open = 1'b1;
+    send(new_frame(200));
+    wait_line();
+    if (closed_counted - counted_before != 12)
+      error($sformatf("%0d of 12 frames started into a closed FIFO counted", closed_counted - counted_before));
+    if (words_seen != words_before + 23)
+      error($sformatf("%0d words after the closure, expected 23", words_seen - words_before));
+
+    // Opened at each offset from the SFD
+    counted_before = closed_counted;
+    for (int offset = 0; offset < 16; offset++) begin
+      @(negedge rx_clk);
+      rx_open = 1'b0;
+      repeat (10) @(negedge rx_clk);
+      f = new_frame(60);
+      f.preamble = 1;
+      f.near_open = 1;
+      send(f);
+      repeat (offset) @(negedge rx_clk);
+      rx_open = 1'b1;
+      wait_line();
+    end
+    $display("closed FIFO: 12 frames inside, %0d of 16 at the opening counted as overrun",
+             closed_counted - counted_before);
+    if (closed_counted - counted_before == 0 || closed_counted - counted_before == 16)
+      error("the opening never fell both before and after an SFD");
+    send(new_frame(70));
+    end_scenario("frames started into a closed crossing FIFO");
+  endtask
+
   task automatic mixed();
     begin_scenario(BP_MILD);
     repeat (200) send(random_frame());
@@ -687,6 +777,7 @@ module tb_gmac_rx;
     if (fault == 2) force u_dut.u_rx.out_free = 1'b1;
     if (fault == 3) force u_dut.u_rx.runt = 1'b0;
     if (fault == 4) force u_dut.u_rx.out_open = 1'b1;
+    if (fault == 5) force u_dut.u_rx.overrun_closed = 1'b0;
     $display("tb_gmac_rx: rx_clk 125 MHz, core_clk 75 MHz%s", fault != 0 ? $sformatf(", planted fault %0d", fault) : "");
 
     repeat (4) @(posedge core_clk);
@@ -708,6 +799,7 @@ module tb_gmac_rx;
     heavy_back_pressure();
     resets();
     fifo_closed();
+    frames_while_closed();
     mixed();
     fragments();
     power_on();
