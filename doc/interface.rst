@@ -13,9 +13,11 @@ Links seen from the host
 ------------------------
 
 Both links carry 72-bit words in the formats of the specification's *Link*
-section (*Word formats*). The rules the host must obey for credits, pauses,
-restarts and register tags are those of *Credits, epoch and register tags*,
-and they are not repeated here.
+section. *Word formats* there gives the header check, the five word types,
+the fields of IDLE, SEG, CTRL, STATUS and RESP words and the packing of
+segment payload, and *Training* gives the training block. The rules the
+host must obey for credits, pauses, restarts and register tags are those of
+*Credits, epoch and register tags*, and they are not repeated here.
 
 What the host sends
 ~~~~~~~~~~~~~~~~~~~
@@ -96,10 +98,6 @@ Two timing properties of the STATUS word matter to the restart rules:
   restart request, sent after its pause, is therefore followed by STATUS
   words that count every segment it sent before the pause.
 
-Return segments are not produced yet, because the RGMII receive path is not
-built. The return link then carries only training, STATUS, RESP and IDLE
-words.
-
 Register requests
 ~~~~~~~~~~~~~~~~~
 
@@ -157,7 +155,8 @@ Receive
 Each port takes a frame from its RX pins as the specification's *MAC
 receive* states: a preamble of one or more ``0x55`` bytes, the SFD
 ``0xD5``, then every byte up to the fall of RX_DV. The last four of those
-bytes are the FCS. The PHY must be strapped without its receive clock delay.
+bytes are the FCS. The PHY must have its receive clock delay on (RGMII-ID),
+by strapping or over MDIO before traffic.
 
 The frame data goes back to the host without the FCS, in the return
 segments of the section *Return path*. Every frame that had an SFD ends in
@@ -208,99 +207,121 @@ released between frames and needs the usual pull-up on the board.
 Registers
 ---------
 
-Every register is 32 bits wide. Counters are 32 bits, read-only, wrap from
-0xFFFFFFFF to 0, and are cleared only by power-on. All other registers are
-also kept across every reset but power-on. Bits not listed read as 0 and
-ignore writes.
+Every register is 32 bits wide and is read and written whole. The Bits
+column gives the bits that hold the value. Other bits read as 0 and ignore
+writes.
 
 .. list-table:: Global registers
    :header-rows: 1
 
    * - Address
      - Name
-     - Reset
+     - Bits
+     - Power-on
      - Access
      - Meaning
    * - 0x0000
      - ID
+     - 31:0
      - 0x484E4943
      - RO
      - identification, "HNIC"
    * - 0x0004
      - SCRATCH
+     - 31:0
      - 0
      - RW
      - free for software
    * - 0x0008
      - VERSION
+     - 31:0
      - 0x00010000
      - RO
      - major version in 31:16, minor in 15:0
    * - 0x000C
      - STATUS
+     - 15:8, 4:0
      - inputs
      - RO
      - lock and alarm bits, table below
    * - 0x0010
      - SOFT_RESET
+     - 15:8, 3:0
      - 0
      - W1P
      - soft resets, table below, reads 0
    * - 0x0014
      - EPOCH
+     - 3:0
      - 0
      - RO
-     - credit epoch in 3:0, the value sent in STATUS words
+     - credit epoch, the value sent in STATUS words
+   * - 0x0018
+     - BUILD_ID
+     - 31:0
+     - 0xFFFFFFFF in simulation
+     - RO
+     - build identifier, fixed at synthesis
    * - 0x0020
      - ECC_SEC_COUNT
+     - 31:0
      - 0
      - RO
      - corrected single-bit errors in the buffer
    * - 0x0024
      - ECC_DED_COUNT
+     - 31:0
      - 0
      - RO
      - double-bit errors in the buffer
    * - 0x0028
      - ECC_STICKY
      - 0
+     - 0
      - W1C
-     - bit 0 set by a double-bit error, cleared by writing 1
+     - set by a double-bit error, cleared by writing 1
    * - 0x002C
      - ECC_DED_ADDR
+     - 12:0
      - 0
      - RO
-     - word address (12:0) of the first double-bit error since bit 0 of
+     - word address of the first double-bit error since bit 0 of
        ECC_STICKY was last clear
    * - 0x0030
      - MDIO_CMD
+     - 31, 26:0
      - 0
      - RW
      - MDIO command, table below. A write starts a frame
    * - 0x0034
      - MDIO_DATA
+     - 31, 15:0
      - 0
      - RO
      - 31 busy, 15:0 data of the last read
    * - 0x0040
      - LINK_HCHECK_ERR
+     - 31:0
      - 0
      - RO
      - forward link words that failed the header check where a header was
        expected
    * - 0x0044
      - LINK_CRC_ERR
+     - 31:0
      - 0
      - RO
      - forward segments with a payload CRC error
    * - 0x0048
      - LINK_LEN_ERR
+     - 31:0
      - 0
      - RO
      - forward length errors (section *Counter pulses* of the link
        receiver)
    * - 0x004C
      - LINK_OVERFLOW
+     - 31:0
      - 0
      - RO
      - segment entries dropped because the segment FIFO was full
@@ -313,72 +334,86 @@ the offset. Offsets from 0x34 up are not mapped.
 
    * - Offset
      - Name
-     - Reset
+     - Bits
+     - Power-on
      - Access
      - Meaning
    * - 0x00
      - PAGE_LIMIT
+     - 7:0
      - 112
      - RW
-     - page limit in 7:0, written through the queue manager, 38 to 240 and
-       a sum of at most 896 over the ports
+     - page limit, written through the queue manager, 38 to 240 and a sum
+       of at most 896 over the ports
    * - 0x04
      - SHAPE_CTRL
      - 0
+     - 0
      - RW
-     - bit 0 enables the shaper
+     - 1 enables the shaper
    * - 0x08
      - SHAPE_RATE
+     - 15:0
      - 427
      - RW
-     - 15:0, bytes per 256 ``core_clk`` cycles (427 is about 1 Gb/s)
+     - bytes per 256 ``core_clk`` cycles (427 is about 1 Gb/s)
    * - 0x0C
      - SHAPE_BURST
+     - 15:0
      - 9216
      - RW
-     - 15:0, bucket size in bytes
+     - bucket size in bytes
    * - 0x10
      - TX_OK
+     - 31:0
      - 0
      - RO
      - frames sent with a good FCS
    * - 0x14
      - TX_CUT
+     - 31:0
      - 0
      - RO
      - frames started and cut off
    * - 0x18
      - TX_DROP
+     - 31:0
      - 0
      - RO
      - bad frames dropped before their start
    * - 0x1C
      - TX_BYTES
+     - 31:0
      - 0
      - RO
      - data bytes of the frames in TX_OK, FCS excluded
    * - 0x20
      - DISC_CRC
+     - 31:0
      - 0
      - RO
      - frames discarded for a payload CRC error
    * - 0x24
      - DISC_LEN
+     - 31:0
      - 0
      - RO
      - frames discarded for a length error
    * - 0x28
      - DISC_LINK
+     - 31:0
      - 0
      - RO
      - partial frames discarded at a link loss
    * - 0x2C
      - DISC_QUOTA
+     - 31:0
      - 0
      - RO
      - frames discarded because the port could not take a page
    * - 0x30
      - DISC_OVERFLOW
+     - 31:0
      - 0
      - RO
      - frames discarded because the segment FIFO overflowed
@@ -392,46 +427,56 @@ mapped.
 
    * - Offset
      - Name
-     - Reset
+     - Bits
+     - Power-on
      - Access
      - Meaning
    * - 0x00
      - RX_OK
+     - 31:0
      - 0
      - RO
      - good frames received
    * - 0x04
      - RX_BYTES
+     - 31:0
      - 0
      - RO
      - data bytes of the frames in RX_OK, FCS excluded
    * - 0x08
      - RX_FCS_ERR
+     - 31:0
      - 0
      - RO
      - frames with a wrong FCS
    * - 0x0C
      - RX_LEN_ERR
+     - 31:0
      - 0
      - RO
      - frames of fewer than 64 or more than 9,216 bytes after the SFD
    * - 0x10
      - RX_ERR
+     - 31:0
      - 0
      - RO
      - frames with RX_ER
    * - 0x14
      - RX_OVERRUN
+     - 31:0
      - 0
      - RO
-     - frames cut or dropped because the MAC's receive FIFO was full
+     - frames cut or dropped because the MAC's receive FIFO was full or
+       closed
    * - 0x18
      - RET_OVERRUN
+     - 31:0
      - 0
      - RO
      - frames cut because the return buffer was full
    * - 0x1C
      - RET_CUT
+     - 31:0
      - 0
      - RO
      - frames cut in the return buffer by a reset of the receive path or a
@@ -499,8 +544,55 @@ reset keeps and discards is under *Reset of one domain alone*.
 The frame takes 64 MDC periods, 27.3 us. The host polls MDIO_DATA until bit
 31 is clear and then takes the read data.
 
-Counter events
-~~~~~~~~~~~~~~
+Version and build identifier
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+VERSION reads 0x00010000, version 1.0. BUILD_ID is a constant that
+synthesis takes from the commit of the tree it reads:
+
+* bits 30:0 are the low 31 bits of the first eight hexadecimal digits of
+  the commit hash;
+* bit 31 is set when the tree had changes to tracked files under ``rtl/``,
+  ``constraints/`` or ``scripts/``, or synthesis read a file that git does
+  not track.
+
+A build from a clean tree therefore always has bit 31 clear, and a hash
+whose first digit is 8 to F reads with that digit lowered by 8. Commit
+5f6a5bd3 reads 0x5F6A5BD3 from a clean tree and 0xDF6A5BD3 from a modified
+one, and commit a0ab204e reads 0x20AB204E from a clean tree. The identifier depends on nothing else, so two
+builds of one commit give the same value. Simulation and any netlist not
+made by ``scripts/synth.sh`` read the default 0xFFFFFFFF, which no build
+from a clean tree can carry.
+
+Counters
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Width
+     - At the top
+     - Cleared by
+   * - every counter register (ECC, link, port and receive counters,
+       TX_BYTES and RX_BYTES included)
+     - 32
+     - wraps from 0xFFFFFFFF to 0
+     - board reset
+   * - EPOCH, and the epoch of STATUS words
+     - 4
+     - wraps from 15 to 0
+     - board reset
+   * - generation of STATUS words
+     - 4
+     - wraps from 15 to 0
+     - core reset
+   * - ``credit_limit`` and ``accepted`` of STATUS words
+     - 24
+     - wrap, compared as signed differences
+     - core reset
+
+No counter saturates.
 
 The link counters count the pulses of the link receiver, and the MAC
 counters (TX_OK to TX_DROP, RX_OK to RX_OVERRUN) those of the MACs. They
@@ -515,6 +607,76 @@ TX_BYTES and RX_BYTES are kept in the MAC's own clock and copied into
 ``core_clk`` continuously. A read returns a copy at most about 10
 ``core_clk`` cycles (133 ns) old, so right after a frame it can lag the
 frame counter of the same port.
+
+Registers across resets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A board reset is ``rst_n`` held low or PLL A out of lock. Either one
+asserts ``por``, which is the only reset of the register bus, the register
+file, the counters, the MDIO master and the saved tag. The soft resets, a
+core reset, the resets that follow a clock loss and a retrain of either
+link keep every register but EPOCH and STATUS, as the table shows. What each
+domain reset does to frames is given under *Reset of one domain alone* in
+the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Board reset
+     - Core reset
+     - Link receiver, link transmitter, TX or PHY RX reset, retrain
+   * - ID, VERSION, BUILD_ID
+     - constant
+     - constant
+     - constant
+   * - SCRATCH, SHAPE_CTRL, SHAPE_RATE, SHAPE_BURST, ECC_STICKY,
+       ECC_DED_ADDR, MDIO_CMD, MDIO_DATA
+     - power-on value
+     - kept
+     - kept
+   * - PAGE_LIMIT
+     - 112
+     - kept
+     - kept
+   * - EPOCH
+     - 0
+     - steps by one as the reset asserts
+     - kept
+   * - STATUS
+     - follows its inputs
+     - follows its inputs
+     - follows its inputs
+   * - every counter
+     - 0
+     - kept
+     - kept
+
+A soft reset of the core also resets the link receiver, and EPOCH steps
+once. The core reset that follows a board reset does not step it.
+
+A board reset ends an MDIO frame at once, with MDC low and MDIO released.
+No other reset reaches the MDIO master.
+
+The register bus clears its counter store after ``por`` is released, and
+takes its first request 131 ``core_clk`` cycles (1.75 us) later. Every
+counter read from then on returns 0 plus the events since the reset. At
+the top level the forward link must train first, so no request arrives
+that early.
+
+The STATUS bits follow their sources through every reset:
+
+* bit 1 is clear from a board reset until PLL B locks, and while PLL B is
+  out of lock, which also resets the link transmitter;
+* bit 2 is clear from a board reset, a core reset or a link receiver reset
+  until the forward receiver has locked again, and during a retrain;
+* bit 3 is clear from a board reset or a core reset until the free page
+  list is filled, 896 ``core_clk`` cycles after the core reset ends;
+* bits 4 and ``8 + n`` are set from a board reset until their clock has
+  run for 264 of its cycles (2.2 us for ``lrx_clk``, 2.1 us for an RXC),
+  and again from 3.4 us after the clock stops until it has run that long;
+* bit 0 reads 1 whenever a request can be answered, since PLL A out of lock
+  is a board reset.
 
 Requests that meet
 ------------------

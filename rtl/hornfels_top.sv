@@ -1,7 +1,12 @@
 // Egress buffer FPGA top level.
 module hornfels_top
   import hnic_pkg::*;
-(
+#(
+  // Bit 31 set marks a build from a modified tree, and 30:0 are the low 31
+  // bits of the first eight hexadecimal digits of the commit. Synthesis
+  // overrides the default, which no stamped build can carry from a clean tree.
+  parameter logic [31:0] BUILD_ID = 32'hFFFF_FFFF
+) (
   input  logic        ref_clk,
   input  logic        rst_n,
 
@@ -111,7 +116,7 @@ module hornfels_top
 
   egress_core u_core (
     .lrx_clk(lrx_sclk), .lrx_rst, .seg_valid, .seg_ready, .seg_entry,
-    .clk(core_clk), .rst(core_rst), .link_lost(lrx_lost), .ready(core_ready),
+    .clk(core_clk), .rst(core_rst), .por, .link_lost(lrx_lost), .ready(core_ready),
     .out_valid(mac_valid), .out_data(mac_data), .out_count(mac_count), .out_sof(mac_sof),
     .out_eof(mac_eof), .out_bad(mac_bad), .out_len(mac_len), .out_ready(mac_ready),
     .limit_wr, .limit_wr_port, .limit_wr_value, .limit_wr_done, .limit_wr_ok, .limit,
@@ -128,16 +133,21 @@ module hornfels_top
   logic [7:0]  ret_valid, ret_ready, ret_open;
   logic [77:0] ret_word [NPORTS];
 
+  // RXD delay of each port, the routed RXC path less the RXD path in taps
+  // of 25 ps (section *Receive timing budget* of the MAC).
+  localparam int RX_DATA_TAPS [NPORTS] = '{22, 22, 22, 47, 55, 60, 91, 95};
+
   for (genvar n = 0; n < NPORTS; n++) begin : g_mac
     logic        rx_valid, rx_ready, rx_open, rx_end, rx_bad;
     logic [71:0] rx_data;
     logic [3:0]  rx_count;
 
-    // RXC of every PHY is buffered onto the global network. Ports 6 and 7
-    // arrive on general pins and reach the buffer through fabric routing.
+    // RXC of every PHY is buffered onto the global network. Ports 3 to 5
+    // arrive on GR_PCLK pins and ports 6 and 7 on general pins, and these
+    // reach the buffer through fabric routing.
     DCCA u_rxc_buf (.CLKI(rgmii_rxc[n]), .CE(1'b1), .CLKO(rx_clk[n]));
 
-    gmac u_mac (
+    gmac #(.RX_DATA_DELAY_TAPS(RX_DATA_TAPS[n])) u_mac (
       .por, .core_clk, .core_rst,
       .in_valid(mac_valid[n]), .in_data(mac_data[n]), .in_count(mac_count[n]),
       .in_sof(mac_sof[n]), .in_eof(mac_eof[n]), .in_bad(mac_bad[n]), .in_len(mac_len[n]),
@@ -184,7 +194,7 @@ module hornfels_top
   logic [3:0]  epoch;
   logic        mdio_out, mdio_oe;
 
-  reg_bus u_regs (
+  reg_bus #(.BUILD_ID(BUILD_ID)) u_regs (
     .clk(core_clk), .por, .core_rst,
     .ctrl_valid(reg_ctrl_valid), .ctrl_ready(reg_ctrl_ready), .ctrl_word(reg_ctrl_word),
     .resp_valid, .resp_ready, .resp_word,

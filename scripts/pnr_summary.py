@@ -25,7 +25,7 @@ def read(path, default=None):
 
 def seed_row(directory):
     row = {"checks": {}, "clocks": {}, "hold": "missing"}
-    for check in ("nextpnr", "ecppack", "pnr_report", "cdc_bounds"):
+    for check in ("nextpnr", "io_delays", "ecppack", "pnr_report", "cdc_bounds", "io_budget"):
         code = read(os.path.join(directory, f"{check}.rc"))
         row["checks"][check] = code == "0"
     report = read(os.path.join(directory, "pnr_report.json"))
@@ -61,7 +61,7 @@ def run_table(rundir):
 def markdown(runs):
     clocks = sorted({c for _, _, rows, _, _ in runs for r in rows.values() for c in r["clocks"]})
     lines = []
-    header = ["grade", "seed"] + clocks + ["hold", "crossings", "bitstream", "result"]
+    header = ["grade", "seed"] + clocks + ["hold", "crossings", "pin budgets", "bitstream", "result"]
     lines.append("| " + " | ".join(header) + " |")
     lines.append("|" + "---|" * len(header))
     for speed, committed, rows, pins, verdict in runs:
@@ -75,6 +75,7 @@ def markdown(runs):
                     cells.append("none")
             cells.append(row["hold"])
             cells.append(row["cdc"])
+            cells.append("PASS" if row["checks"]["io_budget"] else "FAIL")
             cells.append("packs" if row["checks"]["ecppack"] else "FAIL")
             failed = [name for name, ok in row["checks"].items() if not ok]
             cells.append("PASS" if row["pass"] else "FAIL " + ", ".join(failed))

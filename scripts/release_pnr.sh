@@ -11,7 +11,7 @@ jobs=${PNR_JOBS:-4}
 # The committed seed is the one a release is built from. The others show
 # that closure does not hang on one placement.
 committed_seed=1
-other_seeds="2 3 4"
+other_seeds=${PNR_OTHER_SEEDS-2 3 4}
 
 # Clock nets that must each have a timing result. The 240 MHz edge clocks
 # drive only IDDRX2F and ODDRX2F, so nextpnr reports no fabric path on them.
@@ -30,17 +30,24 @@ stamp() { date +%s; }
 run_seed() {
   local seed=$1 dir=$out/seed$1 start
   mkdir -p "$dir"
-  local write=()
-  [ "$seed" = "$committed_seed" ] && write=(--write "$dir/placed.json")
 
   # PLACE AND ROUTE
   start=$(stamp)
   nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --seed "$seed" --placer static \
-    --lpf constraints/hornfels.lpf --json "$netlist" "${write[@]}" \
+    --lpf constraints/hornfels.lpf --json "$netlist" --write "$dir/placed.json" \
     --textcfg "$dir/hornfels_top.config" --report "$dir/report.json" \
-    --log "$dir/pnr.log" > /dev/null 2>&1
+    --log "$dir/pnr.log" > "$dir/nextpnr.out" 2>&1
   echo $? > "$dir/nextpnr.rc"
   echo "seed $seed nextpnr $(( $(stamp) - start )) s" >> "$out/timings.txt"
+
+  # PIN DELAYS
+  # nextpnr loads the routed design again and the script reads the delays
+  # of its timing model along each routed pin path.
+  IO_DELAYS_SPEED=$speed IO_DELAYS_OUT=$dir/io_delays.json \
+  nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --lpf constraints/hornfels.lpf \
+    --json "$dir/placed.json" --no-pack --no-place --no-route --run scripts/io_delays.py \
+    > "$dir/io_delays.log" 2>&1
+  echo $? > "$dir/io_delays.rc"
 
   # PACK
   start=$(stamp)
@@ -59,6 +66,8 @@ run_seed() {
   echo $? > "$dir/pnr_report.rc"
   python3 scripts/cdc_bounds.py "$dir/pnr.log" > "$dir/cdc_bounds.txt" 2>&1
   echo $? > "$dir/cdc_bounds.rc"
+  python3 scripts/io_budget.py "$seed=$dir/io_delays.json" > "$dir/io_budget.txt" 2>&1
+  echo $? > "$dir/io_budget.rc"
 }
 
 # Pin plan and LPF agree before any run
@@ -75,5 +84,35 @@ for seed in $committed_seed $other_seeds; do
   fi
 done
 wait
+
+# The delay script must refuse a routed design with one input left
+# unrouted, rather than report that pin without its route.
+placed=$out/seed$committed_seed/placed.json
+status=1
+rm -f "$out/unrouted_delays.json"
+if [ -s "$placed" ]; then
+  python3 -c "
+import json, sys
+design = json.load(open(sys.argv[1]))
+top = next(iter(design['modules'].values()))
+del top['netnames']['rgmii_rxc[6]\$TRELLIS_IO_IN']['attributes']['ROUTING']
+json.dump(design, open(sys.argv[2], 'w'))
+" "$placed" "$out/unrouted.json"
+  IO_DELAYS_SPEED=$speed IO_DELAYS_OUT=$out/unrouted_delays.json \
+  nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --lpf constraints/hornfels.lpf \
+    --json "$out/unrouted.json" --no-pack --no-place --no-route --run scripts/io_delays.py \
+    > "$out/io_delays_unrouted.log" 2>&1
+  [ $? -ne 0 ] && [ ! -e "$out/unrouted_delays.json" ] \
+    && grep -q 'rgmii_rxc\[6\]\$TRELLIS_IO_IN: wire .* is neither routed' "$out/io_delays_unrouted.log" \
+    && status=0
+  rm -f "$out/unrouted.json"
+fi
+echo $status > "$out/io_delays_check.rc"
+
+# Pin budgets of every seed side by side
+delays=()
+for seed in $committed_seed $other_seeds; do delays+=("$seed=$out/seed$seed/io_delays.json"); done
+python3 scripts/io_budget.py "${delays[@]}" --out "$out/io_budget.md" --rst "$out/io_budget.rst" \
+  > "$out/io_budget.txt" 2>&1
 
 python3 scripts/pnr_summary.py "$out"

@@ -91,6 +91,8 @@ seed_dir() {
   echo 0 > "$dir/nextpnr.rc"
   echo 0 > "$dir/ecppack.rc"
   echo 0 > "$dir/cdc_bounds.rc"
+  echo 0 > "$dir/io_budget.rc"
+  echo 0 > "$dir/io_delays.rc"
   echo "cdc_bounds: 1 within bound, 0 over" > "$dir/cdc_bounds.txt"
 }
 mkdir -p "$out/run"
@@ -129,6 +131,36 @@ check "record_written" pass $status
 rm "$out/run/summary.md"
 python3 scripts/run_record.py "$out/run" --runs "$out/runs" > "$out/record_missing.txt" 2>&1
 check "record_without_summary" fail $?
+
+# IO_BUDGET
+# The case holds the routed pin delays of one grade 8 seed with the receive
+# taps of the RTL. A missing figure, a tap count too small for the routed
+# clock delay and mixed grades must each be refused.
+budget_case=tests/cases/io_delays_grade8.json
+python3 scripts/io_budget.py "1=$budget_case" > "$out/budget_pass.txt" 2>&1
+check "budget_closes" pass $?
+python3 -c "
+import json, sys
+data = json.load(open(sys.argv[1]))
+del data['rgmii_rx'][6]['pins'][2]['data']
+json.dump(data, open(sys.argv[2], 'w'))
+data = json.load(open(sys.argv[1]))
+for pin in data['rgmii_rx'][7]['pins']:
+    pin['taps'] = 0
+json.dump(data, open(sys.argv[3], 'w'))
+data = json.load(open(sys.argv[1]))
+data['speed'] = '7'
+json.dump(data, open(sys.argv[4], 'w'))
+" "$budget_case" "$out/budget_missing.json" "$out/budget_taps.json" "$out/budget_grade7.json"
+python3 scripts/io_budget.py "1=$out/budget_missing.json" > "$out/budget_missing.txt" 2>&1
+status=$?; grep -q "no data" "$out/budget_missing.txt" || status=0
+check "budget_missing_figure" fail $status
+python3 scripts/io_budget.py "1=$out/budget_taps.json" > "$out/budget_taps.txt" 2>&1
+status=$?; grep -q "port 7 RX hold margin -" "$out/budget_taps.txt" || status=0
+check "budget_taps_too_few" fail $status
+python3 scripts/io_budget.py "1=$budget_case" "2=$out/budget_grade7.json" > "$out/budget_grades.txt" 2>&1
+status=$?; grep -q "mix speed grades" "$out/budget_grades.txt" || status=0
+check "budget_mixed_grades" fail $status
 
 # COVERAGE
 verilator --binary --coverage-line -j 1 --top-module coverage_probe tests/cases/coverage_probe.sv \

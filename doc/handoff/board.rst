@@ -54,9 +54,11 @@ PHYs
 * The PHY must be strapped without its transmit clock delay. TXC leaves the
   FPGA through a DELAYG of 80 taps, 2.0 ns after the data at the assumed
   25 ps a tap, which is the middle of the 4.0 ns half period.
-* The PHY must be strapped without its receive clock delay, so that RXC and
-  the data change together at the PHY pins. The FPGA takes the sampling
-  delay from its own clock path and has no DELAYG on the receive pins.
+* The PHY must have its receive clock delay on (RGMII-ID), so that RXC
+  reaches the PHY pins about 2 ns after the data, with at least 1.2 ns of
+  setup and hold. Strap it where the PHY allows. Otherwise the host sets it
+  over MDIO at bring-up (*Reset and bring-up*). The FPGA delays RXD and
+  RX_CTL by a DELAYG per port that matches its own routed clock path.
 * The eight PHYs share one Clause 22 MDIO bus (``mdc`` on AB26, ``mdio`` on
   AA26, bank 4, 1.8 V). Each MDIO command carries a 5-bit PHY address, so
   the PHYs need eight distinct addresses, and the FPGA puts no other rule
@@ -111,33 +113,12 @@ The RXC of PHY 6 therefore enters on AA22 (bank 4) and that of PHY 7 on AD3
 (bank 8, the one pin there without DDR registers). Each reaches its DCCA
 through fabric routing, which the placement confirmed (``runs/pnr-platform``).
 
-That routing delays the clock further, and the receive budget of these two
-ports does not close. With the assumed figures of the specification's
-*Receive timing budget*, a half period of 3.8 ns after duty cycle error,
-PHY skew of +-0.5 ns, board mismatch of +-0.1 ns and IDDRX1F setup and hold
-of 0.2 ns:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Ports 0 to 5
-     - Ports 6 and 7
-   * - Clock path less data path, pin to IDDRX1F
-     - 1.5 to 2.5 ns
-     - 1.5 to 2.5 ns
-   * - Fabric routing from the pin to the DCCA
-     - none
-     - 1.0 to 3.0 ns
-   * - Setup margin, smallest clock delay - 0.5 - 0.1 - 0.2
-     - 1.5 - 0.8 = 0.7 ns
-     - 2.5 - 0.8 = 1.7 ns
-   * - Hold margin, 3.8 - 0.5 - 0.1 - largest clock delay - 0.2
-     - 3.0 - 2.5 = 0.5 ns
-     - 3.0 - 5.5 = -2.5 ns
-
-A DELAYG on RXD and RX_CTL of ports 6 and 7, set to the routed clock delay,
-would give them the margins of the other ports, but only if that delay is
-known to about +-0.6 ns. The assumed spread of 2.0 ns is wider. Neither the
-routed delay nor the DELAYG has been built or checked, so these two ports
-must be treated as unproven on the board.
+That routing delays the clock by 1.9 to 2.2 ns in nextpnr's model, against
+0.25 ns from a PCLK pin. A DELAYG of 91 taps on the data of PHY 6 and 95 on
+that of PHY 7 takes it back, and with the PHY's receive clock delay on
+their budget closes on every seed of grade 8 with at least 0.37 ns of setup
+and hold margin for PHY 6 and 0.35 ns for PHY 7 (run eleven). The budget and its
+assumed figures are in the specification's *Receive timing budget*. The
+figures come from nextpnr's timing model, not from Lattice's timing
+analyser, so the board bring-up must confirm the eye of these two ports
+before they carry traffic.

@@ -35,6 +35,13 @@ Order after configuration
    ID, and after the response it starts each port from that port's next
    STATUS word, with ``sent = accepted`` and the ``credit_limit`` of the
    word.
+#. Before any port receives traffic, every PHY must have its RGMII receive
+   clock delay on. Where the strapping does not set it, the host writes the
+   PHY's delay control over MDIO (MDIO_CMD, with the register and bit that
+   the PHY's data sheet gives), reads it back, and only then lets the PHY
+   link. The RXD taps of the FPGA assume that delay (section *Receive
+   timing budget* of the specification), and without it every port samples
+   at the edge of its eye.
 
 Link training
 ~~~~~~~~~~~~~

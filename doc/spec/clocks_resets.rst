@@ -386,7 +386,8 @@ for a preamble.
 are kept. The return buffer, the response FIFO and the read side of every
 receive FIFO are discarded. The host's receiver loses lock, since training
 is sent until ``peer_locked``, and it forgets partial return frames. A MAC
-whose receive FIFO closes drops the frame it is receiving and counts it. A
+whose receive FIFO closes drops the frame it is receiving without a count,
+and counts every frame that starts during the closure in RX_OVERRUN. A
 register response in flight is lost and the host repeats the request. In
 the first cycle after the reset the transmitter sends training.
 

@@ -231,9 +231,13 @@ TXC passes a DELAYG set to 80 taps. At the nominal step of 25 ps (assumed) it
 lags the data by 2.0 ns, the middle of the 4.0 ns half period, so the PHY must
 be strapped without its own transmit clock delay.
 
-The transmit budget below is the data eye at the PHY pins for one edge.
-Figures marked (assumed) come from no data sheet yet and must be replaced by
-the PHY and ECP5 data sheet values before sign-off.
+The transmit budget below is the data eye at the PHY pins for one edge. The
+routed part is the path of ``tx_clk`` to each ODDRX1F and from the ODDRX1F
+to its pin, in nextpnr's model as for the receive side. Every pin of a port
+takes ``tx_clk`` from the same row branch of the global network and its
+ODDRX1F sits beside the pad, so TXC less TXD is 0.00 ns on every seed of
+both grades. The figures marked (assumed) must be replaced by the PHY and
+ECP5 data sheet values before sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -244,9 +248,11 @@ the PHY and ECP5 data sheet values before sign-off.
      - 4.0 ns
    * - TXC delay, 80 taps, with a tap of 20 to 30 ps (assumed)
      - 1.6 to 2.4 ns
-   * - Skew between TXC and any data pin at the FPGA, same bank and cell type
-       (assumed)
-     - +-0.3 ns
+   * - TXC less TXD, ``tx_clk`` to ODDRX1F to pin, routed
+     - 0.00 ns
+   * - ODDRX1F clock to output, one pin against another (assumed, not in
+       nextpnr's model)
+     - +-0.1 ns
    * - Board trace mismatch, TXC against data (assumed)
      - +-0.1 ns
    * - Duty cycle error of ``tx_clk`` (assumed)
@@ -255,13 +261,13 @@ the PHY and ECP5 data sheet values before sign-off.
      - 1.0 ns
    * - PHY hold at its pins (assumed, as above)
      - 1.0 ns
-   * - Setup margin, 1.6 - 0.3 - 0.1 - 1.0
-     - 0.2 ns
-   * - Hold margin, 4.0 - 0.1 - 2.4 - 0.3 - 0.1 - 1.0
-     - 0.1 ns
+   * - Setup margin, 1.6 + 0.00 - 0.1 - 0.1 - 0.1 - 1.0
+     - 0.3 ns
+   * - Hold margin, 4.0 - 2.4 - 0.00 - 0.1 - 0.1 - 0.1 - 1.0
+     - 0.3 ns
 
 The margins are small because the tap spread is taken wide. With the nominal
-2.0 ns delay both margins are 0.5 ns or more.
+2.0 ns delay both margins are 0.7 ns.
 
 Port scheduler
 ~~~~~~~~~~~~~~
@@ -480,9 +486,12 @@ Resets
      - The FIFO write side closes (``rx_open`` low, ``rx_ready`` low). The
        receiver drops the words it holds and the rest of the frame in
        flight without an event, then waits for RX_DV low and hunts for a
-       preamble. Frames that start while the FIFO is closed are cut by an
-       overrun or dropped whole and counted. The return buffer cuts the
-       frame whose start it already holds and counts it in RET_CUT.
+       preamble. A frame whose SFD arrives while the FIFO is closed is
+       dropped whole and counted once in ``ev_rx_overrun``, whatever its
+       length. One whose SFD arrives within a few cycles of the opening is
+       either received normally or dropped and counted in that way. The
+       return buffer cuts the frame whose start it already holds and counts
+       it in RET_CUT.
    * - ``por``
      - Resets the byte counts and the event crossings too.
 
@@ -514,55 +523,157 @@ RGMII receive pins
 Receive timing budget
 ~~~~~~~~~~~~~~~~~~~~~
 
-The PHY must be strapped without its receive clock delay, so RXC and the
-data change together at the PHY. The FPGA delays RXC. Its clock path from
-the pin through the DCCA and the global network to the IDDRX1F is longer
-than the data path, and that difference puts the sampling point inside the
-nibble. No DELAYG is placed on the receive pins.
+Every PHY must have its receive clock delay on (RGMII-ID), set by strapping
+or over MDIO at bring-up. The PHY then launches RXD and RX_CTL at least
+1.2 ns before each RXC edge and holds them at least 1.2 ns after it.
 
-The budget below is the data eye of one nibble at the IDDRX1F. Every figure
-is assumed, because nextpnr does not time the global clock routes and no
-data sheet value has been entered yet. All must be replaced by ECP5 and PHY
-data sheet values before sign-off.
+In the FPGA the clock reaches the IDDRX1F later than the data. From PCLK
+pins (ports 0 to 2) the clock has a dedicated path to its DCCA. From GR_PCLK
+pins (ports 3 to 5) and from the general pins of ports 6 and 7 it reaches
+the DCCA through fabric routing, 0.8 to 2.2 ns in nextpnr's model. Each RXD
+and RX_CTL input therefore passes a DELAYG that delays the data by about the
+routed clock path less the data path, so that the sampling point stays
+where the PHY put it. The taps are set per port in the top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - 0 to 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - RXD and RX_CTL taps
+     - 22
+     - 47
+     - 55
+     - 60
+     - 91
+     - 95
+
+The routed figures are the delays of nextpnr's timing model for the speed
+grade, not those of Lattice's timing analyser, which was not run.
+``scripts/io_delays.py`` runs inside nextpnr on each routed design and sums
+the pip delays from every pin to its IDDRX1F, and ``scripts/io_budget.py``
+computes the margins below for every seed. nextpnr gives no delay to the
+input buffer, the DCCA, the DELAYG taps or the IDDRX1F, and its global
+network joins the spine wires of a quadrant by name, with no delay. Those
+items are taken as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Ports 0 to 5
-     - Ports 6 and 7
-   * - Half period of RXC at 125 MHz, less duty cycle error of 0.2 ns
-       (assumed)
-     - 3.8 ns
-     - 3.8 ns
-   * - Skew of RXD and RX_CTL against RXC at the PHY (assumed, RGMII figure)
-     - +-0.5 ns
-     - +-0.5 ns
-   * - Board trace mismatch (assumed)
+     - Value
+   * - PHY setup before RXC, TsetupT (assumed, RGMII figure with the delay
+       at the source)
+     - 1.2 ns
+   * - PHY hold after RXC, TholdT (assumed, as above)
+     - 1.2 ns
+   * - Board trace mismatch, RXC against data (assumed)
      - +-0.1 ns
-     - +-0.1 ns
-   * - Clock path less data path, pin to IDDRX1F, over the dedicated clock
-       input (assumed)
-     - 1.5 to 2.5 ns
-     - 1.5 to 2.5 ns
-   * - Fabric routing from a general pin to the DCCA (assumed)
-     - 0
-     - 1.0 to 3.0 ns
    * - IDDRX1F setup and hold (assumed)
      - 0.2 ns each
-     - 0.2 ns each
-   * - Setup margin, smallest clock delay - 0.5 - 0.1 - 0.2
-     - 0.7 ns
-     - 1.7 ns
-   * - Hold margin, 3.8 - 0.5 - 0.1 - largest clock delay - 0.2
-     - 0.5 ns
-     - -2.5 ns
+   * - DELAYG tap (assumed, nominal 25 ps)
+     - 20 to 30 ps
+   * - RXC less RXD, pin to IDDRX1F, routed
+     - per port and seed
 
-Ports 0 to 5 close with these figures. Ports 6 and 7 do not, because their
-RXC reaches the global network through fabric routing (section *Receive
-clocks* of the pin plan) and the sampling point moves past the end of the
-nibble. A DELAYG on their RXD and RX_CTL inputs, set to the routed clock
-delay, would restore the margins of the other ports, but only if that delay
-is known to about +-0.6 ns, and the 2.0 ns spread assumed here is wider than
-that. This budget is open. Neither the routed delay nor the DELAYG has been
-built or checked.
+The setup margin is 1.2 - 0.1 - 0.2 plus the smallest routed clock less
+data, less the taps at 30 ps. The hold margin is 1.2 - 0.1 - 0.2 less the
+largest routed clock less data, plus the taps at 20 ps. The table gives the
+worst of the four seeds of grade 8 for each port, from the routed delays of
+run eleven (``runs/pnr-grade8-iotiming``) with the taps of the RTL, and the
+transmit margins of the next section beside them. The release record
+(``runs/release-1.0``) repeats the budget on its own placement for both
+grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - RXC less RXD, routed
+     - RXD taps
+     - RX setup
+     - RX hold
+     - TX setup
+     - TX hold
+   * - 0
+     - 0.55 to 0.55 ns
+     - 22
+     - 0.79 ns
+     - 0.79 ns
+     - 0.30 ns
+     - 0.30 ns
+   * - 1
+     - 0.55 to 0.55 ns
+     - 22
+     - 0.79 ns
+     - 0.79 ns
+     - 0.30 ns
+     - 0.30 ns
+   * - 2
+     - 0.55 to 0.55 ns
+     - 22
+     - 0.79 ns
+     - 0.79 ns
+     - 0.30 ns
+     - 0.30 ns
+   * - 3
+     - 1.08 to 1.25 ns
+     - 47
+     - 0.57 ns
+     - 0.59 ns
+     - 0.30 ns
+     - 0.30 ns
+   * - 4
+     - 1.29 to 1.46 ns
+     - 55
+     - 0.54 ns
+     - 0.54 ns
+     - 0.30 ns
+     - 0.30 ns
+   * - 5
+     - 1.45 to 1.57 ns
+     - 60
+     - 0.54 ns
+     - 0.53 ns
+     - 0.30 ns
+     - 0.30 ns
+   * - 6
+     - 2.22 to 2.35 ns
+     - 91
+     - 0.39 ns
+     - 0.37 ns
+     - 0.30 ns
+     - 0.30 ns
+   * - 7
+     - 2.30 to 2.45 ns
+     - 95
+     - 0.35 ns
+     - 0.35 ns
+     - 0.30 ns
+     - 0.30 ns
+
+The spread between seeds comes from the fabric route between the pin and
+its DCCA, because nextpnr places each DCCA at the clock buffer nearest its
+pin on every seed and the global network and data paths do not move. The
+spread is far inside the margins, so no LOCATE constraint is needed beyond
+the pins.
+
+The receive clocks of ports 6 and 7 remain on general pins (review row R1).
+Their routed path to the DCCA is 1.9 to 2.2 ns against 0.25 ns from a PCLK
+pin, and 91 and 95 taps of DELAYG take that back. The board constraint that
+every receive clock is on a clock-capable input stays unmet for these two
+ports.
+
+The top-level tests ``rx_eye_setup`` and ``rx_eye_hold`` move RXC on every
+port so that the data at each IDDRX1F changes exactly 0.2 ns before the
+clock edge, or 0.2 ns before the next data change, the two ends of the eye
+that the budget allows. The testbench adds the routed clock less data path
+of each port to RXC, since the simulation of the RTL has none, and the
+DELAYG models delay the data by 25 ps a tap. Frames of 64 to 1,518 bytes
+must come back intact on all eight ports, and a planted fault that moves
+the edge of port 6 out of the eye must fail the test.

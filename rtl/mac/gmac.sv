@@ -1,7 +1,9 @@
 // Gigabit MAC of one port: TX FIFO, framing, counters and RGMII pins.
 module gmac
   import hnic_pkg::*;
-(
+#(
+  parameter int RX_DATA_DELAY_TAPS = 0  // DELAYG taps on RXD and RX_CTL
+) (
   input  logic         por,          // power-on, asynchronous, for the counters
   input  logic         core_clk,
   input  logic         core_rst,
@@ -103,11 +105,28 @@ module gmac
   logic [3:0] rxd_rise, rxd_fall;
   logic       ctl_rise, ctl_fall;
 
-  for (genvar i = 0; i < 4; i++) begin : g_rxd
-    IDDRX1F u_iddr (.D(rgmii_rxd[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
+  // The PHY delays RXC by about 2 ns. The routed clock path of this port
+  // is longer than its data path, so the data is delayed by as much again
+  // to keep the sampling point where the PHY put it.
+  logic [4:0] rx_pins, rx_delayed;
+
+  assign rx_pins = {rgmii_rx_ctl, rgmii_rxd};
+
+  for (genvar i = 0; i < 5; i++) begin : g_rx_delay
+    DELAYG #(
+      .DEL_MODE  ("USER_DEFINED"),
+      .DEL_VALUE (RX_DATA_DELAY_TAPS)
+    ) u_delay (
+      .A (rx_pins[i]),
+      .Z (rx_delayed[i])
+    );
   end
 
-  IDDRX1F u_iddr_ctl (.D(rgmii_rx_ctl), .SCLK(rx_clk), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
+  for (genvar i = 0; i < 4; i++) begin : g_rxd
+    IDDRX1F u_iddr (.D(rx_delayed[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
+  end
+
+  IDDRX1F u_iddr_ctl (.D(rx_delayed[4]), .SCLK(rx_clk), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
 
   // RECEIVE
   logic        rx_por;

@@ -1,0 +1,222 @@
+#!/usr/bin/env python3
+"""RGMII and link pin budgets from the routed delays of one or more seeds."""
+import argparse
+import json
+import sys
+from pathlib import Path
+
+# FIGURES FROM NO DATA SHEET
+# Each of these stands for a figure that nextpnr does not model or that
+# belongs to the PHY or the board. They are the ones in section *Receive
+# timing budget* and *Transmit timing budget* of the MAC.
+RX_PHY_SETUP = 1.2       # RGMII TsetupT, PHY with its receive clock delay
+RX_PHY_HOLD = 1.2        # RGMII TholdT, as above
+BOARD_MISMATCH = 0.1     # trace length mismatch, clock against data
+IDDR_SETUP = 0.2         # IDDRX1F setup, not in nextpnr's model
+IDDR_HOLD = 0.2          # IDDRX1F hold, as above
+TAP_MIN = 0.020          # DELAYG tap, nominal 25 ps, not in nextpnr's model
+TAP_MAX = 0.030
+TX_HALF_PERIOD = 4.0     # tx_clk at 125 MHz
+TX_DUTY = 0.1            # duty cycle error of tx_clk
+TX_CELL_MISMATCH = 0.1   # ODDRX1F clock to output between pins, not modelled
+TX_PHY_SETUP = 1.0       # RGMII TsetupR, PHY without its transmit delay
+TX_PHY_HOLD = 1.0        # RGMII TholdR, as above
+
+
+class BudgetError(Exception):
+    pass
+
+
+def need(entry, key, where):
+    if not isinstance(entry, dict) or key not in entry or entry[key] is None:
+        raise BudgetError(f"{where}: no {key}")
+    return entry[key]
+
+
+def arc(entry, key, where):
+    value = need(entry, key, where)
+    for field in ("min_ns", "max_ns"):
+        if not isinstance(value.get(field), (int, float)):
+            raise BudgetError(f"{where}: {key} has no {field}")
+    return value
+
+
+def rx_port(entry, where):
+    to_dcca = arc(entry, "rxc_to_dcca", where)
+    pins = need(entry, "pins", where)
+    if len(pins) != 5:
+        raise BudgetError(f"{where}: {len(pins)} receive pins, expected 5")
+    setup_skew = hold_skew = None
+    taps = set()
+    for pin in pins:
+        name = f"{where} {need(pin, 'pin', where)}"
+        clock = arc(pin, "clock", name)
+        data = arc(pin, "data", name)
+        tap_count = need(pin, "taps", name)
+        taps.add(tap_count)
+        early = to_dcca["min_ns"] + clock["min_ns"] - data["max_ns"]
+        late = to_dcca["max_ns"] + clock["max_ns"] - data["min_ns"]
+        setup_skew = early if setup_skew is None else min(setup_skew, early)
+        hold_skew = late if hold_skew is None else max(hold_skew, late)
+    if len(taps) != 1:
+        raise BudgetError(f"{where}: receive pins have different taps {sorted(taps)}")
+    tap_count = taps.pop()
+    setup = RX_PHY_SETUP - BOARD_MISMATCH - IDDR_SETUP + setup_skew - tap_count * TAP_MAX
+    hold = RX_PHY_HOLD - BOARD_MISMATCH - IDDR_HOLD - hold_skew + tap_count * TAP_MIN
+    return {"clock_min": to_dcca["min_ns"], "clock_max": to_dcca["max_ns"],
+            "skew_min": setup_skew, "skew_max": hold_skew, "taps": tap_count,
+            "setup": setup, "hold": hold}
+
+
+def tx_port(entry, where):
+    pins = need(entry, "pins", where)
+    if len(pins) != 6:
+        raise BudgetError(f"{where}: {len(pins)} transmit pins, expected 6")
+    txc = pins[0]
+    if not need(txc, "pin", where).startswith("rgmii_txc"):
+        raise BudgetError(f"{where}: first transmit pin is not TXC")
+    clock = arc(txc, "clock", where)
+    output = arc(txc, "output", where)
+    tap_count = need(txc, "taps", where)
+    lead_min = lead_max = None
+    for pin in pins[1:]:
+        name = f"{where} {need(pin, 'pin', where)}"
+        data_clock = arc(pin, "clock", name)
+        data_out = arc(pin, "output", name)
+        if need(pin, "taps", name) != 0:
+            raise BudgetError(f"{name}: data pin has DELAYG taps")
+        low = clock["min_ns"] + output["min_ns"] - data_clock["max_ns"] - data_out["max_ns"]
+        high = clock["max_ns"] + output["max_ns"] - data_clock["min_ns"] - data_out["min_ns"]
+        lead_min = low if lead_min is None else min(lead_min, low)
+        lead_max = high if lead_max is None else max(lead_max, high)
+    lag_min = lead_min + tap_count * TAP_MIN
+    lag_max = lead_max + tap_count * TAP_MAX
+    setup = lag_min - TX_CELL_MISMATCH - BOARD_MISMATCH - TX_DUTY - TX_PHY_SETUP
+    hold = TX_HALF_PERIOD - lag_max - TX_CELL_MISMATCH - BOARD_MISMATCH - TX_DUTY - TX_PHY_HOLD
+    return {"routed_min": lead_min, "routed_max": lead_max, "taps": tap_count,
+            "setup": setup, "hold": hold}
+
+
+def link(data, where):
+    link_rx = need(data, "link_rx", where)
+    to_sync = arc(link_rx, "clock_to_eclksync", where)
+    arrivals = []
+    for lane in need(link_rx, "lanes", where):
+        name = f"{where} {need(lane, 'pin', where)}"
+        eclk = arc(lane, "eclk", name)
+        lane_data = arc(lane, "data", name)
+        arrivals.append((eclk["min_ns"] - lane_data["max_ns"], eclk["max_ns"] - lane_data["min_ns"]))
+    if len(arrivals) != 18:
+        raise BudgetError(f"{where}: {len(arrivals)} link receive lanes, expected 18")
+    link_tx = need(data, "link_tx", where)
+    arc(link_tx, "pll_to_eclksync", where)
+    launches = []
+    for output in need(link_tx, "outputs", where):
+        name = f"{where} {need(output, 'pin', where)}"
+        eclk = arc(output, "eclk", name)
+        out = arc(output, "output", name)
+        launches.append((eclk["min_ns"] + out["min_ns"], eclk["max_ns"] + out["max_ns"]))
+    if len(launches) != 19:
+        raise BudgetError(f"{where}: {len(launches)} link transmit outputs, expected 19")
+    return {"rx_clock_to_eclksync": to_sync["max_ns"],
+            "rx_lane_spread": max(high for _, high in arrivals) - min(low for low, _ in arrivals),
+            "tx_output_spread": max(high for _, high in launches) - min(low for low, _ in launches)}
+
+
+def worst_table(rows):
+    ports = {}
+    for seed, port, rx, tx in rows:
+        if port == "link":
+            continue
+        entry = ports.setdefault(port, {"skew_min": rx["skew_min"], "skew_max": rx["skew_max"],
+                                        "taps": rx["taps"], "rx_setup": rx["setup"], "rx_hold": rx["hold"],
+                                        "tx_setup": tx["setup"], "tx_hold": tx["hold"]})
+        entry["skew_min"] = min(entry["skew_min"], rx["skew_min"])
+        entry["skew_max"] = max(entry["skew_max"], rx["skew_max"])
+        for key, value in (("rx_setup", rx["setup"]), ("rx_hold", rx["hold"]),
+                           ("tx_setup", tx["setup"]), ("tx_hold", tx["hold"])):
+            entry[key] = min(entry[key], value)
+    header = ["Port", "RXC less RXD, routed", "RXD taps", "RX setup", "RX hold", "TX setup", "TX hold"]
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    lines.append("   * - " + "\n     - ".join(header))
+    for port in sorted(ports):
+        entry = ports[port]
+        cells = [str(port), f"{entry['skew_min']:.2f} to {entry['skew_max']:.2f} ns", str(entry["taps"]),
+                 f"{entry['rx_setup']:.2f} ns", f"{entry['rx_hold']:.2f} ns",
+                 f"{entry['tx_setup']:.2f} ns", f"{entry['tx_hold']:.2f} ns"]
+        lines.append("   * - " + "\n     - ".join(cells))
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("delays", nargs="+", help="io_delays.json of each seed, SEED=PATH")
+    parser.add_argument("--out", help="Markdown table to write")
+    parser.add_argument("--rst", help="table of the worst seed per port, for the specification")
+    args = parser.parse_args()
+
+    rows = []
+    failures = []
+    speeds = set()
+    for item in args.delays:
+        seed, _, path = item.partition("=")
+        if not path:
+            print(f"FAIL io_budget: argument {item} is not SEED=PATH")
+            return 1
+        try:
+            data = json.loads(Path(path).read_text())
+            speeds.add(need(data, "speed", path))
+            receive = need(data, "rgmii_rx", path)
+            transmit = need(data, "rgmii_tx", path)
+            if len(receive) != 8 or len(transmit) != 8:
+                raise BudgetError(f"{path}: expected eight ports each way")
+            for port in range(8):
+                rx = rx_port(receive[port], f"seed {seed} RX port {port}")
+                tx = tx_port(transmit[port], f"seed {seed} TX port {port}")
+                rows.append((seed, port, rx, tx))
+                for kind, value in (("RX setup", rx["setup"]), ("RX hold", rx["hold"]),
+                                    ("TX setup", tx["setup"]), ("TX hold", tx["hold"])):
+                    if value < 0:
+                        failures.append(f"seed {seed} port {port} {kind} margin {value:.2f} ns")
+            rows.append((seed, "link", link(data, path), None))
+        except (OSError, ValueError, BudgetError) as error:
+            print(f"FAIL io_budget: {error}")
+            return 1
+    if len(speeds) != 1:
+        print(f"FAIL io_budget: the files mix speed grades {sorted(speeds)}")
+        return 1
+
+    lines = [f"Pin budgets on grade {speeds.pop()}, nextpnr's timing model, margins in ns", "",
+             "| Seed | Port | RXC to DCCA | RXC less RXD | RXD taps | RX setup | RX hold "
+             "| TXC less TXD routed | TXC taps | TX setup | TX hold |",
+             "|---|---|---|---|---|---|---|---|---|---|---|"]
+    for seed, port, rx, tx in rows:
+        if port == "link":
+            continue
+        lines.append(f"| {seed} | {port} | {rx['clock_min']:.2f} to {rx['clock_max']:.2f} "
+                     f"| {rx['skew_min']:.2f} to {rx['skew_max']:.2f} | {rx['taps']} "
+                     f"| {rx['setup']:.2f} | {rx['hold']:.2f} "
+                     f"| {tx['routed_min']:.2f} to {tx['routed_max']:.2f} | {tx['taps']} "
+                     f"| {tx['setup']:.2f} | {tx['hold']:.2f} |")
+    lines += ["", "| Seed | Link RX clock to ECLKSYNCB | RX lane spread, ECLK less data "
+              "| TX output spread, ECLK and output |", "|---|---|---|---|"]
+    for seed, port, figures, _ in rows:
+        if port == "link":
+            lines.append(f"| {seed} | {figures['rx_clock_to_eclksync']:.2f} "
+                         f"| {figures['rx_lane_spread']:.2f} | {figures['tx_output_spread']:.2f} |")
+    text = "\n".join(lines) + "\n"
+    if args.rst:
+        Path(args.rst).write_text(worst_table(rows))
+    if args.out:
+        Path(args.out).write_text(text)
+    print(text, end="")
+    for failure in failures:
+        print(f"FAIL io_budget: {failure}")
+    if failures:
+        return 1
+    print(f"PASS io_budget: {len(rows) - len(args.delays)} port budgets closed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
