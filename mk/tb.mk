@@ -73,6 +73,15 @@ TB_CASES := $(sort $(wildcard tests/cases/*.txt))
 # The short run takes those that end early, the full run every one.
 TB_TOP_FAULTS_SHORT := core_reset:reset_ready rx_overrun:hold_off \
   $(foreach file,link_cases pipeline_cases reader_cases,casefault=tests/cases/$(file).txt:case_length)
+TB_TOP_TESTS += late_response
+TB_TOP_TESTS += frame_rules reg_errors stuck_lane free_collision
+TB_TOP_FAULTS_SHORT += frame_rules:len_event
+TB_TOP_FAULTS_SHORT += random:idle_gap random:restart_early late_response:late_response
+TB_TOP_TESTS += pll_a_loss pll_b_loss board_reset rx_fifo_overrun rx_preamble
+TB_TOP_FAULTS_SHORT += pll_a_loss:cut_lost pll_b_loss:regs_cleared board_reset:regs_kept \
+  rx_fifo_overrun:overrun_uncounted rx_preamble:false_carrier_dv
+TB_TOP_TESTS += rx_eye_setup rx_eye_hold
+TB_TOP_FAULTS_SHORT += rx_eye_setup:outside_eye rx_eye_hold:outside_eye
 TB_TOP_FAULTS := $(TB_TOP_FAULTS_SHORT) shaper:shaper_rate mdio:mdio_late counters:counter_event \
   rx_all_ports:rx_line duplex_64:rx_gap
 TB_SVDPI := $(shell verilator --getenv VERILATOR_ROOT 2>/dev/null)/include/vltstd
@@ -92,7 +101,7 @@ $(TB_OUT)/top/tb_top: tb/top/files.f $(wildcard rtl/*.sv rtl/*/*.sv sim/ecp5/*.v
 	  && cd $(TB_OUT)/top \
 	  && for file in $$(awk '/^VlCoroutine .*_eval_initial_.*\) \{$$/ { start = FNR } \
 	       /^}$$/ && start && FNR - start > 10000 { print FILENAME } /^}$$/ { start = 0 }' \
-	       Vtb_top___024root__*[0-9].cpp | sort -u); do \
+	       Vtb_top_*[0-9].cpp | sort -u); do \
 	       sed -i "/^  $${file%.cpp} \\\\$$/d" Vtb_top_classes.mk; \
 	       find . -maxdepth 1 -name 'Vtb_top_vm_classes_[0-9]*.cpp' -exec sed -i "/#include \"$$file\"/d" {} +; \
 	       echo "VM_CLASSES_SLOW += $${file%.cpp}" >> Vtb_top_classes.mk; \

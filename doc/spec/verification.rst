@@ -44,6 +44,12 @@ Structure
    * - ``tb/top/tb_tests_ctl.svh``
      - shaper, MDIO and counter tests, reset probe checks, and the replay
        of directed cases
+   * - ``tb/top/tb_tests_board.svh``
+     - PLL lock losses and the board reset in mid-traffic, receive FIFO
+       overruns, preambles and false carrier
+   * - ``tb/top/tb_tests_cov.svh``
+     - tests of broken frame rules, register errors, a stuck lane in
+       training and frees that meet, written for line coverage
    * - ``tb/top/mdio_phy.sv``
      - a Clause 22 PHY at ``mdc`` and ``mdio`` with its own registers
    * - ``tb/top/ram_inject.cpp``
@@ -90,16 +96,23 @@ unless a test sets them) and interleaved across ports at random, round
 robin, or one whole frame at a time. The host applies the credit, epoch and
 generation rules of *Credits, epoch and register tags*:
 
-* A port is blocked from power-on and after every loss until a STATUS word
-  for it shows ``locked`` and a generation other than the one held at the
-  loss.
-* A new epoch or generation abandons the partial frame of that port after
-  the segment on the wire and loads ``sent = accepted``.
+* The host pauses at power-on, at a stop of its clock and whenever it
+  reads a word that reports the forward receiver unlocked. A pause blocks
+  every port and abandons every partial frame after the segment on the
+  wire.
+* After a pause the host lets an outstanding request complete and then
+  reads STATUS, unless a test has sent a request first. Each port restarts
+  on its first STATUS word after the response to a request first sent
+  after the pause, with ``sent = accepted``. A new pause starts this again.
 * A segment on the wire is always finished, so training starts only between
   segments. After a stop of its clock the host sends the 30 zero words of
   *Training* before anything else.
+* An IDLE word goes out before any segment, request or training block that
+  would otherwise leave 128 words without one.
 * The host keeps one register request outstanding and repeats it after
-  20 us or after a retrain. Tags start at 1 after power-on and step by one.
+  20 us or after a retrain. A response to the outstanding request is taken
+  even when the repeat has been decided. Tags start at 1 after power-on
+  and step by one.
 
 Frames carry their own identity in the first bytes (``02``, port, a 32-bit
 frame number), so a PHY can match any frame it sees, cut-off frames
@@ -165,6 +178,13 @@ included) and at least 12 idle bytes. One byte may be sent under RX_ER, and
 RXC may be stopped at a given byte for a given time, after which the frame
 ends. Frames carry their identity in the first bytes, as on the forward
 link, with numbers from ``0x01000000`` up.
+
+A test can also shape the next frame of a PHY. Its preamble can have 0 to
+15 bytes of ``0x55``, and one of them can be sent as ``0x5D`` or under
+RX_ER. False carrier (RX_DV low, RX_ER high, RXD ``0x0E``) can come just
+before the preamble with no idle byte between, and carrier extension
+(RX_DV low, RX_ER high, RXD ``0x0F``) just after the FCS. Between frames
+RXD can carry in-band status instead of zero.
 
 The host checks every return segment: the header check, the CRC-32 of the
 payload, exactly 252 bytes and zero length and bad fields in every segment
@@ -287,6 +307,15 @@ made in the same cycle, so this is the order the RTL takes them in.
      - port, count, sof, eof, bad, ``out_len`` on sof, and the bytes below
        the count, in grant order
 
+Two probes watch the link protocol. At the framer of the link receiver,
+every IDLE word taken while locked must follow the previous one within 128
+words, and ``peer_locked`` must equal bit 59 of the last one. The
+specification gives the receiver no reaction to a host that stops sending
+IDLE words, because ``peer_locked`` only keeps its last value, so this probe
+is the only place where such a host is seen. At the host, every port
+restart must follow the response to a request first sent after the last
+pause.
+
 Two more probes check that no port takes a transfer while the logic behind
 it is in reset. The packer must take no entry while ``core_rst`` is high,
 and the write side of the segment FIFO must take none from the fourth
@@ -340,6 +369,32 @@ At the end of a test every queue of predictions must be empty, and
 ``accepted`` and ``credit_limit`` of the last STATUS word of each port must
 equal the model's. Check bits are not compared here, because ``wr_data``
 carries none.
+
+Board events
+~~~~~~~~~~~~
+
+``pll_a_loss`` and ``board_reset`` take the FPGA through power-on in
+mid-traffic:
+
+* The host pauses at the loss and abandons its partial frames. Every
+  frame it has started may be lost or cut off, and frames it has queued
+  but not started are held back until the registers have been read.
+* Each PHY has at most one frame queued then, and none longer than 200
+  bytes, so the PHYs are idle before ``por`` ends and no counter steps
+  between power-on and the register reads. Every received frame not yet
+  returned may be lost.
+* ``hnic_model_power_on`` is called as ``por`` rises.
+* The host restarts as after any pause, and the retrain is timed from the
+  release of ``rst_n`` or the return of ``ref_clk``.
+
+In ``pll_b_loss`` the falls and rises of ``rx_open`` of every port are
+recorded. A received frame that ends more than 100 ns before the first
+fall keeps its counter and may be lost in the return buffer. A frame whose
+SFD reaches the pins more than 100 ns after a fall and more than 100 ns
+before the next rise must step RX_OVERRUN and never come back, which is
+the rule of *MAC receive* (*Resets*) for a frame that starts while the
+FIFO is closed. Any other frame up to 100 ns after the last rise may step
+any one of the five frame counters or none, and RET_CUT may step by one.
 
 RAM error hook
 ~~~~~~~~~~~~~~
@@ -529,6 +584,41 @@ the limits were not changed, that the idle window is 28,160 bytes. Every
        the frames lost or cut over the forward loss. DISC_LINK of a port
        steps by no more than its frames open at the stop or sent in the
        2 us before it. Later traffic intact, receive counters exact.
+   * - ``late_response``
+     - a write-one-to-pulse request while the return link is held off, with
+       IDLE words queued so that its response arrives after the 20 us
+       repeat decision but before the repeat can leave
+     - the request completed by that response, one pulse, one response
+   * - ``pll_a_loss``
+     - SCRATCH, a page limit and shaper registers of two ports set, then
+       traffic both ways with frames of up to 6,000 bytes, and ``ref_clk``
+       held for 4 us while a frame is in its data on some TX pins
+     - that frame cut off, forward link locked within 1 ms of the
+       oscillator's return, every register at its power-on value, later
+       traffic intact, receive counters exact
+   * - ``board_reset``
+     - as ``pll_a_loss``, with ``rst_n`` held low for 4 us
+     - as ``pll_a_loss``, from the release of ``rst_n``
+   * - ``pll_b_loss``
+     - traffic both ways, every PHY sending 64-byte frames back to back,
+       and the RST input of the PLL B model held for 4 us
+     - forward frames intact, SCRATCH, PAGE_LIMIT, EPOCH and TX_CUT kept,
+       every receive FIFO closed and open again, the fates and counters of
+       *Board events*, later received frames intact
+   * - ``rx_fifo_overrun``
+     - 150 runts of 5 bytes back to back on every port (2,000 full), then
+       four frames a port
+     - every runt in RX_LEN_ERR or RX_OVERRUN and returned bad or not at
+       all, RX_OVERRUN plus RET_OVERRUN equal to the runts not returned, at
+       least one overrun, later frames intact, counters exact
+   * - ``rx_preamble``
+     - on every port in random order: preambles of 1 to 6 and of 12 bytes,
+       RX_ER on a preamble byte, an SFD with no preamble, a preamble byte
+       of ``0x5D``, false carrier before a preamble, carrier extension
+       after an FCS, a bad FCS after a 2-byte preamble. Ports 4 to 7 carry
+       in-band status ``0xDD`` between frames.
+     - frames without a valid preamble not returned and not counted, the
+       others returned and counted as any frame, counters exact
    * - ``case``
      - one file of ``tests/cases`` (``+case=FILE``)
      - as the file says, plus the common checks
@@ -612,20 +702,19 @@ was written from fails, so an edited case must be translated again. In the
 tasks:
 
 * Lanes of either link are cut by holding them at 0.
-* A core reset that cannot use a register request, because one is
-  outstanding, drives the soft-reset pulse for one ``core_clk`` cycle.
-* The host pauses on a word that reports the forward receiver unlocked. It
-  restarts a port on its first STATUS word after the response to a request
-  sent after the pause, loading ``sent = accepted``, as *Credits, epoch and
-  register tags* states.
+* Core resets are SOFT_RESET writes. In ``restart_after_stale_lock`` the
+  second one is written once port 0 has restarted on a STATUS word of the
+  first relock, right behind the 1,000-byte frame that port 0 then sends.
+* Pauses and restarts are the host's own, as described under *Host model*.
 * In ``return_loss_only`` and ``register_response_lost`` the host keeps
   sending while its return receiver is unlocked and reports that only in
   its IDLE words. Otherwise it trains, as described under *Host model*.
 * The write-one-to-pulse bit is the receive reset of PHY 7, and its pulses
   are counted in ``reg_bus``.
 * ``register_first_after_power_on`` pulls the board reset, so the FPGA
-  starts from power-on. It writes the page limits back to 112 first (see
-  *Not checked*).
+  starts from power-on. Its write with tag 0 is the host's request after
+  the pause, and every PAGE_LIMIT must then read 112, including those the
+  link cases set to 38.
 * The page limits of ports 0 to 6 stay at 38 from the first link case that
   names a port to the end of the file, so one core reset sets the window
   for all of them.
@@ -740,8 +829,8 @@ fault, selected with ``+fault=``:
 
 The top-level tests of the control side and the case replay each have a
 planted fault of their own, which must make them fail. ``tb-top-short``
-runs those of ``core_reset`` and the case files, which end early, and
-``tb-top-full`` runs them all:
+runs those of ``core_reset``, the host, the case files and the board
+events, and ``tb-top-full`` runs them all:
 
 .. list-table::
    :header-rows: 1
@@ -768,18 +857,183 @@ runs those of ``core_reset`` and the case files, which end early, and
      - ``case``, each of the three files of directed cases
      - expect lines and scoreboard, the replay stops at the first case
        that fails
+   * - ``idle_gap``, the host sends IDLE words only when it has nothing
+       else to send or its reported lock changes
+     - ``random``
+     - IDLE probe at the framer, the run stops at the first gap
+   * - ``restart_early``, the host restarts a port on any STATUS word with
+       ``locked`` set after a pause
+     - ``random``
+     - restart probe, the run stops at the first restart, at power-on
+   * - ``late_response``, the host drops a response that arrives after it
+       decided to repeat the request
+     - ``late_response``
+     - the host's tag check and the response count
+   * - ``cut_lost``, TX_CTL of every port held low from a PLL A loss to
+       1.5 us after the oscillator returns
+     - ``pll_a_loss``
+     - PHY frame check, the frame on the pins not cut off
+   * - ``regs_kept``, SCRATCH held over the board reset
+     - ``board_reset``
+     - power-on values
+   * - ``regs_cleared``, SCRATCH cleared during the PLL B loss
+     - ``pll_b_loss``
+     - SCRATCH kept
+   * - ``overrun_uncounted``, the overrun events of every MAC held low
+     - ``rx_fifo_overrun``
+     - RX_OVERRUN against the runts not returned
+   * - ``false_carrier_dv``, every MAC receiver takes RX_ER with RX_DV low
+       as a carrier
+     - ``rx_preamble``
+     - fates and receive counters
 
 The RAM hook has its own C++ test, run once as is and once with a planted
 fault. The four-state check runs on a stand-in top level
 (``tb/top/loop/xcheck_stub.v``) once clean and once with ``mdc`` unknown
 for half of the time, which must fail.
 
+Line coverage
+~~~~~~~~~~~~~
+
+``make coverage`` builds ``tb_top`` with ``--coverage-line`` and runs every
+test of ``TB_TOP_TESTS`` and every case file at short length, seed 1, four
+at a time. Each test writes its own coverage file, and a line of ``rtl/``
+counts as covered when a line or branch point that spans it was reached in
+any test. The release needs 90 %. A test that fails, leaves no coverage
+file or writes a line the script cannot parse fails the target, and the
+figure is still printed.
+
+Verilator places points on procedural code only: ``always`` blocks,
+functions and the arms of ``if`` and ``case``. Continuous assignments,
+port maps and instances carry none, so the files that hold only those
+(``hnic_pkg``, ``link_rx``, ``link_tx``, ``gmac``, ``gmac_tx_ram``,
+``ebr_512x36``, ``ebr_1024x18``) count no lines. ``dp16kd_bb`` is read by
+synthesis only. Three kinds of code are instrumented and left out of the
+count:
+
+* The ECP5 models of ``sim/ecp5`` and the testbench, because they are not
+  part of the FPGA.
+* Lines between ```ifndef SYNTHESIS`` and its ```endif``. These are the
+  run-time checks that report an impossible state with ``$error``, and the
+  high-water marks of the return buffer, which the tests read. None is
+  built into the FPGA, and the checks never fire in a passing test.
+* The bodies of functions that only ``localparam`` declarations and other
+  such functions call (the CRC and check-bit tables, for example). Verilator
+  evaluates them while it elaborates the model, so no test can reach them.
+  The script fails if one of these lines is reached, because the function
+  would then be used at run time.
+
+Tests for coverage
+^^^^^^^^^^^^^^^^^^
+
+The tests below are in ``tb/top/tb_tests_cov.svh``. Each reaches blocks
+that the other tests left unreached, and each checks the outcome that the
+interface document or the section *Link receiver* gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Drives
+     - Checks
+   * - ``frame_rules``
+     - on port 2, a first segment on an open frame, then a middle and a
+       last segment with no open frame, each followed by a good frame
+     - LINK_LEN_ERR up by 3, DISC_LEN of port 2 up by 1, the good frames
+       intact, no loss of lock
+   * - ``reg_errors``
+     - reads and writes of unaligned and unmapped addresses, writes to
+       ID, VERSION, EPOCH, BUILD_ID, TX_BYTES, RX_BYTES and a counter, and
+       two page limit writes that meet a core reset, one while ``reg_bus``
+       decodes it and one while the queue manager answers it
+     - the error bit and the data of every response, VERSION, BUILD_ID
+       (all ones in simulation) and EPOCH read back, both limit writes
+       refused, the limit after the first still 112, traffic intact after
+   * - ``stuck_lane``
+     - one data lane held at 0 behind its delay cell through a whole
+       sweep, then from the start of the alignment, then from the start of
+       the deskew
+     - a new sweep from the centre search, the alignment and the deskew in
+       turn, lock within 1 ms of the lane's release, traffic intact after
+   * - ``free_collision``
+     - 64 frames of 4,000 to 9,216 bytes on random ports, every second one
+       with a bad CRC in its last segment
+     - DISC_CRC exactly per port, and at least one cycle in which a page
+       freed by a discard and one freed by the reader reach the queue
+       manager together
+
+The limit write that meets a core reset cannot be made with a SOFT_RESET
+request, because only one request is outstanding. The test drives the
+soft-reset pulse of the core for one cycle while the write is in the
+chosen state, as the link cases do. The write refused while the queue
+manager answers it came back with 112 and left 100 in force in the run of
+``runs/coverage``, which the interface document allows.
+
+``frame_rules`` has the planted fault ``len_event``, which holds the link
+receiver's length error pulse low and must make it fail (run by
+``tb-top-short``).
+
+Lines not reached
+^^^^^^^^^^^^^^^^^
+
+These blocks stay unreached in the run of ``runs/coverage``, which lists
+their line numbers. They are counted as missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Reason
+   * - ``default`` arms of the write state of ``cdc_fifo`` and
+       ``gmac_tx_fifo``, the sequencer of ``link_rx_train``, the request
+       state of ``reg_bus`` and the phase of ``seg_packer``
+     - cannot be reached. Each state register is reset and every arm
+       assigns a listed state, so the unused codes never occur.
+   * - ``default`` arm of the port register write in ``reg_bus``
+     - cannot be reached. A write gets there only for a writable offset
+       other than the page limit, which is 0x04, 0x08 or 0x0C.
+   * - ``seg_packer``, a first segment on its open frame and a segment of
+       a port with no open frame
+     - cannot be reached at the pins. The link receiver writes an
+       ABORT_LEN abort ahead of a first segment on an open frame and no
+       entries for a segment with no open frame (*Frame rules* of the link
+       receiver), so the packer never meets either. The packer unit
+       testbench drives them, with its coverage not measured.
+   * - ``case`` arms that end in ``return`` in ``counter_lookup`` of
+       ``reg_bus`` and ``pick_words`` of ``return_writer``
+     - a fault of the measurement. Verilator places the point of such an
+       arm after its ``return``, so it never counts, although the functions
+       run on every counter access and every return segment.
+   * - ``link_rx_frame``, an entry dropped at a full segment FIFO
+       (SEG_OVERFLOW, and the segment lost or marked)
+     - reachable only when the packer stalls for longer than the 512
+       entries of the FIFO last, which needs a host that breaks the frame
+       rules (*Segment FIFO full*). No top-level test does so. Open.
+   * - ``link_rx_train``, a word after the marker that is not a good IDLE
+       word in the lock check, and the restart state after it
+     - reachable only by a bit error in the three IDLE words after the
+       marker. The host model cannot place one there, and a lane held at 0
+       spoils the marker as well, which ends in the 64-cycle timeout
+       instead. Open.
+   * - ``gmac_rx``, a carrier that starts without a preamble byte, a
+       preamble broken by a byte other than 0x55 or the SFD, and a data
+       byte that meets a full receive FIFO before the frame end is marked
+     - reachable at the pins. The preamble and receive FIFO tests did not
+       reach them in this run. Open.
+
 Not checked
 ~~~~~~~~~~~
 
-* A receive FIFO overrun. RX_OVERRUN is only checked to stay at 0.
-* Preambles shorter than 7 bytes, false carrier and in-band status on the
-  PHY receive pins.
+* An overrun of a receive FIFO while the return link is held off. The
+  return writer keeps draining every receive FIFO while the port's share
+  of the return buffer is full and drops the frames into RET_OVERRUN, so a
+  hold-off never fills a receive FIFO. ``rx_fifo_overrun`` fills the FIFOs
+  with runts instead, and ``pll_b_loss`` closes them.
+* A PLL lock loss with the PLL's outputs still running. Both losses are
+  made so that the outputs stop with the lock, ``ref_clk`` held for PLL A
+  and the RST input of the PLL B model for PLL B, which has no pin.
+* A transfer in the first cycle after a board reset or a PLL lock loss.
+  The reset probes are armed for soft resets only.
 * The return rate of a short duplex run is printed, not checked, because
   60 us holds too few mixed frames. The backlog bound stands in for it.
 * A loss of the return link is made by the host dropping its own lock. No
@@ -790,13 +1044,13 @@ Not checked
   only. The data of a transfer accepted in the cycle a crossing reopens is
   checked only where traffic happens to meet it.
 * The link cases take the order of events at the pins as it comes. In
-  ``restart_after_stale_lock`` the host may or may not read a STATUS word
-  of the first relock after its response, and ``register_repeat_in_flight``
-  sends its repeat four words behind the first request rather than 1 us,
-  so that it is certain to arrive before the response.
-* PLL lock loss and the board reset in mid-traffic.
+  ``restart_after_stale_lock`` the second core reset comes a few words
+  after port 0 restarts rather than as soon as the FPGA reports
+  ``locked`` = 1, because the host's read after the first pause is still
+  outstanding then, and ``register_repeat_in_flight`` sends its repeat four
+  words behind the first request rather than 1 us, so that it is certain
+  to arrive before the response.
 * Coverage and the synthesized netlist.
-* PAGE_LIMIT after a board reset. The queue manager keeps the limits over
-  it, where the interface document gives 112 after power-on, and this is
-  open.
+* PAGE_LIMIT after a board reset at the pins. The packer and queue manager
+  testbench drives ``por`` directly (``board_reset_limits``).
 * The check bits written to the buffer, except through the errors planted.

@@ -17,5 +17,6 @@ tb/top/link_serializer.sv
 tb/top/link_deserializer.sv
 tb/top/host_link.sv
 tb/top/phy_model.sv
+tb/top/rxc_delay.sv
 tb/top/mdio_phy.sv
 tb/top/tb_top.sv

@@ -11,6 +11,7 @@ module host_link (
 
   localparam int RET_SEG_BYTES = 252;     // every return segment but the last of a frame
   localparam int RET_SEG_WORDS = 29;      // its header and payload words
+  localparam int IDLE_PERIOD   = 128;     // forward words per IDLE word, at least
 
   link_serializer   u_tx (.clk_pin(lrx_clk), .data_pin(lrx_data));
   link_deserializer u_rx (.clk_pin(ltx_clk), .data_pin(ltx_data));
@@ -23,7 +24,11 @@ module host_link (
   realtime maybe_until;             // frames started before this may be lost
   bit      shaping_held;            // MACs held back, latency not measured
   bit      train_on_return_loss = 1; // clear to keep sending and only report the loss in IDLE
+  bit      restart_request_own = 1; // clear to leave the request after a pause to the test
   int      credit_slack;            // planted fault, bytes of credit ignored
+  bit      idle_left_out;           // planted fault, no IDLE word every 128 words
+  bit      restart_early;           // planted fault, restart without waiting for a response
+  bit      late_response_dropped;   // planted fault, a response after the repeat decision is dropped
 
   // LINK STATE
   bit      fpga_locked;             // the FPGA reports its forward receiver locked
@@ -33,6 +38,8 @@ module host_link (
   int      train_pos;
   bit      was_training = 1;
   int      zero_words;              // owed after a stop of the forward clock
+  int      idle_gap;                // words since the last IDLE word
+  bit      idle_made;               // the word just produced is an IDLE word
 
   // CREDIT STATE, per port
   logic [23:0] sent[NPORTS];
@@ -41,12 +48,18 @@ module host_link (
   int          epoch[NPORTS];
   int          generation[NPORTS];
   bit          blocked[NPORTS];
-  int          blocked_generation[NPORTS];
   int          status_lock_count;
   int          status_last_port = -1;
   longint      status_last_word;
   int          epoch_changes;
   int          generation_changes;
+
+  // PAUSE AND RESTART
+  int          pauses;                  // falls of the reported forward lock
+  realtime     pause_time;
+  bit          restart_armed;           // a request sent after the last pause was answered
+  int          restart_reads;           // requests the host sent for a restart itself
+  realtime     restart_time[NPORTS];    // last restart of each port
 
   // FRAMES
   tb_frame queue[NPORTS][$];
@@ -59,13 +72,24 @@ module host_link (
   logic [71:0] payload[$];
   int          payload_tag[$];
 
+  // WORDS QUEUED BY TESTS
+  // A unit is a segment or a group of words sent back to back. An IDLE
+  // word may go in front of it but never inside it.
+  logic [71:0] unit_words[$];
+  int          unit_tags[$];
+  int          unit_lengths[$];         // words of the unit on its first word, 0 on the others
+
   // REGISTER REQUESTS
   bit          ctrl_busy;
   bit          ctrl_pending;
   bit          ctrl_sent;
+  bit          ctrl_ever_sent;
+  int          ctrl_pauses;             // pauses when the request first went out
   logic [71:0] ctrl_word;
   realtime     ctrl_time;
   int          ctrl_retrains;
+  realtime     tag_sent[256];           // first transmission, by tag
+  realtime     tag_answered[256];       // response taken, by tag
   logic [7:0]  tag = 8'd1;
   bit          resp_done;
   logic [63:0] resp_word;
@@ -109,10 +133,12 @@ module host_link (
       epoch[p] = -1;
       generation[p] = -1;
       blocked[p] = 1;
-      blocked_generation[p] = -1;
     end
     u_tx.fill_word = idle_word(0);
     if ($test$plusargs("fault=credit")) credit_slack = 32768;
+    idle_left_out = $test$plusargs("fault=idle_gap");
+    restart_early = $test$plusargs("fault=restart_early");
+    late_response_dropped = $test$plusargs("fault=late_response");
     u_rx.skip_deskew = $test$plusargs("fault=deskew");
     hold_off_ignored = $test$plusargs("fault=hold_off");
   end
@@ -127,6 +153,7 @@ module host_link (
 
   function automatic logic [71:0] peer_idle(bit peer);
     peer_told = peer;
+    idle_made = 1;
     return idle_word(peer);
   endfunction
 
@@ -223,6 +250,32 @@ module host_link (
     return header(h);
   endfunction
 
+  // Header and payload words of the next segment of a port.
+  function automatic int segment_words(int p);
+    tb_frame f = current[p] != null ? current[p] : queue[p][0];
+    int      k = current[p] != null ? next_segment[p] : 0;
+    plan_segments(f);
+    return 1 + (f.segments[k] + 8) / 9;
+  endfunction
+
+  // An IDLE word goes out first when the next group of words would leave
+  // 128 words or more without one.
+  function automatic bit idle_due(int words);
+    return !idle_left_out && idle_gap + words >= IDLE_PERIOD;
+  endfunction
+
+  function automatic void queue_unit(logic [71:0] words[$], int tags[$]);
+    foreach (words[i]) begin
+      unit_words.push_back(words[i]);
+      unit_tags.push_back(tags[i]);
+      unit_lengths.push_back(i == 0 ? words.size() : 0);
+    end
+  endfunction
+
+  function automatic int words_waiting();
+    return payload.size() + unit_words.size();
+  endfunction
+
   // Word for the next word time of the forward link.
   function automatic logic [71:0] produce(output int word_tag);
     int p;
@@ -242,8 +295,21 @@ module host_link (
       return payload.pop_front();
     end
 
+    // Words queued by a test go out whatever the lock, as before training.
+    if (unit_words.size() > 0) begin
+      if (unit_lengths[0] > 0 && idle_due(unit_lengths[0])) return peer_idle(u_rx.locked && !holding());
+      idle_made = unit_lengths[0] == 1 && unit_words[0][63:60] == WT_IDLE &&
+                  unit_words[0][71:64] == hcheck(unit_words[0][63:0]);
+      void'(unit_lengths.pop_front());
+      word_tag = unit_tags.pop_front();
+      return unit_words.pop_front();
+    end
+
+    // A training block has its first IDLE word after 13 words. The FPGA
+    // ignores training words while locked, so they count towards the gap.
     if (!((u_rx.locked || !train_on_return_loss) && fpga_locked)) begin
       logic [71:0] w;
+      if (train_pos == 0 && idle_due(TRAIN_BLOCK - 3)) return peer_idle(u_rx.locked && !holding());
       if (!was_training) begin
         retrains++;
         was_training = 1;
@@ -263,13 +329,22 @@ module host_link (
     // words are rare while the forward link is full.
     if (peer_told != peer_report()) return peer_idle(peer_report());
     if (ctrl_pending && !ctrl_sent) begin
+      if (idle_due(1)) return peer_idle(peer_report());
+      if (!ctrl_ever_sent) begin
+        ctrl_ever_sent = 1;
+        ctrl_pauses = pauses;
+        tag_sent[ctrl_word[59:52]] = $realtime;
+      end
       ctrl_sent = 1;
       ctrl_time = $realtime;
       ctrl_retrains = retrains;
       return ctrl_word;
     end
     p = pick_port();
-    if (p >= 0) return start_segment(p);
+    if (p >= 0) begin
+      if (idle_due(segment_words(p))) return peer_idle(peer_report());
+      return start_segment(p);
+    end
     return peer_idle(peer_report());
   endfunction
 
@@ -278,7 +353,9 @@ module host_link (
     while (u_tx.words.size() < 2) begin
       int t;
       logic [71:0] w;
+      idle_made = 0;
       w = produce(t);
+      idle_gap = idle_made ? 0 : idle_gap + 1;
       u_tx.words.push_back('{w, t});
     end
   end
@@ -298,18 +375,50 @@ module host_link (
     end
   endfunction
 
-  // A second loss before every port has restarted keeps the time of the
-  // first, because the frames sent just before it are not yet forgotten.
+  // A pause stops every port and forgets its partial frame once the
+  // segment on the wire is out. A second loss before every port has
+  // restarted keeps the time of the first, because the frames sent just
+  // before it are not yet forgotten.
   function automatic void note_loss();
     bit restarted = 1;
     for (int p = 0; p < NPORTS; p++) if (blocked[p]) restarted = 0;
     if ((restarted && loss_time < fpga_lock_time) || loss_time == 0) loss_time = $realtime;
-    for (int p = 0; p < NPORTS; p++)
-      if (!blocked[p]) begin
-        blocked[p] = 1;
-        blocked_generation[p] = generation[p];
+    pauses++;
+    pause_time = $realtime;
+    restart_armed = 0;
+    for (int p = 0; p < NPORTS; p++) begin
+      blocked[p] = 1;
+      if (current[p] != null) begin
+        current[p].fate = FATE_DROP;
+        current[p] = null;
+        frames_abandoned++;
       end
+    end
   endfunction
+
+  function automatic bit restart_wanted();
+    if (restart_armed) return 0;
+    for (int p = 0; p < NPORTS; p++) if (blocked[p]) return 1;
+    return 0;
+  endfunction
+
+  // RESTART REQUEST
+  // Any request first sent after the pause will do, so the read is left
+  // out when a request of the test got there first. A pause while it is
+  // outstanding makes it useless, and another follows.
+  initial forever begin
+    #50ns;
+    if (restart_request_own && restart_wanted()) begin
+      ctrl_acquire();
+      if (restart_wanted()) begin
+        logic [31:0] data;
+        bit          refused;
+        restart_reads++;
+        ctrl_transfer(0, REG_STATUS, 0, data, refused);
+      end
+      ctrl_busy = 0;
+    end
+  end
 
   // RETURN LINK WORDS
   initial forever begin
@@ -492,36 +601,61 @@ module host_link (
       if (epoch_changed) epoch_changes++;
       if (generation[p] >= 0 && new_generation != generation[p]) generation_changes++;
       if (epoch[p] >= 0) forget_port(p, epoch_changed);
-      sent[p] = w[23:0];
       epoch[p] = new_epoch;
       generation[p] = new_generation;
     end
     credit_limit[p] = w[47:24];
     accepted[p] = w[23:0];
-    if (blocked[p] && locked && new_generation != blocked_generation[p]) blocked[p] = 0;
+
+    // Restart on the first STATUS word after the response to a request
+    // sent after the pause.
+    if (blocked[p] && locked && (restart_armed || restart_early)) begin
+      sent[p] = w[23:0];
+      blocked[p] = 0;
+      restart_time[p] = $realtime;
+    end
   endfunction
 
+  // A response to the outstanding request counts even when the host has
+  // already decided to repeat it.
   function automatic void take_resp(logic [63:0] w);
-    if (ctrl_pending && ctrl_sent && w[59:52] == ctrl_word[59:52]) begin
+    if (ctrl_pending && ctrl_ever_sent && (ctrl_sent || !late_response_dropped) &&
+        w[59:52] == ctrl_word[59:52]) begin
       resp_word = w;
       resp_done = 1;
       ctrl_pending = 0;
       last_done_tag = w[59:52];
+      tag_answered[w[59:52]] = $realtime;
+      if (ctrl_pauses == pauses) restart_armed = 1;
     end else if (w[59:52] != last_done_tag) begin
       sb.error($sformatf("RESP with tag %0d matches no request", w[59:52]));
     end
   endfunction
 
   // REGISTER ACCESS
+  // Processes that wait together take the request channel one at a time.
+  task automatic ctrl_acquire();
+    while (ctrl_busy) wait (!ctrl_busy);
+    ctrl_busy = 1;
+  endtask
+
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] result, output bit refused);
+    ctrl_acquire();
+    ctrl_transfer(write, address, data, result, refused);
+    ctrl_busy = 0;
+  endtask
+
+  task automatic ctrl_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                               output logic [31:0] result, output bit refused);
     realtime start;
-    wait (!ctrl_busy);
-    ctrl_busy = 1;
     ctrl_word = header({WT_CTRL, tag, write, 3'b000, address, data});
+    tag_sent[tag] = 0;
+    tag_answered[tag] = 0;
     tag++;
     resp_done = 0;
     ctrl_sent = 0;
+    ctrl_ever_sent = 0;
     ctrl_pending = 1;
     start = $realtime;
     while (!resp_done) begin
@@ -542,7 +676,6 @@ module host_link (
     if (resp_done && (resp_word[47:32] != address || resp_word[51] != write))
       sb.error($sformatf("RESP echoes address %04h write %0d for %04h write %0d",
                          resp_word[47:32], resp_word[51], address, write));
-    ctrl_busy = 0;
   endtask
 
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data,

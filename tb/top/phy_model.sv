@@ -29,6 +29,11 @@ module phy_model #(
     int           stop_at;          // byte at which RXC stops, -1 for none
     realtime      stop_for;
     int           gap;              // idle bytes after the frame
+    int           preamble;         // 0x55 bytes before the SFD
+    int           preamble_bad_at;  // preamble byte sent as 0x5D, -1 for none
+    int           preamble_error_at; // preamble byte sent under RX_ER, -1 for none
+    int           false_carrier;    // byte times of false carrier just before the preamble
+    int           extension;        // byte times of carrier extension just after the FCS
   } rx_job_t;
 
   rx_job_t rx_jobs[$];
@@ -42,6 +47,24 @@ module phy_model #(
   bit      rx_stopped;              // RXC held low
   int      rx_gap_extra;            // planted fault, longer gaps
   bit      rx_corrupt;              // planted fault, a line error in frame 5
+  realtime rx_sfd_time[int];        // by frame id, SFD on the pins
+  logic [7:0] rx_idle_value = 8'h00; // RXD between frames, in-band status if not 0
+
+  // Line shape of the next frame queued, back to the usual one after it.
+  int      next_preamble = 7;
+  int      next_preamble_bad_at = -1;
+  int      next_preamble_error_at = -1;
+  int      next_false_carrier;
+  int      next_extension;
+
+  function automatic void shape_next(int preamble, int preamble_bad_at, int preamble_error_at,
+                                     int false_carrier, int extension);
+    next_preamble = preamble;
+    next_preamble_bad_at = preamble_bad_at;
+    next_preamble_error_at = preamble_error_at;
+    next_false_carrier = false_carrier;
+    next_extension = extension;
+  endfunction
 
   function automatic void queue_frame(int id, byte unsigned line_bytes[$], int error_at, int stop_at,
                                       realtime stop_for, int gap);
@@ -52,6 +75,12 @@ module phy_model #(
     job.stop_at = stop_at;
     job.stop_for = stop_for;
     job.gap = gap < 12 ? 12 : gap;
+    job.preamble = next_preamble;
+    job.preamble_bad_at = next_preamble_bad_at;
+    job.preamble_error_at = next_preamble_error_at;
+    job.false_carrier = next_false_carrier;
+    job.extension = next_extension;
+    shape_next(7, -1, -1, 0, 0);
     rx_jobs.push_back(job);
   endfunction
 
@@ -59,18 +88,23 @@ module phy_model #(
     return rx_jobs.size();
   endfunction
 
+  // RXC edge after each data change, in ps of a 4,000 ps half period
+  int      rx_edge_ps = 2000;
+
   task automatic rx_byte(logic [7:0] value, bit dv, bit er);
-    real quarter = 2000.0 / (1.0 + rx_ppm * 1.0e-6);
+    real scale = 1.0 / (1.0 + rx_ppm * 1.0e-6);
+    real lead = rx_edge_ps * scale;
+    real trail = (4000 - rx_edge_ps) * scale;
     rxd = value[3:0];
     rx_ctl = dv;
-    #(quarter);
+    #(lead);
     rxc = 1'b1;
-    #(quarter);
+    #(trail);
     rxd = value[7:4];
     rx_ctl = dv ^ er;
-    #(quarter);
+    #(lead);
     rxc = 1'b0;
-    #(quarter);
+    #(trail);
     if (dv) rx_busy_bytes++;
     else rx_idle_bytes++;
   endtask
@@ -86,13 +120,18 @@ module phy_model #(
       rx_job_t job;
       bit      stopped;
       if (rx_jobs.size() == 0) begin
-        rx_byte(8'h00, 0, 0);
+        rx_byte(rx_idle_value, 0, 0);
         continue;
       end
       job = rx_jobs.pop_front();
       stopped = 0;
       if (rx_corrupt && rx_frames == 4) job.line_bytes[job.line_bytes.size() / 2] ^= 8'h01;
-      for (int i = 0; i < 7; i++) rx_byte(8'h55, 1, 0);
+
+      // False carrier is RX_DV low with RX_ER high and 0x0E on RXD.
+      repeat (job.false_carrier) rx_byte(8'h0E, 0, 1);
+      for (int i = 0; i < job.preamble; i++)
+        rx_byte(i == job.preamble_bad_at ? 8'h5D : 8'h55, 1, i == job.preamble_error_at);
+      rx_sfd_time[job.id] = $realtime;
       rx_byte(8'hD5, 1, 0);
       foreach (job.line_bytes[i]) begin
         if (i == job.stop_at) begin
@@ -109,8 +148,9 @@ module phy_model #(
       rx_done_id.push_back(job.id);
       rx_done_time.push_back($realtime);
       -> rx_frame_done;
-      if (stopped) rx_byte(8'h00, 0, 0);
-      repeat (job.gap + rx_gap_extra) rx_byte(8'h00, 0, 0);
+      if (stopped) rx_byte(rx_idle_value, 0, 0);
+      repeat (job.extension) rx_byte(8'h0F, 0, 1);
+      repeat (job.gap + rx_gap_extra) rx_byte(rx_idle_value, 0, 0);
     end
   end
 
@@ -170,6 +210,13 @@ module phy_model #(
       gap++;
     end
   end
+
+  // Bytes seen so far of the frame on the TX pins, -1 between frames, and
+  // the frame id once its first 14 bytes are in.
+  function automatic int tx_progress(output int id);
+    id = bytes.size() >= 14 ? {bytes[10], bytes[11], bytes[12], bytes[13]} : -1;
+    return in_frame ? bytes.size() : -1;
+  endfunction
 
   task automatic finish_frame();
     byte unsigned data[$];

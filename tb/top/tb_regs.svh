@@ -2,8 +2,12 @@
 // register map is made in one place.
 
 // IDENTITY AND SCRATCH
+localparam logic [15:0] REG_ID           = 16'h0000;
 localparam logic [15:0] REG_SCRATCH      = 16'h0004;
+localparam logic [15:0] REG_VERSION      = 16'h0008;
 localparam logic [15:0] REG_STATUS       = 16'h000C;  // 3 queue manager ready
+localparam logic [15:0] REG_EPOCH        = 16'h0014;
+localparam logic [15:0] REG_BUILD_ID     = 16'h0018;  // all ones in simulation
 
 // SOFT RESETS, write one to pulse
 localparam logic [15:0] REG_SOFT_RESET   = 16'h0010;

@@ -110,6 +110,7 @@ task automatic finish_checks();
   rx_final_checks();
 `ifdef HNIC_DUT
   model_final_checks();
+  link_final_checks();
 `endif
 endtask
 
@@ -722,6 +723,21 @@ task automatic run_named_test();
     "mdio":            test_mdio();
     "counters":        test_counters();
     "counters_rx":     test_counters_rx();
+    "late_response":   test_late_response();
+    "pll_a_loss":      test_pll_a_loss();
+    "pll_b_loss":      test_pll_b_loss();
+    "board_reset":     test_board_reset();
+    "rx_fifo_overrun": test_rx_fifo_overrun();
+    "rx_preamble":     test_rx_preamble();
+    "frame_rules":     test_frame_rules();
+    "reg_errors":      test_reg_errors();
+    "stuck_lane":      test_stuck_lane();
+    "free_collision":  test_free_collision();
+    "rx_eye_setup":    test_rx_eye_edge(0);
+    "rx_eye_hold":     test_rx_eye_edge(1);
+`endif
+`ifdef HNIC_NETLIST
+    "smoke":           test_smoke();
 `endif
     default: sb.error($sformatf("unknown test %s", test_name));
   endcase
@@ -761,3 +777,6 @@ function automatic void report_and_finish();
 endfunction
 
 `include "tb_tests_rx.svh"
+`include "tb_tests_board.svh"
+`include "tb_tests_cov.svh"
+`include "tb_tests_pins.svh"

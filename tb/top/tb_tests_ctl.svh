@@ -2,17 +2,21 @@
 
 // INJECTED SEGMENTS
 // Directed traffic does not go through the host's own choice of port. The
-// header and payload words of a segment go straight into the host's word
-// queue, so segments leave back to back and in the order given. A frame is
-// charged to the host's credit when its first segment is queued, as the
-// host itself does.
-int injected_open[NPORTS];                // bytes of the open frame already queued
-int fpga_unlocks;                         // falls of the forward lock the host has seen
-bit case_length_fault;                    // planted fault, last segments one byte short
+// header and payload words of a segment go to the host's queue of units,
+// so segments leave in the order given, with at most an IDLE word between
+// them. A frame is charged to the host's credit when its first segment is
+// queued, as the host itself does.
+int      injected_open[NPORTS];           // bytes of the open frame already queued
+int      fpga_unlocks;                    // falls of the forward lock the host has seen
+realtime unlock_time;                     // the last of them
+bit      case_length_fault;               // planted fault, last segments one byte short
 
 initial case_length_fault = $test$plusargs("fault=case_length");
 
-always @(negedge u_host.fpga_locked) fpga_unlocks++;
+always @(negedge u_host.fpga_locked) begin
+  fpga_unlocks++;
+  unlock_time = $realtime;
+end
 
 function automatic tb_frame new_frame(int p, int length);
   tb_frame f = new(u_host.next_id++, p, length);
@@ -24,6 +28,8 @@ function automatic void inject_segment(tb_frame f, int size, bit first, bit last
   int          p = f.port;
   int          offset = first ? 0 : injected_open[p];
   logic [31:0] crc = crc32_bytes(f.data, offset, size);
+  logic [71:0] words[$];
+  int          tags[$];
   // The short frame is discarded as a length error, which the expect lines
   // of the case report.
   if (last && case_length_fault && size > 1) begin
@@ -38,16 +44,25 @@ function automatic void inject_segment(tb_frame f, int size, bit first, bit last
     u_host.by_id[f.id] = f;
     sb.expect_frame(f);
   end
-  u_host.payload.push_back(u_host.header({WT_SEG, 3'(p), first, last, 8'(size - 1),
-                                          first ? 14'(f.declared) : 14'd0, 1'b0, crc}));
-  u_host.payload_tag.push_back(0);
+  words.push_back(u_host.header({WT_SEG, 3'(p), first, last, 8'(size - 1),
+                                 first ? 14'(f.declared) : 14'd0, 1'b0, crc}));
+  tags.push_back(0);
   for (int w = 0; w < (size + 8) / 9; w++) begin
     logic [71:0] word = '0;
     for (int b = 0; b < 9 && 9 * w + b < size; b++) word[8 * b +: 8] = f.data[offset + 9 * w + b];
-    u_host.payload.push_back(word);
-    u_host.payload_tag.push_back(last && 9 * w + 9 >= size ? f.id : 0);
+    words.push_back(word);
+    tags.push_back(last && 9 * w + 9 >= size ? f.id : 0);
   end
+  u_host.queue_unit(words, tags);
   injected_open[p] = offset + size;
+endfunction
+
+function automatic void inject_word(logic [71:0] word);
+  logic [71:0] words[$];
+  int          tags[$];
+  words.push_back(word);
+  tags.push_back(0);
+  u_host.queue_unit(words, tags);
 endfunction
 
 // A whole frame in segments of 256 bytes and a shorter last one.
@@ -63,7 +78,7 @@ function automatic void inject_frame(tb_frame f, int bad_segment = -1);
 endfunction
 
 task automatic wait_injected();
-  while (u_host.payload.size() > 0) #50ns;
+  while (u_host.words_waiting() > 0) #50ns;
 endtask
 
 task automatic wait_room(int p, int length, realtime limit = 200.0e6);
@@ -77,29 +92,122 @@ task automatic wait_room(int p, int length, realtime limit = 200.0e6);
   end
 endtask
 
-// A core reset that is not a register request, for cases in which one
-// request is already outstanding. The soft-reset pulse of the register bus
-// is driven for one core_clk cycle.
-task automatic core_reset_event();
-  @(negedge u_dut.core_clk);
-  force u_dut.u_clk.soft_core = 1'b1;
-  @(negedge u_dut.core_clk);
-  force u_dut.u_clk.soft_core = u_dut.soft_core;
-  release u_dut.u_clk.soft_core;
+// Core reset through SOFT_RESET. The response comes back only after the
+// forward link has relocked, because the return link trains until then.
+task automatic core_reset_request();
+  bit refused;
+  u_host.reg_write(REG_SOFT_RESET, 1 << RST_BIT_CORE, refused);
 endtask
 
 // Core reset between cases, which returns the pages to their reset
-// allocation and the credit window to its limit. The host then restarts
-// every port as the link section states, since a second core reset can
-// leave the generation where the first one put it.
+// allocation and the credit window to its limit. The host pauses and
+// restarts every port by its own rule.
 task automatic reset_core_between();
-  int      unlocks = fpga_unlocks;
-  realtime response;
+  int unlocks = fpga_unlocks;
   for (int p = 0; p < NPORTS; p++) sb.mark_outstanding(p, FATE_MAYBE);
-  core_reset_event();
+  core_reset_request();
   wait_unlock(unlocks);
-  host_restart(8'hFF, response);
   wait_link_up();
+endtask
+
+// HOST PROTOCOL AT THE FPGA
+// The framer takes one word per lrx_clk cycle while the receiver is
+// locked. Sampled at the falling edge, its inputs show the word it takes
+// at the next rising edge, and peer_locked the result of the word before.
+// A gap is judged at the IDLE word that ends it, because a stop of the
+// host's clock leaves up to 30 zero words and a lost lock in the count.
+// Only a gap longer than that can be judged before it ends.
+localparam int IDLE_PERIOD = 128;
+
+int idle_words;
+int idle_gap;
+int idle_gap_longest;
+bit idle_seen;                            // an IDLE word since the lock
+bit peer_expected;
+int peer_compares;
+
+always @(negedge u_dut.u_lrx.u_core.u_frame.clk) begin
+  bit          valid;
+  bit          halted;
+  bit          idle;
+  logic [71:0] word;
+  valid  = u_dut.u_lrx.u_core.u_frame.in_valid;
+  halted = u_dut.u_lrx.u_core.u_frame.halted;
+  word   = u_dut.u_lrx.u_core.u_frame.in_word;
+  idle   = valid && !halted && !u_dut.u_lrx.u_core.u_frame.in_payload &&
+           !u_dut.u_lrx.u_core.u_frame.in_train && !u_dut.u_lrx.u_core.u_frame.in_marker &&
+           u_dut.u_lrx.u_core.u_frame.in_hcheck_ok && word[63:60] == WT_IDLE;
+
+  if (u_dut.u_lrx.u_core.u_frame.rst) begin
+    peer_expected = 0;
+    idle_seen = 0;
+    idle_gap = 0;
+  end else begin
+    if (u_dut.u_lrx.u_core.u_frame.peer_locked !== peer_expected)
+      sb.error($sformatf("peer_locked is %b, the last IDLE word while locked had bit 59 = %b",
+                         u_dut.u_lrx.u_core.u_frame.peer_locked, peer_expected));
+    peer_compares++;
+    if (!valid) peer_expected = 0;
+    else if (idle) peer_expected = word[59];
+
+    if (!valid) begin
+      idle_seen = 0;
+      idle_gap = 0;
+    end else if (!halted) begin
+      if (idle) begin
+        if (idle_seen && idle_gap >= IDLE_PERIOD) idle_miss();
+        if (idle_seen && idle_gap > idle_gap_longest) idle_gap_longest = idle_gap;
+        idle_words++;
+        idle_seen = 1;
+        idle_gap = 0;
+      end else begin
+        idle_gap++;
+        if (idle_seen && idle_gap == IDLE_PERIOD + STOP_ZEROS) idle_miss();
+      end
+    end
+  end
+end
+
+function automatic void idle_miss();
+  sb.error($sformatf("forward link: %0d words without an IDLE word, at most %0d allowed", idle_gap,
+                     IDLE_PERIOD - 1));
+  if (u_host.idle_left_out) report_and_finish();
+endfunction
+
+// Every restart of a port must follow the response to a request that was
+// first sent after the last pause.
+realtime restart_seen[NPORTS];
+int      restarts_checked;
+
+initial forever begin
+  #20ns;
+  for (int p = 0; p < NPORTS; p++)
+    if (u_host.restart_time[p] != restart_seen[p]) begin
+      realtime paused;
+      bit      answered;
+      paused = unlock_time > u_host.pause_time ? unlock_time : u_host.pause_time;
+      answered = 0;
+      restart_seen[p] = u_host.restart_time[p];
+      for (int t = 0; t < 256; t++)
+        if (u_host.tag_sent[t] > paused && u_host.tag_answered[t] > 0 &&
+            u_host.tag_answered[t] <= restart_seen[p])
+          answered = 1;
+      restarts_checked++;
+      if (!answered) begin
+        sb.error($sformatf("port %0d restarted at %t with no request sent after the pause at %t answered",
+                           p, restart_seen[p], paused));
+        if (u_host.restart_early) report_and_finish();
+      end
+    end
+end
+
+task automatic link_final_checks();
+  if (idle_words == 0) sb.error("no IDLE word reached the framer");
+  if (restarts_checked < NPORTS) sb.error($sformatf("%0d port restarts checked", restarts_checked));
+  $display("forward link: %0d IDLE words taken while locked, longest gap %0d words, peer_locked compared %0d times",
+           idle_words, idle_gap_longest, peer_compares);
+  $display("host: %0d port restarts checked, %0d restart requests of its own", restarts_checked,
+           u_host.restart_reads);
 endtask
 
 // PORTS HELD BY SHAPING
@@ -508,8 +616,7 @@ task automatic test_counters();
     f.fate = FATE_DROP;
     inject_segment(f, SEG_MAX, 1, 0);
     bad_word[64] = ~bad_word[64];
-    u_host.payload.push_back(bad_word);
-    u_host.payload_tag.push_back(0);
+    inject_word(bad_word);
     counter_expect(port_reg(LOSS_PORT, PREG_DISC_LINK), 1);
     counter_expect(REG_LINK_HCHECK_ERR, 1);
     wait_injected();
@@ -1064,46 +1171,15 @@ task automatic wait_unlock(int unlocks, realtime limit = 200.0e6);
   end
 endtask
 
-// The host's restart after a pause: once the link is locked again it
-// sends a request, and after its response it takes each port's next STATUS
-// word and loads sent = accepted. Returns the time of the response.
-task automatic wait_status(int p);
-  longint word = u_host.status_last_word;
+task automatic wait_restart(int p, string title, realtime limit = 300.0e6);
   realtime start = $realtime;
-  while (!(u_host.status_last_port == p && u_host.status_last_word != word)) begin
-    if ($realtime - start > 100.0e6) begin
-      sb.error($sformatf("no STATUS word for port %0d in 100 us", p));
+  while (u_host.blocked[p]) begin
+    if ($realtime - start > limit) begin
+      sb.error($sformatf("%s: port %0d not restarted after %0.0f us", title, p, limit / 1.0e6));
       return;
     end
-    #20ns;
+    #100ns;
   end
-endtask
-
-task automatic host_restart(int mask, output realtime response);
-  logic [31:0] data;
-  wait (u_host.fpga_locked);
-  u_host.reg_read(REG_SCRATCH, data);
-  response = $realtime;
-  restart_on_status(mask);
-endtask
-
-// A port the host has already restarted on a new generation is left as it
-// is, since it may be sending again.
-task automatic restart_on_status(int mask);
-  for (int p = 0; p < NPORTS; p++)
-    if (mask[p] && u_host.blocked[p]) begin
-      wait_status(p);
-      if (u_host.blocked[p]) begin
-        u_host.sent[p] = u_host.accepted[p];
-        u_host.blocked[p] = 0;
-      end
-    end
-endtask
-
-// Every paused port restarts, the one named last.
-task automatic restart_port(int p, output realtime response);
-  host_restart(8'hFF & ~(1 << p), response);
-  restart_on_status(1 << p);
 endtask
 
 task automatic check_window(int p, string title);
@@ -1194,40 +1270,30 @@ task automatic link_restart_after_stale_lock();
   int      unlocks = fpga_unlocks;
   int      epoch = u_host.epoch[0];
   int      discards[4];
-  bit      refused;
-  realtime response;
-  logic [31:0] data;
   tb_frame f;
 
   read_discards(0, discards);
-  core_reset_event();
+  fork core_reset_request(); join_none
   wait_unlock(unlocks);
 
-  // First relock, then a second core reset as soon as it is reported,
-  // while the host's request sent after the pause is still outstanding.
-  fork
-    u_host.reg_read(REG_SCRATCH, data);
-    begin
-      wait (u_host.fpga_locked);
-      unlocks = fpga_unlocks;
-      core_reset_event();
-    end
-  join
-
-  // On the first STATUS word after the response the host restarts and
-  // sends a frame. The word may still come from the first relock.
-  wait_status(0);
-  if (u_host.fpga_locked) begin
-    u_host.sent[0] = u_host.accepted[0];
-    f = new_frame(0, 1000);
-    f.fate = FATE_MAYBE;
-    inject_frame(f);
-  end
+  // First relock. Port 0 restarts on one of its STATUS words once the
+  // host's read after the pause is answered, and sends a 1,000-byte frame.
+  // The second reset is written right behind the frame, because only one
+  // request may be outstanding, so the host holds a stale lock when the
+  // reset takes effect.
+  wait_restart(0, title);
+  unlocks = fpga_unlocks;
+  f = new_frame(0, 1000);
+  f.fate = FATE_MAYBE;
+  inject_frame(f);
+  fork core_reset_request(); join_none
 
   // The locked = 0 of the second reset pauses the host, and only the
-  // response to a request sent after that pause restarts it.
+  // response to a request sent after that pause restarts port 0.
   wait_unlock(unlocks);
-  restart_port(0, response);
+  wait_restart(0, title);
+  if (u_host.restart_time[0] < unlock_time)
+    sb.error($sformatf("%s: port 0 restarted before the second pause", title));
   if (((u_host.epoch[0] - epoch) & 15) != 2)
     sb.error($sformatf("%s: epoch stepped by %0d over two core resets", title, (u_host.epoch[0] - epoch) & 15));
   f = new_frame(0, 1000);
@@ -1242,7 +1308,6 @@ endtask
 task automatic link_credit_back_after_repeated_loss();
   string   title = "credit_back_after_repeated_loss";
   int      discards[4];
-  realtime response;
   tb_frame f;
 
   read_discards(1, discards);
@@ -1254,7 +1319,7 @@ task automatic link_credit_back_after_repeated_loss();
     inject_segment(f, SEG_MAX, 1, 0);
     fork cut_forward(5us); join_none
     wait_unlock(unlocks);
-    restart_port(1, response);
+    wait_restart(1, title);
     check_window(1, title);
   end
   f = new_frame(1, FRAME_MAX);
@@ -1271,7 +1336,6 @@ task automatic link_loss_mid_frame();
   int      discards[4];
   int      generation = u_host.generation[2];
   int      unlocks = fpga_unlocks;
-  realtime response;
   tb_frame f;
 
   read_discards(2, discards);
@@ -1283,7 +1347,7 @@ task automatic link_loss_mid_frame();
   #1us;
   fork cut_forward(5us); join_none
   wait_unlock(unlocks);
-  restart_port(2, response);
+  wait_restart(2, title);
   if (((u_host.generation[2] - generation) & 15) != 1)
     sb.error($sformatf("%s: generation stepped by %0d", title, (u_host.generation[2] - generation) & 15));
   f = new_frame(2, 1500);
@@ -1317,8 +1381,13 @@ task automatic link_double_loss();
   u_host.maybe_until = $realtime + 20.0e6;
   start = $realtime;
   fork
-    core_reset_event();
-    cut_return(5us);
+    core_reset_request();
+    begin
+      // The return lanes are cut in the cycle the reset write takes effect.
+      @(posedge u_dut.soft_core);
+      start = $realtime;
+      cut_return(5us);
+    end
     begin
       // No STATUS word may leave while the forward receiver is unlocked.
       longint word = u_host.status_last_word;
@@ -1345,7 +1414,6 @@ task automatic link_double_loss();
            forward_back / 1.0e6, return_back / 1.0e6);
   if (forward_back > 1.0e9 || return_back > 1.0e9) sb.error($sformatf("%s: relock took over 1 ms", title));
   if (statuses > 0) sb.error($sformatf("%s: %0d STATUS words while the forward receiver was unlocked", title, statuses));
-  host_restart(8'hFF, start);
   wait_link_up();
 
   // LINE RATE ON BOTH PORTS
@@ -1426,8 +1494,6 @@ task automatic link_core_reset_mid_frame();
   string   title = "core_reset_mid_frame";
   int      epoch = u_host.epoch[4];
   int      unlocks = fpga_unlocks;
-  realtime response;
-  bit      refused;
   tb_frame f;
 
   f = new_frame(4, 2000);
@@ -1436,9 +1502,9 @@ task automatic link_core_reset_mid_frame();
   inject_segment(f, SEG_MAX, 0, 0);
   wait_injected();
   #1us;
-  core_reset_event();
+  core_reset_request();
   wait_unlock(unlocks);
-  restart_port(4, response);
+  wait_restart(4, title);
 
   // Empty means the free page list full again and every port holding only
   // its two reset pages.
@@ -1581,12 +1647,8 @@ task automatic link_register_repeat_in_flight();
     begin
       // The same CTRL word once more, a few words behind the first
       wait (u_host.ctrl_pending && u_host.ctrl_sent);
-      for (int i = 0; i < 4; i++) begin
-        u_host.payload.push_back(u_host.idle_word(1));
-        u_host.payload_tag.push_back(0);
-      end
-      u_host.payload.push_back(u_host.ctrl_word);
-      u_host.payload_tag.push_back(0);
+      for (int i = 0; i < 4; i++) inject_word(u_host.idle_word(1));
+      inject_word(u_host.ctrl_word);
     end
   join
   #5us;
@@ -1601,34 +1663,88 @@ task automatic link_register_repeat_in_flight();
 endtask
 
 // A board reset is power-on for the FPGA, after which the first request is
-// a write with tag 0.
+// a write with tag 0. The test makes that write the host's request after
+// the pause, so the host sends no read of its own first.
 task automatic link_register_first_after_power_on();
   string   title = "register_first_after_power_on";
   bit      refused;
   logic [31:0] result;
   logic [31:0] data;
-
+  string   wrong;
   int      unlocks;
 
-  // The limits go back to their default first, because the queue manager
-  // keeps them over a board reset.
-  for (int p = 0; p < NPORTS; p++) if (link_case_ports[p]) set_limit(p, LIMIT_DEFAULT, 0);
-  link_case_ports = 0;
   unlocks = fpga_unlocks;
   for (int p = 0; p < NPORTS; p++) sb.mark_outstanding(p, FATE_MAYBE);
+  u_host.restart_request_own = 0;
   hnic_model_power_on();
   rst_n = 1'b0;
   #1us;
   rst_n = 1'b1;
   wait_unlock(unlocks);
 
-  // The write is also the request after the pause that restarts the ports.
   wait (u_host.fpga_locked);
   u_host.tag = 8'h00;
   u_host.reg_access(1, REG_SCRATCH, 32'h00C0_FFEE, result, refused);
+  u_host.restart_request_own = 1;
   if (refused || result != 32'h00C0_FFEE) sb.error($sformatf("%s: write answered %08h, error %0d", title, result, refused));
-  restart_on_status(8'hFF);
   wait_link_up();
   u_host.reg_read(REG_SCRATCH, data);
   if (data != 32'h00C0_FFEE) sb.error($sformatf("%s: scratch reads %08h, the write was not executed", title, data));
+
+  // Every page limit is back at its power-on value, including those of
+  // the ports that the link cases had set to 38.
+  wrong = "";
+  for (int p = 0; p < NPORTS; p++) begin
+    u_host.reg_read(port_reg(p, PREG_PAGE_LIMIT), data);
+    if (data != LIMIT_DEFAULT) wrong = {wrong, $sformatf(" port %0d at %0d", p, data)};
+  end
+  if (wrong != "") sb.error($sformatf("%s: page limits after power-on, %0d expected:%s", title, LIMIT_DEFAULT, wrong));
+endtask
+
+// RESPONSE AFTER THE REPEAT DECISION
+// The host reports its return receiver unlocked, so the FPGA trains the
+// return link and holds the response behind it. IDLE words queued ahead
+// of everything else keep the link busy for 26 us. The host decides to
+// repeat after 20 us, the hold-off ends at 22 us, and the response arrives
+// while the repeat still waits. That response must complete the request.
+localparam int LATE_HOLD_WORDS = 2640;    // 22 us of IDLE words reporting the receiver unlocked
+localparam int LATE_TAIL_WORDS = 480;     // 4 us reporting it locked
+
+task automatic test_late_response();
+  int          repeats = u_host.ctrl_repeats;
+  int          pulses = soft_rx7_pulses;
+  int          responses;
+  logic [7:0]  request_tag;
+  bit          refused;
+  logic [31:0] result;
+  realtime     units_done;
+
+  u_host.hold_off = 1;
+  #2us;
+  request_tag = u_host.tag;
+  responses = resp_count[request_tag];
+  fork
+    u_host.reg_access(1, REG_SOFT_RESET, 1 << (RST_BIT_RX0 + 7), result, refused);
+    begin
+      wait (u_host.ctrl_pending && u_host.ctrl_sent);
+      for (int i = 0; i < LATE_HOLD_WORDS; i++) inject_word(u_host.idle_word(0));
+      for (int i = 0; i < LATE_TAIL_WORDS; i++) inject_word(u_host.idle_word(1));
+      u_host.hold_off = 0;
+      wait_injected();
+      units_done = $realtime;
+    end
+  join
+  #10us;
+
+  if (u_host.ctrl_repeats == repeats) sb.error("late response: the host never decided to repeat");
+  if (u_host.tag_answered[request_tag] == 0 || u_host.tag_answered[request_tag] > units_done)
+    sb.error("late response: the request was not completed by the response held behind training");
+  if (resp_count[request_tag] - responses != 1)
+    sb.error($sformatf("late response: %0d responses with tag %0d, the repeat must not go out",
+                       resp_count[request_tag] - responses, request_tag));
+  if (soft_rx7_pulses - pulses != 1) sb.error($sformatf("late response: %0d pulses", soft_rx7_pulses - pulses));
+  if (refused || result != 0) sb.error($sformatf("late response: error %0d, data %08h", refused, result));
+  $display("late response: repeat decided, response taken %0.1f us before the queued words ended",
+           (units_done - u_host.tag_answered[request_tag]) / 1.0e6);
+  random_traffic(8);
 endtask

@@ -5,6 +5,7 @@ module tb_top;
   import tb_pkg::*;
 
   logic        ref_clk = 1'b0;
+  bit          ref_clk_stopped;      // oscillator held, PLL A loses lock
   logic        rst_n = 1'b0;
   logic        lrx_clk;
   logic [17:0] lrx_data;
@@ -25,17 +26,26 @@ module tb_top;
 
   mdio_phy #(.ADDRESS(5'd9)) u_mdio_phy (.mdc, .mdio, .fpga_oe(u_dut.mdio_oe));
 
+  // RXC reaches the pin late by the routed clock path less the data path,
+  // which the simulation of the RTL does not have. rxc_shift_ps moves it
+  // further, for planted faults.
+  int rxc_shift_ps [NPORTS];
+
   for (genvar n = 0; n < NPORTS; n++) begin : g_phy
+    logic phy_rxc;
+
     phy_model #(.PORT(n)) u_phy (
       .txc(rgmii_txc[n]), .txd(rgmii_txd[4*n+3:4*n]), .tx_ctl(rgmii_tx_ctl[n]),
-      .rxc(rgmii_rxc[n]), .rxd(rgmii_rxd[4*n+3:4*n]), .rx_ctl(rgmii_rx_ctl[n])
+      .rxc(phy_rxc), .rxd(rgmii_rxd[4*n+3:4*n]), .rx_ctl(rgmii_rx_ctl[n])
     );
+
+    rxc_delay u_rxc_delay (.a(phy_rxc), .delay_ps(RXC_ROUTE_PS[n] + rxc_shift_ps[n]), .z(rgmii_rxc[n]));
   end
 
   // CLOCKS, RESET AND SKEW
   // Lane skews use three fractions of a bit plus whole bits, which keeps
   // the serializer to four timed processes.
-  always #20ns ref_clk = ~ref_clk;
+  always #20ns if (!ref_clk_stopped) ref_clk = ~ref_clk;
 
   initial begin
     real fractions[3];
