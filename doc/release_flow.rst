@@ -91,25 +91,40 @@ Coverage and the netlist
 ``scripts/coverage.py`` runs each test with its own coverage file, merges
 them with ``verilator_coverage`` and counts a line of ``rtl/`` as covered
 when a line or branch point spanning it was reached. It fails below 90 %,
-and it fails when a test leaves no coverage file, since the figure would
-then come from fewer tests than listed. The tests run two at a time
-(``COVERAGE_JOBS``), and the annotated sources are written to
+when a test does not pass or leaves no coverage file, since the figure would
+then come from fewer tests than listed, and when a line of a coverage file
+does not parse, because ``verilator_coverage`` drops such a line without a
+word. What it leaves out of the count is listed in the verification section
+of the specification (*Line coverage*). The tests run four at a time
+(``COVERAGE_JOBS``). The table goes to ``BUILD/coverage/report.txt``, the
+lines not reached to ``uncovered.txt`` and the annotated sources to
 ``BUILD/coverage/annotated``.
 
 The netlist run writes the ``synth_ecp5`` result with ``write_verilog`` and
-simulates it with Verilator, using the cell models of the installed yosys
-(``yosys-config --datdir``) and ``sim/ecp5`` for the primitives that the RTL
-instantiates. synth_ecp5 keeps every parameter of the vendor black box on
+simulates it with Verilator. The LUT, flip-flop, carry and LUT-RAM cells are
+modelled by ``common_sim.vh`` and ``ccu2c_sim.vh`` of the installed yosys
+(``yosys-config --datdir``). Its ``cells_sim.v`` is not read, because the
+DP16KD there is an empty blackbox, which Verilator accepts and which reads 0
+on every output. DP16KD and the primitives that the RTL instantiates come
+from ``sim/ecp5``, and the MDIO tristate, a generic ``$_TBUF_`` cell, from
+``simcells.v``. synth_ecp5 keeps every parameter of the vendor black box on
 such a primitive (``INIT_DATA`` on PDPW16KD, for example), and Verilator
 stops on a parameter that the model lacks, so ``scripts/trim_params.py``
-drops those first. The MDIO tristate stays a generic ``$_TBUF_`` cell and is
-taken from ``simcells.v`` of the same yosys. The run has no timing and no
-GSR, and every flop starts at its set or reset value. The testbench is
-``tb/netlist/tb_netlist.sv``, which is ``tb_top`` without the model probes,
-because the flattened netlist has no ``u_core`` hierarchy. The test is
-``random`` (``NETLIST_TEST``). The model is built without C++ optimization,
-since the netlist gives several hundred MB of C++ and the build is then
-about 11 minutes on two cores.
+drops those first. It also fails when a cell type of the netlist has no
+model or only a blackbox. The run has no timing and no GSR, and every flop
+starts at its set or reset value.
+
+The testbench is ``tb/netlist/tb_netlist.sv``, which is ``tb_top`` without
+the model probes, because the flattened netlist has no ``u_core``
+hierarchy. Its test ``smoke`` waits for link training and lock, writes and
+reads SCRATCH, reads VERSION and compares BUILD_ID with ``build_id.txt`` of
+the synthesis. It then sends three frames to every PHY and two from every
+PHY while one MDIO write and one read run. The same test with the planted
+fault ``smoke_expect``, which flips one expected byte, must fail. A smoke
+run that has not ended after 1 ms of simulated time fails and lists the
+frames still owed. The root classes of the model are compiled at -O1, which
+runs about three times as fast as -O0. The record is in
+``runs/netlist-smoke``.
 
 Checks of the scripts
 ---------------------
@@ -125,7 +140,7 @@ clock is absent.
 ``pnr_summary.py`` must refuse a grade whose committed seed fails, whose
 committed seed is the only one to pass, or whose pin check fails.
 ``coverage.py`` is run on ``tests/cases/coverage_probe.sv``, which reaches
-6 of its 7 lines, against minimums of 50 % and 90 %. The whole check takes
+7 of its 8 lines, against minimums of 50 % and 90 %. The whole check takes
 under a minute.
 
 Run records

@@ -27,52 +27,63 @@ pnr-grade7: $(SYNTH_OUT)/hornfels_top.json
 	exit $$status
 
 # LINE COVERAGE OF THE RTL
-# COVERAGE_FLAGS goes ahead of the file list, for example to put a library
-# directory in front of those of tb/top/files.f.
+# The model is built by the tb_top rule of mk/tb.mk in a folder of its own,
+# with --coverage-line added to its flags, so the test coroutine is compiled
+# without optimization as there. That rule edits the generated makefile, so
+# a model that is out of date is deleted and built afresh rather than
+# rebuilt in place. COVERAGE_FLAGS goes ahead of the file list, for example
+# to put a library directory in front of those of tb/top/files.f.
 COVERAGE_FLAGS ?=
-COVERAGE_JOBS ?= 2
+COVERAGE_JOBS ?= 4
+COVERAGE_MODEL = --no-print-directory TB_OUT=$(COVERAGE_OUT) \
+  TB_VERILATOR_FLAGS='$(TB_VERILATOR_FLAGS) --coverage-line $(COVERAGE_FLAGS)' $(COVERAGE_OUT)/top/tb_top
 
-$(COVERAGE_OUT)/obj/tb_top: tb/top/files.f $(TB_TOP_SRC) tb/top/ram_inject.cpp cmodel/egress_model_dpi.svh $(CMODEL_LIB)
-	@mkdir -p $(COVERAGE_OUT)
-	$(TB_VERILATOR) --coverage-line $(COVERAGE_FLAGS) -DHNIC_DUT -DHNIC_RAM_INJECT --top-module tb_top -f tb/top/files.f \
-	  $(abspath tb/top/ram_inject.cpp) $(abspath $(CMODEL_LIB)) -CFLAGS -I$(TB_SVDPI) \
-	  -Mdir $(COVERAGE_OUT)/obj -o tb_top > $(COVERAGE_OUT)/build.log 2>&1 \
-	  || { grep -m 10 '%Error' $(COVERAGE_OUT)/build.log; \
-	       echo "FAIL coverage (the testbench does not build, see $(COVERAGE_OUT)/build.log)"; exit 1; }
+.PHONY: coverage-model
+coverage-model: $(CMODEL_LIB)
+	@$(MAKE) -q $(COVERAGE_MODEL) || rm -rf $(COVERAGE_OUT)/top
+	@$(MAKE) $(COVERAGE_MODEL) || { echo "FAIL coverage (the testbench does not build)"; exit 1; }
 
-coverage: $(COVERAGE_OUT)/obj/tb_top
-	python3 scripts/coverage.py $< $(COVERAGE_OUT) 900 --min 90 --prefix rtl/ \
+coverage: coverage-model
+	python3 scripts/coverage.py $(COVERAGE_OUT)/top/tb_top $(COVERAGE_OUT) 900 --min 90 --prefix rtl/ \
 	  --plusargs "+verilator+seed+$(TB_SEED)" --jobs $(COVERAGE_JOBS) -- \
 	  $(TB_TOP_TESTS) $(addprefix case=,$(TB_CASES))
 
 # SMOKE TEST ON THE NETLIST
-# The yosys cell models are read from the installed yosys. Primitives that
-# the RTL instantiates itself come from sim/ecp5, except DP16KD, which the
-# yosys models define as well. Parameters of the vendor black boxes that our
-# models lack are dropped first. The tristate of MDIO stays a generic
-# $_TBUF_ cell, which simcells.v models. The model is compiled without
-# optimization, because the flattened netlist gives several hundred MB of C++.
-NETLIST_TEST ?= random
+# The cells that synth_ecp5 maps to are modelled by common_sim.vh and
+# ccu2c_sim.vh of the installed yosys. Its cells_sim.v is not read, because
+# the DP16KD there is an empty blackbox, which Verilator accepts and which
+# leaves every output at 0. DP16KD and the primitives that the RTL
+# instantiates come from sim/ecp5, and the MDIO tristate from simcells.v.
+# trim_params.py drops the vendor parameters that our models lack and fails
+# on any cell type without a model body.
+NETLIST_TEST ?= smoke smoke:smoke_expect
+NETLIST_MODELS := $(ECP5_CELLS)/common_sim.vh $(ECP5_CELLS)/ccu2c_sim.vh $(YOSYS_DATA)/simcells.v
 NETLIST_TB := rtl/hnic_pkg.sv tb/top/tb_pkg.sv tb/top/link_serializer.sv tb/top/link_deserializer.sv \
-  tb/top/host_link.sv tb/top/phy_model.sv tb/netlist/tb_netlist.sv
+  tb/top/host_link.sv tb/top/phy_model.sv tb/top/rxc_delay.sv tb/top/mdio_phy.sv tb/netlist/tb_netlist.sv
 
 $(NETLIST_OUT)/hornfels_top.v: $(SYNTH_OUT)/hornfels_top.json scripts/trim_params.py $(wildcard sim/ecp5/*.v)
 	@mkdir -p $(NETLIST_OUT)
-	python3 scripts/trim_params.py sim/ecp5 $< $(NETLIST_OUT)/trimmed.json
+	python3 scripts/trim_params.py sim/ecp5 $< $(NETLIST_OUT)/trimmed.json $(NETLIST_MODELS)
 	TMPDIR=/tmp yosys -q -l $(NETLIST_OUT)/yosys.log -p "read_json $(NETLIST_OUT)/trimmed.json; write_verilog -noattr $@"
 
-$(NETLIST_OUT)/obj/tb_netlist: $(NETLIST_OUT)/hornfels_top.v $(NETLIST_TB) tb/top/tb_tests.svh tb/top/tb_regs.svh
-	@test -f $(ECP5_CELLS)/cells_sim.v \
-	  || { echo "FAIL netlist-smoke (no yosys cell models at $(ECP5_CELLS))"; exit 1; }
-	$(TB_VERILATOR) --top-module tb_netlist -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -CFLAGS -O0 \
-	  +incdir+$(ECP5_CELLS) +incdir+sim/ecp5 +incdir+tb/top -y sim/ecp5 +libext+.v \
-	  $(ECP5_CELLS)/cells_sim.v $(YOSYS_DATA)/simcells.v $(NETLIST_TB) $< \
+# The root classes, about 170 MB of C++, are compiled at -O1. The test then
+# runs three times as fast as at -O0, for half as long again in the build.
+# The slow classes, mostly initial values, stay at -O0.
+$(NETLIST_OUT)/obj/tb_netlist: $(NETLIST_OUT)/hornfels_top.v $(NETLIST_TB) $(wildcard tb/top/*.svh tb/netlist/*.svh)
+	$(TB_VERILATOR) -DHNIC_NETLIST --top-module tb_netlist -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+	  +incdir+$(ECP5_CELLS) +incdir+sim/ecp5 +incdir+tb/top +incdir+tb/netlist -y sim/ecp5 +libext+.v \
+	  $(NETLIST_MODELS) $(NETLIST_TB) $< \
 	  -Mdir $(NETLIST_OUT)/obj -o tb_netlist > $(NETLIST_OUT)/build.log 2>&1 \
 	  || { grep -m 10 '%Error' $(NETLIST_OUT)/build.log; \
 	       echo "FAIL netlist-smoke (the netlist testbench does not build, see $(NETLIST_OUT)/build.log)"; exit 1; }
 
+# BUILD_ID is checked against the value that synthesis wrote beside the netlist
 netlist-smoke: $(NETLIST_OUT)/obj/tb_netlist
-	tb/top/run_tests.sh $< $(NETLIST_OUT)/runs 3600 "+verilator+seed+$(TB_SEED)" -- $(NETLIST_TEST)
+	@test -s $(SYNTH_OUT)/build_id.txt \
+	  || { echo "FAIL netlist-smoke (no $(SYNTH_OUT)/build_id.txt from synthesis)"; exit 1; }
+	tb/top/run_tests.sh $< $(NETLIST_OUT)/runs 1800 \
+	  "+verilator+seed+$(TB_SEED) +build_id=$$(cat $(SYNTH_OUT)/build_id.txt)" -- $(NETLIST_TEST)
 
 # FULL-SIZE RUNS
 # Use make -k full to get every result when one of them fails. The
@@ -83,3 +94,11 @@ full: tb-top-full coverage netlist-smoke pnr-grade8 pnr-grade7
 test: test-release
 test-release:
 	scripts/test_release.sh $(RELEASE_OUT)
+
+# RELEASE BUILD
+# From a clean checkout and an empty build folder: synthesis, both grades
+# on four seeds, a second build of the committed seed, the netlist smoke
+# test, coverage and the full-length runs, with BUILD/release/record.md.
+.PHONY: release
+release:
+	scripts/release.sh

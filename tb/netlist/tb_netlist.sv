@@ -23,11 +23,20 @@ module tb_netlist;
 
   host_link u_host (.lrx_clk, .lrx_data, .ltx_clk, .ltx_data);
 
+  // The netlist keeps the top-level name of the MDIO output enable
+  mdio_phy #(.ADDRESS(5'd9)) u_mdio_phy (.mdc, .mdio, .fpga_oe(u_dut.mdio_oe));
+
+  // RXC reaches the pin late by the routed clock path less the data path,
+  // which the simulation of the RTL does not have.
   for (genvar n = 0; n < NPORTS; n++) begin : g_phy
+    logic phy_rxc;
+
     phy_model #(.PORT(n)) u_phy (
       .txc(rgmii_txc[n]), .txd(rgmii_txd[4*n+3:4*n]), .tx_ctl(rgmii_tx_ctl[n]),
-      .rxc(rgmii_rxc[n]), .rxd(rgmii_rxd[4*n+3:4*n]), .rx_ctl(rgmii_rx_ctl[n])
+      .rxc(phy_rxc), .rxd(rgmii_rxd[4*n+3:4*n]), .rx_ctl(rgmii_rx_ctl[n])
     );
+
+    rxc_delay u_rxc_delay (.a(phy_rxc), .delay_ps(RXC_ROUTE_PS[n]), .z(rgmii_rxc[n]));
   end
 
   // CLOCKS, RESET AND SKEW
@@ -50,6 +59,18 @@ module tb_netlist;
     u_host.link_start();
   end
 
+  // A smoke run that hangs stops after 1 ms of simulated time rather than at
+  // the 5 ms limit of the named tests.
+  initial begin
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "smoke") begin
+      #1ms;
+      sb.error("smoke test not done after 1 ms");
+      smoke_outstanding();
+      report_and_finish();
+    end
+  end
+
   function automatic void phy_ppm(int n, real ppm);
     case (n)
       0: g_phy[0].u_phy.rx_ppm = ppm;
@@ -63,5 +84,6 @@ module tb_netlist;
     endcase
   endfunction
 
+  `include "tb_smoke.svh"
   `include "tb_tests.svh"
 endmodule
