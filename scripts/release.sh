@@ -47,14 +47,24 @@ stage() {
 stage synth make --no-print-directory synth
 
 # PLACEMENT, SIMULATION AND THE SECOND BUILD
-# The second build synthesizes the same commit again in a folder of its
-# own and places the committed seed of grade 8, to compare bitstreams.
+# The second build synthesizes the same commit again in a build folder of
+# its own and places the committed seed of grade 8, to compare bitstreams.
 rebuild() {
   local dir=$out/rebuild
-  mkdir -p "$dir"
-  scripts/synth.sh "$dir/synth" || return 1
+  make --no-print-directory BUILD="$dir" synth || return 1
   PNR_OTHER_SEEDS= scripts/release_pnr.sh 8 "$dir/grade8" "$dir/synth/hornfels_top.json"
   [ -s "$dir/grade8/seed1/hornfels_top.bit" ]
+}
+
+# The simulation models are built one after another while the placements
+# run, because two Verilator builds beside nine placements ran the machine
+# out of memory. The C++ model library is built first, since several of
+# them link it.
+models() {
+  make --no-print-directory cmodel \
+    && make --no-print-directory "$build/netlist/obj/tb_netlist" \
+    && make --no-print-directory coverage-model \
+    && make --no-print-directory "$build/tb/top/tb_top" "$build/tb/xcheck/sim"
 }
 
 # Only the netlist smoke test reaches the synthesis stamp through make, so
@@ -63,9 +73,12 @@ netlist=$build/synth/hornfels_top.json
 stage pnr-grade8 scripts/release_pnr.sh 8 "$build/pnr/grade8" "$netlist" &
 stage pnr-grade7 scripts/release_pnr.sh 7 "$build/pnr/grade7" "$netlist" &
 stage rebuild rebuild &
-stage netlist-smoke make --no-print-directory netlist-smoke &
-stage coverage make --no-print-directory coverage COVERAGE_JOBS=3 &
-TB_JOBS=4 stage tb-top-full make --no-print-directory tb-top-full &
+stage models models
+if [ "$(cat "$out/models.rc")" = 0 ]; then
+  stage netlist-smoke make --no-print-directory netlist-smoke &
+  stage coverage make --no-print-directory coverage COVERAGE_JOBS=3 &
+  TB_JOBS=6 stage tb-top-full make --no-print-directory tb-top-full &
+fi
 wait
 python3 scripts/pnr_summary.py --out "$build/pnr/summary.md" "$build/pnr/grade8" "$build/pnr/grade7" \
   > /dev/null 2>&1
@@ -85,7 +98,7 @@ if [ -n "$sha" ] && [ "$sha" = "$sha_again" ]; then same=yes; else same=no; fi
   echo
   echo "| Stage | Wall time | Result |"
   echo "|---|---|---|"
-  for name in synth pnr-grade8 pnr-grade7 rebuild netlist-smoke coverage tb-top-full; do
+  for name in synth pnr-grade8 pnr-grade7 rebuild models netlist-smoke coverage tb-top-full; do
     seconds=$(cut -d' ' -f2 "$out/$name.time" 2>/dev/null || echo "?")
     rc=$(cat "$out/$name.rc" 2>/dev/null || echo missing)
     echo "| $name | $seconds s | $([ "$rc" = 0 ] && echo pass || echo "FAIL ($rc)") |"
@@ -128,7 +141,7 @@ cat "$out/record.md"
 
 # Grade 7 is recorded beside grade 8 but does not decide the release
 status=0
-for name in synth pnr-grade8 rebuild netlist-smoke coverage tb-top-full; do
+for name in synth pnr-grade8 rebuild models netlist-smoke coverage tb-top-full; do
   [ "$(cat "$out/$name.rc" 2>/dev/null)" = 0 ] || status=1
 done
 [ "$same" = yes ] || status=1
