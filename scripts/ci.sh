@@ -27,8 +27,8 @@ done
 export MAKEFLAGS=$(printf '%s' "${MAKEFLAGS:-}" | sed -E 's/(^| )-j[0-9]*//; s/ ?--jobserver-(auth|fds)=[^ ]*//')
 
 # The testbench runs are the longest part of CI and the other targets end
-# well before them, so six run at a time instead of two.
-export TB_JOBS=${TB_JOBS:-6}
+# well before them, so ten run at a time instead of two.
+export TB_JOBS=${TB_JOBS:-10}
 
 # The CPU time beside the wall time shows how much a slow stage owes to a
 # busy machine.

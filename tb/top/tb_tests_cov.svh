@@ -1,4 +1,4 @@
-// Tests of rules that the host never breaks and of rare states of the receiver.
+// Tests of broken link rules, register errors and rare states, written for line coverage.
 `ifdef HNIC_DUT
 
 // BROKEN FRAME RULES
