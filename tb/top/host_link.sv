@@ -279,6 +279,7 @@ module host_link (
   // Word for the next word time of the forward link.
   function automatic logic [71:0] produce(output int word_tag);
     int p;
+    int rr_before;
     word_tag = 0;
 
     // After a clock stop the zero words go first, so that a receiver which
@@ -340,9 +341,16 @@ module host_link (
       ctrl_retrains = retrains;
       return ctrl_word;
     end
+
+    rr_before = rr_port;
     p = pick_port();
     if (p >= 0) begin
-      if (idle_due(segment_words(p))) return peer_idle(peer_report());
+      // The port keeps its turn. With segments of equal length the IDLE word
+      // falls on the same round-robin slot every time and starves one port.
+      if (idle_due(segment_words(p))) begin
+        rr_port = rr_before;
+        return peer_idle(peer_report());
+      end
       return start_segment(p);
     end
     return peer_idle(peer_report());
