@@ -26,7 +26,7 @@ start_all=$(date +%s)
 {
   echo "yosys: $(yosys -V)"
   echo "nextpnr-ecp5: $(nextpnr-ecp5 --version 2>&1 | head -1)"
-  echo "ecppack: $(ecppack --help 2>&1 | grep -m1 -i 'version' || echo 'prints no version')"
+  echo "ecppack: $( (ecppack --help 2>&1 || true) | grep -m1 -i 'version' || echo 'prints no version')"
   echo "verilator: $(verilator --version)"
   echo "iverilog: $(iverilog -V 2>&1 | head -1)"
   echo "python3: $(python3 --version)"

@@ -10,8 +10,10 @@ team and the host software team what they need from the FPGA side. The
 interface document holds the register map and the link protocol, and the
 specification holds the design.
 
-Every measured figure names the run and commit it comes from. The closed
-image is that of run nine, commit a0ab204, on speed grade 8.
+Every measured figure names the run and commit it comes from. The released
+image is release 1.0, commit f1c62a5, on speed grade 8 (``runs/release-1.0``).
+The clock loads and the placement picture are from run nine (commit
+a0ab204), whose placement differs from the release only in detail.
 
 .. include:: pins_banks.rst
 

@@ -1,11 +1,12 @@
 Timing and budgets
 ------------------
 
-The figures below come from run nine, commit a0ab204, placed with
-``scripts/release_pnr.sh`` on seeds 1 to 4 of each grade from one netlist
-(``runs/pnr-grade8-final`` and ``runs/pnr-grade7-final``). nextpnr-ecp5 0.11
-ran with the committed LPF and without ``--timing-allow-fail`` or
-``--lpf-allow-unconstrained``.
+The figures below come from the release build of commit f1c62a5, placed
+with ``scripts/release_pnr.sh`` on seeds 1 to 4 of each grade from one
+netlist (``runs/release-1.0``). nextpnr-ecp5 0.11 ran with the committed
+LPF and without ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``.
+Seed 2 of grade 8 had not finished routing when the release was recorded,
+so the grade 8 figures are those of seeds 1, 3 and 4.
 
 Resources
 ~~~~~~~~~
@@ -20,10 +21,10 @@ use.
      - Used
      - Of
    * - LUT4 (TRELLIS_COMB)
-     - 44,958 (53.8 %)
+     - 45,036 (53.8 %)
      - 83,640
    * - Flip-flops
-     - 28,383 (33.9 %)
+     - 28,394 (33.9 %)
      - 83,640
    * - LUT RAM (TRELLIS_RAMW)
      - 1,232
@@ -63,69 +64,67 @@ seed 1 in brackets.
      - Grade 7
    * - ``core_clk``
      - 75
-     - 80.2 to 89.2 (83.2)
-     - 71.9 to 76.0 (71.9 FAIL)
+     - 86.2 to 89.7 (86.2)
+     - 77.0 to 81.5 (78.4)
    * - ``lrx_sclk``
      - 120
-     - 156.6 to 175.1 (175.1)
-     - 126.7 to 144.6 (136.3)
+     - 151.8 to 165.8 (151.8)
+     - 141.4 to 146.1 (145.8)
    * - ``ltx_sclk``
      - 120
-     - 125.9 to 137.9 (136.9)
-     - 109.7 to 120.8 (116.1 FAIL)
+     - 129.5 to 136.7 (136.7)
+     - 110.4 to 113.3 (112.1 FAIL)
    * - ``tx_clk``
      - 125
-     - 159.3 to 165.3 (159.3)
-     - 138.1 to 150.3 (138.1)
+     - 159.3 to 162.4 (159.8)
+     - 138.6 to 147.2 (140.1)
    * - ``rx_clk[0]``
      - 125
-     - 136.6 to 171.6 (171.6)
-     - 136.8 to 154.4 (154.4)
+     - 154.4 to 160.8 (156.0)
+     - 121.2 to 153.3 (121.2 FAIL)
    * - ``rx_clk[1]``
      - 125
-     - 156.8 to 185.2 (156.8)
-     - 141.5 to 169.0 (145.9)
+     - 154.4 to 164.4 (164.4)
+     - 125.5 to 143.8 (126.5)
    * - ``rx_clk[2]``
      - 125
-     - 143.7 to 171.3 (147.4)
-     - 124.0 to 153.3 (124.0 FAIL)
+     - 154.6 to 159.3 (158.5)
+     - 134.1 to 163.6 (154.8)
    * - ``rx_clk[3]``
      - 125
-     - 152.2 to 172.8 (152.2)
-     - 135.5 to 154.1 (151.6)
+     - 150.9 to 180.8 (150.9)
+     - 137.1 to 161.7 (137.7)
    * - ``rx_clk[4]``
      - 125
-     - 144.2 to 192.0 (144.2)
-     - 139.5 to 170.4 (139.5)
+     - 160.6 to 180.7 (160.6)
+     - 132.9 to 155.3 (132.9)
    * - ``rx_clk[5]``
      - 125
-     - 163.4 to 179.3 (163.4)
-     - 139.9 to 153.2 (153.2)
+     - 154.8 to 182.8 (165.7)
+     - 144.6 to 157.5 (157.5)
    * - ``rx_clk[6]``
      - 125
-     - 168.1 to 181.4 (175.3)
-     - 133.0 to 145.9 (137.3)
+     - 148.8 to 169.6 (148.8)
+     - 155.5 to 166.1 (164.0)
    * - ``rx_clk[7]``
      - 125
-     - 150.4 to 164.1 (156.7)
-     - 130.1 to 155.8 (130.1)
+     - 161.4 to 164.7 (163.9)
+     - 125.7 to 145.8 (145.0)
 
-The link clocks are constrained at 120.02 MHz. Grade 8 meets every clock on
-all four seeds. Grade 7 meets each clock on some seed but every clock on
-none: seed 1 misses ``core_clk``, ``ltx_sclk`` and ``rx_clk[2]``, seed 2
-``core_clk`` and ``ltx_sclk``, seed 3 ``ltx_sclk`` and seed 4 ``core_clk``.
-Hold is clean on all eight seeds, and every bitstream packs.
+The link clocks are constrained at 120.02 MHz. Grade 8 meets every clock
+on the three seeds that finished. Grade 7 misses ``ltx_sclk`` on every
+seed and ``rx_clk[0]`` on seed 1, and meets every other clock. Hold is
+clean on every finished seed of both grades, and every bitstream packs.
 
 The tightest paths of grade 8, seed 1:
 
 .. code-block:: text
 
-   ltx_sclk:  7.30 ns, slack 1.03 ns (2.38 logic, 4.93 routing)
-     u_ret.u_writer.cleared -> request -> round-robin arbiter -> cut_pending
-   rx_clk[4]: 6.93 ns, slack 1.07 ns (1.66 logic, 5.28 routing)
-     g_mac[4].u_rx_fifo.request -> lane_write
-   core_clk: 12.02 ns, slack 1.32 ns (2.38 logic, 9.64 routing)
-     u_core.u_packer take decision -> u_qm descriptor ring of port 5
+   core_clk: 11.60 ns (3.11 logic, 8.48 routing)
+     u_core.u_packer entry -> frame_open_next carry chain
+   ltx_sclk:  7.31 ns (2.38 logic, 4.94 routing)
+     u_ret.u_writer.grant_q -> round-robin arbiter -> cut_pending
+   lrx_sclk:  6.59 ns (1.84 logic, 4.75 routing)
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -135,19 +134,20 @@ specification under *Clock-domain crossings*. The bound is the period of
 the faster clock, and no path inside one clock is declared multicycle or
 false. ``scripts/cdc_bounds.py`` compares the worst routed path between
 each pair of clocks that nextpnr reports with that bound. All 39 pairs are
-within bound on all eight seeds. The largest on seed 1 are 5.04 ns
-(``core_clk`` to ``rx_clk[6]``, bound 8.00 ns) on grade 8 and 5.33 ns
-(``core_clk`` to ``lrx_sclk``, bound 8.33 ns) on grade 7.
+within bound on every finished seed of both grades. The largest on seed 1
+are 4.91 ns (``core_clk`` to ``rx_clk[6]``, bound 8.00 ns) on grade 8 and
+5.07 ns (``core_clk`` to ``ltx_sclk``, bound 8.33 ns) on grade 7. The
+crossings are also checked structurally on the netlist by
+``scripts/cdc_check.py`` in CI.
 
 I/O budgets
 ~~~~~~~~~~~
 
-The LPF has no input or output delays, so nextpnr has not timed a single
-pin, and the 240 MHz paths into IDDRX2F and ODDRX2F have no fabric timing.
-The budgets below are those of the specification and the interface
-document. They are worked from assumed figures, because no PHY or ECP5 data
-sheet value has been entered and the DELAYG tap is taken as 20 to 30 ps.
-None of them uses a routed delay.
+The RGMII budgets are worked from the routed pin delays of every seed, read
+from nextpnr's timing model by ``scripts/io_delays.py``, with the PHY,
+board and cell figures that nextpnr does not model taken as assumed
+(*Receive timing budget* and *RGMII transmit pins* of the specification).
+These are not figures of Lattice's timing analyser, which was not run.
 
 .. list-table::
    :header-rows: 1
@@ -156,26 +156,30 @@ None of them uses a routed delay.
      - Setup margin
      - Hold margin
      - Source
-   * - RGMII transmit, all ports, at the PHY pins
-     - 0.2 ns
-     - 0.1 ns
-     - *RGMII transmit pins* of the specification
-   * - RGMII receive, ports 0 to 5, at the IDDRX1F
-     - 0.7 ns
-     - 0.5 ns
-     - *Receive timing budget* of the specification
-   * - RGMII receive, ports 6 and 7, at the IDDRX1F
-     - 1.7 ns
-     - -2.5 ns, not met
-     - same
+   * - RGMII transmit, every port, at the PHY pins
+     - 0.30 ns
+     - 0.30 ns
+     - ``runs/release-1.0``, both grades
+   * - RGMII receive, ports 0 to 2, at the IDDRX1F
+     - 0.79 ns
+     - 0.79 ns
+     - same, grade 8
+   * - RGMII receive, ports 3 to 5
+     - 0.54 ns
+     - 0.53 ns
+     - same, grade 8
+   * - RGMII receive, ports 6 and 7
+     - 0.35 ns
+     - 0.35 ns
+     - same, grade 8 (grade 7: 0.46 and 0.06 ns on port 7)
    * - MDIO read data at the FPGA
      - 100 ns less board delays, sampled 400 ns after the rising edge of
        MDC against a PHY output delay of up to 300 ns
      - not worked out
      - *MDIO* of the interface document
 
-The transmit margins are small because of that tap spread. At the nominal 2.0 ns delay both are 0.5 ns or more. The
-forward link has no static budget, because training places each lane's
-sampling point at the centre of its measured eye (at least 8 taps wide).
-The return link likewise relies on the host receiver centring its lanes,
-and no budget for it exists yet.
+The receive margins assume the PHY's receive clock delay on. The forward
+link has no static budget, because training places each lane's sampling
+point at the centre of its measured eye (at least 8 taps wide). The return
+link likewise relies on the host receiver centring its lanes, and no
+budget for it exists yet.

@@ -1050,7 +1050,9 @@ Not checked
   outstanding then, and ``register_repeat_in_flight`` sends its repeat four
   words behind the first request rather than 1 us, so that it is certain
   to arrive before the response.
-* Coverage and the synthesized netlist.
-* PAGE_LIMIT after a board reset at the pins. The packer and queue manager
-  testbench drives ``por`` directly (``board_reset_limits``).
+* The smoke test of the synthesized netlist is two-state and zero-delay,
+  and resets no domain in mid-traffic.
+* ``domain_resets`` at full length in the release build saw no reader word
+  offered to a MAC in the first cycle after the MAC transmit reset, so that
+  access is checked by the short run only.
 * The check bits written to the buffer, except through the errors planted.

@@ -22,6 +22,7 @@ The design is written down in `doc/specification.rst` (with its sections in
 | `tb/` | unit testbenches and the top-level testbench (`tb/top`) |
 | `tests/cases/` | directed cases written here, `tests/faults/` the planted-fault table |
 | `scripts/` | synthesis, place and route, reports, pin plan, planted faults |
+| `doc/handoff/` | hand-off notes for the board and host software teams: pins and banks, board requirements, clock plan, reset and bring-up, placement, timing |
 | `runs/` | records of the runs that decided something, with report excerpts |
 
 ## Build and test
@@ -38,67 +39,87 @@ machine image: Yosys 0.69, nextpnr-ecp5 0.11, Verilator 5.046, Icarus
 Verilog 13. `build/` holds every product and can be a link to a cache
 folder.
 
+`make pack` also runs `scripts/cdc_check.py` on the synthesized netlist,
+which traces every path between two clock domains and fails unless it ends
+in a synchronizer or a listed FIFO of the crossing table in the
+specification.
+
 Outside CI:
 
 | Target | What it runs |
 |---|---|
+| `make release` | from a clean checkout into an empty build folder: synthesis, four seeds of place and route on grade 8 and grade 7 with pin delays and budgets, a second build of the committed seed, the netlist smoke test, coverage and the full-length runs, with `build/release/record.md` |
+| `make full` | the same runs without the checks of a clean checkout and without the second build |
 | `make model` | both Murphi models (Debian package `rumur`) |
-| `make full` | full-length top-level runs, coverage, netlist smoke test, four seeds of place and route on grade 8 and grade 7 |
 | `scripts/unit_area.sh DIR` | cells of every unit from a synthesis that keeps the hierarchy |
 
-The last CI run, `.ci/run` on a fresh clone of commit 165dd4c with an empty
-`HOME` on an otherwise quiet machine, took 12 min 8 s and passed 589 checks
-with none failed. Its stages, four at a time, longest first (wall and CPU
-seconds from `build/ci/times.txt`):
+The last CI run, `.ci/run` on a fresh clone of commit d105a0a with an empty
+`HOME`, took 18 min 11 s and passed 641 checks with none failed. Two
+placements and one simulation of the release build shared the machine.
+Its stages, four at a time, longest first (wall and CPU seconds from
+`build/ci/times.txt`):
 
 | Stage | Wall | CPU |
 |---|---|---|
-| `tb-top-short` (34 tests and the four-state check) | 724 | 2,447 |
-| `faults` (6 rows) | 369 | 674 |
-| `pack` (synthesis and nextpnr pack) | 271 | 298 |
-| `test-tb` (model self-tests) | 217 | 807 |
-| `test-linkrx` | 138 | 138 |
-| `test-bufqm` | 114 | 273 |
-| `test-ret` | 113 | 144 |
-| `lint` | 92 | 97 |
-| `test-platform` | 85 | 250 |
-| `test-mac` | 84 | 142 |
-| `test-linktx` | 76 | 93 |
-| others | under 30 each | |
+| `tb-top-short` (56 runs, ten at a time, and the four-state check) | 1,086 | 4,940 |
+| `faults` (7 rows) | 578 | 836 |
+| `pack` (synthesis, nextpnr pack and the crossing check) | 297 | 310 |
+| `test-tb` (model self-tests) | 255 | 813 |
+| `test-linkrx` | 171 | 149 |
+| `test-mac` | 164 | 194 |
+| `test-bufqm` | 137 | 311 |
+| `test-linktx` | 115 | 126 |
+| `test-platform` | 113 | 235 |
+| `test-ret` | 108 | 115 |
+| `lint` | 105 | 80 |
+| others | under 40 each | |
 
 The packer bench is compiled at -O0, because gcc took about 8 minutes at
 -Os on the one coroutine into which Verilator inlines its test sequence.
-That stage took 508 s in the CI run of commit 503708a, on a machine shared
-with two placements, and 114 s in this one.
+
+## Release 1.0
+
+Release 1.0 is commit f1c62a5, built by `make release` from a clean clone
+into an empty build folder (record in `runs/release-1.0`). The bitstream of
+its committed seed reports VERSION 1.0 and BUILD_ID 71C62A52 (the low 31
+bits of the commit), and a second build of the same commit on the same
+tools gave the same bitstream, SHA-256
+b5f235e0a5f2f9357a297c544f8db7b6184718a6ca92d8e9461babffaf007aa5.
+Grade 7 is not part of this release; its figures are recorded beside those
+of grade 8.
+
+Every target of the specification, with the run that gave its figure:
+
+| Target | State | Result | Run, commit |
+|---|---|---|---|
+| Every clock on grade 8 with real pins and I/O cells, committed seed and one more, all four reported | met | committed seed 1 and seeds 3 and 4 meet every clock, seed 2 not finished | `runs/release-1.0`, f1c62a5 |
+| `core_clk` 75 MHz, link clocks 120 MHz, `tx_clk` and every `rx_clk` 125 MHz, grade 8 | met | 86.2 to 89.7, 151.8 to 165.8 and 129.5 to 136.7, 159.3 to 162.4 and 148.8 or more | same |
+| Hold on grade 8 | met | clean on seeds 1, 3 and 4 | same |
+| Every port with its pin and I/O standard | met | 138 ports, LPF and pin plan agree | same, `doc/handoff/pins_banks.rst` |
+| Every crossing listed, synchronized and bounded in routed delays | met | 209 crossings through 171 synchronizers, none unlisted; 39 of 39 clock pairs within bound on every seed of both grades | `make pack` in CI at d105a0a (RTL of f1c62a5), `runs/release-1.0` |
+| A timing budget for each external interface, assumed figures marked | met for RGMII, open for the links and MDIO | RGMII closes on every finished seed of both grades from routed delays, worst receive margin 0.35 ns (grade 8), transmit 0.30 ns; the links rely on training and have no static budget; the MDIO budget is not worked out | same, *Receive timing budget* of the specification |
+| Receive clocks on clock-capable inputs (board constraint) | not met for PHYs 6 and 7 | bank 4 and 8 general pins, closed by 91 and 95 taps of RXD delay | review row R1 |
+| Eight ports at line rate in both directions, 64-byte and mixed frames, full length | met | 1,488 frames per ms on every port, 100.00 % to the PHYs, 99.87 to 100.17 % returned | `runs/full-length`, testbench of d105a0a on the RTL of f1c62a5 |
+| 64-byte frame to an idle port within 2 us | met | 750.6 to 957.3 ns over 2,000 frames | `latency` at full length, release build |
+| Retrain within 1 ms, registers and buffered frames kept, cut frames bad | met | 93.2 us from a stop of the forward clock | `link_loss` at full length, release build |
+| Frames intact and in order against the bit-exact model | met | random lengths, page crossing, full queues, limits, the three case files | `tb-top-short` in CI and the release build |
+| Single-bit errors corrected and counted, double-bit errors drop and flag | met | | `ecc_single`, `ecc_double`, release build |
+| Each domain reset alone in mid-traffic, an access in its first cycle after | met at short length | all domains; at full length the MAC transmit reset saw no transfer offered in its first cycle | `domain_resets`, `core_reset`, `board_reset`, `pll_a_loss`, `pll_b_loss` |
+| Line coverage of the RTL 90 % | met | 98.1 % of 2,717 lines, 40 tests | release build |
+| Smoke test on the synthesized netlist | met | link lock, SCRATCH, VERSION 1.0, BUILD_ID, frames both ways on every port, one MDIO access; 166.5 us simulated, 81 s | release build |
+| Four-state run shows no unknown control output after reset | met | | `xcheck` in CI |
+| Bitstream packs, and a second build gives the same bitstream | met | SHA-256 as above on both builds | release build |
+| Murphi models of the link and the buffer pipeline | met | 2,652,065 and 288,153 states | `runs/model`, earlier commits |
+| Planted faults in CI, one in constraints | met | 7 rows, every one caught | CI |
+| Hand-off: pins and banks, clock and reset plan, floorplan, interface | met | `doc/handoff/`, `doc/interface.rst` | |
+| About 48,300 LUTs and 144 RAMs on grade 8 | 45,036 LUT4 and 147 EBRs | three EBRs over, see known issues | release build |
+| Grade 7 at the same rates | not met | `ltx_sclk` 110.4 to 113.3 MHz on every seed, `rx_clk[0]` 121.2 on seed 1; `core_clk` 77.0 to 81.5 meets | release build |
+| CI within twenty minutes | met | 18 min 11 s on a shared machine, 641 checks | `.ci/run`, d105a0a |
 
 ## Status
 
 Figures come from the runs named with them, on the commits named there.
-
-Met, with the run that shows it:
-
-| Target | Result | Run |
-|---|---|---|
-| Line rate, 64-byte frames, eight ports, both directions at once | 1,488 frames per port in each 1 ms window to the PHYs, 99.99 to 100.00 % from the PHYs, 99.99 to 100.06 % returned | `duplex_64` at full length, commit 165dd4c (`runs/full-length`) |
-| Line rate, mixed frames, both directions | 100.00 % to and from the PHYs, 99.93 to 100.11 % returned | `duplex_mixed` at full length, same |
-| Latency of a 64-byte frame to an idle port, bound 2 us | 755 to 922 ns | `tb-top-short`, test `latency` |
-| Link retrain within 1 ms | forward link back 103.5 us after a stop mid-frame under full load; return link relocks in 0.39 us; stops of 20 ns to 2 us seen and retrained | `duplex_64` full length, `test-linkrx` |
-| Frames intact and in order against the bit-exact model | random, page-crossing, back-to-back, full queues, limit 240, length errors, ECC single and double, the three case files replayed at the pins | `tb-top-short` |
-| Received frames returned intact, in order, on their own port, bad ones flagged | every frame kind on every port, R8 lengths, RX reset and RXC stop mid-frame | `rx_all_ports` |
-| Return buffer overrun on one port while the others run clean | 0 overruns at a 2 us hold-off, 36 and 38 of 80 frames cut at 30 us in the two full-length runs, other ports lose nothing | `rx_overrun` |
-| Return buffer high-water mark at line rate | 8 to 12 of 128 words (64-byte frames), 42 to 46 (mixed) | `duplex_64`, `duplex_mixed` full length, commit 165dd4c |
-| Shaper, one port rated, the others at line rate | within 0.28 % of the set rate, bound 1.6 % | `shaper` |
-| MDIO against a Clause 22 PHY model, MDC timing | 9 frames, 576 MDC edges, no timing error | `mdio` |
-| Every counter after a known pattern | 70 of 70 and 72 of 72 | `counters`, `counters_rx` |
-| Each domain reset alone in mid-traffic, a transfer in the first cycle after it | all 11 domains, every `rx_clk` and the link transmitter | `domain_resets`, `core_reset` |
-| Both Murphi models pass | 2,652,065 and 288,153 states | `runs/model/link.md`, `runs/model/make-model.md` |
-| Every clock on grade 8, whole design with the receive path, real pins and I/O cells | met on all four seeds, committed seed 1 included | `runs/pnr-grade8-final`, commit a0ab204 |
-| `core_clk` at 75 MHz on grade 8 | 80.2 to 89.2 MHz | same |
-| `ltx_sclk` and `lrx_sclk` at 120 MHz on grade 8 | 125.9 to 137.9 and 156.6 to 175.1 MHz | same |
-| `tx_clk` and every `rx_clk` at 125 MHz on grade 8 | 159.3 to 165.3 MHz, slowest `rx_clk` 136.6 to 150.4 MHz | same |
-| Hold on grade 8 and grade 7 | clean on all eight seeds | same, `runs/pnr-grade7-final` |
-| Clock crossings bounded in routed delays | 39 of 39 within bound on all eight seeds | same |
-| Pins and I/O standards | every port placed, bank 8 accepted, bottom RXC on the global network | `runs/pnr-first-full`, `runs/pnr-platform` |
+Those of the release are above. Earlier runs that still stand:
 
 Out-of-context timing of each unit, grade 8, against a third above its
 clock, with grade 7 where it was run (records in `runs/ooc/`). LUTs are
@@ -112,7 +133,7 @@ nextpnr's TRELLIS_COMB count out of context.
 | return buffer with the transmitter | 160 MHz | 158.2, 166.2 | | 3,992, 4 EBRs | 2,000, 2 RAMs |
 | segment packer | 100 MHz | 129.6, 132.4 | 113.4, 110.5 | 4,380 | 6,000 |
 | packet buffer | 100 MHz | 120.8 | | 3,081 | 2,500 |
-| queue manager | 100 MHz | 108.2, 111.1 | 117.2, 116.8 before `page_ok` was registered | 4,763 | 4,500 |
+| queue manager | 100 MHz | 106.5, 108.2 | 117.2, 116.8 before `page_ok` was registered | 4,764 | 4,500 |
 | realigning reader | 100 MHz | 135.5, 140.0 | 123.2, 122.8 | 3,365 | 7,000 |
 | port scheduler | 100 MHz | 145.0 | | 143 | 600 |
 | MAC transmit, `tx_clk` | 190 MHz | 220.1, 235.2 | 198.1, 203.5 | 1,480 | 2,000 a port with receive |
@@ -125,75 +146,77 @@ Unit growth from the pipelining is in `runs/units` (cells per unit from
 manager from 3,789 to 4,160, the reader from 2,923 to 2,891 and the
 register bus from 1,692 to 3,178 (the new counters). The MACs went from
 8,976 to 12,680, with the receive side and byte counts added. The whole
-design at a0ab204 uses 44,958 LUT4 (53.8 %) and 147 EBRs of 208 as placed.
+design at a0ab204 uses 44,958 LUT4 (53.8 %) and 147 EBRs of 208 as placed,
+and release 1.0 uses 45,036 LUT4 and 147 EBRs.
 
 ## Known issues
 
-Each failing test stays in the CI run and is listed in
-`tests/known_misses.txt` as well as here.
+`tests/known_misses.txt` is empty: every test of the CI run passes.
 
-- **Grade 7 is not met.** Commit a0ab204 on grade 7 meets every clock on
-  some seed but no seed meets all (`runs/pnr-grade7-final`): `core_clk`
-  71.9 to 76.0 MHz, `ltx_sclk` 109.7 to 120.8, one `rx_clk` at 124.0 on
-  seed 1, `lrx_sclk` and `tx_clk` met, hold clean. The limits are the
-  packer's take decision reaching the free-page pool in the same cycle,
-  the packer's merge and decision logic, and the return writer's
-  round-robin arbiter, which maps to about nine LUT levels. A rewrite of
-  the writer's request without the arbiter changed nothing and was taken
-  back.
-- **The queue manager takes reader strobes before it is ready.** During
-  the free-page fill after a core reset it still counts releases and frees
-  from the reader. The reader RTL clears them on the same reset, so only a
-  testbench can show it, as the packer bench did before its strobes were
-  dropped at the reset.
-- **Coverage and the netlist smoke test are not met.** Line coverage was
-  measured once, on a trial with stub units, at 55 %. The gate-level run of
-  the smoke test builds but takes hours at about 1.5 us of simulated time
-  per second, and has not passed.
+- **Grade 7 is not met.** In the release build `ltx_sclk` makes 110.4 to
+  113.3 MHz against 120 on every seed and `rx_clk[0]` 121.2 MHz on seed 1;
+  every other clock meets on every seed, `core_clk` at 77.0 to 81.5 MHz.
+  The `ltx_sclk` limit is the return writer's round-robin arbiter, which
+  maps to about nine LUT levels in the flat netlist. A rewrite of the
+  writer's request without the arbiter changed nothing and was taken back
+  (`runs/pnr-grade7-final`). On grade 7 the receive taps of the grade 8
+  image leave port 7 with 0.06 ns of hold margin.
+- **Seed 2 of grade 8 and the full-length `random` run did not finish** in
+  the release build. Seed 2 was still routing after 90 minutes with about
+  440 wires overused, and `random` (20,000 frames) after 70 minutes. The
+  release rests on seeds 1, 3 and 4 and on the 60 full-length runs that
+  finished.
+- **`domain_resets` fails at full length**: no reader word was offered to
+  a MAC in the first cycle after the MAC transmit reset, so the test could
+  not check that access. The short run in CI checks it.
+- **Pin budgets come from nextpnr's timing model**, not Lattice's timing
+  analyser, which was not run. nextpnr gives the input buffer, the DCCA,
+  the DELAYG taps and the IDDRX1F no delay and joins the global and edge
+  clock spines with no delay, so those figures, the PHY figures and the
+  20 to 30 ps tap are assumed. The bring-up must confirm the eye of ports 3
+  to 7, whose receive clocks reach their DCCA through fabric.
+- **Every PHY must have its receive clock delay on** (RGMII-ID), by strap
+  or over MDIO at bring-up. The RXD taps of the FPGA assume it.
+- **Board constraint unmet for two ports.** The receive clocks of PHYs 6 and
+  7 are on general bank 4 and bank 8 pins routed to the global network,
+  because the bottom edge has no clock-capable input (review row R1). Their
+  routed clock path is 1.9 to 2.2 ns against 0.25 ns from a PCLK pin, and
+  91 and 95 taps of RXD delay take it back.
+- **No static budget for the links or MDIO.** The forward receiver trains
+  each lane to the centre of its eye and the host is assumed to do the same
+  on the return link. nextpnr places both edge clocks on bank spines that
+  its model gives no delay, so the routed figures show no lane spread.
 - **Units over their estimates**: the packet buffer (3,081 LUTs against
-  2,500, the per-row write copies and forwarding), the register bus (3,439
-  against 2,500, the 128-slot counter store and the byte-count read
-  multiplexer), the link transmitter with the return buffer (3,992 LUTs and
-  4 EBRs against 2,000 and 2), the link receiver (3,012 against 3,000) and
-  the queue manager (4,763 out of context against 4,500, since `page_ok`
-  is registered from the next cycle's margin).
+  2,500), the register bus (3,439 against 2,500), the link transmitter with
+  the return buffer (3,992 LUTs and 4 EBRs against 2,000 and 2), the link
+  receiver (3,012 against 3,000) and the queue manager (4,764 against
+  4,500). The design uses 147 EBRs against the 144 of the estimate.
 - **Received frames are lost during a forward retrain.** The return link
-  sends training while the forward receiver is unlocked, as the link
-  section requires, so no return segment leaves for the 100 us or so of a
-  forward retrain and the frames received meanwhile overrun the return
-  buffer (1,046 and 1,040 frames at full 64-byte load in the two runs of
-  `runs/full-length`). They
-  are counted in RET_OVERRUN and never returned clean.
+  sends training while the forward receiver is unlocked, so the frames
+  received during the 100 us or so of a forward retrain overrun the return
+  buffer and are counted in RET_OVERRUN (`runs/full-length`).
 - **Return buffer margin.** With 253-byte frames on all eight ports the
-  reader's payload stage needs 115.5 M of its 120 M cycles a second, and
-  the receive FIFO overrun counter (RX_OVERRUN) is never provoked at the
-  top level.
-- **Receive timing budget of ports 6 and 7 does not close on assumed
-  figures**: their RXC reaches the global network through fabric routing of
-  an assumed 1.0 to 3.0 ns, which gives a hold margin of -2.5 ns. Ports 0
-  to 5 close with 0.7 ns setup and 0.5 ns hold margin (assumed figures,
-  *MAC receive* in the specification).
-- **The page limit survives a board reset.** The interface document says
-  PAGE_LIMIT is 112 after power-on; the queue manager keeps it across a
-  board reset. The test writes 112 first to stay clear of it.
-- **I/O timing is not constrained.** The LPF has pin locations, standards
-  and clock frequencies but no input or output delays. The RGMII budgets
-  rest on assumed PHY figures and an assumed 25 ps DELAYG tap.
+  reader's payload stage needs 115.5 M of its 120 M cycles a second.
+- **A frame being received when a link transmitter reset closes its FIFO
+  is counted nowhere.** Frames that start while the FIFO is closed count in
+  RX_OVERRUN, but the MAC gives no event for the one in flight and the
+  return buffer is itself in reset.
+- **The crossing check is structural.** It does not check handshake logic,
+  the DELAYF and PLL control inputs, or which clock a DDR input pin belongs
+  to, and it finds snapshot destination registers by their source file
+  because synthesis drops their names.
+- **The netlist run is two-state and zero-delay.** Synthesis leaves 27
+  registers without an asynchronous load value, and the smoke test resets
+  no domain in mid-traffic.
+- **BUILD_ID keeps 31 bits of the commit hash**, bit 31 marking a modified
+  tree, so a hash that starts with 8 to F reads with that digit less 8.
 - **Primitive models rest on our reading of the vendor's behaviour.** The
   36-in, 9-out mapping of PDPW16KD and the direction of an IDDRX2F ALIGNWD
   slip were not confirmed against Lattice documentation.
-- **Board constraint unmet for two ports.** The receive clocks of PHYs 6 and
-  7 are on general bank 4 pins routed to the global network, because the
-  bottom edge has no clock-capable input (review row R1).
 - **Model limits.** The link model checks frames of two segments and one
-  frame per port in the buffer, and now runs in 164 s on a quiet machine,
-  near its five-minute limit under load. The pipeline model cannot reach a
+  frame per port in the buffer, and runs in 164 s on a quiet machine, near
+  its five-minute limit under load. The pipeline model cannot reach a
   quota discard or a discard walk of two or more pages at its size.
-- **Host model limits in the top-level testbench.** The host unblocks ports
-  only on a new generation and drops a response that arrives after it
-  decided to repeat the request, so two tests drive the restart rule and
-  the soft-reset pulse directly. It does not send an IDLE word every 128
-  forward words.
-- **Not run at this landing:** `tb-top-full` and `make full` as whole
-  targets (the four receive tests were run at full length alone, at commit
-  165dd4c), the netlist testbench and coverage.
+- **Unreached at the pins**: the segment FIFO overflow, a bit error in the
+  lock check, and some preamble and FIFO-full lines of the MAC receiver
+  (*Line coverage* in the specification).

@@ -80,3 +80,38 @@ a time on an otherwise quiet machine. All four passed.
 
 The forward path under full load is unchanged in kind (median 209 us,
 maximum 315 us, queueing behind the credit window).
+
+## Release build and the host model fix
+
+`tb-top-full` ran as a whole target for the first time in the release build
+of commit f1c62a5 (`runs/release-1.0`). `rate_64` and `duplex_64` failed
+there with port 7 at 93.9 % of line rate to its PHY:
+
+```
+port 6: 1488 frames in 1000 us, 1.4880 Mframe/s, line in use 100.00%
+port 7: 1397 frames in 1000 us, 1.3970 Mframe/s, line in use 93.86%
+[1224150.0 ns] ERROR port 7 below line rate (93.86%)
+```
+
+The cause was the host model. It now sends an IDLE word at least every 128
+forward words, and it chose the round-robin port before it found that an
+IDLE word was due, so that port lost its turn. A 64-byte frame is an
+8-word segment, so the 16th pick after each IDLE word needed the 128th word
+and fell on the same port every time. A probe build showed port 7 losing
+741 picks to IDLE words and the others 11 to 21, while port 7's credit room
+grew to the whole 28 KB window and no port was refused credit. Commit
+d105a0a keeps the turn of that port. The four line-rate tests were rerun
+at full length on the testbench of d105a0a (RTL as in f1c62a5), seed 1, one
+at a time beside other jobs:
+
+| Test | Simulated | Wall | Result |
+|---|---|---|---|
+| `rate_64` | 1.58 ms | 288 s | pass, every port 1,488 frames per ms, 100.00 % |
+| `rate_mixed` | 1.44 ms | 289 s | pass, every port 100.00 % |
+| `duplex_64` | 1.93 ms | 364 s | pass, every port 100.00 % to the PHY, port 7 returned 100.06 % |
+| `duplex_mixed` | 1.86 ms | 365 s | pass, 100.00 % both ways, 99.87 to 100.17 % returned |
+
+The rest of `tb-top-full` was not rerun on d105a0a. In the release build
+`domain_resets` at full length found no reader word offered to a MAC in
+the first cycle after the MAC transmit reset, so it could not check that
+case, and `random` at full length had not finished.
