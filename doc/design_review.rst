@@ -34,12 +34,14 @@ placement.
        PHYs fill.
      - high
      - Bank 8 is used as user I/O after configuration. The two bottom PHYs
-       take RXC on general bank 4 pins routed to the global network, and
-       their receive budget includes that delay. The board rule that every
-       receive clock is on a clock-capable input is recorded as unmet for
-       2 of 8 ports.
+       take RXC on general bank 4 and bank 8 pins routed to the global
+       network. With the PHY's receive clock delay on, a DELAYG of 91 and
+       95 taps on their RXD and RX_CTL takes back the routed clock path.
+       The board rule that every receive clock is on a clock-capable input
+       is recorded as unmet for 2 of 8 ports.
      - placement of the top level (bank 8 accepted, bottom RXC on the
-       global network), receive budget of ports 6 and 7
+       global network), receive budget of every port from routed delays
+       (``runs/release-1.0``), ``rx_eye_setup`` and ``rx_eye_hold``
    * - R2
      - A port empty at byte 255 of a page receives its full 28,672 bytes of
        credit and needs 114 pages against a limit of 112, so a credited

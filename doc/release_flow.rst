@@ -30,12 +30,26 @@ configuration is packed with ``ecppack --compress``.
        netlist run and both grades
    * - ``make test-release``
      - the checks below on small probe runs, in CI
+   * - ``make release``
+     - from a clean checkout into an empty build folder: synthesis, both
+       grades, a second synthesis and placement of the committed seed, the
+       netlist run, coverage and ``tb-top-full``, with
+       ``BUILD/release/record.md`` (commit, tools, stage times, the
+       bitstream's SHA-256 and whether the second build gave the same one)
 
 A grade passes when the committed seed and at least one other seed pass.
 A seed passes when nextpnr exits cleanly, the bitstream packs, every clock
-meets its constraint, hold has no violation and every clock crossing of
-``scripts/cdc_bounds.py`` is within its bound. The pin check of
-``scripts/pinplan.py`` must pass as well.
+meets its constraint, hold has no violation, every clock crossing of
+``scripts/cdc_bounds.py`` is within its bound, and the RGMII budgets of
+``scripts/io_budget.py`` close on the pin delays that
+``scripts/io_delays.py`` reads from the routed design. The pin check of
+``scripts/pinplan.py`` must pass as well, and the delay script must refuse
+a copy of the committed seed with the route of one receive clock removed.
+
+Every seed writes its routed design, and a second nextpnr process loads it
+and runs ``scripts/io_delays.py``, which sums the pip delays of nextpnr's
+timing model along every pin path. A failed extraction therefore fails
+that seed's pin budget and not its bitstream.
 
 Checks of one run
 -----------------

@@ -51,7 +51,8 @@ def run_table(rundir):
     seeds = sorted((int(name[4:]) for name in os.listdir(rundir)
                     if name.startswith("seed") and name[4:].isdigit()))
     rows = {seed: seed_row(os.path.join(rundir, f"seed{seed}")) for seed in seeds}
-    pins = read(os.path.join(rundir, "check_pins.rc")) == "0"
+    pins = (read(os.path.join(rundir, "check_pins.rc")) == "0"
+            and read(os.path.join(rundir, "io_delays_check.rc")) == "0")
     others = [s for s in seeds if str(s) != committed and rows[s]["pass"]]
     verdict = (committed is not None and int(committed) in rows and rows[int(committed)]["pass"]
                and bool(others) and pins)
@@ -91,8 +92,8 @@ def markdown(runs):
     lines.append("")
     for speed, committed, rows, pins, verdict in runs:
         state = "PASS" if verdict else "FAIL"
-        lines.append(f"Grade {speed}: {state}. The committed seed is {committed}, the pin check "
-                     f"{'passes' if pins else 'FAILS'}, and {sum(r['pass'] for r in rows.values())} "
+        lines.append(f"Grade {speed}: {state}. The committed seed is {committed}, the pin checks "
+                     f"{'pass' if pins else 'FAIL'}, and {sum(r['pass'] for r in rows.values())} "
                      f"of {len(rows)} seeds pass.")
         for seed, row in rows.items():
             for problem in row.get("problems", []):

@@ -99,6 +99,7 @@ mkdir -p "$out/run"
 echo 8 > "$out/run/speed"
 echo 1 > "$out/run/committed_seed"
 echo 0 > "$out/run/check_pins.rc"
+echo 0 > "$out/run/io_delays_check.rc"
 echo "seed 1 nextpnr 9 s" > "$out/run/timings.txt"
 seed_dir 1 clean; seed_dir 2 hold; seed_dir 3 setup; seed_dir 4 clean
 cp "$out/placed.json" "$out/run/seed1/"
@@ -118,6 +119,10 @@ echo 1 > "$out/run/check_pins.rc"
 python3 scripts/pnr_summary.py "$out/run" > "$out/summary_pins.txt" 2>&1
 check "summary_pin_check_fails" fail $?
 echo 0 > "$out/run/check_pins.rc"
+echo 1 > "$out/run/io_delays_check.rc"
+python3 scripts/pnr_summary.py "$out/run" > "$out/summary_delays.txt" 2>&1
+check "summary_delay_check_fails" fail $?
+echo 0 > "$out/run/io_delays_check.rc"
 python3 scripts/pnr_summary.py "$out/run" > /dev/null 2>&1
 
 # RUN_RECORD
