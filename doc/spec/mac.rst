@@ -657,11 +657,13 @@ grades.
      - 0.30 ns
      - 0.30 ns
 
-The spread between seeds comes from the fabric route between the pin and
-its DCCA, because nextpnr places each DCCA at the clock buffer nearest its
-pin on every seed and the global network and data paths do not move. The
-spread is far inside the margins, so no LOCATE constraint is needed beyond
-the pins.
+Only the fabric route between a pin and its DCCA could move between seeds,
+because nextpnr places each DCCA at the clock buffer nearest its pin and
+the global network and data paths are fixed. On every seed of run eleven
+and of the release build the pin paths came out the same to the
+picosecond, so no LOCATE constraint is placed beyond the pins. The range
+in the table runs from the smallest to the largest delay that nextpnr's
+model gives each pip of the route, over the five receive pins of a port.
 
 The receive clocks of ports 6 and 7 remain on general pins (review row R1).
 Their routed path to the DCCA is 1.9 to 2.2 ns against 0.25 ns from a PCLK
