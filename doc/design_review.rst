@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it and were given only the requirements and the
-plan. A second round of cases was worked through later on the same basis.
-Each row gives the failing case, its severity, the fix now in the
+plan. A second round of cases was worked through later on the same basis,
+and rows T1 to T6 come from a review of the receive capture with the PHY's
+receive delay and the RXD taps, given only the requirements, the budgets
+and the code of that change. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. A row stays open until
 that test or run exists and passes.
 
@@ -167,3 +169,47 @@ placement.
      - medium
      - Limits below 38 are refused.
      - refused limit write test
+   * - T1
+     - nextpnr gives the DCCA and the global spines no delay. Any clock delay
+       of the silicon beyond its model comes straight off the receive hold
+       margin, 0.69 ns on ports 0 to 2 and 0.25 ns on ports 6 and 7.
+     - high
+     - None in release 1.0. The figure must come from the vendor's analyser
+       before the board, and the taps should become trimmable at bring-up
+       (DELAYF with a register).
+     - open, README known issues
+   * - T2
+     - With the grade 8 taps, grade 7 ports 6 and 7 keep 0.04 and -0.04 ns
+       of hold margin, and a PHY with 1.0 ns of hold breaks both.
+     - high for grade 7
+     - A grade 7 image takes 97 and 103 taps on those ports. Grade 7 is not
+       part of release 1.0.
+     - ``runs/release-1.0``, grade 7 pin budget
+   * - T3
+     - The receive budget had no term for duty cycle distortion of RXC in
+       the FPGA clock tree, which the falling-edge capture sees.
+     - medium
+     - +-0.1 ns (assumed) added. Grade 8 port 7 keeps 0.25 ns.
+     - ``scripts/io_budget.py``
+   * - T4
+     - "RGMII-ID" usually turns on both PHY delays. With the PHY's transmit
+       delay on as well, TXC lands about 4 ns after the data and both
+       transmit margins are about -1 ns.
+     - medium
+     - Every document asks for the receive delay on and the transmit delay
+       off (RGMII-RXID), read back over MDIO.
+     - *Reset and bring-up* of the hand-off notes
+   * - T5
+     - A PHY without its receive delay, or frames before MDIO sets it, put
+       the sampling point 0.25 ns ahead of setup on ports 0 to 2, so frames
+       arrive with bad FCS.
+     - medium
+     - Board rule in the hand-off notes: the PHY must not link before its
+       delay is set and read back.
+     - none at the pins
+   * - T6
+     - The grade 8 release budget lists seeds 1, 3 and 4 only.
+     - low
+     - Seed 2 did not finish and is reported as such. The per-seed check
+       fails a seed without its delay file.
+     - ``runs/release-1.0``

@@ -155,8 +155,9 @@ Receive
 Each port takes a frame from its RX pins as the specification's *MAC
 receive* states: a preamble of one or more ``0x55`` bytes, the SFD
 ``0xD5``, then every byte up to the fall of RX_DV. The last four of those
-bytes are the FCS. The PHY must have its receive clock delay on (RGMII-ID),
-by strapping or over MDIO before traffic.
+bytes are the FCS. The PHY must have its receive clock delay on and its
+transmit clock delay off (RGMII-RXID), by strapping or over MDIO before
+traffic.
 
 The frame data goes back to the host without the FCS, in the return
 segments of the section *Return path*. Every frame that had an SFD ends in

@@ -12,6 +12,7 @@ from pathlib import Path
 RX_PHY_SETUP = 1.2       # RGMII TsetupT, PHY with its receive clock delay
 RX_PHY_HOLD = 1.2        # RGMII TholdT, as above
 BOARD_MISMATCH = 0.1     # trace length mismatch, clock against data
+RX_DUTY = 0.1            # duty cycle distortion of RXC in the clock tree
 IDDR_SETUP = 0.2         # IDDRX1F setup, not in nextpnr's model
 IDDR_HOLD = 0.2          # IDDRX1F hold, as above
 TAP_MIN = 0.020          # DELAYG tap, nominal 25 ps, not in nextpnr's model
@@ -61,8 +62,8 @@ def rx_port(entry, where):
     if len(taps) != 1:
         raise BudgetError(f"{where}: receive pins have different taps {sorted(taps)}")
     tap_count = taps.pop()
-    setup = RX_PHY_SETUP - BOARD_MISMATCH - IDDR_SETUP + setup_skew - tap_count * TAP_MAX
-    hold = RX_PHY_HOLD - BOARD_MISMATCH - IDDR_HOLD - hold_skew + tap_count * TAP_MIN
+    setup = RX_PHY_SETUP - BOARD_MISMATCH - RX_DUTY - IDDR_SETUP + setup_skew - tap_count * TAP_MAX
+    hold = RX_PHY_HOLD - BOARD_MISMATCH - RX_DUTY - IDDR_HOLD - hold_skew + tap_count * TAP_MIN
     return {"clock_min": to_dcca["min_ns"], "clock_max": to_dcca["max_ns"],
             "skew_min": setup_skew, "skew_max": hold_skew, "taps": tap_count,
             "setup": setup, "hold": hold}

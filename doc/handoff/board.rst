@@ -54,7 +54,8 @@ PHYs
 * The PHY must be strapped without its transmit clock delay. TXC leaves the
   FPGA through a DELAYG of 80 taps, 2.0 ns after the data at the assumed
   25 ps a tap, which is the middle of the 4.0 ns half period.
-* The PHY must have its receive clock delay on (RGMII-ID), so that RXC
+* The PHY must have its receive clock delay on and its transmit delay off
+  (RGMII-RXID), so that RXC
   reaches the PHY pins about 2 ns after the data, with at least 1.2 ns of
   setup and hold. Strap it where the PHY allows. Otherwise the host sets it
   over MDIO at bring-up (*Reset and bring-up*). The FPGA delays RXD and
@@ -116,8 +117,8 @@ through fabric routing, which the placement confirmed (``runs/pnr-platform``).
 That routing delays the clock by 1.9 to 2.2 ns in nextpnr's model, against
 0.25 ns from a PCLK pin. A DELAYG of 91 taps on the data of PHY 6 and 95 on
 that of PHY 7 takes it back, and with the PHY's receive clock delay on
-their budget closes on every seed of grade 8 with at least 0.37 ns of setup
-and hold margin for PHY 6 and 0.35 ns for PHY 7 (run eleven). The budget and its
+their budget closes on every seed of grade 8 with at least 0.27 ns of setup
+and hold margin for PHY 6 and 0.25 ns for PHY 7 (release build). The budget and its
 assumed figures are in the specification's *Receive timing budget*. The
 figures come from nextpnr's timing model, not from Lattice's timing
 analyser, so the board bring-up must confirm the eye of these two ports

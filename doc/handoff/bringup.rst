@@ -36,10 +36,12 @@ Order after configuration
    STATUS word, with ``sent = accepted`` and the ``credit_limit`` of the
    word.
 #. Before any port receives traffic, every PHY must have its RGMII receive
-   clock delay on. Where the strapping does not set it, the host writes the
-   PHY's delay control over MDIO (MDIO_CMD, with the register and bit that
-   the PHY's data sheet gives), reads it back, and only then lets the PHY
-   link. The RXD taps of the FPGA assume that delay (section *Receive
+   clock delay on and its transmit clock delay off. Where the strapping
+   does not set both, the host keeps the PHY from linking (held in its
+   power-down state), writes the delay controls over MDIO (MDIO_CMD, with
+   the registers and bits that the PHY's data sheet gives), reads them
+   back, and only then lets the PHY link. Frames received before that come
+   back with a bad FCS. The RXD taps of the FPGA assume that delay (section *Receive
    timing budget* of the specification), and without it every port samples
    at the edge of its eye.
 

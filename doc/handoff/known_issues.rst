@@ -12,11 +12,13 @@ For the board
   every seed (*Timing and budgets*). A board built now needs the grade-8
   part. Both grades use the same pins.
 * **Every PHY needs its receive clock delay on.** The RXD taps of the FPGA
-  assume RGMII-ID at the PHY, set by strap or over MDIO (*Reset and
+  assume the PHY's receive clock delay on and its transmit delay off
+  (RGMII-RXID), set by strap or over MDIO (*Reset and
   bring-up*). Without it every port samples at the edge of its eye.
 * **RXC of PHYs 6 and 7 is on general pins.** Their receive budget closes
-  with 91 and 95 taps of RXD delay, 0.35 ns of margin on grade 8 and
-  0.06 ns of hold margin on grade 7 (*Board requirements*).
+  with 91 and 95 taps of RXD delay and 0.25 ns of margin on grade 8. On
+  grade 7 the same taps leave port 7 at -0.04 ns of hold margin
+  (*Board requirements*).
 * **Pin timing comes from nextpnr's model.** The pin delays are read from
   the routed design with nextpnr's timing model, which gives the input
   buffer, the DCCA, the DELAYG taps and the IDDRX1F no delay. Lattice's

@@ -161,17 +161,17 @@ These are not figures of Lattice's timing analyser, which was not run.
      - 0.30 ns
      - ``runs/release-1.0``, both grades
    * - RGMII receive, ports 0 to 2, at the IDDRX1F
-     - 0.79 ns
-     - 0.79 ns
+     - 0.69 ns
+     - 0.69 ns
      - same, grade 8
    * - RGMII receive, ports 3 to 5
-     - 0.54 ns
-     - 0.53 ns
+     - 0.44 ns
+     - 0.43 ns
      - same, grade 8
    * - RGMII receive, ports 6 and 7
-     - 0.35 ns
-     - 0.35 ns
-     - same, grade 8 (grade 7: 0.46 and 0.06 ns on port 7)
+     - 0.25 ns
+     - 0.25 ns
+     - same, grade 8 (grade 7: 0.37 and -0.04 ns on port 7, not met)
    * - MDIO read data at the FPGA
      - 100 ns less board delays, sampled 400 ns after the rising edge of
        MDC against a PHY output delay of up to 300 ns

@@ -523,8 +523,8 @@ RGMII receive pins
 Receive timing budget
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every PHY must have its receive clock delay on (RGMII-ID), set by strapping
-or over MDIO at bring-up. The PHY then launches RXD and RX_CTL at least
+Every PHY must have its receive clock delay on and its transmit clock delay
+off (RGMII-RXID), set by strapping or over MDIO at bring-up. The PHY then launches RXD and RX_CTL at least
 1.2 ns before each RXC edge and holds them at least 1.2 ns after it.
 
 In the FPGA the clock reaches the IDDRX1F later than the data. From PCLK
@@ -574,6 +574,9 @@ items are taken as follows.
      - 1.2 ns
    * - Board trace mismatch, RXC against data (assumed)
      - +-0.1 ns
+   * - Duty cycle distortion of RXC in the DCCA and the global network
+       (assumed)
+     - +-0.1 ns
    * - IDDRX1F setup and hold (assumed)
      - 0.2 ns each
    * - DELAYG tap (assumed, nominal 25 ps)
@@ -581,14 +584,17 @@ items are taken as follows.
    * - RXC less RXD, pin to IDDRX1F, routed
      - per port and seed
 
-The setup margin is 1.2 - 0.1 - 0.2 plus the smallest routed clock less
-data, less the taps at 30 ps. The hold margin is 1.2 - 0.1 - 0.2 less the
-largest routed clock less data, plus the taps at 20 ps. The table gives the
-worst of the four seeds of grade 8 for each port, from the routed delays of
-run eleven (``runs/pnr-grade8-iotiming``) with the taps of the RTL, and the
-transmit margins of the next section beside them. The release record
-(``runs/release-1.0``) repeats the budget on its own placement for both
-grades.
+The setup margin is 1.2 - 0.1 - 0.1 - 0.2 plus the smallest routed clock
+less data, less the taps at 30 ps. The hold margin is 1.2 - 0.1 - 0.1 - 0.2
+less the largest routed clock less data, plus the taps at 20 ps. The table gives the
+worst of the seeds of grade 8 for each port, from the routed delays of the
+release build (``runs/release-1.0``, seeds 1, 3 and 4, the same to the
+picosecond as the four seeds of run eleven), and the transmit margins of
+the next section beside them. On grade 7 the route from the bottom pins to
+their DCCA is slower (2.29 to 2.74 ns on ports 6 and 7), and with the taps
+of the grade 8 image port 7 has -0.04 ns of hold margin and port 6 0.04 ns.
+A grade 7 image would take 97 and 103 taps on those ports, for about
+0.16 and 0.12 ns.
 
 .. list-table::
    :header-rows: 1
@@ -603,57 +609,57 @@ grades.
    * - 0
      - 0.55 to 0.55 ns
      - 22
-     - 0.79 ns
-     - 0.79 ns
+     - 0.69 ns
+     - 0.69 ns
      - 0.30 ns
      - 0.30 ns
    * - 1
      - 0.55 to 0.55 ns
      - 22
-     - 0.79 ns
-     - 0.79 ns
+     - 0.69 ns
+     - 0.69 ns
      - 0.30 ns
      - 0.30 ns
    * - 2
      - 0.55 to 0.55 ns
      - 22
-     - 0.79 ns
-     - 0.79 ns
+     - 0.69 ns
+     - 0.69 ns
      - 0.30 ns
      - 0.30 ns
    * - 3
      - 1.08 to 1.25 ns
      - 47
-     - 0.57 ns
-     - 0.59 ns
+     - 0.47 ns
+     - 0.49 ns
      - 0.30 ns
      - 0.30 ns
    * - 4
      - 1.29 to 1.46 ns
      - 55
-     - 0.54 ns
-     - 0.54 ns
+     - 0.44 ns
+     - 0.44 ns
      - 0.30 ns
      - 0.30 ns
    * - 5
      - 1.45 to 1.57 ns
      - 60
-     - 0.54 ns
-     - 0.53 ns
+     - 0.45 ns
+     - 0.43 ns
      - 0.30 ns
      - 0.30 ns
    * - 6
      - 2.22 to 2.35 ns
      - 91
-     - 0.39 ns
-     - 0.37 ns
+     - 0.29 ns
+     - 0.27 ns
      - 0.30 ns
      - 0.30 ns
    * - 7
      - 2.30 to 2.45 ns
      - 95
-     - 0.35 ns
-     - 0.35 ns
+     - 0.25 ns
+     - 0.25 ns
      - 0.30 ns
      - 0.30 ns
 

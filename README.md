@@ -97,7 +97,7 @@ Every target of the specification, with the run that gave its figure:
 | Hold on grade 8 | met | clean on seeds 1, 3 and 4 | same |
 | Every port with its pin and I/O standard | met | 138 ports, LPF and pin plan agree | same, `doc/handoff/pins_banks.rst` |
 | Every crossing listed, synchronized and bounded in routed delays | met | 209 crossings through 171 synchronizers, none unlisted; 39 of 39 clock pairs within bound on every seed of both grades | `make pack` in CI at d105a0a (RTL of f1c62a5), `runs/release-1.0` |
-| A timing budget for each external interface, assumed figures marked | met for RGMII, open for the links and MDIO | RGMII closes on every finished seed of both grades from routed delays, worst receive margin 0.35 ns (grade 8), transmit 0.30 ns; the links rely on training and have no static budget; the MDIO budget is not worked out | same, *Receive timing budget* of the specification |
+| A timing budget for each external interface, assumed figures marked | met for RGMII, open for the links and MDIO | RGMII closes on every finished seed of grade 8 from routed delays, worst receive margin 0.25 ns (grade 8), transmit 0.30 ns; the links rely on training and have no static budget; the MDIO budget is not worked out | same, *Receive timing budget* of the specification |
 | Receive clocks on clock-capable inputs (board constraint) | not met for PHYs 6 and 7 | bank 4 and 8 general pins, closed by 91 and 95 taps of RXD delay | review row R1 |
 | Eight ports at line rate in both directions, 64-byte and mixed frames, full length | met | 1,488 frames per ms on every port, 100.00 % to the PHYs, 99.87 to 100.17 % returned | `runs/full-length`, testbench of d105a0a on the RTL of f1c62a5 |
 | 64-byte frame to an idle port within 2 us | met | 750.6 to 957.3 ns over 2,000 frames | `latency` at full length, release build |
@@ -160,7 +160,8 @@ and release 1.0 uses 45,036 LUT4 and 147 EBRs.
   maps to about nine LUT levels in the flat netlist. A rewrite of the
   writer's request without the arbiter changed nothing and was taken back
   (`runs/pnr-grade7-final`). On grade 7 the receive taps of the grade 8
-  image leave port 7 with 0.06 ns of hold margin.
+  image leave port 7 with -0.04 ns of hold margin; a grade 7 image would
+  take 97 and 103 taps on ports 6 and 7.
 - **Seed 2 of grade 8 and the full-length `random` run did not finish** in
   the release build. Seed 2 was still routing after 90 minutes with about
   440 wires overused, and `random` (20,000 frames) after 70 minutes. The
@@ -173,9 +174,13 @@ and release 1.0 uses 45,036 LUT4 and 147 EBRs.
   analyser, which was not run. nextpnr gives the input buffer, the DCCA,
   the DELAYG taps and the IDDRX1F no delay and joins the global and edge
   clock spines with no delay, so those figures, the PHY figures and the
-  20 to 30 ps tap are assumed. The bring-up must confirm the eye of ports 3
-  to 7, whose receive clocks reach their DCCA through fabric.
-- **Every PHY must have its receive clock delay on** (RGMII-ID), by strap
+  20 to 30 ps tap are assumed. Any clock delay of the silicon beyond the
+  model comes straight off the receive hold margin, 0.69 ns on ports 0 to 2
+  and 0.25 ns on ports 6 and 7 (review row T1). The figure must come from
+  the vendor's analyser before a board is built, and trimmable taps would
+  let the bring-up centre each eye.
+- **Every PHY must have its receive clock delay on and its transmit delay
+  off** (RGMII-RXID), by strap
   or over MDIO at bring-up. The RXD taps of the FPGA assume it.
 - **Board constraint unmet for two ports.** The receive clocks of PHYs 6 and
   7 are on general bank 4 and bank 8 pins routed to the global network,

@@ -60,11 +60,18 @@ within bound and every bitstream packs.
 `scripts/io_delays.py` read the routed pin paths of every finished seed
 (`grade8/io_delays_seed1.json`, `grade7/io_delays_seed1.json`) and
 `scripts/io_budget.py` closed the RGMII budgets of all eight ports on every
-one of them (`grade8/io_budget.md`, `grade7/io_budget.md`). On grade 8 the
-figures are those of run eleven to the picosecond: worst receive margins
-0.35 ns setup and hold on port 7, transmit 0.30 ns on every port. On grade
-7 the fabric route of the bottom receive clocks is slower, and port 7 keeps
-only 0.06 ns of hold margin with the taps of the grade 8 image. On both
+one of them. On grade 8 the routed figures are those of run eleven to the
+picosecond, and the worst receive margins were 0.35 ns setup and hold on
+port 7, transmit 0.30 ns on every port. On grade 7 the fabric route of the
+bottom receive clocks is slower, and port 7 kept only 0.06 ns of hold
+margin with the taps of the grade 8 image.
+
+A review of the new receive scheme after the build found that the budget
+had no term for duty cycle distortion of RXC in the FPGA clock tree. With
++-0.1 ns added (assumed), `io_budget.py` run again on the same delay files
+gives 0.25 ns on grade 8 port 7 and -0.04 ns of hold on grade 7 port 7,
+which now fails (`grade8/io_budget.md`, `grade7/io_budget.md`, written by
+that second run; the release build's own pass is the one above). On both
 grades the script refused a copy of the committed seed with the route of
 `rgmii_rxc[6]` removed (`io_delays_check.rc` 0).
 
