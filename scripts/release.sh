@@ -94,6 +94,8 @@ if [ -n "$sha" ] && [ "$sha" = "$sha_again" ]; then same=yes; else same=no; fi
 {
   echo "# Release build"
   echo
+  echo "Written by scripts/release.sh."
+  echo
   echo "Commit $commit, BUILD_ID $(cat "$build/synth/build_id.txt" 2>/dev/null || echo missing)."
   echo
   echo "| Stage | Wall time | Result |"

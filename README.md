@@ -163,10 +163,10 @@ and release 1.0 uses 45,036 LUT4 and 147 EBRs.
   image leave port 7 with -0.04 ns of hold margin; a grade 7 image would
   take 97 and 103 taps on ports 6 and 7.
 - **Seed 2 of grade 8 and the full-length `random` run did not finish** in
-  the release build. Seed 2 was still routing after 90 minutes with about
-  440 wires overused, and `random` (20,000 frames) after 70 minutes. The
-  release rests on seeds 1, 3 and 4 and on the 60 full-length runs that
-  finished.
+  the release build and were stopped by hand: seed 2 was still routing
+  after 100 minutes with about 500 wires overused, and `random` (20,000
+  frames) after 74 minutes. The release rests on seeds 1, 3 and 4 and on
+  the other full-length runs, 58 of 62 passing.
 - **`domain_resets` fails at full length**: no reader word was offered to
   a MAC in the first cycle after the MAC transmit reset, so the test could
   not check that access. The short run in CI checks it.

@@ -2,7 +2,8 @@
 
 `make release` (`scripts/release.sh`) ran on a fresh clone of commit
 f1c62a5 with an empty build folder and an empty `HOME`, on the 15-core
-machine, while CI runs and a few simulations shared it. Synthesis wrote
+machine, while CI runs and a few simulations shared it. The whole build took
+6,328 s. Synthesis wrote
 BUILD_ID 71C62A52 (the low 31 bits of f1c62a52, tree clean). Tools are in
 `tools.txt`.
 
@@ -10,12 +11,12 @@ BUILD_ID 71C62A52 (the low 31 bits of f1c62a52, tree clean). Tools are in
 |---|---|---|
 | synthesis | 232 s | pass, 45,036 LUT4, 28,394 FF, 147 EBR as placed |
 | simulation models, one after another | 1,668 s | pass |
-| grade 8, four seeds | see below | committed seed and two others pass, seed 2 not finished |
+| grade 8, four seeds | 6,093 s | committed seed and two others pass, seed 2 stopped unfinished |
 | grade 7, four seeds | 2,696 s | recorded, no seed meets every clock |
 | second build of the committed seed | 3,649 s | same bitstream |
 | netlist smoke test | 81 s | pass, with its planted fault caught |
 | line coverage | 1,288 s | pass, 98.1 % of 2,717 lines, 40 tests |
-| full-length runs (`tb-top-full`) | over 70 min | 57 of the 60 finished runs pass, `random` still running |
+| full-length runs (`tb-top-full`) | 4,427 s | 58 of 62 pass, with `random` stopped unfinished |
 
 The grade 8 bitstream of the committed seed has SHA-256
 b5f235e0a5f2f9357a297c544f8db7b6184718a6ca92d8e9461babffaf007aa5. The
@@ -34,11 +35,11 @@ bitstream has the same SHA-256.
 
 Fmax in MHz against 75 (`core_clk`), 120.02 (link clocks) and 125. Seeds
 1, 3 and 4 took 3,204, 2,598 and 1,589 s. Seed 2 was still in routing
-when this record was written, after more than 90 minutes, with about 440
-wires overused and little progress in its last ten minutes. It is listed
-as not finished, not as a pass. The full table per clock is in
-`grade8/summary.md` (drawn up by `scripts/pnr_summary.py` while seed 2 was
-still running, so it shows that seed as failed) and the seed-1 excerpt in
+after 100 minutes, with about 500 wires overused and 1,000 router
+iterations taking 12 minutes, and was stopped by hand so that the release
+could be recorded. It is listed as not finished, not as a pass. The full table per clock is in
+`grade8/summary.md` and in `release_record.md`, which `scripts/release.sh`
+wrote once the stopped runs had ended, and the seed-1 excerpt is in
 `grade8/report_excerpt.txt`.
 
 ## Grade 7
@@ -77,9 +78,9 @@ grades the script refused a copy of the committed seed with the route of
 
 ## Full-length runs
 
-57 of the 60 runs that had finished passed. `random` at full length
-(20,000 random frames) was still running after 70 minutes, its log not yet
-written, and is not counted. Line rate with mixed frames held on every port in
+58 of the 62 runs passed, the four-state run included. `random` at full
+length (20,000 random frames) was still running after 74 minutes and was
+stopped by hand (exit 143), so it counts as failed. Line rate with mixed frames held on every port in
 both directions, the 64-byte latency to an idle port was 750.6 to 957.3 ns
 over 2,000 frames, and the forward link retrained 93.2 us after a stop.
 
@@ -99,8 +100,6 @@ over 2,000 frames, and the forward link retrained 93.2 us after a stop.
 ## Not checked
 
 - Seed 2 of grade 8 and the full-length `random` run did not finish within
-  the time of this release, so `scripts/release.sh` had not written its
-  own summary when this record was made. The figures above were read from
-  the stage logs and the per-seed reports.
+  the time of this release and were stopped by hand.
 - Lattice's timing analyser was not run. Every delay is nextpnr's model.
 - The full-length runs used seed 1 of the simulator only.
