@@ -53,26 +53,26 @@ Outside CI:
 | `make model` | both Murphi models (Debian package `rumur`) |
 | `scripts/unit_area.sh DIR` | cells of every unit from a synthesis that keeps the hierarchy |
 
-The last CI run, `.ci/run` on a fresh clone of commit d105a0a with an empty
-`HOME`, took 18 min 11 s and passed 641 checks with none failed. Two
-placements and one simulation of the release build shared the machine.
+The last CI run, `.ci/run` on a fresh clone of commit ec67001 with an empty
+`HOME`, took 15 min 32 s and passed 642 checks with none failed. The
+release build was ending its last steps on the machine when it started.
 Its stages, four at a time, longest first (wall and CPU seconds from
 `build/ci/times.txt`):
 
 | Stage | Wall | CPU |
 |---|---|---|
-| `tb-top-short` (56 runs, ten at a time, and the four-state check) | 1,086 | 4,940 |
-| `faults` (7 rows) | 578 | 836 |
-| `pack` (synthesis, nextpnr pack and the crossing check) | 297 | 310 |
-| `test-tb` (model self-tests) | 255 | 813 |
-| `test-linkrx` | 171 | 149 |
-| `test-mac` | 164 | 194 |
-| `test-bufqm` | 137 | 311 |
-| `test-linktx` | 115 | 126 |
-| `test-platform` | 113 | 235 |
-| `test-ret` | 108 | 115 |
-| `lint` | 105 | 80 |
-| others | under 40 each | |
+| `tb-top-short` (56 runs, ten at a time, and the four-state check) | 928 | 4,728 |
+| `faults` (7 rows) | 483 | 813 |
+| `pack` (synthesis, nextpnr pack and the crossing check) | 272 | 301 |
+| `test-tb` (model self-tests) | 227 | 871 |
+| `test-linkrx` | 155 | 154 |
+| `test-bufqm` | 122 | 272 |
+| `test-mac` | 119 | 177 |
+| `test-linktx` | 109 | 136 |
+| `test-ret` | 85 | 106 |
+| `test-platform` | 73 | 201 |
+| `lint` | 70 | 74 |
+| others | under 30 each | |
 
 The packer bench is compiled at -O0, because gcc took about 8 minutes at
 -Os on the one coroutine into which Verilator inlines its test sequence.
@@ -114,7 +114,7 @@ Every target of the specification, with the run that gave its figure:
 | Hand-off: pins and banks, clock and reset plan, floorplan, interface | met | `doc/handoff/`, `doc/interface.rst` | |
 | About 48,300 LUTs and 144 RAMs on grade 8 | 45,036 LUT4 and 147 EBRs | three EBRs over, see known issues | release build |
 | Grade 7 at the same rates | not met | `ltx_sclk` 110.4 to 113.3 MHz on every seed, `rx_clk[0]` 121.2 on seed 1; `core_clk` 77.0 to 81.5 meets | release build |
-| CI within twenty minutes | met | 18 min 11 s on a shared machine, 641 checks | `.ci/run`, d105a0a |
+| CI within twenty minutes | met | 15 min 32 s, 642 checks | `.ci/run`, ec67001 |
 
 ## Status
 
