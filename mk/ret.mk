@@ -1,7 +1,7 @@
 # Unit test of the return buffer, with link_tx_core taking its segments.
 
 RET_OUT   := $(BUILD)/ret
-RET_RTL   := rtl/hnic_pkg.sv rtl/core/ebr_1024x18.sv rtl/ret/return_arbiter.sv rtl/ret/return_writer.sv \
+RET_RTL   := rtl/hnic_pkg.sv rtl/core/ebr_1024x18.sv rtl/ret/return_arbiter.sv rtl/ret/return_port_stage.sv rtl/ret/return_writer.sv \
              rtl/ret/return_finish.sv rtl/ret/return_reader.sv rtl/ret/return_buffer.sv
 RET_LINT  := -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD
 RET_SEEDS := 1 2 3

@@ -101,4 +101,10 @@ package hnic_pkg;
   localparam int TXF_WHOLE_MAX   = 2000; // longer frames start at the threshold
   localparam int TXF_START_LEVEL = 1024;
 
+  // RGMII RECEIVE DELAY
+  // RXD and RX_CTL taps of 25 ps of each port. They take back the routed RXC
+  // path and are chosen over the delays of both speed grades, because one
+  // image serves both (section *Receive timing budget* of the MAC).
+  localparam int RX_DATA_TAPS [NPORTS] = '{22, 22, 22, 49, 57, 63, 96, 101};
+
 endpackage

@@ -133,10 +133,6 @@ module hornfels_top
   logic [7:0]  ret_valid, ret_ready, ret_open;
   logic [77:0] ret_word [NPORTS];
 
-  // RXD delay of each port, the routed RXC path less the RXD path in taps
-  // of 25 ps (section *Receive timing budget* of the MAC).
-  localparam int RX_DATA_TAPS [NPORTS] = '{22, 22, 22, 47, 55, 60, 91, 95};
-
   for (genvar n = 0; n < NPORTS; n++) begin : g_mac
     logic        rx_valid, rx_ready, rx_open, rx_end, rx_bad;
     logic [71:0] rx_data;

@@ -149,65 +149,93 @@ def worst_table(rows):
     return "\n".join(lines) + "\n"
 
 
+def best_taps(rows):
+    # One tap count per port that holds both ends of every model given, the
+    # choice for an image that must serve both speed grades.
+    base_setup = RX_PHY_SETUP - BOARD_MISMATCH - RX_DUTY - IDDR_SETUP
+    base_hold = RX_PHY_HOLD - BOARD_MISMATCH - RX_DUTY - IDDR_HOLD
+    choice = {}
+    for port in range(8):
+        skews = [rx for _, _, p, rx, _ in rows if p == port]
+        early = min(rx["skew_min"] for rx in skews)
+        late = max(rx["skew_max"] for rx in skews)
+
+        def margin(taps):
+            return min(base_setup + early - taps * TAP_MAX, base_hold - late + taps * TAP_MIN)
+
+        taps = max(range(128), key=margin)
+        choice[port] = (taps, margin(taps), skews[0]["taps"], margin(skews[0]["taps"]))
+    return choice
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("delays", nargs="+", help="io_delays.json of each seed, SEED=PATH")
+    parser.add_argument("delays", nargs="+",
+                        help="io_delays.json of each seed, SEED=PATH, or SEED=PATH,PATH for one "
+                             "placement timed with the models of several speed grades")
     parser.add_argument("--out", help="Markdown table to write")
     parser.add_argument("--rst", help="table of the worst seed per port, for the specification")
     args = parser.parse_args()
 
     rows = []
     failures = []
-    speeds = set()
     for item in args.delays:
-        seed, _, path = item.partition("=")
-        if not path:
+        seed, _, paths = item.partition("=")
+        if not paths:
             print(f"FAIL io_budget: argument {item} is not SEED=PATH")
             return 1
-        try:
-            data = json.loads(Path(path).read_text())
-            speeds.add(need(data, "speed", path))
-            receive = need(data, "rgmii_rx", path)
-            transmit = need(data, "rgmii_tx", path)
-            if len(receive) != 8 or len(transmit) != 8:
-                raise BudgetError(f"{path}: expected eight ports each way")
-            for port in range(8):
-                rx = rx_port(receive[port], f"seed {seed} RX port {port}")
-                tx = tx_port(transmit[port], f"seed {seed} TX port {port}")
-                rows.append((seed, port, rx, tx))
-                for kind, value in (("RX setup", rx["setup"]), ("RX hold", rx["hold"]),
-                                    ("TX setup", tx["setup"]), ("TX hold", tx["hold"])):
-                    if value < 0:
-                        failures.append(f"seed {seed} port {port} {kind} margin {value:.2f} ns")
-            rows.append((seed, "link", link(data, path), None))
-        except (OSError, ValueError, BudgetError) as error:
-            print(f"FAIL io_budget: {error}")
+        for path in paths.split(","):
+            try:
+                data = json.loads(Path(path).read_text())
+                model = str(need(data, "speed", path))
+                receive = need(data, "rgmii_rx", path)
+                transmit = need(data, "rgmii_tx", path)
+                if len(receive) != 8 or len(transmit) != 8:
+                    raise BudgetError(f"{path}: expected eight ports each way")
+                for port in range(8):
+                    where = f"seed {seed} grade {model} model"
+                    rx = rx_port(receive[port], f"{where} RX port {port}")
+                    tx = tx_port(transmit[port], f"{where} TX port {port}")
+                    rows.append((seed, model, port, rx, tx))
+                    for kind, value in (("RX setup", rx["setup"]), ("RX hold", rx["hold"]),
+                                        ("TX setup", tx["setup"]), ("TX hold", tx["hold"])):
+                        if value < 0:
+                            failures.append(f"{where} port {port} {kind} margin {value:.2f} ns")
+                rows.append((seed, model, "link", link(data, path), None))
+            except (OSError, ValueError, BudgetError) as error:
+                print(f"FAIL io_budget: {error}")
+                return 1
+    port_rows = [row for row in rows if row[2] != "link"]
+    for port in range(8):
+        if len({rx["taps"] for _, _, p, rx, _ in port_rows if p == port}) != 1:
+            print(f"FAIL io_budget: port {port} has different RXD taps in the files given")
             return 1
-    if len(speeds) != 1:
-        print(f"FAIL io_budget: the files mix speed grades {sorted(speeds)}")
-        return 1
 
-    lines = [f"Pin budgets on grade {speeds.pop()}, nextpnr's timing model, margins in ns", "",
-             "| Seed | Port | RXC to DCCA | RXC less RXD | RXD taps | RX setup | RX hold "
+    models = sorted({model for _, model, _, _, _ in rows})
+    lines = [f"Pin budgets with nextpnr's timing model of grade {' and '.join(models)}, margins in ns", "",
+             "| Seed | Model | Port | RXC to DCCA | RXC less RXD | RXD taps | RX setup | RX hold "
              "| TXC less TXD routed | TXC taps | TX setup | TX hold |",
-             "|---|---|---|---|---|---|---|---|---|---|---|"]
-    for seed, port, rx, tx in rows:
-        if port == "link":
-            continue
-        lines.append(f"| {seed} | {port} | {rx['clock_min']:.2f} to {rx['clock_max']:.2f} "
+             "|---|---|---|---|---|---|---|---|---|---|---|---|"]
+    for seed, model, port, rx, tx in port_rows:
+        lines.append(f"| {seed} | {model} | {port} | {rx['clock_min']:.2f} to {rx['clock_max']:.2f} "
                      f"| {rx['skew_min']:.2f} to {rx['skew_max']:.2f} | {rx['taps']} "
                      f"| {rx['setup']:.2f} | {rx['hold']:.2f} "
                      f"| {tx['routed_min']:.2f} to {tx['routed_max']:.2f} | {tx['taps']} "
                      f"| {tx['setup']:.2f} | {tx['hold']:.2f} |")
-    lines += ["", "| Seed | Link RX clock to ECLKSYNCB | RX lane spread, ECLK less data "
-              "| TX output spread, ECLK and output |", "|---|---|---|---|"]
-    for seed, port, figures, _ in rows:
+    lines += ["", "| Seed | Model | Link RX clock to ECLKSYNCB | RX lane spread, ECLK less data "
+              "| TX output spread, ECLK and output |", "|---|---|---|---|---|"]
+    for seed, model, port, figures, _ in rows:
         if port == "link":
-            lines.append(f"| {seed} | {figures['rx_clock_to_eclksync']:.2f} "
+            lines.append(f"| {seed} | {model} | {figures['rx_clock_to_eclksync']:.2f} "
                          f"| {figures['rx_lane_spread']:.2f} | {figures['tx_output_spread']:.2f} |")
+    lines += ["", "RXD taps that hold every seed and model above, against the taps of the netlist:", "",
+              "| Port | Best taps | Worst margin there | Netlist taps | Worst margin there |",
+              "|---|---|---|---|---|"]
+    for port, (taps, margin, netlist, netlist_margin) in best_taps(port_rows).items():
+        lines.append(f"| {port} | {taps} | {margin:.2f} | {netlist} | {netlist_margin:.2f} |")
     text = "\n".join(lines) + "\n"
     if args.rst:
-        Path(args.rst).write_text(worst_table(rows))
+        Path(args.rst).write_text(worst_table([(s, p, rx, tx) for s, _, p, rx, tx in port_rows]))
     if args.out:
         Path(args.out).write_text(text)
     print(text, end="")
@@ -215,7 +243,7 @@ def main():
         print(f"FAIL io_budget: {failure}")
     if failures:
         return 1
-    print(f"PASS io_budget: {len(rows) - len(args.delays)} port budgets closed")
+    print(f"PASS io_budget: {len(port_rows)} port budgets closed with grade {' and '.join(models)} delays")
     return 0
 
 

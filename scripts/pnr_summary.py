@@ -42,6 +42,7 @@ def seed_row(directory):
     match = re.search(r"cdc_bounds: (\d+) within bound, (\d+) over", cdc)
     row["cdc"] = f"{match.group(1)} ok, {match.group(2)} over" if match else "no result"
     row["pass"] = all(row["checks"].values()) and row["hold"] == "PASS"
+    row["unfinished"] = read(os.path.join(directory, "unfinished.txt"))
     return row
 
 
@@ -79,7 +80,10 @@ def markdown(runs):
             cells.append("PASS" if row["checks"]["io_budget"] else "FAIL")
             cells.append("packs" if row["checks"]["ecppack"] else "FAIL")
             failed = [name for name, ok in row["checks"].items() if not ok]
-            cells.append("PASS" if row["pass"] else "FAIL " + ", ".join(failed))
+            if row["unfinished"]:
+                cells.append("UNFINISHED")
+            else:
+                cells.append("PASS" if row["pass"] else "FAIL " + ", ".join(failed))
             lines.append("| " + " | ".join(cells) + " |")
     lines.append("")
     targets = {}
@@ -96,6 +100,8 @@ def markdown(runs):
                      f"{'pass' if pins else 'FAIL'}, and {sum(r['pass'] for r in rows.values())} "
                      f"of {len(rows)} seeds pass.")
         for seed, row in rows.items():
+            if row["unfinished"]:
+                lines.append(f"* grade {speed} seed {seed}: unfinished, {row['unfinished']}")
             for problem in row.get("problems", []):
                 lines.append(f"* grade {speed} seed {seed}: {problem}")
     return "\n".join(lines) + "\n"

@@ -7,6 +7,11 @@ speed=$1
 out=$2
 netlist=${3:-${BUILD:-build}/synth/hornfels_top.json}
 jobs=${PNR_JOBS:-4}
+router=${PNR_ROUTER:-router1}
+
+# A seed still in nextpnr after this many seconds is stopped and recorded as
+# unfinished with the router's last progress line.
+time_limit=${PNR_TIME_LIMIT:-5400}
 
 # The committed seed is the one a release is built from. The others show
 # that closure does not hang on one placement.
@@ -33,21 +38,38 @@ run_seed() {
 
   # PLACE AND ROUTE
   start=$(stamp)
-  nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --seed "$seed" --placer static \
+  timeout "$time_limit" nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --seed "$seed" \
+    --placer static --router "$router" \
     --lpf constraints/hornfels.lpf --json "$netlist" --write "$dir/placed.json" \
     --textcfg "$dir/hornfels_top.config" --report "$dir/report.json" \
     --log "$dir/pnr.log" > "$dir/nextpnr.out" 2>&1
-  echo $? > "$dir/nextpnr.rc"
+  status=$?
+  echo $status > "$dir/nextpnr.rc"
   echo "seed $seed nextpnr $(( $(stamp) - start )) s" >> "$out/timings.txt"
+  if [ $status -eq 124 ]; then
+    echo "stopped after $time_limit s: $(grep -E '^Info: +[0-9]+ \||iter=[0-9]+ wires=' "$dir/pnr.log" | tail -1)" \
+      > "$dir/unfinished.txt"
+    rm -f "$dir/placed.json" "$dir/hornfels_top.config"
+  fi
 
   # PIN DELAYS
   # nextpnr loads the routed design again and the script reads the delays
-  # of its timing model along each routed pin path.
-  IO_DELAYS_SPEED=$speed IO_DELAYS_OUT=$dir/io_delays.json \
-  nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --lpf constraints/hornfels.lpf \
-    --json "$dir/placed.json" --no-pack --no-place --no-route --run scripts/io_delays.py \
-    > "$dir/io_delays.log" 2>&1
-  echo $? > "$dir/io_delays.rc"
+  # of its timing model along each routed pin path. A grade 7 placement is
+  # also timed with the grade 8 model, because the same image must work on
+  # a faster part.
+  models=$speed
+  [ "$speed" = 7 ] && models="7 8"
+  budget_files=
+  for model in $models; do
+    IO_DELAYS_SPEED=$model IO_DELAYS_OUT=$dir/io_delays_g$model.json \
+    nextpnr-ecp5 --85k --package CABGA554 --speed "$model" --lpf constraints/hornfels.lpf \
+      --json "$dir/placed.json" --no-pack --no-place --no-route --run scripts/io_delays.py \
+      > "$dir/io_delays_g$model.log" 2>&1
+    echo $? > "$dir/io_delays_g$model.rc"
+    budget_files=$budget_files${budget_files:+,}$dir/io_delays_g$model.json
+  done
+  if grep -qv '^0$' "$dir"/io_delays_g*.rc; then echo 1; else echo 0; fi > "$dir/io_delays.rc"
+  echo "$budget_files" > "$dir/budget_files"
 
   # PACK
   start=$(stamp)
@@ -66,7 +88,7 @@ run_seed() {
   echo $? > "$dir/pnr_report.rc"
   python3 scripts/cdc_bounds.py "$dir/pnr.log" > "$dir/cdc_bounds.txt" 2>&1
   echo $? > "$dir/cdc_bounds.rc"
-  python3 scripts/io_budget.py "$seed=$dir/io_delays.json" > "$dir/io_budget.txt" 2>&1
+  python3 scripts/io_budget.py "$seed=$budget_files" > "$dir/io_budget.txt" 2>&1
   echo $? > "$dir/io_budget.rc"
 }
 
@@ -109,10 +131,17 @@ json.dump(design, open(sys.argv[2], 'w'))
 fi
 echo $status > "$out/io_delays_check.rc"
 
-# Pin budgets of every seed side by side
+# Pin budgets of every finished seed side by side. An unfinished seed is
+# listed in the summary and leaves the others' budgets in place.
 delays=()
-for seed in $committed_seed $other_seeds; do delays+=("$seed=$out/seed$seed/io_delays.json"); done
-python3 scripts/io_budget.py "${delays[@]}" --out "$out/io_budget.md" --rst "$out/io_budget.rst" \
-  > "$out/io_budget.txt" 2>&1
+for seed in $committed_seed $other_seeds; do
+  [ "$(cat "$out/seed$seed/io_delays.rc")" = 0 ] && delays+=("$seed=$(cat "$out/seed$seed/budget_files")")
+done
+if [ ${#delays[@]} -gt 0 ]; then
+  python3 scripts/io_budget.py "${delays[@]}" --out "$out/io_budget.md" --rst "$out/io_budget.rst" \
+    > "$out/io_budget.txt" 2>&1
+else
+  echo "FAIL io_budget: no seed has pin delays" > "$out/io_budget.txt"
+fi
 
 python3 scripts/pnr_summary.py "$out"

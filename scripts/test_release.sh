@@ -123,6 +123,13 @@ echo 1 > "$out/run/io_delays_check.rc"
 python3 scripts/pnr_summary.py "$out/run" > "$out/summary_delays.txt" 2>&1
 check "summary_delay_check_fails" fail $?
 echo 0 > "$out/run/io_delays_check.rc"
+echo "stopped after 5400 s: Info:     274000 |    59778     211615 |  509   491 |     40687|" \
+  > "$out/run/seed3/unfinished.txt"
+python3 scripts/pnr_summary.py "$out/run" > "$out/summary_unfinished.txt" 2>&1
+status=$?; grep -q "| 3 | .* | UNFINISHED |" "$out/run/summary.md" || status=1
+grep -q "seed 3: unfinished, stopped after 5400 s" "$out/run/summary.md" || status=1
+check "summary_unfinished_seed_listed" pass $status
+rm "$out/run/seed3/unfinished.txt"
 python3 scripts/pnr_summary.py "$out/run" > /dev/null 2>&1
 
 # RUN_RECORD
@@ -163,9 +170,12 @@ check "budget_missing_figure" fail $status
 python3 scripts/io_budget.py "1=$out/budget_taps.json" > "$out/budget_taps.txt" 2>&1
 status=$?; grep -q "port 7 RX hold margin -" "$out/budget_taps.txt" || status=0
 check "budget_taps_too_few" fail $status
-python3 scripts/io_budget.py "1=$budget_case" "2=$out/budget_grade7.json" > "$out/budget_grades.txt" 2>&1
-status=$?; grep -q "mix speed grades" "$out/budget_grades.txt" || status=0
-check "budget_mixed_grades" fail $status
+python3 scripts/io_budget.py "1=$budget_case,$out/budget_grade7.json" > "$out/budget_grades.txt" 2>&1
+status=$?; grep -q "grade 7 and 8" "$out/budget_grades.txt" || status=1
+check "budget_both_grade_models" pass $status
+python3 scripts/io_budget.py "1=$budget_case,$out/budget_taps.json" > "$out/budget_differ.txt" 2>&1
+status=$?; grep -q "different RXD taps" "$out/budget_differ.txt" || status=0
+check "budget_models_with_other_taps" fail $status
 
 # COVERAGE
 verilator --binary --coverage-line -j 1 --top-module coverage_probe tests/cases/coverage_probe.sv \

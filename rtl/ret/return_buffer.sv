@@ -97,9 +97,28 @@ module return_buffer
   logic [5:0]  desc_waddr;
   logic [42:0] desc_wdata;
 
+  // PORT STAGES
+  // Two registers each way between a receive FIFO and the writer, so that
+  // the FIFOs can sit at their MACs and the writer anywhere.
+  logic [7:0]  port_valid;
+  logic [7:0]  port_open;
+  logic [7:0]  port_done;
+  logic [77:0] port_word [NPORTS];
+  logic [7:0]  port_grant;
+  logic [7:0]  port_pop;
+
+  for (genvar n = 0; n < NPORTS; n++) begin : g_port
+    return_port_stage u_stage (
+      .clk, .rst,
+      .fifo_valid(in_valid[n]), .fifo_ready(in_ready[n]), .fifo_word(in_word[n]), .fifo_open(in_open[n]),
+      .valid(port_valid[n]), .open(port_open[n]), .done(port_done[n]), .word(port_word[n]),
+      .grant(port_grant[n]), .pop(port_pop[n])
+    );
+  end
+
   return_writer u_writer (
     .clk, .rst,
-    .in_valid, .in_ready, .in_word, .in_open,
+    .port_valid, .port_open, .port_done, .port_word, .port_grant, .port_pop,
     .region_full, .slots_full,
     .ram_we, .ram_addr(ram_waddr), .ram_data(ram_wdata),
     .close_valid, .close_entry, .close_hold,

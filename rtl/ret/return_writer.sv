@@ -5,10 +5,12 @@ module return_writer
   input  logic        clk,
   input  logic        rst,
 
-  input  logic [7:0]  in_valid,
-  output logic [7:0]  in_ready,
-  input  logic [77:0] in_word [NPORTS],
-  input  logic [7:0]  in_open,
+  input  logic [7:0]  port_valid,       // from the port stages
+  input  logic [7:0]  port_open,
+  input  logic [7:0]  port_done,
+  input  logic [77:0] port_word [NPORTS],
+  output logic [7:0]  port_grant,       // to the port stages, one-hot
+  output logic [7:0]  port_pop,
 
   input  logic [7:0]  region_full,      // 128 words held
   input  logic [7:0]  slots_full,       // 8 segments begun and not yet taken
@@ -90,53 +92,52 @@ module return_writer
       cleared    <= clear_port == 3'd7;
     end
 
-  // ARBITER
-  // A port picked in one cycle is not picked in the next two, because its
-  // state is read in the cycle after the pick and written back two cycles
-  // later. A port alone can still write every third cycle.
-  //
-  // The requests use the FIFO flags of the cycle before, so the arbiter
-  // waits on no FIFO compare. A flag can only be stale high for a port that
-  // was popped in the last two cycles, which the rule above excludes, or
-  // whose FIFO has just closed, and the pop itself checks in_valid again.
+  // REQUESTS
+  // The port flags come from the port stages and are several cycles old. A
+  // granted port is held off until its done bit, which the stage toggles
+  // once the grant has reached the FIFO, comes back with the flags that
+  // show the FIFO after the pop. The next word of the port is then the one
+  // the writer sees, and every earlier word of the port has passed stage 2
+  // and the region and slot counts before the port can be granted again.
+  logic [7:0] expect_done;              // done bit the writer waits for, by port
+  logic [7:0] held_off;
   logic [7:0] open_q;
-  logic [7:0] waiting_q;
-  logic [7:0] cut_pending;
+  logic [7:0] cut_pending;              // FIFO closed, cut not yet granted
   logic [7:0] request;
   logic [7:0] grant;
-  logic [7:0] grant_q;                  // popped in this cycle
-  logic [7:0] grant_q2;
-  logic [7:0] cut_pending_q;            // cut_pending when grant_q was chosen
+  logic [7:0] grant_q;                  // word taken in this cycle
+  logic [7:0] cut_grant;
   logic       grant_cut;
 
-  assign request = (waiting_q | cut_pending) & ~grant_q & ~grant_q2 & {8{cleared && !close_hold}};
-
-  return_arbiter u_arbiter (.clk, .rst, .request, .grant);
+  assign held_off  = port_done ^ expect_done;
+  assign cut_grant = grant & cut_pending;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      open_q        <= '0;
-      waiting_q     <= '0;
-      cut_pending   <= '0;
-      cut_pending_q <= '0;
-      grant_q       <= '0;
-      grant_q2      <= '0;
+      expect_done <= '0;
+      open_q      <= '0;
+      cut_pending <= '0;
+      request     <= '0;
+      grant_q     <= '0;
+      grant_cut   <= 1'b0;
     end else begin
-      open_q        <= in_open;
-      waiting_q     <= in_valid & in_open;
-      cut_pending   <= (cut_pending & ~grant) | (open_q & ~in_open);
-      cut_pending_q <= cut_pending;
-      grant_q       <= grant;
-      grant_q2      <= grant_q;
+      expect_done <= expect_done ^ grant;
+      open_q      <= port_open;
+      cut_pending <= (cut_pending & ~grant) | (open_q & ~port_open);
+      request     <= ((port_valid & port_open) | cut_pending) & ~held_off & ~grant & {8{cleared}};
+      grant_q     <= grant;
+      grant_cut   <= |cut_grant;
     end
 
-  assign grant_cut = |(grant_q & cut_pending_q);
+  return_arbiter u_arbiter (.clk, .rst, .enable(!close_hold), .request, .grant);
 
-  assign in_ready = grant_q & ~{8{grant_cut}};
+  assign port_grant = grant_q;
+  assign port_pop   = grant_q & port_valid & ~{8{grant_cut}};
 
   // STAGE 1, WORD, PORT STATE AND DECISION
-  // The word, the port state and the region flags are taken in the pop
-  // cycle.
+  // The word, the port state and the region flags are taken in the cycle
+  // after the grant. The word is still at the head of its FIFO then,
+  // because the pop reaches the FIFO only later.
   logic        s1_valid;
   logic        s1_cut;
   logic [2:0]  s1_port;
@@ -159,12 +160,12 @@ module return_writer
 
   always_comb begin
     picked_word = '0;
-    for (int n = 0; n < NPORTS; n++) if (grant_q[n]) picked_word = picked_word | in_word[n];
+    for (int n = 0; n < NPORTS; n++) if (grant_q[n]) picked_word = picked_word | port_word[n];
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) s1_valid <= 1'b0;
-    else     s1_valid <= grant_cut ? |grant_q : |(grant_q & in_valid);
+    else     s1_valid <= grant_cut ? |grant_q : |(grant_q & port_valid);
 
   always_ff @(posedge clk) begin
     s1_cut        <= grant_cut;
@@ -384,5 +385,14 @@ module return_writer
       ev_overrun <= (s2_valid && s2_overrun) ? 8'(1) << s2_port : '0;
       ev_cut     <= (s2_valid && s2_cut) ? 8'(1) << s2_port : '0;
     end
+
+`ifndef SYNTHESIS
+  // The limits and the port state are read in stage 1 and updated after
+  // stage 2, so a port must not be granted while an earlier word of it is
+  // still on its way. The hold-off makes sure of it.
+  always @(posedge clk)
+    if (cleared && |(grant & (grant_q | (8'(s1_valid) << s1_port) | (8'(s2_valid) << s2_port))))
+      $error("return_writer: port granted with an earlier word in the pipeline");
+`endif
 
 endmodule

@@ -17,6 +17,7 @@ module tb_return_buffer;
     int           words_taken;          // words the buffer accepted
     bit           ended;                // end word accepted
     bit           closed;               // its FIFO closed before the end word
+    bit           head_at_close;        // a word of it was at the head as its FIFO closed
   endclass
 
   // DUT
@@ -211,6 +212,7 @@ module tb_return_buffer;
   int     count_overrun  [NPORTS];      // ev_overrun pulses
   int     count_ev_cut   [NPORTS];      // ev_cut pulses
   int     interrupted    [NPORTS];      // frames open in the buffer when in_open fell
+  int     interrupted_maybe [NPORTS];   // frames a close may or may not cut
 
   function automatic void clear_counts();
     for (int n = 0; n < NPORTS; n++) begin
@@ -221,7 +223,14 @@ module tb_return_buffer;
       count_overrun[n] = 0;
       count_ev_cut[n]  = 0;
       interrupted[n]   = 0;
+      interrupted_maybe[n] = 0;
     end
+  endfunction
+
+  // A frame whose first word was at the head as its FIFO closed, and was
+  // not written, was never accepted.
+  function automatic bit never_taken(frame_c f);
+    return f.words_taken == 0 && f.head_at_close;
   endfunction
 
   // A received frame is matched to the oldest sent frame with its id. Sent
@@ -240,8 +249,8 @@ module tb_return_buffer;
       return;
     end
     for (int i = 0; i < index; i++) begin
-      void'(sent[p].pop_front());
-      count_dropped[p]++;
+      f = sent[p].pop_front();
+      if (!never_taken(f)) count_dropped[p]++;
     end
     f = sent[p].pop_front();
 
@@ -258,7 +267,7 @@ module tb_return_buffer;
     end else if (bytes.size() == f.len && f.bad) begin
       count_bad[p]++;
     end else begin
-      if (bytes.size() >= f.len || bytes.size() % 9 != 0 || bytes.size() > 9 * f.words_taken)
+      if (bytes.size() >= f.len || bytes.size() % 9 != 0 || bytes.size() > 9 * (f.words_taken + f.head_at_close))
         error($sformatf("port %0d frame %0d: cut at %0d bytes, sent %0d, %0d words accepted", p, f.id,
                         bytes.size(), f.len, f.words_taken));
       count_cut[p]++;
@@ -376,10 +385,31 @@ module tb_return_buffer;
   end
 
   // Closing a FIFO with a frame open in the buffer must cut that frame
+  // The writer takes a word from its port stage before the pop reaches the
+  // FIFO, so the word at the head as the FIFO closes may still be written.
+  // A frame whose end word is at the head can then end clean, and the first
+  // word of a frame can come out as a cut frame of one word.
   function automatic void drop_open(int n);
-    if (sent[n].size() != 0 && !sent[n][$].ended && !sent[n][$].closed) begin
-      sent[n][$].closed = 1;
-      interrupted[n]++;
+    frame_c head = null;
+    frame_c last = null;
+    bit     head_ends = 0;
+    if (fifo_word[n].size() != 0) begin
+      head = fifo_frame[n][0];
+      head_ends = fifo_word[n][0][76];
+    end
+    if (sent[n].size() != 0) last = sent[n][$];
+    if (last != null && !last.ended && !last.closed) begin
+      last.closed = 1;
+      if (head == last && head_ends) interrupted_maybe[n]++;
+      else interrupted[n]++;
+    end
+    if (head != null) begin
+      head.head_at_close = 1;
+      if (head.words_taken == 0) begin
+        head.closed = 1;
+        sent[n].push_back(head);
+        interrupted_maybe[n]++;
+      end
     end
     in_open[n] = 1'b0;
     close_fifo(n, $time);
@@ -454,7 +484,7 @@ module tb_return_buffer;
     if (cycles >= 400000) error($sformatf("%s: buffer did not drain", name));
     wait_cycles(50);
     for (int n = 0; n < NPORTS; n++) begin
-      count_dropped[n] += sent[n].size();
+      foreach (sent[n][i]) if (!never_taken(sent[n][i])) count_dropped[n]++;
       sent[n].delete();
       if (host_open[n]) error($sformatf("port %0d: frame left open at the host", n));
       if (count_overrun[n] + count_ev_cut[n] != count_cut[n] + count_dropped[n])
@@ -721,8 +751,9 @@ module tb_return_buffer;
       for (int n = 0; n < NPORTS; n++) drop_after[n] = 0;
     end
     for (int n = 0; n < NPORTS; n++) begin
-      if (count_ev_cut[n] != interrupted[n])
-        error($sformatf("port %0d: %0d cut events for %0d interrupted frames", n, count_ev_cut[n], interrupted[n]));
+      if (count_ev_cut[n] < interrupted[n] || count_ev_cut[n] > interrupted[n] + interrupted_maybe[n])
+        error($sformatf("port %0d: %0d cut events for %0d interrupted frames and %0d that may be", n,
+                        count_ev_cut[n], interrupted[n], interrupted_maybe[n]));
       if (count_clean[n] + count_cut[n] != 20)
         error($sformatf("port %0d: %0d clean and %0d cut of 20 frames", n, count_clean[n], count_cut[n]));
     end
@@ -741,8 +772,9 @@ module tb_return_buffer;
     drop_percent = 0;
     wait_cycles(100);
     for (int n = 0; n < NPORTS; n++) begin
-      if (count_ev_cut[n] != interrupted[n])
-        error($sformatf("port %0d: %0d cut events for %0d interrupted frames", n, count_ev_cut[n], interrupted[n]));
+      if (count_ev_cut[n] < interrupted[n] || count_ev_cut[n] > interrupted[n] + interrupted_maybe[n])
+        error($sformatf("port %0d: %0d cut events for %0d interrupted frames and %0d that may be", n,
+                        count_ev_cut[n], interrupted[n], interrupted_maybe[n]));
       in_open[n] = 1'b1;
       closed_for[n] = 0;
     end

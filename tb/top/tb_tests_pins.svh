@@ -8,7 +8,6 @@
 localparam int RX_IDDR_SETUP_PS = 200;
 localparam int RX_IDDR_HOLD_PS = 200;
 localparam int RX_HALF_PERIOD_PS = 4000;
-localparam int RX_DATA_TAPS [NPORTS] = '{22, 22, 22, 47, 55, 60, 91, 95};
 
 task automatic test_rx_eye_edge(bit hold_end);
   longint counts_before[NPORTS][RXC_COUNT];
