@@ -105,6 +105,8 @@ package hnic_pkg;
   // RXD and RX_CTL taps of 25 ps of each port. They take back the routed RXC
   // path and are chosen over the delays of both speed grades, because one
   // image serves both (section *Receive timing budget* of the MAC).
-  localparam int RX_DATA_TAPS [NPORTS] = '{22, 22, 22, 49, 57, 63, 96, 101};
+  // One byte a port, port 0 in the low byte, because Icarus takes no array
+  // parameter.
+  localparam logic [8*NPORTS-1:0] RX_DATA_TAPS = {8'd101, 8'd96, 8'd63, 8'd57, 8'd49, 8'd22, 8'd22, 8'd22};
 
 endpackage

@@ -143,7 +143,7 @@ module hornfels_top
     // reach the buffer through fabric routing.
     DCCA u_rxc_buf (.CLKI(rgmii_rxc[n]), .CE(1'b1), .CLKO(rx_clk[n]));
 
-    gmac #(.RX_DATA_DELAY_TAPS(RX_DATA_TAPS[n])) u_mac (
+    gmac #(.RX_DATA_DELAY_TAPS(int'(RX_DATA_TAPS[8*n +: 8]))) u_mac (
       .por, .core_clk, .core_rst,
       .in_valid(mac_valid[n]), .in_data(mac_data[n]), .in_count(mac_count[n]),
       .in_sof(mac_sof[n]), .in_eof(mac_eof[n]), .in_bad(mac_bad[n]), .in_len(mac_len[n]),

@@ -496,3 +496,55 @@ wrote a slot and the visit that reads it:
 events, which one event per cycle exceeds in a 128-cycle round, so the count
 grew to 8 bits. The unit testbench checks every visit against 254 cycles and
 measured a widest window of 137 with every input pulsing at once.
+
+Unit growth
+~~~~~~~~~~~
+
+The grade-7 changes may grow no unit by more than 10 % in LUTs or in EBRs
+over release 1.0 (commit ``f1c62a5``). ``make units`` synthesizes the tree
+with its hierarchy kept (``synth_ecp5 -nowidelut -noflatten``), assigns
+every cell to one row by its instance path and compares the rows with
+``runs/units/f1c62a5-baseline.json``. LUTs are counted as LUT4 plus two for
+every ``CCU2C`` and every ``TRELLIS_DPR16X4``. Flip-flops are reported
+beside them and not judged.
+
+.. list-table:: Rows and the instances they hold
+   :header-rows: 1
+
+   * - Row
+     - Instances under ``hornfels_top``
+   * - link receiver
+     - ``u_lrx``
+   * - link transmitter and return buffer
+     - ``u_ltx``, ``u_ret``
+   * - segment packer
+     - ``u_core.u_packer``
+   * - packet buffer
+     - ``u_core.u_buf``
+   * - page allocator and descriptor queues
+     - ``u_core.u_qm``
+   * - realigning reader
+     - ``u_core.u_reader``
+   * - port scheduler
+     - ``u_core.g_port[n]``, eight instances
+   * - MAC
+     - ``g_mac[n]`` with its receive FIFO ``u_rx_fifo`` and RXC buffer,
+       eight instances
+   * - register bus and MDIO
+     - ``u_regs``
+   * - remainder
+     - every other cell: ``u_clk``, the segment FIFO, the control and
+       response FIFOs, the status snapshot, the event synchronizers and the
+       own cells of ``u_core`` and the top level
+
+A register stage between a receive FIFO and the return writer must be
+placed inside ``u_ret`` or ``g_mac[n]`` so that it counts in the link
+transmitter or the MAC. Logic added anywhere else falls into the remainder,
+which is judged by the same rule. The remainder holds 5 EBRs (the segment
+FIFO), so it can take no further block RAM.
+
+The count fails when a cell matches two rows, when a unit has the wrong
+number of instances, or when the rows do not add up, cell type by cell type,
+to the whole-design totals that ``stat`` in yosys gives. The growth check
+fails on a file it cannot read, on a missing or extra row and on a row that
+grows from zero.

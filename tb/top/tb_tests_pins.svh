@@ -17,7 +17,7 @@ task automatic test_rx_eye_edge(bit hold_end);
   // Clock edge at the IDDRX1F after the data change before it
   for (int p = 0; p < NPORTS; p++) begin
     int after = hold_end ? RX_HALF_PERIOD_PS - RX_IDDR_HOLD_PS : RX_IDDR_SETUP_PS;
-    phy_edge(p, after - (RXC_ROUTE_PS[p] - 25 * RX_DATA_TAPS[p]));
+    phy_edge(p, after - (RXC_ROUTE_PS[p] - 25 * int'(RX_DATA_TAPS[8*p +: 8])));
   end
 
   // The planted fault takes the clock of port 6 out of the eye, past the
