@@ -175,11 +175,52 @@ These are not figures of Lattice's timing analyser, which was not run.
    * - MDIO read data at the FPGA
      - 100 ns less board delays, sampled 400 ns after the rising edge of
        MDC against a PHY output delay of up to 300 ns
-     - not worked out
-     - *MDIO* of the interface document
+     - 65.5 ns setup, 26.2 ns hold
+     - *Link and MDIO budgets* below
 
-The receive margins assume the PHY's receive clock delay on. The forward
-link has no static budget, because training places each lane's sampling
-point at the centre of its measured eye (at least 8 taps wide). The return
-link likewise relies on the host receiver centring its lanes, and no
-budget for it exists yet.
+The receive margins assume the PHY's receive clock delay on. The links and
+MDIO are budgeted in the next section.
+
+Link and MDIO budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/link_budget.py`` works out the forward link, return link and MDIO
+budgets from one seed's ``io_delays.json`` and the RTL constants it reads
+(the lane count, the DELAYF tap count, EYE_MIN, the deskew depth and the
+MDC divider). It stops with a FAIL line when an input is missing or cannot
+be parsed, or when a margin is negative. With ``--doc`` it also requires
+every table it prints to stand in the specification exactly as printed.
+``make test-budgets``, part of ``make test``, runs it on a hand-written
+case whose figures were worked by hand, on the release delays against the
+specification, and on four planted inputs that it must refuse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Result at the FPGA pins
+     - Derivation and assumed figures
+   * - Forward link, lane-to-lane skew of host and board
+     - at most 21.19 ns
+     - *Forward link pins* of the specification
+   * - Forward link, host total jitter and skew variation
+     - at most 0.25 ns (0.72 ns with the nominal 25 ps tap)
+     - same
+   * - Return link, data valid after each forwarded clock edge
+     - 0.35 to 1.73 ns, a window of 1.38 ns
+     - *Return link pins*
+   * - MDIO, smallest margin
+     - 26.2 ns (read data hold at the synchronizer)
+     - *MDIO timing*
+
+The figures are from seed 1 of both grades in ``runs/release-1.0``, which
+give the same tables because nextpnr gives every link pin path the same
+delay. The placements of the grade 7 work have not been run through the
+script yet. At a release it must be run on the delays of the committed
+seed of each grade (``make budgets IO_DELAYS=path``).
+
+Two figures carry most of the risk. The host allowance of the forward link
+is 0.25 ns only because the DELAYF tap is taken down to 20 ps and the
+setting is assumed to drift by 5 % while the link stays up. The return link
+window rests entirely on assumed pair-to-pair figures. Neither has been
+measured, and Lattice's timing analyser was not run.

@@ -149,3 +149,266 @@ Resources
 
 The return buffer adds 4 EBRs (DP16KD, 1,024 x 18 each), 142 in all. The
 figures above are from the last full placement, made before it was built.
+
+Forward link pins
+~~~~~~~~~~~~~~~~~
+
+The forward link has no fixed sampling point. Training moves each lane's
+DELAYF to the centre of its longest run of good taps, ALIGNWD slips whole
+bits and the deskew delays a lane by 0 to 3 words (*Link receiver*). A
+static skew between the clock and the lanes is therefore absorbed whatever
+its size. What limits the link is what changes after training and how much
+of each eye the sweep can see.
+
+The sweep covers taps 0 to 127. A lane whose phase puts a closure inside
+that range sees its eye cut in two at the ends of the range and trains on
+the longer piece, which is at least half of the range less one closure.
+Where the range less one unit interval is shorter than the run that the
+sampling point needs, the eye at the pins must then be wider than that run,
+by the rule eye = 2 x run - (range - unit interval). This sets the limit
+with 20 ps taps. The link retrains only after a loss of lock, so a DELAYF
+setting drifts with temperature and voltage for as long as the link stays
+up. We take that drift as a share of the whole range, because a cut eye can
+leave the sampling point near tap 127.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumed figure
+     - Value
+   * - DELAYF tap over process
+     - 20 to 30 ps
+   * - Change of a DELAYF setting with temperature and voltage after training
+     - +-5 %
+   * - Host output and board, lane against clock, change after training
+     - +-0.10 ns
+   * - IDDRX2F setup and hold
+     - 0.20 and 0.20 ns
+   * - ``lrx_eclk`` duty cycle distortion at the IDDRX2F
+     - 0.10 ns
+   * - Eye closure on the board by ISI, crosstalk and reflections
+     - 0.30 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, ns
+     - 20 ps tap
+     - 25 ps tap
+     - 30 ps tap
+   * - Unit interval at 480 Mb/s
+     - 2.083
+     - 2.083
+     - 2.083
+   * - Training range, taps 0 to 127
+     - 2.540
+     - 3.175
+     - 3.810
+   * - Narrowest eye accepted, EYE_MIN of 8 taps
+     - 0.160
+     - 0.200
+     - 0.240
+   * - Widest eye always seen whole, range less one unit interval
+     - 0.457
+     - 1.092
+     - 1.727
+   * - Sampling point drift after training, each way, host and board plus DELAYF at the end of the range
+     - 0.227
+     - 0.259
+     - 0.290
+   * - Run needed at the IDDRX2F, 2 x (drift + one tap) + setup, hold and duty cycle
+     - 0.994
+     - 1.068
+     - 1.141
+   * - Eye needed at the FPGA pins
+     - 1.531
+     - 1.068
+     - 1.141
+   * - Host jitter and skew variation allowed, unit interval less eye and board
+     - 0.252
+     - 0.716
+     - 0.642
+
+The routed delays are those of the release placement, seed 1. Grade 7 and
+grade 8 give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed path
+     - Delay, ns
+   * - ``lrx_clk`` pin to ECLKSYNCB
+     - 0.25 to 0.25
+   * - ECLKSYNCB to IDDRX2F, 18 lanes
+     - 0.10 to 0.10
+   * - Lane pin to IDDRX2F through DELAYF at tap 0, 18 lanes
+     - 0.00 to 0.00
+   * - Clock after data at the IDDRX2F, tap 0
+     - 0.35 to 0.35
+   * - Spread of clock after data over the lanes
+     - 0.00
+
+The host and the board must meet these limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Value
+     - Arithmetic
+   * - Lane-to-lane skew at the FPGA pins, host and board together
+     - at most 21.19 ns
+     - 3 words of deskew (25.00 ns) less 127 taps at 30 ps (3.81 ns) less the routed spread (0.00 ns)
+   * - Static skew of the clock against all lanes
+     - no limit
+     - the phase is taken by DELAYF and whole bits by ALIGNWD
+   * - Eye of every lane at the FPGA pins, total jitter included
+     - at least 1.53 ns
+     - the widest of the three tap columns
+   * - Host transmitter, total jitter and data-to-clock skew variation, peak to peak
+     - at most 0.25 ns
+     - the narrowest column, 20 ps taps
+
+Notes:
+
+* The allowance of 0.25 ns for the host comes from 20 ps taps and a cut
+  eye. With the nominal 25 ps tap the host gets 0.72 ns.
+* The sweep judges a tap from 32 words, so it sees a short-term eye. We take
+  the total-jitter eye to be centred on it to within the drift figure.
+* EYE_MIN (8 taps) only rejects a lane with no usable eye. A lane can lock
+  on a run narrower than the run needed above, and it then has less margin
+  than this budget. The trainer does not report the run it found.
+
+Return link pins
+~~~~~~~~~~~~~~~~
+
+Every return pair is driven by an ODDRX2F from ``ltx_eclk``. The forwarded
+clock pair (``ltx_clk``) is an ODDRX2F with the pattern ``1010``, so its
+edges coincide with the data transitions and the host must delay its
+sampling by about half a unit interval, or train its lanes as our receiver
+does. The pairs sit in banks 2 and 3, each on its own edge clock.
+
+The routed delays of the release placement (seed 1, both grades alike) give
+the skew of every pair against the clock at the pins:
+
+================  ===  ====  ===================  =================  ====================
+Pair              Pin  Bank  ECLK and output, ns  Skew to clock, ns  Valid after edge, ns
+================  ===  ====  ===================  =================  ====================
+``ltx_clk``       H24  3     0.20 to 0.20         reference
+``ltx_data[0]``   C25  2     0.20 to 0.20         0.00 to 0.00       0.35 to 1.73
+``ltx_data[1]``   D23  2     0.20 to 0.20         0.00 to 0.00       0.35 to 1.73
+``ltx_data[2]``   D25  2     0.20 to 0.20         0.00 to 0.00       0.35 to 1.73
+``ltx_data[3]``   F25  2     0.20 to 0.20         0.00 to 0.00       0.35 to 1.73
+``ltx_data[4]``   F22  2     0.20 to 0.20         0.00 to 0.00       0.35 to 1.73
+``ltx_data[5]``   J21  2     0.20 to 0.20         0.00 to 0.00       0.35 to 1.73
+``ltx_data[6]``   K22  2     0.20 to 0.20         0.00 to 0.00       0.35 to 1.73
+``ltx_data[7]``   K23  2     0.20 to 0.20         0.00 to 0.00       0.35 to 1.73
+``ltx_data[8]``   K25  3     0.20 to 0.20         0.00 to 0.00       0.35 to 1.73
+``ltx_data[9]``   L25  3     0.20 to 0.20         0.00 to 0.00       0.35 to 1.73
+``ltx_data[10]``  N26  3     0.20 to 0.20         0.00 to 0.00       0.35 to 1.73
+``ltx_data[11]``  P23  3     0.20 to 0.20         0.00 to 0.00       0.35 to 1.73
+``ltx_data[12]``  R23  3     0.20 to 0.20         0.00 to 0.00       0.35 to 1.73
+``ltx_data[13]``  V23  3     0.20 to 0.20         0.00 to 0.00       0.35 to 1.73
+``ltx_data[14]``  W23  3     0.20 to 0.20         0.00 to 0.00       0.35 to 1.73
+``ltx_data[15]``  T24  3     0.20 to 0.20         0.00 to 0.00       0.35 to 1.73
+``ltx_data[16]``  P25  3     0.20 to 0.20         0.00 to 0.00       0.35 to 1.73
+``ltx_data[17]``  V26  3     0.20 to 0.20         0.00 to 0.00       0.35 to 1.73
+================  ===  ====  ===================  =================  ====================
+
+The window below is what the host receiver gets at the FPGA pins. Its own
+setup and hold, the board skew and its clock distribution must fit inside
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value, ns
+   * - Unit interval at 480 Mb/s
+     - 2.083
+   * - Routed skew of the 18 data pairs against ``ltx_clk``
+     - 0.00 to 0.00
+   * - ``ltx_eclk`` spread along the right edge, banks 2 and 3 (assumed)
+     - +-0.10
+   * - ODDRX2F and LVDS25 driver, pair to pair (assumed)
+     - +-0.10
+   * - Package flight time, pair to pair (assumed)
+     - +-0.05
+   * - LVDS25 driver, rise against fall (assumed)
+     - +-0.10
+   * - Data valid on every pair after each forwarded clock edge
+     - 0.35 to 1.73
+   * - Valid window
+     - 1.38
+
+nextpnr models every IOLOGIC clock and output path of the right edge with
+the same delay, so the routed skew is zero and the window is set by the
+assumed figures. The delay of the edge clock bridge into bank 2 is not
+modelled and is covered only by the assumed edge clock spread.
+
+MDIO timing
+~~~~~~~~~~~
+
+MDC is ``core_clk`` divided by 32 (``HALF_PERIOD`` 16 in ``mdio_master``).
+The master changes MDIO one ``core_clk`` cycle after MDC falls and raises
+MDC 15 cycles later. On a read it passes the pin through a two-flop
+synchronizer and keeps the value that the pin had 2 cycles before each
+rising edge of MDC, which is 30 cycles (400 ns) after the previous rising
+edge.
+
+Clause 22 of IEEE Std 802.3, *IEEE Standard for Ethernet*, asks for an MDC
+period of at least 400 ns with high and low times of at least 160 ns. By clause 22.3.4 the PHY needs MDIO 10 ns
+before and 10 ns after the rising edge of MDC, and drives read data 0 to
+300 ns after that edge. At the PHY the output skew is the path, the trace
+mismatch and the edge, 17 ns, taken against both setup and hold. Read data
+reaches the first synchronizer flop at most 334 ns after the rising edge of
+MDC leaves its flop (path, trace and edge out, 300 ns in the PHY, trace,
+edge and path back). The hold margin takes the PHY's 0 ns and no board delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumed figure
+     - Value, ns
+   * - Flop to pin or pin to flop, route and buffer
+     - 5.0
+   * - MDC or MDIO trace to the farthest PHY
+     - 2.0
+   * - MDC against MDIO trace to any PHY
+     - 2.0
+   * - 10 to 90 % edge into eight PHY inputs
+     - 10.0
+   * - First synchronizer flop, setup and hold
+     - 0.5 and 0.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``core_clk`` cycles
+     - Time, ns
+     - Margin, ns
+   * - MDC period
+     - 32
+     - 426.7
+     - 26.7 over 400
+   * - MDC high and low
+     - 16 each
+     - 213.3
+     - 53.3 over 160
+   * - MDIO setup to MDC rising at the PHY
+     - 15
+     - 200.0
+     - 173.0
+   * - MDIO hold after MDC rising at the PHY
+     - 17
+     - 226.7
+     - 199.7
+   * - Read data setup at the first synchronizer flop
+     - 30
+     - 400.0
+     - 65.5
+   * - Read data hold at the first synchronizer flop
+     - 2
+     - 26.7
+     - 26.2

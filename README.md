@@ -51,7 +51,7 @@ Outside CI:
 | `make release` | from a clean checkout into an empty build folder: synthesis, four seeds of place and route on grade 8 and grade 7 with pin delays and budgets, a second build of the committed seed, the netlist smoke test, coverage and the full-length runs, with `build/release/record.md` |
 | `make full` | the same runs without the checks of a clean checkout and without the second build |
 | `make model` | both Murphi models (Debian package `rumur`) |
-| `scripts/unit_area.sh DIR` | cells of every unit from a synthesis that keeps the hierarchy |
+| `make units` | cells of every unit from a synthesis that keeps the hierarchy (`scripts/unit_area.sh`), checked against the release 1.0 baseline for 10 % growth |
 
 The last CI run, `.ci/run` on a fresh clone of commit ec67001 with an empty
 `HOME`, took 15 min 32 s and passed 642 checks with none failed. The
@@ -153,15 +153,35 @@ and release 1.0 uses 45,036 LUT4 and 147 EBRs.
 
 `tests/known_misses.txt` is empty: every test of the CI run passes.
 
-- **Grade 7 is not met.** In the release build `ltx_sclk` makes 110.4 to
-  113.3 MHz against 120 on every seed and `rx_clk[0]` 121.2 MHz on seed 1;
-  every other clock meets on every seed, `core_clk` at 77.0 to 81.5 MHz.
-  The `ltx_sclk` limit is the return writer's round-robin arbiter, which
-  maps to about nine LUT levels in the flat netlist. A rewrite of the
-  writer's request without the arbiter changed nothing and was taken back
-  (`runs/pnr-grade7-final`). On grade 7 the receive taps of the grade 8
-  image leave port 7 with -0.04 ns of hold margin; a grade 7 image would
-  take 97 and 103 taps on ports 6 and 7.
+- **Grade 7 is not met, and the grade-7 RTL is not yet placed.** In the
+  release 1.0 build `ltx_sclk` makes 110.4 to 113.3 MHz against 120 on
+  every seed and `rx_clk[0]` 121.2 MHz on seed 1. The limit was the return
+  writer's same-cycle round-robin grant over flags read straight from the
+  receive FIFOs across the die. From 5e0d6b7 each FIFO reaches the writer
+  through two registers each way (`return_port_stage`), the writer grants
+  from registered requests with a matrix arbiter, and a port is held off
+  after each grant until its pop has come back, so no word is written twice
+  (simulation check in the writer, `make test-ret` 37 passed). No
+  out-of-context or full placement of this writer has been run yet, nor of
+  the finish queue and the return reader, which limit the return buffer at
+  142.9 MHz on grade 7. The MAC receive to FIFO registers are not landed.
+  The writer's hold-off has its own test (`make test-ret-holdoff`), which
+  fails on a copy of the writer without the hold-off. A port alone gets one
+  write in 7 cycles (17.1 M words a second against its 13.9 M, not the
+  30 M of the design plan), and eight ports with full FIFOs get every cycle
+  (120 M against 111 M).
+- **Receive taps for both grades are chosen but not yet proven on a new
+  placement.** The taps in `hnic_pkg` (22, 22, 22, 49, 57, 63, 96, 101)
+  close every port's budget over the grade-8 and grade-7 model delays of
+  the release 1.0 grade-7 placements (worst margin 0.07 ns, port 7). The
+  routing of any new placement changes them, so they must be taken again
+  from the final grade-7 placement.
+- **Unit growth.** The baseline of every unit on release 1.0 (f1c62a5) is in
+  `runs/units/f1c62a5-baseline.txt`, with every cell assigned to a unit or
+  the remainder. `make units` compares a tree with it and fails on more
+  than 10 % LUT or EBR growth; `make release` does not call it yet. On the
+  working tree of 5e0d6b7 with the MAC receive changes no row grew by more
+  than 1.5 % in LUTs (`runs/units/record.md`).
 - **Seed 2 of grade 8 and the full-length `random` run did not finish** in
   the release build and were stopped by hand: seed 2 was still routing
   after 100 minutes with about 500 wires overused, and `random` (20,000
@@ -187,10 +207,12 @@ and release 1.0 uses 45,036 LUT4 and 147 EBRs.
   because the bottom edge has no clock-capable input (review row R1). Their
   routed clock path is 1.9 to 2.2 ns against 0.25 ns from a PCLK pin, and
   91 and 95 taps of RXD delay take it back.
-- **No static budget for the links or MDIO.** The forward receiver trains
-  each lane to the centre of its eye and the host is assumed to do the same
-  on the return link. nextpnr places both edge clocks on bank spines that
-  its model gives no delay, so the routed figures show no lane spread.
+- **Link and MDIO budgets rest on assumed figures.** `scripts/link_budget.py`
+  (`make budgets IO_DELAYS=...`) closes all three on the release 1.0
+  delays, but the host's allowance on the forward link is only 0.25 ns with
+  20 ps taps, training can lock on an eye as narrow as 8 taps, and nextpnr
+  gives the return link's pins no skew, so its window rests on the assumed
+  edge-clock spread. `make release` does not call it yet.
 - **Units over their estimates**: the packet buffer (3,081 LUTs against
   2,500), the register bus (3,439 against 2,500), the link transmitter with
   the return buffer (3,992 LUTs and 4 EBRs against 2,000 and 2), the link
