@@ -213,3 +213,44 @@ placement.
      - Seed 2 did not finish and is reported as such. The per-seed check
        fails a seed without its delay file.
      - ``runs/release-1.0``
+   * - G1
+     - With the return writer fed through register stages, its copy of a
+       port's flags is several cycles old. A port alone with 64-byte frames
+       is granted again on a stale valid and the same word is written up to
+       four times, and a port at 127 of 128 words writes over its oldest
+       unsent segment.
+     - high
+     - A port is held off after each grant until the done bit of its stage,
+       toggled when the grant reaches the FIFO, comes back with the flags
+       after the pop (seven cycles). Every earlier word of the port has then
+       passed the region and slot counts, which a simulation check in the
+       writer confirms. A port alone gets 17.1 M writes a second against
+       13.9 M.
+     - ``make test-ret-holdoff`` (fails on a writer without the hold-off),
+       ``make test-ret``
+   * - G2
+     - Receive taps taken from grade-7 delays leave no setup margin on a
+       grade-8 part or a fast grade-7 part, and nothing on the board tells
+       the grades apart.
+     - high
+     - One image for both. The taps are chosen over the grade-8 and grade-7
+       model delays of the same placement (22, 22, 22, 49, 57, 63, 96, 101
+       on the release 1.0 grade-7 placements, worst margin 0.07 ns).
+     - ``scripts/io_budget.py`` with both models; not yet run on a placement
+       of the grade-7 RTL
+   * - G3
+     - The growth rule counted the receive FIFOs and any new stage in a
+       crossing row, so every unit would show no growth.
+     - medium
+     - Every cell is assigned by instance path to a unit or to the
+       remainder, and the rows must add up to the whole netlist. Baseline on
+       release 1.0.
+     - ``runs/units/f1c62a5-baseline.txt``, ``make test-units``
+   * - G4
+     - The out-of-context aim of 160 MHz already failed on unchanged
+       ``ltx_clk`` logic (return buffer 142.9 MHz on grade 7).
+     - medium
+     - Every ``ltx_clk`` unit that limits is covered. With the new writer the
+       return buffer makes 158.5 to 161.7 MHz; the limit is now the writer's
+       port state write. The finish queue and the reader are not yet changed.
+     - ``runs/ooc/return_buffer_grade7.md``; open

@@ -53,11 +53,8 @@ Outside CI:
 | `make model` | both Murphi models (Debian package `rumur`) |
 | `make units` | cells of every unit from a synthesis that keeps the hierarchy (`scripts/unit_area.sh`), checked against the release 1.0 baseline for 10 % growth |
 
-The last CI run, `.ci/run` on a fresh clone of commit ec67001 with an empty
-`HOME`, took 15 min 32 s and passed 642 checks with none failed. The
-release build was ending its last steps on the machine when it started.
-Its stages, four at a time, longest first (wall and CPU seconds from
-`build/ci/times.txt`):
+The last CI run, `.ci/run` on a fresh clone of commit bd913cd with an empty
+`HOME`, took 16 min 44 s and passed 680 checks with none failed.
 
 | Stage | Wall | CPU |
 |---|---|---|

@@ -1,0 +1,43 @@
+# return_buffer out of context on grade 7, new writer
+
+The return buffer made 142.9 MHz out of context on grade 7 at release 1.0
+(`return_buffer.md`), against the aim of 160 MHz. This run times commit
+5e0d6b7, in which every receive FIFO reaches the writer through
+`return_port_stage` and the writer grants from registered requests with a
+matrix arbiter and a hold-off per port. The finish queue and the return
+reader are as at release 1.0.
+
+```
+SRC="$(yosys-config --datdir)/ecp5/cells_bb.v rtl/hnic_pkg.sv rtl/core/dp16kd_bb.sv \
+  rtl/core/ebr_1024x18.sv rtl/ret/return_arbiter.sv rtl/ret/return_port_stage.sv \
+  rtl/ret/return_writer.sv rtl/ret/return_finish.sv rtl/ret/return_reader.sv rtl/ret/return_buffer.sv"
+SPEED=7 scripts/ooc.sh return_buffer 160 OUT/out1 1 -- $SRC    # seeds 1, 2, 3 side by side
+```
+
+| Seed | Release 1.0 | 5e0d6b7 |
+|---|---|---|
+| 1 | 142.9 MHz | 158.50 MHz |
+| 2 | | 158.88 MHz |
+| 3 | | 161.71 MHz |
+
+The unit uses 3,396 TRELLIS_COMB, 2,374 flip-flops and 4 EBRs out of context
+(3,320 LUTs at release 1.0 on grade 8). The stages add about 1,300
+flip-flops, which the growth rule reports but does not judge.
+
+The grant no longer limits. The worst path on seed 1 is the writer's own
+stage 2, from `s2_begin` through the CRC of the next port state into the
+LUT RAM that holds it, 6.31 ns with 1.50 ns of logic and 4.81 ns of routing
+over six LUT levels:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_writer.s2_begin_TRELLIS_FF_Q.Q
+Info:    routing  1.13  5.32 Net u_writer.state_wd_LUT4_Z_9_D[1] (52,49) -> (54,45)
+Info:      setup  0.00  6.31 Source u_writer.state_ram.0.2$DPRAM_COMB3.WD
+Info: 1.50 ns logic, 4.81 ns routing
+```
+
+Two of three seeds stay 1 % short of the aim. The state write could take
+the CRC from a register a cycle later, since the hold-off keeps a port's
+next read of its state at least seven cycles away, but that was not tried.
+The finish queue's CRC rewind and the return reader were not changed in this
+commit and were not timed alone. No full placement of this RTL has been run.
