@@ -19,11 +19,20 @@ $(MAC_OUT)/gmac/Vtb_gmac: $(MAC_RTL) $(MAC_MODELS) tb/mac/tb_gmac.sv
 	  $(MAC_RTL) $(MAC_MODELS) tb/mac/tb_gmac.sv > $(MAC_OUT)/gmac_build.log 2>&1 \
 	  || { cat $(MAC_OUT)/gmac_build.log; exit 1; }
 
-$(MAC_OUT)/gmac_rx/Vtb_gmac_rx: $(MAC_RTL) $(MAC_MODELS) tb/mac/tb_gmac_rx.sv
+$(MAC_OUT)/gmac_rx/Vtb_gmac_rx: $(MAC_RTL) rtl/cdc/cdc_fifo.sv $(MAC_MODELS) tb/mac/tb_gmac_rx.sv
 	@mkdir -p $(MAC_OUT)
 	verilator $(MAC_TB_FLAGS) --top-module tb_gmac_rx -Mdir $(MAC_OUT)/gmac_rx \
-	  $(MAC_RTL) $(MAC_MODELS) tb/mac/tb_gmac_rx.sv > $(MAC_OUT)/gmac_rx_build.log 2>&1 \
+	  $(MAC_RTL) rtl/cdc/cdc_fifo.sv $(MAC_MODELS) tb/mac/tb_gmac_rx.sv > $(MAC_OUT)/gmac_rx_build.log 2>&1 \
 	  || { cat $(MAC_OUT)/gmac_rx_build.log; exit 1; }
+
+# The receive FIFO on its own, with a writer that pushes two cycles after
+# wr_ready as gmac_rx does. Built once with the margin of the top level and
+# once with a margin one entry short, which must lose a push.
+$(MAC_OUT)/fifo_late%/Vtb_cdc_fifo: rtl/cdc/cdc_fifo.sv tb/cdc/tb_cdc_fifo.sv
+	@mkdir -p $(MAC_OUT)
+	verilator $(MAC_TB_FLAGS) --top-module tb_cdc_fifo -GREADY_FREE=$* -GWRITER_LAG=2 -Mdir $(MAC_OUT)/fifo_late$* \
+	  rtl/cdc/cdc_fifo.sv tb/cdc/tb_cdc_fifo.sv > $(MAC_OUT)/fifo_late$*_build.log 2>&1 \
+	  || { cat $(MAC_OUT)/fifo_late$*_build.log; exit 1; }
 
 $(MAC_OUT)/sched/Vtb_port_sched: rtl/core/port_sched.sv tb/mac/tb_port_sched.sv
 	@mkdir -p $(MAC_OUT)
@@ -34,8 +43,10 @@ $(MAC_OUT)/sched/Vtb_port_sched: rtl/core/port_sched.sv tb/mac/tb_port_sched.sv
 # Every step runs even if an earlier one fails, so the totals count them all.
 # A testbench that exits non-zero or prints no totals counts as a failure. A
 # run with a planted fault (+fault=N) counts as one pass only if it reports a
-# failed test.
-MAC_BENCHES := $(MAC_OUT)/gmac/Vtb_gmac $(MAC_OUT)/gmac_rx/Vtb_gmac_rx $(MAC_OUT)/sched/Vtb_port_sched
+# failed test. Fault 6 trips the assertion of cdc_fifo, so its run raises the
+# error limit to reach its totals.
+MAC_BENCHES := $(MAC_OUT)/gmac/Vtb_gmac $(MAC_OUT)/gmac_rx/Vtb_gmac_rx $(MAC_OUT)/sched/Vtb_port_sched \
+  $(MAC_OUT)/fifo_late3/Vtb_cdc_fifo $(MAC_OUT)/fifo_late2/Vtb_cdc_fifo
 
 test-mac: $(MAC_BENCHES)
 	@pass=0; fail=0; \
@@ -55,9 +66,16 @@ test-mac: $(MAC_BENCHES)
 	    else fail=$$((fail + 1)); echo "FAIL $$name: planted fault not caught"; fi; \
 	    return; \
 	  fi; \
-	  grep -E '^(PASS|FAIL|ERROR|line rate|overrun|fragments)' $$log; \
+	  grep -E '^(PASS|FAIL|ERROR|line rate|almost full|overrun|fragments)' $$log; \
 	  pass=$$((pass + $$(echo "$$line" | cut -d' ' -f1))); fail=$$((fail + failed)); \
 	  if [ $$status -ne 0 ] && [ $$failed -eq 0 ]; then fail=$$((fail + 1)); echo "FAIL $$name: exit $$status"; fi; \
+	}; \
+	fifo() { \
+	  name=$$1; want=$$2; log=$(MAC_OUT)/$$name.log; \
+	  timeout 300 $(MAC_OUT)/$$name/Vtb_cdc_fifo +verilator+error+limit+100000 > $$log 2>&1; \
+	  verdict=$$(grep -oE '^TEST (PASSED|FAILED)' $$log | tail -1); \
+	  if [ "$$verdict" = "TEST $$want" ]; then pass=$$((pass + 1)); echo "pass $$name: TEST $$want"; \
+	  else fail=$$((fail + 1)); echo "FAIL $$name: expected TEST $$want, got '$$verdict' (see $$log)"; fi; \
 	}; \
 	lint gmac "$(MAC_RTL) $(MAC_MODELS)"; \
 	lint port_sched rtl/core/port_sched.sv; \
@@ -68,6 +86,9 @@ test-mac: $(MAC_BENCHES)
 	run tb_gmac_rx_fault3 3 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=3; \
 	run tb_gmac_rx_fault4 4 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=4; \
 	run tb_gmac_rx_fault5 5 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=5; \
+	run tb_gmac_rx_fault6 6 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=6 +verilator+error+limit+100000; \
 	run tb_port_sched 0 $(MAC_OUT)/sched/Vtb_port_sched; \
+	fifo fifo_late3 PASSED; \
+	fifo fifo_late2 FAILED; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ] && [ $$pass -gt 0 ]

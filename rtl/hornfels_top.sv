@@ -159,8 +159,10 @@ module hornfels_top
       .tx_bytes(tx_bytes[n]), .rx_bytes(rx_bytes[n])
     );
 
-    // Received words cross into ltx_clk in LUT RAM
-    cdc_fifo #(.WIDTH(78), .DEPTH_LOG2(4)) u_rx_fifo (
+    // Received words cross into ltx_clk in LUT RAM. The MAC sees wr_ready
+    // through two registers and pushes a cycle after it decides, so three
+    // entries are held free.
+    cdc_fifo #(.WIDTH(78), .DEPTH_LOG2(4), .READY_FREE(3)) u_rx_fifo (
       .wr_clk(rx_clk[n]), .wr_rst(rx_rst[n]), .wr_peer_lost(ltx_lost_rx[n]),
       .wr_valid(rx_valid), .wr_ready(rx_ready), .wr_data({rx_bad, rx_end, rx_count, rx_data}),
       .wr_active(rx_open),

@@ -110,6 +110,14 @@ RAM of a wide FIFO spreads between the writer and the reader:
   the pointer sent to the read side is delayed by the same cycle, so an
   entry is never visible before it is written. Every transfer through a
   ``cdc_fifo`` takes one write cycle longer than the synchronizers alone.
+* With ``READY_FREE`` above one (the receive FIFOs use 3), ``wr_ready`` and
+  ``wr_active`` are registers. ``wr_ready`` falls once fewer than
+  ``READY_FREE`` entries would be free after the push of that cycle, so a
+  writer may push up to ``READY_FREE - 1`` cycles after the ``wr_ready`` it
+  acted on. A push is taken whenever the side is open and the FIFO is not
+  full, without ``wr_ready``, and both flags close one write cycle later
+  than in the other FIFOs. A push that meets a full FIFO is lost, and
+  simulation stops on it with an error.
 * Each side also keeps its pointer in binary, so the RAM addresses come
   straight from registers.
 

@@ -323,9 +323,16 @@ The IDDRX1F cells and the first register of ``gmac_rx`` have no reset, so
 the receiver always works on real line samples, three ``rx_clk`` cycles
 after the pins.
 
-The pins are on the die edge and the receiver sits near its crossing FIFO,
-which is near the return buffer, so the placer has to cut a long route
-somewhere between them. The receiver is built so that any cut lands in
+The pins are on the die edge and the return buffer is near the middle, so
+the placer has to cut a long route somewhere between them. The write side
+of the crossing FIFO belongs with the receiver, and its flags reach the
+receiver through a register at each end: the FIFO registers ``wr_ready``
+and ``wr_active``, and ``gmac_rx`` registers both again before any logic
+uses them. The receiver pushes a word in the cycle after it has seen
+``rx_ready`` high, so a push can follow the FIFO's decision by up to two
+cycles. The FIFO therefore lowers ``wr_ready`` once fewer than three
+entries would be free after the push of that cycle (``READY_FREE`` 3), and
+every push finds room. The receiver is built so that any cut lands in
 front of shallow logic. A framing half takes the line samples (state, wire
 count, CRC and the four-byte delay) with the byte compares and the CRC term
 of the byte taken a stage early. It hands data bytes and frame ends through
@@ -366,10 +373,12 @@ Output words
 
    * - Signal
      - Meaning
-   * - ``rx_valid``, ``rx_ready``
-     - a word is offered, and the FIFO takes it in a cycle with both high
+   * - ``rx_valid``
+     - a push, high for one cycle a word, issued only after ``rx_ready`` was seen high
+   * - ``rx_ready``
+     - registered in the FIFO, low while fewer than three entries would be free
    * - ``rx_open``
-     - the FIFO's write side is open; words held while it is low are dropped
+     - the FIFO's write side is open, registered in the FIFO, and words held while it is low are dropped
    * - ``rx_data[71:0]``
      - byte ``i`` of the word at ``[8i+7:8i]``, zero above ``rx_count``
    * - ``rx_count[3:0]``

@@ -74,11 +74,27 @@ one port in order.
 Write side
 ~~~~~~~~~~
 
-The writer takes one word per cycle, choosing round robin among the FIFOs
-that offer one. A port picked in one cycle is not picked in the next two,
-because its state is read in the cycle after the pick and written back two
-cycles later. One port alone can therefore write every third cycle (40 M
-words/s), against the 13.9 M words/s of a port at line rate.
+Each receive FIFO reaches the writer through a port stage
+(``return_port_stage``) of two registers each way, so the FIFO and the
+writer can be placed apart. The head word, valid, open and end flags leave
+a flop at the FIFO's read side and pass two registers on their way to the
+writer. The grant and pop go back the same way.
+
+The writer decides only from registered inputs and its own state. A port
+requests when its stage offers a word, or has a cut pending, and it is not
+held off. A matrix arbiter grants one request a cycle, round robin, in two
+LUT levels after the request flops, and the granted port's state is read in
+the next cycle and written back two cycles after that. Because the writer's
+view of a port is several cycles old, a port is held off from its grant
+until a done bit that the grant toggles has come back through its stage.
+That round trip is seven cycles, so no word is granted twice, and the
+region and slot limits are checked with no grant of that port in flight.
+
+One port alone therefore writes every seventh cycle (17.1 M words/s),
+against the 13.9 M words/s of a port at line rate. With eight ports busy
+the writer writes in every cycle in which an eligible port has a word. The
+worst case is eight ports of 9,217-byte frames at 110.9 M words/s of the
+120 M that ``ltx_clk`` gives, and eight full FIFOs are served at 120 M.
 
 Each port has a state entry in LUT RAM: its mode (idle, open, dropping),
 the words in its open segment (28 means held), the CRC register of that
@@ -98,9 +114,10 @@ and bad flags. The writer hands every close and every confirmation of a
 held segment to a 16-entry finish queue, which corrects the CRC (see
 *CRC*), writes the descriptor and only then raises ``ready``. Because all
 of them pass through the one queue in order, a segment is never counted
-ready before its descriptor is written. The writer stops picking from the
-cycle after the queue holds 12 entries, which leaves room for the four
-closes a pick can still have on the way.
+ready before its descriptor is written. Each close is registered before it enters the queue, and that register
+counts as an entry. The writer stops picking from the cycle after the
+queue holds 12 entries, which leaves room for the four closes a pick can
+still have on the way.
 
 The reader works out the segment length as ``9 x (words - 1) + count`` and
 the frame length as ``252 x`` (segments of the frame already sent) ``+``

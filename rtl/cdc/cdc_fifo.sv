@@ -3,7 +3,8 @@
 module cdc_fifo #(
   parameter int WIDTH      = 8,
   parameter int DEPTH_LOG2 = 4,
-  parameter bit BLOCK_RAM  = 1'b0      // EBR of 512 x 36 with a registered output, DEPTH_LOG2 9
+  parameter bit BLOCK_RAM  = 1'b0,     // EBR of 512 x 36 with a registered output, DEPTH_LOG2 9
+  parameter int READY_FREE = 1         // free entries for wr_ready, above 1 the write flags are registered
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -62,6 +63,7 @@ module cdc_fifo #(
   logic [PW-1:0] wr_full_at;
   logic wr_peer_closed;
   logic wr_full = 1'b0;
+  logic wr_open;
   logic wr_push;
 
   // The full flag is a register, and the write pointer is also kept in
@@ -69,14 +71,62 @@ module cdc_fifo #(
   // one gate. The flag is computed for the pointer after this cycle's push
   // and can only be late to clear.
   assign wr_peer_closed = !ack_w[1] || down_w[1] || wr_peer_lost;
-  assign wr_ready     = wr_state == W_OPEN && !wr_full;
-  assign wr_active    = wr_state == W_OPEN;
-  assign wr_push      = wr_valid && wr_ready;
+  assign wr_open      = wr_state == W_OPEN;
+  assign wr_push      = wr_valid && wr_open && !wr_full;
   assign wr_gray_next = to_gray(wr_binary + 1'b1);
   assign wr_full_at   = {~rd_gray_w2[PW-1:PW-2], rd_gray_w2[PW-3:0]};
 
   always_ff @(posedge wr_clk)
     wr_full <= wr_push ? wr_gray_next == wr_full_at : wr_gray == wr_full_at;
+
+  if (READY_FREE <= 1) begin : g_ready
+    assign wr_ready  = wr_open && !wr_full;
+    assign wr_active = wr_open;
+  end else begin : g_ready_late
+    // The writer may push up to READY_FREE - 1 cycles after the wr_ready it
+    // acted on. wr_ready is a register that falls once fewer than
+    // READY_FREE entries would be free after this cycle's push, so every
+    // push into the open side finds room.
+    logic [PW-1:0] rd_seen;            // rd_gray_w2 in binary
+    logic [PW-1:0] rd_seen_q = '0;
+    logic [PW-1:0] used;               // entries before this cycle's push
+    logic          room_after_push;
+    logic          room_after_idle;
+    logic          ready_flag = 1'b0;
+    logic          active_flag = 1'b0;
+
+    always_comb begin
+      rd_seen[PW-1] = rd_gray_w2[PW-1];
+      for (int i = PW - 2; i >= 0; i--) rd_seen[i] = rd_seen[i+1] ^ rd_gray_w2[i];
+    end
+
+    // The read pointer is taken a cycle late, so that the count and both
+    // compares come from flops and only the push selects between them. The
+    // older pointer can only overstate the count.
+    always_ff @(posedge wr_clk) rd_seen_q <= rd_seen;
+
+    assign used            = wr_binary - rd_seen_q;
+    assign room_after_push = used < PW'(DEPTH - READY_FREE);
+    assign room_after_idle = used <= PW'(DEPTH - READY_FREE);
+
+    always_ff @(posedge wr_clk or posedge wr_rst)
+      if (wr_rst) begin
+        ready_flag  <= 1'b0;
+        active_flag <= 1'b0;
+      end else begin
+        ready_flag  <= wr_open && (wr_push ? room_after_push : room_after_idle);
+        active_flag <= wr_open;
+      end
+
+    assign wr_ready  = ready_flag;
+    assign wr_active = active_flag;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge wr_clk)
+      if (wr_valid && wr_open && wr_full)
+        $error("cdc_fifo: push met a full FIFO and was lost, READY_FREE %0d too small", READY_FREE);
+`endif
+  end
 
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) wr_state <= W_CLOSED;

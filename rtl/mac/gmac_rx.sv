@@ -8,9 +8,9 @@ module gmac_rx (
   input  logic        rx_dv,
   input  logic        rx_er,
 
-  output logic        out_valid,
-  input  logic        out_ready,
-  input  logic        out_open,       // the crossing FIFO is open
+  output logic        out_valid,      // push, one cycle a word
+  input  logic        out_ready,      // registered at the FIFO, READY_FREE 3
+  input  logic        out_open,       // the crossing FIFO is open, registered there too
   output logic [71:0] out_data,
   output logic [3:0]  out_count,
   output logic        out_end,
@@ -155,6 +155,21 @@ module gmac_rx (
 
   always_ff @(posedge clk) byte_in <= delay[7:0];
 
+  // FIFO FLAGS
+  // The crossing FIFO may be placed far away, so its flags arrive here
+  // through a register at each end and nothing below sees them directly.
+  logic ready_in;
+  logic open_in;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ready_in <= 1'b0;
+      open_in  <= 1'b0;
+    end else begin
+      ready_in <= out_ready;
+      open_in  <= out_open;
+    end
+
   // PACK
   // The pack lanes are written without clearing, and pack_lanes masks the
   // stale ones as a word leaves.
@@ -166,6 +181,7 @@ module gmac_rx (
   logic        frame_data;             // a data byte of this frame is in the pack
   logic        dropping;               // rest of the frame is dropped
 
+  logic        out_full;               // output register holds a word not yet pushed
   logic        out_free;
   logic        push;
   logic        ended;
@@ -177,7 +193,7 @@ module gmac_rx (
   logic [8:0]  lane_write;
   logic [71:0] pack_masked;
 
-  assign out_free = !out_valid || out_ready;
+  assign out_free = !out_full || out_valid;
   assign push     = push_byte && !dropping;
   assign ended    = end_in && !dropping;
   assign too_long = over_in && !dropping;
@@ -186,7 +202,7 @@ module gmac_rx (
   // A byte with nowhere to go cuts the frame. That happens when the pack
   // is full, or still holds the end word of the previous frame, while the
   // output register waits for the FIFO.
-  assign blocked  = push && restart && !out_free && out_open;
+  assign blocked  = push && restart && !out_free && open_in;
   assign move_end = pack_end && out_free;
 
   for (genvar i = 0; i < WORD_BYTES; i++) begin : g_lane
@@ -207,10 +223,12 @@ module gmac_rx (
       pack_bad   <= 1'b0;
       dropping   <= 1'b0;
       cut        <= 1'b0;
+      out_full   <= 1'b0;
       out_valid  <= 1'b0;
     end else begin
-      cut       <= blocked || !out_open;
-      out_valid <= out_load || out_valid && !out_ready;
+      cut       <= blocked || !open_in;
+      out_full  <= out_load || out_full && !out_valid;
+      out_valid <= (out_load || out_full && !out_valid) && ready_in;
 
       // Finished end word to the output
       if (move_end) begin
@@ -259,7 +277,8 @@ module gmac_rx (
       // A closed crossing FIFO is empty when it opens again, so words still
       // held here would arrive without the start of their frame. They are
       // dropped with the rest of the frame, which the return buffer cuts.
-      if (!out_open) begin
+      if (!open_in) begin
+        out_full   <= 1'b0;
         out_valid  <= 1'b0;
         pack_end   <= 1'b0;
         pack_lanes <= '0;
@@ -270,7 +289,9 @@ module gmac_rx (
 
   // OUTPUT REGISTER
   // Loaded whenever it is free and a word leaves, with no term of the cut
-  // decision, because a blocked byte implies a busy output register.
+  // decision, because a blocked byte implies a busy output register. The
+  // word is pushed in the cycle after ready_in is seen high, and the FIFO
+  // takes every push.
   assign out_load = out_free && (pack_end || push && pack_lanes[8]);
 
   always_ff @(posedge clk)
@@ -296,7 +317,7 @@ module gmac_rx (
   logic        overrun_cut;            // a data byte found no room
   logic        overrun_closed;         // a frame started into a closed FIFO
 
-  // A frame is lost to the closure when out_open is low as its start
+  // A frame is lost to the closure when open_in is low as its start
   // reaches the pack, or was low one cycle earlier, because cut then stops
   // the framing half. The two overrun flops are ORed after their registers
   // to keep the cone of the blocked term as it was. They never fire
@@ -316,7 +337,7 @@ module gmac_rx (
       byte_count <= '0;
     end else begin
       overrun_cut    <= blocked;
-      overrun_closed <= start_in && (cut || !out_open);
+      overrun_closed <= start_in && (cut || !open_in);
       ev_len     <= too_long || ended && runt;
       ev_err     <= ended && !runt && er_seen;
       ev_fcs     <= ended && !runt && !er_seen && !crc_good;

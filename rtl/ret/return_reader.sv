@@ -126,6 +126,7 @@ module return_reader
   logic [2:0]  e_port;
   logic [6:0]  e_addr;
   logic [4:0]  e_left;                  // words still to read
+  logic        e_empty;                 // e_left == 0
   logic [31:0] e_crc;
   logic        e_pushed;
   logic [5:0]  e_index;                 // segments of the frame before this one
@@ -142,8 +143,8 @@ module return_reader
   logic [4:0]  pay_count;
   logic [4:0]  hdr_count;
 
-  assign e_take      = st_valid && (!e_busy || (e_left == '0 && e_pushed));
-  assign issue       = e_busy && e_left != '0 && pay_count < 5'(ISSUE_BELOW);
+  assign e_take      = st_valid && (!e_busy || (e_empty && e_pushed));
+  assign issue       = e_busy && !e_empty && pay_count < 5'(ISSUE_BELOW);
   assign header_push = e_busy && !e_fresh && !e_pushed && !hdr_count[4];
 
   // The read pointer and segment index of a port move when its segment
@@ -167,6 +168,7 @@ module return_reader
       e_busy   <= 1'b0;
       e_pushed <= 1'b0;
       e_left   <= '0;
+      e_empty  <= 1'b1;
       e_fresh  <= 1'b0;
       issued   <= '0;
     end else begin
@@ -176,10 +178,14 @@ module return_reader
         e_busy   <= 1'b1;
         e_pushed <= 1'b0;
         e_left   <= st_words;
-      end else if (e_busy && e_left == '0 && e_pushed) begin
+        e_empty  <= st_words == '0;
+      end else if (e_busy && e_empty && e_pushed) begin
         e_busy <= 1'b0;
       end else begin
-        if (issue)       e_left   <= e_left - 1'b1;
+        if (issue) begin
+          e_left  <= e_left - 1'b1;
+          e_empty <= e_left == 5'd1;
+        end
         if (header_push) e_pushed <= 1'b1;
       end
     end
@@ -229,10 +235,12 @@ module return_reader
   logic        pay_pop;
   logic [73:0] hdr_ram [FIFO_DEPTH];    // {target, payload words, header}
   logic [3:0]  hdr_wr, hdr_rd;
+  logic        hdr_empty;               // hdr_count == 0
   logic        hdr_pop;
   logic        header_ok;
-  logic [4:0]  head_target;
   logic        target_missed;
+  logic        missed_new;              // by the target being pushed
+  logic        missed_head;             // by the target at the head
   logic        sending;                 // payload words of a taken header
   logic [4:0]  send_left;               // payload words still to send
   logic [73:0] hdr_head;
@@ -241,8 +249,11 @@ module return_reader
   assign pay_pop       = sending;
   assign hdr_head      = hdr_ram[hdr_rd];
   assign hdr_pop       = !sending && header_ok && seg_ready;
-  assign head_target   = hdr_count == '0 ? e_target : hdr_head[73:69];
-  assign target_missed = 5'(pay_wr - head_target) >= 5'd16;
+  // Both targets are compared and the result selected afterwards, so the
+  // header LUT RAM read is not in series with the empty test.
+  assign missed_new    = 5'(pay_wr - e_target) >= 5'd16;
+  assign missed_head   = 5'(pay_wr - hdr_head[73:69]) >= 5'd16;
+  assign target_missed = hdr_empty ? missed_new : missed_head;
 
   always_ff @(posedge clk) begin
     if (pay_push)    pay_ram[pay_wr[3:0]] <= ram_data;
@@ -258,14 +269,20 @@ module return_reader
       hdr_wr    <= '0;
       hdr_rd    <= '0;
       hdr_count <= '0;
+      hdr_empty <= 1'b1;
       sending   <= 1'b0;
       send_left <= '0;
       header_ok <= 1'b0;
     end else begin
       in_ram    <= {in_ram[0], issue};
       pay_count <= pay_count + 5'(pay_push) - 5'(pay_pop);
-      if (header_push && !hdr_pop)      hdr_count <= hdr_count + 1'b1;
-      else if (!header_push && hdr_pop) hdr_count <= hdr_count - 1'b1;
+      if (header_push && !hdr_pop) begin
+        hdr_count <= hdr_count + 1'b1;
+        hdr_empty <= 1'b0;
+      end else if (!header_push && hdr_pop) begin
+        hdr_count <= hdr_count - 1'b1;
+        hdr_empty <= hdr_count == 5'd1;
+      end
       if (pay_push)    pay_wr <= pay_wr + 1'b1;
       if (pay_pop)     pay_rd <= pay_rd + 1'b1;
       if (header_push) hdr_wr <= hdr_wr + 1'b1;
@@ -281,7 +298,7 @@ module return_reader
 
       // Only used when no header is taken in this cycle. It ignores this
       // cycle's push, which can delay an offer by a cycle.
-      header_ok <= (hdr_count != '0 || header_push) && !target_missed;
+      header_ok <= (!hdr_empty || header_push) && !target_missed;
     end
 
   assign seg_valid = sending || header_ok;
@@ -301,7 +318,7 @@ module return_reader
   always_ff @(posedge clk or posedge rst)
     if (rst)                  seg_word <= '0;
     else if (next_payload)    seg_word <= pay_ram[pay_next_rd];
-    else if (hdr_count == '0) seg_word <= {8'h00, header};
+    else if (hdr_empty)       seg_word <= {8'h00, header};
     else                      seg_word <= {8'h00, hdr_head[63:0]};
 
 `ifndef SYNTHESIS

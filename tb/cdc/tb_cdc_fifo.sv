@@ -1,7 +1,9 @@
 // Random traffic through cdc_fifo with drifting clocks, resets and stopped clocks.
 `timescale 1ps/1ps
 module tb_cdc_fifo #(
-  parameter bit BLOCK_RAM = 1'b0
+  parameter bit BLOCK_RAM  = 1'b0,
+  parameter int READY_FREE = 1,
+  parameter int WRITER_LAG = 0         // above 0 the writer pushes this many cycles after wr_ready
 );
 
   localparam int WIDTH = 32;
@@ -15,7 +17,8 @@ module tb_cdc_fifo #(
   logic fifo_open, fifo_writable;
   logic [WIDTH-1:0] rd_data;
 
-  cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(BLOCK_RAM ? 9 : 3), .BLOCK_RAM(BLOCK_RAM)) dut (
+  cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(BLOCK_RAM ? 9 : 3), .BLOCK_RAM(BLOCK_RAM),
+             .READY_FREE(READY_FREE)) dut (
     .*, .rd_active(fifo_open), .wr_active(fifo_writable)
   );
 
@@ -64,7 +67,7 @@ module tb_cdc_fifo #(
   // WRITER
   // The writer holds data until accepted and counts sequence numbers across
   // resets, so a gap shows what was discarded.
-  always @(posedge wr_clk) begin
+  always @(posedge wr_clk) if (WRITER_LAG == 0) begin
     if (wr_valid && wr_ready) begin
       accepted_epoch[next_seq % 65536] = epoch;
       next_seq = next_seq + 1;
@@ -79,6 +82,31 @@ module tb_cdc_fifo #(
       end
       if (wr_first > 0) wr_first = wr_first - 1;
     end
+  end
+
+  // A late writer pushes for one cycle on its own delayed copy of wr_ready
+  // and never waits. A push into a closed side is dropped and leaves a gap
+  // that only a new read session may show, and a push that meets a full
+  // FIFO is an error.
+  logic [7:0] ready_seen = '0;
+
+  always @(posedge wr_clk) if (WRITER_LAG > 0) begin
+    ready_seen <= {ready_seen[6:0], wr_ready};
+    if (wr_valid) begin
+      if (dut.wr_open && dut.wr_full) begin
+        $display("ERROR %0t: push %0d met a full FIFO", $time, next_seq);
+        errors = errors + 1;
+      end
+      if (dut.wr_push) accepted_epoch[next_seq % 65536] = epoch;
+      next_seq = next_seq + 1;
+    end
+    wr_valid <= 1'b0;
+    if (!wr_rst && (wr_first > 0 || (WRITER_LAG == 1 ? wr_ready : ready_seen[WRITER_LAG - 2]) &&
+                                    ($random(seed) & 127) < wr_active)) begin
+      wr_valid <= 1'b1;
+      wr_data  <= {8'(epoch), next_seq[15:0], check_byte(next_seq)};
+    end
+    if (wr_first > 0 && !wr_rst) wr_first = wr_first - 1;
   end
 
   // READER
@@ -121,14 +149,26 @@ module tb_cdc_fifo #(
 
   // READY RULES
   // The writer must stop accepting within five cycles of a read reset and
-  // the reader must stop offering within five cycles of a write reset.
+  // the reader must stop offering within five cycles of a write reset. A
+  // registered wr_ready may take one cycle more. wr_rst counts from the
+  // edge after it rises, because a rise at the edge itself races the check.
+  localparam int READY_LATE = READY_FREE > 1;
+
   integer rd_rst_cycles = 0;
   integer wr_rst_cycles = 0;
-  logic wr_peer_lost_q = 1'b0;
+  logic [1:0] wr_peer_lost_q = '0;
+  logic wr_rst_q = 1'b1;
+  logic wr_in_reset;
+  assign wr_in_reset = wr_rst && wr_rst_q;
   always @(posedge wr_clk) begin
-    wr_peer_lost_q <= wr_peer_lost;
+    wr_peer_lost_q <= {wr_peer_lost_q[0], wr_peer_lost};
+    wr_rst_q <= wr_rst;
     rd_rst_cycles = rd_rst ? rd_rst_cycles + 1 : 0;
-    if ((wr_rst || rd_rst_cycles > 5 || wr_peer_lost_q) && wr_ready) begin
+    if ((wr_in_reset || rd_rst_cycles > 5 || wr_peer_lost_q[0]) && dut.wr_push) begin
+      $display("ERROR %0t: push taken while a side is in reset", $time);
+      errors = errors + 1;
+    end
+    if ((wr_in_reset || rd_rst_cycles > 5 + READY_LATE || wr_peer_lost_q[READY_LATE]) && wr_ready) begin
       $display("ERROR %0t: wr_ready while a side is in reset", $time);
       errors = errors + 1;
     end
@@ -268,6 +308,7 @@ module tb_cdc_fifo #(
       $display("ERROR: only %0d entries received", received);
       errors = errors + 1;
     end
+    if (WRITER_LAG > 0) $display("late writer: READY_FREE %0d, pushes %0d cycles after wr_ready", READY_FREE, WRITER_LAG);
     if (errors == 0) $display("TEST PASSED tb_cdc_fifo %0d entries", received);
     else $display("TEST FAILED tb_cdc_fifo %0d errors", errors);
     $finish;

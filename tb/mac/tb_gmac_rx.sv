@@ -1,21 +1,30 @@
 // Testbench of the MAC receive path from the RGMII pins to the return words and counters.
 `timescale 1ps/1ps
-module tb_gmac_rx;
+module tb_gmac_rx #(
+  parameter int READY_FREE = 3         // of the receive FIFO, as in the top level
+);
   import hnic_pkg::*;
 
-  localparam int WIRE_MIN = 64;
-  localparam int WIRE_MAX = 9216;
+  localparam int WIRE_MIN   = 64;
+  localparam int WIRE_MAX   = 9216;
+  localparam int FIFO_DEPTH = 16;
 
   // CLOCKS
   logic core_clk = 1'b0;
   logic tx_clk = 1'b0;
   logic rx_clk = 1'b0;
+  logic ltx_clk = 1'b0;
 
+  // ltx_clk runs slightly below 120 MHz, the slow end of the return side
   initial forever #6667 core_clk = ~core_clk;
   initial forever #4000 tx_clk = ~tx_clk;
   initial begin
     #1717;
     forever #4000 rx_clk = ~rx_clk;
+  end
+  initial begin
+    #913;
+    forever #4170 ltx_clk = ~ltx_clk;
   end
 
   // DUT
@@ -29,14 +38,15 @@ module tb_gmac_rx;
   logic [3:0]   rgmii_rxd = 4'h0;
   logic         rgmii_rx_ctl = 1'b0;
   logic         rx_valid, rx_end, rx_bad;
-  logic         rx_ready = 1'b1;
+  logic         rx_ready;
   logic [71:0]  rx_data;
   logic [3:0]   rx_count;
   logic         ev_tx_ok, ev_tx_cut, ev_tx_drop;
   logic         ev_rx_ok, ev_rx_fcs, ev_rx_len, ev_rx_err, ev_rx_overrun;
   logic [31:0]  tx_bytes, rx_bytes;
 
-  logic rx_open = 1'b1;
+  logic rx_open;
+  logic mild_ready = 1'b1;                // BP_MILD gate on the MAC's rx_ready
 
   gmac u_dut (
     .por, .core_clk, .core_rst,
@@ -44,10 +54,27 @@ module tb_gmac_rx;
     .in_len('0), .in_ready,
     .tx_clk, .tx_rst, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .rx_clk, .rx_rst, .rgmii_rxd, .rgmii_rx_ctl,
-    .rx_valid, .rx_ready, .rx_open, .rx_data, .rx_count, .rx_end, .rx_bad,
+    .rx_valid, .rx_ready(rx_ready && mild_ready), .rx_open, .rx_data, .rx_count, .rx_end, .rx_bad,
     .ev_tx_ok, .ev_tx_cut, .ev_tx_drop,
     .ev_rx_ok, .ev_rx_fcs, .ev_rx_len, .ev_rx_err, .ev_rx_overrun,
     .tx_bytes, .rx_bytes
+  );
+
+  // RECEIVE FIFO
+  // Connected as in the top level, with the read side on ltx_clk. ltx_rst
+  // closes it as a reset of the return side does.
+  logic        ltx_rst = 1'b1;
+  logic        rd_valid;
+  logic        rd_ready = 1'b1;
+  logic        rd_open;
+  logic [77:0] rd_data;
+
+  cdc_fifo #(.WIDTH(78), .DEPTH_LOG2(4), .READY_FREE(READY_FREE)) u_fifo (
+    .wr_clk(rx_clk), .wr_rst(rx_rst), .wr_peer_lost(1'b0),
+    .wr_valid(rx_valid), .wr_ready(rx_ready), .wr_data({rx_bad, rx_end, rx_count, rx_data}),
+    .wr_active(rx_open),
+    .rd_clk(ltx_clk), .rd_rst(ltx_rst), .rd_peer_lost(1'b0),
+    .rd_valid, .rd_ready, .rd_data, .rd_active(rd_open)
   );
 
   // RESULTS
@@ -188,39 +215,97 @@ module tb_gmac_rx;
   endtask
 
   // BACK-PRESSURE
-  localparam int BP_NONE = 0, BP_MILD = 1, BP_HEAVY = 2, BP_PROBE = 3;
+  // BP_MILD holds the MAC's own rx_ready low for one to four rx_clk cycles
+  // at a time, with the FIFO read at full rate. The other modes stall the
+  // reader in ltx_clk. BP_TRICKLE takes one word in eight cycles, the share
+  // of one port when the return writer serves eight busy ports in turn, and
+  // BP_SLOW stops the reader for long stretches between trickles.
+  localparam int BP_NONE = 0, BP_MILD = 1, BP_HEAVY = 2, BP_PROBE = 3, BP_SLOW = 4, BP_TRICKLE = 5;
   int bp_mode = BP_NONE;
   int bp_left = 0;
-  int words_seen = 0;
+  int bp_phase = 0;
+  bit slow_stops = 0;                     // BP_TRICKLE falls back to BP_SLOW
+  int words_seen = 0;                     // words read from the FIFO
+  int pushes = 0;                         // words pushed by the MAC
 
-  // BP_PROBE holds rx_ready low from the given word on and raises it in
-  // the cycle a frame's first data byte meets the last frame's end word.
+  int mild_left = 0;
+
+  always @(negedge rx_clk) begin
+    if (bp_mode != BP_MILD) mild_ready = 1'b1;
+    else if (mild_left > 0) mild_left--;
+    else begin
+      mild_ready = !mild_ready;
+      mild_left = mild_ready ? $urandom_range(0, 6) : $urandom_range(0, 3);
+    end
+  end
+
+  always @(negedge ltx_clk) begin
+    bp_phase = (bp_phase + 1) % 8;
+    if (bp_left > 0) bp_left--;
+    else case (bp_mode)
+      BP_HEAVY: begin
+        rd_ready = !rd_ready;
+        bp_left = rd_ready ? $urandom_range(0, 150) : $urandom_range(0, 400);
+      end
+      BP_SLOW: begin
+        rd_ready = 1'b0;
+        bp_left = $urandom_range(50, 400);
+        bp_mode = BP_TRICKLE;
+        bp_phase = 0;
+      end
+      BP_TRICKLE: begin
+        rd_ready = bp_phase == 0;
+        if (slow_stops && $urandom_range(0, 299) == 0) bp_mode = BP_SLOW;
+      end
+      default: rd_ready = 1'b1;
+    endcase
+  end
+
+  // BP_PROBE works on the MAC's own copy of rx_ready, with the FIFO read
+  // at full rate. The copy is held low from the given word on and raised
+  // one cycle before a frame's first data byte meets the last frame's end
+  // word, so that the full word ahead of it is pushed in that very cycle.
   bit probe_armed = 0;
+  bit probe_forced = 0;
   int probe_words;
   int probe_hits = 0;
 
   always @(negedge rx_clk) begin
-    if (bp_left > 0) bp_left--;
-    else case (bp_mode)
-      BP_MILD: begin
-        rx_ready = !rx_ready;
-        bp_left = rx_ready ? $urandom_range(0, 6) : $urandom_range(0, 3);
+    if (bp_mode == BP_PROBE) begin
+      automatic bit next_push = u_dut.u_rx.frame_byte && u_dut.u_rx.have_data && !u_dut.u_rx.at_max &&
+                                !u_dut.u_rx.dropping;
+      automatic bit ready = !(probe_armed && pushes >= probe_words);
+      if (probe_armed && u_dut.u_rx.push && u_dut.u_rx.pack_end && u_dut.u_rx.out_valid) begin
+        probe_armed = 0;
+        probe_hits++;
       end
-      BP_HEAVY: begin
-        rx_ready = !rx_ready;
-        bp_left = rx_ready ? $urandom_range(0, 150) : $urandom_range(0, 120);
+      if (probe_armed && next_push && u_dut.u_rx.pack_end) ready = 1'b1;
+      force u_dut.u_rx.ready_in = ready;
+      probe_forced = 1;
+    end else if (probe_forced) begin
+      release u_dut.u_rx.ready_in;
+      probe_forced = 0;
+    end
+  end
+
+  // PUSH MONITOR
+  // Every push must find room in an open FIFO. A push into fewer than
+  // READY_FREE free entries shows the margin in use.
+  int margin_pushes = 0;
+  int full_pushes = 0;
+  int deepest = 0;                        // entries before a push, as the write side sees them
+
+  always @(posedge rx_clk) begin
+    if (rx_rst && rx_valid) error("rx_valid during rx_rst");
+    if (rx_valid) begin
+      pushes++;
+      if (u_fifo.wr_open && u_fifo.wr_full) begin
+        full_pushes++;
+        error("push met a full FIFO");
       end
-      BP_PROBE: begin
-        rx_ready = !(probe_armed && words_seen >= probe_words);
-        if (probe_armed && u_dut.u_rx.push && u_dut.u_rx.pack_end) begin
-          rx_ready = 1'b1;
-          probe_armed = 0;
-          probe_hits++;
-        end
-      end
-      default: rx_ready = 1'b1;
-    endcase
-    if (!rx_open) rx_ready = 1'b0;
+      if (u_fifo.wr_open && FIFO_DEPTH - int'(u_fifo.g_ready_late.used) < READY_FREE) margin_pushes++;
+      if (u_fifo.wr_open && int'(u_fifo.g_ready_late.used) > deepest) deepest = int'(u_fifo.g_ready_late.used);
+    end
   end
 
   // EVENT MONITOR
@@ -274,26 +359,26 @@ module tb_gmac_rx;
   byte unsigned partial[$];
   int  cut_frames = 0;
   int  dropped_frames = 0;
-  bit  held = 0;
-  logic [77:0] held_word;
 
-  always @(posedge rx_clk) begin
-    if (rx_rst && rx_valid) error("rx_valid during rx_rst");
-    if (held && !rx_rst && rx_open && !(rx_valid && {rx_bad, rx_end, rx_count, rx_data} == held_word))
-      error("word changed or withdrawn before rx_ready");
-    held = rx_valid && !rx_ready;
-    held_word = {rx_bad, rx_end, rx_count, rx_data};
-    if (rx_valid && rx_ready) begin
+  // The reader drops a partial frame when the FIFO closes under it, as the
+  // return buffer cuts it.
+  always @(posedge ltx_clk) begin
+    if (!rd_open) partial.delete();
+    if (rd_valid && rd_ready) begin
+      automatic logic [71:0] data = rd_data[71:0];
+      automatic logic [3:0]  count = rd_data[75:72];
+      automatic logic        last = rd_data[76];
+      automatic logic        bad = rd_data[77];
       words_seen++;
-      if (rx_count == 0 || rx_count > 9) error($sformatf("rx_count %0d", rx_count));
+      if (count == 0 || count > 9) error($sformatf("rx_count %0d", count));
       else begin
-        if (!rx_end && rx_count != 9) error($sformatf("word of %0d bytes before the end", rx_count));
-        if (rx_count < 9 && rx_data >> (8 * rx_count) != 0) error("bytes above rx_count not zero");
-        for (int i = 0; i < rx_count; i++) partial.push_back(rx_data[8*i +: 8]);
+        if (!last && count != 9) error($sformatf("word of %0d bytes before the end", count));
+        if (count < 9 && data >> (8 * count) != 0) error("bytes above rx_count not zero");
+        for (int i = 0; i < count; i++) partial.push_back(data[8*i +: 8]);
       end
-      if (rx_bad && !rx_end) error("rx_bad without rx_end");
-      if (rx_end) begin
-        check_words(rx_bad);
+      if (bad && !last) error("rx_bad without rx_end");
+      if (last) begin
+        check_words(bad);
         partial.delete();
       end
     end
@@ -354,6 +439,8 @@ module tb_gmac_rx;
     int drop_start = dropped_frames;
     wait_line();
     bp_mode = BP_NONE;
+    bp_left = 0;
+    slow_stops = 0;
     repeat (100) @(posedge rx_clk);
     while (word_q.size() != 0 && word_q[0].outcome == ST_OVERRUN) begin
       void'(word_q.pop_front());
@@ -511,7 +598,7 @@ module tb_gmac_rx;
     probe_hits = 0;
     for (int k = 7; k <= 10; k++) begin
       f = new_frame(9 * k);
-      probe_words = words_seen + k - 2;
+      probe_words = pushes + k - 2;
       probe_armed = 1;
       send(f);
       send(new_frame(100));
@@ -557,7 +644,10 @@ module tb_gmac_rx;
     wait_line();
     send(new_frame(100));
 
-    // Released in the gap, with the next preamble in the first cycle after it
+    // Released in the gap, with the next preamble in the first cycle after
+    // it. rx_rst also resets the FIFO write side, which is still in its
+    // handshake when that frame's SFD arrives, so the frame counts as
+    // started into a closed FIFO and the one behind it must be received.
     wait_line();
     f = new_frame(2000);
     send(f, 0);
@@ -567,6 +657,7 @@ module tb_gmac_rx;
     rx_rst = 1'b0;
     f = new_frame(64);
     f.preamble = 1;
+    f.closed = 1;
     send(f);
     send(new_frame(300));
 
@@ -588,7 +679,7 @@ module tb_gmac_rx;
     overrun_allowed = 1;
     bp_mode = BP_HEAVY;
     bp_left = 100000;
-    rx_ready = 1'b0;
+    rd_ready = 1'b0;
     send(new_frame(500));
     while (line_q.size() > 200) @(posedge rx_clk);
     reset_rx(5);
@@ -599,7 +690,23 @@ module tb_gmac_rx;
     wait_line();
     if (words_seen != words_before) error("a word left after the reset that cut its frame");
     send(new_frame(70));
-    end_scenario("RX reset mid-frame and in the gap", 6);
+    end_scenario("RX reset mid-frame and in the gap", 5);
+  endtask
+
+  task automatic close_fifo();
+    @(negedge rx_clk);
+    ltx_rst = 1'b1;
+  endtask
+
+  // Returns once the MAC sees the FIFO open again
+  task automatic open_fifo();
+    int cycles = 0;
+    ltx_rst = 1'b0;
+    while (!u_dut.u_rx.open_in && cycles < 200) begin
+      @(negedge rx_clk);
+      cycles++;
+    end
+    if (!u_dut.u_rx.open_in) error("the FIFO did not open within 200 cycles");
   endtask
 
   // The crossing FIFO closes under a frame, as at a reset of the link
@@ -616,13 +723,11 @@ module tb_gmac_rx;
     f = new_frame(3000);
     send(f, 0);
     while (line_q.size() > 2000) @(posedge rx_clk);
-    @(negedge rx_clk);
-    rx_open = 1'b0;
-    rx_ready = 1'b0;
+    close_fifo();
     partial.delete();
     words_before = words_seen;
     repeat (20) @(negedge rx_clk);
-    rx_open = 1'b1;
+    open_fifo();
     wait_line();
     if (words_seen != words_before) error("a word of a frame cut by a closed FIFO left");
     send(new_frame(100));
@@ -633,16 +738,15 @@ module tb_gmac_rx;
     overrun_allowed = 1;
     bp_mode = BP_HEAVY;
     bp_left = 100000;
-    rx_ready = 1'b0;
+    rd_ready = 1'b0;
     send(new_frame(500));
     while (line_q.size() > 200) @(posedge rx_clk);
-    @(negedge rx_clk);
-    rx_open = 1'b0;
+    close_fifo();
     repeat (5) @(negedge rx_clk);
     bp_left = 0;
     bp_mode = BP_NONE;
     overrun_allowed = 0;
-    rx_open = 1'b1;
+    open_fifo();
     wait_line();
     if (words_seen != words_before) error("a held word left after its FIFO closed");
     send(new_frame(70));
@@ -665,8 +769,7 @@ module tb_gmac_rx;
     // Inside the closure
     words_before = words_seen;
     counted_before = closed_counted;
-    @(negedge rx_clk);
-    rx_open = 1'b0;
+    close_fifo();
     repeat (10) @(negedge rx_clk);
     for (int n = 0; n < 5; n++) begin
       f = raw_frame(n);
@@ -698,7 +801,7 @@ module tb_gmac_rx;
     send(f);
     wait_line();
     repeat (10) @(negedge rx_clk);
-    rx_open = 1'b1;
+    open_fifo();
     send(new_frame(200));
     wait_line();
     if (closed_counted - counted_before != 12)
@@ -706,18 +809,19 @@ module tb_gmac_rx;
     if (words_seen != words_before + 23)
       error($sformatf("%0d words after the closure, expected 23", words_seen - words_before));
 
-    // Opened at each offset from the SFD
+    // Opened at each offset from the SFD. The opening takes the FIFO
+    // handshake and both flag registers, about a dozen cycles, so the frame
+    // is sent that many cycles after the release at the most.
     counted_before = closed_counted;
     for (int offset = 0; offset < 16; offset++) begin
-      @(negedge rx_clk);
-      rx_open = 1'b0;
+      close_fifo();
       repeat (10) @(negedge rx_clk);
+      ltx_rst = 1'b0;
+      repeat (offset) @(negedge rx_clk);
       f = new_frame(60);
       f.preamble = 1;
       f.near_open = 1;
       send(f);
-      repeat (offset) @(negedge rx_clk);
-      rx_open = 1'b1;
       wait_line();
     end
     $display("closed FIFO: 12 frames inside, %0d of 16 at the opening counted as overrun",
@@ -726,6 +830,48 @@ module tb_gmac_rx;
       error("the opening never fell both before and after an SFD");
     send(new_frame(70));
     end_scenario("frames started into a closed crossing FIFO");
+  endtask
+
+  // The reader stops for up to 400 cycles at random and otherwise takes a
+  // word in eight cycles, so wr_ready falls and rises while the MAC still
+  // holds words. No push may meet a full FIFO, and the margin must be used.
+  task automatic almost_full_margin();
+    int margin_start = margin_pushes;
+    begin_scenario(BP_SLOW);
+    slow_stops = 1;
+    overrun_allowed = 1;
+    repeat (300) begin
+      automatic RxFrame f = random_frame();
+      if ($urandom_range(0, 1) == 0) f.gap = $urandom_range(1, 12);
+      send(f);
+    end
+    wait_line();
+    $display("almost full: %0d pushes into fewer than %0d free entries, deepest %0d of %0d, %0d into a full FIFO",
+             margin_pushes - margin_start, READY_FREE, deepest, FIFO_DEPTH, full_pushes);
+    if (margin_pushes == margin_start) error("the almost-full margin was never used");
+    end_scenario("almost-full margin with a reader that stops");
+  endtask
+
+  // Frames of 9,216 wire bytes back to back at line rate, read at one word
+  // in eight ltx_clk cycles, must all arrive without an overrun.
+  task automatic slow_reader_line_rate();
+    RxFrame f;
+    begin_scenario(BP_TRICKLE);
+    deepest = 0;
+    repeat (3) begin
+      f = new_frame(9212);
+      f.preamble = 7;
+      f.gap = 12;
+      send(f);
+    end
+    repeat (30) begin
+      f = new_frame(60);
+      f.preamble = 7;
+      f.gap = 12;
+      send(f);
+    end
+    end_scenario("line rate against a reader of one word in eight cycles", 33);
+    $display("line rate: deepest FIFO %0d of %0d entries", deepest, FIFO_DEPTH);
   endtask
 
   task automatic mixed();
@@ -778,7 +924,11 @@ module tb_gmac_rx;
     if (fault == 3) force u_dut.u_rx.runt = 1'b0;
     if (fault == 4) force u_dut.u_rx.out_open = 1'b1;
     if (fault == 5) force u_dut.u_rx.overrun_closed = 1'b0;
-    $display("tb_gmac_rx: rx_clk 125 MHz, core_clk 75 MHz%s", fault != 0 ? $sformatf(", planted fault %0d", fault) : "");
+    if (fault == 6) begin
+      force u_fifo.g_ready_late.room_after_push = u_fifo.g_ready_late.used < 5'(FIFO_DEPTH - 1);
+      force u_fifo.g_ready_late.room_after_idle = u_fifo.g_ready_late.used <= 5'(FIFO_DEPTH - 1);
+    end
+    $display("tb_gmac_rx: rx_clk 125 MHz, ltx_clk 119.9 MHz, core_clk 75 MHz, READY_FREE %0d%s", READY_FREE, fault != 0 ? $sformatf(", planted fault %0d", fault) : "");
 
     repeat (4) @(posedge core_clk);
     por = 1'b0;
@@ -787,6 +937,7 @@ module tb_gmac_rx;
     repeat (3) @(posedge rx_clk);
     @(negedge rx_clk);
     rx_rst = 1'b0;
+    open_fifo();
     repeat (10) @(posedge rx_clk);
 
     good_lengths();
@@ -797,6 +948,8 @@ module tb_gmac_rx;
     end_word_meets_next();
     mild_back_pressure();
     heavy_back_pressure();
+    almost_full_margin();
+    slow_reader_line_rate();
     resets();
     fifo_closed();
     frames_while_closed();

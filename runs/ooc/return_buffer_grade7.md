@@ -41,3 +41,24 @@ the CRC from a register a cycle later, since the hold-off keeps a port's
 next read of its state at least seven cycles away, but that was not tried.
 The finish queue's CRC rewind and the return reader were not changed in this
 commit and were not timed alone. No full placement of this RTL has been run.
+
+## Finish queue and return reader retimed
+
+The finish queue now registers each close from the writer before its LUT
+RAM, and keeps the rewind step and done flags as registered decodes of the
+byte count, so its CRC loop is the rewind tree and one select. The return
+reader keeps `e_left == 0` and `hdr_count == 0` as flags, and compares both
+payload targets before selecting, so the header LUT RAM read is no longer in
+series with the empty test. Same command and seeds as above, on the working
+tree that became the release 1.1 commit.
+
+| Seed | Release 1.0 | 5e0d6b7 | Finish and reader retimed |
+|---|---|---|---|
+| 1 | 142.9 MHz | 158.50 MHz | 169.03 MHz |
+| 2 | | 158.88 MHz | 160.15 MHz |
+| 3 | | 161.71 MHz | 160.33 MHz |
+
+All three seeds now meet the 160 MHz aim, with 3,390 TRELLIS_COMB and
+4 EBRs. The writer's state write still limits (seed 2, 6.24 ns, 1.50 ns of
+logic and 4.74 ns of routing from `u_writer.s2_begin` into
+`u_writer.state_ram`), with less than 0.1 % to spare on two seeds.
