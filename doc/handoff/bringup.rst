@@ -93,7 +93,7 @@ register reads 0 except:
      - 0x484E4943 ("HNIC")
    * - VERSION
      - 0x0008
-     - 0x00010000
+     - 0x00010001
    * - STATUS
      - 0x000C
      - the live lock and alarm bits

@@ -128,8 +128,8 @@ task automatic test_reg_errors();
   reg_refused(1, 16'h0800, 32'h5A5A_5A5A, 0);
 
   // read-only registers keep their value
-  reg_expect(REG_VERSION, 32'h0001_0000, "VERSION");
-  reg_refused(1, REG_VERSION, 0, 32'h0001_0000);
+  reg_expect(REG_VERSION, 32'h0001_0001, "VERSION");
+  reg_refused(1, REG_VERSION, 0, 32'h0001_0001);
   reg_refused(1, REG_ID, 0, 32'h484E_4943);
   reg_expect(REG_BUILD_ID, 32'hFFFF_FFFF, "BUILD_ID");
   reg_refused(1, REG_BUILD_ID, 0, 32'hFFFF_FFFF);
