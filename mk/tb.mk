@@ -140,7 +140,7 @@ $(TB_OUT)/xcheck/sim: $(TB_OUT)/xcheck/hornfels_top.v tb/top/tb_xcheck.sv
 # A missing case directory counts as a failed check, not as an empty pass.
 define tb_top_run
 	@result=0; \
-	tb/top/run_tests.sh $(TB_OUT)/top/tb_top $(TB_OUT)/top/$(1) $(2) "$(3)" -- $(TB_TOP_TESTS) \
+	tb/top/run_tests.sh $(TB_OUT)/top/tb_top $(TB_OUT)/top/$(1) $(2) "$(3)" -- \
 	  $(4) $(addprefix case=,$(TB_CASES)) > $(TB_OUT)/top/$(1).txt; \
 	grep -E '^(PASS|FAIL)' $(TB_OUT)/top/$(1).txt; \
 	pass=$$(grep -c '^PASS' $(TB_OUT)/top/$(1).txt); fail=$$(grep -c '^FAIL' $(TB_OUT)/top/$(1).txt); \
@@ -156,10 +156,19 @@ endef
 .PHONY: tb-top-short tb-top-full
 TB_SEED ?= 1
 
+# The 20,000 frames of the full random run are sent in eight parts that run
+# side by side, each with its own seed. A part of 2,500 frames takes 13 to
+# 15 minutes, against nearly two hours for the whole run in one process.
+# Set TB_JOBS to 8 or more, or the parts queue behind each other.
+TB_RANDOM_PARTS := 8
+TB_TOP_TESTS_FULL := $(filter-out random,$(TB_TOP_TESTS)) \
+  $(foreach part,$(shell seq $(TB_RANDOM_PARTS)),random@$(part)/$(TB_RANDOM_PARTS))
+TB_TOP_FAULTS += domain_resets:first_cycle_idle random@1/40:share_short
+
 tb-top-short: $(TB_OUT)/top/tb_top $(TB_OUT)/xcheck/sim
-	$(call tb_top_run,short,900,+verilator+seed+$(TB_SEED),$(TB_TOP_FAULTS_SHORT))
+	$(call tb_top_run,short,900,+verilator+seed+$(TB_SEED),$(TB_TOP_TESTS) $(TB_TOP_FAULTS_SHORT))
 
 tb-top-full: $(TB_OUT)/top/tb_top $(TB_OUT)/xcheck/sim
-	$(call tb_top_run,full,7200,+full +verilator+seed+$(TB_SEED),$(TB_TOP_FAULTS))
+	$(call tb_top_run,full,7200,+full +verilator+seed+$(TB_SEED),$(TB_TOP_TESTS_FULL) $(TB_TOP_FAULTS))
 
 full: tb-top-full

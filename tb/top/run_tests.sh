@@ -2,8 +2,9 @@
 # Runs testbench simulations, TB_JOBS at a time (two by default), and counts
 # their PASS and FAIL lines.
 # usage: run_tests.sh BINARY OUTDIR TIMEOUT_S [PLUSARGS] -- SPEC...
-# SPEC is a test name, name:fault (must report FAIL), case=FILE, or
-# badcase=FILE and casefault=FILE:fault (both must report FAIL).
+# SPEC is a test name, name@K/N (part K of N of that test), either of them
+# with :fault (must report FAIL), case=FILE, or badcase=FILE and
+# casefault=FILE:fault (both must report FAIL).
 set -u
 binary=$1; out=$2; limit=$3; shift 3
 extra=""
@@ -19,8 +20,13 @@ run_one() {
     badcase=*) file=${spec#badcase=}; name="badcase_$(basename "$file" .txt)"; args="+test=case +case=$file" ;;
     casefault=*) file=${spec#casefault=}; fault=${file##*:}; file=${file%:*}
             name="case_$(basename "$file" .txt)_fault_$fault"; args="+test=case +case=$file +fault=$fault" ;;
-    *:*)    name="${spec%%:*}_fault_${spec##*:}"; args="+test=${spec%%:*} +fault=${spec##*:}" ;;
-    *)      name=$spec; args="+test=$spec" ;;
+    *)      test=${spec%%:*}; name=$test; args=""
+            if [[ "$test" == *@*/* ]]; then
+              part=${test#*@}; test=${test%%@*}; name="${test}_part_${part%/*}"
+              args="+part=${part%/*} +parts=${part#*/}"
+            fi
+            args="+test=$test $args"
+            if [[ "$spec" == *:* ]]; then name="${name}_fault_${spec##*:}"; args="$args +fault=${spec##*:}"; fi ;;
   esac
   log="$out/$name.log"
   timeout "$limit" "$binary" $args $extra > "$log" 2>&1
@@ -32,6 +38,7 @@ run_one() {
       else echo "FAIL $name (planted fault not caught, see $log)"; fi ;;
     *)
       if [[ "$line" == PASS* ]] && [ $status -eq 0 ]; then echo "PASS $name"
+      elif [ $status -eq 124 ]; then echo "FAIL $name (not finished within $limit s, see $log)"
       elif [ -n "$line" ]; then echo "$line (see $log)"
       else echo "FAIL $name (no result, exit $status, see $log)"; fi ;;
   esac

@@ -394,6 +394,7 @@ localparam int RP_COUNT      = 5 + NPORTS;
 localparam int RP_GIVE_UP    = 20000;     // cycles
 
 reset_probe_t reset_probes[RP_COUNT];
+int           first_cycle_offered[RP_COUNT];  // first cycles with a transfer attempted, by probe
 bit           mac_waiting[NPORTS];        // first cycle after tx_rst, by port
 bit           mac_ready_first[NPORTS];
 bit           mac_closed[NPORTS];         // in_ready seen low during tx_rst
@@ -437,6 +438,7 @@ function automatic void probe_watch(int k, bit first, bit attempted, bit ready);
   if (first) begin
     reset_probes[k].attempted = attempted;
     reset_probes[k].ready_first = ready;
+    if (attempted) first_cycle_offered[k]++;
   end
   if (ready) reset_probes[k].cycles = reset_probes[k].count;
   else if (++reset_probes[k].count > RP_GIVE_UP) reset_probes[k].armed = 0;

@@ -115,9 +115,39 @@ task automatic finish_checks();
 endtask
 
 // TESTS
+localparam int RANDOM_FULL_FRAMES = 20000;
+
+// With +part=K and +parts=N the run sends the K-th share of the frames and
+// reseeds the stimulus from the simulator seed and K, so that the parts of
+// a full-length run can run side by side. The planted fault sends one
+// frame fewer than the share.
 task automatic test_random();
+  int count = full_length ? RANDOM_FULL_FRAMES : 150;
+  int parts = 1;
+  int part = 1;
+  int seed = 1;
+  int sent;
+  int checked = sb.clean_checked;
   u_host.interleave = 1;
-  random_traffic(full_length ? 20000 : 150);
+
+  // SHARE OF THE FRAMES
+  if ($value$plusargs("parts=%d", parts)) begin
+    if (!$value$plusargs("part=%d", part) || parts < 1 || part < 1 || part > parts) begin
+      sb.error($sformatf("random: part %0d of %0d is not a part", part, parts));
+      return;
+    end
+    void'($value$plusargs("verilator+seed+%d", seed));
+    void'($urandom(seed * 7919 + part));
+    count = count / parts + (part <= count % parts ? 1 : 0);
+  end
+
+  sent = $test$plusargs("fault=share_short") ? count - 1 : count;
+  random_traffic(sent);
+  drain();
+  checked = sb.clean_checked - checked;
+  $display("random part %0d of %0d: %0d frames sent, %0d checked", part, parts, sent, checked);
+  if (checked != count)
+    sb.error($sformatf("random part %0d: %0d frames checked of a share of %0d", part, checked, count));
 endtask
 
 // Frames end at byte 231 or exactly at byte 255 of a page. Every other
@@ -447,19 +477,39 @@ endtask
 `ifdef HNIC_DUT
 // Soft reset of one domain in mid-traffic, with register reads kept going
 // across it. The reset probes check the transfer attempted in the first
-// cycle after the reset ends.
+// cycle after the reset ends, and a probe that saw none fails the test.
+int  first_cycle_reached[string];         // by reset name, probes that saw the first-cycle transfer
+bit  first_cycle_idle_fault;
+
+initial first_cycle_idle_fault = $test$plusargs("fault=first_cycle_idle");
+
 task automatic domain_reset(int reset_bit, string name, int frames = 24);
   bit      refused;
   int      epochs = u_host.epoch_changes;
   int      generations = u_host.generation_changes;
   int      epoch_before[NPORTS];
+  int      offered_before[RP_COUNT];
+  bit      probe_armed[RP_COUNT];
   logic [31:0] data;
   foreach (epoch_before[p]) epoch_before[p] = u_host.epoch[p];
   u_host.interleave = 1;
   random_traffic(frames);
+
+  // FRAMES WAITING FOR THE MACS
+  // Every port is held by shaping while it takes three jumbo frames, then
+  // released. Each MAC is then in mid-frame at the reset and has two more
+  // frames queued behind it, so the reader offers a word to every MAC in
+  // the first cycle after the reset. The planted fault drains instead.
   if (reset_bit == RST_BIT_TX) begin
-    for (int p = 0; p < NPORTS; p += 3) void'(u_host.send(p, FRAME_MAX));
-    wait_mac_work();
+    drain();
+    if (!first_cycle_idle_fault) begin
+      hold_ports(1);
+      for (int p = 0; p < NPORTS; p++)
+        for (int i = 0; i < 3; i++) void'(u_host.send(p, FRAME_MAX));
+      while (u_host.queued_all() > 0) #100ns;
+      hold_ports(0);
+      wait_mac_work();
+    end
   end
   // Frames received around a reset of their port or of the return side
   // may be cut or lost.
@@ -471,7 +521,10 @@ task automatic domain_reset(int reset_bit, string name, int frames = 24);
           rx_set_maybe(p, id, 0);
         end
   #5us;
+  foreach (mac_waiting[n]) mac_waiting[n] = 0;
+  offered_before = first_cycle_offered;
   arm_reset_probes(reset_bit);
+  foreach (probe_armed[k]) probe_armed[k] = reset_probes[k].armed;
   if (reset_bit == RST_BIT_LRX) u_host.note_loss();
   if (reset_bit == RST_BIT_CORE || reset_bit == RST_BIT_TX) begin
     for (int p = 0; p < NPORTS; p++) sb.mark_outstanding(p, FATE_MAYBE);
@@ -491,6 +544,22 @@ task automatic domain_reset(int reset_bit, string name, int frames = 24);
   drain();
   rx_drain();
   check_reset_probes(name);
+
+  // FIRST-CYCLE TRANSFERS REACHED
+  first_cycle_reached[name] = 0;
+  for (int k = 0; k < RP_COUNT; k++) begin
+    if (!probe_armed[k]) continue;
+    if (first_cycle_offered[k] == offered_before[k])
+      sb.error($sformatf("%s reset: first-cycle %s not reached", name, reset_probes[k].name));
+    else
+      first_cycle_reached[name]++;
+  end
+  if (reset_bit == RST_BIT_TX)
+    for (int n = 0; n < NPORTS; n++)
+      if (!mac_waiting[n])
+        sb.error($sformatf("%s reset: first-cycle word to the MAC of port %0d not reached", name, n));
+  $display("%s reset: first-cycle transfer reached on %0d probes", name, first_cycle_reached[name]);
+
   if (reset_bit == RST_BIT_CORE) begin
     for (int p = 0; p < NPORTS; p++)
       if (((u_host.epoch[p] - epoch_before[p]) & 15) != 1)
@@ -516,11 +585,18 @@ endtask
 task automatic test_domain_resets();
   bit refused;
   u_host.reg_write(REG_SCRATCH, 32'h0BAD_F00D, refused);
+  domain_reset(RST_BIT_CORE, "core");
   domain_reset(RST_BIT_LRX, "link receiver");
   domain_reset(RST_BIT_LTX, "link transmitter");
   domain_reset(RST_BIT_TX, "MAC transmit");
   for (int n = 0; n < NPORTS; n++)
     domain_reset(RST_BIT_RX0 + n, $sformatf("MAC receive %0d", n), full_length ? 24 : 6);
+
+  // DOMAINS REACHED
+  if (first_cycle_reached.num() != 4 + NPORTS)
+    sb.error($sformatf("%0d domains reset, %0d expected", first_cycle_reached.num(), 4 + NPORTS));
+  foreach (first_cycle_reached[name])
+    if (first_cycle_reached[name] == 0) sb.error($sformatf("%s reset: no first-cycle transfer reached", name));
 endtask
 
 task automatic wait_mac_work();
