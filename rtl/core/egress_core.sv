@@ -208,15 +208,25 @@ module egress_core
   );
 
   // PORT SCHEDULERS AND OUTPUT FAN-OUT
+  // out_ready comes from each MAC's gearbox, which sits at its pins, so it
+  // is registered here before the arbiter. The older copy lets one more
+  // grant through after the gearbox fills, which the gearbox's two input
+  // slots hold, because a grant keeps its port in flight until its word
+  // leaves the reader.
   for (genvar n = 0; n < NPORTS; n++) begin : g_port
     logic sent;
+    logic ready_seen;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) ready_seen <= 1'b0;
+      else     ready_seen <= out_ready[n];
 
     assign sent = reader_valid && reader_port == 3'(n);
 
     port_sched u_sched (
       .clk, .rst,
       .has_work(desc_valid[n] || busy[n]),
-      .out_ready(out_ready[n]),
+      .out_ready(ready_seen),
       .inflight(inflight[n]),
       .shape_enable(shape_enable[n]),
       .shape_rate(shape_rate[n]),

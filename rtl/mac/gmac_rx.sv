@@ -182,7 +182,7 @@ module gmac_rx (
   logic        dropping;               // rest of the frame is dropped
 
   logic        out_full;               // output register holds a word not yet pushed
-  logic        out_free;
+  logic        out_free;               // !out_full || out_valid, kept as a register
   logic        push;
   logic        ended;
   logic        too_long;
@@ -193,7 +193,6 @@ module gmac_rx (
   logic [8:0]  lane_write;
   logic [71:0] pack_masked;
 
-  assign out_free = !out_full || out_valid;
   assign push     = push_byte && !dropping;
   assign ended    = end_in && !dropping;
   assign too_long = over_in && !dropping;
@@ -201,8 +200,10 @@ module gmac_rx (
 
   // A byte with nowhere to go cuts the frame. That happens when the pack
   // is full, or still holds the end word of the previous frame, while the
-  // output register waits for the FIFO.
-  assign blocked  = push && restart && !out_free && open_in;
+  // output register waits for the FIFO. open_in is left out, because a
+  // closed FIFO clears the pack and drops the frame anyway, and the
+  // overrun count takes it in after its register.
+  assign blocked  = push && restart && !out_free;
   assign move_end = pack_end && out_free;
 
   for (genvar i = 0; i < WORD_BYTES; i++) begin : g_lane
@@ -225,10 +226,15 @@ module gmac_rx (
       cut        <= 1'b0;
       out_full   <= 1'b0;
       out_valid  <= 1'b0;
+      out_free   <= 1'b1;
     end else begin
       cut       <= blocked || !open_in;
       out_full  <= out_load || out_full && !out_valid;
       out_valid <= (out_load || out_full && !out_valid) && ready_in;
+
+      // out_valid sits with the FIFO's push, so out_free is its own
+      // register rather than a gate on it.
+      out_free  <= !open_in || ready_in || !(out_load || out_full && !out_valid);
 
       // Finished end word to the output
       if (move_end) begin
@@ -336,7 +342,7 @@ module gmac_rx (
       add_bytes  <= '0;
       byte_count <= '0;
     end else begin
-      overrun_cut    <= blocked;
+      overrun_cut    <= blocked && open_in;
       overrun_closed <= start_in && (cut || !open_in);
       ev_len     <= too_long || ended && runt;
       ev_err     <= ended && !runt && er_seen;

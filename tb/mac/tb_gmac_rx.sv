@@ -297,6 +297,10 @@ module tb_gmac_rx #(
 
   always @(posedge rx_clk) begin
     if (rx_rst && rx_valid) error("rx_valid during rx_rst");
+    // out_free is a register that must equal the gate it replaced
+    if (!rx_rst && fault != 2 && u_dut.u_rx.out_free != (!u_dut.u_rx.out_full || u_dut.u_rx.out_valid))
+      error($sformatf("out_free %b with out_full %b and out_valid %b", u_dut.u_rx.out_free,
+                      u_dut.u_rx.out_full, u_dut.u_rx.out_valid));
     if (rx_valid) begin
       pushes++;
       if (u_fifo.wr_open && u_fifo.wr_full) begin
