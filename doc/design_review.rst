@@ -234,10 +234,12 @@ placement.
        the grades apart.
      - high
      - One image for both. The taps are chosen over the grade-8 and grade-7
-       model delays of the same placement (22, 22, 22, 49, 57, 63, 96, 101
-       on the release 1.0 grade-7 placements, worst margin 0.07 ns).
-     - ``scripts/io_budget.py`` with both models; not yet run on a placement
-       of the grade-7 RTL
+       model delays of the same placement (22, 22, 22, 49, 57, 63, 96, 101).
+       On the release 1.1 grade-7 placement they are again the best taps of
+       every port, worst margin 0.07 ns on port 7.
+     - ``scripts/io_budget.py`` with both models in the release build
+       (``runs/release-1.1``); ``rx_eye_setup`` and ``rx_eye_hold`` with
+       these taps
    * - G3
      - The growth rule counted the receive FIFOs and any new stage in a
        crossing row, so every unit would show no growth.
@@ -250,7 +252,8 @@ placement.
      - The out-of-context aim of 160 MHz already failed on unchanged
        ``ltx_clk`` logic (return buffer 142.9 MHz on grade 7).
      - medium
-     - Every ``ltx_clk`` unit that limits is covered. With the new writer the
-       return buffer makes 158.5 to 161.7 MHz; the limit is now the writer's
-       port state write. The finish queue and the reader are not yet changed.
-     - ``runs/ooc/return_buffer_grade7.md``; open
+     - Every ``ltx_clk`` unit that limits is covered. With the new writer,
+       the finish queue registering each close and the reader keeping its
+       empty tests as flags, the return buffer makes 160.2 to 169.0 MHz on
+       three seeds. The writer's port state write still limits.
+     - ``runs/ooc/return_buffer_grade7.md``, ``runs/grade7-registered-return``

@@ -159,6 +159,15 @@ bytes are the FCS. The PHY must have its receive clock delay on and its
 transmit clock delay off (RGMII-RXID), by strapping or over MDIO before
 traffic.
 
+The same image serves grade-7 and grade-8 parts. The RXD and RX_CTL delays
+of each port (22, 22, 22, 49, 57, 63, 96 and 101 taps of 25 ps for ports 0
+to 7) take back the routed RXC path to the DDR registers, and they are
+chosen so that every port's receive window closes with both the grade-7
+and the grade-8 delays of the released placement in nextpnr's timing
+model, taken as the slow and the fast end for parts of either grade
+(*Receive timing budget* of the specification, with the release 1.1
+figures in the hand-off notes).
+
 The frame data goes back to the host without the FCS, in the return
 segments of the section *Return path*. Every frame that had an SFD ends in
 one of these outcomes, the first that applies:

@@ -6,7 +6,10 @@ and routed by ``scripts/release_pnr.sh`` on seed 1, which is the committed
 seed, and on seeds 2, 3 and 4. The seeds run side by side, one nextpnr
 process each (``PNR_JOBS``, 4 by default). We use the static placer, which
 placed a 45,000-LUT netlist in 11 minutes, quicker than the default placer
-and with less wire. Every run uses the committed LPF and
+and with less wire. The router is router1 with timing-driven rip-up
+(``--tmg-ripup``). A seed still in nextpnr after ``PNR_TIME_LIMIT``
+seconds (5,400 by default) is stopped and recorded as unfinished with the
+router's last progress line. Every run uses the committed LPF and
 neither ``--timing-allow-fail`` nor ``--lpf-allow-unconstrained``, so an
 unplaced port or a missed clock is an error of nextpnr itself. Each
 configuration is packed with ``ecppack --compress``.
@@ -32,10 +35,15 @@ configuration is packed with ``ecppack --compress``.
      - the checks below on small probe runs, in CI
    * - ``make release``
      - from a clean checkout into an empty build folder: synthesis, both
-       grades, a second synthesis and placement of the committed seed, the
-       netlist run, coverage and ``tb-top-full``, with
+       grades, a second synthesis and placement of the committed seed of
+       grade 7 (the product image), the cells of every unit against the
+       release 1.0 baseline (``make units``), the link and MDIO budgets on
+       the committed seed's pin delays of grade 8 and of both models of
+       grade 7, the netlist run, coverage and ``tb-top-full``, with
        ``BUILD/release/record.md`` (commit, tools, stage times, the
-       bitstream's SHA-256 and whether the second build gave the same one)
+       bitstreams' SHA-256 and whether the second build gave the same one)
+
+A release passes when every stage passes, both grades included.
 
 A grade passes when the committed seed and at least one other seed pass.
 A seed passes when nextpnr exits cleanly, the bitstream packs, every clock

@@ -150,7 +150,7 @@ if [ -n "$sha" ] && [ "$sha" = "$sha_again" ]; then same=yes; else same=no; fi
   echo
   echo "## Link and MDIO budgets"
   echo
-  grep -E "^(==|PASS|FAIL)" "$out/budgets.log" 2>/dev/null || echo "no result"
+  grep -E "^(== |PASS|FAIL)" "$out/budgets.log" 2>/dev/null || echo "no result"
   echo
   echo "## Coverage"
   echo

@@ -114,11 +114,12 @@ The RXC of PHY 6 therefore enters on AA22 (bank 4) and that of PHY 7 on AD3
 (bank 8, the one pin there without DDR registers). Each reaches its DCCA
 through fabric routing, which the placement confirmed (``runs/pnr-platform``).
 
-That routing delays the clock by 1.9 to 2.2 ns in nextpnr's model, against
-0.25 ns from a PCLK pin. A DELAYG of 91 taps on the data of PHY 6 and 95 on
-that of PHY 7 takes it back, and with the PHY's receive clock delay on
-their budget closes on every seed of grade 8 with at least 0.27 ns of setup
-and hold margin for PHY 6 and 0.25 ns for PHY 7 (release build). The budget and its
+That routing delays the clock by 1.9 to 2.4 ns in nextpnr's model, against
+0.25 ns from a PCLK pin, the upper end on grade 7. A DELAYG of 96 taps on
+the data of PHY 6 and 101 on that of PHY 7 takes it back, and with the
+PHY's receive clock delay on their budget closes on the release placement
+with both the grade-8 and the grade-7 delays, with at least 0.14 ns of
+setup and hold margin for PHY 6 and 0.07 ns for PHY 7 (release 1.1). The budget and its
 assumed figures are in the specification's *Receive timing budget*. The
 figures come from nextpnr's timing model, not from Lattice's timing
 analyser, so the board bring-up must confirm the eye of these two ports

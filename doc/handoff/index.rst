@@ -11,9 +11,15 @@ interface document holds the register map and the link protocol, and the
 specification holds the design.
 
 Every measured figure names the run and commit it comes from. The released
-image is release 1.0, commit f1c62a5, on speed grade 8 (``runs/release-1.0``).
-The clock loads and the placement picture are from run nine (commit
-a0ab204), whose placement differs from the release only in detail.
+image is release 1.1, commit 015fb79 (``runs/release-1.1``).
+
+One image serves both speed grades. ``hornfels_top.bit`` of the committed
+seed of the grade-7 placement goes on every part, grade 7 or grade 8,
+because speed binning bounds only the slow end of a part and nothing on
+the board tells the grades apart. Its receive taps close every pin budget
+with the grade-7 and the grade-8 delays of that placement (*Timing and
+budgets*). The grade-8 placement of the same netlist is built and reported
+beside it, but it is not shipped.
 
 .. include:: pins_banks.rst
 

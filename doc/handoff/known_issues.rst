@@ -1,24 +1,27 @@
 Known issues
 ------------
 
-These are the open items of release 1.0 that reach the board or the host
+These are the open items of release 1.1 that reach the board or the host
 software. None of them is a failing CI test, and
 ``tests/known_misses.txt`` is empty.
 
 For the board
 ~~~~~~~~~~~~~
 
-* **Only grade 8 is closed.** On grade 7 ``ltx_sclk`` misses 120 MHz on
-  every seed (*Timing and budgets*). A board built now needs the grade-8
-  part. Both grades use the same pins.
+* **Grade 7 is closed on the product image only.** The committed grade-7
+  seed, which is the image for both grades, meets every clock, hold, the
+  crossing bounds and every pin budget. The release rule also asks for a
+  second grade-7 seed, and there seed 2 missed ``core_clk`` by 0.9 % and
+  seeds 3 and 4 did not route (*Timing and budgets*). A rebuild from other
+  RTL may not close grade 7 again until that is fixed. Both grades use the
+  same pins.
 * **Every PHY needs its receive clock delay on.** The RXD taps of the FPGA
   assume the PHY's receive clock delay on and its transmit delay off
   (RGMII-RXID), set by strap or over MDIO (*Reset and
   bring-up*). Without it every port samples at the edge of its eye.
 * **RXC of PHYs 6 and 7 is on general pins.** Their receive budget closes
-  with 91 and 95 taps of RXD delay and 0.25 ns of margin on grade 8. On
-  grade 7 the same taps leave port 7 at -0.04 ns of hold margin
-  (*Board requirements*).
+  with 96 and 101 taps of RXD delay and 0.07 to 0.14 ns of margin over the
+  range from the grade-8 to the grade-7 delays (*Board requirements*).
 * **Pin timing comes from nextpnr's model.** The pin delays are read from
   the routed design with nextpnr's timing model, which gives the input
   buffer, the DCCA, the DELAYG taps and the IDDRX1F no delay. Lattice's
@@ -55,11 +58,12 @@ For the host software
 Verification
 ~~~~~~~~~~~~
 
-* Line coverage is 98.1 % of the RTL from the top-level tests, and the
-  smoke test passes on the synthesized netlist (``runs/release-1.0``).
-* In the release build seed 2 of grade 8 and the full-length ``random``
-  run did not finish, and ``domain_resets`` at full length could not check
-  the first cycle after the MAC transmit reset.
+* Line coverage is 98.2 % of the RTL from the top-level tests, the smoke
+  test passes on the synthesized netlist, and all 71 full-length runs pass,
+  the 20,000 frames of ``random`` among them (``runs/release-1.1``).
+* No full-length run sends 9,217-byte frames alone at line rate in both
+  directions. Jumbo frames are covered only inside the mixed and receive
+  runs.
 
 Other open items do not reach the pins: several units are over their LUT
 estimates and the Murphi models are limited in size. They are listed in

@@ -54,18 +54,40 @@ words.
 Grade 7
 ~~~~~~~
 
-The remaining grade-7 misses are mostly routing (``runs/pnr-grade7-final``):
+Release 1.1 places the same way on both grades, still without a floorplan.
+The grade-7 misses of release 1.0 were again routing across the die, and
+each was fixed where the long route lands, so that it meets a flop or one
+LUT:
+
+* Every receive FIFO reaches the return writer through two registers each
+  way, the writer grants from registered requests in two LUT levels, and a
+  port is held off for the round trip after each grant.
+* The receive FIFO registers its ready and open flags, ``gmac_rx``
+  registers them again, and the receiver keeps its output-free flag as a
+  register of its own, so the receiver and the write side of its FIFO can
+  be placed apart.
+* The reader takes each MAC's ready from a register.
+
+With these, every ``rx_clk`` and ``ltx_sclk`` met on the committed grade-7
+seed of the release build, and ``rx_clk`` met on every finished grade-7
+seed of the runs before it (``runs/grade7-registered-return``). A region
+for each receiver was again not needed. The placements were not
+constrained, so the pin delays of the release placement are those that
+``scripts/io_delays.py`` read from it.
+
+What still limits ``core_clk`` on grade 7 is the loop between the packer's
+page decision and the queue manager's page room, placed across the die
+(13.4 to 13.8 ns on the seeds that miss, about 10 ns of it routing):
 
 .. code-block:: text
 
-   core_clk, seed 1: 13.91 ns (2.54 logic, 11.37 routing)
-     u_core.u_packer take decision -> u_qm.ram_read
-   ltx_sclk, seed 2:  9.12 ns (2.54 logic, 6.58 routing)
-     u_ret.u_writer.cleared -> request -> round-robin arbiter -> cut_pending
+   core_clk, grade 7: u_core.u_packer entry -> offset sum carry chain
+     -> page take -> u_qm page_ok bound select
 
-The run record names the packer's take decision reaching the free page
-pool in the same cycle, and the return writer's arbiter of about nine LUT
-levels, as the next changes. No floorplan has been tried on grade 7 either.
-A synthesis that maps each unit on its own was placed on both grades and
-dropped before routing, because it used 470 more LUT4 and the placer's
-estimate of ``core_clk`` fell.
+A floorplan that keeps the queue manager beside the packer is a candidate
+for it and has not been tried.
+
+.. figure:: ../../runs/release-1.1/grade7/placement.png
+
+   Release 1.1 on grade 7, seed 1, the product image
+   (``runs/release-1.1/grade7/placement.png``).

@@ -1,18 +1,19 @@
 Timing and budgets
 ------------------
 
-The figures below come from the release build of commit f1c62a5, placed
+The figures below come from the release build of commit 015fb79, placed
 with ``scripts/release_pnr.sh`` on seeds 1 to 4 of each grade from one
-netlist (``runs/release-1.0``). nextpnr-ecp5 0.11 ran with the committed
-LPF and without ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``.
-Seed 2 of grade 8 had not finished routing when the release was recorded,
-so the grade 8 figures are those of seeds 1, 3 and 4.
+netlist (``runs/release-1.1``). nextpnr-ecp5 0.11 ran with the committed
+LPF, router1 and without ``--timing-allow-fail`` or
+``--lpf-allow-unconstrained``. Seeds 3 and 4 of grade 7 and seed 4 of
+grade 8 did not finish routing within the script's 5,400 s, so the grade-7
+figures are those of seeds 1 and 2 and the grade-8 figures those of seeds 1
+to 3.
 
 Resources
 ~~~~~~~~~
 
-Both grades place the same netlist, and seed 1 of each reports the same
-use.
+Both grades place the same netlist.
 
 .. list-table::
    :header-rows: 1
@@ -21,10 +22,10 @@ use.
      - Used
      - Of
    * - LUT4 (TRELLIS_COMB)
-     - 45,036 (53.8 %)
+     - 45,304 (54.2 %)
      - 83,640
    * - Flip-flops
-     - 28,394 (33.9 %)
+     - 29,901 (35.7 %)
      - 83,640
    * - LUT RAM (TRELLIS_RAMW)
      - 1,232
@@ -47,13 +48,15 @@ use.
 
 The EBRs are the 112 of the packet buffer, 16 for the descriptor rings, 2
 for the link table and the free page FIFO, 8 TX FIFOs, 5 for the segment
-FIFO and 4 for the return buffer.
+FIFO and 4 for the return buffer. Cells per unit against release 1.0 are
+in ``runs/release-1.1/record.md``: no unit grew by more than 1.5 % in LUTs,
+and none added an EBR.
 
 Clocks
 ~~~~~~
 
-Fmax in MHz, the lowest and highest over the four seeds, with the committed
-seed 1 in brackets.
+Fmax in MHz, the lowest and highest over the finished seeds, with the
+committed seed 1 in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -64,67 +67,69 @@ seed 1 in brackets.
      - Grade 7
    * - ``core_clk``
      - 75
-     - 86.2 to 89.7 (86.2)
-     - 77.0 to 81.5 (78.4)
+     - 85.4 to 89.2 (88.2)
+     - 74.3 to 77.5 (77.5)
    * - ``lrx_sclk``
      - 120
-     - 151.8 to 165.8 (151.8)
-     - 141.4 to 146.1 (145.8)
+     - 158.4 to 169.6 (159.5)
+     - 151.0 to 153.7 (151.0)
    * - ``ltx_sclk``
      - 120
-     - 129.5 to 136.7 (136.7)
-     - 110.4 to 113.3 (112.1 FAIL)
+     - 142.6 to 148.4 (148.4)
+     - 125.2 to 133.2 (125.2)
    * - ``tx_clk``
      - 125
-     - 159.3 to 162.4 (159.8)
-     - 138.6 to 147.2 (140.1)
+     - 159.7 to 165.8 (163.2)
+     - 137.1 to 140.6 (140.6)
    * - ``rx_clk[0]``
      - 125
-     - 154.4 to 160.8 (156.0)
-     - 121.2 to 153.3 (121.2 FAIL)
+     - 163.4 to 191.1 (170.0)
+     - 142.3 to 149.8 (142.3)
    * - ``rx_clk[1]``
      - 125
-     - 154.4 to 164.4 (164.4)
-     - 125.5 to 143.8 (126.5)
+     - 174.6 to 196.2 (196.2)
+     - 148.4 to 177.7 (148.4)
    * - ``rx_clk[2]``
      - 125
-     - 154.6 to 159.3 (158.5)
-     - 134.1 to 163.6 (154.8)
+     - 165.7 to 201.1 (201.1)
+     - 144.2 to 156.7 (156.7)
    * - ``rx_clk[3]``
      - 125
-     - 150.9 to 180.8 (150.9)
-     - 137.1 to 161.7 (137.7)
+     - 185.3 to 194.6 (194.6)
+     - 149.8 to 162.6 (149.8)
    * - ``rx_clk[4]``
      - 125
-     - 160.6 to 180.7 (160.6)
-     - 132.9 to 155.3 (132.9)
+     - 186.2 to 197.4 (197.4)
+     - 162.2 to 167.4 (167.4)
    * - ``rx_clk[5]``
      - 125
-     - 154.8 to 182.8 (165.7)
-     - 144.6 to 157.5 (157.5)
+     - 180.2 to 187.8 (180.2)
+     - 170.2 to 173.9 (170.2)
    * - ``rx_clk[6]``
      - 125
-     - 148.8 to 169.6 (148.8)
-     - 155.5 to 166.1 (164.0)
+     - 188.1 to 199.8 (199.7)
+     - 173.3 to 176.1 (173.3)
    * - ``rx_clk[7]``
      - 125
-     - 161.4 to 164.7 (163.9)
-     - 125.7 to 145.8 (145.0)
+     - 177.6 to 201.6 (201.6)
+     - 144.2 to 172.4 (172.4)
 
 The link clocks are constrained at 120.02 MHz. Grade 8 meets every clock
-on the three seeds that finished. Grade 7 misses ``ltx_sclk`` on every
-seed and ``rx_clk[0]`` on seed 1, and meets every other clock. Hold is
-clean on every finished seed of both grades, and every bitstream packs.
+on its three finished seeds. On grade 7 the committed seed 1, which is the
+product image, meets every clock, and seed 2 misses only ``core_clk``
+(74.35 MHz). Grade 7 therefore does not meet the release rule of the
+committed seed and one other. Hold is clean on every finished seed of both
+grades, and every bitstream packs.
 
-The tightest paths of grade 8, seed 1:
+The tightest paths of grade 7, seed 1:
 
 .. code-block:: text
 
-   core_clk: 11.60 ns (3.11 logic, 8.48 routing)
-     u_core.u_packer entry -> frame_open_next carry chain
-   ltx_sclk:  7.31 ns (2.38 logic, 4.94 routing)
-     u_ret.u_writer.grant_q -> round-robin arbiter -> cut_pending
-   lrx_sclk:  6.59 ns (1.84 logic, 4.75 routing)
+   core_clk: 12.90 ns (3.37 logic, 9.53 routing)
+     u_core.u_packer entry -> page decision -> in_ready
+   ltx_sclk:  7.99 ns (2.33 logic, 5.66 routing)
+     u_resp_fifo read side -> link_tx_core word select
+   lrx_sclk:  6.62 ns (2.12 logic, 4.50 routing)
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -135,8 +140,8 @@ the faster clock, and no path inside one clock is declared multicycle or
 false. ``scripts/cdc_bounds.py`` compares the worst routed path between
 each pair of clocks that nextpnr reports with that bound. All 39 pairs are
 within bound on every finished seed of both grades. The largest on seed 1
-are 4.91 ns (``core_clk`` to ``rx_clk[6]``, bound 8.00 ns) on grade 8 and
-5.07 ns (``core_clk`` to ``ltx_sclk``, bound 8.33 ns) on grade 7. The
+are 5.19 ns on grade 8 and 5.92 ns on grade 7, both ``core_clk`` to
+``lrx_sclk`` against a bound of 8.33 ns. The
 crossings are also checked structurally on the netlist by
 ``scripts/cdc_check.py`` in CI.
 
@@ -159,27 +164,33 @@ These are not figures of Lattice's timing analyser, which was not run.
    * - RGMII transmit, every port, at the PHY pins
      - 0.30 ns
      - 0.30 ns
-     - ``runs/release-1.0``, both grades
+     - ``runs/release-1.1``, both grades
    * - RGMII receive, ports 0 to 2, at the IDDRX1F
      - 0.69 ns
      - 0.69 ns
-     - same, grade 8
+     - same, grade-7 placement with the grade-7 and grade-8 models
    * - RGMII receive, ports 3 to 5
-     - 0.44 ns
-     - 0.43 ns
-     - same, grade 8
-   * - RGMII receive, ports 6 and 7
-     - 0.25 ns
-     - 0.25 ns
-     - same, grade 8 (grade 7: 0.37 and -0.04 ns on port 7, not met)
+     - 0.36 ns
+     - 0.36 ns
+     - same
+   * - RGMII receive, port 6
+     - 0.14 ns
+     - 0.14 ns
+     - same
+   * - RGMII receive, port 7
+     - 0.07 ns (grade-8 model)
+     - 0.08 ns (grade-7 model)
+     - same
    * - MDIO read data at the FPGA
      - 100 ns less board delays, sampled 400 ns after the rising edge of
        MDC against a PHY output delay of up to 300 ns
      - 65.5 ns setup, 26.2 ns hold
      - *Link and MDIO budgets* below
 
-The receive margins assume the PHY's receive clock delay on. The links and
-MDIO are budgeted in the next section.
+The receive margins assume the PHY's receive clock delay on. They hold for
+the one image on either grade, with the taps 22, 22, 22, 49, 57, 63, 96 and
+101, which are also the best taps over both models of the grade-7
+placement. The links and MDIO are budgeted in the next section.
 
 Link and MDIO budgets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -213,11 +224,11 @@ specification, and on four planted inputs that it must refuse.
      - 26.2 ns (read data hold at the synchronizer)
      - *MDIO timing*
 
-The figures are from seed 1 of both grades in ``runs/release-1.0``, which
-give the same tables because nextpnr gives every link pin path the same
-delay. The placements of the grade 7 work have not been run through the
-script yet. At a release it must be run on the delays of the committed
-seed of each grade (``make budgets IO_DELAYS=path``).
+The figures are from seed 1 of both grades in ``runs/release-1.1``, with
+the grade-7 placement timed with both models, and give the same tables as
+release 1.0, because nextpnr gives every link pin path the same delay. The
+release build runs the script on those three delay files, and
+``make test-budgets`` checks the specification against the grade-7 one.
 
 Two figures carry most of the risk. The host allowance of the forward link
 is 0.25 ns only because the DELAYF tap is taken down to 20 ps and the

@@ -556,11 +556,15 @@ where the PHY put it. The taps are set per port in the top level.
      - 7
    * - RXD and RX_CTL taps
      - 22
-     - 47
-     - 55
-     - 60
-     - 91
-     - 95
+     - 49
+     - 57
+     - 63
+     - 96
+     - 101
+
+One image serves both speed grades, so the taps are chosen over the whole
+range from the grade-8 to the grade-7 delays of the same placement, and
+every budget below must close at both ends.
 
 The routed figures are the delays of nextpnr's timing model for the speed
 grade, not those of Lattice's timing analyser, which was not run.
@@ -595,15 +599,14 @@ items are taken as follows.
 
 The setup margin is 1.2 - 0.1 - 0.1 - 0.2 plus the smallest routed clock
 less data, less the taps at 30 ps. The hold margin is 1.2 - 0.1 - 0.1 - 0.2
-less the largest routed clock less data, plus the taps at 20 ps. The table gives the
-worst of the seeds of grade 8 for each port, from the routed delays of the
-release build (``runs/release-1.0``, seeds 1, 3 and 4, the same to the
-picosecond as the four seeds of run eleven), and the transmit margins of
-the next section beside them. On grade 7 the route from the bottom pins to
-their DCCA is slower (2.29 to 2.74 ns on ports 6 and 7), and with the taps
-of the grade 8 image port 7 has -0.04 ns of hold margin and port 6 0.04 ns.
-A grade 7 image would take 97 and 103 taps on those ports, for about
-0.16 and 0.12 ns.
+less the largest routed clock less data, plus the taps at 20 ps. The table
+gives the worst for each port over the two finished grade-7 seeds of the
+release 1.1 build (``runs/release-1.1``), each timed with the grade-7 and
+the grade-8 model, and the transmit margins of the next section beside
+them. The smallest receive margins, 0.07 ns of setup and 0.08 ns of hold
+on port 7, come from the grade-8 and the grade-7 model in turn, which is
+why the two bottom ports take 96 and 101 taps rather than the 91 and 98
+that grade 8 alone would want.
 
 .. list-table::
    :header-rows: 1
@@ -637,52 +640,53 @@ A grade 7 image would take 97 and 103 taps on those ports, for about
      - 0.30 ns
      - 0.30 ns
    * - 3
-     - 1.08 to 1.25 ns
-     - 47
-     - 0.47 ns
-     - 0.49 ns
+     - 1.08 to 1.36 ns
+     - 49
+     - 0.41 ns
+     - 0.42 ns
      - 0.30 ns
      - 0.30 ns
    * - 4
-     - 1.29 to 1.46 ns
-     - 55
-     - 0.44 ns
-     - 0.44 ns
+     - 1.32 to 1.53 ns
+     - 57
+     - 0.41 ns
+     - 0.41 ns
      - 0.30 ns
      - 0.30 ns
    * - 5
-     - 1.45 to 1.57 ns
-     - 60
-     - 0.45 ns
-     - 0.43 ns
+     - 1.45 to 1.70 ns
+     - 63
+     - 0.36 ns
+     - 0.36 ns
      - 0.30 ns
      - 0.30 ns
    * - 6
-     - 2.22 to 2.35 ns
-     - 91
-     - 0.29 ns
-     - 0.27 ns
+     - 2.22 to 2.58 ns
+     - 96
+     - 0.14 ns
+     - 0.14 ns
      - 0.30 ns
      - 0.30 ns
    * - 7
-     - 2.30 to 2.45 ns
-     - 95
-     - 0.25 ns
-     - 0.25 ns
+     - 2.30 to 2.74 ns
+     - 101
+     - 0.07 ns
+     - 0.08 ns
      - 0.30 ns
      - 0.30 ns
 
 Only the fabric route between a pin and its DCCA could move between seeds,
 because nextpnr places each DCCA at the clock buffer nearest its pin and
-the global network and data paths are fixed. On every seed of run eleven
-and of the release build the pin paths came out the same to the
-picosecond, so no LOCATE constraint is placed beyond the pins. The range
+the global network and data paths are fixed. In the release 1.1 build
+port 7's clock route differed between the grade-8 seeds by up to 0.16 ns
+and every other pin path came out the same to the picosecond, so no LOCATE
+constraint is placed beyond the pins. The range
 in the table runs from the smallest to the largest delay that nextpnr's
 model gives each pip of the route, over the five receive pins of a port.
 
 The receive clocks of ports 6 and 7 remain on general pins (review row R1).
-Their routed path to the DCCA is 1.9 to 2.2 ns against 0.25 ns from a PCLK
-pin, and 91 and 95 taps of DELAYG take that back. The board constraint that
+Their routed path to the DCCA is 1.9 to 2.4 ns against 0.25 ns from a PCLK
+pin, and 96 and 101 taps of DELAYG take that back. The board constraint that
 every receive clock is on a clock-capable input stays unmet for these two
 ports.
 

@@ -48,7 +48,7 @@ Outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make release` | from a clean checkout into an empty build folder: synthesis, four seeds of place and route on grade 8 and grade 7 with pin delays and budgets, a second build of the committed seed, the netlist smoke test, coverage and the full-length runs, with `build/release/record.md` |
+| `make release` | from a clean checkout into an empty build folder: synthesis, four seeds of place and route on grade 8 and grade 7 with pin delays and budgets, a second build of the grade-7 committed seed (the product image), unit growth, the link and MDIO budgets, the netlist smoke test, coverage and the full-length runs, with `build/release/record.md` |
 | `make full` | the same runs without the checks of a clean checkout and without the second build |
 | `make model` | both Murphi models (Debian package `rumur`) |
 | `make units` | cells of every unit from a synthesis that keeps the hierarchy (`scripts/unit_area.sh`), checked against the release 1.0 baseline for 10 % growth |
@@ -74,49 +74,58 @@ The last CI run, `.ci/run` on a fresh clone of commit bd913cd with an empty
 The packer bench is compiled at -O0, because gcc took about 8 minutes at
 -Os on the one coroutine into which Verilator inlines its test sequence.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit f1c62a5, built by `make release` from a clean clone
-into an empty build folder (record in `runs/release-1.0`). The bitstream of
-its committed seed reports VERSION 1.0 and BUILD_ID 71C62A52 (the low 31
-bits of the commit), and a second build of the same commit on the same
-tools gave the same bitstream, SHA-256
-b5f235e0a5f2f9357a297c544f8db7b6184718a6ca92d8e9461babffaf007aa5.
-Grade 7 is not part of this release; its figures are recorded beside those
-of grade 8.
+Release 1.1 is commit 015fb79, built by `make release` from a clean clone
+into an empty build folder (record in `runs/release-1.1`). The product image
+is the committed seed 1 of the grade-7 placement. It goes on grade-7 and
+grade-8 parts alike, reads VERSION 1.1 (0x00010001) and BUILD_ID 015FB79E,
+and a second build of the same commit gave the same bitstream, SHA-256
+f265e039f20fe77b32e28bc26dbef3d9a442b1ab6b0a60b7dde51653d09eddba. The
+grade-8 placement of the same netlist is reported beside it. Release 1.0
+(commit f1c62a5, grade 8 only) is recorded in `runs/release-1.0`.
 
-Every target of the specification, with the run that gave its figure:
+The release does not meet its own rule on grade 7: the committed seed meets
+everything, but no second grade-7 seed does. `make release` therefore
+exits with a failure, and this is listed under known issues.
 
-| Target | State | Result | Run, commit |
+Every target of the specification, with the run that gave its figure. All
+figures are from `runs/release-1.1` (commit 015fb79) unless another run is
+named.
+
+| Target | Grade 8 | Grade 7 | Result |
 |---|---|---|---|
-| Every clock on grade 8 with real pins and I/O cells, committed seed and one more, all four reported | met | committed seed 1 and seeds 3 and 4 meet every clock, seed 2 not finished | `runs/release-1.0`, f1c62a5 |
-| `core_clk` 75 MHz, link clocks 120 MHz, `tx_clk` and every `rx_clk` 125 MHz, grade 8 | met | 86.2 to 89.7, 151.8 to 165.8 and 129.5 to 136.7, 159.3 to 162.4 and 148.8 or more | same |
-| Hold on grade 8 | met | clean on seeds 1, 3 and 4 | same |
-| Every port with its pin and I/O standard | met | 138 ports, LPF and pin plan agree | same, `doc/handoff/pins_banks.rst` |
-| Every crossing listed, synchronized and bounded in routed delays | met | 209 crossings through 171 synchronizers, none unlisted; 39 of 39 clock pairs within bound on every seed of both grades | `make pack` in CI at d105a0a (RTL of f1c62a5), `runs/release-1.0` |
-| A timing budget for each external interface, assumed figures marked | met for RGMII, open for the links and MDIO | RGMII closes on every finished seed of grade 8 from routed delays, worst receive margin 0.25 ns (grade 8), transmit 0.30 ns; the links rely on training and have no static budget; the MDIO budget is not worked out | same, *Receive timing budget* of the specification |
-| Receive clocks on clock-capable inputs (board constraint) | not met for PHYs 6 and 7 | bank 4 and 8 general pins, closed by 91 and 95 taps of RXD delay | review row R1 |
-| Eight ports at line rate in both directions, 64-byte and mixed frames, full length | met | 1,488 frames per ms on every port, 100.00 % to the PHYs, 99.87 to 100.17 % returned | `runs/full-length`, testbench of d105a0a on the RTL of f1c62a5 |
-| 64-byte frame to an idle port within 2 us | met | 750.6 to 957.3 ns over 2,000 frames | `latency` at full length, release build |
-| Retrain within 1 ms, registers and buffered frames kept, cut frames bad | met | 93.2 us from a stop of the forward clock | `link_loss` at full length, release build |
-| Frames intact and in order against the bit-exact model | met | random lengths, page crossing, full queues, limits, the three case files | `tb-top-short` in CI and the release build |
-| Single-bit errors corrected and counted, double-bit errors drop and flag | met | | `ecc_single`, `ecc_double`, release build |
-| Each domain reset alone in mid-traffic, an access in its first cycle after | met at short length | all domains; at full length the MAC transmit reset saw no transfer offered in its first cycle | `domain_resets`, `core_reset`, `board_reset`, `pll_a_loss`, `pll_b_loss` |
-| Line coverage of the RTL 90 % | met | 98.1 % of 2,717 lines, 40 tests | release build |
-| Smoke test on the synthesized netlist | met | link lock, SCRATCH, VERSION 1.0, BUILD_ID, frames both ways on every port, one MDIO access; 166.5 us simulated, 81 s | release build |
-| Four-state run shows no unknown control output after reset | met | | `xcheck` in CI |
-| Bitstream packs, and a second build gives the same bitstream | met | SHA-256 as above on both builds | release build |
-| Murphi models of the link and the buffer pipeline | met | 2,652,065 and 288,153 states | `runs/model`, earlier commits |
-| Planted faults in CI, one in constraints | met | 7 rows, every one caught | CI |
-| Hand-off: pins and banks, clock and reset plan, floorplan, interface | met | `doc/handoff/`, `doc/interface.rst` | |
-| About 48,300 LUTs and 144 RAMs on grade 8 | 45,036 LUT4 and 147 EBRs | three EBRs over, see known issues | release build |
-| Grade 7 at the same rates | not met | `ltx_sclk` 110.4 to 113.3 MHz on every seed, `rx_clk[0]` 121.2 on seed 1; `core_clk` 77.0 to 81.5 meets | release build |
-| CI within twenty minutes | met | 15 min 32 s, 642 checks | `.ci/run`, ec67001 |
+| Every clock with real pins and I/O cells, committed seed and one more, all four reported | met | not met | grade 8: seeds 1 to 3 meet every clock, seed 4 did not finish routing; grade 7: seed 1 meets every clock, seed 2 misses `core_clk` (74.35 MHz), seeds 3 and 4 did not finish |
+| `core_clk` 75 MHz | met, 85.4 to 89.2 | 77.5 on the committed seed, 74.3 on seed 2 | |
+| Link clocks 120 MHz | met, `lrx_sclk` 158.4 to 169.6, `ltx_sclk` 142.6 to 148.4 | met on both finished seeds, 151.0 to 153.7 and 125.2 to 133.2 | `ltx_sclk` was 110.4 to 113.3 on grade 7 at release 1.0 |
+| `tx_clk` and every `rx_clk` 125 MHz | met, 159.7 to 165.8 and 163.4 or more | met on both finished seeds, 137.1 to 140.6 and 142.3 or more | |
+| Hold | clean | clean | every finished seed |
+| Every port with its pin and I/O standard | met | met | 138 ports, LPF and pin plan agree |
+| Every crossing listed, synchronized and bounded in routed delays | met | met | 39 of 39 clock pairs within bound on every finished seed, `make pack` in CI |
+| RGMII pin budgets over the range of both grades | met | met | every port closes with the grade-7 and grade-8 delays of the grade-7 placement, worst receive margin 0.07 ns (port 7), transmit 0.30 ns |
+| Link and MDIO budgets, assumed figures marked | met | met | `scripts/link_budget.py` on the committed seed's delays, *Link and MDIO budgets* of the specification |
+| No unit, and not the remainder, grown by more than 10 % in LUTs or EBRs | met | | largest growth 1.5 % (link receiver), no EBR added, 38,886 LUTs against 38,628 |
+| Receive clocks on clock-capable inputs (board constraint) | not met for PHYs 6 and 7 | same | bank 4 and 8 general pins, closed by 96 and 101 taps of RXD delay (review row R1) |
+| Eight ports at line rate in both directions, 64-byte and mixed frames, full length | met | | 1,488 frames a port per ms to the PHYs, returned 99.93 to 100.06 % (`duplex_64`); mixed 100.00 % to the PHYs, 99.87 to 100.17 % returned |
+| 64-byte frame to an idle port within 2 us | met | | 750.6 to 941.3 ns over 2,000 frames (`latency`) |
+| Retrain within 1 ms, registers and buffered frames kept, cut frames bad | met | | 93.2 us from a stop of the forward clock (`link_loss`) |
+| Frames intact and in order against the bit-exact model | met | | `random` at full length in eight parts, 20,000 of 20,000 frames checked; page crossing, full queues, limits, the three case files |
+| Single-bit errors corrected and counted, double-bit errors drop and flag | met | | `ecc_single`, `ecc_double` |
+| Each domain reset alone in mid-traffic, an access in its first cycle after | met | | `domain_resets` at full length reaches the first-cycle transfer of all 12 domains and fails if one is not reached |
+| Line coverage of the RTL 90 % | met | | 98.2 % of 2,812 lines |
+| Smoke test on the synthesized netlist | met | | passes, with its planted fault caught |
+| Four-state run shows no unknown control output after reset | met | | `xcheck` |
+| Bitstream packs, and a second build gives the same bitstream | met | met | the grade-7 product image, built twice |
+| Murphi models of the link and the buffer pipeline | met | | `runs/model`, earlier commits |
+| Planted faults in CI, one in constraints | met | | 7 rows, every one caught |
+| Hand-off: pins and banks, clock and reset plan, floorplan, interface | met | | `doc/handoff/`, `doc/interface.rst` |
+| About 48,300 LUTs and 144 RAMs | 45,304 LUT4 and 147 EBRs | same | three EBRs over, see known issues |
+| CI within twenty minutes | | | see *Build and test* |
 
 ## Status
 
 Figures come from the runs named with them, on the commits named there.
-Those of the release are above. Earlier runs that still stand:
+Those of the release are above. Other runs that still stand:
 
 Out-of-context timing of each unit, grade 8, against a third above its
 clock, with grade 7 where it was run (records in `runs/ooc/`). LUTs are
@@ -126,7 +135,7 @@ nextpnr's TRELLIS_COMB count out of context.
 |---|---|---|---|---|---|
 | link receiver (fabric part) | 160 MHz | 183.2, 192.5 | 156.7, 167.7 | 3,012 | 3,000 |
 | link transmitter word logic | 160 MHz | 200.8, 201.6 | | 698 | 2,000 with the return buffer |
-| return buffer | 160 MHz | 173.6, 170.3, 172.4 | 142.9 | 3,320, 4 EBRs | (in the transmitter) |
+| return buffer | 160 MHz | 173.6, 170.3, 172.4 before the registered writer | 169.0, 160.2, 160.3 at 015fb79 | 3,390, 4 EBRs | (in the transmitter) |
 | return buffer with the transmitter | 160 MHz | 158.2, 166.2 | | 3,992, 4 EBRs | 2,000, 2 RAMs |
 | segment packer | 100 MHz | 129.6, 132.4 | 113.4, 110.5 | 4,380 | 6,000 |
 | packet buffer | 100 MHz | 120.8 | | 3,081 | 2,500 |
@@ -134,66 +143,66 @@ nextpnr's TRELLIS_COMB count out of context.
 | realigning reader | 100 MHz | 135.5, 140.0 | 123.2, 122.8 | 3,365 | 7,000 |
 | port scheduler | 100 MHz | 145.0 | | 143 | 600 |
 | MAC transmit, `tx_clk` | 190 MHz | 220.1, 235.2 | 198.1, 203.5 | 1,480 | 2,000 a port with receive |
-| MAC receive, `rx_clk` | 166 MHz | 258.5 | | 349 LUT4 | (in the MAC) |
+| MAC receive, `rx_clk` | 166 MHz | 258.5 | 204.4, 215.6 with its receive FIFO at 015fb79 | 559 with the FIFO | (in the MAC) |
 | register bus | 100 MHz | 128.2, 130.2 | 112.1, 110.5 | 3,439 LUT4 | 2,500 |
 
-Unit growth from the pipelining is in `runs/units` (cells per unit from
-`scripts/unit_area.sh` at commits 3eed635, 967de52 and a0ab204). From
-3eed635 to a0ab204 the packer went from 3,621 to 3,510 LUTs, the queue
-manager from 3,789 to 4,160, the reader from 2,923 to 2,891 and the
-register bus from 1,692 to 3,178 (the new counters). The MACs went from
-8,976 to 12,680, with the receive side and byte counts added. The whole
-design at a0ab204 uses 44,958 LUT4 (53.8 %) and 147 EBRs of 208 as placed,
-and release 1.0 uses 45,036 LUT4 and 147 EBRs.
+Unit growth is measured against the release 1.0 baseline
+(`runs/units/f1c62a5-baseline.txt`), in which every cell is assigned to a
+unit of the requirements' table or to the remainder. The release 1.1 table
+is in `runs/release-1.1/record.md`. The placements taken before the release
+build, which decided the receive and reader fixes, are in
+`runs/grade7-registered-return`.
 
 ## Known issues
 
 `tests/known_misses.txt` is empty: every test of the CI run passes.
 
-- **Grade 7 is not met, and the grade-7 RTL is not yet placed.** In the
-  release 1.0 build `ltx_sclk` makes 110.4 to 113.3 MHz against 120 on
-  every seed and `rx_clk[0]` 121.2 MHz on seed 1. The limit was the return
-  writer's same-cycle round-robin grant over flags read straight from the
-  receive FIFOs across the die. From 5e0d6b7 each FIFO reaches the writer
-  through two registers each way (`return_port_stage`), the writer grants
-  from registered requests with a matrix arbiter, and a port is held off
-  after each grant until its pop has come back, so no word is written twice
-  (simulation check in the writer, `make test-ret` 37 passed). No
-  out-of-context or full placement of this writer has been run yet, nor of
-  the finish queue and the return reader, which limit the return buffer at
-  142.9 MHz on grade 7. The MAC receive to FIFO registers are not landed.
-  The writer's hold-off has its own test (`make test-ret-holdoff`), which
-  fails on a copy of the writer without the hold-off. A port alone gets one
-  write in 7 cycles (17.1 M words a second against its 13.9 M, not the
-  30 M of the design plan), and eight ports with full FIFOs get every cycle
-  (120 M against 111 M).
-- **Receive taps for both grades are chosen but not yet proven on a new
-  placement.** The taps in `hnic_pkg` (22, 22, 22, 49, 57, 63, 96, 101)
-  close every port's budget over the grade-8 and grade-7 model delays of
-  the release 1.0 grade-7 placements (worst margin 0.07 ns, port 7). The
-  routing of any new placement changes them, so they must be taken again
-  from the final grade-7 placement.
-- **Unit growth.** The baseline of every unit on release 1.0 (f1c62a5) is in
-  `runs/units/f1c62a5-baseline.txt`, with every cell assigned to a unit or
-  the remainder. `make units` compares a tree with it and fails on more
-  than 10 % LUT or EBR growth; `make release` does not call it yet. On the
-  working tree of 5e0d6b7 with the MAC receive changes no row grew by more
-  than 1.5 % in LUTs (`runs/units/record.md`).
-- **Seed 2 of grade 8 and the full-length `random` run did not finish** in
-  the release build and were stopped by hand: seed 2 was still routing
-  after 100 minutes with about 500 wires overused, and `random` (20,000
-  frames) after 74 minutes. The release rests on seeds 1, 3 and 4 and on
-  the other full-length runs, 58 of 62 passing.
-- **`domain_resets` fails at full length**: no reader word was offered to
-  a MAC in the first cycle after the MAC transmit reset, so the test could
-  not check that access. The short run in CI checks it.
+- **Grade 7 meets on the committed seed only, so the release rule is not
+  met there.** In the release 1.1 build seed 1 of grade 7 meets every
+  clock, hold, the crossing bounds and every pin budget over both models.
+  Seed 2 misses `core_clk` at 74.35 MHz, and seeds 3 and 4 were stopped
+  unfinished by the 5,400 s limit. What limits `core_clk` on grade 7 is the
+  loop from the packer's page decision (the `offset_after` carry chain) to
+  the queue manager's `page_ok`, 13.4 to 13.8 ns on the seeds that miss,
+  about four fifths of it routing across the die. Three attempts were
+  made on grade 7, each recorded with its cause: the registered return
+  writer, finish queue and reader (`runs/ooc/return_buffer_grade7.md`,
+  `ltx_sclk` from 110.4 to 113.3 MHz up to 122.4 to 139.8), the receive
+  FIFO flags and `out_free` registered (every `rx_clk` met on every
+  finished seed since), and the reader's ready register with timing-driven
+  rip-up (`runs/grade7-registered-return`). Best figures: `core_clk` 77.5
+  MHz on the committed seed of the release, and 79.76 and 79.28 MHz on
+  seeds 3 and 4 of a second release build of 7b4b7f8 with `--tmg-ripup`,
+  whose committed seed did not route.
+- **About one seed in three does not route.** Three of eight seeds in the
+  release 1.1 build, and two of four grade-7 seeds of the second build,
+  stayed in router1 until the time limit. A debug trace of one such seed
+  shows router1 ripping up the same few LSR inputs in tiles that hold a
+  distributed RAM and reset flip-flops of other nets, with each search
+  visiting 85,000 to 250,000 nodes; a finished seed holds tiles of the same
+  kind, so which property decides it is not known (`runs/unrouted-seeds`).
+  The default placer instead of the static one was tried on two stuck
+  seeds of 7b4b7f8 and had not finished routing after 20 minutes either. No
+  fix has landed. It is the main risk to the release rule on both grades.
+- **`make release` fails** because of the two items above, although every
+  other stage of the release build passed.
+- **No full-length run sends 9,217-byte frames alone** at line rate in both
+  directions. The writer's worst case for them (110.9 M of 120 M writes a
+  second) comes from `make test-ret-holdoff`, and jumbo frames run at full
+  length only inside `duplex_mixed` and the receive tests.
+- **The return writer writes a port alone every seventh cycle** (17.1 M
+  words a second against the 13.9 M of a port at line rate, not the 30 M of
+  the design plan), because a port is held off until its done bit comes
+  back. Eight ports with full FIFOs get every cycle.
+- **Port 7's receive margin is 0.07 ns** over the range from the grade-8 to
+  the grade-7 delays, on nextpnr's model and assumed PHY figures.
 - **Pin budgets come from nextpnr's timing model**, not Lattice's timing
   analyser, which was not run. nextpnr gives the input buffer, the DCCA,
   the DELAYG taps and the IDDRX1F no delay and joins the global and edge
   clock spines with no delay, so those figures, the PHY figures and the
   20 to 30 ps tap are assumed. Any clock delay of the silicon beyond the
   model comes straight off the receive hold margin, 0.69 ns on ports 0 to 2
-  and 0.25 ns on ports 6 and 7 (review row T1). The figure must come from
+  and 0.08 to 0.14 ns on ports 6 and 7 (review row T1). The figure must come from
   the vendor's analyser before a board is built, and trimmable taps would
   let the bring-up centre each eye.
 - **Every PHY must have its receive clock delay on and its transmit delay
@@ -202,14 +211,14 @@ and release 1.0 uses 45,036 LUT4 and 147 EBRs.
 - **Board constraint unmet for two ports.** The receive clocks of PHYs 6 and
   7 are on general bank 4 and bank 8 pins routed to the global network,
   because the bottom edge has no clock-capable input (review row R1). Their
-  routed clock path is 1.9 to 2.2 ns against 0.25 ns from a PCLK pin, and
-  91 and 95 taps of RXD delay take it back.
+  routed clock path is 1.9 to 2.4 ns against 0.25 ns from a PCLK pin, and
+  96 and 101 taps of RXD delay take it back.
 - **Link and MDIO budgets rest on assumed figures.** `scripts/link_budget.py`
-  (`make budgets IO_DELAYS=...`) closes all three on the release 1.0
-  delays, but the host's allowance on the forward link is only 0.25 ns with
+  closes all three on the release 1.1 delays of both grades (the release
+  build runs it), but the host's allowance on the forward link is only 0.25 ns with
   20 ps taps, training can lock on an eye as narrow as 8 taps, and nextpnr
   gives the return link's pins no skew, so its window rests on the assumed
-  edge-clock spread. `make release` does not call it yet.
+  edge-clock spread.
 - **Units over their estimates**: the packet buffer (3,081 LUTs against
   2,500), the register bus (3,439 against 2,500), the link transmitter with
   the return buffer (3,992 LUTs and 4 EBRs against 2,000 and 2), the link

@@ -107,3 +107,6 @@ every other clock to the hundredth of a MHz, and `core_clk` 75.29 MHz,
 which meets. Router1 took 404 s. The release script now passes
 `--tmg-ripup`. This is one seed; its effect on the others, and on the
 seeds that do not route, is for the next release build to show.
+
+The growth table of the RTL of run B, which is the release 1.1 RTL, is in
+`runs/release-1.1/record.md`.
