@@ -53,23 +53,24 @@ Outside CI:
 | `make model` | both Murphi models (Debian package `rumur`) |
 | `make units` | cells of every unit from a synthesis that keeps the hierarchy (`scripts/unit_area.sh`), checked against the release 1.0 baseline for 10 % growth |
 
-The last CI run, `.ci/run` on a fresh clone of commit bd913cd with an empty
-`HOME`, took 16 min 44 s and passed 680 checks with none failed.
+The last CI run, `.ci/run` on a fresh clone of commit d52bf16 with an empty
+`HOME`, took 10 min 20 s and passed 685 checks with none failed, on a
+machine otherwise idle.
 
 | Stage | Wall | CPU |
 |---|---|---|
-| `tb-top-short` (56 runs, ten at a time, and the four-state check) | 928 | 4,728 |
-| `faults` (7 rows) | 483 | 813 |
-| `pack` (synthesis, nextpnr pack and the crossing check) | 272 | 301 |
-| `test-tb` (model self-tests) | 227 | 871 |
-| `test-linkrx` | 155 | 154 |
-| `test-bufqm` | 122 | 272 |
-| `test-mac` | 119 | 177 |
-| `test-linktx` | 109 | 136 |
-| `test-ret` | 85 | 106 |
-| `test-platform` | 73 | 201 |
-| `lint` | 70 | 74 |
-| others | under 30 each | |
+| `tb-top-short` (57 runs, ten at a time, and the four-state check) | 618 | 3,377 |
+| `faults` (7 rows) | 432 | 679 |
+| `pack` (synthesis, nextpnr pack and the crossing check) | 190 | 210 |
+| `test-tb` (model self-tests) | 145 | 611 |
+| `test-mac` | 133 | 196 |
+| `test-linkrx` | 101 | 101 |
+| `test-bufqm` | 78 | 169 |
+| `test-linktx` | 68 | 87 |
+| `test-ret` | 59 | 73 |
+| `test-ret-holdoff`, `test-platform` | 48 each | 89, 136 |
+| `lint` | 44 | 46 |
+| others | under 40 each | |
 
 The packer bench is compiled at -O0, because gcc took about 8 minutes at
 -Os on the one coroutine into which Verilator inlines its test sequence.
@@ -120,7 +121,7 @@ named.
 | Planted faults in CI, one in constraints | met | | 7 rows, every one caught |
 | Hand-off: pins and banks, clock and reset plan, floorplan, interface | met | | `doc/handoff/`, `doc/interface.rst` |
 | About 48,300 LUTs and 144 RAMs | 45,304 LUT4 and 147 EBRs | same | three EBRs over, see known issues |
-| CI within twenty minutes | | | see *Build and test* |
+| CI within twenty minutes | met | | 10 min 20 s, 685 checks, `.ci/run` at d52bf16 |
 
 ## Status
 
@@ -181,8 +182,10 @@ build, which decided the receive and reader fixes, are in
   distributed RAM and reset flip-flops of other nets, with each search
   visiting 85,000 to 250,000 nodes; a finished seed holds tiles of the same
   kind, so which property decides it is not known (`runs/unrouted-seeds`).
-  The default placer instead of the static one was tried on two stuck
-  seeds of 7b4b7f8 and had not finished routing after 20 minutes either. No
+  The default placer instead of the static one was tried on the two stuck
+  grade-7 seeds of 7b4b7f8; neither had finished routing after 37 and 41
+  minutes of router1, with 139,601 and 80,898 arcs left, and both were
+  stopped. No
   fix has landed. It is the main risk to the release rule on both grades.
 - **`make release` fails** because of the two items above, although every
   other stage of the release build passed.

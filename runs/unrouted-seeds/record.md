@@ -66,6 +66,13 @@ they are read), synthesis that keeps synchronous resets out of LSR, or a
 pre-route step (nextpnr's `--pre-route` hook can unbind and bind cells)
 that moves reset flip-flops out of distributed RAM tiles whose control
 inputs are all taken.
+The default placer (HeAP, with its control-set awareness) was run instead
+of the static one on seeds 1 and 2 of grade 7 with the netlist of 7b4b7f8,
+whose static placements had both stuck. Neither finished: after 2,200 and
+2,430 s of router1 they still had 139,601 and 80,898 arcs to route, with
+batches of up to 117 s, and both were stopped. So the placer alone is not
+the fix.
+
 Until then a stuck seed is ended by `PNR_TIME_LIMIT` (5,400 s) and recorded
 as unfinished, and with three seeds of eight stuck in the release 1.1 build
 the rule of the committed seed and one other is at risk on each grade.
