@@ -351,7 +351,16 @@ module queue_manager
     end
 
   // HELD PAGES AND CREDIT
-  logic [7:0]  held [NPORTS];
+  // held counts a port's take a cycle late, from take_q, so the packer's
+  // take decision reaches only take_q and the free-page head, and not the
+  // counters of eight ports across the buffer. page_ok is then one take
+  // behind for the cycle after a take. A port's next take is at least six
+  // cycles later (a page is 256 bytes and an entry at most 32, and a
+  // rewind after a discard takes cycles of its own), so that page_ok is
+  // never used; the check below the page room stops a simulation on any
+  // take without a page left on the live count.
+  logic [7:0]  held [NPORTS];           // pages held, without the take of last cycle
+  logic [NPORTS-1:0] take_q;            // take of each port, last cycle
   credit_t     outstanding [NPORTS];    // credit given and not yet released
   logic [8:0]  effective [NPORTS];
   logic [9:0]  need_pair [NPORTS/2];    // needs of ports 2i and 2i+1
@@ -412,6 +421,7 @@ module queue_manager
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      take_q <= '0;
       for (int p = 0; p < NPORTS; p++) begin
         held[p]         <= '0;
         outstanding[p]  <= '0;
@@ -426,10 +436,12 @@ module queue_manager
       settled       <= 1'b0;
       generation    <= '0;
     end else begin
+      for (int p = 0; p < NPORTS; p++)
+        take_q[p] <= alloc_pop && alloc_valid && alloc_port == 3'(p);
       for (int p = 0; p < NPORTS; p++) begin
         credit_t freed;
 
-        held[p] <= held[p] + 8'(alloc_pop && alloc_valid && alloc_port == 3'(p))
+        held[p] <= held[p] + 8'(take_q[p])
                            - 8'(reader_free && rd_free_port == 3'(p))
                            - 8'(free_valid && free_ready && free_port == 3'(p));
         if (accept_valid && accept_port == 3'(p)) accepted[p] <= accepted[p] + credit_t'(accept_len);
@@ -480,7 +492,9 @@ module queue_manager
     logic [8:0] need_next [NPORTS];
     for (int p = 0; p < NPORTS; p++) begin
       logic [7:0] limit_next;
-      need_next[p] = effective[p] > 9'(held[p]) ? effective[p] : 9'(held[p]);
+      logic [8:0] held_now;
+      held_now     = 9'(held[p]) + 9'(take_q[p]);
+      need_next[p] = effective[p] > held_now ? effective[p] : held_now;
       limit_next   = request_take[p] ? request_value : limit_value[p];
       raised_total[p] <= need_total + (12'(limit_next) - 12'(need_next[p]));
     end
@@ -498,7 +512,8 @@ module queue_manager
       for (int p = 0; p < NPORTS; p++) if (raise_now[p]) port = p;
       pages = 0;
       for (int q = 0; q < NPORTS; q++) begin
-        need_now = effective[q] > 9'(held[q]) ? int'(effective[q]) : int'(held[q]);
+        need_now = int'(held[q]) + int'(take_q[q]);
+        if (int'(effective[q]) > need_now) need_now = int'(effective[q]);
         if (q == port && int'(limit_value[q]) > need_now) need_now = int'(limit_value[q]);
         pages += need_now;
       end
@@ -512,18 +527,28 @@ module queue_manager
       for (int p = 0; p < NPORTS; p++)
         if (page_ok[p] != (9'(held[p]) < effective[p]))
           $error("port %0d page_ok %0d with %0d pages held of %0d", p, page_ok[p], held[p], effective[p]);
+
+  // A take needs a page left on the live count, the take of last cycle
+  // included, which page_ok does not yet show.
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int p = 0; p < NPORTS; p++)
+        if (alloc_pop && alloc_valid && alloc_port == 3'(p) &&
+            !(9'(held[p]) + 9'(take_q[p]) < effective[p]))
+          $error("port %0d took a page with %0d held of %0d, %0d taken last cycle",
+                 p, held[p], effective[p], take_q[p]);
 `endif
 
   // PAGE ROOM
   // page_ok is held[p] < effective[p], registered from the values both take
   // in the next cycle. The margin between them is formed from registers,
-  // and this cycle's take and frees only select which bound it must clear,
-  // so the packer's take decision never waits on a compare of ours.
+  // and last cycle's take and this cycle's frees only select which bound it
+  // must clear.
   for (genvar p = 0; p < NPORTS; p++) begin : g_page_ok
     logic              take, free_one, free_two;
     logic signed [9:0] margin;          // effective_next - held
 
-    assign take     = alloc_pop && alloc_valid && alloc_port == 3'(p);
+    assign take     = take_q[p];
     assign free_one = reader_free && rd_free_port == 3'(p);
     assign free_two = free_valid && free_ready && free_port == 3'(p);
     assign margin   = signed'({1'b0, effective_next[p]}) - signed'({2'b00, held[p]});
