@@ -43,6 +43,8 @@ def seed_row(directory):
     row["cdc"] = f"{match.group(1)} ok, {match.group(2)} over" if match else "no result"
     row["pass"] = all(row["checks"].values()) and row["hold"] == "PASS"
     row["unfinished"] = read(os.path.join(directory, "unfinished.txt"))
+    moves = read(os.path.join(directory, "ram_tile_resets.txt"))
+    row["ram_tile_resets"] = moves.splitlines()[0] if moves else None
     return row
 
 
@@ -102,6 +104,8 @@ def markdown(runs):
         for seed, row in rows.items():
             if row["unfinished"]:
                 lines.append(f"* grade {speed} seed {seed}: unfinished, {row['unfinished']}")
+            if row["ram_tile_resets"]:
+                lines.append(f"* grade {speed} seed {seed}: {row['ram_tile_resets']}")
             for problem in row.get("problems", []):
                 lines.append(f"* grade {speed} seed {seed}: {problem}")
     return "\n".join(lines) + "\n"

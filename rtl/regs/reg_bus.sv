@@ -442,13 +442,22 @@ module reg_bus
   assign ded_clear  = write_now && ded_flag_q && cmd_data[0];
   assign mdio_start = write_now && mdio_q && !mdio_busy;
 
+  // COMMAND REGISTERS
+  // The command is loaded straight from the request FIFO's LUT RAM and read
+  // only in later states, so it has no reset. With one, these flip-flops
+  // stay in the RAM's tile and por needs the tile's second LSR input beside
+  // the write enable, which router1 ripped up without end on some seeds.
+  always_ff @(posedge clk)
+    if (state == S_IDLE && ctrl_valid && store_ready) begin
+      cmd_tag     <= ctrl_word[59:52];
+      cmd_write   <= ctrl_word[51];
+      cmd_address <= ctrl_word[47:32];
+      cmd_data    <= ctrl_word[31:0];
+    end
+
   always_ff @(posedge clk or posedge por)
     if (por) begin
       state       <= S_IDLE;
-      cmd_tag     <= '0;
-      cmd_write   <= 1'b0;
-      cmd_address <= '0;
-      cmd_data    <= '0;
       counter_hit <= 1'b0;
       host_index  <= '0;
       saved_valid <= 1'b0;
@@ -465,10 +474,6 @@ module reg_bus
       case (state)
         S_IDLE:
           if (ctrl_valid && store_ready) begin
-            cmd_tag     <= ctrl_word[59:52];
-            cmd_write   <= ctrl_word[51];
-            cmd_address <= ctrl_word[47:32];
-            cmd_data    <= ctrl_word[31:0];
             {counter_hit, host_index} <= counter_lookup(ctrl_word[47:32]);
             state       <= S_DECODE;
           end
