@@ -2,8 +2,9 @@
 """Draw the placement of a routed nextpnr-ecp5 netlist as a PNG.
 
 usage: placement_png.py PLACED_JSON OUT_PNG
-Reads the NEXTPNR_BEL attribute of every cell, writes a PPM and converts it
-with ImageMagick.
+Reads the NEXTPNR_BEL attribute of every cell, colours each tile by the
+first kind of COLOURS it holds, writes a PPM and converts it with
+ImageMagick.
 """
 import json
 import re
@@ -37,18 +38,26 @@ def main():
 
     image = [[(255, 255, 255)] * (COLUMNS * SCALE) for _ in range(ROWS * SCALE)]
     placed = 0
+    tiles = {}
     for cell in cells.values():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if not match:
             continue
         x, y = int(match.group(1)), int(match.group(2))
-        colour = next(c for key, c in COLOURS if key in cell["type"])
+        # A packed LUT RAM is a TRELLIS_COMB in DPRAM mode
+        kind = cell["type"]
+        if kind == "TRELLIS_COMB" and cell.get("parameters", {}).get("MODE") == "DPRAM":
+            kind = "TRELLIS_DPR16X4"
+        rank = next(i for i, (key, _) in enumerate(COLOURS) if key in kind)
+        tiles[(x, y)] = min(rank, tiles.get((x, y), rank))
+        placed += 1
+    for (x, y), rank in tiles.items():
+        colour = COLOURS[rank][1]
         for dy in range(1, SCALE - 1):
             for dx in range(1, SCALE - 1):
                 if y * SCALE + dy < len(image) and x * SCALE + dx < len(image[0]):
                     image[y * SCALE + dy][x * SCALE + dx] = colour
-        placed += 1
     if placed == 0:
         print("placement_png: no placed cells found", file=sys.stderr)
         return 1
