@@ -9,7 +9,7 @@ TB_VERILATOR := verilator --binary $(TB_VERILATOR_FLAGS)
 TB_LOOP_SRC := $(shell cat tb/top/loop/files.f)
 TB_LOOP_TESTS := random page_cross back_to_back full_queue limit_240 limit_refuse \
   length_mismatch crc_error latency rate_64 rate_mixed link_loss \
-  rx_all_ports rx_overrun duplex_64 duplex_mixed
+  rx_all_ports rx_overrun duplex_64 duplex_mixed duplex_jumbo
 TB_LOOP_FAULTS := random:corrupt random:short random:ifg random:cut random:drop random:order \
   latency:late limit_240:credit \
   rx_all_ports:rx_corrupt rx_all_ports:rx_clean_bad rx_all_ports:rx_drop rx_all_ports:rx_seg_crc \
@@ -164,6 +164,12 @@ TB_RANDOM_PARTS := 8
 TB_TOP_TESTS_FULL := $(filter-out random,$(TB_TOP_TESTS)) \
   $(foreach part,$(shell seq $(TB_RANDOM_PARTS)),random@$(part)/$(TB_RANDOM_PARTS))
 TB_TOP_FAULTS += domain_resets:first_cycle_idle random@1/40:share_short
+
+# duplex_jumbo runs at full length only. Its short form takes twice as long
+# as that of duplex_64, because the frames queued at each link loss and at
+# the end drain at 74 us each.
+TB_TOP_TESTS_FULL += duplex_jumbo
+TB_TOP_FAULTS += duplex_jumbo:rx_gap
 
 tb-top-short: $(TB_OUT)/top/tb_top $(TB_OUT)/xcheck/sim
 	$(call tb_top_run,short,900,+verilator+seed+$(TB_SEED),$(TB_TOP_TESTS) $(TB_TOP_FAULTS_SHORT))

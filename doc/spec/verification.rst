@@ -579,11 +579,21 @@ the limits were not changed, that the idle window is 28,160 bytes. Every
        in mid-segment and the host clock stopped for 20 us in mid-segment
      - line use at least 99.5 % to and from every PHY over 60 us (1 ms
        full), under 1,548 received bytes of a port not yet returned, no
-       frame lost, both latency distributions and the high-water marks
-       printed. RET_OVERRUN stays at 0 over the return lock drop and equals
-       the frames lost or cut over the forward loss. DISC_LINK of a port
-       steps by no more than its frames open at the stop or sent in the
-       2 us before it. Later traffic intact, receive counters exact.
+       frame lost, RX_OVERRUN and RET_OVERRUN of every port up to the first
+       loss, both latency distributions and the high-water marks printed.
+       RET_OVERRUN stays at 0 over the return lock drop and equals the
+       frames lost or cut over the forward loss. DISC_LINK of a port steps
+       by no more than its frames open at the stop or sent in the 2 us
+       before it. Later traffic intact, receive counters exact.
+   * - ``duplex_jumbo``
+     - as ``duplex_64`` with 9,212-byte frames to the PHYs (9,216 bytes on
+       the line) and 9,216 wire bytes from them, the longest frames that
+       the link and the receive path accept. Each comes back as 1,024
+       words of the return buffer in 37 segments, which loads the return
+       writer and the return link within 0.1 % of their worst cases under
+       *Return buffer rate*.
+     - as ``duplex_64``, over 2 ms at full length (27 frames a port each
+       way) and 150 us short
    * - ``late_response``
      - a write-one-to-pulse request while the return link is held off, with
        IDLE words queued so that its response arrives after the 20 us
@@ -732,9 +742,13 @@ Running
    * - ``make tb-top-short``
      - every named test and case short, and the Icarus check
    * - ``make tb-top-full``
-     - the same at full length
+     - the same at full length, and ``duplex_jumbo``
    * - ``make full``
      - includes ``tb-top-full``
+
+``duplex_jumbo`` is left out of ``tb-top-short``. Its short form simulates
+1.4 ms against 0.8 ms for ``duplex_64``, because the jumbo frames queued
+at each link loss and at the end drain at 74 us each.
 
 The top is built from ``tb/top/files.f`` with ``-DHNIC_DUT
 -DHNIC_RAM_INJECT`` and the model library of ``make cmodel``. A test with
@@ -848,6 +862,10 @@ events, and ``tb-top-full`` runs them all:
        register bus
      - ``counters``
      - DISC_CRC of port 3
+   * - ``rx_gap``, every PHY adds one idle byte to the gap after a frame
+       for each 64 bytes of the frame
+     - ``duplex_64``, ``duplex_jumbo``
+     - line use from the PHY
    * - ``reset_ready``, ready of the segment, control and receive FIFO
        writes forced high in the first cycle after a reset
      - ``core_reset``
@@ -1036,6 +1054,10 @@ Not checked
   The reset probes are armed for soft resets only.
 * The return rate of a short duplex run is printed, not checked, because
   60 us holds too few mixed frames. The backlog bound stands in for it.
+* In ``duplex_jumbo`` the eight PHYs start their frames within 20 ns of
+  each other and drift apart by under 1 us in the run, so the frames of
+  all ports end close together at the return writer. Other alignments of
+  jumbo frames are met only in ``duplex_mixed``.
 * A loss of the return link is made by the host dropping its own lock. No
   fault on the FPGA's return lanes is modelled.
 * The host receiver samples in the middle of each bit and does not sweep a

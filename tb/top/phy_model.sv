@@ -45,7 +45,7 @@ module phy_model #(
   longint  rx_frame_bytes;          // bytes after the SFD, FCS included
   longint  rx_idle_bytes;
   bit      rx_stopped;              // RXC held low
-  int      rx_gap_extra;            // planted fault, longer gaps
+  bit      rx_gap_long;             // planted fault, a gap byte more per 64 line bytes
   bit      rx_corrupt;              // planted fault, a line error in frame 5
   realtime rx_sfd_time[int];        // by frame id, SFD on the pins
   logic [7:0] rx_idle_value = 8'h00; // RXD between frames, in-band status if not 0
@@ -113,7 +113,7 @@ module phy_model #(
     rxc = 1'b0;
     rxd = 4'h0;
     rx_ctl = 1'b0;
-    rx_gap_extra = $test$plusargs("fault=rx_gap");
+    rx_gap_long = $test$plusargs("fault=rx_gap");
     rx_corrupt = $test$plusargs("fault=rx_line") && PORT == 0;
     #(100ns + PORT * 1.37ns);
     forever begin
@@ -150,7 +150,7 @@ module phy_model #(
       -> rx_frame_done;
       if (stopped) rx_byte(rx_idle_value, 0, 0);
       repeat (job.extension) rx_byte(8'h0F, 0, 1);
-      repeat (job.gap + rx_gap_extra) rx_byte(rx_idle_value, 0, 0);
+      repeat (job.gap + (rx_gap_long ? (job.line_bytes.size() + 63) / 64 : 0)) rx_byte(rx_idle_value, 0, 0);
     end
   end
 

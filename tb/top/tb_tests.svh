@@ -342,6 +342,8 @@ function automatic int rate_length(bit mixed);
   return mixed ? random_length() : FRAME_MIN;
 endfunction
 
+typedef enum int {DUPLEX_64, DUPLEX_MIXED, DUPLEX_JUMBO} duplex_e;
+
 // Shaping with rate and burst 0 never lets the token level go positive, so
 // it holds a port completely. A burst above 0 would let the first frames
 // through at once.
@@ -788,8 +790,9 @@ task automatic run_named_test();
     "case":            test_case_file();
     "rx_all_ports":    test_rx_all_ports();
     "rx_overrun":      test_rx_overrun();
-    "duplex_64":       test_duplex(0);
-    "duplex_mixed":    test_duplex(1);
+    "duplex_64":       test_duplex(DUPLEX_64);
+    "duplex_mixed":    test_duplex(DUPLEX_MIXED);
+    "duplex_jumbo":    test_duplex(DUPLEX_JUMBO);
 `ifdef HNIC_DUT
     "core_reset":      test_core_reset();
     "domain_resets":   test_domain_resets();

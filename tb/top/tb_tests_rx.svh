@@ -637,10 +637,29 @@ task automatic rx_read_overrun(output longint values[NPORTS]);
   end
 endtask
 
+function automatic int duplex_length(duplex_e load);
+  case (load)
+    DUPLEX_MIXED: return random_length();
+    DUPLEX_JUMBO: return FRAME_MAX;
+    default:      return FRAME_MIN;
+  endcase
+endfunction
+
+function automatic int duplex_wire(duplex_e load);
+  case (load)
+    DUPLEX_MIXED: return rx_random_wire();
+    DUPLEX_JUMBO: return RX_WIRE_MAX;
+    default:      return RX_WIRE_MIN;
+  endcase
+endfunction
+
 // All eight ports at line rate in both directions, then a loss of the
-// return link and one of the forward link, each in mid-frame.
-task automatic test_duplex(bit mixed);
-  realtime span = full_length ? 1.0e9 : 60.0e6;
+// return link and one of the forward link, each in mid-frame. The jumbo
+// window is 2 ms at full length, so that each port carries 27 frames of
+// 73.9 us each way and meets as many frame boundaries, and 150 us short.
+task automatic test_duplex(duplex_e load);
+  string   what = load == DUPLEX_JUMBO ? "duplex jumbo" : load == DUPLEX_MIXED ? "duplex mixed" : "duplex 64";
+  realtime span = load == DUPLEX_JUMBO ? (full_length ? 2.0e9 : 150.0e6) : (full_length ? 1.0e9 : 60.0e6);
   bit      feeding = 1;
   bit      marking;
   realtime mark_from;
@@ -668,7 +687,7 @@ task automatic test_duplex(bit mixed);
   hold_ports(1);
   for (int p = 0; p < NPORTS; p++)
     for (int queued = 0; queued < 12000; ) begin
-      tb_frame f = u_host.send(p, rate_length(mixed));
+      tb_frame f = u_host.send(p, duplex_length(load));
       fwd_frames[f.id] = f;
       queued += f.length();
     end
@@ -682,10 +701,10 @@ task automatic test_duplex(bit mixed);
     while (feeding) begin
       for (int p = 0; p < NPORTS; p++) begin
         if (u_host.queued(p) < 4) begin
-          tb_frame f = u_host.send(p, rate_length(mixed));
+          tb_frame f = u_host.send(p, duplex_length(load));
           fwd_frames[f.id] = f;
         end
-        if (phy_rx_queued(p) < 3) void'(rx_frame(p, mixed ? rx_random_wire() : RX_WIRE_MIN));
+        if (phy_rx_queued(p) < 3) void'(rx_frame(p, duplex_wire(load)));
       end
       #100ns;
     end
@@ -737,15 +756,27 @@ task automatic test_duplex(bit mixed);
         if (backlog > RX_BACKLOG_MAX)
           sb.error($sformatf("port %0d: %0d received bytes not yet returned", p, backlog));
       end
-      report_high_water(mixed ? "duplex mixed" : "duplex 64");
+      report_high_water(what);
       report_distribution("forward latency under load, last link word to preamble", fwd_latency);
       report_distribution("return latency under load, last FCS byte to last link word", ret_latency);
       fwd_latency_on = 0;
 
+      // OVERRUNS AT LINE RATE
+      // Printed only. The receive counters are compared at the end, where
+      // RX_OVERRUN must not have stepped and RET_OVERRUN must equal the
+      // frames lost in the forward link loss.
+      rx_read_overrun(overrun_before);
+      for (int p = 0; p < NPORTS; p++) begin
+        logic [31:0] data;
+        u_host.reg_read(rx_reg(p, RREG_RX_OVERRUN), data);
+        $display("port %0d: %0d RX_OVERRUN, %0d RET_OVERRUN before the link losses", p,
+                 (data - counts_before[p][RXC_OVERRUN]) & 32'hFFFF_FFFF,
+                 (overrun_before[p] - counts_before[p][RXC_RET_OVERRUN]) & 32'hFFFF_FFFF);
+      end
+
       // RETURN LINK LOSS IN MID-FRAME
       // The host forgets its partial frames and relocks on training. No
       // share overruns in that time.
-      rx_read_overrun(overrun_before);
       forgotten = u_host.ret_forgotten;
       while (u_host.rx_payload_left <= 3) #1ns;
       $display("[%t] return link: host receiver drops lock in mid-segment", $realtime);
@@ -822,5 +853,5 @@ task automatic test_duplex(bit mixed);
   $display("forward link loss: %0d received frames lost or cut, all to be counted as RET_OVERRUN",
            rx_phase_lost[3].sum());
   if (rx_phase_lost[3].sum() == 0) sb.error("no received frame overran in the forward link loss");
-  rx_check_counters(counts_before, mixed ? "duplex mixed" : "duplex 64");
+  rx_check_counters(counts_before, what);
 endtask
