@@ -8,13 +8,11 @@ software. None of them is a failing CI test, and
 For the board
 ~~~~~~~~~~~~~
 
-* **Grade 7 is closed on the product image only.** The committed grade-7
-  seed, which is the image for both grades, meets every clock, hold, the
-  crossing bounds and every pin budget. The release rule also asks for a
-  second grade-7 seed, and there seed 2 missed ``core_clk`` by 0.9 % and
-  seeds 3 and 4 did not route (*Timing and budgets*). A rebuild from other
-  RTL may not close grade 7 again until that is fixed. Both grades use the
-  same pins.
+* **Grade 7 closes with small margins.** All four grade-7 seeds of the
+  release build meet every clock, hold, the crossing bounds and every pin
+  budget, but with 2.0 % to spare on ``core_clk`` and about 3 % on the link
+  clocks at worst (*Timing and budgets*). A rebuild from other RTL places
+  differently and can miss on a seed. Both grades use the same pins.
 * **Every PHY needs its receive clock delay on.** The RXD taps of the FPGA
   assume the PHY's receive clock delay on and its transmit delay off
   (RGMII-RXID), set by strap or over MDIO (*Reset and
@@ -61,9 +59,10 @@ Verification
 * Line coverage is 98.2 % of the RTL from the top-level tests, the smoke
   test passes on the synthesized netlist, and all 71 full-length runs pass,
   the 20,000 frames of ``random`` among them (``runs/release-1.1``).
-* No full-length run sends 9,217-byte frames alone at line rate in both
-  directions. Jumbo frames are covered only inside the mixed and receive
-  runs.
+* Eight ports of 9,216-byte frames at line rate in both directions
+  (``duplex_jumbo``) ran at full length on the release RTL after the
+  release build, on their own (``runs/full-length/duplex_jumbo.md``): full
+  line use both ways, no overrun, every frame returned.
 
 Other open items do not reach the pins: several units are over their LUT
 estimates and the Murphi models are limited in size. They are listed in

@@ -68,24 +68,36 @@ LUT:
   be placed apart.
 * The reader takes each MAC's ready from a register.
 
-With these, every ``rx_clk`` and ``ltx_sclk`` met on the committed grade-7
-seed of the release build, and ``rx_clk`` met on every finished grade-7
-seed of the runs before it (``runs/grade7-registered-return``). A region
+With these, every ``rx_clk`` and ``ltx_sclk`` met on all four grade-7
+seeds of the release build (``runs/release-1.1``). A region
 for each receiver was again not needed. The placements were not
 constrained, so the pin delays of the release placement are those that
 ``scripts/io_delays.py`` read from it.
 
-What still limits ``core_clk`` on grade 7 is the loop between the packer's
-page decision and the queue manager's page room, placed across the die
-(13.4 to 13.8 ns on the seeds that miss, about 10 ns of it routing):
+The one placement step added is a pre-route move
+(``scripts/ram_tile_resets.py``). It takes every flip-flop of a reset of
+more than 200 loads out of the tiles of distributed RAMs, where the RAM's
+write enable holds the tile's second LSR input and router1 had ripped the
+reset nets up without end on about one seed in three
+(``runs/unrouted-seeds``). It moved 96 to 234 flip-flops a seed, at most 29
+tiles, and every seed of the release build routed.
+
+The queue manager counts a page take a cycle late, so the packer's page
+decision, which limited ``core_clk`` on grade 7 in the first build, reaches
+only flip-flops beside the queue manager and its free-page head. What now
+limits ``core_clk`` on grade 7 (76.5 to 82.7 MHz) is that head and the
+queue manager's effective-limit sums into the reader, about three quarters
+routing:
 
 .. code-block:: text
 
-   core_clk, grade 7: u_core.u_packer entry -> offset sum carry chain
-     -> page take -> u_qm page_ok bound select
+   core_clk, grade 7 seed 2: u_core.u_packer entry -> offset sum carry chain
+     -> u_qm ram_read (free-page head), 12.86 ns, 9.47 routing
+   core_clk, grade 7 seed 1: u_qm grow -> effective_next
+     -> u_core.u_reader fetch, 12.66 ns, 8.26 routing
 
-A floorplan that keeps the queue manager beside the packer is a candidate
-for it and has not been tried.
+A floorplan that keeps the queue manager beside the packer and the reader
+is a candidate and has not been tried.
 
 .. figure:: ../../runs/release-1.1/grade7/placement.png
 

@@ -1,14 +1,12 @@
 Timing and budgets
 ------------------
 
-The figures below come from the release build of commit 015fb79, placed
+The figures below come from the release build of commit 295f827, placed
 with ``scripts/release_pnr.sh`` on seeds 1 to 4 of each grade from one
 netlist (``runs/release-1.1``). nextpnr-ecp5 0.11 ran with the committed
-LPF, router1 and without ``--timing-allow-fail`` or
-``--lpf-allow-unconstrained``. Seeds 3 and 4 of grade 7 and seed 4 of
-grade 8 did not finish routing within the script's 5,400 s, so the grade-7
-figures are those of seeds 1 and 2 and the grade-8 figures those of seeds 1
-to 3.
+LPF, router1 with ``--tmg-ripup``, the pre-route move of
+``scripts/ram_tile_resets.py``, and without ``--timing-allow-fail`` or
+``--lpf-allow-unconstrained``. Every seed of both grades finished.
 
 Resources
 ~~~~~~~~~
@@ -22,10 +20,10 @@ Both grades place the same netlist.
      - Used
      - Of
    * - LUT4 (TRELLIS_COMB)
-     - 45,304 (54.2 %)
+     - 45,387 (54.3 %)
      - 83,640
    * - Flip-flops
-     - 29,901 (35.7 %)
+     - 29,909 (35.8 %)
      - 83,640
    * - LUT RAM (TRELLIS_RAMW)
      - 1,232
@@ -49,13 +47,13 @@ Both grades place the same netlist.
 The EBRs are the 112 of the packet buffer, 16 for the descriptor rings, 2
 for the link table and the free page FIFO, 8 TX FIFOs, 5 for the segment
 FIFO and 4 for the return buffer. Cells per unit against release 1.0 are
-in ``runs/release-1.1/record.md``: no unit grew by more than 1.5 % in LUTs,
+in ``runs/release-1.1/record.md``: no unit grew by more than 2.1 % in LUTs,
 and none added an EBR.
 
 Clocks
 ~~~~~~
 
-Fmax in MHz, the lowest and highest over the finished seeds, with the
+Fmax in MHz, the lowest and highest over the four seeds, with the
 committed seed 1 in brackets.
 
 .. list-table::
@@ -67,69 +65,69 @@ committed seed 1 in brackets.
      - Grade 7
    * - ``core_clk``
      - 75
-     - 85.4 to 89.2 (88.2)
-     - 74.3 to 77.5 (77.5)
+     - 93.2 to 96.2 (94.6)
+     - 76.5 to 82.7 (79.0)
    * - ``lrx_sclk``
      - 120
-     - 158.4 to 169.6 (159.5)
-     - 151.0 to 153.7 (151.0)
+     - 139.3 to 164.0 (147.1)
+     - 123.8 to 141.3 (123.8)
    * - ``ltx_sclk``
      - 120
-     - 142.6 to 148.4 (148.4)
-     - 125.2 to 133.2 (125.2)
+     - 154.8 to 163.3 (156.2)
+     - 124.4 to 138.2 (135.7)
    * - ``tx_clk``
      - 125
-     - 159.7 to 165.8 (163.2)
-     - 137.1 to 140.6 (140.6)
+     - 152.6 to 164.1 (152.6)
+     - 137.1 to 146.8 (137.1)
    * - ``rx_clk[0]``
      - 125
-     - 163.4 to 191.1 (170.0)
-     - 142.3 to 149.8 (142.3)
+     - 177.9 to 202.0 (177.9)
+     - 136.8 to 161.3 (136.8)
    * - ``rx_clk[1]``
      - 125
-     - 174.6 to 196.2 (196.2)
-     - 148.4 to 177.7 (148.4)
+     - 170.0 to 189.7 (173.1)
+     - 140.6 to 171.2 (171.2)
    * - ``rx_clk[2]``
      - 125
-     - 165.7 to 201.1 (201.1)
-     - 144.2 to 156.7 (156.7)
+     - 185.5 to 203.3 (194.8)
+     - 166.0 to 171.2 (171.2)
    * - ``rx_clk[3]``
      - 125
-     - 185.3 to 194.6 (194.6)
-     - 149.8 to 162.6 (149.8)
+     - 189.9 to 207.7 (205.0)
+     - 158.5 to 172.7 (172.7)
    * - ``rx_clk[4]``
      - 125
-     - 186.2 to 197.4 (197.4)
-     - 162.2 to 167.4 (167.4)
+     - 180.0 to 204.8 (204.8)
+     - 155.6 to 182.8 (173.0)
    * - ``rx_clk[5]``
      - 125
-     - 180.2 to 187.8 (180.2)
-     - 170.2 to 173.9 (170.2)
+     - 186.3 to 213.8 (213.8)
+     - 168.2 to 174.3 (173.0)
    * - ``rx_clk[6]``
      - 125
-     - 188.1 to 199.8 (199.7)
-     - 173.3 to 176.1 (173.3)
+     - 190.6 to 212.1 (207.8)
+     - 165.5 to 175.5 (167.3)
    * - ``rx_clk[7]``
      - 125
-     - 177.6 to 201.6 (201.6)
-     - 144.2 to 172.4 (172.4)
+     - 181.8 to 188.9 (188.2)
+     - 147.9 to 159.5 (147.9)
 
-The link clocks are constrained at 120.02 MHz. Grade 8 meets every clock
-on its three finished seeds. On grade 7 the committed seed 1, which is the
-product image, meets every clock, and seed 2 misses only ``core_clk``
-(74.35 MHz). Grade 7 therefore does not meet the release rule of the
-committed seed and one other. Hold is clean on every finished seed of both
-grades, and every bitstream packs.
+The link clocks are constrained at 120.02 MHz. Every seed of both grades
+meets every clock, so both grades meet the release rule of the committed
+seed and one other. Hold is clean on every seed, and every bitstream packs.
+The smallest grade-7 margins are 2.0 % on ``core_clk`` (seed 4), 3.1 % on
+``lrx_sclk`` (seed 1) and 3.6 % on ``ltx_sclk`` (seed 2).
 
 The tightest paths of grade 7, seed 1:
 
 .. code-block:: text
 
-   core_clk: 12.90 ns (3.37 logic, 9.53 routing)
-     u_core.u_packer entry -> page decision -> in_ready
-   ltx_sclk:  7.99 ns (2.33 logic, 5.66 routing)
-     u_resp_fifo read side -> link_tx_core word select
-   lrx_sclk:  6.62 ns (2.12 logic, 4.50 routing)
+   core_clk: 12.66 ns (4.40 logic, 8.26 routing)
+     u_core.u_qm grow -> effective_next -> u_core.u_reader fetch
+   ltx_sclk:  7.37 ns (2.33 logic, 5.04 routing)
+     u_ret.u_finish ready -> u_ret.u_reader choice
+   lrx_sclk:  8.08 ns (2.33 logic, 5.75 routing)
+     u_lrx.u_core.u_train locked -> align_same
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -139,8 +137,8 @@ specification under *Clock-domain crossings*. The bound is the period of
 the faster clock, and no path inside one clock is declared multicycle or
 false. ``scripts/cdc_bounds.py`` compares the worst routed path between
 each pair of clocks that nextpnr reports with that bound. All 39 pairs are
-within bound on every finished seed of both grades. The largest on seed 1
-are 5.19 ns on grade 8 and 5.92 ns on grade 7, both ``core_clk`` to
+within bound on every seed of both grades. The largest on seed 1
+are 6.86 ns on grade 8 and 7.08 ns on grade 7, both ``core_clk`` to
 ``lrx_sclk`` against a bound of 8.33 ns. The
 crossings are also checked structurally on the netlist by
 ``scripts/cdc_check.py`` in CI.

@@ -600,7 +600,7 @@ items are taken as follows.
 The setup margin is 1.2 - 0.1 - 0.1 - 0.2 plus the smallest routed clock
 less data, less the taps at 30 ps. The hold margin is 1.2 - 0.1 - 0.1 - 0.2
 less the largest routed clock less data, plus the taps at 20 ps. The table
-gives the worst for each port over the two finished grade-7 seeds of the
+gives the worst for each port over the four grade-7 seeds of the
 release 1.1 build (``runs/release-1.1``), each timed with the grade-7 and
 the grade-8 model, and the transmit margins of the next section beside
 them. The smallest receive margins, 0.07 ns of setup and 0.08 ns of hold

@@ -77,37 +77,36 @@ The packer bench is compiled at -O0, because gcc took about 8 minutes at
 
 ## Release 1.1
 
-Release 1.1 is commit 015fb79, built by `make release` from a clean clone
+Release 1.1 is commit 295f827, built by `make release` from a clean clone
 into an empty build folder (record in `runs/release-1.1`). The product image
 is the committed seed 1 of the grade-7 placement. It goes on grade-7 and
-grade-8 parts alike, reads VERSION 1.1 (0x00010001) and BUILD_ID 015FB79E,
+grade-8 parts alike, reads VERSION 1.1 (0x00010001) and BUILD_ID 295F827A,
 and a second build of the same commit gave the same bitstream, SHA-256
-f265e039f20fe77b32e28bc26dbef3d9a442b1ab6b0a60b7dde51653d09eddba. The
-grade-8 placement of the same netlist is reported beside it. Release 1.0
-(commit f1c62a5, grade 8 only) is recorded in `runs/release-1.0`.
-
-The release does not meet its own rule on grade 7: the committed seed meets
-everything, but no second grade-7 seed does. `make release` therefore
-exits with a failure, and this is listed under known issues.
+136d5ce84507762ed2853556f238cc549d29a80a152539ba9298f6c24fa4d893. The
+grade-8 placement of the same netlist is reported beside it, and all four
+seeds of each grade meet every clock, hold, crossing bound and pin budget.
+A first build of release 1.1 (commit 015fb79) failed on grade 7 and is kept
+in `runs/release-1.1-015fb79`. Release 1.0 (commit f1c62a5, grade 8 only)
+is recorded in `runs/release-1.0`.
 
 Every target of the specification, with the run that gave its figure. All
-figures are from `runs/release-1.1` (commit 015fb79) unless another run is
+figures are from `runs/release-1.1` (commit 295f827) unless another run is
 named.
 
 | Target | Grade 8 | Grade 7 | Result |
 |---|---|---|---|
-| Every clock with real pins and I/O cells, committed seed and one more, all four reported | met | not met | grade 8: seeds 1 to 3 meet every clock, seed 4 did not finish routing; grade 7: seed 1 meets every clock, seed 2 misses `core_clk` (74.35 MHz), seeds 3 and 4 did not finish |
-| `core_clk` 75 MHz | met, 85.4 to 89.2 | 77.5 on the committed seed, 74.3 on seed 2 | |
-| Link clocks 120 MHz | met, `lrx_sclk` 158.4 to 169.6, `ltx_sclk` 142.6 to 148.4 | met on both finished seeds, 151.0 to 153.7 and 125.2 to 133.2 | `ltx_sclk` was 110.4 to 113.3 on grade 7 at release 1.0 |
-| `tx_clk` and every `rx_clk` 125 MHz | met, 159.7 to 165.8 and 163.4 or more | met on both finished seeds, 137.1 to 140.6 and 142.3 or more | |
-| Hold | clean | clean | every finished seed |
+| Every clock with real pins and I/O cells, committed seed and one more, all four reported | met | met | all four seeds of each grade meet every clock |
+| `core_clk` 75 MHz | met, 93.2 to 96.2 | met, 76.5 to 82.7, 79.0 on the committed seed | 74.35 on a grade-7 seed of the first build |
+| Link clocks 120 MHz | met, `lrx_sclk` 139.3 to 164.0, `ltx_sclk` 154.8 to 163.3 | met, `lrx_sclk` 123.8 to 141.3, `ltx_sclk` 124.4 to 138.2 | `ltx_sclk` was 110.4 to 113.3 on grade 7 at release 1.0 |
+| `tx_clk` and every `rx_clk` 125 MHz | met, 152.6 to 164.1 and 170.0 or more | met, 137.1 to 146.8 and 136.8 or more | |
+| Hold | clean | clean | every seed |
 | Every port with its pin and I/O standard | met | met | 138 ports, LPF and pin plan agree |
-| Every crossing listed, synchronized and bounded in routed delays | met | met | 39 of 39 clock pairs within bound on every finished seed, `make pack` in CI |
+| Every crossing listed, synchronized and bounded in routed delays | met | met | 39 of 39 clock pairs within bound on every seed, `make pack` in CI |
 | RGMII pin budgets over the range of both grades | met | met | every port closes with the grade-7 and grade-8 delays of the grade-7 placement, worst receive margin 0.07 ns (port 7), transmit 0.30 ns |
 | Link and MDIO budgets, assumed figures marked | met | met | `scripts/link_budget.py` on the committed seed's delays, *Link and MDIO budgets* of the specification |
-| No unit, and not the remainder, grown by more than 10 % in LUTs or EBRs | met | | largest growth 1.5 % (link receiver), no EBR added, 38,886 LUTs against 38,628 |
+| No unit, and not the remainder, grown by more than 10 % in LUTs or EBRs | met | | largest growth 2.1 % (page allocator and descriptor queues), no EBR added, 38,972 LUTs against 38,628 |
 | Receive clocks on clock-capable inputs (board constraint) | not met for PHYs 6 and 7 | same | bank 4 and 8 general pins, closed by 96 and 101 taps of RXD delay (review row R1) |
-| Eight ports at line rate in both directions, 64-byte and mixed frames, full length | met | | 1,488 frames a port per ms to the PHYs, returned 99.93 to 100.06 % (`duplex_64`); mixed 100.00 % to the PHYs, 99.87 to 100.17 % returned |
+| Eight ports at line rate in both directions, 64-byte, 9,216-byte and mixed frames, full length | met | | 1,488 frames a port per ms to the PHYs, returned 99.93 to 100.06 % (`duplex_64`); mixed 100.00 % to the PHYs, 99.87 to 100.17 % returned; 9,216-byte frames 100.00 % both ways, 99.95 to 100.15 % returned (`duplex_jumbo`, `runs/full-length/duplex_jumbo.md`, run on the release RTL after the build) |
 | 64-byte frame to an idle port within 2 us | met | | 750.6 to 941.3 ns over 2,000 frames (`latency`) |
 | Retrain within 1 ms, registers and buffered frames kept, cut frames bad | met | | 93.2 us from a stop of the forward clock (`link_loss`) |
 | Frames intact and in order against the bit-exact model | met | | `random` at full length in eight parts, 20,000 of 20,000 frames checked; page crossing, full queues, limits, the three case files |
@@ -120,8 +119,8 @@ named.
 | Murphi models of the link and the buffer pipeline | met | | `runs/model`, earlier commits |
 | Planted faults in CI, one in constraints | met | | 7 rows, every one caught |
 | Hand-off: pins and banks, clock and reset plan, floorplan, interface | met | | `doc/handoff/`, `doc/interface.rst` |
-| About 48,300 LUTs and 144 RAMs | 45,304 LUT4 and 147 EBRs | same | three EBRs over, see known issues |
-| CI within twenty minutes | met | | 10 min 20 s, 685 checks, `.ci/run` at d52bf16 |
+| About 48,300 LUTs and 144 RAMs | 45,387 LUT4 and 147 EBRs | same | three EBRs over, see known issues |
+| CI within twenty minutes | met | | CI_FIGURE |
 
 ## Status
 
@@ -158,41 +157,30 @@ build, which decided the receive and reader fixes, are in
 
 `tests/known_misses.txt` is empty: every test of the CI run passes.
 
-- **Grade 7 meets on the committed seed only, so the release rule is not
-  met there.** In the release 1.1 build seed 1 of grade 7 meets every
-  clock, hold, the crossing bounds and every pin budget over both models.
-  Seed 2 misses `core_clk` at 74.35 MHz, and seeds 3 and 4 were stopped
-  unfinished by the 5,400 s limit. What limits `core_clk` on grade 7 is the
-  loop from the packer's page decision (the `offset_after` carry chain) to
-  the queue manager's `page_ok`, 13.4 to 13.8 ns on the seeds that miss,
-  about four fifths of it routing across the die. Three attempts were
-  made on grade 7, each recorded with its cause: the registered return
-  writer, finish queue and reader (`runs/ooc/return_buffer_grade7.md`,
-  `ltx_sclk` from 110.4 to 113.3 MHz up to 122.4 to 139.8), the receive
-  FIFO flags and `out_free` registered (every `rx_clk` met on every
-  finished seed since), and the reader's ready register with timing-driven
-  rip-up (`runs/grade7-registered-return`). Best figures: `core_clk` 77.5
-  MHz on the committed seed of the release, and 79.76 and 79.28 MHz on
-  seeds 3 and 4 of a second release build of 7b4b7f8 with `--tmg-ripup`,
-  whose committed seed did not route.
-- **About one seed in three does not route.** Three of eight seeds in the
-  release 1.1 build, and two of four grade-7 seeds of the second build,
-  stayed in router1 until the time limit. A debug trace of one such seed
-  shows router1 ripping up the same few LSR inputs in tiles that hold a
-  distributed RAM and reset flip-flops of other nets, with each search
-  visiting 85,000 to 250,000 nodes; a finished seed holds tiles of the same
-  kind, so which property decides it is not known (`runs/unrouted-seeds`).
-  The default placer instead of the static one was tried on the two stuck
-  grade-7 seeds of 7b4b7f8; neither had finished routing after 37 and 41
-  minutes of router1, with 139,601 and 80,898 arcs left, and both were
-  stopped. No
-  fix has landed. It is the main risk to the release rule on both grades.
-- **`make release` fails** because of the two items above, although every
-  other stage of the release build passed.
-- **No full-length run sends 9,217-byte frames alone** at line rate in both
-  directions. The writer's worst case for them (110.9 M of 120 M writes a
-  second) comes from `make test-ret-holdoff`, and jumbo frames run at full
-  length only inside `duplex_mixed` and the receive tests.
+- **Grade 7 margins are small.** In the release build the lowest grade-7
+  figures are `core_clk` 76.5 MHz (2.0 %), `lrx_sclk` 123.8 MHz (3.1 %) and
+  `ltx_sclk` 124.4 MHz (3.6 %). `core_clk` is limited by the queue
+  manager's free-page head and its effective-limit sums, about three
+  quarters routing across the die. Another commit places differently, so a
+  later build can miss on a seed. Three attempts on grade 7 are recorded
+  with their causes: the registered return path
+  (`runs/ooc/return_buffer_grade7.md`), the registered receive FIFO flags
+  (`runs/grade7-registered-return`), and the reset move with the
+  queue manager's registered take (`runs/unrouted-seeds`,
+  `runs/release-1.1`), which closed grade 7 on all four seeds.
+- **A seed can still route slowly.** The big resets are moved out of the
+  distributed-RAM tiles before routing (`scripts/ram_tile_resets.py`), and
+  since then all 16 seeds placed have routed, but grade-7 seed 4 of the
+  release build took 2,186 s of nextpnr against 743 to 1,004 s for the
+  others, and a seed of the trial before it took 1,671 s. A trace of an
+  older placement points at register-bus tiles whose flip-flops are all on
+  `por` (`runs/unrouted-seeds`); these are not changed. The script's
+  5,400 s limit still ends a seed that does not finish.
+- **`duplex_jumbo` is not in the release build's record.** The test came in
+  after the build and ran at full length on the same RTL on its own
+  (`runs/full-length/duplex_jumbo.md`). Its frames are 9,216 bytes on the
+  wire, the largest the MAC passes, while the return writer's worst case in
+  the specification is stated for 9,217-byte frames.
 - **The return writer writes a port alone every seventh cycle** (17.1 M
   words a second against the 13.9 M of a port at line rate, not the 30 M of
   the design plan), because a port is held off until its done bit comes

@@ -1,12 +1,14 @@
 | grade | seed | core_clk | lrx_sclk | ltx_sclk | rx_clk[0] | rx_clk[1] | rx_clk[2] | rx_clk[3] | rx_clk[4] | rx_clk[5] | rx_clk[6] | rx_clk[7] | tx_clk | hold | crossings | pin budgets | bitstream | result |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| 8 | 1 (committed) | 88.2 | 159.5 | 148.4 | 170.0 | 196.2 | 201.1 | 194.6 | 197.4 | 180.2 | 199.7 | 201.6 | 163.2 | PASS | 39 ok, 0 over | PASS | packs | PASS |
-| 8 | 2 | 85.4 | 158.4 | 144.1 | 163.4 | 185.9 | 190.4 | 194.2 | 186.2 | 187.8 | 188.1 | 177.6 | 159.7 | PASS | 39 ok, 0 over | PASS | packs | PASS |
-| 8 | 3 | 89.2 | 169.6 | 142.6 | 191.1 | 174.6 | 165.7 | 185.3 | 186.7 | 187.4 | 199.8 | 187.4 | 165.8 | PASS | 39 ok, 0 over | PASS | packs | PASS |
-| 8 | 4 | none | none | none | none | none | none | none | none | none | none | none | none | missing | 34 ok, 5 over | FAIL | FAIL | UNFINISHED |
+| 8 | 1 (committed) | 94.6 | 147.1 | 156.2 | 177.9 | 173.1 | 194.8 | 205.0 | 204.8 | 213.8 | 207.8 | 188.2 | 152.6 | PASS | 39 ok, 0 over | PASS | packs | PASS |
+| 8 | 2 | 93.2 | 153.6 | 156.2 | 202.0 | 170.0 | 185.5 | 189.9 | 192.4 | 202.5 | 212.1 | 185.8 | 161.5 | PASS | 39 ok, 0 over | PASS | packs | PASS |
+| 8 | 3 | 93.7 | 164.0 | 154.8 | 180.5 | 188.6 | 202.1 | 191.9 | 194.9 | 186.3 | 204.6 | 181.8 | 164.1 | PASS | 39 ok, 0 over | PASS | packs | PASS |
+| 8 | 4 | 96.2 | 139.3 | 163.3 | 178.3 | 189.7 | 203.3 | 207.7 | 180.0 | 189.8 | 190.6 | 188.9 | 158.7 | PASS | 39 ok, 0 over | PASS | packs | PASS |
 
 Fmax in MHz. Constraints: core_clk 75.00, lrx_sclk 120.02, ltx_sclk 120.02, rx_clk[0] 125.00, rx_clk[1] 125.00, rx_clk[2] 125.00, rx_clk[3] 125.00, rx_clk[4] 125.00, rx_clk[5] 125.00, rx_clk[6] 125.00, rx_clk[7] 125.00, tx_clk 125.00.
 
-Grade 8: PASS. The committed seed is 1, the pin checks pass, and 3 of 4 seeds pass.
-* grade 8 seed 4: unfinished, stopped after 5400 s: Info:      56000 |    22633      33366 |  462   538 |    206186|      32.09    4808.10|
-* grade 8 seed 4: cannot read the report JSON: [Errno 2] No such file or directory: 'build/pnr/grade8/seed4/report.json'
+Grade 8: PASS. The committed seed is 1, the pin checks pass, and 4 of 4 seeds pass.
+* grade 8 seed 1: ram_tile_resets: 1232 distributed-RAM tiles, 7 resets of more than 200 loads, 257 of their flip-flops in those tiles; moved 257 (12 with their LUT; total 1279 tiles, farthest 16); left 0 fed by a RAM, carry or mux in their slice, 0 with no site
+* grade 8 seed 2: ram_tile_resets: 1232 distributed-RAM tiles, 7 resets of more than 200 loads, 137 of their flip-flops in those tiles; moved 137 (4 with their LUT; total 446 tiles, farthest 15); left 0 fed by a RAM, carry or mux in their slice, 0 with no site
+* grade 8 seed 3: ram_tile_resets: 1232 distributed-RAM tiles, 7 resets of more than 200 loads, 147 of their flip-flops in those tiles; moved 147 (6 with their LUT; total 453 tiles, farthest 22); left 0 fed by a RAM, carry or mux in their slice, 0 with no site
+* grade 8 seed 4: ram_tile_resets: 1232 distributed-RAM tiles, 7 resets of more than 200 loads, 96 of their flip-flops in those tiles; moved 96 (0 with their LUT; total 223 tiles, farthest 13); left 0 fed by a RAM, carry or mux in their slice, 0 with no site
