@@ -7,7 +7,12 @@ seed, and on seeds 2, 3 and 4. The seeds run side by side, one nextpnr
 process each (``PNR_JOBS``, 4 by default). We use the static placer, which
 placed a 45,000-LUT netlist in 11 minutes, quicker than the default placer
 and with less wire. The router is router1 with timing-driven rip-up
-(``--tmg-ripup``). A seed still in nextpnr after ``PNR_TIME_LIMIT``
+(``--tmg-ripup``). Before routing, ``scripts/ram_tile_resets.py`` runs as
+nextpnr's pre-route hook and moves the flip-flops of every reset of more
+than 200 loads out of the tiles of distributed RAMs, whose second LSR input
+carries the RAM's write enable; without it about one seed in three never
+finished routing (``runs/unrouted-seeds``). Its line for each seed goes into
+the summary. A seed still in nextpnr after ``PNR_TIME_LIMIT``
 seconds (5,400 by default) is stopped and recorded as unfinished with the
 router's last progress line. Every run uses the committed LPF and
 neither ``--timing-allow-fail`` nor ``--lpf-allow-unconstrained``, so an
