@@ -53,23 +53,24 @@ Outside CI:
 | `make model` | both Murphi models (Debian package `rumur`) |
 | `make units` | cells of every unit from a synthesis that keeps the hierarchy (`scripts/unit_area.sh`), checked against the release 1.0 baseline for 10 % growth |
 
-The last CI run, `.ci/run` on a fresh clone of commit d52bf16 with an empty
-`HOME`, took 10 min 20 s and passed 685 checks with none failed, on a
+The last CI run, `.ci/run` on a fresh clone of commit d4f3392 with an empty
+`HOME`, took 9 min 20 s and passed 687 checks with none failed, on a
 machine otherwise idle.
 
 | Stage | Wall | CPU |
 |---|---|---|
-| `tb-top-short` (57 runs, ten at a time, and the four-state check) | 618 | 3,377 |
-| `faults` (7 rows) | 432 | 679 |
-| `pack` (synthesis, nextpnr pack and the crossing check) | 190 | 210 |
-| `test-tb` (model self-tests) | 145 | 611 |
-| `test-mac` | 133 | 196 |
-| `test-linkrx` | 101 | 101 |
-| `test-bufqm` | 78 | 169 |
-| `test-linktx` | 68 | 87 |
-| `test-ret` | 59 | 73 |
-| `test-ret-holdoff`, `test-platform` | 48 each | 89, 136 |
-| `lint` | 44 | 46 |
+| `tb-top-short` (57 runs, ten at a time, and the four-state check) | 557 | 3,087 |
+| `faults` (7 rows) | 416 | 621 |
+| `pack` (synthesis, nextpnr pack and the crossing check) | 138 | 155 |
+| `test-tb` (model self-tests) | 131 | 520 |
+| `test-mac` | 139 | 185 |
+| `test-linkrx` | 79 | 78 |
+| `test-bufqm` | 55 | 120 |
+| `test-linktx` | 49 | 65 |
+| `test-ret` | 70 | 89 |
+| `test-ret-holdoff`, `test-platform` | 48, 45 | 92, 123 |
+| `lint` | 43 | 45 |
+| `test-ram-tile` (pre-route move on a small design) | 11 | 12 |
 | others | under 40 each | |
 
 The packer bench is compiled at -O0, because gcc took about 8 minutes at
@@ -120,7 +121,7 @@ named.
 | Planted faults in CI, one in constraints | met | | 7 rows, every one caught |
 | Hand-off: pins and banks, clock and reset plan, floorplan, interface | met | | `doc/handoff/`, `doc/interface.rst` |
 | About 48,300 LUTs and 144 RAMs | 45,387 LUT4 and 147 EBRs | same | three EBRs over, see known issues |
-| CI within twenty minutes | met | | CI_FIGURE |
+| CI within twenty minutes | met | | 9 min 20 s, 687 checks, `.ci/run` at d4f3392 |
 
 ## Status
 
