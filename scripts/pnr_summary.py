@@ -5,7 +5,8 @@ usage: pnr_summary.py RUNDIR [--out FILE] [RUNDIR...]
 
 Each RUNDIR is written by release_pnr.sh. With one RUNDIR the table goes to
 RUNDIR/summary.md. A RUNDIR passes when its committed seed and at least one
-other seed pass every check. The exit status is non-zero unless every RUNDIR
+other seed pass every check. A RUNDIR placed with no other seed (the second
+build of the product image) passes when its committed seed passes. The exit status is non-zero unless every RUNDIR
 passes.
 """
 import argparse
@@ -57,18 +58,19 @@ def run_table(rundir):
     pins = (read(os.path.join(rundir, "check_pins.rc")) == "0"
             and read(os.path.join(rundir, "io_delays_check.rc")) == "0")
     others = [s for s in seeds if str(s) != committed and rows[s]["pass"]]
+    alone = read(os.path.join(rundir, "other_seeds")) == ""
     verdict = (committed is not None and int(committed) in rows and rows[int(committed)]["pass"]
-               and bool(others) and pins)
-    return speed, committed, rows, pins, verdict
+               and (bool(others) or alone) and pins)
+    return speed, committed, rows, pins, verdict, alone
 
 
 def markdown(runs):
-    clocks = sorted({c for _, _, rows, _, _ in runs for r in rows.values() for c in r["clocks"]})
+    clocks = sorted({c for _, _, rows, _, _, _ in runs for r in rows.values() for c in r["clocks"]})
     lines = []
     header = ["grade", "seed"] + clocks + ["hold", "crossings", "pin budgets", "bitstream", "result"]
     lines.append("| " + " | ".join(header) + " |")
     lines.append("|" + "---|" * len(header))
-    for speed, committed, rows, pins, verdict in runs:
+    for speed, committed, rows, pins, verdict, alone in runs:
         for seed, row in rows.items():
             cells = [speed, f"{seed} (committed)" if str(seed) == committed else str(seed)]
             for clock in clocks:
@@ -89,18 +91,23 @@ def markdown(runs):
             lines.append("| " + " | ".join(cells) + " |")
     lines.append("")
     targets = {}
-    for _, _, rows, _, _ in runs:
+    for _, _, rows, _, _, _ in runs:
         for row in rows.values():
             for clock, (_, target, _) in row["clocks"].items():
                 targets[clock] = target
     lines.append("Fmax in MHz. Constraints: " +
                  ", ".join(f"{clock} {targets[clock]:.2f}" for clock in clocks) + ".")
     lines.append("")
-    for speed, committed, rows, pins, verdict in runs:
+    for speed, committed, rows, pins, verdict, alone in runs:
         state = "PASS" if verdict else "FAIL"
-        lines.append(f"Grade {speed}: {state}. The committed seed is {committed}, the pin checks "
-                     f"{'pass' if pins else 'FAIL'}, and {sum(r['pass'] for r in rows.values())} "
-                     f"of {len(rows)} seeds pass.")
+        if alone:
+            lines.append(f"Grade {speed}, committed seed {committed} alone: {state}. The seed "
+                         f"{'passes' if committed and rows.get(int(committed), {}).get('pass') else 'FAILS'} every check and the pin checks "
+                         f"{'pass' if pins else 'FAIL'}.")
+        else:
+            lines.append(f"Grade {speed}: {state}. The committed seed is {committed}, the pin checks "
+                         f"{'pass' if pins else 'FAIL'}, and {sum(r['pass'] for r in rows.values())} "
+                         f"of {len(rows)} seeds pass.")
         for seed, row in rows.items():
             if row["unfinished"]:
                 lines.append(f"* grade {speed} seed {seed}: unfinished, {row['unfinished']}")

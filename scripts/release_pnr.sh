@@ -29,6 +29,7 @@ mkdir -p "$out"
 : > "$out/timings.txt"
 echo "$speed" > "$out/speed"
 echo "$committed_seed" > "$out/committed_seed"
+echo "$other_seeds" > "$out/other_seeds"
 
 stamp() { date +%s; }
 

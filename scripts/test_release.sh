@@ -130,6 +130,19 @@ status=$?; grep -q "| 3 | .* | UNFINISHED |" "$out/run/summary.md" || status=1
 grep -q "seed 3: unfinished, stopped after 5400 s" "$out/run/summary.md" || status=1
 check "summary_unfinished_seed_listed" pass $status
 rm "$out/run/seed3/unfinished.txt"
+
+# A second build places the committed seed alone, and passes on it.
+mkdir -p "$out/alone"
+cp "$out/run/speed" "$out/run/committed_seed" "$out/run/check_pins.rc" "$out/run/io_delays_check.rc" "$out/alone/"
+echo > "$out/alone/other_seeds"
+cp -r "$out/run/seed1" "$out/alone/"
+python3 scripts/pnr_summary.py "$out/alone" > "$out/summary_second_build.txt" 2>&1
+status=$?; grep -q "committed seed 1 alone: PASS" "$out/alone/summary.md" || status=1
+check "summary_second_build_passes" pass $status
+rm -r "$out/alone/seed1"
+cp -r "$out/run/seed2" "$out/alone/seed1"
+python3 scripts/pnr_summary.py "$out/alone" > "$out/summary_second_build_fails.txt" 2>&1
+check "summary_second_build_seed_fails" fail $?
 python3 scripts/pnr_summary.py "$out/run" > /dev/null 2>&1
 
 # RUN_RECORD

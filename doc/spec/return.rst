@@ -93,8 +93,11 @@ region and slot limits are checked with no grant of that port in flight.
 One port alone therefore writes every seventh cycle (17.1 M words/s),
 against the 13.9 M words/s of a port at line rate. With eight ports busy
 the writer writes in every cycle in which an eligible port has a word. The
-worst case is eight ports of 9,217-byte frames at 110.9 M words/s of the
-120 M that ``ltx_clk`` gives, and eight full FIFOs are served at 120 M.
+worst case is eight ports of 9,216-byte frames, the longest the MAC
+passes. Each carries 9,212 data bytes in 1,024 words every 73.89 us
+(9,236 byte times with preamble and gap), so the eight ports need 110.9 M
+words/s of the 120 M that ``ltx_clk`` gives, and eight full FIFOs are
+served at 120 M.
 
 Each port has a state entry in LUT RAM: its mode (idle, open, dropping),
 the words in its open segment (28 means held), the CRC register of that

@@ -180,8 +180,8 @@ build, which decided the receive and reader fixes, are in
 - **`duplex_jumbo` is not in the release build's record.** The test came in
   after the build and ran at full length on the same RTL on its own
   (`runs/full-length/duplex_jumbo.md`). Its frames are 9,216 bytes on the
-  wire, the largest the MAC passes, while the return writer's worst case in
-  the specification is stated for 9,217-byte frames.
+  wire, the largest the MAC passes, which is also the return writer's worst
+  case in the specification.
 - **The return writer writes a port alone every seventh cycle** (17.1 M
   words a second against the 13.9 M of a port at line rate, not the 30 M of
   the design plan), because a port is held off until its done bit comes

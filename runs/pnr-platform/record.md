@@ -21,6 +21,9 @@ Commands, from the repository root:
     scripts/cdc_bounds.py build/platform/run_s1/pnr.log
     scripts/placement_png.py build/platform/run_s1/placed.json placement.png
 
+`scripts/pnr.sh` was removed later, when no target used it any more; its
+nextpnr command lives on in `scripts/release_pnr.sh`.
+
 nextpnr-ecp5 0.11 ran with `--85k --package CABGA554 --speed 8` and the
 generated LPF, without `--lpf-allow-unconstrained` or `--timing-allow-fail`.
 
