@@ -21,6 +21,13 @@ UNITS = [
     ("gmac", "MAC with its receive FIFO", 8, ["g_mac[n]"]),
     ("reg_bus", "register bus and MDIO", 1, ["u_regs"]),
 ]
+
+# NEW FUNCTION
+# Units that the release 1.0 baseline did not have. Their patterns lie
+# inside the units above, and a cell goes to the longest pattern that
+# matches it. unit_growth.py judges them together against the design.
+NEW_UNITS = [
+]
 REMAINDER = ("remainder", "remainder")
 TOP = "hornfels_top"
 
@@ -119,7 +126,7 @@ def main():
     if len(modules) < 20:
         fail("hierarchy was not kept (%d modules)" % len(modules))
 
-    unit_patterns = [(key, pattern_regex(p)) for key, _, _, patterns in UNITS for p in patterns]
+    unit_patterns = [(key, pattern_regex(p)) for key, _, _, patterns in UNITS + NEW_UNITS for p in patterns]
     ancestors = unit_ancestors()
 
     # ASSIGN EVERY CELL
@@ -132,7 +139,8 @@ def main():
             match = regex.match(path)
             if match:
                 owners.append((key, match.group(1)))
-        if len(owners) > 1:
+        owners.sort(key=lambda owner: -len(owner[1]))
+        if len(owners) > 1 and len(owners[0][1]) == len(owners[1][1]):
             fail("%s matches more than one unit: %s" % (path, owners))
         if owners:
             key, instance = owners[0]
@@ -155,7 +163,8 @@ def main():
             fail("%s: %d assigned, %d in stat" % (kind, assigned.get(kind, 0), reference.get(kind, 0)))
 
     rows = {}
-    for key, label, count, patterns in UNITS + [REMAINDER + (None, None)]:
+    new_keys = [unit[0] for unit in NEW_UNITS]
+    for key, label, count, patterns in UNITS + NEW_UNITS + [REMAINDER + (None, None)]:
         instances = cells.get(key, {})
         if count is not None and len(instances) != count * len(patterns):
             fail("%s: %d instances found for %s, expected %d"
@@ -166,6 +175,8 @@ def main():
                 total[kind] += number
         rows[key] = dict(summarize(total), name=label,
                          instances={path: summarize(kinds) for path, kinds in sorted(instances.items())})
+        if key in new_keys:
+            rows[key]["new"] = True
 
     design = summarize(all_cells)
     for column in COLUMNS:
@@ -190,7 +201,7 @@ def main():
 # wrapper of units (u_core) shows only its own cells.
 def unit_ancestors():
     ancestors = []
-    for _, _, _, patterns in UNITS:
+    for _, _, _, patterns in UNITS + NEW_UNITS:
         for pattern in patterns:
             pieces = pattern.split(".")
             for depth in range(1, len(pieces)):

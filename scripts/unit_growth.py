@@ -6,6 +6,10 @@ import sys
 # A row fails when it grows by more than a tenth in LUTs or in EBRs.
 # Flip-flops are printed beside them and not judged.
 LIMIT_PERCENT = 10
+
+# Rows marked new, function the baseline did not have, must stay together
+# under this share of the design's LUTs.
+NEW_LIMIT_PERCENT = 1
 JUDGED = ("luts", "ebr")
 COLUMNS = ("luts", "ff", "ebr")
 
@@ -65,10 +69,12 @@ def main():
     errors = []
     missing = [key for key in baseline["rows"] if key not in current["rows"]]
     added = [key for key in current["rows"] if key not in baseline["rows"]]
+    new_rows = [key for key in added if current["rows"][key].get("new") is True]
     for key in missing:
         errors.append("row %s of the baseline is missing" % key)
     for key in added:
-        errors.append("row %s is not in the baseline" % key)
+        if key not in new_rows:
+            errors.append("row %s is not in the baseline" % key)
 
     print("Baseline %s" % baseline.get("source", args.baseline))
     print("Now      %s" % current.get("source", args.current))
@@ -93,6 +99,21 @@ def main():
                                  "LUTs" if column == "luts" else "EBRs",
                                  change if change == "new" else change + " %", LIMIT_PERCENT))
         print(line)
+
+    if new_rows:
+        print()
+        print("%-38s %7s %7s %7s %6s" % ("new function", "LUTs", "FF", "EBR", "% LUTs"))
+        new_luts = 0
+        for key in new_rows:
+            row = current["rows"][key]
+            new_luts += row["luts"]
+            print("%-38s %7d %7d %7d %6.2f" % (row.get("name", key), row["luts"], row["ff"], row["ebr"],
+                                              100.0 * row["luts"] / current["total"]["luts"]))
+        print("%-38s %7d %7s %7s %6.2f" % ("together", new_luts, "", "",
+                                          100.0 * new_luts / current["total"]["luts"]))
+        if new_luts * 100 >= current["total"]["luts"] * NEW_LIMIT_PERCENT:
+            errors.append("new function takes %d of %d LUTs, not under %d %%"
+                          % (new_luts, current["total"]["luts"], NEW_LIMIT_PERCENT))
 
     print()
     for error in errors:

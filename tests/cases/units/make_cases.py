@@ -51,6 +51,20 @@ write("no_remainder", "remainder row removed and the total reduced to match", dr
 write("total_mismatch", "segment packer LUTs grown without the total",
       lambda data: data["rows"]["seg_packer"].update(luts=data["rows"]["seg_packer"]["luts"] + 1))
 
+def add_new(luts):
+    def edit(data):
+        data["rows"]["delay_trim"] = {"name": "delay trim (new)", "new": True, "luts": luts, "lut4": luts,
+                                      "ccu2c": 0, "dpr16x4": 0, "ff": 0, "ebr": 0, "other": 0,
+                                      "instances": {}}
+        data["total"]["luts"] += luts
+        data["total"]["lut4"] += luts
+    return edit
+
+
+write("new_small", "a new-function row of 100 LUTs", add_new(100))
+write("new_1pct", "a new-function row of 1 % of the design's LUTs",
+      add_new(-(-baseline["total"]["luts"] // 99)))
+
 write("truncated", "cut to its first half", lambda data: None)
 text = (out / "truncated.json").read_text()
 (out / "truncated.json").write_text(text[: len(text) // 2])
