@@ -22,12 +22,15 @@ host must obey for credits, pauses, restarts and register tags are those of
 What the host sends
 ~~~~~~~~~~~~~~~~~~~
 
-* Training blocks (*Training*) while the FPGA reports its forward receiver
-  not locked, in STATUS bit 48 or IDLE bit 59, and normal words otherwise.
+* Training blocks (*Training*) from the moment it reads the forward
+  receiver unlocked (bit 48 of STATUS or bit 59 of IDLE clear, the IDLE
+  words of a training block included) until it reads it locked again, and
+  normal words otherwise. The host never trains because its own return
+  receiver lost lock.
 * An IDLE word at least once every 128 words, with ``peer_locked`` set when
-  its own return receiver is locked. The FPGA trains the return link while
-  its forward receiver is not locked or the last IDLE it received had
-  ``peer_locked`` clear.
+  its own return receiver is locked. The FPGA holds the last ``peer_locked``
+  it decoded while its forward receiver was locked, through every forward
+  loss, and trains the return link while it is clear.
 * SEG headers and payload for frames of 60 to 9,212 bytes without FCS,
   within the credit of the port.
 * CTRL words, one outstanding at a time, with the tag stepping by one for
@@ -49,8 +52,10 @@ chooses the word.
    * - Word
      - Sent when
    * - Training block, 16 words
-     - the forward receiver is not locked or the host reports its return
-       receiver not locked, and until the block in progress is complete
+     - the host-lock flop reads "unlocked" (from a reset of the link
+       transmitter, or from the host's ``peer_locked`` clear) or the
+       fallback timer has expired (*Training*), and until the block in
+       progress is complete
    * - STATUS
      - its slot has come
    * - RESP
@@ -73,6 +78,22 @@ with the bad flag set as received in error. A frame that found its port's
 share of the return buffer full, or whose receive path or the link
 transmitter was reset under it, arrives cut with the bad flag (or not at
 all if none of it was stored), and is counted in RET_OVERRUN or RET_CUT.
+
+During a loss of the forward link the return link goes on as before. The
+host receives return segments, responses, STATUS words with bit 48 clear
+and IDLE words with bit 59 clear, and no training block. It must pause
+every port, forget its partial frames and train the forward link, as on a
+training block, while it keeps taking the return segments. The credits of
+a STATUS word with bit 48 clear are not used. The host sees training on the
+return link only in these cases:
+
+* after a reset of the link transmitter (its receiver then loses lock and
+  forgets its partial return frames);
+* after it reported its return receiver unlocked in an IDLE word, until an
+  IDLE word reports it locked;
+* in a double loss, when the fallback time T_fb of *Training* has passed
+  with the forward receiver unlocked. The IDLE words of those blocks carry
+  bit 59 clear, so the host pauses and trains as above.
 
 STATUS slots are 128 words apart. The first word after training is a STATUS
 word and starts the slot count. A STATUS word whose slot falls inside a
@@ -197,9 +218,11 @@ one of these outcomes, the first that applies:
 
 Each outcome is counted in the port's receive registers, and the data bytes
 of good frames in RX_BYTES. A bad frame never reaches the host as a clean
-frame. A frame in flight when its port's receive path or the link
-transmitter is reset is lost without a count in these registers. If some of its data had already reached
-the return buffer, the return path cuts it and counts it in RET_CUT.
+frame. A frame in flight when its port's receive path is reset is lost
+without a count in these registers, while one cut by a reset of the link
+transmitter is counted in RX_OVERRUN (*Receive registers*). If some of a
+frame's data had already reached the return buffer, the return path cuts it
+and counts it in RET_CUT.
 
 MDIO
 ~~~~
@@ -477,7 +500,8 @@ mapped.
      - 0
      - RO
      - frames cut or dropped because the MAC's receive FIFO was full or
-       closed
+       closed, including a frame in flight when a reset of the link
+       transmitter closes it
    * - 0x18
      - RET_OVERRUN
      - 31:0

@@ -248,6 +248,18 @@ acknowledge lets it be used.
      - ``sync_bit``
      - ``u_peer_locked``
      - 8.33 ns
+   * - Host IDLE seen
+     - ``lrx_clk``
+     - ``ltx_clk``
+     - ``sync_bit``
+     - ``u_peer_seen``
+     - 8.33 ns
+   * - Fallback timer expired
+     - ``lrx_clk``
+     - ``ltx_clk``
+     - ``sync_bit``
+     - ``u_fallback``
+     - 8.33 ns
    * - PLL A lock flag
      - ``u_clk.u_pll_a.LOCK``
      - ``core_clk``
@@ -352,9 +364,10 @@ No path inside one clock is declared multicycle or false.
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-**Link receiver.** The register file, the buffer, committed frames and the
-return link are kept. The training state of ``link_rx`` and the contents of
-the segment and control FIFOs are discarded. After its reset ``link_rx``
+**Link receiver.** The register file, the buffer, committed frames, the
+return link and the host-lock flop of the link transmitter are kept, so the
+return link does not train. The training state of ``link_rx`` and the
+contents of the segment and control FIFOs are discarded. After its reset ``link_rx``
 trains from the delay sweep, and its first entry into the segment FIFO is an
 ENTRY_ABORT with ``abort_mask`` 0xFF and cause ABORT_LINK, so the packer
 discards every open frame (cause DISC_LINK). The core sees the segment FIFO
@@ -364,7 +377,9 @@ timeout. The link transmitter reports ``fwd_locked`` = 0 in STATUS words
 until lock returns. In the first cycle after the reset the receiver is
 training and the FIFO write side is not ready.
 
-**Core.** The register file and both link state machines are kept. Every
+**Core.** The register file and both link state machines are kept. The
+soft reset of the core also asserts ``lrx_rst``, with the effects above, so
+the forward link retrains while the return link keeps running. Every
 buffered frame, descriptor, credit counter and the free page list are
 discarded, and the register bus steps the credit epoch as ``core_rst``
 asserts. The link receiver sees the segment FIFO not ready and counts what
@@ -392,12 +407,14 @@ for a preamble.
 
 **Link transmitter.** The register file, the buffer and the forward link
 are kept. The return buffer, the response FIFO and the read side of every
-receive FIFO are discarded. The host's receiver loses lock, since training
-is sent until ``peer_locked``, and it forgets partial return frames. A MAC
-whose receive FIFO closes drops the frame it is receiving without a count,
-and counts every frame that starts during the closure in RX_OVERRUN. A
-register response in flight is lost and the host repeats the request. In
-the first cycle after the reset the transmitter sends training.
+receive FIFO are discarded. The reset clears the host-lock flop, so the
+return link trains until an IDLE word decoded by the locked forward
+receiver reports the host's receiver locked. The host's receiver loses lock
+and forgets partial return frames. A MAC whose receive FIFO closes drops
+the frame it is receiving and every frame that starts during the closure,
+and counts each in RX_OVERRUN. A register response in flight is lost and
+the host repeats the request. In the first cycle after the reset the
+transmitter sends training.
 
 **PLL A lock loss.** ``por`` asserts, so every domain is reset, the
 register file included, and all buffered frames are lost. PLL B is held in

@@ -131,11 +131,60 @@ Training
 The training word has ``0001`` on every lane (``0x111111111111111111``) and
 the marker word ``0111`` on every lane (``0x777777777777777777``). Neither
 passes the header check. A training block is 12 training words, one marker
-word and 3 IDLE words. The FPGA transmits training blocks back to back while
-its forward receiver is not locked or the host reports its return receiver
-not locked. It finishes a segment in progress before the first block and
-always sends whole blocks. The host transmits them while the FPGA reports
-its forward receiver not locked. Both send normal traffic otherwise.
+word and 3 IDLE words. A sender finishes a segment in progress before the
+first block, sends blocks back to back and always sends whole blocks. Both
+sides send normal traffic otherwise.
+
+The host trains the forward link once it reads the lock bit clear in a
+STATUS word, an IDLE word or the IDLE words of a training block, and goes on
+until it reads the bit set. The host never trains on the loss of its
+own return receiver. It reports that loss in bit 59 of its IDLE words and
+keeps sending within its credit.
+
+The FPGA trains the return link in two cases only:
+
+* its host-lock flop reads "unlocked";
+* its fallback timer has expired.
+
+A loss of the forward link alone, from a bad header, a stop of the host's
+clock of any length, a core reset or a reset of the link receiver, therefore
+sends no training word on the return link. While its forward receiver is
+unlocked the FPGA keeps sending return segments, responses, STATUS words and
+IDLE words, with bit 48 of STATUS and bit 59 of IDLE clear. Frames received
+from the PHYs still reach the host, and a forward retrain adds nothing to
+RET_OVERRUN. These rules were checked by the link protocol model before
+their RTL was written (see *Link protocol model*).
+
+**Host-lock flop.** The flop is in ``ltx_clk``. It takes bit 59 of every
+IDLE word that the forward receiver decodes while it is locked, including
+the IDLE words of training blocks after lock, and nothing else changes it
+but ``ltx_rst``, which clears it to "unlocked". It keeps its value through a
+forward loss, a stop of the host's clock, a core reset and a reset of the
+link receiver. The return link therefore trains from the first cycle after
+a reset of the link transmitter, and again whenever the host reports its
+return receiver unlocked, until an IDLE word reports it locked. The flop
+takes ``peer_locked`` only after ``peer_seen`` has been high for two
+``ltx_clk`` cycles past its synchronizer (*Link receiver*, *Framing*),
+because the two cross in separate synchronizers and a rise of ``peer_seen``
+must never pick up a stale ``peer_locked``.
+
+**Fallback timer.** The timer is in ``lrx_clk``. It counts while the forward
+receiver is unlocked, and ``lrx_rst`` and lock clear it. ``lrx_clk`` is the
+host's forwarded clock, so the timer stands still while that clock is
+stopped, and a stop of 3.41 us or more clears it through the clock alarm's
+reset. After T_fb it sets ``fallback``, which stays set until the receiver
+locks or ``lrx_rst``. The return link trains while ``fallback`` is set. The
+timer exists only for a double loss (below). A single loss must never reach
+it, and a double loss must end within the 1 ms bound:
+
+* lower bound, the longest forward retrain with the host's reaction, under
+  121.6 us (retrain budget below). A stop of the host's clock adds nothing,
+  because the timer does not count during the stop, so a 200 us or 300 us
+  stop followed by a worst retrain counts at most 121.6 us;
+* upper bound, 1 ms less the host's return retrain and a forward retrain,
+  1,000 - 111.4 - 121.6 = 767 us (double loss below).
+
+T_fb is 30,000 ``lrx_clk`` cycles (250 us), about twice the lower bound.
 
 The receiver trains in four steps, all lanes in parallel:
 
@@ -196,6 +245,42 @@ Retrain budget, from loss to lock, at most 1 ms:
 * the host reacting to ``locked`` = 0 in a STATUS or IDLE word, taken as
   under 10 us (assumed)
 
+That is under 121.6 us in all.
+
+**Return-only loss.** When the host's return receiver loses lock, the host
+keeps its forward traffic and clears bit 59 in its next IDLE word, at most
+128 forward words later. The forward receiver decodes it, the host-lock flop
+falls and the return link trains until an IDLE word reports the host's
+receiver locked again. The forward link, its credits and its frames are not
+touched.
+
+**Double loss.** When the forward receiver and the host's return receiver
+are lost together (for example a core reset while the return lanes are
+cut), neither side can tell the other. The FPGA's STATUS and IDLE words with
+the lock bit clear do not reach the unlocked host, which therefore does not
+train, and the host's IDLE words with bit 59 clear do not reach the unlocked
+forward receiver, so the host-lock flop still reads "locked". The link
+recovers in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time, at most
+   * - the fallback timer expires and the return link trains
+     - T_fb, 250 us
+   * - the host's return receiver locks and reads bit 59 clear in the IDLE
+       words of a training block
+     - 111.4 us (assumed, a host receiver that trains as ours does)
+   * - the host pauses and trains the forward link, and the forward
+       receiver locks
+     - 121.6 us
+   * - total
+     - 483 us
+
+``fallback`` clears when the forward receiver locks. By then the host's
+return receiver is locked, and its IDLE words keep the host-lock flop set.
+
 Credits, epoch and register tags
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -245,11 +330,10 @@ Loss, reset and restart:
   ``credit_limit`` to 0, 0 and the window, steps the epoch, and makes the
   forward receiver drop lock, so no word sent before the reset reaches the
   new buffer. The host sees it as a loss of the forward link.
-* When the host reads a word that reports the forward receiver not locked,
-  it pauses every port. It stops sending first segments, forgets every
-  partial frame and trains the forward link. It does not pause or train on
-  a loss of its own return receiver, and keeps sending within its credit
-  while that receiver retrains.
+* When the host reads the lock bit clear in a STATUS or IDLE word, or in a
+  training block, it pauses every port. It stops sending first segments,
+  forgets every partial frame and trains the forward link. It does not pause
+  on a loss of its own return receiver (*Training*).
 * A paused host lets any outstanding register request complete, then
   sends a new request, for example a read of a status register. After the
   response to that request, each port restarts on its first STATUS word:

@@ -160,6 +160,12 @@ wrong too. ``lost`` is a pulse to the trainer, which drops ``locked`` in
 the next cycle and starts again from SWEEP_LOAD. Payload words are never
 checked.
 
+**Fallback timer.** A counter of ``lrx_clk`` cycles runs while the receiver
+is not locked and is cleared by ``rst`` and while it is locked. When it
+reaches T_fb (*Training* of *Link*) it sets ``fallback``, which stays set
+until the receiver locks or ``rst``. The counter needs no alarm of its own
+for a stopped clock, because it stops with ``lrx_clk``.
+
 Retrain time
 ~~~~~~~~~~~~
 
@@ -204,10 +210,10 @@ The framer is a pipeline of five registered stages behind the word stage.
 
 * Stage B looks at every word in a header position. Training and marker
   words are ignored, a failed check or an unknown type is a loss of lock,
-  an IDLE word updates ``peer_locked`` from bit 59, a CTRL word goes to
-  ``ctrl_word``, and a SEG header starts a segment. Payload words are
-  counted down by their bytes, masked above the segment length in the last
-  word, and paired into entries.
+  an IDLE word sets ``peer_seen`` and loads bit 59 into ``peer_locked``, a
+  CTRL word goes to ``ctrl_word``, and a SEG header starts a segment.
+  Payload words are counted down by their bytes, masked above the segment
+  length in the last word, and paired into entries.
 * Stage C reduces the CRC block to its share of the next CRC value and
   works out the length arithmetic of a header.
 * Stage D adds the share of the previous CRC value.
@@ -263,8 +269,13 @@ every cycle.
 arrives while the previous one is still waiting for ``ctrl_ready`` is
 dropped and not counted, because the host repeats a request that gets no
 response. ``ctrl_word`` is bits 63:0 of the link word, type included.
-``peer_locked`` is cleared by reset and while the receiver is not locked, and
-follows bit 59 of every IDLE word while it is.
+``peer_seen`` and ``peer_locked`` report the host's return receiver to the
+link transmitter. ``peer_seen`` is set by an IDLE word decoded while the
+receiver is locked, and cleared by ``rst`` and whenever the receiver is not
+locked. ``peer_locked`` is bit 59 of the last IDLE word decoded while
+locked. It is not cleared on a loss of lock, and it means nothing while
+``peer_seen`` is low. A loss of the forward link therefore never reads as a
+loss of the host's receiver.
 
 Payload CRC
 ~~~~~~~~~~~

@@ -410,7 +410,8 @@ that applies in this order:
      - Frame
      - Words written
    * - ``ev_rx_overrun``
-     - a data byte found no room, see below
+     - a data byte found no room, see below, or the FIFO closed under the
+       frame or before it (*Resets*)
      - the words up to the cut, the last one with ``rx_bad``, or none
    * - ``ev_rx_len``
      - fewer than 64 wire bytes, or more than 9,216
@@ -494,8 +495,8 @@ Resets
    * - ``ltx_rst`` or ``ltx_lost``
      - The FIFO write side closes (``rx_open`` low, ``rx_ready`` low). The
        receiver drops the words it holds and the rest of the frame in
-       flight without an event, then waits for RX_DV low and hunts for a
-       preamble. A frame whose SFD arrives while the FIFO is closed is
+       flight, counts that frame once in ``ev_rx_overrun``, then waits for
+       RX_DV low and hunts for a preamble. A frame whose SFD arrives while the FIFO is closed is
        dropped whole and counted once in ``ev_rx_overrun``, whatever its
        length. One whose SFD arrives within a few cycles of the opening is
        either received normally or dropped and counted in that way. The

@@ -222,8 +222,8 @@ Reset
 states are written to idle in the eight cycles after the release, and
 ``in_ready`` stays low until they are. Every region is then empty and no
 frame is open. The receive FIFOs close with ``ltx_rst``. Their MACs drop
-the frames they were receiving without a count, and count the frames that
-start during the closure as overruns. ``link_tx_core`` sends training
+the frames they were receiving and the frames that start during the
+closure, and count each as an overrun. ``link_tx_core`` sends training
 after the reset, and the host forgets its partial return frames when it
 sees training. Frames lost in the buffer give no event.
 

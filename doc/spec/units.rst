@@ -359,8 +359,9 @@ output ``eligible``. With shaping off a port is limited only by its MAC.
 
 ``ltx_eclk`` and ``rst`` in, ``ltx_clk`` out, pins ``ltx_clk_pin`` and
 ``ltx_data_pin[17:0]``. In ``ltx_clk``: ``credit_limit[8]``, ``accepted[8]``,
-``epoch``, ``generation``, ``fwd_locked``, ``peer_locked`` (the host's return
-receiver is locked; training is sent while it is low), ``resp_valid``,
+``epoch``, ``generation``, ``fwd_locked``, ``peer_seen``, ``peer_locked``
+and ``fallback`` (synchronized from ``link_rx``, they drive the host-lock
+flop and the return training rule of *Training*), ``resp_valid``,
 ``resp_ready``, ``resp_word[63:0]``, and ``seg_valid``, ``seg_ready``,
 ``seg_word[71:0]`` for return segments.
 
@@ -389,8 +390,8 @@ the rules.
 Pins ``lrx_clk_pin`` and ``lrx_data_pin[17:0]``, ``rst`` in, ``lrx_clk``
 out. In ``lrx_clk``: ``seg_valid``, ``seg_ready``, ``seg_entry``
 (``seg_entry_t``), ``ctrl_valid``, ``ctrl_ready``, ``ctrl_word[63:0]``,
-``locked``, ``peer_locked``, and the pulses ``ev_hcheck``, ``ev_crc``,
-``ev_len``, ``ev_overflow``.
+``locked``, ``peer_seen``, ``peer_locked``, ``fallback``, and the pulses
+``ev_hcheck``, ``ev_crc``, ``ev_len``, ``ev_overflow``.
 
 ``reg_bus``
 ~~~~~~~~~~~
