@@ -11,6 +11,7 @@ const
   CAPACITY: 2;        -- the larger of the two
   FRAME_IDS: 2;
   TAGS: 2;
+  FAULT_LIMIT: 0;     -- faults in a run, 0 for any number
 
 type
   port_t: scalarset(2);
@@ -75,7 +76,8 @@ var
 -- FPGA
 var
   fpga_rx: boolean;                          -- forward receiver locked
-  fpga_view: boolean;                        -- host return receiver seen locked
+  fpga_host_lock: boolean;                   -- host return receiver reported locked
+  fpga_fallback: boolean;                    -- fallback timer expired
   fpga_accepted: array[port_t] of count_t;
   fpga_held: array[port_t] of held_t;        -- declared bytes not yet released
   fpga_open: array[port_t] of record
@@ -97,11 +99,28 @@ var
     tag: tag_t;
   end;
 
+-- RUN
+var
+  return_lost: boolean;                      -- return link lost or its sender reset
+  faults_left: 0..FAULT_LIMIT;
+
 -- CHECKS ONLY
 var
   applied: 0..2;                             -- executions of the host's request
 
 -- HELPERS
+function fault_allowed(): boolean;
+begin
+  return FAULT_LIMIT = 0 | faults_left > 0;
+end;
+
+procedure count_fault();
+begin
+  if FAULT_LIMIT > 0 then
+    faults_left := faults_left - 1;
+  end;
+end;
+
 -- Counter distance as the RTL compares it. Distances above the window are
 -- read as negative.
 function difference(a: count_t; b: count_t): WINDOW+1-MODULUS..WINDOW;
@@ -199,11 +218,11 @@ begin
 end;
 
 -- Loss of the forward link, or a core reset, discards every partial frame
--- and every word in flight to the FPGA.
+-- and every word in flight to the FPGA. The host-lock flop is kept.
 procedure forward_down();
 begin
   fpga_rx := false;
-  fpga_view := false;
+  fpga_fallback := false;
   flush(forward_link);
   for p: port_t do
     if fpga_open[p].state = OPEN then
@@ -226,11 +245,11 @@ begin
   end;
 end;
 
--- The FPGA also trains while its own receiver is down. With both links lost
--- the host could otherwise never read that the forward link fell.
+-- A forward loss alone never trains the return link. With both links lost
+-- only the fallback time-out lets the host read that the forward link fell.
 function fpga_training(): boolean;
 begin
-  return !fpga_rx | !fpga_view;
+  return !fpga_host_lock | fpga_fallback;
 end;
 
 -- FPGA RECEIVE
@@ -288,8 +307,13 @@ begin
   endswitch;
 end;
 
+-- The RTL never holds the forward link. A request that finds the response
+-- still waiting is dropped, and the host repeats it.
 procedure fpga_control(w: word_t);
 begin
+  if fpga_response.valid then
+    return;
+  end;
   fpga_response.valid := true;
   fpga_response.tag := w.tag;
   if fpga_saved.valid & fpga_saved.tag = w.tag then
@@ -303,8 +327,7 @@ begin
 end;
 
 rule "fpga receive"
-  fpga_rx & forward_link.count > 0 &
-  (forward_link.words[0].kind != CTRL | !fpga_response.valid)
+  fpga_rx & forward_link.count > 0
 ==>
 var w: word_t;
 begin
@@ -316,7 +339,7 @@ begin
   case CTRL:
     fpga_control(w);
   case IDLE, TRAIN:
-    fpga_view := w.locked;
+    fpga_host_lock := w.locked;
   case ZERO:
     forward_down();
   else
@@ -324,7 +347,9 @@ begin
   endswitch;
 end;
 
--- An unlocked receiver drops every word until it locks on training.
+-- An unlocked receiver drops every word until it locks on training. The
+-- IDLE words of the block it locks on are not decoded, so the host-lock
+-- flop waits for the next block or IDLE word.
 rule "fpga receive unlocked"
   !fpga_rx & forward_link.count > 0
 ==>
@@ -334,8 +359,18 @@ begin
   pop(forward_link);
   if w.kind = TRAIN then
     fpga_rx := true;
-    fpga_view := w.locked;
+    fpga_fallback := false;
   end;
+end;
+
+-- Free choice for the fallback timer. The timer runs only while the forward
+-- receiver is unlocked, and it is allowed to expire only in runs with a
+-- return link loss, so that a single forward loss must recover without it.
+rule "fallback time-out"
+  !fpga_rx & !fpga_fallback & return_lost
+==>
+begin
+  fpga_fallback := true;
 end;
 
 -- FPGA SEND
@@ -344,6 +379,7 @@ rule "fpga train"
 ==>
 var w: word_t;
 begin
+  assert return_lost "return link trains after a forward loss alone";
   undefine w;
   w.kind := TRAIN;
   w.locked := fpga_rx;
@@ -399,9 +435,10 @@ end;
 -- forward receiver drops lock so that no word sent before the reset lands
 -- in the new buffer.
 rule "core reset"
-  true
+  fault_allowed()
 ==>
 begin
+  count_fault();
   forward_down();
   for p: port_t do
     fpga_accepted[p] := 0;
@@ -416,7 +453,11 @@ procedure host_status(w: word_t);
 var p: port_t;
 begin
   p := w.port;
-  assert w.locked "STATUS from an unlocked receiver";
+  cover "STATUS word first to report a forward loss" !w.locked & host_view;
+  if !w.locked then
+    host_pause();
+    return;
+  end;
   host_view := true;
   if !host_synced[p] then
     if host_resync != READY then
@@ -507,7 +548,7 @@ end;
 -- receiver. Any other idle word carries nothing new.
 rule "host idle"
   host_view & forward_room() & news(forward_link, IDLE, host_rx) &
-  fpga_view != host_rx
+  fpga_host_lock != host_rx
 ==>
 var w: word_t;
 begin
@@ -596,9 +637,10 @@ end;
 
 -- FAULTS
 rule "forward link lost"
-  fpga_rx
+  fault_allowed() & fpga_rx
 ==>
 begin
+  count_fault();
   forward_down();
 end;
 
@@ -610,10 +652,11 @@ end;
 -- read while its clock is stopped, and every word it sends later follows
 -- the zero words, so its reads may as well come after the step.
 rule "host clock stop"
-  forward_room()
+  fault_allowed() & forward_room()
 ==>
 var w: word_t;
 begin
+  count_fault();
   host_pause();
   undefine w;
   w.kind := ZERO;
@@ -621,18 +664,46 @@ begin
 end;
 
 rule "return link lost"
-  host_rx
+  fault_allowed() & host_rx
 ==>
 begin
+  count_fault();
   host_rx := false;
   flush(return_link);
+  return_lost := true;
+end;
+
+-- The return buffer, the response FIFO and the host-lock flop clear, and
+-- the host's receiver loses lock.
+rule "link transmitter reset"
+  fault_allowed()
+==>
+begin
+  count_fault();
+  host_rx := false;
+  flush(return_link);
+  fpga_host_lock := false;
+  fpga_response.valid := false;
+  undefine fpga_response.tag;
+  return_lost := true;
 end;
 
 rule "payload CRC error"
-  forward_link.count > 0 & forward_link.words[0].kind = SEG & !forward_link.words[0].bad
+  fault_allowed() & forward_link.count > 0 & forward_link.words[0].kind = SEG &
+  !forward_link.words[0].bad
 ==>
 begin
+  count_fault();
   forward_link.words[0].bad := true;
+end;
+
+-- With a fault limit the run may also end its faults early, so that
+-- every state is also checked with no fault to come.
+rule "faults end"
+  FAULT_LIMIT > 0 & faults_left > 0
+==>
+begin
+  faults_left := 0;
 end;
 
 -- START
@@ -655,7 +726,8 @@ begin
   flush(return_link);
 
   fpga_rx := true;
-  fpga_view := true;
+  fpga_host_lock := true;
+  fpga_fallback := false;
   for p: port_t do
     fpga_accepted[p] := 0;
     fpga_held[p] := 0;
@@ -669,16 +741,23 @@ begin
   undefine fpga_response.tag;
 
   applied := 0;
+  return_lost := false;
+  faults_left := FAULT_LIMIT;
 end;
 
 -- PROPERTIES
 invariant "held bytes within the window"
   forall p: port_t do fpga_held[p] <= WINDOW end;
 
+cover "double loss that neither side has seen"
+  !fpga_rx & !host_rx & fpga_host_lock & host_view;
+
+cover "fallback timer expired" fpga_fallback;
+
 -- From every state the links can settle with the full window back at the
 -- host and no register request outstanding.
 liveness "credit returns and requests complete"
-  host_rx & fpga_rx & host_view & fpga_view & !host_busy &
+  host_rx & fpga_rx & host_view & fpga_host_lock & !host_busy &
   forall p: port_t do
     host_synced[p] & !host_frame[p].active &
     difference(host_limit[p], host_sent[p]) = WINDOW

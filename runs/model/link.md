@@ -78,3 +78,83 @@ past the five-minute limit.
 | ZERO word as a separate host step after the stop | no error, 5,410,266 states in 206 s, a second run past 300 s | none | Stop and ZERO word made one step, to stay inside five minutes |
 
 `model/pipeline.m` was not rerun for this change.
+
+## Return link through a forward retrain
+
+Release 1.2 stops training the return link on a forward loss. The model now
+sends STATUS and response words with the lock bit clear while the forward
+receiver is unlocked, and the host pauses on them. The FPGA trains the return
+link from its host-lock flop, which a forward loss keeps, or from a fallback
+time-out. The time-out is a free choice that may fire only while the forward
+receiver is unlocked and only after the return link was lost or the link
+transmitter was reset in the run. A reset of the link transmitter was added as
+a fault, and an assertion on every training word checks that none is sent in a
+run without either.
+
+```
+make model
+link: 6605018 states, 44349736 rules fired in 164s., 164 s wall
+link_limited: 2165763 states, 8698846 rules fired in 51s., 51 s wall
+pipeline: 288153 states, 2322575 rules fired in 52s., 52 s wall
+make model-selftest
+model-selftest: link_nocredit rejected at 2341 states: FPGA accepted more than was sent
+model-selftest: link_status_lock rejected at 1913729 states: liveness property "credit returns and requests complete" violated:
+model-selftest: link_release_11 rejected at 13 states: return link trains after a forward loss alone
+model-selftest: link_loss_clears rejected at 13 states: return link trains after a forward loss alone
+```
+
+The whole of `make model` took 4 min 58 s and `make model-selftest` 1 min 46 s,
+with rumur 2025.02.02 on two threads, while other jobs ran on the 15 cores
+(load 17 to 43). Every cover point was hit in both link runs, for example the
+double loss that neither side has seen 897,435 times in the first.
+
+| Run | Faults | States | Time |
+|---|---|---|---|
+| release 1.1 model, same machine | any number | 2,652,065 | 73 s |
+| `model/link.m` | any number | 6,605,018 | 164 s |
+| limited copy | at most 2, may end early | 2,165,763 | 51 s |
+
+**Liveness through a later fault.** The first version of the new model had
+only the unlimited run, and the planted host that ignores the lock bit of
+STATUS passed it in 160 s. After a single forward loss that host never pauses,
+but the liveness goal could still be reached by losing the return link, which
+allows the fallback. A core reset would also repair any credit leak, so that
+property was weak from the start. A copy in which any state may end its faults
+took 12.8 million states and was cut at 300 s in its liveness pass. We split
+the check in two: the unlimited run keeps the safety properties for any number
+of faults, and a copy with at most two faults, which may end them at any point,
+checks liveness with no fault to come. A copy with three faults, run before
+the fix below, took 6,397,747 states and 220 s, too close to the limit to keep.
+
+**Request behind a waiting response.** The first limited run failed its
+liveness property after 2,040,801 states. A host clock stop and a return loss
+left a repeated request at the head of the forward link, waiting for the FPGA to
+send the response of the first copy, while the return link trained on a stale
+host-lock flop and the IDLE word that would clear it stood behind the request.
+The model held the forward link for the request, which the RTL never does. It
+now drops a request that finds the response still waiting, as `link_rx` drops a
+CTRL word it has no room for, and the host repeats it.
+
+| Rule set checked | Run | States to error | Error | Outcome |
+|---|---|---|---|---|
+| Request waits at the head of the forward link | limited | 2,040,801 | liveness violated | model fault, request dropped instead |
+| Host ignores the lock bit of STATUS | unlimited | no error, 6,473,630 states in 160 s | none | limited run added |
+| Host ignores the lock bit of STATUS | limited | 1,913,729 | liveness violated | planted in `model-selftest` |
+| Release 1.1 training rule, host pauses on training only | unlimited | 13 | return link trains after a forward loss alone | planted in `model-selftest` |
+| Forward loss clears the host-lock flop | unlimited | 13 | return link trains after a forward loss alone | planted in `model-selftest` |
+| Fallback time-out removed | limited | 1,714,386 | liveness violated | the fallback is needed |
+| Host trains on the loss of its own receiver | limited | 15,713 | segment without a first segment | rule kept |
+| Link transmitter reset fault left out | unlimited | no error, 6,399,634 states in 164 s | none | fault added |
+
+The variants were run from copies under `build/linkmodel/exp/`, which is not
+kept. The counterexample of the single loss is the new case
+`forward_loss_return_runs` in `tests/cases/link_cases.txt`, and `double_loss`
+there now expects no return training before the fallback. Both cases change
+the text that the top-level testbench hashes, so its translations of them must
+be written again before `case_link_cases` can pass.
+
+Not checked: the planted copies' state counts vary between runs with the thread
+order (the credit copy stopped at 3,286, 2,341 and 3,294 states on three runs). The
+length of T_fb against a single retrain is not in the model, and the
+synchronizers behind the host-lock flop are not either. `make model-pipeline`
+was run with this change but `model/pipeline.m` did not change.
