@@ -2,6 +2,7 @@
 """RGMII and link pin budgets from the routed delays of one or more seeds."""
 import argparse
 import json
+import math
 import sys
 from pathlib import Path
 
@@ -168,6 +169,49 @@ def best_taps(rows):
     return choice
 
 
+def trim_table(rows):
+    # Trim range of each line from its image tap, and the taps at which the
+    # budget still closes on every model given, with the tap taken at its
+    # spread and at its nominal 25 ps.
+    base_setup = RX_PHY_SETUP - BOARD_MISMATCH - RX_DUTY - IDDR_SETUP
+    base_hold = RX_PHY_HOLD - BOARD_MISMATCH - RX_DUTY - IDDR_HOLD
+    tx_setup = TX_CELL_MISMATCH + BOARD_MISMATCH + TX_DUTY + TX_PHY_SETUP
+    tx_hold = TX_HALF_PERIOD - TX_CELL_MISMATCH - BOARD_MISMATCH - TX_DUTY - TX_PHY_HOLD
+    nominal = (TAP_MIN + TAP_MAX) / 2
+
+    def window(low, high):
+        first = max(0, math.ceil(low - 1e-9))
+        last = min(127, math.floor(high + 1e-9))
+        return (first, last) if first <= last else None
+
+    def span(taps):
+        return f"{taps} ({taps * TAP_MIN:.2f} to {taps * TAP_MAX:.2f} ns)"
+
+    def shown(found):
+        return f"{found[0]} to {found[1]} ({found[1] - found[0] + 1})" if found else "none"
+
+    lines = ["| Port | Line | Image tap | Trim down | Trim up | Clean taps, tap 20 to 30 ps "
+             "| Clean taps, tap 25 ps |", "|---|---|---|---|---|---|---|"]
+    for port in range(8):
+        rx = [r for _, _, p, r, _ in rows if p == port]
+        tx = [t for _, _, p, _, t in rows if p == port]
+        early = min(r["skew_min"] for r in rx)
+        late = max(r["skew_max"] for r in rx)
+        taps = rx[0]["taps"]
+        spread = window((late - base_hold) / TAP_MIN, (base_setup + early) / TAP_MAX)
+        middle = window((late - base_hold) / nominal, (base_setup + early) / nominal)
+        lines.append(f"| {port} | RXD | {taps} | {span(taps)} | {span(127 - taps)} "
+                     f"| {shown(spread)} | {shown(middle)} |")
+        lead_min = min(t["routed_min"] for t in tx)
+        lead_max = max(t["routed_max"] for t in tx)
+        taps = tx[0]["taps"]
+        spread = window((tx_setup - lead_min) / TAP_MIN, (tx_hold - lead_max) / TAP_MAX)
+        middle = window((tx_setup - lead_min) / nominal, (tx_hold - lead_max) / nominal)
+        lines.append(f"| {port} | TXC | {taps} | {span(taps)} | {span(127 - taps)} "
+                     f"| {shown(spread)} | {shown(middle)} |")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("delays", nargs="+",
@@ -233,6 +277,9 @@ def main():
               "|---|---|---|---|---|"]
     for port, (taps, margin, netlist, netlist_margin) in best_taps(port_rows).items():
         lines.append(f"| {port} | {taps} | {margin:.2f} | {netlist} | {netlist_margin:.2f} |")
+    lines += ["", "Trim range of every delay line from its image tap, and the clean taps that "
+              "the budget predicts over every seed and model above (first to last, and how many):", ""]
+    lines += trim_table(port_rows)
     text = "\n".join(lines) + "\n"
     if args.rst:
         Path(args.rst).write_text(worst_table([(s, p, rx, tx) for s, _, p, rx, tx in port_rows]))
