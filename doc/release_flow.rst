@@ -52,8 +52,10 @@ A release passes when every stage passes, both grades included.
 
 A grade passes when the committed seed and at least one other seed pass.
 A seed passes when nextpnr exits cleanly, the bitstream packs, every clock
-meets its constraint, hold has no violation, every clock crossing of
-``scripts/cdc_bounds.py`` is within its bound, and the RGMII budgets of
+meets its constraint, hold has no violation, every crossing of the
+specification's table is within its row's bound in ``scripts/cdc_bounds.py``
+(one for each instance and port of a row, against the worst routed path
+between its two clocks), and the RGMII budgets of
 ``scripts/io_budget.py`` close on the pin delays that
 ``scripts/io_delays.py`` reads from the routed design. The pin check of
 ``scripts/pinplan.py`` must pass as well, and the delay script must refuse

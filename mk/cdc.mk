@@ -61,8 +61,48 @@ cross_verdict = pass=0; fail=0; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ] && [ $$pass -gt 0 ]
 
-test-cdc: $(addprefix $(CROSS_OUT)/,$(addsuffix .log,$(CROSS_CASES)))
-	@$(call cross_verdict,$(CROSS_CASES))
+# CHECKS OF THE DELAY BOUNDS
+# Each case runs cdc_bounds.py on its own copy of a routed log, changed by
+# the case's sed expression, against the probe table.
+BOUNDS_OUT   := $(BUILD)/cdc/bounds
+BOUNDS_CASES := $(shell sed -n 's/^\([a-z_]\+\) *|.*/\1/p' tests/cases/cdc/bounds_cases.txt)
+
+$(BOUNDS_OUT)/%.log: tests/cases/cdc/bounds_cases.txt tests/cases/cdc/bounds.log $(wildcard tests/cases/cdc/*.rst) \
+                     scripts/cdc_bounds.py scripts/cdc_check.py
+	@mkdir -p $(BOUNDS_OUT)
+	@grep "^$* *|" tests/cases/cdc/bounds_cases.txt | { IFS='|' read -r name table mutation expected; \
+	table=$$(echo $$table); mutation=$$(echo "$$mutation" | sed 's/^ *//; s/ *$$//'); \
+	cp tests/cases/cdc/bounds.log $(BOUNDS_OUT)/$*.pnr.log; \
+	if [ "$$mutation" != - ]; then sed -i "$$mutation" $(BOUNDS_OUT)/$*.pnr.log; fi; \
+	python3 scripts/cdc_bounds.py --spec tests/cases/cdc/$$table $(BOUNDS_OUT)/$*.pnr.log > $@ 2>&1; \
+	echo "exit $$?" >> $@; \
+	echo "$$expected" | sed 's/^ *//; s/ *$$//' > $(BOUNDS_OUT)/$*.expected; }
+
+# A clean case must pass with its summary line, a faulty one must fail and
+# name its fault.
+bounds_verdict = pass=0; fail=0; \
+	for name in $(1); do \
+	  log=$(BOUNDS_OUT)/$$name.log; expected=$$(cat $(BOUNDS_OUT)/$$name.expected); \
+	  case $$expected in \
+	    "cdc_bounds: "*" within bound, 0 over, 0 table mismatches"*) code=0 ;; \
+	    *) code=1 ;; \
+	  esac; \
+	  if grep -qx "exit $$code" $$log && grep -qF -- "$$expected" $$log; then \
+	    pass=$$((pass + 1)); echo "pass cdc_bounds $$name"; \
+	  else fail=$$((fail + 1)); echo "FAIL cdc_bounds $$name: expected exit $$code and '$$expected' (see $$log)"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ] && [ $$pass -gt 0 ]
+
+test-cdc: $(addprefix $(CROSS_OUT)/,$(addsuffix .log,$(CROSS_CASES))) \
+          $(addprefix $(BOUNDS_OUT)/,$(addsuffix .log,$(BOUNDS_CASES)))
+	@{ $(call cross_verdict,$(CROSS_CASES)); } > $(CROSS_OUT)/verdict.txt; first=$$?; \
+	{ $(call bounds_verdict,$(BOUNDS_CASES)); } > $(BOUNDS_OUT)/verdict.txt; second=$$?; \
+	grep -v ' passed, ' $(CROSS_OUT)/verdict.txt $(BOUNDS_OUT)/verdict.txt | cut -d: -f2-; \
+	cat $(CROSS_OUT)/verdict.txt $(BOUNDS_OUT)/verdict.txt | \
+	  sed -n 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p' | \
+	  awk '{ p += $$1; f += $$2; n++ } END { printf "%d passed, %d failed\n", p, f + (n != 2) }'; \
+	[ $$first -eq 0 ] && [ $$second -eq 0 ]
 
 # The clean probe alone, for planted faults in the synchronizers
 cdc-probe: $(CROSS_OUT)/clean.log

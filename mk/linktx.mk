@@ -2,7 +2,7 @@
 
 LINKTX_OUT    := $(BUILD)/linktx
 LINKTX_MODELS := sim/ecp5/ECLKSYNCB.v sim/ecp5/CLKDIVF.v sim/ecp5/ODDRX2F.v
-LINKTX_RTL    := rtl/hnic_pkg.sv rtl/link_tx/link_tx_core.sv rtl/link_tx/link_tx.sv
+LINKTX_RTL    := rtl/hnic_pkg.sv rtl/link_tx/link_tx_host_lock.sv rtl/link_tx/link_tx_core.sv rtl/link_tx/link_tx.sv
 REGS_RTL      := rtl/hnic_pkg.sv rtl/regs/mdio_master.sv rtl/regs/reg_bus.sv
 LINKTX_LINT   := -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD
 
@@ -50,6 +50,11 @@ test-linktx: $(LINKTX_OUT)/tb_link_tx.vvp $(LINKTX_OUT)/regs/Vtb_reg_bus
 	run tb_link_tx_fault1 1 vvp -n $(LINKTX_OUT)/tb_link_tx.vvp +fault=1; \
 	run tb_link_tx_fault2 2 vvp -n $(LINKTX_OUT)/tb_link_tx.vvp +fault=2; \
 	run tb_link_tx_fault3 3 vvp -n $(LINKTX_OUT)/tb_link_tx.vvp +fault=3; \
+	run tb_link_tx_fault4 4 vvp -n $(LINKTX_OUT)/tb_link_tx.vvp +fault=4; \
+	run tb_link_tx_fault5 5 vvp -n $(LINKTX_OUT)/tb_link_tx.vvp +fault=5; \
+	run tb_link_tx_fault6 6 vvp -n $(LINKTX_OUT)/tb_link_tx.vvp +fault=6; \
+	run tb_link_tx_fault7 7 vvp -n $(LINKTX_OUT)/tb_link_tx.vvp +fault=7; \
+	run tb_link_tx_fault8 8 vvp -n $(LINKTX_OUT)/tb_link_tx.vvp +fault=8; \
 	run tb_reg_bus 0 $(LINKTX_OUT)/regs/Vtb_reg_bus; \
 	run tb_reg_bus_fault1 1 $(LINKTX_OUT)/regs/Vtb_reg_bus +fault=1; \
 	run tb_reg_bus_fault2 2 $(LINKTX_OUT)/regs/Vtb_reg_bus +fault=2; \

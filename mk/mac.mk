@@ -87,6 +87,8 @@ test-mac: $(MAC_BENCHES)
 	run tb_gmac_rx_fault4 4 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=4; \
 	run tb_gmac_rx_fault5 5 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=5; \
 	run tb_gmac_rx_fault6 6 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=6 +verilator+error+limit+100000; \
+	run tb_gmac_rx_fault7 7 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=7; \
+	run tb_gmac_rx_fault8 8 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=8; \
 	run tb_port_sched 0 $(MAC_OUT)/sched/Vtb_port_sched; \
 	fifo fifo_late3 PASSED; \
 	fifo fifo_late2 FAILED; \

@@ -6,12 +6,12 @@ RET_RTL   := rtl/hnic_pkg.sv rtl/core/ebr_1024x18.sv rtl/ret/return_arbiter.sv r
 RET_LINT  := -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-TIMESCALEMOD
 RET_SEEDS := 1 2 3
 
-$(RET_OUT)/sim/tb_return_buffer: $(RET_RTL) rtl/link_tx/link_tx_core.sv sim/ecp5/DP16KD.v \
+$(RET_OUT)/sim/tb_return_buffer: $(RET_RTL) rtl/link_tx/link_tx_host_lock.sv rtl/link_tx/link_tx_core.sv sim/ecp5/DP16KD.v \
     sim/ecp5/ebr_common.vh tb/ret/tb_return_buffer.sv
 	@mkdir -p $(@D)
 	verilator --binary --timing -j 2 $(VERILATOR_UNROLL) -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
 	  -Isim/ecp5 sim/ecp5/lint.vlt --top-module tb_return_buffer -Mdir $(@D) -o tb_return_buffer \
-	  $(RET_RTL) rtl/link_tx/link_tx_core.sv sim/ecp5/DP16KD.v tb/ret/tb_return_buffer.sv \
+	  $(RET_RTL) rtl/link_tx/link_tx_host_lock.sv rtl/link_tx/link_tx_core.sv sim/ecp5/DP16KD.v tb/ret/tb_return_buffer.sv \
 	  > $(RET_OUT)/build.log 2>&1 || { cat $(RET_OUT)/build.log; exit 1; }
 
 # Each seed is a clean run that adds its own totals. A run with a planted

@@ -50,13 +50,14 @@ module hornfels_top
   seg_entry_t  seg_entry;
   logic        ctrl_valid, ctrl_ready;
   logic [63:0] ctrl_word;
-  logic        fwd_locked, fwd_peer_locked;
+  logic        fwd_locked, fwd_peer_seen, fwd_peer_locked, fwd_fallback;
   logic        ev_hcheck, ev_crc, ev_len, ev_overflow;
 
   link_rx u_lrx (
     .lrx_clk_pin(lrx_clk), .lrx_data_pin(lrx_data), .rst(lrx_rst), .lrx_clk(lrx_sclk),
     .seg_valid, .seg_ready, .seg_entry, .ctrl_valid, .ctrl_ready, .ctrl_word,
-    .locked(fwd_locked), .peer_locked(fwd_peer_locked),
+    .locked(fwd_locked), .peer_seen(fwd_peer_seen), .peer_locked(fwd_peer_locked),
+    .fallback(fwd_fallback),
     .ev_hcheck, .ev_crc, .ev_len, .ev_overflow
   );
 
@@ -242,9 +243,13 @@ module hornfels_top
     .dst_clk(ltx_sclk), .dst_rst(ltx_rst), .dst_data(status_ltx)
   );
 
-  logic peer_locked_ltx;
+  // Host lock report and fallback timer, each through its own synchronizer.
+  // link_tx_core allows for the skew between peer_seen and peer_locked.
+  logic peer_seen_ltx, peer_locked_ltx, fallback_ltx;
 
+  sync_bit u_peer_seen   (.clk(ltx_sclk), .rst(ltx_rst), .d(fwd_peer_seen),   .q(peer_seen_ltx));
   sync_bit u_peer_locked (.clk(ltx_sclk), .rst(ltx_rst), .d(fwd_peer_locked), .q(peer_locked_ltx));
+  sync_bit u_fallback    (.clk(ltx_sclk), .rst(ltx_rst), .d(fwd_fallback),    .q(fallback_ltx));
 
   logic        rseg_valid, rseg_ready;
   logic [71:0] rseg_word;
@@ -260,7 +265,8 @@ module hornfels_top
     .ltx_eclk, .rst(ltx_rst), .ltx_clk(ltx_sclk),
     .ltx_clk_pin(ltx_clk), .ltx_data_pin(ltx_data),
     .credit_limit(credit_limit_ltx), .accepted(accepted_ltx), .epoch(epoch_ltx),
-    .generation(generation_ltx), .fwd_locked(fwd_locked_ltx), .peer_locked(peer_locked_ltx),
+    .generation(generation_ltx), .fwd_locked(fwd_locked_ltx), .peer_seen(peer_seen_ltx),
+    .peer_locked(peer_locked_ltx), .fallback(fallback_ltx),
     .resp_valid(ltx_resp_valid), .resp_ready(ltx_resp_ready), .resp_word(ltx_resp_word),
     .seg_valid(rseg_valid), .seg_ready(rseg_ready), .seg_word(rseg_word)
   );

@@ -620,6 +620,7 @@ class Row:
     def __init__(self, cells, number):
         self.number = number
         self.title = cells[0].strip()
+        self.bound = cells[5].strip()
         self.sources = tokens(cells[1])
         self.targets = tokens(cells[2])
         names = tokens(cells[3])

@@ -27,6 +27,8 @@ UNITS = [
 # inside the units above, and a cell goes to the longest pattern that
 # matches it. unit_growth.py judges them together against the design.
 NEW_UNITS = [
+    ("return_training", "return link training rule", 1,
+     ["u_lrx.u_core.u_frame.u_fallback", "u_ltx.u_core.u_host_lock", "u_peer_seen", "u_fallback"]),
 ]
 REMAINDER = ("remainder", "remainder")
 TOP = "hornfels_top"

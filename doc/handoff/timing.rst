@@ -135,11 +135,14 @@ Clock-domain crossings
 Every crossing, its synchronizer and its delay bound are listed in the
 specification under *Clock-domain crossings*. The bound is the period of
 the faster clock, and no path inside one clock is declared multicycle or
-false. ``scripts/cdc_bounds.py`` compares the worst routed path between
-each pair of clocks that nextpnr reports with that bound. All 39 pairs are
-within bound on every seed of both grades. The largest on seed 1
-are 6.86 ns on grade 8 and 7.08 ns on grade 7, both ``core_clk`` to
-``lrx_sclk`` against a bound of 8.33 ns. The
+false. ``scripts/cdc_bounds.py`` takes every crossing of the table, one
+for each instance and port of a row, and compares the worst routed path
+that nextpnr reports between its two clocks with the row's bound. It fails
+on a routed pair of clocks that no row covers and on a timed row with no
+routed path. In ``runs/release-1.1`` the 39 pairs of clocks were within
+bound on every seed of both grades. The largest on seed 1 were 6.86 ns on
+grade 8 and 7.08 ns on grade 7, both ``core_clk`` to ``lrx_sclk`` against
+a bound of 8.33 ns. The
 crossings are also checked structurally on the netlist by
 ``scripts/cdc_check.py`` in CI.
 

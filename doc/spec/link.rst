@@ -163,7 +163,7 @@ forward loss, a stop of the host's clock, a core reset and a reset of the
 link receiver. The return link therefore trains from the first cycle after
 a reset of the link transmitter, and again whenever the host reports its
 return receiver unlocked, until an IDLE word reports it locked. The flop
-takes ``peer_locked`` only after ``peer_seen`` has been high for two
+takes ``peer_locked`` only after ``peer_seen`` has been high for three
 ``ltx_clk`` cycles past its synchronizer (*Link receiver*, *Framing*),
 because the two cross in separate synchronizers and a rise of ``peer_seen``
 must never pick up a stale ``peer_locked``.

@@ -160,7 +160,8 @@ wrong too. ``lost`` is a pulse to the trainer, which drops ``locked`` in
 the next cycle and starts again from SWEEP_LOAD. Payload words are never
 checked.
 
-**Fallback timer.** A counter of ``lrx_clk`` cycles runs while the receiver
+**Fallback timer.** The timer is ``link_rx_fallback``, inside
+``link_rx_frame``. A counter of ``lrx_clk`` cycles runs while the receiver
 is not locked and is cleared by ``rst`` and while it is locked. When it
 reaches T_fb (*Training* of *Link*) it sets ``fallback``, which stays set
 until the receiver locks or ``rst``. The counter needs no alarm of its own

@@ -371,7 +371,7 @@ segment header are ignored. Once ``link_tx`` takes a SEG header it takes the
 segment's ``ceil(n/9)`` payload words in the following cycles, so the return
 buffer must offer a segment only when it holds all of it and keep
 ``seg_valid`` high up to its last payload word. The word logic is in
-``link_tx_core``.
+``link_tx_core``, and the host-lock flop in ``link_tx_host_lock`` below it.
 
 ``return_buffer``
 ~~~~~~~~~~~~~~~~~

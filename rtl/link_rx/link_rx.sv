@@ -1,7 +1,9 @@
 // Forward link receiver with its edge clock, lane delays and 4:1 input gearing.
 module link_rx
   import hnic_pkg::*;
-(
+#(
+  parameter int FALLBACK_CYCLES = 30000  // 250 us of lrx_clk
+) (
   input  logic        lrx_clk_pin,
   input  logic [17:0] lrx_data_pin,
   input  logic        rst,
@@ -14,7 +16,9 @@ module link_rx
   input  logic        ctrl_ready,
   output logic [63:0] ctrl_word,
   output logic        locked,
+  output logic        peer_seen,
   output logic        peer_locked,
+  output logic        fallback,
   output logic        ev_hcheck,
   output logic        ev_crc,
   output logic        ev_len,
@@ -74,7 +78,9 @@ module link_rx
   end
 
   // FABRIC
-  link_rx_core u_core (
+  link_rx_core #(
+    .FALLBACK_CYCLES (FALLBACK_CYCLES)
+  ) u_core (
     .clk         (lrx_clk),
     .rst         (rst),
     .lane_data   (lane_data),
@@ -88,7 +94,9 @@ module link_rx
     .ctrl_ready  (ctrl_ready),
     .ctrl_word   (ctrl_word),
     .locked      (locked),
+    .peer_seen   (peer_seen),
     .peer_locked (peer_locked),
+    .fallback    (fallback),
     .ev_hcheck   (ev_hcheck),
     .ev_crc      (ev_crc),
     .ev_len      (ev_len),

@@ -1,7 +1,9 @@
 // Fabric part of the forward link receiver, below the lane primitives.
 module link_rx_core
   import hnic_pkg::*;
-(
+#(
+  parameter int FALLBACK_CYCLES = 30000
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -17,7 +19,9 @@ module link_rx_core
   input  logic        ctrl_ready,
   output logic [63:0] ctrl_word,
   output logic        locked,
+  output logic        peer_seen,
   output logic        peer_locked,
+  output logic        fallback,
   output logic        ev_hcheck,
   output logic        ev_crc,
   output logic        ev_len,
@@ -50,7 +54,9 @@ module link_rx_core
     .word_fold      (word_fold)
   );
 
-  link_rx_frame u_frame (
+  link_rx_frame #(
+    .FALLBACK_CYCLES (FALLBACK_CYCLES)
+  ) u_frame (
     .clk          (clk),
     .rst          (rst),
     .in_valid     (locked),
@@ -66,7 +72,9 @@ module link_rx_core
     .ctrl_valid   (ctrl_valid),
     .ctrl_ready   (ctrl_ready),
     .ctrl_word    (ctrl_word),
+    .peer_seen    (peer_seen),
     .peer_locked  (peer_locked),
+    .fallback     (fallback),
     .ev_hcheck    (ev_hcheck),
     .ev_crc       (ev_crc),
     .ev_len       (ev_len),

@@ -1,7 +1,9 @@
 // Word framing of the forward link: header check, segments, payload CRC and frame lengths.
 module link_rx_frame
   import hnic_pkg::*;
-(
+#(
+  parameter int FALLBACK_CYCLES = 30000  // unlocked cycles before the return link trains
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -19,7 +21,9 @@ module link_rx_frame
   output logic        ctrl_valid,
   input  logic        ctrl_ready,
   output logic [63:0] ctrl_word,
-  output logic        peer_locked,
+  output logic        peer_seen,     // an IDLE word was decoded since the lock
+  output logic        peer_locked,   // lock bit of the last IDLE word decoded
+  output logic        fallback,      // unlocked for FALLBACK_CYCLES
 
   output logic        ev_hcheck,
   output logic        ev_crc,
@@ -66,6 +70,15 @@ module link_rx_frame
   endfunction
 
   localparam logic [255:0] PAD = pad_table();
+
+  link_rx_fallback #(
+    .CYCLES (FALLBACK_CYCLES)
+  ) u_fallback (
+    .clk      (clk),
+    .rst      (rst),
+    .locked   (in_valid),
+    .fallback (fallback)
+  );
 
   // STAGE B, PARSE
   logic        halted;
@@ -132,6 +145,7 @@ module link_rx_frame
       lost        <= 1'b0;
       ev_hcheck   <= 1'b0;
       ctrl_valid  <= 1'b0;
+      peer_seen   <= 1'b0;
       peer_locked <= 1'b0;
     end else begin
       lost      <= 1'b0;
@@ -140,10 +154,12 @@ module link_rx_frame
       c_entry   <= 1'b0;
       if (ctrl_ready) ctrl_valid <= 1'b0;
 
+      // peer_locked keeps its value through a loss of lock. It is read
+      // only while peer_seen is set.
       if (!in_valid) begin
-        halted      <= 1'b0;
-        in_payload  <= 1'b0;
-        peer_locked <= 1'b0;
+        halted     <= 1'b0;
+        in_payload <= 1'b0;
+        peer_seen  <= 1'b0;
       end else if (halted) begin
         in_payload <= 1'b0;
       end else if (in_payload) begin
@@ -158,6 +174,7 @@ module link_rx_frame
         halted    <= 1'b1;
         c_kind    <= K_LOST;
       end else if (word_type == WT_IDLE) begin
+        peer_seen   <= 1'b1;
         peer_locked <= in_word[59];
       end else if (word_type == WT_CTRL) begin
         // A request that finds the previous one still waiting is dropped.

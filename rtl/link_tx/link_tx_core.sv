@@ -9,8 +9,10 @@ module link_tx_core
   input  credit_t     accepted     [NPORTS],
   input  logic [3:0]  epoch,
   input  logic [3:0]  generation,
-  input  logic        fwd_locked,
+  input  logic        fwd_locked,      // lock bit of STATUS and IDLE
+  input  logic        peer_seen,       // synchronized, as are the next two
   input  logic        peer_locked,
+  input  logic        fallback,
 
   input  logic        resp_valid,
   output logic        resp_ready,
@@ -33,6 +35,7 @@ module link_tx_core
   logic        status_pending;
   logic [2:0]  status_port;
   logic [4:0]  payload_left;           // payload words of the current segment
+  logic        host_locked;            // host return receiver locked, as last reported
   logic        train_request;
   kind_t       kind;
 
@@ -40,7 +43,16 @@ module link_tx_core
   logic [71:0] stage_word;
   logic        stage_header;
 
-  assign train_request = !fwd_locked || !peer_locked;
+  // HOST LOCK
+  link_tx_host_lock u_host_lock (
+    .clk         (clk),
+    .rst         (rst),
+    .peer_seen   (peer_seen),
+    .peer_locked (peer_locked),
+    .host_locked (host_locked)
+  );
+
+  assign train_request = !host_locked || fallback;
 
   // WORD CHOICE
   // A segment is never split, so training and STATUS wait for its last

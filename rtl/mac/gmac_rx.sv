@@ -139,18 +139,21 @@ module gmac_rx (
   logic       end_in;                  // the frame ended
   logic       over_in;                 // the frame reached WIRE_MAX + 1 bytes
   logic       start_in;                // a frame started
+  logic       abandon_in;              // cut stopped a frame before its end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      push_byte <= 1'b0;
-      end_in    <= 1'b0;
-      over_in   <= 1'b0;
-      start_in  <= 1'b0;
+      push_byte  <= 1'b0;
+      end_in     <= 1'b0;
+      over_in    <= 1'b0;
+      start_in   <= 1'b0;
+      abandon_in <= 1'b0;
     end else begin
-      push_byte <= frame_byte && !at_max && have_data;
-      end_in    <= frame_done;
-      over_in   <= oversize;
-      start_in  <= frame_start;
+      push_byte  <= frame_byte && !at_max && have_data;
+      end_in     <= frame_done;
+      over_in    <= oversize;
+      start_in   <= frame_start;
+      abandon_in <= cut && state == S_FRAME;
     end
 
   always_ff @(posedge clk) byte_in <= delay[7:0];
@@ -179,7 +182,8 @@ module gmac_rx (
   logic        pack_end;               // pack holds a finished end word
   logic        pack_bad;
   logic        frame_data;             // a data byte of this frame is in the pack
-  logic        dropping;               // rest of the frame is dropped
+  logic        dropping;               // rest of the frame is dropped, its event given
+  logic        receiving;              // between the start and the end of a frame
 
   logic        out_full;               // output register holds a word not yet pushed
   logic        out_free;               // !out_full || out_valid, kept as a register
@@ -223,6 +227,7 @@ module gmac_rx (
       pack_end   <= 1'b0;
       pack_bad   <= 1'b0;
       dropping   <= 1'b0;
+      receiving  <= 1'b0;
       cut        <= 1'b0;
       out_full   <= 1'b0;
       out_valid  <= 1'b0;
@@ -275,9 +280,13 @@ module gmac_rx (
         end
       end
 
+      // A frame that starts while cut is high is counted at its start and
+      // stopped by the framing half, so it is marked as dropped at once.
+      if (end_in || over_in || abandon_in) receiving <= 1'b0;
       if (start_in) begin
         frame_data <= 1'b0;
-        dropping   <= 1'b0;
+        dropping   <= cut;
+        receiving  <= 1'b1;
       end
 
       // A closed crossing FIFO is empty when it opens again, so words still
@@ -321,14 +330,18 @@ module gmac_rx (
   logic        add_valid;
   logic [13:0] add_bytes;
   logic        overrun_cut;            // a data byte found no room
-  logic        overrun_closed;         // a frame started into a closed FIFO
+  logic        overrun_closed;         // a frame lost to a closed FIFO
+  logic        finished;               // frame end that the FIFO can still take
 
   // A frame is lost to the closure when open_in is low as its start
   // reaches the pack, or was low one cycle earlier, because cut then stops
-  // the framing half. The two overrun flops are ORed after their registers
-  // to keep the cone of the blocked term as it was. They never fire
-  // together, because no data byte reaches the pack in the cycle of a start.
+  // the framing half. A frame still open when open_in falls is lost too,
+  // even if its end arrives in that cycle, because the pack is cleared.
+  // dropping marks a frame already counted. The two overrun flops are ORed
+  // after their registers to keep the cone of the blocked term as it was.
+  // They never fire together, because overrun_cut needs open_in high.
   assign ev_overrun = overrun_cut || overrun_closed;
+  assign finished   = ended && open_in;
 
   always_ff @(posedge clk or posedge count_rst)
     if (count_rst) begin
@@ -343,12 +356,12 @@ module gmac_rx (
       byte_count <= '0;
     end else begin
       overrun_cut    <= blocked && open_in;
-      overrun_closed <= start_in && (cut || !open_in);
-      ev_len     <= too_long || ended && runt;
-      ev_err     <= ended && !runt && er_seen;
-      ev_fcs     <= ended && !runt && !er_seen && !crc_good;
-      ev_ok      <= ended && !runt && !er_seen && crc_good;
-      add_valid  <= ended && !runt && !er_seen && crc_good;
+      overrun_closed <= start_in && (cut || !open_in) || receiving && !dropping && !open_in;
+      ev_len     <= too_long && open_in || finished && runt;
+      ev_err     <= finished && !runt && er_seen;
+      ev_fcs     <= finished && !runt && !er_seen && !crc_good;
+      ev_ok      <= finished && !runt && !er_seen && crc_good;
+      add_valid  <= finished && !runt && !er_seen && crc_good;
       add_bytes  <= wire_count - 14'd4;
       if (add_valid) byte_count <= byte_count + 32'(add_bytes);
     end

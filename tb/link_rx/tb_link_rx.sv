@@ -8,6 +8,7 @@ module tb_link_rx;
   localparam real JITTER     = 60.0;            // ps, peak, each edge
   localparam real DRIFT      = 500.0e-6;        // peak clock error
   localparam real WANDER     = 80.0;            // ps, peak lane phase wander
+  localparam int  FALLBACK   = 3000;            // lrx_clk cycles, shorter than a training
 
   // DUT
   logic        clk_pin = 1'b0;
@@ -21,10 +22,14 @@ module tb_link_rx;
   logic        ctrl_ready = 1'b1;
   logic [63:0] ctrl_word;
   logic        locked;
+  logic        peer_seen;
   logic        peer_locked;
+  logic        fallback;
   logic        ev_hcheck, ev_crc, ev_len, ev_overflow;
 
-  link_rx dut (
+  link_rx #(
+    .FALLBACK_CYCLES (FALLBACK)
+  ) dut (
     .lrx_clk_pin  (clk_pin),
     .lrx_data_pin (data_pin),
     .rst          (rst),
@@ -36,7 +41,9 @@ module tb_link_rx;
     .ctrl_ready   (ctrl_ready),
     .ctrl_word    (ctrl_word),
     .locked       (locked),
+    .peer_seen    (peer_seen),
     .peer_locked  (peer_locked),
+    .fallback     (fallback),
     .ev_hcheck    (ev_hcheck),
     .ev_crc       (ev_crc),
     .ev_len       (ev_len),
@@ -46,6 +53,7 @@ module tb_link_rx;
   // RESULTS
   int passed = 0;
   int failed = 0;
+  int fault = 0;
 
   task automatic check(input bit ok, input string what);
     if (ok) passed++;
@@ -525,6 +533,61 @@ module tb_link_rx;
     end
   end
 
+  // FALLBACK TIMER AND PEER LOCK
+  // Compared after every lrx_clk edge with the values sampled before it.
+  // fallback must be set exactly when the receiver has been unlocked and
+  // out of reset for FALLBACK edges in a row. peer_seen must be clear after
+  // an edge with the receiver unlocked, and peer_locked must not move then.
+  int unlocked_edges = 0;
+  int fallback_compared = 0, fallback_wrong = 0, fallback_rises = 0;
+  int rise_edges = -1;
+  int seen_wrong = 0, peer_moved = 0;
+  bit fallback_last = 1'b0;
+  bit peer_last = 1'b0;
+
+  always @(posedge lrx_clk) begin
+    bit was_locked, was_reset;
+    was_locked = locked;
+    was_reset = rst;
+    #1;
+    unlocked_edges = was_reset || was_locked ? 0 : unlocked_edges + 1;
+    fallback_compared++;
+    if (fallback !== (unlocked_edges >= FALLBACK)) begin
+      fallback_wrong++;
+      if (fallback_wrong <= 5)
+        $display("FALLBACK %0t ps: fallback %b after %0d unlocked edges", $realtime, fallback, unlocked_edges);
+    end
+    if (fallback && !fallback_last) begin
+      fallback_rises++;
+      rise_edges = unlocked_edges;
+    end
+    if (!was_locked && peer_seen !== 1'b0) begin
+      seen_wrong++;
+      if (seen_wrong <= 5) $display("PEER %0t ps: peer_seen set after an unlocked edge", $realtime);
+    end
+    if (!was_locked && !was_reset && peer_locked !== peer_last) begin
+      peer_moved++;
+      if (peer_moved <= 5) $display("PEER %0t ps: peer_locked moved while unlocked", $realtime);
+    end
+    fallback_last = fallback;
+    peer_last = peer_locked;
+  end
+
+  task automatic check_monitors(input string what);
+    check(fallback_compared > 0 && fallback_wrong == 0,
+          $sformatf("%s: fallback wrong after %0d of %0d edges", what, fallback_wrong, fallback_compared));
+    check(seen_wrong == 0, $sformatf("%s: peer_seen set after %0d unlocked edges", what, seen_wrong));
+    check(peer_moved == 0, $sformatf("%s: peer_locked moved on %0d unlocked edges", what, peer_moved));
+  endtask
+
+  // A run with a planted fault ends after the tests that are meant to catch it
+  task automatic end_fault_run();
+    if (fault == 0) return;
+    $display("planted fault %0d", fault);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  endtask
+
   // Queue sizes raise no events, so the drain is polled.
   task automatic drain();
     while (traffic.size() != 0) #(10000.0);
@@ -685,6 +748,8 @@ module tb_link_rx;
 
   initial begin
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    void'($value$plusargs("fault=%d", fault));
+    if (fault == 5) force dut.u_core.u_frame.peer_seen = 1'b0;
     void'($value$plusargs("max_skew_bits=%d", max_skew_bits));
     void'($value$plusargs("stop_zeros=%d", stop_zeros));
     for (int p = 0; p < 8; p++) begin
@@ -700,7 +765,57 @@ module tb_link_rx;
     @(negedge lrx_clk) rst = 1'b0;
     start = $realtime;
     wait_lock(start, 200.0e6, "first training");
+    repeat (40) @(posedge lrx_clk);
+    check(peer_seen && peer_locked, "peer_seen and peer_locked set by the IDLE words after the lock");
     wait (host_seen_locked);
+
+    // Fallback timer across a stop of the forward clock. The stop is twice
+    // the limit long, and the unit has no clock alarm, so nothing resets
+    // the receiver. Faults 1 and 4 stand for a timer that runs on during
+    // the stop, 2 and 3 for flags that fall with the lock as in release 1.1.
+    if (fault == 2) fork
+      begin
+        @(negedge locked);
+        force dut.u_core.u_frame.peer_seen = 1'b1;
+        repeat (50) @(posedge lrx_clk);
+        release dut.u_core.u_frame.peer_seen;
+      end
+    join_none
+    if (fault == 3) fork
+      begin
+        @(negedge locked);
+        @(negedge lrx_clk);
+        @(negedge lrx_clk);
+        dut.u_core.u_frame.peer_locked = 1'b0;
+      end
+    join_none
+    lose_lock("fallback timer");
+    repeat (FALLBACK / 3) @(posedge lrx_clk);
+    clock_run = 1'b0;
+    #(2.0 * FALLBACK * NOMINAL_UI * 4.0);
+    if (fault == 1) dut.u_core.u_frame.u_fallback.count = dut.u_core.u_frame.u_fallback.count + 1'b1;
+    if (fault == 4) dut.u_core.u_frame.u_fallback.fallback = 1'b1;
+    check(!fallback, "fallback timer: fallback clear at the end of a stop twice its limit");
+    clock_run = 1'b1;
+    repeat (20) @(posedge lrx_clk);
+    check(!fallback, "fallback timer: fallback clear 20 cycles after the clock resumed");
+    fork
+      wait (fallback);
+      #(2.0 * FALLBACK * NOMINAL_UI * 4.0);
+    join_any
+    disable fork;
+    @(negedge lrx_clk);
+    check(fallback && rise_edges == FALLBACK,
+          $sformatf("fallback timer: set after %0d unlocked cycles, limit %0d", rise_edges, FALLBACK));
+    $display("fallback timer: set after %0d unlocked cycles of lrx_clk, limit %0d", rise_edges, FALLBACK);
+    wait_lock(lost_at, 200.0e6, "retrain across a stop of the forward clock");
+    repeat (2) @(posedge lrx_clk);
+    check(!fallback, "fallback timer: cleared by the lock");
+    wait (host_seen_locked);
+    drain();
+    check_phase("after the fallback timer");
+    check_monitors("fallback timer");
+    end_fault_run();
 
     // Every segment length, as the first segment of a frame
     for (int length = 1; length <= 256; length++) begin
@@ -778,14 +893,21 @@ module tb_link_rx;
     drain();
     check(peer_locked, "peer_locked follows an IDLE word with the bit set");
 
-    // Lock lost with frames open on several ports
+    // Lock lost with frames open on several ports, while the host reports
+    // its return receiver unlocked
+    host_rx_locked = 1'b0;
+    traffic.push_back(idle_word(1'b0));
     queue_segment(0, 1'b1, 1'b0, 256, 900);
     queue_segment(5, 1'b1, 1'b0, 256, 900);
     queue_segment(0, 1'b0, 1'b0, 256, 900);
     drain();
     lose_lock("loss of lock");
+    check(!peer_locked && !peer_seen, "peer_locked kept at 0 and peer_seen cleared by the loss of lock");
     wait_lock(lost_at, 200.0e6, "retrain after a bad header");
     wait (host_seen_locked);
+    #(1.0e6);
+    host_rx_locked = 1'b1;
+    traffic.push_back(idle_word(1'b1));
     queue_mixed(20);
     drain();
     check_phase("after a loss of lock");
@@ -836,6 +958,8 @@ module tb_link_rx;
     check_phase("after a clock loss");
     check(got_overflow_events == 0, $sformatf("after a clock loss: ev_overflow %0d while the abort waited", got_overflow_events));
 
+    check_monitors("whole run");
+    check(fallback_rises >= 4, $sformatf("fallback set in %0d trainings", fallback_rises));
     check(copies_checked > 0 && copies_wrong == 0,
           $sformatf("register copies: %0d wrong of %0d", copies_wrong, copies_checked));
     $display("words matched %0d, wrong %0d", words_matched, words_wrong);

@@ -20,7 +20,9 @@ module tb_link_tx;
   logic [3:0]  epoch = 4'd5;
   logic [3:0]  generation = 4'd9;
   logic        fwd_locked = 1'b0;
+  logic        peer_seen = 1'b0;
   logic        peer_locked = 1'b0;
+  logic        fallback = 1'b0;
   logic        resp_valid = 1'b0;
   logic        resp_ready;
   logic [63:0] resp_word = '0;
@@ -30,7 +32,7 @@ module tb_link_tx;
 
   link_tx dut (
     .ltx_eclk, .rst, .ltx_clk, .ltx_clk_pin, .ltx_data_pin,
-    .credit_limit, .accepted, .epoch, .generation, .fwd_locked, .peer_locked,
+    .credit_limit, .accepted, .epoch, .generation, .fwd_locked, .peer_seen, .peer_locked, .fallback,
     .resp_valid, .resp_ready, .resp_word, .seg_valid, .seg_ready, .seg_word
   );
 
@@ -83,8 +85,11 @@ module tb_link_tx;
     fields_changed = $realtime;
   endtask
 
-  task automatic set_locks(logic forward, logic peer);
+  // The host lock report arrives as peer_seen and peer_locked, already
+  // synchronized to ltx_clk.
+  task automatic set_locks(logic forward, logic seen, logic peer);
     fwd_locked = forward;
+    peer_seen = seen;
     peer_locked = peer;
     fields_changed = $realtime;
   endtask
@@ -152,6 +157,31 @@ module tb_link_tx;
   endfunction
 
   bit marker;
+
+  // PLANTED TRAINING RULES
+  // Icarus evaluates the right-hand side of a force once, so the force is
+  // repeated whenever an operand changes.
+  int   planted = 0;
+  logic planted_request;
+
+  always @(planted or dut.u_core.host_locked or dut.u_core.fallback or fwd_locked or peer_seen) begin
+    case (planted)
+      4:       planted_request = !dut.u_core.host_locked || dut.u_core.fallback || !fwd_locked;
+      6:       planted_request = !dut.u_core.host_locked;
+      7:       planted_request = !dut.u_core.host_locked || dut.u_core.fallback || !peer_seen;
+      default: planted_request = 1'b0;
+    endcase
+    if (planted != 0) force dut.u_core.train_request = planted_request;
+  end
+
+  // Set while peer_locked still holds the report from before peer_seen rose
+  bit stale_watch = 1'b0;
+
+  always @(posedge ltx_clk)
+    if (stale_watch && dut.u_core.host_locked === 1'b1) begin
+      error("host_locked took the report from before peer_seen rose");
+      stale_watch = 1'b0;
+    end
 
   always @(ltx_clk_pin) begin
     #(SAMPLE_AT);
@@ -256,8 +286,12 @@ module tb_link_tx;
     last_was_payload = payload_left == 0;
   endfunction
 
+  int idle_unlocked = 0;
+  int status_unlocked = 0;
+
   function automatic void take_idle(logic [71:0] w);
     if (w[58:0] != '0) error("IDLE with bits set below 59");
+    if (!w[59]) idle_unlocked++;
     if (fields_settled() && w[59] != fwd_locked)
       error($sformatf("IDLE peer_locked %0d with fwd_locked %0d", w[59], fwd_locked));
   endfunction
@@ -267,6 +301,7 @@ module tb_link_tx;
     longint offset;
     p = w[59:57];
     status_words++;
+    if (!w[48]) status_unlocked++;
     if (status_last_port >= 0 && p != (status_last_port + 1) % NPORTS)
       error($sformatf("STATUS for port %0d after port %0d", p, status_last_port));
     status_last_port = p;
@@ -328,8 +363,11 @@ module tb_link_tx;
     if (expect_resp.size() != 0) error($sformatf("%0d responses not received", expect_resp.size()));
   endtask
 
+  // The receiver drops its lock with the reset, because a segment on the
+  // lanes is cut short by training words.
   task automatic reset_dut();
     rst_async = 1'b1;
+    relock();
     #20000;
     seg_queue.delete();
     resp_queue.delete();
@@ -385,7 +423,7 @@ module tb_link_tx;
 
     // Normal operation without traffic
     first_error = errors;
-    set_locks(1, 1);
+    set_locks(1, 1, 1);
     wait_words(3000);
     if (status_words < 20) error($sformatf("only %0d STATUS words", status_words));
     set_credits(2);
@@ -443,37 +481,122 @@ module tb_link_tx;
     end
     finish_test("segments at full load", first_error);
 
-    // Host return receiver unlocked
+    // Host reports its return receiver unlocked
     first_error = errors;
     training_words = 0;
     fork
       offer_traffic(3000, 60, 0);
       begin
         wait_words(1000);
-        set_locks(1, 0);
+        set_locks(1, 1, 0);
         wait_words(500);
-        set_locks(1, 1);
+        set_locks(1, 1, 1);
       end
     join
     drain();
     if (training_words < 400) error($sformatf("only %0d training words while the host was unlocked", training_words));
-    finish_test("training while peer unlocked", first_error);
+    finish_test("training while the host reports its receiver unlocked", first_error);
 
-    // Forward receiver unlocked
+    // peer_seen falls, host lock held
     first_error = errors;
     training_words = 0;
+    if (fault == 7) planted = 7;
     fork
-      offer_traffic(3000, 60, 53);
+      offer_traffic(2000, 60, 53);
       begin
-        wait_words(1000);
-        set_locks(0, 1);
         wait_words(500);
-        set_locks(1, 1);
+        set_locks(1, 0, 1);
+        wait_words(1000);
+        if (dut.u_core.host_locked !== 1'b1) error("host_locked fell with peer_seen");
+        set_locks(1, 1, 1);
       end
     join
     drain();
-    if (training_words < 400) error($sformatf("only %0d training words while the forward link was unlocked", training_words));
-    finish_test("training while forward link unlocked", first_error);
+    if (training_words != 0) error($sformatf("%0d training words after peer_seen fell", training_words));
+    finish_test("host lock held when peer_seen falls", first_error);
+
+    // Forward receiver unlocked: segments, STATUS and IDLE go on with lock bit 0
+    first_error = errors;
+    training_words = 0;
+    idle_unlocked = 0;
+    status_unlocked = 0;
+    words_before = payload_words_seen;
+    if (fault == 4) planted = 4;
+    fork
+      offer_traffic(4000, 30, 53);
+      begin
+        wait_words(500);
+        set_locks(0, 0, 1);
+        wait_words(1500);
+        // A report without peer_seen is ignored
+        peer_locked = 1'b0;
+        wait_words(1500);
+        set_locks(1, 1, 1);
+      end
+    join
+    drain();
+    if (training_words != 0)
+      error($sformatf("%0d training words while the forward receiver was unlocked", training_words));
+    if (status_unlocked < 10 || idle_unlocked < 10)
+      error($sformatf("%0d STATUS and %0d IDLE words with lock bit 0", status_unlocked, idle_unlocked));
+    if (payload_words_seen - words_before < 1000)
+      error($sformatf("only %0d payload words", payload_words_seen - words_before));
+    finish_test("no training while the forward receiver is unlocked", first_error);
+
+    // Fallback timer expires while the forward receiver is unlocked
+    first_error = errors;
+    training_words = 0;
+    if (fault == 6) planted = 6;
+    fork
+      offer_traffic(3000, 60, 0);
+      begin
+        wait_words(500);
+        set_locks(0, 0, 1);
+        wait_words(500);
+        fallback = 1'b1;
+        wait_words(500);
+        fallback = 1'b0;
+        set_locks(1, 1, 1);
+      end
+    join
+    drain();
+    if (training_words < 400) error($sformatf("only %0d training words on the fallback timer", training_words));
+    finish_test("training on the fallback timer", first_error);
+
+    // Reset with the forward receiver unlocked, then a report that arrives
+    // two cycles after its peer_seen. Fault 5 takes the report in the
+    // second cycle of peer_seen.
+    first_error = errors;
+    set_locks(0, 0, 1);
+    if (fault == 8) fork
+      begin
+        @(negedge rst);
+        force dut.u_core.host_locked = 1'b1;
+      end
+    join_none
+    reset_dut();
+    @(negedge rst);
+    start = $realtime;
+    wait (locked || $realtime - start > 1.0e6);
+    if (!locked) error("receiver did not lock on training after reset");
+    training_words = 0;
+    status_before = status_words;
+    wait_words(2000);
+    @(negedge ltx_clk);
+    peer_seen = 1'b1;
+    stale_watch = 1'b1;
+    @(negedge ltx_clk);
+    if (fault == 5) dut.u_core.u_host_lock.seen_held = 2'b11;
+    @(negedge ltx_clk);
+    peer_locked = 1'b0;
+    wait_words(2000);
+    stale_watch = 1'b0;
+    if (status_words != status_before) error("STATUS sent before the host reported its receiver locked");
+    if (training_words < 3000) error($sformatf("only %0d training words in 4000 after reset", training_words));
+    set_locks(1, 1, 1);
+    wait_words(200);
+    if (status_words == status_before) error("no STATUS after the host reported its receiver locked");
+    finish_test("training after reset until a locked report", first_error);
 
     // Reset in mid-traffic, training in the first cycle after it
     first_error = errors;

@@ -106,8 +106,9 @@ module tb_gmac_rx #(
     int           gap = 12;          // idle byte times after the frame
     int           status;
     int           outcome = -1;
-    bit           closed;            // started into a closed FIFO, overrun only
+    bit           closed;            // lost to a closed FIFO, overrun only
     bit           near_open;         // either closed or its own status
+    bit           unread;            // its words go with the FIFO, none expected
     byte unsigned data[$];           // bytes the MAC must write
 
     // Frame of data_len bytes, its FCS good or not, RX_ER on byte er_at
@@ -345,7 +346,7 @@ module tb_gmac_rx #(
                             STATUS_NAME[kind], STATUS_NAME[f.status]));
           f.outcome = kind;
           if (kind == ST_OK) bytes_model += longint'(f.frame_bytes.size() - 4);
-          if (kind == ST_OVERRUN || f.data.size() != 0) word_q.push_back(f);
+          if (!f.unread && (kind == ST_OVERRUN || f.data.size() != 0)) word_q.push_back(f);
         end
       end
     end
@@ -714,8 +715,8 @@ module tb_gmac_rx #(
   endtask
 
   // The crossing FIFO closes under a frame, as at a reset of the link
-  // transmitter. Words still held are dropped, and nothing of the frame
-  // follows when the FIFO opens again.
+  // transmitter. Words still held are dropped, nothing of the frame
+  // follows when the FIFO opens again, and the frame counts as an overrun.
   task automatic fifo_closed();
     RxFrame f;
     int words_before;
@@ -725,7 +726,8 @@ module tb_gmac_rx #(
     // Closed while words flow
     wait_line();
     f = new_frame(3000);
-    send(f, 0);
+    f.closed = 1;
+    send(f);
     while (line_q.size() > 2000) @(posedge rx_clk);
     close_fifo();
     partial.delete();
@@ -836,6 +838,44 @@ module tb_gmac_rx #(
     end_scenario("frames started into a closed crossing FIFO");
   endtask
 
+  // The FIFO closes at every cycle offset around the end of a frame, with
+  // the reader stopped, so no word of the frame ever leaves. The frame must
+  // raise exactly one event, its own status if its end reached the pack
+  // before the MAC saw the closure, else an overrun.
+  task automatic closed_at_frame_end();
+    RxFrame f;
+    int counted_before;
+    int words_before;
+    int offsets = 24;
+    begin_scenario(BP_NONE);
+    counted_before = closed_counted;
+    words_before = words_seen;
+    bp_mode = BP_HEAVY;
+    bp_left = 1000000;
+    rd_ready = 1'b0;
+    for (int offset = 0; offset < offsets; offset++) begin
+      f = new_frame(60);
+      f.near_open = 1;
+      f.unread = 1;
+      f.gap = 30;
+      send(f);
+      while (line_q.size() > f.gap + 8 - offset) @(posedge rx_clk);
+      close_fifo();
+      wait_line();
+      open_fifo();
+      if (event_q.size() != 0) error($sformatf("frame %0d closed at offset %0d raised no event", f.id, offset));
+    end
+    bp_left = 0;
+    bp_mode = BP_NONE;
+    if (words_seen != words_before) error("a word left a FIFO that closed before it was read");
+    $display("closed at the frame end: %0d of %0d offsets counted as overrun", closed_counted - counted_before,
+             offsets);
+    if (closed_counted - counted_before == 0 || closed_counted - counted_before == offsets)
+      error("the closure never fell both before and after a frame end");
+    send(new_frame(70));
+    end_scenario("crossing FIFO closed at every offset from a frame end", 1 + offsets - (closed_counted - counted_before));
+  endtask
+
   // The reader stops for up to 400 cycles at random and otherwise takes a
   // word in eight cycles, so wr_ready falls and rises while the MAC still
   // holds words. No push may meet a full FIFO, and the margin must be used.
@@ -928,6 +968,8 @@ module tb_gmac_rx #(
     if (fault == 3) force u_dut.u_rx.runt = 1'b0;
     if (fault == 4) force u_dut.u_rx.out_open = 1'b1;
     if (fault == 5) force u_dut.u_rx.overrun_closed = 1'b0;
+    if (fault == 7) force u_dut.u_rx.receiving = 1'b0;
+    if (fault == 8) force u_dut.u_rx.finished = u_dut.u_rx.end_in && !u_dut.u_rx.dropping;
     if (fault == 6) begin
       force u_fifo.g_ready_late.room_after_push = u_fifo.g_ready_late.used < 5'(FIFO_DEPTH - 1);
       force u_fifo.g_ready_late.room_after_idle = u_fifo.g_ready_late.used <= 5'(FIFO_DEPTH - 1);
@@ -956,6 +998,7 @@ module tb_gmac_rx #(
     slow_reader_line_rate();
     resets();
     fifo_closed();
+    closed_at_frame_end();
     frames_while_closed();
     mixed();
     fragments();

@@ -17,7 +17,9 @@ module ooc_return_link
   input  logic [3:0]  epoch,
   input  logic [3:0]  generation,
   input  logic        fwd_locked,
+  input  logic        peer_seen,
   input  logic        peer_locked,
+  input  logic        fallback,
   input  logic        resp_valid,
   output logic        resp_ready,
   input  logic [63:0] resp_word,
@@ -35,7 +37,7 @@ module ooc_return_link
   );
 
   link_tx_core u_core (
-    .clk, .rst, .credit_limit, .accepted, .epoch, .generation, .fwd_locked, .peer_locked,
+    .clk, .rst, .credit_limit, .accepted, .epoch, .generation, .fwd_locked, .peer_seen, .peer_locked, .fallback,
     .resp_valid, .resp_ready, .resp_word, .seg_valid, .seg_ready, .seg_word, .word
   );
 

@@ -49,7 +49,7 @@ module tb_return_buffer;
 
   link_tx_core u_core (
     .clk, .rst, .credit_limit, .accepted, .epoch(4'd3), .generation(4'd7),
-    .fwd_locked, .peer_locked, .resp_valid, .resp_ready, .resp_word,
+    .fwd_locked, .peer_seen(1'b1), .peer_locked, .fallback(1'b0), .resp_valid, .resp_ready, .resp_word,
     .seg_valid, .seg_ready, .seg_word, .word(link_word)
   );
 
