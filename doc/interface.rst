@@ -155,8 +155,9 @@ Each port sends its frames as the specification's *Line format* states:
 the MAC (least significant byte first) and at least 12 bytes of IFG. The IFG
 is exactly 12 bytes when the next frame is waiting, so back-to-back 60-byte
 frames leave every 84 byte times. The pins are driven as listed under *RGMII
-transmit pins*. TXC lags the data by a DELAYG of 80 taps (about 2.0 ns), so
-the PHY must be strapped without its own transmit clock delay.
+transmit pins*. TXC lags the data by a DELAYF of 80 taps (about 2.0 ns) at
+power-on, so the PHY must be strapped without its own transmit clock delay.
+TX_DELAY trims that delay (*Delay trim* below).
 
 A frame is never sent short with a good FCS. When a frame that has started
 is cut off (a double-bit error in a frame already on the line, a TX FIFO
@@ -187,7 +188,8 @@ chosen so that every port's receive window closes with both the grade-7
 and the grade-8 delays of the released placement in nextpnr's timing
 model, taken as the slow and the fast end for parts of either grade
 (*Receive timing budget* of the specification, with the release 1.1
-figures in the hand-off notes).
+figures in the hand-off notes). These are the power-on taps of RX_DELAY,
+and a board whose eye sits elsewhere can move them (*Delay trim* below).
 
 The frame data goes back to the host without the FCS, in the return
 segments of the section *Return path*. Every frame that had an SFD ends in
@@ -223,6 +225,46 @@ without a count in these registers, while one cut by a reset of the link
 transmitter is counted in RX_OVERRUN (*Receive registers*). If some of a
 frame's data had already reached the return buffer, the return path cuts it
 and counts it in RET_CUT.
+
+Delay trim
+~~~~~~~~~~
+
+Each port has two trimmable delay lines, DELAYF cells of 128 taps of about
+25 ps (assumed). The RX line is the five cells of RXD[3:0] and RX_CTL, which always
+move together, and the TX line is the cell of TXC. RX_DELAY and TX_DELAY
+hold the target tap of each line and report the tap in use. Their power-on
+values are the taps of the released image, so an image that is never
+trimmed behaves as release 1.1.
+
+A write sets the target. One stepper in ``core_clk`` serves all sixteen
+lines in turn and walks a line to its newest target one tap at a time
+before it turns to the next line. Each tap is a MOVE pulse followed by a
+settle time, 10 ``core_clk`` cycles (133 ns) in all, so the whole range of
+127 taps takes about 17 us on an RX line. The tap field of the register
+changes when a step has settled, and busy is set from the write until the
+line has settled at the target.
+
+What a port sees while its line moves:
+
+* RX. There is no handshake. Frames received while the line moves may see
+  a wrong sampling point. Such a frame ends as an FCS error, an RX_ER frame
+  or a length error, is counted in RX_FCS_ERR, RX_ERR or RX_LEN_ERR and
+  reaches the host flagged bad, never as a good frame. The other ports and
+  the TX side of the port are not disturbed.
+* TX. A change of the TXC delay would corrupt a frame at the PHY, where the
+  MAC cannot see it, so the line moves only while the transmitter is
+  paused. The stepper asks the port's transmitter to pause. The transmitter
+  finishes the frame in flight, up to 74 us for a frame of 9,216 bytes,
+  grants the pause once its last byte has left the pins, and then starts
+  no frame until the walk has settled at the target. It then resumes with
+  the frame that was held. No frame is cut, dropped or counted differently
+  by a TXC move. The held frames wait in the TX FIFO and the buffer, so the
+  port's latency bound does not hold during a TX walk, and other ports are
+  not disturbed.
+
+Other lines wait while a walk runs, including a TX walk that waits for its
+frame in flight. A port whose transmitter is held in reset still grants
+the pause, because its line is idle.
 
 MDIO
 ~~~~
@@ -360,7 +402,7 @@ writes.
      - segment entries dropped because the segment FIFO was full
 
 Port ``n`` (0 to 7) has the registers below at ``0x0100 + 0x40 * n`` plus
-the offset. Offsets from 0x34 up are not mapped.
+the offset. Offsets from 0x38 up are not mapped.
 
 .. list-table:: Port registers
    :header-rows: 1
@@ -450,9 +492,15 @@ the offset. Offsets from 0x34 up are not mapped.
      - 0
      - RO
      - frames discarded because the segment FIFO overflowed
+   * - 0x34
+     - TX_DELAY
+     - 30:24, 16, 6:0
+     - tap 80
+     - RW
+     - TXC delay, table below
 
 The receive side of port ``n`` has the registers below at
-``0x0400 + 0x40 * n`` plus the offset. Offsets from 0x20 up are not
+``0x0400 + 0x40 * n`` plus the offset. Offsets from 0x24 up are not
 mapped.
 
 .. list-table:: Receive registers
@@ -515,11 +563,41 @@ mapped.
      - RO
      - frames cut in the return buffer by a reset of the receive path or a
        loss of its RX clock
+   * - 0x20
+     - RX_DELAY
+     - 30:24, 16, 6:0
+     - tap 22, 22, 22, 49, 57, 63, 96, 101 for ports 0 to 7
+     - RW
+     - RXD and RX_CTL delay, table below
 
 A frame received on the RX pins is counted in exactly one of RX_OK,
 RX_FCS_ERR, RX_LEN_ERR, RX_ERR and RX_OVERRUN, except a frame lost to a
 reset of the port's receive path. RET_OVERRUN and RET_CUT count what the
 return path does with a frame after that.
+
+.. list-table:: RX_DELAY and TX_DELAY fields
+   :header-rows: 1
+
+   * - Bits
+     - Write
+     - Read
+   * - 6:0
+     - target tap, 0 to 127
+     - tap in use by the line, as of the last settled step
+   * - 16
+     - ignored
+     - busy: the line is not yet settled at the target, or the load after
+       a board reset is running
+   * - 30:24
+     - ignored
+     - target tap
+
+A write is always taken and answered without the error bit, busy or not.
+The response holds the register as read after the write, with the new
+target and usually busy set. Software that needs the line settled polls
+until bit 16 is clear. A higher tap means more delay. On RX it moves the
+sampling point earlier in the data eye, and on TX it moves TXC later
+against the data.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -685,12 +763,28 @@ the specification.
      - 0
      - kept
      - kept
+   * - RX_DELAY, TX_DELAY
+     - power-on tap, and the cell is loaded to it
+     - kept, and so is the cell
+     - kept, and so is the cell
 
 A soft reset of the core also resets the link receiver, and EPOCH steps
 once. The core reset that follows a board reset does not step it.
 
 A board reset ends an MDIO frame at once, with MDC low and MDIO released.
 No other reset reaches the MDIO master.
+
+The delay cells keep their tap through every reset, and only their LOADN
+input returns them to the power-on tap. The stepper shares ``por`` with the
+registers. LOADN of every cell is held low while ``por`` is asserted and
+for 4 ``core_clk`` cycles after it, and the stepper loads RX_DELAY and
+TX_DELAY with the power-on taps over the first 16 cycles. Every line reads
+busy during those 16 cycles, and the cells have had 12 cycles to settle
+when it clears. A line trimmed before a board reset is therefore back at its
+power-on tap in both the register and the cell, and a write of the same
+target afterwards gives the same tap as before. A soft reset of any domain
+leaves the registers, the stepper and the cells alone, and a TX walk that a
+TX reset meets goes on, because the paused line is idle.
 
 The register bus clears its counter store after ``por`` is released, and
 takes its first request 131 ``core_clk`` cycles (1.75 us) later. Every
@@ -774,3 +868,17 @@ Requests that meet
    * - Two MDIO commands
      - A command written while MDIO_DATA bit 31 is set is refused with the
        error bit and does not change MDIO_CMD.
+   * - A write to RX_DELAY or TX_DELAY while the line is busy, during a
+       step or while a TX walk waits for its frame in flight
+     - The write is taken and sets a new target. A step in flight ends
+       first and is recorded, and the line then walks to the newest target
+       one tap at a time, never skipping a tap. Only the last target written
+       counts, so a line may turn back before it reached an earlier one.
+   * - Writes to the delays of several lines
+     - The order is free. The stepper walks one line at a time and serves
+       the lines in turn (RX of ports 0 to 7, then TX of ports 0 to 7,
+       and round again), so a line waits for the walks of the lines before
+       it. Only one line moves at any time.
+   * - A read of RX_DELAY or TX_DELAY during a step
+     - The tap field holds the last settled tap, one away from the cell
+       while the step settles, and busy is set.

@@ -63,5 +63,6 @@ test-linktx: $(LINKTX_OUT)/tb_link_tx.vvp $(LINKTX_OUT)/regs/Vtb_reg_bus
 	run tb_reg_bus_fault5 5 $(LINKTX_OUT)/regs/Vtb_reg_bus +fault=5; \
 	run tb_reg_bus_fault6 6 $(LINKTX_OUT)/regs/Vtb_reg_bus +fault=6; \
 	run tb_reg_bus_fault7 7 $(LINKTX_OUT)/regs/Vtb_reg_bus +fault=7; \
+	run tb_reg_bus_fault8 8 $(LINKTX_OUT)/regs/Vtb_reg_bus +fault=8; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ] && [ $$pass -gt 0 ]

@@ -3,10 +3,11 @@ MAC_OUT := $(BUILD)/mac
 MAC_RTL := rtl/hnic_pkg.sv rtl/cdc/sync_bit.sv rtl/cdc/pulse_sync.sv rtl/cdc/reset_sync.sv \
   rtl/cdc/cdc_snapshot.sv rtl/mac/gmac_tx_ram.sv rtl/mac/gmac_tx_fifo.sv rtl/mac/gmac_gearbox.sv \
   rtl/mac/gmac_tx.sv rtl/mac/gmac_core.sv rtl/mac/gmac_rx.sv rtl/mac/gmac.sv
-MAC_MODELS := sim/ecp5/PDPW16KD.v sim/ecp5/ODDRX1F.v sim/ecp5/IDDRX1F.v sim/ecp5/DELAYG.v
+MAC_MODELS := sim/ecp5/PDPW16KD.v sim/ecp5/ODDRX1F.v sim/ecp5/IDDRX1F.v sim/ecp5/DELAYF.v
 # The DDR models drive their output from both clock edges, which the lint
-# reports as MULTIDRIVEN in the module that instantiates them.
-MAC_LINT := -Wall -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-PINCONNECTEMPTY -Wno-MULTIDRIVEN
+# reports as MULTIDRIVEN in the module that instantiates them. The delay of
+# the DELAYF model follows its tap, which the lint reports as ZERODLY.
+MAC_LINT := -Wall -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-PINCONNECTEMPTY -Wno-MULTIDRIVEN -Wno-ZERODLY
 MAC_TB_FLAGS := --binary --timing -j 2 $(VERILATOR_UNROLL) -Wno-fatal -Wno-lint -Wno-style \
   -Isim/ecp5 sim/ecp5/lint.vlt
 
@@ -34,6 +35,11 @@ $(MAC_OUT)/fifo_late%/Vtb_cdc_fifo: rtl/cdc/cdc_fifo.sv tb/cdc/tb_cdc_fifo.sv
 	  rtl/cdc/cdc_fifo.sv tb/cdc/tb_cdc_fifo.sv > $(MAC_OUT)/fifo_late$*_build.log 2>&1 \
 	  || { cat $(MAC_OUT)/fifo_late$*_build.log; exit 1; }
 
+$(MAC_OUT)/trim/Vtb_rgmii_trim: rtl/hnic_pkg.sv rtl/mac/rgmii_trim.sv sim/ecp5/DELAYF.v tb/mac/tb_rgmii_trim.sv
+	@mkdir -p $(MAC_OUT)
+	verilator $(MAC_TB_FLAGS) --top-module tb_rgmii_trim -Mdir $(MAC_OUT)/trim \
+	  $^ > $(MAC_OUT)/trim_build.log 2>&1 || { cat $(MAC_OUT)/trim_build.log; exit 1; }
+
 $(MAC_OUT)/sched/Vtb_port_sched: rtl/core/port_sched.sv tb/mac/tb_port_sched.sv
 	@mkdir -p $(MAC_OUT)
 	verilator $(MAC_TB_FLAGS) --top-module tb_port_sched -Mdir $(MAC_OUT)/sched \
@@ -46,6 +52,7 @@ $(MAC_OUT)/sched/Vtb_port_sched: rtl/core/port_sched.sv tb/mac/tb_port_sched.sv
 # failed test. Fault 6 trips the assertion of cdc_fifo, so its run raises the
 # error limit to reach its totals.
 MAC_BENCHES := $(MAC_OUT)/gmac/Vtb_gmac $(MAC_OUT)/gmac_rx/Vtb_gmac_rx $(MAC_OUT)/sched/Vtb_port_sched \
+  $(MAC_OUT)/trim/Vtb_rgmii_trim \
   $(MAC_OUT)/fifo_late3/Vtb_cdc_fifo $(MAC_OUT)/fifo_late2/Vtb_cdc_fifo
 
 test-mac: $(MAC_BENCHES)
@@ -79,7 +86,10 @@ test-mac: $(MAC_BENCHES)
 	}; \
 	lint gmac "$(MAC_RTL) $(MAC_MODELS)"; \
 	lint port_sched rtl/core/port_sched.sv; \
+	lint rgmii_trim "rtl/hnic_pkg.sv rtl/mac/rgmii_trim.sv"; \
 	run tb_gmac 0 $(MAC_OUT)/gmac/Vtb_gmac; \
+	run tb_gmac_fault1 1 $(MAC_OUT)/gmac/Vtb_gmac +fault=1; \
+	run tb_gmac_fault2 2 $(MAC_OUT)/gmac/Vtb_gmac +fault=2; \
 	run tb_gmac_rx 0 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx; \
 	run tb_gmac_rx_fault1 1 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=1; \
 	run tb_gmac_rx_fault2 2 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=2; \
@@ -90,6 +100,10 @@ test-mac: $(MAC_BENCHES)
 	run tb_gmac_rx_fault7 7 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=7; \
 	run tb_gmac_rx_fault8 8 $(MAC_OUT)/gmac_rx/Vtb_gmac_rx +fault=8; \
 	run tb_port_sched 0 $(MAC_OUT)/sched/Vtb_port_sched; \
+	run tb_rgmii_trim 0 $(MAC_OUT)/trim/Vtb_rgmii_trim; \
+	for n in 1 2 3 4 5 6 7 8; do \
+	  run tb_rgmii_trim_fault$$n $$n $(MAC_OUT)/trim/Vtb_rgmii_trim +fault=$$n; \
+	done; \
 	fifo fifo_late3 PASSED; \
 	fifo fifo_late2 FAILED; \
 	echo "$$pass passed, $$fail failed"; \

@@ -104,9 +104,15 @@ package hnic_pkg;
   // RGMII RECEIVE DELAY
   // RXD and RX_CTL taps of 25 ps of each port. They take back the routed RXC
   // path and are chosen over the delays of both speed grades, because one
-  // image serves both (section *Receive timing budget* of the MAC).
+  // image serves both (section *Receive timing budget* of the MAC). They are
+  // the DEL_VALUE of the delay cells and the reset value of RX_DELAY.
   // One byte a port, port 0 in the low byte, because Icarus takes no array
   // parameter.
   localparam logic [8*NPORTS-1:0] RX_DATA_TAPS = {8'd101, 8'd96, 8'd63, 8'd57, 8'd49, 8'd22, 8'd22, 8'd22};
+
+  // RGMII TRANSMIT DELAY
+  // TXC is delayed 80 taps, 2.0 ns after the data edges, on every port, so
+  // the PHY needs no delay of its own. DEL_VALUE and reset value of TX_DELAY.
+  localparam int TXC_TAPS = 80;
 
 endpackage

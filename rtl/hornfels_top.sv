@@ -134,6 +134,22 @@ module hornfels_top
   logic [7:0]  ret_valid, ret_ready, ret_open;
   logic [77:0] ret_word [NPORTS];
 
+  // One stepper in core_clk moves the RXD and TXC delays of every port. It
+  // shares por with the register file, so both start again from DEL_VALUE.
+  logic        trim_wr;
+  logic [3:0]  trim_line;
+  logic [6:0]  trim_tap;
+  logic [31:0] trim_word;
+  logic        delay_loadn, delay_direction;
+  logic [7:0]  rx_delay_move, txc_delay_move, txc_pause, txc_paused;
+
+  rgmii_trim u_trim (
+    .clk(core_clk), .por,
+    .wr(trim_wr), .wr_line(trim_line), .wr_tap(trim_tap), .rd_line(trim_line), .rd_word(trim_word),
+    .delay_loadn, .delay_direction, .rx_move(rx_delay_move), .txc_move(txc_delay_move),
+    .txc_pause, .txc_paused
+  );
+
   for (genvar n = 0; n < NPORTS; n++) begin : g_mac
     logic        rx_valid, rx_ready, rx_open, rx_end, rx_bad;
     logic [71:0] rx_data;
@@ -157,7 +173,9 @@ module hornfels_top
       .ev_tx_ok(ev_tx_ok[n]), .ev_tx_cut(ev_tx_cut[n]), .ev_tx_drop(ev_tx_drop[n]),
       .ev_rx_ok(ev_rx_ok[n]), .ev_rx_fcs(ev_rx_fcs[n]), .ev_rx_len(ev_rx_len[n]),
       .ev_rx_err(ev_rx_err[n]), .ev_rx_overrun(ev_rx_overrun[n]),
-      .tx_bytes(tx_bytes[n]), .rx_bytes(rx_bytes[n])
+      .tx_bytes(tx_bytes[n]), .rx_bytes(rx_bytes[n]),
+      .delay_loadn, .delay_direction, .rx_delay_move(rx_delay_move[n]),
+      .txc_delay_move(txc_delay_move[n]), .txc_pause(txc_pause[n]), .txc_paused(txc_paused[n])
     );
 
     // Received words cross into ltx_clk in LUT RAM. The MAC sees wr_ready
@@ -206,6 +224,7 @@ module hornfels_top
     .disc_valid, .disc_port, .disc_cause, .sec_event, .ded_event, .err_addr,
     .epoch, .core_ready, .fwd_locked(fwd_locked_core),
     .pll_a_locked, .pll_b_locked, .lrx_lost, .rx_lost,
+    .trim_wr, .trim_line, .trim_tap, .trim_word,
     .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio)
   );
 

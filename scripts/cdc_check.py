@@ -32,6 +32,17 @@ FIFOS = {"cdc_fifo", "gmac_tx_fifo"}
 # its last stage is the reset output of its clock domain.
 RESET_OUTPUT = ("stage", 1)
 
+# DELAY CONTROLS
+# The control inputs of a DELAYF act on a line that belongs to the system
+# clock of the DDR register on its other side. A control launched in another
+# clock is a crossing of its own kind, listed in the table under the cell
+# type, and every control must come straight from a flop or a constant,
+# because a glitch on MOVE steps the line.
+DELAY_CELL = "DELAYF"
+DELAY_CONTROLS = ("LOADN", "MOVE", "DIRECTION")
+DDR_INPUTS = ("IDDRX1F", "IDDRX2F")
+DDR_OUTPUTS = ("ODDRX1F", "ODDRX2F")
+
 # hornfels_top names the divided link clocks lrx_sclk and ltx_sclk and the
 # forwarded link clock pin lrx_clk. The specification names are reported.
 CLOCK_NAMES = {"lrx_sclk": "lrx_clk", "ltx_sclk": "ltx_clk", "lrx_clk": "lrx_eclk"}
@@ -50,6 +61,7 @@ class Model:
         self.buffers = {}        # clock output -> clock input
         self.asynchronous = []   # outputs with no clock (PLL lock)
         self.controls = []       # inputs that are listed, not checked
+        self.delay_controls = []  # inputs checked as delay controls
 
 
 def pins_like(cell, pattern):
@@ -101,9 +113,9 @@ def cell_model(cell):
         model.arcs["Y"] = ["A", "E"]
     elif kind == "DELAYG":
         model.arcs["Z"] = ["A"]
-    elif kind == "DELAYF":
+    elif kind == DELAY_CELL:
         model.arcs["Z"] = ["A"]
-        model.controls = ["LOADN", "MOVE", "DIRECTION"]
+        model.delay_controls = list(DELAY_CONTROLS)
     elif kind == "TRELLIS_DPR16X4":
         model.clocks = ["WCK"]
         for pin in ("DI", "WAD", "WRE"):
@@ -574,6 +586,51 @@ class Check:
             self.violation(f"asynchronous reset in {target} not from a reset_sync of {target}",
                            f"{launch} ({source}, {kind}) -> {self.describe(cell, pin, bit)}")
 
+    # DELAY CONTROLS
+    def delay_clock(self, name):
+        connections = self.net.cells[name]["connections"]
+        for bit in connections.get("Z", []):
+            for load, pin in self.net.loads.get(bit, []):
+                if pin == "D" and self.net.cells[load]["type"] in DDR_INPUTS:
+                    return self.domain(load, "SCLK")
+        for bit in connections.get("A", []):
+            driver = self.net.driver.get(bit)
+            if driver and driver[1] == "Q" and self.net.cells[driver[0]]["type"] in DDR_OUTPUTS:
+                return self.domain(driver[0], "SCLK")
+        return None
+
+    def check_delay_controls(self):
+        for name, model in self.net.models.items():
+            if not model.delay_controls:
+                continue
+            cell = self.net.cells[name]
+            hdlname = cell["attributes"].get("hdlname")
+            instance = ".".join(hdlname.split()) if hdlname else name
+            target = self.delay_clock(name)
+            if target is None:
+                self.fail(f"{cell['type']} {instance} ({location(cell)}) has no DDR register "
+                          "beside it, so the clock of its line is unknown")
+                continue
+            self.instances[instance] = cell["type"]
+            for pin in model.delay_controls:
+                for bit in cell["connections"].get(pin, []):
+                    if not isinstance(bit, int):
+                        continue
+                    driver = self.net.driver.get(bit)
+                    flop = driver and driver[1] == "Q" and \
+                        self.net.cells[driver[0]]["type"] == "TRELLIS_FF"
+                    if not flop:
+                        what = f"pin {self.net.pins[bit]}" if bit in self.net.pins else \
+                            f"{self.net.cells[driver[0]]['type']} {driver[0]}" if driver else "nothing"
+                        self.violation("delay control not straight from a flop",
+                                       f"{instance}.{pin} ({self.net.name(bit)}) is driven by {what}")
+                        continue
+                    source = self.domain(driver[0], "CLK")
+                    if source is None:
+                        continue
+                    if source != target:
+                        self.record(source, target, instance, "delay control")
+
     # RAMS, GEARING AND FIRST STAGES
     def check_structure(self):
         for name, model in self.net.models.items():
@@ -705,7 +762,7 @@ def read_table(path):
         row = Row(cells, number)
         if not row.sources or not row.targets or not row.patterns:
             raise ValueError(f"crossing table row {number} ({row.title}) lacks a clock or instance")
-        if row.module not in FIRST_STAGES:
+        if row.module not in FIRST_STAGES and row.module != DELAY_CELL:
             raise ValueError(f"crossing table row {number} ({row.title}): unknown synchronizer "
                              f"{row.module!r}")
         result.append(row)
@@ -782,7 +839,7 @@ def report(check, rows, limit):
     for (port, target), count in sorted(check.io_registers.items()):
         print(f"  {port:<14} {target:<10} {count:>4} bits")
 
-    print("\nNOT CHECKED (inputs of clock and delay primitives, with the clocks that drive them)")
+    print("\nNOT CHECKED (inputs of clock primitives, with the clocks that drive them)")
     for (kind, pin), labels in sorted(check.controls.items()):
         print(f"  {kind}.{pin}: {', '.join(sorted(labels))}")
 
@@ -830,6 +887,7 @@ def main():
     check.clock_domains()
     check.find_instances()
     check.check_captures()
+    check.check_delay_controls()
     check.check_structure()
     compare(check, rows)
     problems = report(check, rows, args.limit)

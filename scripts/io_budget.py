@@ -16,7 +16,7 @@ BOARD_MISMATCH = 0.1     # trace length mismatch, clock against data
 RX_DUTY = 0.1            # duty cycle distortion of RXC in the clock tree
 IDDR_SETUP = 0.2         # IDDRX1F setup, not in nextpnr's model
 IDDR_HOLD = 0.2          # IDDRX1F hold, as above
-TAP_MIN = 0.020          # DELAYG tap, nominal 25 ps, not in nextpnr's model
+TAP_MIN = 0.020          # DELAYF tap, nominal 25 ps, not in nextpnr's model
 TAP_MAX = 0.030
 TX_HALF_PERIOD = 4.0     # tx_clk at 125 MHz
 TX_DUTY = 0.1            # duty cycle error of tx_clk
@@ -86,7 +86,7 @@ def tx_port(entry, where):
         data_clock = arc(pin, "clock", name)
         data_out = arc(pin, "output", name)
         if need(pin, "taps", name) != 0:
-            raise BudgetError(f"{name}: data pin has DELAYG taps")
+            raise BudgetError(f"{name}: data pin has delay taps")
         low = clock["min_ns"] + output["min_ns"] - data_clock["max_ns"] - data_out["max_ns"]
         high = clock["max_ns"] + output["max_ns"] - data_clock["min_ns"] - data_out["min_ns"]
         lead_min = low if lead_min is None else min(lead_min, low)

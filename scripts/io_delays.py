@@ -6,7 +6,7 @@
 #
 # Every figure is the sum of the pip delays along the routed path, read back
 # from the sink to the driver. nextpnr models no delay in the I/O buffer, the
-# DCCA, the DELAYG taps or the IOLOGIC registers, so those are left to the
+# DCCA, the DELAYF taps or the IOLOGIC registers, so those are left to the
 # budget script. A missing net, cell, placement, routed wire or pip delay
 # stops the script with an error and writes no output.
 import json
@@ -203,7 +203,7 @@ def taps(cell_name):
     return None
 
 
-# With a DELAYG packed into the IOLOGIC the pin arrives on INDD, without
+# With a DELAYF packed into the IOLOGIC the pin arrives on INDD, without
 # one on PADDI.
 def data_port(cell_name):
     cell = cell_of(cell_name)

@@ -29,6 +29,7 @@ UNITS = [
 NEW_UNITS = [
     ("return_training", "return link training rule", 1,
      ["u_lrx.u_core.u_frame.u_fallback", "u_ltx.u_core.u_host_lock", "u_peer_seen", "u_fallback"]),
+    ("delay_trim", "RGMII delay trim", 1, ["u_trim"]),
 ]
 REMAINDER = ("remainder", "remainder")
 TOP = "hornfels_top"

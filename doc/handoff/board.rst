@@ -52,14 +52,16 @@ PHYs
 * The MACs run RGMII at 1000 Mb/s only, with ``tx_clk`` fixed at 125 MHz,
   so every PHY must link at 1000 Mb/s full duplex.
 * The PHY must be strapped without its transmit clock delay. TXC leaves the
-  FPGA through a DELAYG of 80 taps, 2.0 ns after the data at the assumed
-  25 ps a tap, which is the middle of the 4.0 ns half period.
+  FPGA through a DELAYF at 80 taps after configuration, 2.0 ns after the
+  data at the assumed 25 ps a tap, which is the middle of the 4.0 ns half
+  period. TX_DELAY moves it per port.
 * The PHY must have its receive clock delay on and its transmit delay off
   (RGMII-RXID), so that RXC
   reaches the PHY pins about 2 ns after the data, with at least 1.2 ns of
   setup and hold. Strap it where the PHY allows. Otherwise the host sets it
   over MDIO at bring-up (*Reset and bring-up*). The FPGA delays RXD and
-  RX_CTL by a DELAYG per port that matches its own routed clock path.
+  RX_CTL by a DELAYF per port that matches its own routed clock path, and
+  RX_DELAY moves it per port.
 * The eight PHYs share one Clause 22 MDIO bus (``mdc`` on AB26, ``mdio`` on
   AA26, bank 4, 1.8 V). Each MDIO command carries a 5-bit PHY address, so
   the PHYs need eight distinct addresses, and the FPGA puts no other rule
@@ -115,7 +117,7 @@ The RXC of PHY 6 therefore enters on AA22 (bank 4) and that of PHY 7 on AD3
 through fabric routing, which the placement confirmed (``runs/pnr-platform``).
 
 That routing delays the clock by 1.9 to 2.4 ns in nextpnr's model, against
-0.25 ns from a PCLK pin, the upper end on grade 7. A DELAYG of 96 taps on
+0.25 ns from a PCLK pin, the upper end on grade 7. A DELAYF of 96 taps on
 the data of PHY 6 and 101 on that of PHY 7 takes it back, and with the
 PHY's receive clock delay on their budget closes on the release placement
 with both the grade-8 and the grade-7 delays, with at least 0.14 ns of

@@ -22,7 +22,7 @@ For the board
   range from the grade-8 to the grade-7 delays (*Board requirements*).
 * **Pin timing comes from nextpnr's model.** The pin delays are read from
   the routed design with nextpnr's timing model, which gives the input
-  buffer, the DCCA, the DELAYG taps and the IDDRX1F no delay. Lattice's
+  buffer, the DCCA, the DELAYF taps and the IDDRX1F no delay. Lattice's
   timing analyser was not run, and the PHY figures and the 25 ps tap are
   assumed. On the first board, check the receive eye of ports 3 to 7,
   whose clocks reach their global buffer through fabric.

@@ -212,6 +212,30 @@ acknowledge lets it be used.
      - ``cdc_snapshot``, 32 bits
      - ``g_mac[n].u_mac.u_rx_bytes``
      - 8.00 ns
+   * - TXC pause request
+     - ``core_clk`` (``por``)
+     - ``tx_clk``
+     - ``sync_bit``
+     - ``g_mac[n].u_mac.u_core.u_pause_request``
+     - 8.00 ns
+   * - TXC pause grant
+     - ``tx_clk``
+     - ``core_clk`` (``por``)
+     - ``sync_bit``
+     - ``g_mac[n].u_mac.u_core.u_pause_ack``
+     - 8.00 ns
+   * - RXD and RX_CTL delay control
+     - ``core_clk`` (``por``)
+     - ``rx_clk[n]``
+     - ``DELAYF``, delay control
+     - ``g_mac[n].u_mac.g_rx_delay[i].u_delay``
+     - not timed
+   * - TXC delay control
+     - ``core_clk`` (``por``)
+     - ``tx_clk``
+     - ``DELAYF``, delay control
+     - ``g_mac[n].u_mac.u_txc_delay``
+     - not timed
    * - Link receiver events
      - ``lrx_clk``
      - ``core_clk``
@@ -339,6 +363,25 @@ An index ``[n]`` is the port, and it must be the same in the instance and in
 ``gmac_tx_fifo`` and ``cdc_snapshot`` the row gives the direction of the data,
 and it also covers the pointers and acknowledges that return the other way.
 
+A delay control row names the DELAYF cells whose LOADN, MOVE and DIRECTION
+come from ``core_clk`` flops of ``rgmii_trim``. The line of a DELAYF belongs
+to the system clock of the DDR register beside it (``rx_clk[n]`` for RXD and
+RX_CTL, ``tx_clk`` for TXC). These controls have no synchronizer, and that
+is safe for three reasons:
+
+* The cell acts on LOADN and MOVE asynchronously, so there is no capture
+  flop to go metastable. Each control is a static level or a pulse of a
+  controlled width (MOVE two ``core_clk`` cycles high, then at least six
+  low, with DIRECTION steady from a cycle before the pulse until after the
+  settle), straight from a flop, so no glitch reaches it.
+* TXC moves only while its transmitter is paused between frames, so no
+  frame sees the move.
+* A receive move can corrupt only the frames received during it. They fail
+  their FCS and are counted, and they never leave as good frames.
+
+The link receiver drives its own DELAYF controls from ``lrx_clk`` flops, the
+clock of its IDDRX2F system side, so they cross no clock and need no row.
+
 ``scripts/cdc_check.py`` reads this table and checks the synthesized netlist
 against it, as part of ``make pack`` or alone as ``make cdc``. It traces the
 clock of every flop, RAM port and DDR register back to a pin, a PLL output
@@ -350,6 +393,10 @@ listed FIFO or the hold register of a listed snapshot into that instance's
 read clock. A data pin may feed a DDR input register directly. A first
 stage may feed only the next stage of its own module, and every asynchronous
 reset must come from a ``reset_sync`` output in the register's own clock.
+Every DELAYF control must come straight from a flop or a constant, and one
+from a flop of another clock than its line is a crossing of the delay control
+kind, which must be listed under ``DELAYF``. A DELAYF with no DDR register
+beside it fails the check, because the clock of its line is unknown.
 Every crossing found must match a row and every row must match a crossing,
 so the table and the netlist cannot drift apart. The
 netlist calls the divided link clocks ``lrx_sclk`` and ``ltx_sclk``, and the
@@ -423,3 +470,9 @@ reset and the return link stops. Both links retrain after PLL A relocks.
 **PLL B lock loss.** Only the link transmitter is reset, as above. The
 write sides of the response FIFO and the receive FIFOs see ``ltx_lost`` as
 ``peer_lost`` and stop accepting at once.
+
+**RGMII delay trim.** The DELAYF cells keep their tap through every reset.
+A board reset (``por``) returns RX_DELAY, TX_DELAY and every cell to
+DEL_VALUE, the cells through LOADN, and the lines read busy until they are
+there. A soft reset of any domain, the core included, leaves the registers,
+the cells and a walk in progress alone.

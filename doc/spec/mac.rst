@@ -227,8 +227,8 @@ byte per cycle, and a second register without logic feeds the ODDRs.
      - 1
      - 0
 
-TXC passes a DELAYG set to 80 taps. At the nominal step of 25 ps (assumed) it
-lags the data by 2.0 ns, the middle of the 4.0 ns half period, so the PHY must
+TXC passes a DELAYF whose image tap (DEL_VALUE) is 80. At the nominal step
+of 25 ps (assumed) it lags the data by 2.0 ns, the middle of the 4.0 ns half period, so the PHY must
 be strapped without its own transmit clock delay.
 
 The transmit budget below is the data eye at the PHY pins for one edge. The
@@ -541,9 +541,11 @@ In the FPGA the clock reaches the IDDRX1F later than the data. From PCLK
 pins (ports 0 to 2) the clock has a dedicated path to its DCCA. From GR_PCLK
 pins (ports 3 to 5) and from the general pins of ports 6 and 7 it reaches
 the DCCA through fabric routing, 0.8 to 2.2 ns in nextpnr's model. Each RXD
-and RX_CTL input therefore passes a DELAYG that delays the data by about the
+and RX_CTL input therefore passes a DELAYF that delays the data by about the
 routed clock path less the data path, so that the sampling point stays
-where the PHY put it. The taps are set per port in the top level.
+where the PHY put it. The image taps (DEL_VALUE) are set per port in the
+top level, and software can move them through RX_DELAY (*Delay trim* in the
+interface document).
 
 .. list-table::
    :header-rows: 1
@@ -572,7 +574,7 @@ grade, not those of Lattice's timing analyser, which was not run.
 ``scripts/io_delays.py`` runs inside nextpnr on each routed design and sums
 the pip delays from every pin to its IDDRX1F, and ``scripts/io_budget.py``
 computes the margins below for every seed. nextpnr gives no delay to the
-input buffer, the DCCA, the DELAYG taps or the IDDRX1F, and its global
+input buffer, the DCCA, the DELAYF taps or the IDDRX1F, and its global
 network joins the spine wires of a quadrant by name, with no delay. Those
 items are taken as follows.
 
@@ -593,7 +595,7 @@ items are taken as follows.
      - +-0.1 ns
    * - IDDRX1F setup and hold (assumed)
      - 0.2 ns each
-   * - DELAYG tap (assumed, nominal 25 ps)
+   * - DELAYF tap (assumed, nominal 25 ps)
      - 20 to 30 ps
    * - RXC less RXD, pin to IDDRX1F, routed
      - per port and seed
@@ -687,7 +689,7 @@ model gives each pip of the route, over the five receive pins of a port.
 
 The receive clocks of ports 6 and 7 remain on general pins (review row R1).
 Their routed path to the DCCA is 1.9 to 2.4 ns against 0.25 ns from a PCLK
-pin, and 96 and 101 taps of DELAYG take that back. The board constraint that
+pin, and 96 and 101 taps of DELAYF take that back. The board constraint that
 every receive clock is on a clock-capable input stays unmet for these two
 ports.
 
@@ -696,6 +698,6 @@ port so that the data at each IDDRX1F changes exactly 0.2 ns before the
 clock edge, or 0.2 ns before the next data change, the two ends of the eye
 that the budget allows. The testbench adds the routed clock less data path
 of each port to RXC, since the simulation of the RTL has none, and the
-DELAYG models delay the data by 25 ps a tap. Frames of 64 to 1,518 bytes
+DELAYF models delay the data by 25 ps a tap. Frames of 64 to 1,518 bytes
 must come back intact on all eight ports, and a planted fault that moves
 the edge of port 6 out of the eye must fail the test.

@@ -2,7 +2,7 @@
 module gmac
   import hnic_pkg::*;
 #(
-  parameter int RX_DATA_DELAY_TAPS = 0  // DELAYG taps on RXD and RX_CTL
+  parameter int RX_DATA_DELAY_TAPS = 0  // DEL_VALUE on RXD and RX_CTL
 ) (
   input  logic         por,          // power-on, asynchronous, for the counters
   input  logic         core_clk,
@@ -43,12 +43,15 @@ module gmac
   output logic         ev_rx_err,
   output logic         ev_rx_overrun,
   output logic [31:0]  tx_bytes,     // core_clk copies of the byte counts
-  output logic [31:0]  rx_bytes
-);
+  output logic [31:0]  rx_bytes,
 
-  // TXC is the ODDR clock pattern delayed by 80 taps of about 25 ps, 2.0 ns
-  // after the data edges, so the PHY needs no delay of its own.
-  localparam int TXC_DELAY_TAPS = 80;
+  input  logic         delay_loadn,  // core_clk, every delay back to DEL_VALUE
+  input  logic         delay_direction,
+  input  logic         rx_delay_move,
+  input  logic         txc_delay_move,
+  input  logic         txc_pause,
+  output logic         txc_paused
+);
 
   logic [7:0]  txd;
   logic        tx_en;
@@ -78,7 +81,9 @@ module gmac
     .tx_bytes   (tx_bytes_line),
     .ev_tx_ok   (ev_tx_ok),
     .ev_tx_cut  (ev_tx_cut),
-    .ev_tx_drop (ev_tx_drop)
+    .ev_tx_drop (ev_tx_drop),
+    .txc_pause  (txc_pause),
+    .txc_paused (txc_paused)
   );
 
   // RGMII TRANSMIT PINS
@@ -91,12 +96,18 @@ module gmac
   ODDRX1F u_oddr_ctl (.SCLK(tx_clk), .RST(1'b0), .D0(tx_en), .D1(tx_en ^ tx_er), .Q(rgmii_tx_ctl));
   ODDRX1F u_oddr_txc (.SCLK(tx_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(txc_undelayed));
 
-  DELAYG #(
+  // The delay controls come from core_clk flops. TXC moves only while the
+  // transmitter is paused between frames.
+  DELAYF #(
     .DEL_MODE  ("USER_DEFINED"),
-    .DEL_VALUE (TXC_DELAY_TAPS)
+    .DEL_VALUE (TXC_TAPS)
   ) u_txc_delay (
-    .A (txc_undelayed),
-    .Z (rgmii_txc)
+    .A         (txc_undelayed),
+    .LOADN     (delay_loadn),
+    .MOVE      (txc_delay_move),
+    .DIRECTION (delay_direction),
+    .Z         (rgmii_txc),
+    .CFLAG     ()
   );
 
   // RGMII RECEIVE PINS
@@ -107,18 +118,23 @@ module gmac
 
   // The PHY delays RXC by about 2 ns. The routed clock path of this port
   // is longer than its data path, so the data is delayed by as much again
-  // to keep the sampling point where the PHY put it.
+  // to keep the sampling point where the PHY put it. The five cells move
+  // together, and a frame received during a move can fail its FCS.
   logic [4:0] rx_pins, rx_delayed;
 
   assign rx_pins = {rgmii_rx_ctl, rgmii_rxd};
 
   for (genvar i = 0; i < 5; i++) begin : g_rx_delay
-    DELAYG #(
+    DELAYF #(
       .DEL_MODE  ("USER_DEFINED"),
       .DEL_VALUE (RX_DATA_DELAY_TAPS)
     ) u_delay (
-      .A (rx_pins[i]),
-      .Z (rx_delayed[i])
+      .A         (rx_pins[i]),
+      .LOADN     (delay_loadn),
+      .MOVE      (rx_delay_move),
+      .DIRECTION (delay_direction),
+      .Z         (rx_delayed[i]),
+      .CFLAG     ()
     );
   end
 

@@ -23,7 +23,10 @@ module gmac_core
 
   output logic         ev_tx_ok,
   output logic         ev_tx_cut,
-  output logic         ev_tx_drop
+  output logic         ev_tx_drop,
+
+  input  logic         txc_pause,    // core_clk, hold frames for a TXC move
+  output logic         txc_paused    // core_clk, line idle and held
 );
 
   // CORE SIDE
@@ -96,6 +99,14 @@ module gmac_core
     .peek_good  (peek_good)
   );
 
+  // TXC MOVE HANDSHAKE
+  // The request stays high until the move has settled, and the line grants
+  // it only between frames, so no frame is cut by a move.
+  logic line_pause, line_paused;
+
+  sync_bit u_pause_request (.clk(tx_clk), .rst(1'b0), .d(txc_pause), .q(line_pause));
+  sync_bit u_pause_ack (.clk(core_clk), .rst(1'b0), .d(line_paused), .q(txc_paused));
+
   // TRANSMIT
   logic line_ok, line_cut, line_drop;
 
@@ -118,7 +129,9 @@ module gmac_core
     .tx_er        (tx_er),
     .ev_ok        (line_ok),
     .ev_cut       (line_cut),
-    .ev_drop      (line_drop)
+    .ev_drop      (line_drop),
+    .pause        (line_pause),
+    .paused       (line_paused)
   );
 
   // TRANSMIT BYTE COUNT

@@ -24,7 +24,10 @@ module gmac_tx
 
   output logic        ev_ok,
   output logic        ev_cut,
-  output logic        ev_drop
+  output logic        ev_drop,
+
+  input  logic        pause,          // start no frame, synchronized request
+  output logic        paused          // line idle and held
 );
 
   localparam int IFG_BYTES  = 12;
@@ -265,18 +268,19 @@ module gmac_tx
 
   // Entries are popped during an abort too. The queue is cleared in that
   // cycle anyway, and the gate ignores credits while the FIFO is closed.
-  assign line_pop = valid && (idle || sending && head.data || ending && head.ends ||
+  // A pause keeps the head of the queue, start or drop marker, until it ends.
+  assign line_pop = valid && (idle && !pause || sending && head.data || ending && head.ends ||
                               draining && !head.stop);
 
   assign send_byte = sending && valid && head.data && !abort;
   assign good_end  = valid && head.good && !abort;
   assign done      = trailer && count == 3'd3;
 
-  assign to_idle  = idle && !(valid && head.start && !abort) ||
+  assign to_idle  = idle && !(valid && head.start && !abort && !pause) ||
                     hold && abort ||
                     done && !(drain_after && !abort) ||
                     draining && (abort || valid && (head.stop || head.ends));
-  assign to_hold  = idle && valid && head.start && !abort || hold && !abort && ifg != '0;
+  assign to_hold  = idle && valid && head.start && !abort && !pause || hold && !abort && ifg != '0;
   assign to_pre   = hold && !abort && ifg == '0 || preamble && !abort && count != 3'd7;
   assign to_data  = preamble && !abort && count == 3'd7 && !empty || send_byte && !head.last;
   assign to_end   = preamble && !abort && count == 3'd7 && empty || send_byte && head.last;
@@ -328,8 +332,17 @@ module gmac_tx
 
     ev_ok   <= done && !cut;
     ev_cut  <= preamble && abort || sending && !send_byte || ending && !good_end;
-    ev_drop <= idle && valid && head.drop && !abort;
+    ev_drop <= idle && valid && head.drop && !abort && !pause;
   end
+
+  // PAUSE
+  // Granted once the line is idle and the last byte has left the output
+  // registers, so the TXC delay can move while TX_EN is low at the pins.
+  logic paused_line = 1'b0;
+
+  always_ff @(posedge clk) paused_line <= pause && idle && !line_en && !tx_en;
+
+  assign paused = paused_line;
 
   // OUTPUT REGISTERS
   // A second stage without logic, so the line state need not sit at the

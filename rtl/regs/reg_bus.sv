@@ -70,6 +70,12 @@ module reg_bus
   input  logic         lrx_lost,
   input  logic [7:0]   rx_lost,
 
+  // RGMII DELAY TRIM
+  output logic         trim_wr,
+  output logic [3:0]   trim_line,        // port, plus 8 for TX_DELAY
+  output logic [6:0]   trim_tap,
+  input  logic [31:0]  trim_word,        // of trim_line a cycle earlier
+
   // MDIO
   output logic         mdc,
   output logic         mdio_out,
@@ -362,6 +368,8 @@ module reg_bus
   assign status_value = {16'd0, rx_lost, 3'd0, lrx_lost, core_ready, fwd_locked,
                          pll_b_locked, pll_a_locked};
 
+  assign trim_line = {port_space, port_space ? port : receive_port};
+
   always_comb begin
     mapped     = 1'b1;
     writable   = 1'b0;
@@ -376,12 +384,14 @@ module reg_bus
         6'h0C: begin read_value = {16'd0, shape_burst[port]}; writable = 1'b1; end
         6'h10, 6'h14, 6'h18, 6'h20, 6'h24, 6'h28, 6'h2C, 6'h30: ;
         6'h1C: read_value = tx_bytes[port];
+        6'h34: writable = 1'b1;
         default: mapped = 1'b0;
       endcase
     end else if (receive_space) begin
       case (offset)
         6'h00, 6'h08, 6'h0C, 6'h10, 6'h14, 6'h18, 6'h1C: ;
         6'h04: read_value = rx_bytes[receive_port];
+        6'h20: writable = 1'b1;
         default: mapped = 1'b0;
       endcase
     end else begin
@@ -413,6 +423,7 @@ module reg_bus
   logic        limit_q;
   logic        ded_flag_q;
   logic        mdio_q;
+  logic        trim_q;
   logic [31:0] read_value_q;
 
   always_ff @(posedge clk or posedge por)
@@ -422,6 +433,7 @@ module reg_bus
       limit_q      <= 1'b0;
       ded_flag_q   <= 1'b0;
       mdio_q       <= 1'b0;
+      trim_q       <= 1'b0;
       read_value_q <= '0;
     end else if (state == S_DECODE) begin
       mapped_q     <= mapped;
@@ -429,6 +441,8 @@ module reg_bus
       limit_q      <= port_space && offset == 6'h00 && cmd_address[1:0] == 2'd0;
       ded_flag_q   <= !port_space && cmd_address == 16'h0028;
       mdio_q       <= !port_space && cmd_address == 16'h0030;
+      trim_q       <= cmd_address[1:0] == 2'd0 && (port_space && offset == 6'h34 ||
+                                                   receive_space && offset == 6'h20);
       read_value_q <= read_value;
     end
 
@@ -441,6 +455,10 @@ module reg_bus
                       !limit_q;
   assign ded_clear  = write_now && ded_flag_q && cmd_data[0];
   assign mdio_start = write_now && mdio_q && !mdio_busy;
+
+  // A delay write is always taken, also while the line moves
+  assign trim_wr  = write_now && trim_q;
+  assign trim_tap = cmd_data[6:0];
 
   // COMMAND REGISTERS
   // The command is loaded straight from the request FIFO's LUT RAM and read
@@ -523,12 +541,13 @@ module reg_bus
 
         // A counter access takes the sum of its host slot three cycles after
         // the decode cycle, so a write to a counter returns the same value as
-        // a read.
+        // a read. A delay register is taken here from the registered word of
+        // the trim, which already holds a write made in S_EXEC.
         S_SAVE: begin
           saved_valid <= 1'b1;
           saved_tag   <= cmd_tag;
           saved_resp  <= {WT_RESP, cmd_tag, cmd_write, resp_error, 2'b00, cmd_address,
-                          counter_hit ? update_count : resp_data};
+                          counter_hit ? update_count : trim_q ? trim_word : resp_data};
           state       <= S_RESP;
         end
 

@@ -31,6 +31,10 @@ module DELAYF #(
 
   assign CFLAG = DIRECTION ? (tap == 0) : (tap == 127);
 
+  // A controller must hold DIRECTION steady while MOVE is high
+  always @(DIRECTION)
+    if (MOVE === 1'b1) $error("DELAYF %m: DIRECTION changed while MOVE is high");
+
   always @(A) Z <= #(tap * TAP_PS) A;
 
 endmodule

@@ -36,6 +36,10 @@ module tb_gmac;
   logic         ev_tx_ok, ev_tx_cut, ev_tx_drop;
   logic         por = 1'b1;
   logic [31:0]  tx_bytes;
+  logic         txc_pause = 1'b0;
+  logic         txc_paused;
+  logic         txc_move = 1'b0;
+  logic         delay_direction = 1'b0;
 
   gmac u_dut (
     .por, .tx_bytes, .rx_bytes(),
@@ -43,7 +47,9 @@ module tb_gmac;
     .core_clk, .core_rst, .in_valid, .in_data, .in_count, .in_sof, .in_eof, .in_bad, .in_len,
     .in_ready, .tx_clk, .tx_rst, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .rx_clk, .rx_rst, .rgmii_rxd(4'h0), .rgmii_rx_ctl(1'b0), .rx_valid, .rx_ready(1'b1), .rx_open(1'b1),
-    .rx_data, .rx_count, .rx_end, .rx_bad, .ev_tx_ok, .ev_tx_cut, .ev_tx_drop
+    .rx_data, .rx_count, .rx_end, .rx_bad, .ev_tx_ok, .ev_tx_cut, .ev_tx_drop,
+    .delay_loadn(1'b1), .delay_direction, .rx_delay_move(1'b0), .txc_delay_move(txc_move),
+    .txc_pause, .txc_paused
   );
 
   // FRAMES
@@ -71,6 +77,7 @@ module tb_gmac;
   Frame send_q[$];
   Frame expect_q[$];
   int   next_id = 1;
+  int   fault = 0;
   int   failures = 0;
   int   passes = 0;
   int   scenario_errors = 0;
@@ -449,6 +456,61 @@ module tb_gmac;
     end_scenario("TX reset alone mid-frame", 1, 1, 0);
   endtask
 
+  // The pause is granted only after the frame in flight has left the pins,
+  // no frame starts while it is granted, and TXC moves in between.
+  task automatic txc_move_steps(int taps, bit less);
+    delay_direction <= less;
+    @(posedge core_clk);
+    repeat (taps) begin
+      txc_move <= 1'b1;
+      repeat (2) @(posedge core_clk);
+      txc_move <= 1'b0;
+      repeat (6) @(posedge core_clk);
+    end
+  endtask
+
+  task automatic txc_pause_round(int taps, bit less);
+    int starts;
+    int waited;
+    wait_line_data(200);
+    @(posedge core_clk);
+    txc_pause <= 1'b1;
+    waited = 0;
+    while (txc_paused !== 1'b1 && waited < 20000) begin
+      @(posedge core_clk);
+      #1;
+      waited++;
+      if (txc_paused === 1'b1 && (line_active || rgmii_tx_ctl !== 1'b0))
+        error("pause granted with a frame on the line");
+    end
+    if (txc_paused !== 1'b1) error("pause not granted");
+    if (fault == 1) force u_dut.u_core.u_tx.pause = 1'b0;
+    starts = frame_start.size();
+    txc_move_steps(taps, less);
+    repeat (200) @(posedge core_clk);
+    if (frame_start.size() != starts) error("frame started during the pause");
+    if (u_dut.u_txc_delay.tap != (less ? TXC_TAPS - taps : TXC_TAPS))
+      error($sformatf("TXC delay at %0d taps", u_dut.u_txc_delay.tap));
+    txc_pause <= 1'b0;
+    if (fault == 1) release u_dut.u_core.u_tx.pause;
+    waited = 0;
+    while (txc_paused !== 1'b0 && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (txc_paused !== 1'b0) error("pause held after the request dropped");
+  endtask
+
+  task automatic txc_pause_frames();
+    begin_scenario();
+    repeat (6) void'(add_frame(3000));
+    repeat (30) void'(add_frame(60));
+    txc_pause_round(10, 1'b1);
+    txc_pause_round(10, 1'b0);
+    drain(500);
+    end_scenario("TXC move holds frames between two, none cut", 36, 0, 0);
+  endtask
+
   task automatic mixed();
     int count = 40;
     begin_scenario();
@@ -467,14 +529,28 @@ module tb_gmac;
   endtask
 
   // MAIN
+  // A planted fault runs the TXC scenario alone. Fault 1 lets the line
+  // start frames once the pause is granted, and fault 2 grants a pause
+  // mid-frame.
+  always @(negedge tx_clk)
+    if (fault == 2) force u_dut.u_core.u_tx.paused_line = u_dut.u_core.u_tx.pause;
+
   initial begin
-    $display("tb_gmac: core_clk 75.0 MHz, tx_clk 125.0 MHz");
+    if (!$value$plusargs("fault=%d", fault)) fault = 0;
+    $display("tb_gmac: core_clk 75.0 MHz, tx_clk 125.0 MHz%s",
+             fault != 0 ? $sformatf(", planted fault %0d", fault) : "");
     repeat (5) @(posedge core_clk);
     core_rst <= 1'b0;
     por <= 1'b0;
     @(posedge tx_clk) tx_rst <= 1'b0;
     rx_rst <= 1'b0;
     repeat (20) @(posedge core_clk);
+
+    if (fault != 0) begin
+      txc_pause_frames();
+      $display("%0d passed, %0d failed", passes, failures);
+      $finish;
+    end
 
     sizes();
     line_rate();
@@ -483,6 +559,7 @@ module tb_gmac;
     underrun();
     core_reset();
     tx_reset();
+    txc_pause_frames();
     mixed();
 
     // The read side must never read a word in the cycle it is written.

@@ -57,7 +57,9 @@ module tb_gmac_rx #(
     .rx_valid, .rx_ready(rx_ready && mild_ready), .rx_open, .rx_data, .rx_count, .rx_end, .rx_bad,
     .ev_tx_ok, .ev_tx_cut, .ev_tx_drop,
     .ev_rx_ok, .ev_rx_fcs, .ev_rx_len, .ev_rx_err, .ev_rx_overrun,
-    .tx_bytes, .rx_bytes
+    .tx_bytes, .rx_bytes,
+    .delay_loadn(1'b1), .delay_direction(1'b0), .rx_delay_move(1'b0), .txc_delay_move(1'b0),
+    .txc_pause(1'b0), .txc_paused()
   );
 
   // RECEIVE FIFO

@@ -29,9 +29,11 @@ module tb_reg_bus;
   localparam logic [15:0] P_TX_DROP   = 16'h18;
   localparam logic [15:0] P_TX_BYTES  = 16'h1C;
   localparam logic [15:0] P_DISC      = 16'h20;     // five causes
+  localparam logic [15:0] P_TX_DELAY  = 16'h34;
   localparam logic [15:0] R_OK        = 16'h00;
   localparam logic [15:0] R_BYTES     = 16'h04;
   localparam logic [15:0] R_FCS       = 16'h08;     // then length, RX_ER, overrun, return overrun, cut
+  localparam logic [15:0] R_DELAY     = 16'h20;
 
   localparam logic [31:0] VERSION_1_1      = 32'h0001_0001;
   localparam logic [31:0] BUILD_ID_DEFAULT = 32'hFFFF_FFFF;   // reg_bus without a synthesis stamp
@@ -77,6 +79,10 @@ module tb_reg_bus;
   logic         core_ready = 1'b0, fwd_locked = 1'b0;
   logic         pll_a_locked = 1'b1, pll_b_locked = 1'b1, lrx_lost = 1'b0;
   logic [7:0]   rx_lost = '0;
+  logic         trim_wr;
+  logic [3:0]   trim_line;
+  logic [6:0]   trim_tap;
+  logic [31:0]  trim_word;
   logic         mdc, mdio_out, mdio_oe;
   logic         phy_drive = 1'b0, phy_out = 1'b1;
   wire          mdio;
@@ -95,6 +101,7 @@ module tb_reg_bus;
     .disc_valid, .disc_port, .disc_cause, .sec_event, .ded_event, .err_addr,
     .tx_bytes, .rx_bytes,
     .epoch, .core_ready, .fwd_locked, .pll_a_locked, .pll_b_locked, .lrx_lost, .rx_lost,
+    .trim_wr, .trim_line, .trim_tap, .trim_word,
     .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio)
   );
 
@@ -235,6 +242,27 @@ module tb_reg_bus;
     if (last_rise > 0 && $realtime - last_rise < shortest_mdc) shortest_mdc = $realtime - last_rise;
     last_rise = $realtime;
   end
+
+  // DELAY TRIM RESPONDER
+  // Stands in for rgmii_trim. It keeps the last tap written to each line
+  // and answers a cycle later with a word that names the line, so a read of
+  // the wrong line or a moved field shows.
+  logic [6:0] trim_written [16];
+  int         trim_writes = 0;
+
+  initial for (int l = 0; l < 16; l++) trim_written[l] = 7'(100 + l);
+
+  function automatic logic [31:0] trim_value(int line);
+    return {1'b0, trim_written[line], 7'd0, 1'(line), 9'd0, 7'(5 * line)};
+  endfunction
+
+  always @(posedge clk) trim_word <= trim_value(int'(trim_line));
+
+  always @(posedge clk)
+    if (trim_wr) begin
+      trim_written[trim_line] <= trim_tap;
+      trim_writes++;
+    end
 
   // REQUESTS
   logic [7:0] next_tag = 8'd0;
@@ -593,6 +621,8 @@ module tb_reg_bus;
       expect_read(rx_reg(p, R_OK), 0, what);
       expect_read(rx_reg(p, R_BYTES), rx_bytes[p], {what, ", byte count input"});
       for (int k = 0; k < 6; k++) expect_read(rx_reg(p, R_FCS + 16'(4 * k)), 0, what);
+      expect_read(port_reg(p, P_TX_DELAY), trim_value(NPORTS + p), {what, ", TX_DELAY"});
+      expect_read(rx_reg(p, R_DELAY), trim_value(p), {what, ", RX_DELAY"});
     end
     if (shape_enable != 0 || shape_rate[3] != 427 || shape_burst[7] != 9216) error({what, ": shaper outputs"});
   endtask
@@ -636,6 +666,7 @@ module tb_reg_bus;
     if (fault == 2) force dut.mdio_oe = 1'b1;
     if (fault == 4) force dut.clearing = 1'b0;
     if (fault == 5) force dut.receive_space = 1'b0;
+    if (fault == 8) force dut.trim_wr = 1'b0;
     fill_store('1);
     power_on();
 
@@ -663,10 +694,10 @@ module tb_reg_bus;
     if (!refused || data != 0) error("unmapped 001C not refused");
     access(1, 16'h0050, 5, data, refused);
     if (!refused) error("unmapped 0050 not refused");
-    access(0, port_reg(3, 16'h34), 0, data, refused);
-    if (!refused) error("unmapped port offset 34 not refused");
-    access(0, rx_reg(7, 16'h20), 0, data, refused);
-    if (!refused) error("unmapped receive offset 20 not refused");
+    access(0, port_reg(3, 16'h38), 0, data, refused);
+    if (!refused) error("unmapped port offset 38 not refused");
+    access(0, rx_reg(7, 16'h24), 0, data, refused);
+    if (!refused) error("unmapped receive offset 24 not refused");
     access(0, 16'h0300, 0, data, refused);
     if (!refused) error("unmapped 0300 not refused");
     access(0, 16'h0600, 0, data, refused);
@@ -696,6 +727,26 @@ module tb_reg_bus;
     expect_read(A_SCRATCH, 32'hC0DE_5A17, "response held while not ready");
     resp_stall = 0;
     finish_test("register access", first_error);
+
+    // Delay registers: line, fields and one trim write per register write
+    first_error = errors;
+    for (int p = 0; p < NPORTS; p++) begin
+      int writes;
+      logic [6:0] tap;
+      writes = trim_writes;
+      expect_read(port_reg(p, P_TX_DELAY), trim_value(NPORTS + p), "TX_DELAY");
+      expect_read(rx_reg(p, R_DELAY), trim_value(p), "RX_DELAY");
+      if (trim_writes != writes) error("a delay read wrote the trim");
+      tap = 7'(9 * p + 3);
+      expect_write(port_reg(p, P_TX_DELAY), 32'hFFFF_FF80 | 32'(tap), 0,
+                   {1'b0, tap, 7'd0, 1'(NPORTS + p), 9'd0, 7'(5 * (NPORTS + p))}, "TX_DELAY write");
+      tap = 7'(127 - 11 * p);
+      expect_write(rx_reg(p, R_DELAY), 32'(tap), 0, {1'b0, tap, 7'd0, 1'(p), 9'd0, 7'(5 * p)},
+                   "RX_DELAY write");
+      if (trim_writes != writes + 2) error($sformatf("%0d trim writes for two register writes",
+                                                     trim_writes - writes));
+    end
+    finish_test("delay registers", first_error);
 
     // Page limits against the responder's rules
     first_error = errors;

@@ -310,7 +310,7 @@ package tb_pkg;
 
   // Routed RXC path less RXD path of each port, pin to IDDRX1F, in nextpnr's
   // grade 8 model, the middle of the spread over the seeds (section
-  // *Receive timing budget* of the MAC). The DELAYG models of the RTL add
+  // *Receive timing budget* of the MAC). The DELAYF models of the RTL add
   // the data delay.
   localparam int RXC_ROUTE_PS [8] = '{550, 550, 550, 1165, 1375, 1510, 2285, 2375};
 

@@ -3,6 +3,8 @@ module cdc_probe (
   input  logic       clk_a,
   input  logic       clk_b,
   input  logic       rst_n,
+  input  logic [1:0] line_in,
+  output logic       line_out,
   output logic [7:0] out_b
 );
 
@@ -42,6 +44,58 @@ module cdc_probe (
     .dst_clk(clk_b), .dst_rst(rst_b), .dst_data(copy_b)
   );
 
+  // DELAY LINES
+  // u_delay and u_out_delay sit on clk_b lines and are trimmed from clk_a.
+  // u_local_delay is trimmed from clk_b, as the link receiver does.
+  logic       loadn_a, move_a, direction_a, move_b;
+  logic [1:0] delayed;
+  logic [3:0] samples;
+  logic       line_raw;
+
+  always_ff @(posedge clk_a or posedge rst_a)
+    if (rst_a) begin
+      loadn_a     <= 1'b0;
+      move_a      <= 1'b0;
+      direction_a <= 1'b0;
+    end else begin
+      loadn_a     <= 1'b1;
+      move_a      <= count[3:0] == 4'd9;
+      direction_a <= count[7];
+    end
+
+  always_ff @(posedge clk_b or posedge rst_b)
+    if (rst_b) move_b <= 1'b0;
+    else       move_b <= !move_b;
+
+`ifdef FAULT_DELAY_LOGIC
+  DELAYF u_delay (.A(line_in[0]), .LOADN(loadn_a), .MOVE(move_a & count[0]), .DIRECTION(direction_a),
+                  .Z(delayed[0]), .CFLAG());
+`else
+  DELAYF u_delay (.A(line_in[0]), .LOADN(loadn_a), .MOVE(move_a), .DIRECTION(direction_a),
+                  .Z(delayed[0]), .CFLAG());
+`endif
+
+`ifdef FAULT_DELAY_UNLISTED
+  DELAYF u_local_delay (.A(line_in[1]), .LOADN(1'b1), .MOVE(move_a), .DIRECTION(1'b0),
+                        .Z(delayed[1]), .CFLAG());
+`else
+  DELAYF u_local_delay (.A(line_in[1]), .LOADN(1'b1), .MOVE(move_b), .DIRECTION(1'b0),
+                        .Z(delayed[1]), .CFLAG());
+`endif
+
+  IDDRX1F u_iddr (.D(delayed[0]), .SCLK(clk_b), .RST(1'b0), .Q0(samples[0]), .Q1(samples[1]));
+
+`ifdef FAULT_DELAY_NO_DDR
+  always_ff @(posedge clk_b) samples[3:2] <= {delayed[1], delayed[1]};
+`else
+  IDDRX1F u_local_iddr (.D(delayed[1]), .SCLK(clk_b), .RST(1'b0), .Q0(samples[2]), .Q1(samples[3]));
+`endif
+
+  ODDRX1F u_oddr (.SCLK(clk_b), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(line_raw));
+
+  DELAYF u_out_delay (.A(line_raw), .LOADN(loadn_a), .MOVE(move_a), .DIRECTION(direction_a),
+                      .Z(line_out), .CFLAG());
+
   // DESTINATION IN CLK_B
   logic [7:0] mixed;
 
@@ -78,6 +132,6 @@ module cdc_probe (
 
   always_ff @(posedge clock_b or posedge reset_b)
     if (reset_b) out_b <= '0;
-    else         out_b <= (fifo_valid ? fifo_data : copy_b) ^ {6'd0, flag_b, event_b} ^ mixed;
+    else         out_b <= (fifo_valid ? fifo_data : copy_b) ^ {2'd0, samples, flag_b, event_b} ^ mixed;
 
 endmodule

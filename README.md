@@ -190,7 +190,7 @@ build, which decided the receive and reader fixes, are in
   the grade-7 delays, on nextpnr's model and assumed PHY figures.
 - **Pin budgets come from nextpnr's timing model**, not Lattice's timing
   analyser, which was not run. nextpnr gives the input buffer, the DCCA,
-  the DELAYG taps and the IDDRX1F no delay and joins the global and edge
+  the DELAYF taps and the IDDRX1F no delay and joins the global and edge
   clock spines with no delay, so those figures, the PHY figures and the
   20 to 30 ps tap are assumed. Any clock delay of the silicon beyond the
   model comes straight off the receive hold margin, 0.69 ns on ports 0 to 2
