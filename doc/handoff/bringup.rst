@@ -24,12 +24,15 @@ Order after configuration
    therefore waits in reset and shows its bit in STATUS.
 #. The core fills its free page list, which takes 896 ``core_clk`` cycles
    (11.9 us). STATUS bit 3 is then set and the packer takes segments.
-#. The link transmitter sends training blocks from its first cycle. The
-   host trains the forward link while the FPGA reports its receiver not
-   locked (bit 59 of IDLE, bit 48 of STATUS).
+#. The link transmitter sends training blocks from its first cycle, until
+   an IDLE word decoded by the locked forward receiver reports the host's
+   return receiver locked. The host trains the forward link from the first
+   STATUS, IDLE or training word it reads with the lock bit clear (bit 59
+   of IDLE, bit 48 of STATUS) until it reads the bit set.
 #. After the forward receiver locks and the host's IDLE words report
    ``peer_locked``, the return link leaves training. Its first word is a
-   STATUS word.
+   STATUS word. Later losses of the forward link alone do not make the
+   return link train again, so received frames keep flowing through them.
 #. The host restarts by the rules of *Credits, epoch and register tags* in
    the specification. It sends a register request, for example a read of
    ID, and after the response it starts each port from that port's next
@@ -44,6 +47,104 @@ Order after configuration
    back with a bad FCS. The RXD taps of the FPGA assume that delay (section *Receive
    timing budget* of the specification), and without it every port samples
    at the edge of its eye.
+
+RGMII delay trim and eye scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The image's RXD and TXC taps close the pin budgets on nextpnr's model with
+assumed PHY and tap figures, with as little as 0.07 ns on port 7. A board
+whose eye sits elsewhere is trimmed through RX_DELAY and TX_DELAY instead
+of a new image. The taps return to the image's values at every board
+reset, so software that trims a port writes its taps again after each one.
+We scan each port once at bring-up with the PHY in loopback:
+
+#. Put the port's PHY into loopback over MDIO (BMCR, register 0, bit 14,
+   with the speed bits at 1000 Mb/s), so that frames the FPGA sends come
+   back on the port's RX pins.
+#. Receive scan. For each RX_DELAY tap from 0 to 127: write the tap, poll
+   until busy (bit 16) is clear, send 64 frames of 1,518 bytes to the port,
+   and read RX_OK, RX_FCS_ERR, RX_LEN_ERR and RX_ERR. A tap is clean when
+   all 64 frames count in RX_OK and none in the others.
+#. Write RX_DELAY to the middle of the widest run of clean taps.
+#. Transmit scan. The same over TX_DELAY, with RX_DELAY at its new tap. A
+   TXC move waits for the frame in flight, so each write is polled until
+   busy clears before the frames are sent.
+#. Write TX_DELAY to the middle of the widest clean run, take the PHY out
+   of loopback and record both taps for the board.
+
+If no RX tap is clean at the image's TXC tap, the transmit side is the
+suspect. Scan TX_DELAY in steps of 8 taps at the image's RX tap first,
+then run the steps above.
+
+Each tap takes the 64 frames, 0.79 ms at line rate, plus a move of one tap
+(133 ns) and a few register accesses, so a scan of 128 taps takes about
+0.1 s per direction and 0.2 s per port. The ports have their own PHYs and
+delay lines, so all eight can be scanned together, while the stepper moves
+one line at a time.
+
+The static budget predicts these clean windows, from the release 1.1
+routed delays over both grades' models (the trim table of
+``scripts/io_budget.py``). The first column takes the tap at its assumed
+spread of 20 to 30 ps and the second at its nominal 25 ps. A scan that
+finds its window well away from these taps points to the board or the
+PHY figures rather than to the FPGA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Line
+     - Image tap
+     - Trim range, down and up
+     - Clean taps, 20 to 30 ps
+     - Clean taps, 25 ps
+   * - 0 to 2
+     - RXD
+     - 22
+     - 22 and 105 taps
+     - 0 to 45
+     - 0 to 54
+   * - 3
+     - RXD
+     - 49
+     - 49 and 78
+     - 28 to 62
+     - 23 to 75
+   * - 4
+     - RXD
+     - 57
+     - 57 and 70
+     - 37 to 69
+     - 30 to 83
+   * - 5
+     - RXD
+     - 63
+     - 63 and 64
+     - 46 to 74
+     - 37 to 89
+   * - 6
+     - RXD
+     - 96
+     - 96 and 31
+     - 90 to 100
+     - 72 to 120
+   * - 7
+     - RXD
+     - 101
+     - 101 and 26 (0.52 to 0.78 ns)
+     - 97 to 103
+     - 78 to 123
+   * - every port
+     - TXC
+     - 80
+     - 80 and 47
+     - 65 to 90
+     - 52 to 108
+
+The ports of the lower RX taps reach tap 0 inside their window, so their
+scan finds the window's upper edge only. Port 7 can add at most 26 taps,
+0.52 to 0.78 ns, so a board whose receive clock arrives more than that
+late against the model needs the PHY's receive clock delay moved instead.
 
 Link training
 ~~~~~~~~~~~~~

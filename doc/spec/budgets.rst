@@ -119,6 +119,25 @@ measured 755 to 922 ns. Earlier commits measured 692 to 870 ns, before the
 segment FIFO moved to block RAM, the link receiver registered its entries
 and the MAC start gate added two ``tx_clk`` cycles.
 
+RGMII delay trim
+~~~~~~~~~~~~~~~~
+
+The RGMII margins of *Receive timing budget* and *Transmit timing budget*
+in *MAC* hold at the image taps. RX_DELAY and TX_DELAY move each line over
+its 128 taps, so the budget also gives each line's trim range from its
+image tap and the taps at which both margins stay positive. On RX the
+setup margin falls by one tap per tap and the hold margin rises by one, so
+the clean taps run from (largest routed RXC less RXD - 0.8 ns) / tap to
+(0.8 ns + smallest routed RXC less RXD) / tap, where 0.8 ns is the PHY's
+1.2 ns less board mismatch, duty cycle and IDDRX1F setup or hold. With the
+tap at 20 ps in the first bound and 30 ps in the second the window is the
+one that holds at any tap size of the assumed spread. On TX the bounds come
+the same way from the transmit budget. ``scripts/io_budget.py`` prints the
+table for every release build, and the hand-off's *RGMII delay trim and
+eye scan* gives it for ``runs/release-1.1``. Port 7's RXD sits at 101 of
+128 taps, so it can add only 26 taps (0.52 to 0.78 ns), and its clean taps
+are 97 to 103 at the tap spread and 78 to 123 at 25 ps.
+
 Retrain
 ~~~~~~~
 
@@ -126,7 +145,9 @@ The retrain budget from a loss to lock is 1 ms. The link receiver's worst
 case is 110 us without the host (section *Link receiver*), and the host is
 assumed to react within 10 us. The unit testbench locked in 71 to 75 us,
 and the top-level ``link_loss`` test retrained 55 us after the host's clock
-restarted.
+restarted. A double loss of the forward receiver and the host's return
+receiver waits for the fallback timer and then retrains both links, at
+most 483 us in all (*Training* in *Link*).
 
 Resources
 ~~~~~~~~~
