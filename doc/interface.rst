@@ -777,9 +777,9 @@ No other reset reaches the MDIO master.
 The delay cells keep their tap through every reset, and only their LOADN
 input returns them to the power-on tap. The stepper shares ``por`` with the
 registers. LOADN of every cell is held low while ``por`` is asserted and
-for 4 ``core_clk`` cycles after it, and the stepper loads RX_DELAY and
+for 5 ``core_clk`` cycles after it, and the stepper loads RX_DELAY and
 TX_DELAY with the power-on taps over the first 16 cycles. Every line reads
-busy during those 16 cycles, and the cells have had 12 cycles to settle
+busy during those 16 cycles, and the cells have had 11 cycles to settle
 when it clears. A line trimmed before a board reset is therefore back at its
 power-on tap in both the register and the cell, and a write of the same
 target afterwards gives the same tap as before. A soft reset of any domain

@@ -364,7 +364,8 @@ An index ``[n]`` is the port, and it must be the same in the instance and in
 and it also covers the pointers and acknowledges that return the other way.
 
 A delay control row names the DELAYF cells whose LOADN, MOVE and DIRECTION
-come from ``core_clk`` flops of ``rgmii_trim``. The line of a DELAYF belongs
+come from ``core_clk`` flops of ``rgmii_trim``, registered again in each
+MAC beside its pins. The line of a DELAYF belongs
 to the system clock of the DDR register beside it (``rx_clk[n]`` for RXD and
 RX_CTL, ``tx_clk`` for TXC). These controls have no synchronizer, and that
 is safe for three reasons:

@@ -86,6 +86,27 @@ module gmac
     .txc_paused (txc_paused)
   );
 
+  // DELAY CONTROLS
+  // The stepper sits in the middle of the die, and its flops reached the
+  // far pins in up to 7.5 ns, which nextpnr times as core_clk into the
+  // line's clock against one period of it. A copy beside the pins keeps that
+  // hop short. Every control moves a cycle later, so DIRECTION still leads
+  // MOVE by a cycle, and LOADN is low while por is.
+  logic loadn_pin, direction_pin, rx_move_pin, txc_move_pin;
+
+  always_ff @(posedge core_clk or posedge por)
+    if (por) begin
+      loadn_pin     <= 1'b0;
+      direction_pin <= 1'b0;
+      rx_move_pin   <= 1'b0;
+      txc_move_pin  <= 1'b0;
+    end else begin
+      loadn_pin     <= delay_loadn;
+      direction_pin <= delay_direction;
+      rx_move_pin   <= rx_delay_move;
+      txc_move_pin  <= txc_delay_move;
+    end
+
   // RGMII TRANSMIT PINS
   logic txc_undelayed;
 
@@ -103,9 +124,9 @@ module gmac
     .DEL_VALUE (TXC_TAPS)
   ) u_txc_delay (
     .A         (txc_undelayed),
-    .LOADN     (delay_loadn),
-    .MOVE      (txc_delay_move),
-    .DIRECTION (delay_direction),
+    .LOADN     (loadn_pin),
+    .MOVE      (txc_move_pin),
+    .DIRECTION (direction_pin),
     .Z         (rgmii_txc),
     .CFLAG     ()
   );
@@ -130,9 +151,9 @@ module gmac
       .DEL_VALUE (RX_DATA_DELAY_TAPS)
     ) u_delay (
       .A         (rx_pins[i]),
-      .LOADN     (delay_loadn),
-      .MOVE      (rx_delay_move),
-      .DIRECTION (delay_direction),
+      .LOADN     (loadn_pin),
+      .MOVE      (rx_move_pin),
+      .DIRECTION (direction_pin),
       .Z         (rx_delayed[i]),
       .CFLAG     ()
     );

@@ -105,8 +105,9 @@ module rgmii_trim
       end
 
       case (state)
-        // LOADN is low through por and for 4 cycles after it, then the
-        // last 12 load cycles let the cells settle.
+        // LOADN is low through por and for 4 cycles after it, 5 at the
+        // cells behind the copy in each MAC, and the last 11 load cycles
+        // let the cells settle.
         S_LOAD: begin
           if (line == 4'd3) delay_loadn <= 1'b1;
           if (line == 4'd15) state <= S_SCAN;
@@ -179,8 +180,9 @@ module rgmii_trim
   assign read_tap    = tap[rd_line];
   assign read_busy   = loading || read_target != read_tap || stepping && line == rd_line;
 
-  always_ff @(posedge clk or posedge por)
-    if (por) rd_word <= '0;
-    else     rd_word <= {1'b0, read_target, 7'd0, read_busy, 9'd0, read_tap};
+  // No reset, because the word comes straight from LUT RAM, whose write
+  // enable holds the set-reset input of its slice.
+  always_ff @(posedge clk)
+    rd_word <= {1'b0, read_target, 7'd0, read_busy, 9'd0, read_tap};
 
 endmodule

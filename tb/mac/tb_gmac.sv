@@ -460,7 +460,7 @@ module tb_gmac;
   // no frame starts while it is granted, and TXC moves in between.
   task automatic txc_move_steps(int taps, bit less);
     delay_direction <= less;
-    @(posedge core_clk);
+    repeat (2) @(posedge core_clk);
     repeat (taps) begin
       txc_move <= 1'b1;
       repeat (2) @(posedge core_clk);
