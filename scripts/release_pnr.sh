@@ -42,11 +42,13 @@ run_seed() {
   # brought core_clk on grade 7 from 74.35 to 75.29 MHz on a seed whose
   # worst path is four fifths routing. Before routing, the flip-flops of
   # the big resets leave the tiles of distributed RAMs, whose second LSR
-  # input carries the write enable.
+  # input carries the write enable. Before placement, each row of
+  # packet-buffer banks is held to an EBR row of its own.
   start=$(stamp)
-  RAM_TILE_RESETS_OUT=$dir/ram_tile_resets.txt \
+  RAM_TILE_RESETS_OUT=$dir/ram_tile_resets.txt EBR_FLOORPLAN_OUT=$dir/ebr_floorplan.txt \
   timeout "$time_limit" nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --seed "$seed" \
-    --placer static --router "$router" --tmg-ripup --pre-route scripts/ram_tile_resets.py \
+    --placer static --router "$router" --tmg-ripup \
+    --pre-place scripts/ebr_floorplan.py --pre-route scripts/ram_tile_resets.py \
     --lpf constraints/hornfels.lpf --json "$netlist" --write "$dir/placed.json" \
     --textcfg "$dir/hornfels_top.config" --report "$dir/report.json" \
     --log "$dir/pnr.log" > "$dir/nextpnr.out" 2>&1

@@ -1,10 +1,11 @@
 Placement
 ---------
 
-The image is placed without a floorplan. The LPF holds pins, I/O standards,
-the clock frequencies and the configuration settings, and nothing else.
-nextpnr's static placer places every cell from that, on the committed seed 1
-and on seeds 2 to 4, as *Release flow* describes. The PLLs, edge clocks
+The LPF holds pins, I/O standards, the clock frequencies and the
+configuration settings, and nothing else. nextpnr's static placer places
+every cell from that, on the committed seed 1 and on seeds 2 to 4, as
+*Release flow* describes. The only floorplan is that of the packet buffer's
+EBRs (*EBR rows of the packet buffer* below). The PLLs, edge clocks
 and clock buffers land where the pins put them (*Clock plan*).
 
 .. figure:: ../../runs/pnr-grade8-final/placement.png
@@ -98,6 +99,21 @@ routing:
 
 A floorplan that keeps the queue manager beside the packer and the reader
 is a candidate and has not been tried.
+
+EBR rows of the packet buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 holds each of the packet buffer's four rows of banks (banks 0
+to 3, 4 to 6, 7 to 10 and 11 to 13) to one EBR row of the die, Y 22, 46,
+70 and 82, with a pre-place step (``scripts/ebr_floorplan.py``). Every
+other cell, the other 35 EBRs included, is placed freely. The cause was a
+slow route, not timing. Grade 7 seed 4 of release 1.1 took 2,186 s of
+nextpnr against 743 to 1,004 s for the others, because the placer filled
+the middle EBR row with 39 buffer and 11 queue-manager EBRs and router1
+spent two thirds of its search there (``runs/slow-seed``). The register-bus
+tiles on ``por`` that an older trace had pointed at took under 8 % of the
+search. On the same netlist the floorplan routed that seed in 516 s of
+router1 against 1,800 s, with every check passing on all four seeds.
 
 .. figure:: ../../runs/release-1.1/grade7/placement.png
 
