@@ -97,7 +97,10 @@ Each pointer is a gray register without reset, so an increment cut by an
 asynchronous reset changes at most one bit, and the other side never sees
 a pointer that was not really held. The first transfer after a reset is
 accepted in the cycle ``wr_ready`` rises. A writer that holds ``wr_valid``
-from the first cycle after its reset loses nothing.
+from the first cycle after its reset loses nothing. In the LUT RAM form
+``rd_valid`` is a flop, loaded from the next read pointer against the
+synchronized write pointer, so an entry is offered one read cycle after its
+write pointer has crossed.
 
 The write side keeps the LUT RAM write away from ``wr_valid``, because the
 RAM of a wide FIFO spreads between the writer and the reader:

@@ -280,8 +280,11 @@ The shaper counts tokens in 1/256 byte. Every ``core_clk`` cycle it adds
 ``shape_rate`` and takes ``256 * sent_count`` for each word sent, and the
 level never rises above ``256 * shape_burst``. With shaping off the bucket is
 held full, so turning it on allows a full burst at once. A grant is made on a
-positive level and charged when its word leaves the reader, so a port can go
-up to two words (64 bytes) beyond its burst. The deficit is carried, and the
+positive level and charged in the cycle after its word leaves the reader,
+where the sent word is registered before the bucket. A grant keeps its port
+in flight longer than that, so at most one grant is made on a level that
+misses a charge, and a port can go up to two words (64 bytes) beyond its
+burst. The deficit is carried, and the
 long-term rate is exact. Only frame bytes are counted (no preamble, FCS or
 IFG). A rate of 427 is about 1 Gb/s of frame data at 75 MHz.
 

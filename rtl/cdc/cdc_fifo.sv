@@ -194,10 +194,12 @@ module cdc_fifo #(
   assign rd_active   = rd_open;
 
   logic rd_take;                        // entry leaves the RAM side
+  logic [PW-1:0] rd_gray_next;
 
-  always_ff @(posedge rd_clk)
-    if (!rd_open && !req_r[1]) rd_gray <= '0;
-    else if (rd_take) rd_gray <= to_gray(rd_binary + 1'b1);
+  assign rd_gray_next = !rd_open && !req_r[1] ? '0 :
+                        rd_take               ? to_gray(rd_binary + 1'b1) : rd_gray;
+
+  always_ff @(posedge rd_clk) rd_gray <= rd_gray_next;
 
   if (!BLOCK_RAM) begin : g_lut
     logic [WIDTH-1:0] memory [DEPTH];
@@ -213,7 +215,29 @@ module cdc_fifo #(
       if (!rd_open && !req_r[1]) rd_count <= '0;
       else if (rd_take) rd_count <= rd_count + 1'b1;
 
-    assign rd_valid  = rd_open && rd_gray != wr_gray_r2;
+    // rd_valid is a flop, loaded with the open state and the read pointer
+    // of the next cycle against the write pointer seen in this cycle. An
+    // entry is therefore offered a cycle after its pointer arrives, and the
+    // reader's pop logic starts at a flop. While the side is open the write
+    // pointer only advances, so the older pointer never shows an entry that
+    // is not there. Both pointer compares are formed from flops, so the
+    // reader's rd_ready only selects one of them. The pointer clear needs
+    // the request low, which also holds open_next low.
+    logic valid_flag;
+    logic open_next;
+    (* keep *) logic more_now;            // entries beyond the read pointer
+    (* keep *) logic more_after_pop;      // entries beyond the next read pointer
+
+    assign open_next      = !(rd_peer_lost || rd_down || !req_r[1]) &&
+                            (rd_open || wr_gray_r2 == '0 && rd_gray == '0);
+    assign more_now       = rd_gray != wr_gray_r2;
+    assign more_after_pop = to_gray(rd_count + 1'b1) != wr_gray_r2;
+
+    always_ff @(posedge rd_clk or posedge rd_rst)
+      if (rd_rst) valid_flag <= 1'b0;
+      else        valid_flag <= open_next && (rd_take ? more_after_pop : more_now);
+
+    assign rd_valid  = valid_flag;
     assign rd_pop    = rd_valid && rd_ready;
     assign rd_take   = rd_pop;
     assign rd_binary = rd_count;

@@ -248,13 +248,24 @@ module pkt_buffer
   end
 
   // SYNDROME
+  // Each syndrome bit is the parity of four kept parts of 16 data bits and
+  // its check bit. Mapped freely in the whole design, the eight parities of
+  // a lane shared their terms in a chain of eleven LUT levels.
   logic [255:0]    syn_data;
   logic [3:0][7:0] syndrome;
+  (* keep *) logic [3:0][7:0][3:0] syndrome_part;  // lane, check bit, 16 data bits
+
+  always_comb
+    for (int g = 0; g < 4; g++)
+      for (int i = 0; i < 8; i++)
+        for (int k = 0; k < 4; k++)
+          syndrome_part[g][i][k] = ^(sel_word[72*g + 16*k +: 16] & CHECK_MASK[i][16*k +: 16]);
 
   always_ff @(posedge clk)
     for (int g = 0; g < 4; g++) begin
       syn_data[64*g +: 64] <= sel_word[72*g +: 64];
-      syndrome[g]          <= sel_word[72*g+64 +: 8] ^ ecc_check(sel_word[72*g +: 64]);
+      for (int i = 0; i < 8; i++)
+        syndrome[g][i] <= sel_word[72*g + 64 + i] ^ (^syndrome_part[g][i]);
     end
 
   // CORRECTION
@@ -268,8 +279,11 @@ module pkt_buffer
       assign flip[j] = syndrome[g] == H_COLUMN[j];
     end
 
-    assign lane_single[g]    = SINGLE[syndrome[g]];
-    assign lane_double[g]    = syndrome[g] != 8'h00 && !SINGLE[syndrome[g]];
+    // SINGLE is read with a shift. Indexed, it became a ROM whose address
+    // flop synthesis moved to its output, which put the parity trees and
+    // the table in one cycle.
+    assign lane_single[g]    = 1'(SINGLE >> syndrome[g]);
+    assign lane_double[g]    = syndrome[g] != 8'h00 && !lane_single[g];
     assign fixed[64*g +: 64] = syn_data[64*g +: 64] ^ flip;
   end
 

@@ -16,15 +16,31 @@ module port_sched (
   // TOKEN BUCKET
   // Tokens count in 1/256 byte, so the rate is added every cycle without a
   // remainder. The bucket may go negative by one word, because a grant is
-  // made on a positive level and charged when its word leaves the reader.
+  // made on a positive level and charged after its word leaves the reader.
+  // The sent word is registered here first, because the reader's output
+  // register drives all eight schedulers. A grant keeps its port in flight
+  // for longer than the charge is late, so still at most one grant is made
+  // on a level that misses a charge.
   logic signed [26:0] tokens;
   logic signed [26:0] ceiling;
   logic signed [26:0] level;
   logic               allowed;
+  logic               charge;
+  logic [5:0]         charge_count;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      charge       <= 1'b0;
+      charge_count <= '0;
+    end else begin
+      charge       <= sent_valid;
+      charge_count <= sent_count;
+    end
 
   assign ceiling = 27'(shape_burst) <<< 8;
-  assign level   = tokens + 27'(shape_rate) - (sent_valid ? 27'(sent_count) <<< 8 : 27'sd0);
+  assign level   = tokens + 27'(shape_rate) - (charge ? 27'(charge_count) <<< 8 : 27'sd0);
 
+  // The smaller of level and ceiling is positive when both are.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       tokens  <= '0;
@@ -34,7 +50,7 @@ module port_sched (
       allowed <= 1'b1;
     end else begin
       tokens  <= level > ceiling ? ceiling : level;
-      allowed <= (level > ceiling ? ceiling : level) > 0;
+      allowed <= level > 0 && shape_burst != '0;
     end
 
   // ELIGIBILITY

@@ -82,8 +82,8 @@ module queue_manager
   logic [10:0] ram_count_up, ram_count_down;
   logic [9:0]  ram_wr_ptr, ram_rd_ptr;
   logic        ram_read, read_pending;
-  logic [1:0]  head_count;
-  page_t       head_page [2];
+  logic [1:0]  head_count;              // 0 to 3
+  page_t       head_page [3];
   logic [17:0] free_q;
 
   logic  staged_valid;                  // packer page waiting for the write port
@@ -124,15 +124,16 @@ module queue_manager
   assign free_push_valid = push_valid;
   assign free_push_page  = push_page;
 
-  logic [1:0] head_after_pop;
   logic       push_to_head;
   logic [1:0] head_count_next;
-  page_t      head_page_next [2];
+  page_t      head_page_next [3];
 
-  assign head_after_pop = head_count - 2'(alloc_pop && head_count != 0);
-  assign push_to_head   = push_valid && ram_count == 0 && !read_pending &&
-                          head_after_pop < 2;
-  assign ram_read       = ram_count != 0 && 3'(head_after_pop) + 3'(read_pending) < 3'd2;
+  // The RAM read and the direct push are decided from registers alone, so
+  // the packer's take only shifts the head queue and never reaches the RAM
+  // or its counters. The third head entry covers the read that a pop then
+  // starts a cycle later, and the queue still gives a page in every cycle.
+  assign push_to_head = push_valid && ram_count == 0 && !read_pending && head_count != 2'd3;
+  assign ram_read     = ram_count != 0 && 3'(head_count) + 3'(read_pending) < 3'd3;
 
   ebr_1024x18 u_free_ram (
     .clk       (clk),
@@ -195,15 +196,16 @@ module queue_manager
     head_count_next = head_count;
     head_page_next  = head_page;
     if (alloc_pop && head_count != 0) begin
-      head_page_next[0] = head_page_next[1];
+      head_page_next[0] = head_page[1];
+      head_page_next[1] = head_page[2];
       head_count_next   = head_count_next - 1'b1;
     end
     if (read_pending) begin
-      head_page_next[head_count_next[0]] = page_t'(free_q);
+      head_page_next[head_count_next] = page_t'(free_q);
       head_count_next = head_count_next + 1'b1;
     end
     if (push_to_head) begin
-      head_page_next[head_count_next[0]] = push_page;
+      head_page_next[head_count_next] = push_page;
       head_count_next = head_count_next + 1'b1;
     end
   end
@@ -370,6 +372,8 @@ module queue_manager
   logic [2:0]  settle;                  // cycles until the sums count the last raise
   logic        settled;                 // settle is zero
   logic [NPORTS-1:0] raise_ok, raise_now;
+  logic [NPORTS-1:0] limit_above;       // limit_value > window_limit
+  logic [NPORTS-1:0] limit_below;       // limit_value < window_limit
 
   // Credit grows to the released bytes plus the window and is never given
   // back, so none is granted before the limits are loaded after a reset.
@@ -411,7 +415,7 @@ module queue_manager
   always_comb begin
     logic lower;
     for (int p = 0; p < NPORTS; p++)
-      raise_ok[p] = limit_value[p] > window_limit[p] && !above_pages(raised_total[p]);
+      raise_ok[p] = limit_above[p] && !above_pages(raised_total[p]);
     lower = 1'b0;
     for (int p = 0; p < NPORTS; p++) begin
       raise_now[p] = raise_ok[p] && !lower && settled && total_fits;
@@ -467,7 +471,7 @@ module queue_manager
         window_base   <= limit_base;
       end else begin
         for (int p = 0; p < NPORTS; p++)
-          if (limit_value[p] < window_limit[p] || raise_now[p]) begin
+          if (limit_below[p] || raise_now[p]) begin
             window_limit[p] <= limit_value[p];
             window_base[p]  <= limit_base[p];
           end
@@ -479,6 +483,24 @@ module queue_manager
       if (gen_step) generation <= generation + 1'b1;
     end
 
+  // Both limit compares are registered from the values of the next cycle,
+  // so the raise and lower decisions start at flops. A window load sets
+  // window_limit to the present limit_value, and before the first load the
+  // flags are not used.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      limit_above <= '0;
+      limit_below <= '0;
+    end else
+      for (int p = 0; p < NPORTS; p++) begin
+        logic [7:0] limit_next;
+        logic       load;
+        limit_next = request_take[p] ? request_value : limit_value[p];
+        load       = !limits_loaded || limit_below[p] || raise_now[p];
+        limit_above[p] <= load ? limit_next > limit_value[p] : limit_next > window_limit[p];
+        limit_below[p] <= load ? limit_next < limit_value[p] : limit_next < window_limit[p];
+      end
+
   // Pages each port can need, registered in pairs and summed a cycle later
   always_comb begin
     logic [10:0] quad [2];
@@ -488,13 +510,19 @@ module queue_manager
 
   // Each port's raise sum is registered from the need and the limit of the
   // next cycle, so the raise test itself is a compare with a constant.
+  // The need compare is a difference of two registers and a decode of it,
+  // so the increment by last cycle's take runs beside it and not in front.
   always_ff @(posedge clk) begin
     logic [8:0] need_next [NPORTS];
     for (int p = 0; p < NPORTS; p++) begin
       logic [7:0] limit_next;
       logic [8:0] held_now;
+      logic [9:0] spare;                // effective - held, signed
+      logic       larger;               // effective > held_now
       held_now     = 9'(held[p]) + 9'(take_q[p]);
-      need_next[p] = effective[p] > held_now ? effective[p] : held_now;
+      spare        = 10'(effective[p]) - 10'(held[p]);
+      larger       = !spare[9] && (take_q[p] ? spare[8:1] != '0 : spare != '0);
+      need_next[p] = larger ? effective[p] : held_now;
       limit_next   = request_take[p] ? request_value : limit_value[p];
       raised_total[p] <= need_total + (12'(limit_next) - 12'(need_next[p]));
     end
@@ -504,6 +532,18 @@ module queue_manager
   end
 
 `ifndef SYNTHESIS
+  // Limit compares and the head queue against their sources
+  always_ff @(posedge clk)
+    if (!rst) begin
+      for (int p = 0; p < NPORTS; p++)
+        if (limits_loaded && (limit_above[p] != (limit_value[p] > window_limit[p]) ||
+                              limit_below[p] != (limit_value[p] < window_limit[p])))
+          $error("port %0d limit flags %b%b with limit %0d and window %0d", p, limit_above[p],
+                 limit_below[p], limit_value[p], window_limit[p]);
+      if (head_count == 2'd3 && !(alloc_pop && alloc_valid) && (read_pending || push_to_head))
+        $error("free page head queue overflow");
+    end
+
   // Raise rule on the live counters, to catch a sum that lags
   always_ff @(posedge clk)
     if (limits_loaded && raise_now != 0) begin
@@ -543,24 +583,38 @@ module queue_manager
   // page_ok is held[p] < effective[p], registered from the values both take
   // in the next cycle. The margin between them is formed from registers,
   // and last cycle's take and this cycle's frees only select which bound it
-  // must clear.
-  for (genvar p = 0; p < NPORTS; p++) begin : g_page_ok
-    logic              take, free_one, free_two;
-    logic signed [9:0] margin;          // effective_next - held
+  // must clear. Both values that effective_next chooses between get a
+  // margin of their own, and the growth test only picks the result, so the
+  // 24-bit credit subtraction is the one carry chain in front of the flop.
+  // Each bound is read from the sign and the low bits of a margin.
+  function automatic logic room_after(input logic [9:0] margin, input logic [2:0] change);
+    logic above_one, above_zero, not_negative, above_minus_two;
+    not_negative    = !margin[9];
+    above_zero      = not_negative && margin != '0;
+    above_one       = not_negative && margin[8:1] != '0;
+    above_minus_two = not_negative || margin == '1;
+    case (change)
+      3'b000, 3'b110, 3'b101: room_after = above_zero;
+      3'b100:                 room_after = above_one;
+      3'b010, 3'b001, 3'b111: room_after = not_negative;
+      default:                room_after = above_minus_two;
+    endcase
+  endfunction
 
-    assign take     = take_q[p];
-    assign free_one = reader_free && rd_free_port == 3'(p);
-    assign free_two = free_valid && free_ready && free_port == 3'(p);
-    assign margin   = signed'({1'b0, effective_next[p]}) - signed'({2'b00, held[p]});
+  for (genvar p = 0; p < NPORTS; p++) begin : g_page_ok
+    logic [2:0] change;                 // take of last cycle, reader free, packer free
+    logic [8:0] effective_low;          // effective_next without growth
+    logic [9:0] margin_high, margin_low;
+
+    assign change        = {take_q[p], reader_free && rd_free_port == 3'(p),
+                            free_valid && free_ready && free_port == 3'(p)};
+    assign effective_low = 9'd2 + outstanding[p][16:8] + 9'(|outstanding[p][7:0]);
+    assign margin_high   = 10'(window_limit[p]) - 10'(held[p]);
+    assign margin_low    = 10'(effective_low) - 10'(held[p]);
 
     always_ff @(posedge clk or posedge rst)
       if (rst) page_ok[p] <= 1'b1;
-      else case ({take, free_one, free_two})
-        3'b000, 3'b110, 3'b101: page_ok[p] <= margin > 0;
-        3'b100:                 page_ok[p] <= margin > 1;
-        3'b010, 3'b001, 3'b111: page_ok[p] <= margin >= 0;
-        default:                page_ok[p] <= margin >= -1;
-      endcase
+      else     page_ok[p] <= grow[p] ? room_after(margin_high, change) : room_after(margin_low, change);
   end
 
 endmodule

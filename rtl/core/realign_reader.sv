@@ -82,36 +82,57 @@ module realign_reader
   // after the last grant. It is written as plain prefix ORs because a
   // subtraction would map to a carry chain in the loop from inflight back
   // to inflight.
-  logic [7:0] request;
   logic [7:0] after_last;      // ports after the last grant
-  logic [7:0] upper, upper_below, request_below, pick;
-  logic       pick_valid, any_upper;
+  logic [7:0] upper, pick;
+  logic       pick_valid;
   logic [2:0] pick_port;
   logic       grant_valid;     // every grant, for the testbench
   logic [2:0] grant_port;
   logic [7:0] grant_pick;      // one-hot copy for the descriptor select
 
+  // The requests and the pairs and quads of the prefix ORs are kept as nets
+  // of their own. Mapped freely in the whole design, the loop from inflight
+  // through each port's eligibility back to the grant took twelve LUT
+  // levels, because area recovery may deepen any cone that is shorter than
+  // the longest one elsewhere.
+  (* keep *) logic [7:0] request;
+  (* keep *) logic [3:0] upper_pair, request_pair;  // ports 2i and 2i + 1
+  (* keep *) logic [1:0] upper_quad, request_quad;  // ports 4i to 4i + 3
+  logic [7:0] upper_below, request_below;
+  logic       any_upper;
+
+  // OR of the bits below each one, from bits 0, 2, 4 and 6, pairs 0 and 2
+  // and quad 0
+  function automatic logic [7:0] below_of(input logic [3:0] even, input logic [1:0] pair,
+                                          input logic quad);
+    return {quad | pair[1] | even[3], quad | pair[1], quad | even[2], quad,
+            pair[0] | even[1], pair[0], even[0], 1'b0};
+  endfunction
+
   assign request = eligible & ~inflight;
   assign upper   = request & after_last;
 
   always_comb begin
-    logic upper_seen, request_seen;
-    upper_seen   = 1'b0;
-    request_seen = 1'b0;
-    for (int i = 0; i < NPORTS; i++) begin
-      upper_below[i]   = upper_seen;
-      request_below[i] = request_seen;
-      upper_seen       = upper_seen | upper[i];
-      request_seen     = request_seen | request[i];
+    for (int i = 0; i < 4; i++) begin
+      upper_pair[i]   = upper[2*i] | upper[2*i+1];
+      request_pair[i] = request[2*i] | request[2*i+1];
     end
-    any_upper = upper != '0;
+    for (int i = 0; i < 2; i++) begin
+      upper_quad[i]   = upper_pair[2*i] | upper_pair[2*i+1];
+      request_quad[i] = request_pair[2*i] | request_pair[2*i+1];
+    end
+    upper_below   = below_of({upper[6], upper[4], upper[2], upper[0]},
+                             {upper_pair[2], upper_pair[0]}, upper_quad[0]);
+    request_below = below_of({request[6], request[4], request[2], request[0]},
+                             {request_pair[2], request_pair[0]}, request_quad[0]);
+    any_upper     = upper_quad != '0;
     pick = any_upper ? upper & ~upper_below : request & ~request_below;
     pick_port = '0;
     for (int i = 0; i < NPORTS; i++)
       if (pick[i]) pick_port |= 3'(i);
   end
 
-  assign pick_valid = request != '0;
+  assign pick_valid = request_quad != '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -174,27 +195,42 @@ module realign_reader
       if (grant_pick[p]) head |= desc_head[p];
   end
 
+  // The one-read and two-read tests take the start byte plus the low five
+  // length bits, so a six-bit sum replaces the full word count in front of
+  // them. The frame spans s + length bytes from the start of its first word.
   always_ff @(posedge clk) begin
     logic [9:0] reads;
     logic [8:0] outs;
     flen_t      length;
+    logic [5:0] low;                    // start byte + length[4:0]
+    logic [8:0] high;                   // length[13:5]
+    logic       low_zero, low_to_32;
+    logic       one_read, two_reads;
     length = head.length;
     reads  = 10'((15'(head.start_byte[4:0]) + 15'(length) + 15'd31) >> 5);
     outs   = 9'((15'(length) + 15'd31) >> 5);
+
+    low       = 6'(head.start_byte[4:0]) + 6'(length[4:0]);
+    high      = length[13:5];
+    low_zero  = low == '0;
+    low_to_32 = !low[5] || low[4:0] == '0;
+    one_read  = high == 9'd0 && low_to_32 && !low_zero || high == 9'd1 && low_zero;
+    two_reads = high == 9'd0 && !low_to_32 || high == 9'd1 && low_to_32 && !low_zero ||
+                high == 9'd2 && low_zero;
 
     fetch_port       <= grant_port;
     fetch_state      <= state_mem[grant_port];
     fetch_next       <= next_mem[grant_port];
     fetch_desc       <= head;
     fetch_reads      <= reads;
-    fetch_one_read   <= reads == 10'd1;
-    fetch_two_reads  <= reads == 10'd2;
+    fetch_one_read   <= one_read;
+    fetch_two_reads  <= two_reads;
     fetch_outs       <= outs;
     fetch_one_out    <= length[13:6] == '0 && (!length[5] || length[4:0] == '0);
     fetch_two_outs   <= length[13:7] == '0 && (length[6] ? length[5:0] == '0
                                                          : length[5] && length[4:0] != '0);
     fetch_last_count <= {length[4:0] == '0, length[4:0]};
-    fetch_emit_first <= reads == 10'd1 || head.start_byte[4:0] == '0;
+    fetch_emit_first <= one_read || head.start_byte[4:0] == '0;
     fetch_aligned    <= head.start_byte[4:0] + length[4:0] == 5'd0;
     fetch_has_desc   <= (desc_valid & grant_pick) != '0;
     fetch_busy       <= (busy & grant_pick) != '0;

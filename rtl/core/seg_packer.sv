@@ -117,8 +117,11 @@ module seg_packer
   logic              take_entry, hold, merging;
   logic              open_q;            // frame_open of entry.port
   logic [2:0]        read_port;         // store address while nothing is taken
-  logic              ready_next;
   logic [NPORTS-1:0] frame_open_next;
+  logic [NPORTS-1:0] open_base;         // frame_open_next unless the take is refused
+  logic              hold_base, run_base;
+  (* keep *) logic   ready_base;        // in_ready of the next cycle unless the take is refused
+  (* keep *) logic   open_q_base;       // open_q of the next cycle unless the take is refused
 
   typedef enum logic [3:0] {
     S_INIT_CURRENT, S_INIT_NEXT, S_RUN, S_FLUSH, S_SCAN, S_CAPTURE,
@@ -174,6 +177,10 @@ module seg_packer
   logic         owed_fits;
   logic         commit_now, flush_later, discard_now;
   logic [2:0]   discard_cause;
+  logic         commit_base, discard_base;  // frame checks without the page take
+  logic [2:0]   base_cause;
+  logic         refused;                    // page take refused, a quota discard
+  logic [7:0]   entry_one_hot;              // entry.port
   waddr_t       word_addr;
 
   assign active  = phase == S_RUN && entry_valid && entry.kind == ENTRY_DATA;
@@ -189,15 +196,13 @@ module seg_packer
     offset_after  = '0;
     word_done     = 1'b0;
     page_done     = 1'b0;
-    take_ok       = 1'b0;
     length_over   = 1'b0;
     length_met    = 1'b0;
     owed_low      = '0;
     owed_fits     = 1'b0;
-    commit_now    = 1'b0;
-    flush_later   = 1'b0;
-    discard_now   = 1'b0;
-    discard_cause = DISC_LEN;
+    commit_base   = 1'b0;
+    discard_base  = 1'b0;
+    base_cause    = DISC_LEN;
     word_addr     = {current.page, current.offset[7:5]};
     next.restored = 1'b0;
 
@@ -222,47 +227,48 @@ module seg_packer
     offset_after = 9'(current.offset) + 9'(entry.count);
     word_done    = fill_after[5];
     page_done    = offset_after[8];
-    take_ok      = alloc_valid && page_ok[entry.port];
 
     // The tail is merged even when the checks fail, because a discard
     // marks the port restored and its stored tail is then never read.
     next.tail = word_done ? {120'h0, merged[391:256]} : merged[255:0];
 
     if (length_over) begin
-      discard_now   = 1'b1;
-      discard_cause = DISC_LEN;
+      discard_base = 1'b1;
     end else begin
       next.remaining = next.remaining - flen_t'(entry.count);
       next.offset    = offset_after[7:0];
-      if (page_done) begin
-        if (take_ok) begin
-          next.page       = current.prefetched;
-          next.prefetched = alloc_page;
-        end else begin
-          // Refused take: the pointer stays, so the rewind walk ends at the
-          // page that would have been entered.
-          next.offset   = current.offset;
-          discard_now   = 1'b1;
-          discard_cause = DISC_QUOTA;
-        end
+      if (page_done && take_ok) begin
+        next.page       = current.prefetched;
+        next.prefetched = alloc_page;
+      end else if (page_done) begin
+        // Refused take: the pointer stays, so the rewind walk ends at the
+        // page that would have been entered.
+        next.offset = current.offset;
       end
-      if (!discard_now && entry.eos) begin
+      if (entry.eos) begin
         if (entry.status != SEG_OK) begin
-          discard_now   = 1'b1;
-          discard_cause = entry.status == SEG_CRC_ERR ? DISC_CRC :
-                          entry.status == SEG_LEN_ERR ? DISC_LEN : DISC_OVERFLOW;
+          discard_base = 1'b1;
+          base_cause   = entry.status == SEG_CRC_ERR ? DISC_CRC :
+                         entry.status == SEG_LEN_ERR ? DISC_LEN : DISC_OVERFLOW;
         end else if (entry.last) begin
-          if (length_met) begin
-            commit_now  = 1'b1;
-            flush_later = word_done && next.offset[4:0] != 5'd0;
-          end else begin
-            discard_now   = 1'b1;
-            discard_cause = DISC_LEN;
-          end
+          commit_base  = length_met;
+          discard_base = !length_met;
         end
       end
     end
   end
+
+  // PAGE TAKE
+  // page_ok comes from the queue manager's counters across the die, so it
+  // enters the decisions last. Every decision is formed as if the take
+  // were granted, and a refused take then only turns it into a quota
+  // discard. A refused take wins over the checks at the segment end.
+  assign take_ok       = alloc_valid && (page_ok & entry_one_hot) != '0;
+  assign refused       = !length_over && page_done && !take_ok;
+  assign discard_now   = discard_base || refused;
+  assign commit_now    = commit_base && !refused;
+  assign discard_cause = refused ? DISC_QUOTA : base_cause;
+  assign flush_later   = word_done && offset_after[4:0] != 5'd0;
 
   // DISCARD STATE
   logic [2:0]   disc_cause_q;
@@ -326,7 +332,7 @@ module seg_packer
       else if (active && !hold || phase == S_RUN && entry_valid && entry.kind == ENTRY_ABORT)
         entry_valid <= 1'b0;
 
-      in_ready   <= ready_next;
+      in_ready   <= ready_base && !(merging && refused);
       frame_open <= frame_open_next;
       if (phase == S_RUN) disc_port_q <= entry.port;
 
@@ -477,7 +483,7 @@ module seg_packer
   // store read address and of the selected state. Each register equals what
   // its combinational form would give in the following cycle.
   logic [2:0]  scan_port;
-  logic        scan_open, run_next, entry_valid_next, hold_next;
+  logic        scan_open, entry_valid_next;
   logic        entry_kind_next, entry_first_next;
   port_state_t selected_next;
 
@@ -490,13 +496,21 @@ module seg_packer
       selected_next = work;
 
   always_comb begin
-    frame_open_next = frame_open;
+    open_base = frame_open;
     if (merging && opening)
-      frame_open_next[entry.port] = 1'b1;
-    if (merging && commit_now)
-      frame_open_next[entry.port] = 1'b0;
+      open_base[entry.port] = 1'b1;
+    if (merging && commit_base)
+      open_base[entry.port] = 1'b0;
     if (phase == S_REWIND)
-      frame_open_next[disc_port_q] = 1'b0;
+      open_base[disc_port_q] = 1'b0;
+  end
+
+  // A refused take leaves the frame open, and a merged frame is open or
+  // opening, so only the bit of a commit changes.
+  always_comb begin
+    frame_open_next = open_base;
+    if (merging && refused && commit_base)
+      frame_open_next[entry.port] = 1'b1;
   end
 
   always_comb begin
@@ -512,27 +526,28 @@ module seg_packer
   always_comb begin
     case (phase)
       S_INIT_NEXT:
-        run_next = alloc_valid && init_port == 3'(NPORTS - 1) && scan_mask == 0;
+        run_base = alloc_valid && init_port == 3'(NPORTS - 1) && scan_mask == 0;
       S_FLUSH, S_SCAN, S_AFTER:
-        run_next = scan_mask == 0;
+        run_base = scan_mask == 0;
       S_RUN:
-        run_next = in_ready &&
+        run_base = in_ready &&
                    !(entry_valid && entry.kind == ENTRY_ABORT && entry.abort_mask != 0) &&
-                   !(merging && (discard_now || commit_now && flush_later));
+                   !(merging && (discard_base || commit_base && flush_later));
       default:
-        run_next = 1'b0;
+        run_base = 1'b0;
     endcase
 
     entry_valid_next = in_ready ? in_valid : entry_valid;
     entry_kind_next  = in_ready ? in_entry.kind : entry.kind;
     entry_first_next = in_ready ? in_entry.sos && in_entry.first : entry.sos && entry.first;
-    hold_next        = entry_valid_next && entry_kind_next == ENTRY_DATA && entry_first_next &&
-                       frame_open_next[entry_port_next];
-    ready_next       = run_next && !lost_edge && !hold_next;
+    hold_base        = entry_valid_next && entry_kind_next == ENTRY_DATA && entry_first_next &&
+                       open_base[entry_port_next];
+    ready_base       = run_base && !lost_edge && !hold_base;
+    open_q_base      = open_base[entry_port_next];
   end
 
   always_ff @(posedge clk) begin
-    open_q     <= frame_open_next[entry_port_next];
+    open_q     <= open_q_base || merging && refused && commit_base && entry_port_next == entry.port;
     read_port  <= phase == S_SCAN && scan_mask != 0 && scan_open ? scan_port : entry_port_next;
     selected   <= selected_next;
     owed_small <= selected_next.remaining[13:5] == '0;
@@ -693,8 +708,9 @@ module seg_packer
   always_ff @(posedge clk) begin
     if (merging) work <= next;
     if (in_ready) begin
-      entry       <= in_entry;
-      frame_small <= in_entry.frame_len[13:5] == '0;
+      entry         <= in_entry;
+      entry_one_hot <= 8'(1) << in_entry.port;
+      frame_small   <= in_entry.frame_len[13:5] == '0;
     end
     loaded_tail <= load_value.restored ? saved_tail[load_port] : load_value.tail;
   end

@@ -46,17 +46,40 @@ module return_reader
   logic [7:0] masked;
   logic [7:0] masked_below;
   logic [7:0] ready_below;
+  logic       any_masked;
   logic [7:0] choice;
   logic [7:0] choice_q;
   logic [7:0] upper_after_q;            // upper once choice_q is picked
 
+  // The prefix ORs are built from pairs and quads kept as nets of their
+  // own. Mapped freely in the whole design they became a chain of nine LUT
+  // levels from ready_any, because area recovery may deepen any cone that
+  // is shorter than the longest one elsewhere.
+  (* keep *) logic [3:0] masked_pair;   // ports 2i and 2i + 1
+  (* keep *) logic [1:0] masked_quad;   // ports 4i to 4i + 3
+  (* keep *) logic [2:0] ready_pair;
+  (* keep *) logic       ready_quad;    // ports 0 to 3
+
+  // OR of the bits below each one, from bits 0, 2, 4 and 6, pairs 0 and 2
+  // and quad 0
+  function automatic logic [7:0] below_of(input logic [3:0] even, input logic [1:0] pair,
+                                          input logic quad);
+    return {quad | pair[1] | even[3], quad | pair[1], quad | even[2], quad,
+            pair[0] | even[1], pair[0], even[0], 1'b0};
+  endfunction
+
   always_comb begin
     masked = ready_any & upper;
-    for (int i = 0; i < 8; i++) begin
-      masked_below[i] = |(masked & 8'((1 << i) - 1));
-      ready_below[i]  = |(ready_any & 8'((1 << i) - 1));
-    end
-    choice = masked != '0 ? masked & ~masked_below : ready_any & ~ready_below;
+    for (int i = 0; i < 4; i++) masked_pair[i] = masked[2*i] | masked[2*i+1];
+    for (int i = 0; i < 3; i++) ready_pair[i] = ready_any[2*i] | ready_any[2*i+1];
+    for (int i = 0; i < 2; i++) masked_quad[i] = masked_pair[2*i] | masked_pair[2*i+1];
+    ready_quad = ready_pair[0] | ready_pair[1];
+    masked_below = below_of({masked[6], masked[4], masked[2], masked[0]},
+                            {masked_pair[2], masked_pair[0]}, masked_quad[0]);
+    ready_below  = below_of({ready_any[6], ready_any[4], ready_any[2], ready_any[0]},
+                            {ready_pair[2], ready_pair[0]}, ready_quad);
+    any_masked   = masked_quad != '0;
+    choice       = any_masked ? masked & ~masked_below : ready_any & ~ready_below;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -66,7 +89,7 @@ module return_reader
       upper         <= '1;
     end else begin
       choice_q      <= choice;
-      upper_after_q <= masked != '0 ? masked_below : ready_below;
+      upper_after_q <= any_masked ? masked_below : ready_below;
       if (|picked) upper <= upper_after_q;
     end
 
