@@ -82,6 +82,8 @@ TB_TOP_FAULTS_SHORT += pll_a_loss:cut_lost pll_b_loss:regs_cleared board_reset:r
   rx_fifo_overrun:overrun_uncounted rx_preamble:false_carrier_dv
 TB_TOP_TESTS += rx_eye_setup rx_eye_hold
 TB_TOP_FAULTS_SHORT += rx_eye_setup:outside_eye rx_eye_hold:outside_eye
+TB_TOP_TESTS += fwd_loss_64 fwd_loss_mixed double_loss_64 double_loss_mixed
+TB_TOP_FAULTS_SHORT += fwd_loss_64:train_rule double_loss_64:host_trains duplex_64:rx_lose
 TB_TOP_FAULTS := $(TB_TOP_FAULTS_SHORT) shaper:shaper_rate mdio:mdio_late counters:counter_event \
   rx_all_ports:rx_line duplex_64:rx_gap
 TB_SVDPI := $(shell verilator --getenv VERILATOR_ROOT 2>/dev/null)/include/vltstd
@@ -92,8 +94,11 @@ TB_SVDPI := $(shell verilator --getenv VERILATOR_ROOT 2>/dev/null)/include/vltst
 # initial-block coroutine of more than 10,000 lines is moved to the slow
 # classes, which are compiled without optimization, and the rest is compiled
 # at -O2. The tests then run 6 to 18 % faster than with everything at -Os.
+# The folder is emptied first, because the file moves would otherwise also
+# pick up generated files left from an earlier build.
 $(TB_OUT)/top/tb_top: tb/top/files.f $(wildcard rtl/*.sv rtl/*/*.sv sim/ecp5/*.v sim/ecp5/*.vh) \
     $(wildcard tb/top/*.sv tb/top/*.svh) tb/top/ram_inject.cpp cmodel/egress_model_dpi.svh $(CMODEL_LIB)
+	@rm -rf $(TB_OUT)/top
 	@mkdir -p $(TB_OUT)/top
 	( verilator --cc --exe --main $(TB_VERILATOR_FLAGS) -DHNIC_DUT -DHNIC_RAM_INJECT --top-module tb_top \
 	    -f tb/top/files.f $(abspath tb/top/ram_inject.cpp) $(abspath $(CMODEL_LIB)) -CFLAGS -I$(TB_SVDPI) \

@@ -176,6 +176,7 @@ TEST(cases_link) {
       {"restart_after_stale_lock", true},      {"credit_back_after_repeated_loss", true},
       {"loss_mid_frame", true},                {"double_loss", true},
       {"return_loss_only", true},              {"core_reset_mid_frame", true},
+      {"forward_loss_return_runs", false},
       {"crc_error_mid_frame", true},           {"crc_error_first_segment", true},
       {"register_response_lost", false},       {"register_request_lost", false},
       {"register_repeat_in_flight", false},    {"register_first_after_power_on", false},

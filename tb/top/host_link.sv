@@ -15,6 +15,7 @@ module host_link (
 
   link_serializer   u_tx (.clk_pin(lrx_clk), .data_pin(lrx_data));
   link_deserializer u_rx (.clk_pin(ltx_clk), .data_pin(ltx_data));
+  link_deserializer u_tap (.clk_pin(ltx_clk), .data_pin(ltx_data));
 
   // SETTINGS, changed by the tests
   int      interleave = 1;          // 0 round robin, 1 random port, 2 whole frames
@@ -23,7 +24,7 @@ module host_link (
   real     maybe_window = 2.0e6;    // ps before a loss where commit is uncertain
   realtime maybe_until;             // frames started before this may be lost
   bit      shaping_held;            // MACs held back, latency not measured
-  bit      train_on_return_loss = 1; // clear to keep sending and only report the loss in IDLE
+  bit      train_on_return_loss;    // planted fault, a loss of the return lock makes the host train and still report the lock
   bit      restart_request_own = 1; // clear to leave the request after a pause to the test
   int      credit_slack;            // planted fault, bytes of credit ignored
   bit      idle_left_out;           // planted fault, no IDLE word every 128 words
@@ -98,8 +99,12 @@ module host_link (
 
   // RETURN LINK
   bit          hold_off;                // report the return receiver unlocked
+  bit          rx_down;                 // return receiver lost its lock and has not relocked
+  realtime     rx_down_time[$];         // each loss of the return lock
+  realtime     rx_up_time[$];           // and the relock that ended it
   bit          peer_told;               // peer_locked in the last IDLE word sent
   bit          hold_off_ignored;        // planted fault
+  bit          lanes_cut;               // the test holds the return lanes at 0
   longint      rx_words;
   int          return_segments;
   int          rx_payload_left;
@@ -123,16 +128,37 @@ module host_link (
   int           ret_frames_rebuilt;
   int           ret_crc_errors;
   int           ret_forgotten;
+  int           ret_forgotten_port[NPORTS]; // partial frames forgotten, and frames whose head was missed
+  bit           ret_tail_counted[NPORTS]; // the frame whose tail is skipped is counted already
   int           ret_skipped;
   longint       ret_bytes[NPORTS];      // payload bytes of good segments
   realtime      train_first;            // training seen while locked
   realtime      train_last;
+
+  // RETURN LINK TAP
+  typedef struct {
+    int      port;
+    realtime first;                     // first segment header
+    realtime last;                      // last payload word
+    bit      bad;
+  } tap_frame_t;
+
+  tap_frame_t   tap_frames[int];
+  realtime      tap_train_start[$];     // first training word of each run
+  realtime      tap_train_end[$];       // last training word of each run
+  int           tap_losses;
+  int           tap_left;
+  logic [63:0]  tap_header;
+  bit           tap_head_word;          // next payload word is the first of a frame
+  int           tap_id[NPORTS];
+  realtime      tap_start[NPORTS];
 
   initial begin
     for (int p = 0; p < NPORTS; p++) begin
       epoch[p] = -1;
       generation[p] = -1;
       blocked[p] = 1;
+      tap_id[p] = -1;
     end
     u_tx.fill_word = idle_word(0);
     if ($test$plusargs("fault=credit")) credit_slack = 32768;
@@ -141,6 +167,7 @@ module host_link (
     late_response_dropped = $test$plusargs("fault=late_response");
     u_rx.skip_deskew = $test$plusargs("fault=deskew");
     hold_off_ignored = $test$plusargs("fault=hold_off");
+    train_on_return_loss = $test$plusargs("fault=host_trains");
   end
 
   function automatic bit holding();
@@ -169,7 +196,7 @@ module host_link (
   function automatic logic [71:0] training_word(int position);
     if (position < 12) return TRAIN_WORD;
     if (position == 12) return MARKER_WORD;
-    return peer_idle(u_rx.locked && !holding());
+    return peer_idle(peer_report());
   endfunction
 
   // CREDIT
@@ -298,7 +325,7 @@ module host_link (
 
     // Words queued by a test go out whatever the lock, as before training.
     if (unit_words.size() > 0) begin
-      if (unit_lengths[0] > 0 && idle_due(unit_lengths[0])) return peer_idle(u_rx.locked && !holding());
+      if (unit_lengths[0] > 0 && idle_due(unit_lengths[0])) return peer_idle(peer_report());
       idle_made = unit_lengths[0] == 1 && unit_words[0][63:60] == WT_IDLE &&
                   unit_words[0][71:64] == hcheck(unit_words[0][63:0]);
       void'(unit_lengths.pop_front());
@@ -310,7 +337,7 @@ module host_link (
     // ignores training words while locked, so they count towards the gap.
     if (!((u_rx.locked || !train_on_return_loss) && fpga_locked)) begin
       logic [71:0] w;
-      if (train_pos == 0 && idle_due(TRAIN_BLOCK - 3)) return peer_idle(u_rx.locked && !holding());
+      if (train_pos == 0 && idle_due(TRAIN_BLOCK - 3)) return peer_idle(peer_report());
       if (!was_training) begin
         retrains++;
         was_training = 1;
@@ -488,11 +515,22 @@ module host_link (
   // segment of any port may be lost while the receiver is unlocked, so
   // every port skips segments up to its next first segment.
   function automatic void rx_relock();
+    int in_port = rx_payload_left > 0 ? int'(seg_header[59:57]) : -1;
     u_rx.relock();
-    if (rx_payload_left > 0 && seg_header[56] && !ret_open[seg_header[59:57]]) ret_forgotten++;
+    if (!rx_down) rx_down_time.push_back($realtime);
+    rx_down = 1;
+    if (in_port >= 0 && seg_header[56] && !ret_open[in_port]) begin
+      ret_forgotten++;
+      ret_forgotten_port[in_port]++;
+      ret_tail_counted[in_port] = !seg_header[55];
+    end
     rx_payload_left = 0;
     for (int p = 0; p < NPORTS; p++) begin
-      if (ret_open[p]) ret_forgotten++;
+      if (ret_open[p]) begin
+        ret_forgotten++;
+        ret_forgotten_port[p]++;
+        ret_tail_counted[p] = !(p == in_port && seg_header[55]);
+      end
       ret_open[p] = 0;
       ret_resync[p] = 1;
       ret_data[p].delete();
@@ -511,6 +549,19 @@ module host_link (
     bit          bad = seg_header[32];
     logic [31:0] crc = crc32_bytes(seg_bytes, 0, size);
 
+    // A segment whose payload a cut of the lanes zeroed is lost with the lock.
+    if (crc != seg_header[31:0] && lanes_cut) begin
+      bit was_open = ret_open[p];
+      bit counted = !first && !was_open && ret_tail_counted[p];
+      rx_lock_losses++;
+      rx_relock();
+      if (!was_open && !counted) begin
+        ret_forgotten++;
+        ret_forgotten_port[p]++;
+      end
+      ret_tail_counted[p] = !last;
+      return;
+    end
     if (crc != seg_header[31:0]) begin
       ret_crc_errors++;
       sb.error($sformatf("port %0d: return segment of %0d bytes has CRC %08h, header says %08h",
@@ -530,16 +581,21 @@ module host_link (
     // A reset of the link transmitter empties the return buffer behind
     // its training, so a frame open across training may never end.
     if (first) begin
-      if (ret_open[p] && ret_trained[p]) ret_forgotten++;
-      else if (ret_open[p])
+      if (ret_open[p] && ret_trained[p]) begin
+        ret_forgotten++;
+        ret_forgotten_port[p]++;
+      end else if (ret_open[p])
         sb.error($sformatf("port %0d: first return segment with %0d bytes of a frame open", p,
                            ret_data[p].size()));
       ret_data[p].delete();
       ret_open[p] = 1;
       ret_resync[p] = 0;
+      ret_tail_counted[p] = 0;
     end else if (!ret_open[p]) begin
       if (!ret_resync[p]) sb.error($sformatf("port %0d: return segment with no frame open", p));
       ret_skipped++;
+      if (last && !ret_tail_counted[p]) ret_forgotten_port[p]++;
+      if (last) ret_tail_counted[p] = 0;
       return;
     end
     foreach (seg_bytes[i]) ret_data[p].push_back(seg_bytes[i]);
@@ -740,8 +796,84 @@ module host_link (
     end
   end
 
+  // RETURN RECEIVER RELOCK
+  initial forever begin
+    @(posedge u_rx.locked);
+    if (rx_down) rx_up_time.push_back($realtime);
+    rx_down = 0;
+  end
+
+  // A return frame that left the FPGA between from and to may have been
+  // lost with the return lock. Each loss counts from the host's first bad
+  // word, so margin covers the segment that was on the wire then.
+  function automatic bit rx_down_between(realtime from, realtime to, realtime margin);
+    foreach (rx_down_time[i]) begin
+      realtime up = i < rx_up_time.size() ? rx_up_time[i] : $realtime;
+      if (from <= up + margin && to >= rx_down_time[i] - margin) return 1;
+    end
+    return 0;
+  endfunction
+
+  // RETURN LINK TAP
+  // A second receiver on the return pins sees what the FPGA sends even
+  // while the test cuts the host's own receiver off. It keeps the frames
+  // that left whole, by the id in their first payload word, and the runs
+  // of training words.
+  initial forever begin
+    @(u_tap.word_ready);
+    while (u_tap.words.size() > 0) tap_word(u_tap.words.pop_front());
+  end
+
+  function automatic void tap_word(logic [71:0] w);
+    int p = tap_header[59:57];
+    if (tap_left > 0) begin
+      if (tap_head_word) tap_id[p] = {w[23:16], w[31:24], w[39:32], w[47:40]};
+      tap_head_word = 0;
+      tap_left--;
+      if (tap_left == 0 && tap_header[55]) begin
+        if (tap_id[p] >= 0) tap_frames[tap_id[p]] = '{p, tap_start[p], $realtime, tap_header[32]};
+        tap_id[p] = -1;
+      end
+      return;
+    end
+
+    // Training runs are split where a gap of more than 2 us of other words lies between them.
+    if (w == TRAIN_WORD || w == MARKER_WORD) begin
+      if (tap_train_end.size() == 0 || $realtime - tap_train_end[$] > 2.0e6) begin
+        tap_train_start.push_back($realtime);
+        tap_train_end.push_back($realtime);
+      end
+      tap_train_end[$] = $realtime;
+      return;
+    end
+    if (w[71:64] != hcheck(w[63:0])) begin
+      tap_losses++;
+      u_tap.relock();
+      return;
+    end
+    if (w[63:60] != WT_SEG) return;
+    tap_header = w[63:0];
+    p = w[59:57];
+    tap_left = (int'(w[54:47]) + 1 + 8) / 9;
+    tap_head_word = w[56];
+    if (w[56]) begin
+      tap_id[p] = -1;
+      tap_start[p] = $realtime;
+    end
+  endfunction
+
+  function automatic bit tap_trained_between(realtime from, realtime to);
+    foreach (tap_train_start[i])
+      if (tap_train_start[i] <= to && tap_train_end[i] >= from) return 1;
+    return 0;
+  endfunction
+
   // LINK CLOCK CONTROL
+  // The serializer sends its fill word first, before the zero words. It
+  // must report the return lock as it is, or a receiver that is still
+  // locked after a short stop would take it as a report of a lost lock.
   task automatic link_start();
+    u_tx.fill_word = idle_word(peer_report());
     u_tx.start();
   endtask
 

@@ -156,7 +156,8 @@ package tb_pkg;
         error($sformatf("port %0d: frame of %0d bytes has no FCS", port, data.size()));
         return;
       end
-      body = data[0:data.size()-5];
+      // A frame cut right after its SFD has no data byte before the FCS.
+      if (data.size() > 4) body = data[0:data.size()-5];
       fcs_rx = {data[data.size()-1], data[data.size()-2], data[data.size()-3], data[data.size()-4]};
       fcs_good = crc32_bytes(body, 0, body.size());
       clean = fcs_rx == fcs_good && !er_in_data && er_in_fcs == 0;

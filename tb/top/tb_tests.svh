@@ -814,6 +814,10 @@ task automatic run_named_test();
     "free_collision":  test_free_collision();
     "rx_eye_setup":    test_rx_eye_edge(0);
     "rx_eye_hold":     test_rx_eye_edge(1);
+    "fwd_loss_64":     test_fwd_loss(DUPLEX_64);
+    "fwd_loss_mixed":  test_fwd_loss(DUPLEX_MIXED);
+    "double_loss_64":  test_double_loss(DUPLEX_64);
+    "double_loss_mixed": test_double_loss(DUPLEX_MIXED);
 `endif
 `ifdef HNIC_NETLIST
     "smoke":           test_smoke();
@@ -859,3 +863,4 @@ endfunction
 `include "tb_tests_board.svh"
 `include "tb_tests_cov.svh"
 `include "tb_tests_pins.svh"
+`include "tb_tests_loss.svh"

@@ -92,8 +92,8 @@ task automatic wait_room(int p, int length, realtime limit = 200.0e6);
   end
 endtask
 
-// Core reset through SOFT_RESET. The response comes back only after the
-// forward link has relocked, because the return link trains until then.
+// Core reset through SOFT_RESET. The return link keeps running, so the
+// response may come back before the forward link has relocked.
 task automatic core_reset_request();
   bit refused;
   u_host.reg_write(REG_SOFT_RESET, 1 << RST_BIT_CORE, refused);
@@ -113,7 +113,8 @@ endtask
 // HOST PROTOCOL AT THE FPGA
 // The framer takes one word per lrx_clk cycle while the receiver is
 // locked. Sampled at the falling edge, its inputs show the word it takes
-// at the next rising edge, and peer_locked the result of the word before.
+// at the next rising edge, and peer_seen and peer_locked the result of the
+// word before. peer_locked keeps its value through a loss of lock.
 // A gap is judged at the IDLE word that ends it, because a stop of the
 // host's clock leaves up to 30 zero words and a lost lock in the count.
 // Only a gap longer than that can be judged before it ends.
@@ -123,8 +124,12 @@ int idle_words;
 int idle_gap;
 int idle_gap_longest;
 bit idle_seen;                            // an IDLE word since the lock
+bit peer_seen_expected;
 bit peer_expected;
 int peer_compares;
+int unlocked_cycles;                      // since the lock was lost or lrx_rst
+bit fallback_was;
+int fallback_rises;
 
 always @(negedge u_dut.u_lrx.u_core.u_frame.clk) begin
   bit          valid;
@@ -139,16 +144,35 @@ always @(negedge u_dut.u_lrx.u_core.u_frame.clk) begin
            u_dut.u_lrx.u_core.u_frame.in_hcheck_ok && word[63:60] == WT_IDLE;
 
   if (u_dut.u_lrx.u_core.u_frame.rst) begin
+    peer_seen_expected = 0;
     peer_expected = 0;
     idle_seen = 0;
     idle_gap = 0;
+    unlocked_cycles = 0;
   end else begin
+    if (u_dut.u_lrx.u_core.u_frame.peer_seen !== peer_seen_expected)
+      sb.error($sformatf("peer_seen is %b, %b expected from the IDLE words taken since the lock",
+                         u_dut.u_lrx.u_core.u_frame.peer_seen, peer_seen_expected));
     if (u_dut.u_lrx.u_core.u_frame.peer_locked !== peer_expected)
       sb.error($sformatf("peer_locked is %b, the last IDLE word while locked had bit 59 = %b",
                          u_dut.u_lrx.u_core.u_frame.peer_locked, peer_expected));
     peer_compares++;
-    if (!valid) peer_expected = 0;
-    else if (idle) peer_expected = word[59];
+    if (!valid) begin
+      peer_seen_expected = 0;
+    end else if (idle) begin
+      peer_seen_expected = 1;
+      peer_expected = word[59];
+    end
+
+    // The fallback flag rises after FALLBACK_CYCLES unlocked cycles and
+    // falls with the lock. A cycle either way is allowed.
+    if (u_dut.u_lrx.u_core.u_frame.fallback && unlocked_cycles < FALLBACK_CYCLES - 1)
+      sb.error($sformatf("fallback set after %0d unlocked cycles", unlocked_cycles));
+    if (!u_dut.u_lrx.u_core.u_frame.fallback && unlocked_cycles > FALLBACK_CYCLES + 1)
+      sb.error($sformatf("fallback clear after %0d unlocked cycles", unlocked_cycles));
+    if (u_dut.u_lrx.u_core.u_frame.fallback && !fallback_was) fallback_rises++;
+    fallback_was = u_dut.u_lrx.u_core.u_frame.fallback;
+    unlocked_cycles = valid ? 0 : unlocked_cycles + 1;
 
     if (!valid) begin
       idle_seen = 0;
@@ -204,8 +228,8 @@ end
 task automatic link_final_checks();
   if (idle_words == 0) sb.error("no IDLE word reached the framer");
   if (restarts_checked < NPORTS) sb.error($sformatf("%0d port restarts checked", restarts_checked));
-  $display("forward link: %0d IDLE words taken while locked, longest gap %0d words, peer_locked compared %0d times",
-           idle_words, idle_gap_longest, peer_compares);
+  $display("forward link: %0d IDLE words taken while locked, longest gap %0d words, peer_locked compared %0d times, fallback set %0d times",
+           idle_words, idle_gap_longest, peer_compares, fallback_rises);
   $display("host: %0d port restarts checked, %0d restart requests of its own", restarts_checked,
            u_host.restart_reads);
 endtask
@@ -1154,10 +1178,12 @@ task automatic cut_forward(realtime span);
 endtask
 
 task automatic cut_return(realtime span);
+  u_host.lanes_cut = 1;
   force u_host.u_rx.data_pin = '0;
   #(span);
   force u_host.u_rx.data_pin = ltx_data;
   release u_host.u_rx.data_pin;
+  u_host.lanes_cut = 0;
 endtask
 
 task automatic wait_unlock(int unlocks, realtime limit = 200.0e6);
@@ -1214,7 +1240,8 @@ task automatic run_link_case(string name, const ref string lines[$]);
     "restart_after_stale_lock":       begin known = 32'h3681D914; ports = 8'h01; end
     "credit_back_after_repeated_loss": begin known = 32'hBA167A59; ports = 8'h02; end
     "loss_mid_frame":                 begin known = 32'h16904A27; ports = 8'h04; end
-    "double_loss":                    begin known = 32'hB51D69D0; ports = 8'h09; end
+    "double_loss":                    begin known = 32'hCF525267; ports = 8'h09; end
+    "forward_loss_return_runs":       begin known = 32'hB47066DB; ports = 8'h02; end
     "return_loss_only":               begin known = 32'h17AD74B4; ports = 8'h00; end
     "core_reset_mid_frame":           begin known = 32'h3FCA8281; ports = 8'h10; end
     "crc_error_mid_frame":            begin known = 32'hA4D1973B; ports = 8'h20; end
@@ -1248,6 +1275,7 @@ task automatic run_link_case(string name, const ref string lines[$]);
     "credit_back_after_repeated_loss": link_credit_back_after_repeated_loss();
     "loss_mid_frame":                 link_loss_mid_frame();
     "double_loss":                    link_double_loss();
+    "forward_loss_return_runs":       link_forward_loss_return_runs();
     "return_loss_only":               link_return_loss_only();
     "core_reset_mid_frame":           link_core_reset_mid_frame();
     "crc_error_mid_frame":            link_crc_error_mid_frame();
@@ -1360,14 +1388,13 @@ task automatic link_loss_mid_frame();
 endtask
 
 // Frames of the host's own on ports 0 and 3 while the core resets and the
-// return lanes are cut at once.
+// return lanes are cut at once. Neither side hears the other until the
+// fallback timer of the FPGA expires and it trains the return link.
 task automatic link_double_loss();
   string   title = "double_loss";
   realtime start;
   realtime forward_back;
   realtime return_back;
-  int      statuses = 0;
-  bit      watching = 1;
   int      mask = 8'h09;
   int      unlocks = fpga_unlocks;
 
@@ -1389,31 +1416,20 @@ task automatic link_double_loss();
       cut_return(5us);
     end
     begin
-      // No STATUS word may leave while the forward receiver is unlocked.
-      longint word = u_host.status_last_word;
-      realtime unlocked_since = -1;
-      while (watching) begin
-        if (!u_dut.fwd_locked && unlocked_since < 0) unlocked_since = $realtime;
-        if (u_dut.fwd_locked) unlocked_since = -1;
-        if (u_host.status_last_word != word) begin
-          if (unlocked_since >= 0 && $realtime - unlocked_since > 2.0e6) statuses++;
-          word = u_host.status_last_word;
-        end
-        #50ns;
-      end
-    end
-    begin
-      wait_unlock(unlocks);
+      wait_unlock(unlocks, 1.2e9);
       wait (u_host.fpga_locked && u_host.u_rx.locked);
       forward_back = u_host.fpga_lock_time - start;
-      return_back = $realtime - start;
-      watching = 0;
+      return_back = u_host.rx_up_time[$] - start;
     end
   join
   $display("%s: forward link locked %0.1f us and return link %0.1f us after the event", title,
            forward_back / 1.0e6, return_back / 1.0e6);
   if (forward_back > 1.0e9 || return_back > 1.0e9) sb.error($sformatf("%s: relock took over 1 ms", title));
-  if (statuses > 0) sb.error($sformatf("%s: %0d STATUS words while the forward receiver was unlocked", title, statuses));
+  if (u_host.tap_trained_between(start, start + FALLBACK_TIME - 1.0e6))
+    sb.error($sformatf("%s: the return link trained before the fallback time", title));
+  if (return_back < FALLBACK_TIME)
+    sb.error($sformatf("%s: return link locked %0.1f us after the event, before the fallback time", title,
+                       return_back / 1.0e6));
   wait_link_up();
 
   // LINE RATE ON BOTH PORTS
@@ -1452,6 +1468,60 @@ task automatic link_double_loss();
   check_window(3, title);
 endtask
 
+// Received frames on every port while the forward lanes are cut under a
+// frame of port 1. The return link must not train, so nothing overruns.
+task automatic link_forward_loss_return_runs();
+  string   title = "forward_loss_return_runs";
+  int      unlocks = fpga_unlocks;
+  int      pauses = u_host.pauses;
+  int      retrains = u_host.retrains;
+  longint  counts_before[NPORTS][RXC_COUNT];
+  bit      feeding = 1;
+  realtime cut_at;
+  realtime locked_at;
+  int      returned_during;
+  tb_frame f;
+
+  rx_account_start(counts_before);
+  fork
+    while (feeding) begin
+      for (int p = 0; p < NPORTS; p++) if (phy_rx_queued(p) < 3) void'(rx_frame(p, 64));
+      #100ns;
+    end
+    begin
+      #10us;
+      f = new_frame(1, 1500);
+      f.fate = FATE_DROP;
+      inject_segment(f, SEG_MAX, 1, 0);
+      inject_segment(f, SEG_MAX, 0, 0);
+      wait_injected();
+      cut_at = $realtime;
+      returned_during = rx_clean.sum();
+      fork cut_forward(5us); join_none
+      wait_unlock(unlocks);
+      forward_relock(cut_at, title, locked_at);
+      returned_during = rx_clean.sum() - returned_during;
+      wait_restart(1, title);
+      #20us;
+      feeding = 0;
+    end
+  join
+  rx_drain();
+  rx_settle();
+  $display("%s: forward link locked %0.1f us after the cut, %0d received frames returned meanwhile", title,
+           (locked_at - cut_at) / 1.0e6, returned_during);
+  if (u_host.tap_trained_between(cut_at, locked_at + TRAIN_MARGIN))
+    sb.error($sformatf("%s: the return link trained during the forward loss", title));
+  if (returned_during == 0) sb.error($sformatf("%s: no received frame came back during the forward retrain", title));
+  if (u_host.pauses == pauses) sb.error($sformatf("%s: the host did not pause", title));
+  if (u_host.retrains == retrains) sb.error($sformatf("%s: the host did not train the forward link", title));
+  rx_account(counts_before, title, 0);
+  f = new_frame(1, 1500);
+  wait_room(1, 1500);
+  inject_frame(f);
+  wait_port_idle(1);
+endtask
+
 task automatic link_return_loss_only();
   string   title = "return_loss_only";
   int      retrains = u_host.retrains;
@@ -1461,9 +1531,9 @@ task automatic link_return_loss_only();
   logic [23:0] sent_before[NPORTS];
   int      sent_during = 0;
   bit      feeding = 1;
+  realtime cut_at;
 
   for (int p = 0; p < NPORTS; p++) read_discards(p, discards[p]);
-  u_host.train_on_return_loss = 0;
   u_host.interleave = 1;
   fork
     while (feeding) begin
@@ -1473,6 +1543,7 @@ task automatic link_return_loss_only();
     begin
       #5us;
       foreach (sent_before[p]) sent_before[p] = u_host.sent[p];
+      cut_at = $realtime;
       cut_return(5us);
       foreach (sent_before[p]) sent_during += int'(u_host.sent[p] - sent_before[p]);
       wait (u_host.u_rx.locked);
@@ -1481,7 +1552,8 @@ task automatic link_return_loss_only();
     end
   join
   drain();
-  u_host.train_on_return_loss = 1;
+  if (!u_host.tap_trained_between(cut_at, u_host.rx_up_time[$]))
+    sb.error($sformatf("%s: the FPGA did not train the return link", title));
   if (u_host.retrains != retrains) sb.error($sformatf("%s: host trained %0d times", title, u_host.retrains - retrains));
   if (sent_during == 0) sb.error($sformatf("%s: host sent nothing while its receiver was unlocked", title));
   if (u_host.rx_lock_losses == relocks) sb.error($sformatf("%s: the return link never lost its lock", title));
@@ -1589,7 +1661,6 @@ task automatic link_register_response_lost();
 
   int      responses;
 
-  u_host.train_on_return_loss = 0;
   set_tag(8'h10);
   responses = resp_count[8'h10];
   fork
@@ -1601,7 +1672,6 @@ task automatic link_register_response_lost();
       cut_return(5us);
     end
   join
-  u_host.train_on_return_loss = 1;
   if (soft_rx7_pulses - pulses != 1) sb.error($sformatf("%s: %0d pulses", title, soft_rx7_pulses - pulses));
   if (u_host.ctrl_repeats == repeats) sb.error($sformatf("%s: the request was not repeated", title));
   if (refused || result != 0) sb.error($sformatf("%s: saved response error %0d, data %08h", title, refused, result));

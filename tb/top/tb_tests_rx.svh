@@ -46,6 +46,20 @@ int         rx_none;
 int         rx_phase_lost[4][NPORTS];        // RXF_MAYBE frames lost or bad, by phase
 realtime    ret_latency[$];
 
+// With rx_accounting set, a frame sent clean that does not come back clean
+// is kept in rx_missing and judged at the end of the test against the tap
+// of the return link, because only then is every loss window known.
+typedef struct {
+  int id;
+  bit returned_bad;
+} rx_missing_t;
+
+bit          rx_accounting;
+rx_missing_t rx_missing[NPORTS][$];
+int          rx_clean_start[NPORTS];
+int          rx_forgotten_start[NPORTS];
+bit          rx_lose_fault;                  // planted fault, one returned frame is never checked
+
 function automatic void rx_check(int p, byte unsigned data[$], bit bad, realtime t);
   int         id = frame_id(data);
   int         k = -1;
@@ -81,8 +95,10 @@ function automatic void rx_check(int p, byte unsigned data[$], bit bad, realtime
         rx_lost[p]++;
         rx_phase_lost[e.phase][p]++;
       end
-      default: sb.error($sformatf("port %0d: frame id %0h (%0d bytes) not returned, id %0h came back instead",
-                                 p, e.id, e.length, id));
+      default:
+        if (rx_accounting && e.fate == RXF_CLEAN) rx_missing[p].push_back('{e.id, 0});
+        else sb.error($sformatf("port %0d: frame id %0h (%0d bytes) not returned, id %0h came back instead",
+                                p, e.id, e.length, id));
     endcase
   end
   e = rx_expected[p].pop_front();
@@ -107,7 +123,8 @@ function automatic void rx_check(int p, byte unsigned data[$], bit bad, realtime
     rx_clean[p]++;
     if (rx_end_time.exists(e.id)) ret_latency.push_back(t - rx_end_time[e.id]);
   end else begin
-    if (e.fate == RXF_CLEAN || e.fate == RXF_NONE) begin
+    bit judged_later = rx_accounting && e.fate == RXF_CLEAN;
+    if ((e.fate == RXF_CLEAN && !judged_later) || e.fate == RXF_NONE) begin
       sb.error($sformatf("port %0d: frame id %0h (%0d bytes) came back bad after %0d bytes", p, e.id,
                          e.length, data.size()));
       return;
@@ -125,6 +142,7 @@ function automatic void rx_check(int p, byte unsigned data[$], bit bad, realtime
         return;
       end
     rx_bad[p]++;
+    if (judged_later) rx_missing[p].push_back('{e.id, 1});
     if (e.fate == RXF_MAYBE) begin
       rx_maybe_bad[p]++;
       rx_phase_lost[e.phase][p]++;
@@ -141,9 +159,15 @@ initial forever begin
   wait (u_host.ret_frames_rebuilt != rx_taken);
   while (u_host.take_returned(p, data, bad, t)) begin
     rx_taken++;
+    if (rx_lose_fault && rx_accounting && !bad && rx_taken >= 20) begin
+      rx_lose_fault = 0;
+      continue;
+    end
     rx_check(p, data, bad, t);
   end
 end
+
+initial rx_lose_fault = $test$plusargs("fault=rx_lose");
 
 for (genvar n = 0; n < NPORTS; n++) begin : g_rx_done
   initial forever begin
@@ -326,7 +350,9 @@ function automatic void rx_settle();
           rx_lost[p]++;
           rx_phase_lost[e.phase][p]++;
         end
-        default: sb.error($sformatf("port %0d: frame id %0h (%0d bytes) never came back", p, e.id, e.length));
+        default:
+          if (rx_accounting && e.fate == RXF_CLEAN) rx_missing[p].push_back('{e.id, 0});
+          else sb.error($sformatf("port %0d: frame id %0h (%0d bytes) never came back", p, e.id, e.length));
       endcase
     end
   end
@@ -386,6 +412,72 @@ task automatic rx_check_counters(longint counts_before[NPORTS][RXC_COUNT], strin
   end
   foreach (rx_counted[p, k]) rx_counted[p][k] = 0;
   foreach (rx_cut_frames[p]) rx_cut_frames[p] = 0;
+endtask
+
+// RECEIVE ACCOUNTING
+// Every frame a PHY sends comes back clean and in order, or is accounted
+// for once. A frame that left the FPGA cut, or never left it, must be
+// counted by the FPGA. Nothing in these tests resets a receive path, stops
+// an RX clock or fills a MAC's receive FIFO, so that count can only be
+// RET_OVERRUN, and RX_OVERRUN and RET_CUT must not step. A frame that left
+// the FPGA whole and did not come back must have crossed the return link
+// while the host's receiver was unlocked. The host counts those of them it
+// saw in part (ret_forgotten_port). The others it never saw, and only the
+// tap on the return pins can name them.
+task automatic rx_account_start(output longint counts_before[NPORTS][RXC_COUNT]);
+  rx_read_counters(counts_before);
+  for (int p = 0; p < NPORTS; p++) begin
+    rx_missing[p].delete();
+    rx_clean_start[p] = rx_clean[p];
+    rx_forgotten_start[p] = u_host.ret_forgotten_port[p];
+  end
+  rx_accounting = 1;
+endtask
+
+task automatic rx_account(longint counts_before[NPORTS][RXC_COUNT], string what, bit loss_allowed);
+  int counted_total = 0;
+  int link_total = 0;
+  if (u_host.tap_losses > 0)
+    sb.error($sformatf("%s: the return link tap lost its lock %0d times", what, u_host.tap_losses));
+  for (int p = 0; p < NPORTS; p++) begin
+    int sent = rx_counted[p][RXC_OK] + rx_counted[p][RXC_FCS] + rx_counted[p][RXC_LEN] + rx_counted[p][RXC_ERR];
+    int clean = rx_clean[p] - rx_clean_start[p];
+    int counted = 0;
+    int link = 0;
+    int forgotten = u_host.ret_forgotten_port[p] - rx_forgotten_start[p];
+    foreach (rx_missing[p][i]) begin
+      int id = rx_missing[p][i].id;
+      if (!u_host.tap_frames.exists(id)) begin
+        counted++;
+      end else if (u_host.tap_frames[id].bad) begin
+        counted++;
+      end else if (rx_missing[p][i].returned_bad) begin
+        sb.error($sformatf("%s: port %0d: frame id %0h came back bad but left the FPGA clean", what, p, id));
+      end else if (u_host.rx_down_between(u_host.tap_frames[id].first, u_host.tap_frames[id].last, 1.0e6)) begin
+        link++;
+      end else begin
+        sb.error($sformatf("%s: port %0d: frame id %0h left the FPGA whole at %t and never came back, with the host's receiver locked",
+                           what, p, id, u_host.tap_frames[id].last));
+      end
+    end
+    if (sent != clean + rx_missing[p].size())
+      sb.error($sformatf("%s: port %0d sent %0d frames, %0d came back clean and %0d did not", what, p, sent,
+                         clean, rx_missing[p].size()));
+    if (forgotten > counted + link)
+      sb.error($sformatf("%s: port %0d: the host forgot %0d return frames, %0d were lost", what, p, forgotten,
+                         counted + link));
+    if (!loss_allowed && counted + link > 0)
+      sb.error($sformatf("%s: port %0d lost %0d received frames, none allowed", what, p, counted + link));
+    $display("%s: port %0d: %0d frames from the PHY, %0d returned clean, %0d cut or dropped by the FPGA, %0d lost while the host's return receiver was unlocked (%0d of them seen in part)",
+             what, p, sent, clean, counted, link, forgotten);
+    rx_counted[p][RXC_RET_OVERRUN] += counted;
+    counted_total += counted;
+    link_total += link;
+  end
+  $display("%s: %0d received frames counted in RET_OVERRUN, %0d lost on the return link", what, counted_total,
+           link_total);
+  rx_check_counters(counts_before, what);
+  rx_accounting = 0;
 endtask
 
 // RETURN BUFFER HIGH-WATER MARKS, words of 9 bytes
@@ -603,32 +695,6 @@ for (genvar n = 0; n < NPORTS; n++) begin : g_fwd_seen
   end
 end
 
-// Frames ended since a time, and the frame on the line of every port, may
-// be lost at a loss.
-function automatic void rx_mark_open(realtime from, int phase);
-  for (int p = 0; p < NPORTS; p++) begin
-    bit on_wire = 0;
-    foreach (rx_expected[p][i]) begin
-      int id = rx_expected[p][i].id;
-      if (rx_expected[p][i].fate != RXF_CLEAN) continue;
-      if (rx_end_time.exists(id) && rx_end_time[id] >= from) begin
-        rx_set_maybe(p, id, phase);
-      end else if (!rx_end_time.exists(id) && !on_wire) begin
-        rx_set_maybe(p, id, phase);
-        on_wire = 1;
-      end
-    end
-  end
-endfunction
-
-function automatic int rx_unsettled(int phase);
-  int n = 0;
-  for (int p = 0; p < NPORTS; p++)
-    foreach (rx_expected[p][i])
-      if (rx_expected[p][i].fate == RXF_MAYBE && rx_expected[p][i].phase == phase) n++;
-  return n;
-endfunction
-
 task automatic rx_read_overrun(output longint values[NPORTS]);
   for (int p = 0; p < NPORTS; p++) begin
     logic [31:0] data;
@@ -653,6 +719,40 @@ function automatic int duplex_wire(duplex_e load);
   endcase
 endfunction
 
+// Every queue takes about 12 KB first while shaping holds the MACs,
+// because the link share of one port is only a few percent above its
+// line rate.
+task automatic duplex_fill(duplex_e load, bit latency);
+  u_host.interleave = 0;
+  u_host.seg_min = SEG_MAX;
+  u_host.seg_max = SEG_MAX;
+  hold_ports(1);
+  for (int p = 0; p < NPORTS; p++)
+    for (int queued = 0; queued < 12000; ) begin
+      tb_frame f = u_host.send(p, duplex_length(load));
+      if (latency) fwd_frames[f.id] = f;
+      queued += f.length();
+    end
+  while (u_host.queued_all() > 0) #100ns;
+  #5us;
+  hold_ports(0);
+endtask
+
+bit duplex_feeding;
+
+task automatic duplex_feed(duplex_e load, bit latency);
+  while (duplex_feeding) begin
+    for (int p = 0; p < NPORTS; p++) begin
+      if (u_host.queued(p) < 4) begin
+        tb_frame f = u_host.send(p, duplex_length(load));
+        if (latency) fwd_frames[f.id] = f;
+      end
+      if (phy_rx_queued(p) < 3) void'(rx_frame(p, duplex_wire(load)));
+    end
+    #100ns;
+  end
+endtask
+
 // All eight ports at line rate in both directions, then a loss of the
 // return link and one of the forward link, each in mid-frame. The jumbo
 // window is 2 ms at full length, so that each port carries 27 frames of
@@ -660,10 +760,6 @@ endfunction
 task automatic test_duplex(duplex_e load);
   string   what = load == DUPLEX_JUMBO ? "duplex jumbo" : load == DUPLEX_MIXED ? "duplex mixed" : "duplex 64";
   realtime span = load == DUPLEX_JUMBO ? (full_length ? 2.0e9 : 150.0e6) : (full_length ? 1.0e9 : 60.0e6);
-  bit      feeding = 1;
-  bit      marking;
-  realtime mark_from;
-  int      mark_phase;
   longint  counts_before[NPORTS][RXC_COUNT];
   longint  overrun_before[NPORTS];
   longint  overrun_after[NPORTS];
@@ -679,42 +775,16 @@ task automatic test_duplex(duplex_e load);
   int      link_discards[NPORTS];
   int      uncertain[NPORTS];
   bit [NPORTS-1:0] open_frames;
+  realtime stopped;
 
-  u_host.interleave = 0;
-  u_host.seg_min = SEG_MAX;
-  u_host.seg_max = SEG_MAX;
-  rx_read_counters(counts_before);
-  hold_ports(1);
-  for (int p = 0; p < NPORTS; p++)
-    for (int queued = 0; queued < 12000; ) begin
-      tb_frame f = u_host.send(p, duplex_length(load));
-      fwd_frames[f.id] = f;
-      queued += f.length();
-    end
-  while (u_host.queued_all() > 0) #100ns;
-  #5us;
-  hold_ports(0);
+  rx_account_start(counts_before);
+  duplex_fill(load, 1);
   ret_latency.delete();
   fwd_latency_on = 1;
+  duplex_feeding = 1;
 
   fork
-    while (feeding) begin
-      for (int p = 0; p < NPORTS; p++) begin
-        if (u_host.queued(p) < 4) begin
-          tb_frame f = u_host.send(p, duplex_length(load));
-          fwd_frames[f.id] = f;
-        end
-        if (phy_rx_queued(p) < 3) void'(rx_frame(p, duplex_wire(load)));
-      end
-      #100ns;
-    end
-
-    // frames open at a loss, marked until the loss is over
-    while (feeding) begin
-      if (marking) rx_mark_open(mark_from, mark_phase);
-      #500ns;
-    end
-
+    duplex_feed(load, 1);
     begin
       // LINE RATE BOTH WAYS
       #10us;
@@ -736,6 +806,7 @@ task automatic test_duplex(duplex_e load);
         real    tx_use;
         real    rx_use;
         real    ret_use;
+        real    ret_slack;
         longint backlog;
         phy_counts(p, busy, idle, frames);
         sent = frames - tx_frames[p];
@@ -755,6 +826,18 @@ task automatic test_duplex(duplex_e load);
         // FIFO of 16 words and a segment on the link.
         if (backlog > RX_BACKLOG_MAX)
           sb.error($sformatf("port %0d: %0d received bytes not yet returned", p, backlog));
+
+        // A returned frame counts its data bytes and 24 bytes of FCS,
+        // preamble and gap, which is what it took on the PHY's line. Over
+        // the window the returned bytes can differ from those the PHY sent
+        // only by the change in what the port holds back, which is 0 to
+        // RX_BACKLOG_MAX bytes at each end, and by the 24 bytes of the
+        // frame in progress at each end. That is 1,596 bytes, 21 % of a
+        // 60 us window and 1.3 % of a 1 ms one.
+        ret_slack = (RX_BACKLOG_MAX + 2 * 24) / (125.0 * span / 1.0e6);
+        if (ret_use < rx_use - ret_slack || ret_use > rx_use + ret_slack)
+          sb.error($sformatf("port %0d returned %0.2f%% of the line against %0.2f%% received, %0.2f%% allowed either way",
+                             p, 100.0 * ret_use, 100.0 * rx_use, 100.0 * ret_slack));
       end
       report_high_water(what);
       report_distribution("forward latency under load, last link word to preamble", fwd_latency);
@@ -762,9 +845,6 @@ task automatic test_duplex(duplex_e load);
       fwd_latency_on = 0;
 
       // OVERRUNS AT LINE RATE
-      // Printed only. The receive counters are compared at the end, where
-      // RX_OVERRUN must not have stepped and RET_OVERRUN must equal the
-      // frames lost in the forward link loss.
       rx_read_overrun(overrun_before);
       for (int p = 0; p < NPORTS; p++) begin
         logic [31:0] data;
@@ -775,26 +855,16 @@ task automatic test_duplex(duplex_e load);
       end
 
       // RETURN LINK LOSS IN MID-FRAME
-      // The host forgets its partial frames and relocks on training. No
-      // share overruns in that time.
+      // The host forgets its partial frames, reports its receiver unlocked
+      // and relocks on the training that follows. No share overruns in
+      // that time.
       forgotten = u_host.ret_forgotten;
       while (u_host.rx_payload_left <= 3) #1ns;
       $display("[%t] return link: host receiver drops lock in mid-segment", $realtime);
-      mark_from = $realtime - 20.0e6;
-      mark_phase = 2;
-      rx_mark_open(mark_from, mark_phase);
-      marking = 1;
       u_host.rx_relock();
       wait (u_host.u_rx.locked);
       $display("[%t] return link locked again", $realtime);
-      #2us;
-      rx_mark_open(mark_from, mark_phase);
-      marking = 0;
-
-      // Every frame open at this loss is settled before the next one, so
-      // each loss is accounted on its own.
-      for (int i = 0; i < 1000 && rx_unsettled(2) > 0; i++) #1us;
-      if (rx_unsettled(2) > 0) sb.error("frames open at the return link loss not settled after 1 ms");
+      #30us;
       rx_read_overrun(overrun_after);
       for (int p = 0; p < NPORTS; p++)
         if (overrun_after[p] != overrun_before[p])
@@ -803,10 +873,9 @@ task automatic test_duplex(duplex_e load);
       if (u_host.ret_forgotten == forgotten) sb.error("no return frame was open at the return link loss");
 
       // FORWARD LINK LOSS IN MID-FRAME
-      // The return link trains until the forward link is back, so the
-      // shares overrun, and every frame lost is counted. Overruns go on
-      // while the shares drain, up to 100 us with every port at line rate,
-      // so frames are taken as uncertain for 150 us after the relock.
+      // The return link goes on through the forward retrain, so no share
+      // overruns and every received frame comes back.
+      overrun_before = overrun_after;
       for (int p = 0; p < NPORTS; p++) read_counter(p, PREG_DISC_LINK, link_discards[p]);
       while (u_host.payload.size() <= 3) #1ns;
       // A frame whose last word left shortly before the stop may still be
@@ -821,10 +890,7 @@ task automatic test_duplex(duplex_e load);
       end
       $display("[%t] forward link: host clock stopped in mid-segment, frames open on ports %b", $realtime,
                open_frames);
-      mark_from = $realtime - 20.0e6;
-      mark_phase = 3;
-      rx_mark_open(mark_from, mark_phase);
-      marking = 1;
+      stopped = $realtime;
       u_host.link_stop();
       #20us;
       u_host.link_start();
@@ -837,21 +903,21 @@ task automatic test_duplex(duplex_e load);
           sb.error($sformatf("port %0d: %0d link discards with %0d frames open at the host and %0d sent in the last 2 us",
                              p, count - link_discards[p], open_frames[p], uncertain[p]));
       end
-      #150us;
-      rx_mark_open(mark_from, mark_phase);
-      marking = 0;
+      #50us;
+      if (u_host.tap_trained_between(stopped, $realtime))
+        sb.error("the return link trained in a loss of the forward link");
+      rx_read_overrun(overrun_after);
+      for (int p = 0; p < NPORTS; p++)
+        if (overrun_after[p] != overrun_before[p])
+          sb.error($sformatf("port %0d: %0d return buffer overruns at a loss of the forward link", p,
+                             overrun_after[p] - overrun_before[p]));
       #30us;
-      feeding = 0;
+      duplex_feeding = 0;
     end
   join
   drain();
   rx_drain();
   rx_settle();
-  for (int p = 0; p < NPORTS; p++) rx_counted[p][RXC_RET_OVERRUN] = rx_phase_lost[3][p];
-  $display("return link loss: %0d received frames lost, %0d partial frames forgotten by the host",
-           rx_phase_lost[2].sum(), u_host.ret_forgotten - forgotten);
-  $display("forward link loss: %0d received frames lost or cut, all to be counted as RET_OVERRUN",
-           rx_phase_lost[3].sum());
-  if (rx_phase_lost[3].sum() == 0) sb.error("no received frame overran in the forward link loss");
-  rx_check_counters(counts_before, what);
+  $display("return link loss: %0d partial frames forgotten by the host", u_host.ret_forgotten - forgotten);
+  rx_account(counts_before, what, 1);
 endtask

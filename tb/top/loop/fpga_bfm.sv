@@ -23,7 +23,8 @@ module fpga_bfm (
   string fault = "";
 
   // LINK AND CREDIT STATE
-  bit          peer_locked;
+  bit          peer_locked;                // held through a loss of the forward lock
+  bit          fallback;                   // forward receiver unlocked for 250 us of running clock
   int          train_pos;
   int          epoch;
   int          generation;
@@ -179,8 +180,10 @@ module fpga_bfm (
   end
 
   // RETURN LINK
-  // Training goes out while either receiver is unlocked. A segment on the
-  // wire is finished first, and STATUS slots stay 128 words apart.
+  // Training goes out while the host reports its receiver unlocked, and
+  // after the fallback time. A loss of the forward lock alone does not
+  // train the return link. A segment on the wire is finished first, and
+  // STATUS slots stay 128 words apart.
   function automatic logic [71:0] produce();
     logic [71:0] w;
     int          p;
@@ -189,7 +192,7 @@ module fpga_bfm (
       share_words[ret_seg_port]--;
       return ret_seg_words.pop_front();
     end
-    if (!peer_locked || !u_rx.locked || train_pos != 0) begin
+    if (!peer_locked || fallback || train_pos != 0) begin
       if (train_pos < 12) w = TRAIN_WORD;
       else if (train_pos == 12) w = MARKER_WORD;
       else w = header({WT_IDLE, u_rx.locked, 59'd0});
@@ -327,6 +330,15 @@ module fpga_bfm (
       link_lost();
       u_rx.relock();
     end
+  end
+
+  // The fallback time counts only while the forward clock runs.
+  realtime unlocked_for;
+  initial forever begin
+    #100ns;
+    if (u_rx.locked) unlocked_for = 0;
+    else if ($realtime - last_edge < 100.0e3) unlocked_for += 100.0e3;
+    fallback = unlocked_for >= 250.0e6;
   end
 
   function automatic void link_lost();
