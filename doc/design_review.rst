@@ -6,7 +6,9 @@ reviewers who had no part in it and were given only the requirements and the
 plan. A second round of cases was worked through later on the same basis,
 and rows T1 to T6 come from a review of the receive capture with the PHY's
 receive delay and the RXD taps, given only the requirements, the budgets
-and the code of that change. Each row gives the failing case, its severity, the fix now in the
+and the code of that change. Rows H1 to H5 come from a review of the plan
+of release 1.2 (the return link through a forward retrain, and the RGMII
+delay trim) on the same basis. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. A row stays open until
 that test or run exists and passes.
 
@@ -257,3 +259,66 @@ placement.
        empty tests as flags, the return buffer makes 160.2 to 169.0 MHz on
        three seeds. The writer's port state write still limits.
      - ``runs/ooc/return_buffer_grade7.md``, ``runs/grade7-registered-return``
+   * - H1
+     - ``link_loss`` stops the forward clock, the clock alarm resets
+       ``link_rx`` after 3.41 us, ``peer_locked`` clears and the return
+       link trains for the whole 93 us retrain. A port receiving 64-byte
+       frames loses about 120 of them against its region of 18.
+     - high
+     - The host's reported return lock is held in ``link_tx_host_lock`` in
+       ``ltx_clk``, set only from IDLE words decoded while locked and
+       cleared only by ``ltx_rst``. The return link trains only on it or
+       on the fallback timer.
+     - ``fwd_loss_64`` and ``fwd_loss_mixed`` (bad header, 2 us and 10 us
+       stops, core reset, RET_OVERRUN 0 on every port, no return training),
+       failing with the release 1.1 rule planted (``train_rule``);
+       ``forward_loss_return_runs`` in the link cases
+   * - H2
+     - A core reset with a 5 us return cut, and a testbench host that
+       trains on the loss of its own return receiver. The FPGA relocks in
+       about 75 us, before its fallback, and never trains the return link,
+       so the host's receiver never relocks.
+     - high
+     - The host never trains on its own return loss (specification, link
+       model, testbench host). The testbench keeps the old behaviour only
+       as a planted fault.
+     - ``double_loss_64`` and ``double_loss_mixed`` (both links back
+       within 1 ms, measured), failing with ``host_trains``; the link case
+       ``double_loss``
+   * - H3
+     - In the link model the host paused only on a training word, and a
+       STATUS word from an unlocked FPGA was an error. Without training on
+       a single loss the host would never pause, and liveness would pass
+       through the free-choice time-out alone.
+     - high
+     - The model's host pauses on STATUS and IDLE words with the lock
+       clear, the time-out may fire only after a return loss or a link
+       transmitter reset, an assertion stops on any return training
+       without one, and liveness is checked in a copy with at most two
+       faults, so no later fault can rescue a stuck state.
+     - ``make model``; ``make model-selftest`` rejects a host that ignores
+       the STATUS lock bit and the release 1.1 training rule
+       (``runs/model/link.md``)
+   * - H4
+     - Port 7 is trimmed from 101 to 110 taps, a reset returns the register
+       to 101 while the DELAYF stays at 110, and a write of 110 steps the
+       line to 119 taps while it reads 110.
+     - high
+     - DEL_VALUE is the release tap. The stepper shares ``por`` with the
+       registers, holds LOADN low through ``por`` and busy until every
+       line is back at DEL_VALUE. Soft resets reach neither.
+     - ``trim_resets`` (every port trimmed, each domain reset alone in
+       mid-traffic, taps written again and each DELAYF model's tap
+       checked), ``tb_rgmii_trim`` in ``make test-mac``
+   * - H5
+     - The host stops its forward clock for 200 us. The receiver relocks 75
+       to 111 us after it returns, so a 250 us fallback timer that counts
+       in ``ltx_clk`` would expire in a single loss and train the return
+       link.
+     - medium
+     - The fallback timer counts ``lrx_clk`` cycles, so it stands still
+       while the host's clock is stopped, and the clock alarm's reset
+       clears it.
+     - ``fwd_loss_64`` and ``fwd_loss_mixed`` with a 300 us stop, no
+       return training and RET_OVERRUN 0; ``make test-linkrx`` (the timer
+       holds through a stop twice its limit)

@@ -310,7 +310,7 @@ writes.
    * - 0x0008
      - VERSION
      - 31:0
-     - 0x00010001
+     - 0x00010002
      - RO
      - major version in 31:16, minor in 15:0
    * - 0x000C
@@ -659,7 +659,7 @@ The frame takes 64 MDC periods, 27.3 us. The host polls MDIO_DATA until bit
 Version and build identifier
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-VERSION reads 0x00010001, version 1.1. BUILD_ID is a constant that
+VERSION reads 0x00010002, version 1.2. BUILD_ID is a constant that
 synthesis takes from the commit of the tree it reads:
 
 * bits 30:0 are the low 31 bits of the first eight hexadecimal digits of

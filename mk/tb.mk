@@ -84,6 +84,9 @@ TB_TOP_TESTS += rx_eye_setup rx_eye_hold
 TB_TOP_FAULTS_SHORT += rx_eye_setup:outside_eye rx_eye_hold:outside_eye
 TB_TOP_TESTS += fwd_loss_64 fwd_loss_mixed double_loss_64 double_loss_mixed
 TB_TOP_FAULTS_SHORT += fwd_loss_64:train_rule double_loss_64:host_trains duplex_64:rx_lose
+TB_TOP_TESTS += rx_eye_scan tx_trim trim_traffic trim_resets
+TB_TOP_FAULTS_SHORT += rx_eye_scan:rx_window_edge tx_trim:tx_window_edge trim_traffic:txc_unpaused \
+  trim_resets:loadn_stuck
 TB_TOP_FAULTS := $(TB_TOP_FAULTS_SHORT) shaper:shaper_rate mdio:mdio_late counters:counter_event \
   rx_all_ports:rx_line duplex_64:rx_gap
 TB_SVDPI := $(shell verilator --getenv VERILATOR_ROOT 2>/dev/null)/include/vltstd

@@ -194,7 +194,7 @@ register reads 0 except:
      - 0x484E4943 ("HNIC")
    * - VERSION
      - 0x0008
-     - 0x00010001
+     - 0x00010002
    * - STATUS
      - 0x000C
      - the live lock and alarm bits
@@ -207,6 +207,13 @@ register reads 0 except:
    * - SHAPE_BURST of port ``n``
      - 0x010C + 0x40 n
      - 9216
+   * - TX_DELAY of port ``n``
+     - 0x0134 + 0x40 n
+     - tap 80 in bits 6:0 and 30:24
+   * - RX_DELAY of port ``n``
+     - 0x0420 + 0x40 n
+     - taps 22, 22, 22, 49, 57, 63, 96 and 101 for ports 0 to 7, in bits 6:0
+       and 30:24
 
 A board reset (``rst_n``) clears every counter and register again, except
 PAGE_LIMIT, which keeps its value until the FPGA is configured again (see

@@ -81,9 +81,11 @@ the serializer needs only four timed processes. Stopping the clock holds
 every line at its last level.
 
 The host trains exactly as the section *Link* states. It sends training
-blocks while its own return receiver is unlocked or the FPGA reports its
-forward receiver unlocked (``peer_locked`` in IDLE, ``locked`` in STATUS),
-and sets ``peer_locked`` in its IDLE words once its receiver is locked. The
+blocks from the first STATUS, IDLE or training word it reads with the lock
+bit clear until it reads the bit set, and it reports its own return
+receiver in ``peer_locked`` of its IDLE words without training on its
+loss. The old behaviour, training while its own receiver is unlocked, is
+kept only as the planted fault ``host_trains``. The
 return receiver samples each lane in the middle of the bit, finds the
 ``0001 0001 0111`` marker sequence on every lane, aligns the lanes on it and
 locks after the three IDLE words that follow pass the header check. A word
@@ -204,6 +206,14 @@ The host sends an IDLE word as soon as the lock it reports changes,
 because IDLE words are rare while the forward link is full. A test can
 hold the return link off by reporting the return receiver unlocked while
 it stays locked. The FPGA then sends training, which the host skips.
+
+A second receiver on the return pins, which never loses its lock unless
+the FPGA trains, records every frame that leaves the FPGA, whole or cut, and
+every training run with its time. The loss tests and the duplex tests use it
+to account for every received frame. A frame sent clean must come back
+clean and in order, or have left the FPGA cut or not at all, which must
+match the step of RET_OVERRUN exactly, or have crossed the return link
+while the host's receiver was unlocked. Any other frame fails the test.
 
 Every frame a PHY sends is expected with one of four fates:
 
@@ -581,10 +591,12 @@ the limits were not changed, that the idle window is 28,160 bytes. Every
        full), under 1,548 received bytes of a port not yet returned, no
        frame lost, RX_OVERRUN and RET_OVERRUN of every port up to the first
        loss, both latency distributions and the high-water marks printed.
-       RET_OVERRUN stays at 0 over the return lock drop and equals the
-       frames lost or cut over the forward loss. DISC_LINK of a port steps
-       by no more than its frames open at the stop or sent in the 2 us
-       before it. Later traffic intact, receive counters exact.
+       RET_OVERRUN stays at 0 over the return lock drop and over the
+       forward loss, and every received frame is accounted for. The
+       returned share of each port is within 1,548 + 48 bytes of its
+       received share. DISC_LINK of a port steps by no more than its frames
+       open at the stop or sent in the 2 us before it. Later traffic
+       intact, receive counters exact.
    * - ``duplex_jumbo``
      - as ``duplex_64`` with 9,212-byte frames to the PHYs (9,216 bytes on
        the line) and 9,216 wire bytes from them, the longest frames that
@@ -594,6 +606,53 @@ the limits were not changed, that the idle window is 28,160 bytes. Every
        *Return buffer rate*.
      - as ``duplex_64``, over 2 ms at full length (27 frames a port each
        way) and 150 us short
+   * - ``fwd_loss_64``, ``fwd_loss_mixed``
+     - duplex line-rate traffic on all eight ports, 64-byte or mixed frames,
+       through five forward losses in turn: a bad header, host clock stops
+       of 2, 10 and 300 us, and a core reset
+     - each loss relocks within 1 ms, no training word on the return link
+       from the loss to 20 us after the relock, RET_OVERRUN 0 on every
+       port, no received frame lost, SCRATCH and a page limit kept, TX_CUT
+       equal to the frames seen cut. Fails with the release 1.1 training
+       rule planted (``train_rule``).
+   * - ``double_loss_64``, ``double_loss_mixed``
+     - the same traffic, a core reset with the return lanes cut at once,
+       then a 5 us cut of the return lanes alone
+     - no return training before the 250 us fallback, return link and then
+       forward link locked again, both within 1 ms of the loss. In the
+       return-only cut the FPGA trains and the host does not. Every
+       received frame accounted for. Fails with a host that trains on the
+       loss of its own return receiver (``host_trains``).
+   * - ``rx_eye_scan``
+     - the PHYs of ports 7 and 5 move RXC so that the release taps sample
+       in the data change, then RX_DELAY is swept over the link (every
+       tap at full length), a few frames at each tap
+     - frames fail their FCS at the release taps, the widest clean window
+       is found and printed, its middle is set, and every frame is then
+       received intact with the skew drifted each way. Fails when the
+       edge of the window is set (``rx_window_edge``).
+   * - ``tx_trim``
+     - the PHY models of ports 7 and 5 see TXC outside the eye of their
+       setup and hold checks at the release tap, and TX_DELAY is swept
+     - as ``rx_eye_scan`` for the transmit side, with no setup or hold
+       violation at the PHY pins after the middle is set
+       (``tx_window_edge``)
+   * - ``trim_traffic``
+     - traffic both ways on every port while one port's RX_DELAY and
+       TX_DELAY move
+     - the other seven ports' frames intact, no bad frame of the moving
+       port returned as good, no transmit frame cut by the TXC move.
+       Fails when the transmitter is not paused (``txc_unpaused``).
+   * - ``trim_resets``
+     - every RX and TX line trimmed away from its release tap, then the
+       core, link receiver, link transmitter and one MAC receive path
+       reset alone in mid-traffic (every domain at full length), and a
+       board reset
+     - after each soft reset the registers and the tap of every DELAYF
+       model keep the trimmed value, and writing it again moves nothing.
+       After the board reset the registers read the release taps with
+       busy until the lines are there, and every model is back at
+       DEL_VALUE. Fails with LOADN held high (``loadn_stuck``).
    * - ``late_response``
      - a write-one-to-pulse request while the return link is held off, with
        IDLE words queued so that its response arrives after the 20 us

@@ -84,7 +84,7 @@ module reg_bus
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h484E_4943;   // "HNIC"
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0002;
 
   // COUNTER SLOTS
   // Slot {port, kind} holds a port counter (kind 0 to 14) and slot {n, 15}

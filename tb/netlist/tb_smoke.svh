@@ -2,7 +2,7 @@
 
 localparam logic [15:0] VERSION_ADDRESS  = 16'h0008;
 localparam logic [15:0] BUILD_ID_ADDRESS = 16'h0018;
-localparam logic [31:0] VERSION_VALUE    = 32'h0001_0001;  // release 1.1
+localparam logic [31:0] VERSION_VALUE    = 32'h0001_0002;  // release 1.2
 localparam int SMOKE_FORWARD     = 3;                     // frames a port to its PHY
 localparam int SMOKE_RETURN      = 2;                     // frames a port from its PHY
 localparam int MDIO_PHY_REGISTER = 17;

@@ -35,7 +35,7 @@ module tb_reg_bus;
   localparam logic [15:0] R_FCS       = 16'h08;     // then length, RX_ER, overrun, return overrun, cut
   localparam logic [15:0] R_DELAY     = 16'h20;
 
-  localparam logic [31:0] VERSION_1_1      = 32'h0001_0001;
+  localparam logic [31:0] VERSION_1_2      = 32'h0001_0002;
   localparam logic [31:0] BUILD_ID_DEFAULT = 32'hFFFF_FFFF;   // reg_bus without a synthesis stamp
 
   function automatic logic [15:0] port_reg(int p, logic [15:0] offset);
@@ -596,7 +596,7 @@ module tb_reg_bus;
   task automatic expect_reset_values(string what);
     expect_read(A_ID, 32'h484E_4943, what);
     expect_read(A_SCRATCH, 0, what);
-    expect_read(A_VERSION, VERSION_1_1, what);
+    expect_read(A_VERSION, VERSION_1_2, what);
     expect_read(A_STATUS, 32'h0000_A50F, what);
     expect_read(A_SOFT, 0, what);
     expect_read(A_EPOCH, 0, what);
@@ -687,7 +687,7 @@ module tb_reg_bus;
     expect_write(port_reg(2, P_TX_OK), 32'h1, 1, 0, "read-only counter");
     expect_read(A_SEC, 0, "counter after a write");
     expect_read(port_reg(2, P_TX_OK), 0, "counter after a write");
-    expect_write(A_VERSION, 32'h0002_0001, 1, VERSION_1_1, "read-only version");
+    expect_write(A_VERSION, 32'h0002_0001, 1, VERSION_1_2, "read-only version");
     expect_write(A_BUILD_ID, 32'h1234_5678, 1, BUILD_ID_DEFAULT, "read-only build identifier");
     expect_read(A_BUILD_ID, BUILD_ID_DEFAULT, "build identifier after a write");
     access(0, 16'h001C, 0, data, refused);

@@ -91,20 +91,48 @@ module phy_model #(
   // RXC edge after each data change, in ps of a 4,000 ps half period
   int      rx_edge_ps = 2000;
 
+  // Eye of the receive lines. For rx_unsure_ps after each data change, a
+  // line that changes holds its old or its new value, picked at random. The
+  // eye tests set 2,400 ps, which leaves the 1.6 ns that the receive budget
+  // gives at the IDDRX1F: the PHY's 1.2 ns of setup and of hold (assumed),
+  // less the board mismatch and RXC duty cycle of 0.1 ns each way and the
+  // IDDRX1F setup and hold of 0.2 ns (assumed), none of which the
+  // simulation of the RTL has.
+  //
+  // The uncertain part is not driven as a second change, because the delay
+  // cell models lose any change that arrives within their delay of the one
+  // before (Verilator waits out a delayed assignment in the process). The
+  // testbench keeps rx_clock_less_data_ps, the RXC delay to the IDDRX1F less
+  // the data delay, and a half period whose sampling edge falls inside the
+  // uncertain part is driven as the random mix throughout.
+  int         rx_unsure_ps;
+  int         rx_clock_less_data_ps;
+  logic [4:0] rx_lines = '0;        // last half period as meant, before any mix
+
+  task automatic rx_half(logic [4:0] lines, logic level, real scale);
+    real        lead = rx_edge_ps * scale;
+    real        trail = (4000 - rx_edge_ps) * scale;
+    logic [4:0] pick;
+    int         sample_at;
+    {rx_ctl, rxd} = lines;
+    if (rx_unsure_ps > 0) begin
+      sample_at = (rx_edge_ps + rx_clock_less_data_ps) % 4000;
+      if (sample_at < 0) sample_at += 4000;
+      if (sample_at < rx_unsure_ps) begin
+        pick = 5'($urandom);
+        {rx_ctl, rxd} = (rx_lines & ~pick) | (lines & pick);
+      end
+    end
+    rx_lines = lines;
+    #(lead);
+    rxc = level;
+    #(trail);
+  endtask
+
   task automatic rx_byte(logic [7:0] value, bit dv, bit er);
     real scale = 1.0 / (1.0 + rx_ppm * 1.0e-6);
-    real lead = rx_edge_ps * scale;
-    real trail = (4000 - rx_edge_ps) * scale;
-    rxd = value[3:0];
-    rx_ctl = dv;
-    #(lead);
-    rxc = 1'b1;
-    #(trail);
-    rxd = value[7:4];
-    rx_ctl = dv ^ er;
-    #(lead);
-    rxc = 1'b0;
-    #(trail);
+    rx_half({dv, value[3:0]}, 1'b1, scale);
+    rx_half({dv ^ er, value[7:4]}, 1'b0, scale);
     if (dv) rx_busy_bytes++;
     else rx_idle_bytes++;
   endtask
@@ -155,8 +183,76 @@ module phy_model #(
   end
 
   // TRANSMIT SIDE
-  // Data is sampled 1 ns after each TXC edge, which is inside the eye both
-  // with the 2 ns TXC delay of the FPGA and with an undelayed clock.
+  // TXC reaches the PHY pins tx_skew_ps after TXD and TX_CTL, for the trim
+  // tests. The skew is applied when the lines are read back from the last
+  // few changes, since a delayed copy of the pins would lose changes in the
+  // same way as the delay cell models.
+  int           tx_skew_ps;
+  realtime      tx_change_time[$] = '{0.0};
+  logic [4:0]   tx_change_lines[$] = '{5'b0};
+
+  always @(txd or tx_ctl) begin
+    if (tx_change_time[$] == $realtime) begin
+      tx_change_lines[$] = {tx_ctl, txd};
+    end else begin
+      tx_change_time.push_back($realtime);
+      tx_change_lines.push_back({tx_ctl, txd});
+    end
+    if (tx_change_time.size() > 8) begin
+      void'(tx_change_time.pop_front());
+      void'(tx_change_lines.pop_front());
+    end
+  end
+
+  // SETUP AND HOLD AT THE PHY PINS
+  // The PHY's 1.0 ns of setup and of hold (assumed, RGMII figure for a PHY
+  // without delay) plus 0.3 ns for the ODDRX1F pin-to-pin skew, the board
+  // mismatch and the tx_clk duty cycle error (0.1 ns each, assumed), which
+  // the simulation of the RTL does not have. A change inside the window
+  // makes every line that changed take its old or its new value at random.
+  localparam int TX_SETUP_PS = 1300;
+  localparam int TX_HOLD_PS = 1300;
+
+  int           tx_timing_errors;
+  int           tx_timing_reported;
+  bit           tx_scan;            // count bad frames and timing errors, report neither
+  int           tx_scan_bad;
+
+  // Time to wait after a TXC edge before its window has closed
+  function automatic realtime tx_window_end();
+    return tx_skew_ps + TX_HOLD_PS > 0 ? (tx_skew_ps + TX_HOLD_PS) * 1.0 : 0.0;
+  endfunction
+
+  function automatic logic [4:0] tx_sample(realtime edge_time, string which);
+    realtime    at = edge_time + tx_skew_ps;
+    int         last = 0;
+    int         changed = -1;
+    logic [4:0] pick;
+    foreach (tx_change_time[i]) begin
+      if (tx_change_time[i] <= at) last = i;
+      if (tx_change_time[i] > at - TX_SETUP_PS && tx_change_time[i] < at + TX_HOLD_PS) changed = i;
+    end
+    if (changed < 1) return tx_change_lines[last];
+    tx_timing_errors++;
+    if (!tx_scan) begin
+      tx_timing_reported++;
+      if (tx_timing_reported <= 3)
+        sb.error($sformatf("port %0d: TXD or TX_CTL changed %0.0f ps from the %s edge of TXC, window -%0d to +%0d ps",
+                           PORT, tx_change_time[changed] - at, which, TX_SETUP_PS, TX_HOLD_PS));
+    end
+    pick = 5'($urandom);
+    return (tx_change_lines[changed - 1] & ~pick) | (tx_change_lines[changed] & pick);
+  endfunction
+
+  function automatic void tx_fault(string message);
+    if (tx_scan) tx_scan_bad++;
+    else sb.error(message);
+  endfunction
+
+  // BYTES FROM THE PINS
+  // A TXC period off by whole taps of 25 ps is a move of the TXC delay. It
+  // must fall between frames, except in a frame that ends cut off, as one
+  // on the pins when a board reset loads the line.
   logic [3:0]   low;
   logic         enable;
   bit           in_frame;
@@ -166,36 +262,57 @@ module phy_model #(
   realtime      t_start;
   realtime      last_rise;
   bit           seen_frame;
+  int           txc_taps;           // TXC delay moves seen, in taps
+  bit           txc_stepped;        // in the period that ended at the last rise
+  int           txc_frame_taps;     // moves inside the frame on the pins
 
   always @(posedge txc) begin
     realtime now;
+    real     step;
+    int      taps;
     now = $realtime;
-    if (last_rise > 0 && now - last_rise < 12000.0 &&
-        (now - last_rise < 7990.0 || now - last_rise > 8010.0)) begin
-      txc_errors++;
-      if (txc_errors <= 3)
-        sb.error($sformatf("port %0d: TXC period %0.1f ps", PORT, now - last_rise));
+    step = now - last_rise - 8000.0;
+    taps = int'(step / 25.0);
+    txc_stepped = 0;
+    if (last_rise > 0 && now - last_rise < 12000.0 && (step < -10.0 || step > 10.0)) begin
+      if (taps != 0 && step - 25.0 * taps > -5.0 && step - 25.0 * taps < 5.0) begin
+        txc_taps += taps < 0 ? -taps : taps;
+        txc_stepped = 1;
+        if (in_frame) txc_frame_taps += taps < 0 ? -taps : taps;
+      end else begin
+        txc_errors++;
+        if (txc_errors <= 3)
+          sb.error($sformatf("port %0d: TXC period %0.1f ps", PORT, now - last_rise));
+      end
     end
     last_rise = now;
-    #1ns;
-    low = txd;
-    enable = tx_ctl;
-    if (enable && !in_frame) t_start = now;
+    #(tx_window_end());
+    {enable, low} = tx_sample(now, "rising");
+    if (enable && !in_frame) begin
+      t_start = now;
+      if (txc_stepped) tx_fault($sformatf("port %0d: frame started in the TXC period of a delay move", PORT));
+    end
   end
 
   always @(negedge txc) begin
+    realtime    now;
+    logic [3:0] high;
+    logic       ctl;
     logic [7:0] value;
     bit         error;
-    #1ns;
-    value = {txd, low};
-    error = enable ^ tx_ctl;
+    now = $realtime;
+    #(tx_window_end());
+    {ctl, high} = tx_sample(now, "falling");
+    value = {high, low};
+    error = enable ^ ctl;
     if (enable) busy_bytes++;
     else idle_bytes++;
     if (enable) begin
       if (!in_frame) begin
         in_frame = 1;
+        txc_frame_taps = 0;
         if (seen_frame && gap < 12)
-          sb.error($sformatf("port %0d: inter-frame gap of %0d bytes", PORT, gap));
+          tx_fault($sformatf("port %0d: inter-frame gap of %0d bytes", PORT, gap));
         if (seen_frame && gap < min_gap) min_gap = gap;
         bytes.delete();
         errors_in.delete();
@@ -204,7 +321,7 @@ module phy_model #(
       errors_in.push_back(error);
     end else begin
       if (error)
-        sb.error($sformatf("port %0d: TX_ER asserted outside a frame", PORT));
+        tx_fault($sformatf("port %0d: TX_ER asserted outside a frame", PORT));
       if (in_frame) finish_frame();
       in_frame = 0;
       gap++;
@@ -237,20 +354,30 @@ module phy_model #(
     // A frame cut in its preamble ends with four 0xFF bytes under TX_ER.
     if (sfd < 0 && bytes.size() >= 4 && bytes[bytes.size() - 1] == 8'hFF &&
         errors_in[bytes.size() - 1] && errors_in[bytes.size() - 4]) begin
-      sb.receive_cut_preamble(PORT);
+      if (tx_scan) tx_scan_bad++;
+      else sb.receive_cut_preamble(PORT);
       return;
     end
     if (sfd != 7) begin
-      sb.error($sformatf("port %0d: preamble of %0d bytes before SFD (first bytes %02h %02h)",
+      tx_fault($sformatf("port %0d: preamble of %0d bytes before SFD (first bytes %02h %02h)",
                          PORT, sfd, bytes[0], bytes.size() > 1 ? bytes[1] : 8'h00));
       return;
     end
     for (int i = 0; i < 8; i++)
-      if (errors_in[i]) sb.error($sformatf("port %0d: TX_ER in the preamble", PORT));
+      if (errors_in[i]) tx_fault($sformatf("port %0d: TX_ER in the preamble", PORT));
     for (int i = 8; i < bytes.size(); i++) begin
       data.push_back(bytes[i]);
       if (i >= bytes.size() - 4) er_in_fcs += errors_in[i];
       else er_in_data |= errors_in[i];
+    end
+    if (txc_frame_taps > 0 && er_in_fcs < 4)
+      tx_fault($sformatf("port %0d: TXC moved %0d taps inside a frame of %0d bytes that was not cut off", PORT,
+                         txc_frame_taps, data.size()));
+    if (tx_scan && (er_in_data || er_in_fcs > 0 || data.size() < 4 ||
+                    crc32_bytes(data, 0, data.size() - 4) != {data[data.size() - 1], data[data.size() - 2],
+                                                              data[data.size() - 3], data[data.size() - 4]})) begin
+      tx_scan_bad++;
+      return;
     end
     sb.receive(PORT, data, er_in_data, er_in_fcs, t_start, $realtime);
   endtask

@@ -49,6 +49,7 @@ localparam logic [15:0] PREG_DISC_LEN     = 16'h0024;
 localparam logic [15:0] PREG_DISC_LINK    = 16'h0028;
 localparam logic [15:0] PREG_DISC_QUOTA   = 16'h002C;
 localparam logic [15:0] PREG_DISC_OVERFLOW = 16'h0030;
+localparam logic [15:0] PREG_TX_DELAY     = 16'h0034;  // TXC delay, fields as RX_DELAY
 
 // RECEIVE COUNTERS PER PORT, base + 0x40 * port
 localparam logic [15:0] REG_RX_BASE       = 16'h0400;
@@ -60,6 +61,7 @@ localparam logic [15:0] RREG_RX_ERR       = 16'h0010;
 localparam logic [15:0] RREG_RX_OVERRUN   = 16'h0014;
 localparam logic [15:0] RREG_RET_OVERRUN  = 16'h0018;
 localparam logic [15:0] RREG_RET_CUT      = 16'h001C;
+localparam logic [15:0] RREG_RX_DELAY     = 16'h0020;  // write 6:0 target; read 6:0 tap, 16 busy, 30:24 target
 
 function automatic logic [15:0] port_reg(int port, logic [15:0] offset);
   return REG_PORT_BASE + REG_PORT_STRIDE * 16'(port) + offset;

@@ -818,6 +818,10 @@ task automatic run_named_test();
     "fwd_loss_mixed":  test_fwd_loss(DUPLEX_MIXED);
     "double_loss_64":  test_double_loss(DUPLEX_64);
     "double_loss_mixed": test_double_loss(DUPLEX_MIXED);
+    "rx_eye_scan":     test_rx_eye_scan();
+    "tx_trim":         test_tx_trim();
+    "trim_traffic":    test_trim_traffic();
+    "trim_resets":     test_trim_resets();
 `endif
 `ifdef HNIC_NETLIST
     "smoke":           test_smoke();

@@ -179,7 +179,7 @@ task automatic check_power_on_registers(string what);
 
   values.push_back('{REG_ID, 32'h484E_4943, '1});
   values.push_back('{REG_SCRATCH, 0, '1});
-  values.push_back('{REG_VERSION, 32'h0001_0001, '1});
+  values.push_back('{REG_VERSION, 32'h0001_0002, '1});
   values.push_back('{REG_STATUS, 32'h0000_000F, 32'h0000_FF1F});
   values.push_back('{REG_SOFT_RESET, 0, '1});
   values.push_back('{REG_EPOCH, 0, '1});

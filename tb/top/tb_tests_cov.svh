@@ -121,15 +121,15 @@ task automatic test_reg_errors();
   // unaligned and unmapped addresses
   reg_refused(0, 16'h0006, 0, 0);
   reg_refused(0, port_reg(3, 16'h0002), 0, 0);
-  reg_refused(0, port_reg(3, 16'h0034), 0, 0);
-  reg_refused(0, rx_reg(5, 16'h0020), 0, 0);
+  reg_refused(0, port_reg(3, 16'h0038), 0, 0);
+  reg_refused(0, rx_reg(5, 16'h0024), 0, 0);
   reg_refused(0, 16'h0050, 0, 0);
   reg_refused(0, 16'h0300, 0, 0);
   reg_refused(1, 16'h0800, 32'h5A5A_5A5A, 0);
 
   // read-only registers keep their value
-  reg_expect(REG_VERSION, 32'h0001_0001, "VERSION");
-  reg_refused(1, REG_VERSION, 0, 32'h0001_0001);
+  reg_expect(REG_VERSION, 32'h0001_0002, "VERSION");
+  reg_refused(1, REG_VERSION, 0, 32'h0001_0002);
   reg_refused(1, REG_ID, 0, 32'h484E_4943);
   reg_expect(REG_BUILD_ID, 32'hFFFF_FFFF, "BUILD_ID");
   reg_refused(1, REG_BUILD_ID, 0, 32'hFFFF_FFFF);

@@ -45,6 +45,7 @@ int         rx_maybe_bad[NPORTS];
 int         rx_none;
 int         rx_phase_lost[4][NPORTS];        // RXF_MAYBE frames lost or bad, by phase
 realtime    ret_latency[$];
+bit         rx_scrambled[NPORTS];    // sampling outside the eye, bad frames may carry any bytes
 
 // With rx_accounting set, a frame sent clean that does not come back clean
 // is kept in rx_missing and judged at the end of the test against the tap
@@ -64,9 +65,10 @@ function automatic void rx_check(int p, byte unsigned data[$], bit bad, realtime
   int         id = frame_id(data);
   int         k = -1;
   int         bound;
+  bit         loose;                  // bad frame of a scrambled port, bytes not checked
   rx_expect_t e;
 
-  if (id >= 0) begin
+  if (id >= 0 && !(bad && rx_scrambled[p])) begin
     foreach (rx_expected[p][i])
       if (rx_expected[p][i].id == id) begin
         k = i;
@@ -130,13 +132,14 @@ function automatic void rx_check(int p, byte unsigned data[$], bit bad, realtime
       return;
     end
     bound = e.length > RX_WIRE_MAX - 4 ? e.line_bytes.size() : e.length;
-    if (data.size() == 0 || data.size() > bound || (e.exact && e.fate == RXF_BAD && data.size() != e.length)) begin
+    loose = rx_scrambled[p] && e.fate == RXF_MAYBE;
+    if (!loose && (data.size() == 0 || data.size() > bound || (e.exact && e.fate == RXF_BAD && data.size() != e.length))) begin
       sb.error($sformatf("port %0d: bad frame id %0h came back with %0d bytes, %0d data bytes sent", p,
                          e.id, data.size(), e.length));
       return;
     end
     foreach (data[i])
-      if (data[i] != e.line_bytes[i]) begin
+      if (!loose && data[i] != e.line_bytes[i]) begin
         sb.error($sformatf("port %0d: bad frame id %0h differs at byte %0d (%02h, sent %02h)", p, e.id,
                            i, data[i], e.line_bytes[i]));
         return;

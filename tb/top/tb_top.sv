@@ -28,7 +28,7 @@ module tb_top;
 
   // RXC reaches the pin late by the routed clock path less the data path,
   // which the simulation of the RTL does not have. rxc_shift_ps moves it
-  // further, for planted faults.
+  // further, for planted faults and the trim tests.
   int rxc_shift_ps [NPORTS];
 
   for (genvar n = 0; n < NPORTS; n++) begin : g_phy
@@ -80,4 +80,5 @@ module tb_top;
   `include "tb_probes.svh"
   `include "tb_tests.svh"
   `include "tb_tests_ctl.svh"
+  `include "tb_tests_trim.svh"
 endmodule
