@@ -52,7 +52,12 @@ module link_tx_core
     .host_locked (host_locked)
   );
 
-  assign train_request = !host_locked || fallback;
+  // Registered, because host_locked and fallback reached the word choice
+  // through two LUTs, and the word choice drives the return reader's pop.
+  // Training then starts and ends a cycle later.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) train_request <= 1'b1;
+    else     train_request <= !host_locked || fallback;
 
   // WORD CHOICE
   // A segment is never split, so training and STATUS wait for its last

@@ -92,7 +92,16 @@ module gmac
   // line's clock against one period of it. A copy beside the pins keeps that
   // hop short. Every control moves a cycle later, so DIRECTION still leads
   // MOVE by a cycle, and LOADN is low while por is.
+  //
+  // Synthesis merges flops of equal inputs across the eight MACs, and a
+  // merged DIRECTION ran 8 ns to the far ports again. So each copy takes a
+  // term of its own port. DIRECTION holds while its port moves, which the
+  // stepper does anyway, and LOADN is ORed with the port's moves, which
+  // are low while LOADN is.
   logic loadn_pin, direction_pin, rx_move_pin, txc_move_pin;
+  logic moving;
+
+  assign moving = rx_delay_move || txc_delay_move || rx_move_pin || txc_move_pin;
 
   always_ff @(posedge core_clk or posedge por)
     if (por) begin
@@ -101,8 +110,8 @@ module gmac
       rx_move_pin   <= 1'b0;
       txc_move_pin  <= 1'b0;
     end else begin
-      loadn_pin     <= delay_loadn;
-      direction_pin <= delay_direction;
+      loadn_pin     <= delay_loadn || rx_delay_move || txc_delay_move;
+      if (!moving) direction_pin <= delay_direction;
       rx_move_pin   <= rx_delay_move;
       txc_move_pin  <= txc_delay_move;
     end
