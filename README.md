@@ -53,25 +53,17 @@ Outside CI:
 | `make model` | both Murphi models (Debian package `rumur`) |
 | `make units` | cells of every unit from a synthesis that keeps the hierarchy (`scripts/unit_area.sh`), checked against the release 1.0 baseline for 10 % growth |
 
-The last CI run, `.ci/run` on a fresh clone of commit d4f3392 with an empty
-`HOME`, took 9 min 20 s and passed 687 checks with none failed, on a
-machine otherwise idle.
-
-| Stage | Wall | CPU |
-|---|---|---|
-| `tb-top-short` (57 runs, ten at a time, and the four-state check) | 557 | 3,087 |
-| `faults` (7 rows) | 416 | 621 |
-| `pack` (synthesis, nextpnr pack and the crossing check) | 138 | 155 |
-| `test-tb` (model self-tests) | 131 | 520 |
-| `test-mac` | 139 | 185 |
-| `test-linkrx` | 79 | 78 |
-| `test-bufqm` | 55 | 120 |
-| `test-linktx` | 49 | 65 |
-| `test-ret` | 70 | 89 |
-| `test-ret-holdoff`, `test-platform` | 48, 45 | 92, 123 |
-| `lint` | 43 | 45 |
-| `test-ram-tile` (pre-route move on a small design) | 11 | 12 |
-| others | under 40 each | |
+The last CI run, `.ci/run` on a fresh clone of commit 841418c with an empty
+`HOME`, took 23 min 21 s and passed 776 checks with none failed. It ran
+beside a release build that held eight nextpnr runs and the release's
+simulations, so the machine was loaded far past its 15 cores. The run of
+d4f3392 on an idle machine took 9 min 20 s for 687 checks. The short
+top-level suite grew by 15 runs (the forward-loss, double-loss and trim
+tests and their planted faults), and `test-ebr-floorplan` (about 100 s)
+places a small design of 112 EBRs twice. Commit e3a7c91, which followed,
+changes only the delay-control copies and the training request, and its
+unit benches, `make pack` and the short top-level suite were run again on
+their own.
 
 The packer bench is compiled at -O0, because gcc took about 8 minutes at
 -Os on the one coroutine into which Verilator inlines its test sequence.
