@@ -1,7 +1,8 @@
 Known issues
 ------------
 
-These are the open items of release 1.1 that reach the board or the host
+These are the open items of release 1.1, with the changes of the release
+1.2 RTL, that reach the board or the host
 software. None of them is a failing CI test, and
 ``tests/known_misses.txt`` is empty.
 
@@ -39,16 +40,16 @@ For the board
 For the host software
 ~~~~~~~~~~~~~~~~~~~~~
 
-* **Received frames are lost during a forward retrain.** The return link
-  sends training while the forward receiver is unlocked, so for the 100 us
-  or so of a retrain no return segment leaves. Frames received meanwhile
-  overrun the return buffer and are counted in RET_OVERRUN, never returned
-  clean (``runs/full-length``).
+* **A return link loss loses received frames.** A frame that crosses the
+  return link while the host's receiver is unlocked is lost without a
+  count, and in a double loss the frames received before the 250 us
+  fallback overrun and count in RET_OVERRUN. A forward retrain alone loses
+  none.
 * **Return buffer margin.** With 253-byte frames on all eight ports the
   return reader needs 115.5 M of its 120 M cycles a second.
-* **A frame in flight when a link transmitter reset closes its receive
-  FIFO is counted nowhere.** Frames that start while the FIFO is closed
-  count in RX_OVERRUN.
+* **A TX delay move holds its port** from the end of the frame in flight
+  until the line has settled, so the latency bound does not hold during
+  it. The taps return to the image's values at every board reset.
 * **Counters can merge close events.** Two events less than four
   ``core_clk`` cycles (53 ns) apart may count once. This matters for bursts
   of forward link errors and for receive fragments a few bytes long.

@@ -68,6 +68,28 @@ their own.
 The packer bench is compiled at -O0, because gcc took about 8 minutes at
 -Os on the one coroutine into which Verilator inlines its test sequence.
 
+## Release 1.2 (in progress)
+
+Release 1.2 keeps received frames flowing through a forward retrain and
+makes every RGMII delay trimmable. Its RTL is complete at commit e3a7c91
+and VERSION reads 1.2 (0x00010002), but `make release` has not run to its
+end on that commit, so release 1.1 below is still the released image. The
+build of 841418c was stopped after grade 7 failed the crossing bounds
+(`runs/release-1.2-841418c`).
+
+| Target | Figure | Run | Result |
+|---|---|---|---|
+| No return training and RET_OVERRUN 0 through a bad header, clock stops of 2, 10 and 300 us and a core reset, full duplex load | 3,021 frames a port returned clean over the five losses, relock 70.5 to 75.3 us | `fwd_loss_64` and `fwd_loss_mixed` at full length on the RTL before the grade-7 changes; short runs on e3a7c91 | met |
+| Double loss and return-only loss relock within 1 ms | return link 250.6 us, forward 310.8 us; return-only 5.0 us | `double_loss_64`, `double_loss_mixed`, as above | met |
+| Link model with the new rule, planted host rejected | 6,605,018 states in 164 s, 2,165,763 limited; four planted copies rejected | `runs/model/link.md` | met |
+| Delay trim, eye scan, trim under traffic, H4 resets | receive window of port 7 taps 24 to 87, transmit window of port 5 taps 12 to 67 | `rx_eye_scan`, `tx_trim`, `trim_traffic`, `trim_resets` at full length on the RTL of 07:10, short runs on e3a7c91 | met |
+| Grade 8, committed seed and one more | all four seeds, `core_clk` 93.5 to 100.8 MHz | `runs/pnr-1.2-e3a7c91` | met |
+| Grade 7, committed seed and one more | seeds 1 to 3 pass, seed 4 unfinished when recorded | same | met |
+| Grade 7 at 5 % above every clock on all four seeds | `core_clk` 83.3, `lrx_sclk` 134.9, `ltx_sclk` 125.0 (4.2 %, seed 2), `tx_clk` 139.3, `rx_clk` 139.5 at worst of three seeds | same, and three rounds in `runs/grade7-margin` | open on `ltx_sclk` |
+| Slow seeds | cause found (EBR row crowding, not the register bus), floorplan in the flow | `runs/slow-seed` | met |
+| New function under 1 % of the LUTs | return training rule 39 LUTs, delay trim 126 LUTs, 0.42 % together | `make units` at db8c764 | met |
+| Release build: second bitstream, coverage, smoke test, every full-length run | not run on e3a7c91 | | open |
+
 ## Release 1.1
 
 Release 1.1 is commit 295f827, built by `make release` from a clean clone
@@ -150,25 +172,20 @@ build, which decided the receive and reader fixes, are in
 
 `tests/known_misses.txt` is empty: every test of the CI run passes.
 
-- **Grade 7 margins are small.** In the release build the lowest grade-7
-  figures are `core_clk` 76.5 MHz (2.0 %), `lrx_sclk` 123.8 MHz (3.1 %) and
-  `ltx_sclk` 124.4 MHz (3.6 %). `core_clk` is limited by the queue
-  manager's free-page head and its effective-limit sums, about three
-  quarters routing across the die. Another commit places differently, so a
-  later build can miss on a seed. Three attempts on grade 7 are recorded
-  with their causes: the registered return path
-  (`runs/ooc/return_buffer_grade7.md`), the registered receive FIFO flags
-  (`runs/grade7-registered-return`), and the reset move with the
-  queue manager's registered take (`runs/unrouted-seeds`,
-  `runs/release-1.1`), which closed grade 7 on all four seeds.
-- **A seed can still route slowly.** The big resets are moved out of the
-  distributed-RAM tiles before routing (`scripts/ram_tile_resets.py`), and
-  since then all 16 seeds placed have routed, but grade-7 seed 4 of the
-  release build took 2,186 s of nextpnr against 743 to 1,004 s for the
-  others, and a seed of the trial before it took 1,671 s. A trace of an
-  older placement points at register-bus tiles whose flip-flops are all on
-  `por` (`runs/unrouted-seeds`); these are not changed. The script's
-  5,400 s limit still ends a seed that does not finish.
+- **Release 1.2 is not built.** `make release` did not run to its end on
+  e3a7c91. Its place and route on both grades is recorded, but the second
+  build, coverage, the smoke test and the full-length runs of that commit
+  were not run. The full-length loss and trim tests ran on earlier RTL of
+  this session.
+- **Grade 7 misses 5 % on `ltx_sclk` on one seed**: 125.0 MHz on seed 2 of
+  e3a7c91 against 126.0. The other clocks have 5 % on every finished seed.
+  Three rounds of fixes are recorded in `runs/grade7-margin`, and the
+  training request was registered after the build of 841418c.
+- **A seed can still route slowly.** The slow grade-7 seed of release 1.1
+  came from the placer crowding the middle EBR row (`runs/slow-seed`), and
+  the buffer's rows of banks are now held to EBR rows of their own. The
+  first full builds with it took 840 to 1,887 s of nextpnr a seed on a
+  loaded machine.
 - **`duplex_jumbo` is not in the release build's record.** The test came in
   after the build and ran at full length on the same RTL on its own
   (`runs/full-length/duplex_jumbo.md`). Its frames are 9,216 bytes on the
@@ -187,8 +204,9 @@ build, which decided the receive and reader fixes, are in
   20 to 30 ps tap are assumed. Any clock delay of the silicon beyond the
   model comes straight off the receive hold margin, 0.69 ns on ports 0 to 2
   and 0.08 to 0.14 ns on ports 6 and 7 (review row T1). The figure must come from
-  the vendor's analyser before a board is built, and trimmable taps would
-  let the bring-up centre each eye.
+  the vendor's analyser before a board is built. The taps can now be
+  trimmed at bring-up by an eye scan (*Reset and bring-up* in the
+  hand-off), but port 7 can add only 26 taps.
 - **Every PHY must have its receive clock delay on and its transmit delay
   off** (RGMII-RXID), by strap
   or over MDIO at bring-up. The RXD taps of the FPGA assume it.
@@ -208,18 +226,29 @@ build, which decided the receive and reader fixes, are in
   the return buffer (3,992 LUTs and 4 EBRs against 2,000 and 2), the link
   receiver (3,012 against 3,000) and the queue manager (4,764 against
   4,500). The design uses 147 EBRs against the 144 of the estimate.
-- **Received frames are lost during a forward retrain.** The return link
-  sends training while the forward receiver is unlocked, so the frames
-  received during the 100 us or so of a forward retrain overrun the return
-  buffer and are counted in RET_OVERRUN (`runs/full-length`).
+- **A return link loss loses frames that no counter sees.** A frame that
+  crosses the return link whole while the host's receiver is unlocked is
+  never seen by the host and counts in no FPGA register. The tests name
+  such frames through a receiver on the return pins. In a double loss the
+  return link trains after the 250 us fallback, and the frames received
+  meanwhile overrun and count in RET_OVERRUN.
 - **Return buffer margin.** With 253-byte frames on all eight ports the
   reader's payload stage needs 115.5 M of its 120 M cycles a second.
-- **A frame being received when a link transmitter reset closes its FIFO
-  is counted nowhere.** Frames that start while the FIFO is closed count in
-  RX_OVERRUN, but the MAC gives no event for the one in flight and the
-  return buffer is itself in reset.
+- **Frames already in a receive FIFO at a link transmitter reset** stay
+  counted in RX_OK and are lost with the FIFO without a RET_CUT. A frame
+  still arriving at the reset counts in RX_OVERRUN.
+- **A TX delay walk holds its port.** It waits for the frame in flight and
+  holds the port's frames until the walk settles, so the latency bound does
+  not hold during it. The stepper serves one line at a time, and LOADN and
+  DIRECTION reach the cells untimed, with DIRECTION a cycle ahead of MOVE.
+- **The DELAYF model loses close edges under Verilator**, which treats its
+  intra-assignment delay as a blocking wait. It is harmless on RGMII, but a
+  link lane would lose bits above about 83 taps, so the link receiver's
+  tests do not use large taps.
+- **The queue manager is at +8.0 %** against release 1.0, 85 LUTs from the
+  growth limit.
 - **The crossing check is structural.** It does not check handshake logic,
-  the DELAYF and PLL control inputs, or which clock a DDR input pin belongs
+  the PLL control inputs, or which clock a DDR input pin belongs
   to, and it finds snapshot destination registers by their source file
   because synthesis drops their names.
 - **The netlist run is two-state and zero-delay.** Synthesis leaves 27
