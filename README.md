@@ -79,8 +79,8 @@ build of 841418c was stopped after grade 7 failed the crossing bounds
 
 | Target | Figure | Run | Result |
 |---|---|---|---|
-| No return training and RET_OVERRUN 0 through a bad header, clock stops of 2, 10 and 300 us and a core reset, full duplex load | 3,021 frames a port returned clean over the five losses, relock 70.5 to 75.3 us | `fwd_loss_64` and `fwd_loss_mixed` at full length on the RTL before the grade-7 changes; short runs on e3a7c91 | met |
-| Double loss and return-only loss relock within 1 ms | return link 250.6 us, forward 310.8 us; return-only 5.0 us | `double_loss_64`, `double_loss_mixed`, as above | met |
+| No return training and RET_OVERRUN 0 through a bad header, clock stops of 2, 10 and 300 us and a core reset, full duplex load | 3,024 frames a port returned clean over the five losses, relock 70.6 to 75.2 us | `fwd_loss_64` and `fwd_loss_mixed` at full length on e3a7c91 (`runs/full-length/release-1.2-losses.md`) | met |
+| Double loss and return-only loss relock within 1 ms | return link 250.7 us, forward 310.8 us; return-only 5.1 us | `double_loss_64`, `double_loss_mixed`, as above | met |
 | Link model with the new rule, planted host rejected | 6,605,018 states in 164 s, 2,165,763 limited; four planted copies rejected | `runs/model/link.md` | met |
 | Delay trim, eye scan, trim under traffic, H4 resets | receive window of port 7 taps 24 to 87, transmit window of port 5 taps 12 to 67 | `rx_eye_scan`, `tx_trim`, `trim_traffic`, `trim_resets` at full length on the RTL of 07:10, short runs on e3a7c91 | met |
 | Grade 8, committed seed and one more | all four seeds, `core_clk` 93.5 to 100.8 MHz | `runs/pnr-1.2-e3a7c91` | met |
@@ -174,9 +174,10 @@ build, which decided the receive and reader fixes, are in
 
 - **Release 1.2 is not built.** `make release` did not run to its end on
   e3a7c91. Its place and route on both grades is recorded, but the second
-  build, coverage, the smoke test and the full-length runs of that commit
-  were not run. The full-length loss and trim tests ran on earlier RTL of
-  this session.
+  build, coverage, the smoke test and most full-length runs of that commit
+  were not run. The four loss tests, `duplex_64` and `trim_traffic` ran at
+  full length on it; the other trim tests and `duplex_jumbo` ran at full
+  length on earlier RTL of the same work.
 - **Grade 7 misses 5 % on `ltx_sclk` on one seed**: 125.0 MHz on seed 2 of
   e3a7c91 against 126.0. The other clocks have 5 % on every finished seed.
   Three rounds of fixes are recorded in `runs/grade7-margin`, and the
