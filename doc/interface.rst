@@ -95,6 +95,12 @@ return link only in these cases:
   with the forward receiver unlocked. The IDLE words of those blocks carry
   bit 59 clear, so the host pauses and trains as above.
 
+While the link transmitter is in reset, the return link sends training
+words, so the first block after the reset can begin with more than 12 of
+them. The return buffer is kept through training that the host's
+``peer_locked`` clear asks for, so the segments of a frame continue after
+it.
+
 STATUS slots are 128 words apart. The first word after training is a STATUS
 word and starts the slot count. A STATUS word whose slot falls inside a
 segment follows the segment's last payload word, at most 29 words late, and
@@ -379,8 +385,8 @@ writes.
      - 31:0
      - 0
      - RO
-     - forward link words that failed the header check where a header was
-       expected
+     - forward link words in a header position that failed the header
+       check or had a type other than IDLE, SEG or CTRL
    * - 0x0044
      - LINK_CRC_ERR
      - 31:0
@@ -847,7 +853,8 @@ Requests that meet
    * - A page limit raised while the port has traffic
      - ``credit_limit`` grows only while the sum over ports of the largest
        of the effective limit, the held pages and the credited pages is at
-       most 896. It never moves back.
+       most 896. It never moves back. Credit that a lowered port was granted
+       under its old limit counts until the port has used it.
    * - A page limit write and a core reset
      - A write made while the core is in reset, or still unanswered when
        the core reset asserts, is answered with the error bit. The limit
@@ -856,11 +863,13 @@ Requests that meet
        value.
    * - A soft reset and a register access
      - The register file and ``reg_bus`` are never soft reset. A reset of
-       the link receiver loses requests still in the control FIFO, and a
-       reset of the link transmitter loses responses still in the response
-       FIFO, including the response to the write that asked for it. The
-       host repeats the request with the same tag after its 20 us time-out
-       and gets the saved response without a second reset.
+       the link receiver loses requests still in the control FIFO, and the
+       host repeats them with the same tag after its 20 us time-out. In a
+       reset of the link transmitter, the response to the write that asked
+       for it follows the training. A response already in the response FIFO
+       is lost, and the host repeats that request with the same tag after
+       its 20 us time-out. A repeated request is answered from the saved
+       response.
    * - Two requests with the same tag
      - The second is answered from the saved response and not executed,
        across retrains and core resets. After power-on the first request

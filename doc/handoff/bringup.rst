@@ -19,9 +19,9 @@ Order after configuration
    transmitter reset once PLL B has locked.
 #. The forward link receiver and each PHY receive path stay in reset while
    their clock monitor raises its alarm. An alarm is raised from power-on
-   until the monitor has seen about 4 us of a running clock, and again
-   whenever the clock stops for 3.41 us. A port whose PHY sends no RXC
-   therefore waits in reset and shows its bit in STATUS.
+   until the monitor has seen 264 cycles (about 2.1 us) of a running clock,
+   and again whenever the clock stops for 3.41 us. A port whose PHY sends no
+   RXC therefore waits in reset and shows its bit in STATUS.
 #. The core fills its free page list, which takes 896 ``core_clk`` cycles
    (11.9 us). STATUS bit 3 is then set and the packer takes segments.
 #. The link transmitter sends training blocks from its first cycle, until
@@ -215,11 +215,13 @@ register reads 0 except:
      - taps 22, 22, 22, 49, 57, 63, 96 and 101 for ports 0 to 7, in bits 6:0
        and 30:24
 
-A board reset (``rst_n``) clears every counter and register again, except
-PAGE_LIMIT, which keeps its value until the FPGA is configured again (see
-*Known issues*). Software should write all eight limits after every board
-reset. Limits must stay between 38 and 240 and sum to at most 896, and a
-write that breaks either rule is refused, so the lowered limits go first.
+A board reset (``rst_n``) clears every counter and register again.
+Software should write all eight limits after every board reset. Limits must
+stay between 38 and 240 and sum to at most 896, and a write that breaks
+either rule is refused, so the lowered limits go first. A raise takes effect
+once the lowered ports have used the credit of their old limits, so
+software then writes SOFT_RESET bit 0, after which every port starts at its
+own window.
 
 With all eight PHYs sending RXC and both links locked, STATUS reads
 0x0000000F: both PLLs locked, the forward receiver locked, the free page
@@ -249,9 +251,11 @@ Writing 1 to a bit of SOFT_RESET holds that domain in reset for 32
        forward link retrains
    * - 2
      - link transmitter
-     - the host's return receiver loses lock, and the return buffer and a
-       response in flight are lost. The repeated request is answered from
-       the saved response.
+     - the host's return receiver loses lock and the return buffer is lost.
+       The response to the write that asked for it follows the training. A
+       response already in the response FIFO is lost, and the host repeats
+       that request with the same tag after its 20 us time-out. The repeated
+       request is answered from the saved response.
    * - 3
      - TX, the MAC line side
      - TX FIFO contents are lost, and a frame on the line ends cut off

@@ -29,7 +29,7 @@ header and seven payload words. Eight ports at 1.488 M frames/s need
 The link receiver turns payload into segment entries of up to 18 bytes, at
 most one entry per two link words, so at most 60 M entries/s reach the
 segment FIFO, which the packer drains at one entry per ``core_clk`` cycle,
-75 M/s. The FIFO holds 256 entries, so it absorbs a packer stall of 320
+75 M/s. The FIFO holds 512 entries, so it absorbs a packer stall of 640
 cycles at the full entry rate. The longest stall is the discard walk of a
 9,212-byte frame, which returns up to 37 pages at about five cycles each,
 185 cycles.

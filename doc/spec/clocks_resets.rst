@@ -56,8 +56,8 @@ soft resets and datapath resets keep the register state.
 Soft-reset bits are write-one-to-pulse. The register bus gives a one-cycle
 pulse in ``core_clk``. A counter in the ``por`` domain holds the target
 reset for 32 ``core_clk`` cycles (427 ns) and then lets it go, so a reset
-of the link receiver always ends even though it cuts off the register access
-that started it. A second pulse during the stretch restarts it.
+of the link receiver always ends, and the write that started it is
+answered. A second pulse during the stretch restarts it.
 
 Clock monitors
 ~~~~~~~~~~~~~~
@@ -66,11 +66,11 @@ Clock monitors
 watched clock runs a 4-bit counter without reset, and bit 3 (a toggle every
 8 watched cycles, 64 ns at 125 MHz) goes through three synchronizer flops.
 The alarm (``lrx_lost``, ``rx_lost[n]``) is raised when no toggle has been
-seen for 256 ``core_clk`` cycles (3.41 us) and cleared after 32 toggles in a
-row, about 4 us of a running clock. The counter has no reset because the
-alarm resets the watched domain, and a counter held in that reset would
-never clear the alarm. The alarm is asserted from power-on until the clock
-has been seen.
+seen for 256 ``core_clk`` cycles (3.41 us) and cleared on the 33rd toggle in
+a row, 264 watched cycles (2.1 us at 125 MHz, 2.2 us at 120 MHz). The
+counter has no reset because the alarm resets the watched domain, and a
+counter held in that reset would never clear the alarm. The alarm is
+asserted from power-on until the clock has been seen.
 
 A forward link clock loss is therefore seen within 3.5 us and the link
 receiver is reset until the clock is back. This fits the 1 ms retrain
@@ -433,20 +433,21 @@ soft reset of the core also asserts ``lrx_rst``, with the effects above, so
 the forward link retrains while the return link keeps running. Every
 buffered frame, descriptor, credit counter and the free page list are
 discarded, and the register bus steps the credit epoch as ``core_rst``
-asserts. The link receiver sees the segment FIFO not ready and counts what
-it cannot push as overflow. Each MAC ends a frame in flight as cut off,
-with the FCS inverted and TX_ER asserted, and counts it. The host sees the
-new epoch in the next STATUS word and forgets its partial frames. In the
-first cycle after the reset the segment FIFO is closed, and the packer
-stays not ready until the free page FIFO is full (896 cycles).
+asserts. Frames lost in a core reset count in no discard counter. The link
+receiver sees the segment FIFO not ready and counts what it cannot push as
+overflow. Each MAC ends a frame in flight as cut off, with the FCS inverted
+and TX_ER asserted, and counts it. The host sees the new epoch in the next
+STATUS word and forgets its partial frames. In the first cycle after the
+reset the segment FIFO is closed, and the packer stays not ready until the
+free page FIFO is full (896 cycles).
 
 **TX.** The core, its buffer and frames not yet in a TX FIFO are kept. The
 TX FIFO contents are discarded, both pointers cleared. A frame in flight on
 RGMII must not end as a clean short frame. The MAC therefore drives its
-TX_CTL output from a stage outside ``tx_rst`` that sends TX_EN and TX_ER
-together for one cycle when the reset asserts mid-frame, and the core side
-counts the frame as cut off. In the first cycle after the reset the MAC
-waits for a start entry.
+TX_CTL output from a stage outside ``tx_rst`` that ends a frame in flight
+with the four cut-off bytes of *Cut-off*, and the core side counts the frame
+as cut off. In the first cycle after the reset the MAC waits for a start
+entry.
 
 **PHY RX ``n``.** Everything but that port's receive path is kept. The
 frame being received and the port's receive FIFO are discarded. The return
@@ -463,9 +464,11 @@ return link trains until an IDLE word decoded by the locked forward
 receiver reports the host's receiver locked. The host's receiver loses lock
 and forgets partial return frames. A MAC whose receive FIFO closes drops
 the frame it is receiving and every frame that starts during the closure,
-and counts each in RX_OVERRUN. A register response in flight is lost and
-the host repeats the request. In the first cycle after the reset the
-transmitter sends training.
+and counts each in RX_OVERRUN. The response to the write that asked for
+the reset follows the training. A response already in the response FIFO is
+lost, and the host repeats that request with the same tag after its 20 us
+time-out. In the first cycle after the reset the transmitter sends
+training.
 
 **PLL A lock loss.** ``por`` asserts, so every domain is reset, the
 register file included, and all buffered frames are lost. PLL B is held in

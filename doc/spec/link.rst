@@ -117,7 +117,8 @@ the same function as the Ethernet FCS.
    * - 56:53
      - credit epoch, steps on every reset of the core domain
    * - 52:49
-     - link generation, steps each time the forward link is lost
+     - link generation, steps each time the forward link is lost. Its value
+       after a board or core reset is free.
    * - 48
      - forward link locked
    * - 47:24
@@ -232,7 +233,7 @@ What the receiver sees of a stop, without the zero words:
      - loses lock at the next header position, because no rotation of a
        training word passes the check
    * - 3.41 us or longer
-     - reset by the clock alarm until about 4 us after the clock returns
+     - reset by the clock alarm until 2.2 us after the clock returns
 
 Retrain budget, from loss to lock, at most 1 ms:
 
@@ -353,7 +354,8 @@ Segments:
 * Under these rules a first segment never arrives for a port with an open
   frame, and a later segment never arrives for a port without one. The FPGA
   still discards the open frame in the first case and drops the segment in
-  the second, counting both as DISC_LEN.
+  the second, counting the discarded frame in DISC_LEN and both in
+  LINK_LEN_ERR.
 
 Register requests:
 

@@ -354,7 +354,7 @@ It then hunts for a frame:
 * A frame starts at the SFD ``0xD5`` after one or more ``0x55`` bytes, with
   RX_DV high throughout. Any other byte before the SFD makes the receiver
   wait for RX_DV low again, so a ``0x55 0xD5`` pair inside frame data never
-  starts a frame. Preambles of 1 to 7 bytes are taken.
+  starts a frame. Preambles of one or more bytes are taken.
 * The frame bytes are the bytes after the SFD up to the last one with
   RX_DV high. Their number, FCS included, is the wire length.
 * RX_ER is counted against the frame if it is seen in any cycle from the

@@ -22,7 +22,7 @@ module clock_monitor #(
 
   sync_bit #(.STAGES(3)) u_sync (.clk, .rst, .d(divider[3]), .q(seen));
 
-  // The alarm clears after 32 toggles in a row without a timeout
+  // The alarm clears on the 33rd toggle in a row without a timeout
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       seen_q <= 1'b0;
