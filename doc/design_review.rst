@@ -254,10 +254,11 @@ placement.
      - The out-of-context aim of 160 MHz already failed on unchanged
        ``ltx_clk`` logic (return buffer 142.9 MHz on grade 7).
      - medium
-     - Every ``ltx_clk`` unit that limits is covered. With the new writer,
-       the finish queue registering each close and the reader keeping its
-       empty tests as flags, the return buffer makes 160.2 to 169.0 MHz on
-       three seeds. The writer's port state write still limits.
+     - Every ``ltx_clk`` unit that limits is covered. With the new writer
+       and the reader keeping its empty tests as flags, and the finish
+       queue as a pipeline that takes a close every cycle, the return
+       buffer makes 159.0 to 169.0 MHz on three seeds, short of the aim by
+       up to 0.6 % on two. The writer's port state write limits.
      - ``runs/ooc/return_buffer_grade7.md``, ``runs/grade7-registered-return``
    * - H1
      - ``link_loss`` stops the forward clock, the clock alarm resets

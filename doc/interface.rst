@@ -443,7 +443,10 @@ the offset. Offsets from 0x38 up are not mapped.
      - 15:0
      - 9216
      - RW
-     - bucket size in bytes
+     - bucket size in bytes. A port starts a frame only while its bucket
+       holds tokens and then sends the frame whole, so it can go beyond its
+       burst by up to one frame and the deficit is carried. 0 holds the
+       port at its next frame
    * - 0x10
      - TX_OK
      - 31:0
@@ -855,6 +858,10 @@ Requests that meet
        of the effective limit, the held pages and the credited pages is at
        most 896. It never moves back. Credit that a lowered port was granted
        under its old limit counts until the port has used it.
+   * - A write to SHAPE_CTRL, SHAPE_RATE or SHAPE_BURST while the port
+       sends a frame
+     - The frame in progress is never held. The bucket takes the new
+       setting at once, and it decides the port's next frame start.
    * - A page limit write and a core reset
      - A write made while the core is in reset, or still unanswered when
        the core reset asserts, is answered with the error bit. The limit

@@ -79,7 +79,7 @@ TB_TOP_FAULTS_SHORT += frame_rules:len_event
 TB_TOP_FAULTS_SHORT += random:idle_gap random:restart_early late_response:late_response
 TB_TOP_TESTS += pll_a_loss pll_b_loss board_reset rx_fifo_overrun rx_preamble
 TB_TOP_FAULTS_SHORT += pll_a_loss:cut_lost pll_b_loss:regs_cleared board_reset:regs_kept \
-  rx_fifo_overrun:overrun_uncounted rx_preamble:false_carrier_dv
+  pll_b_loss:overrun_uncounted rx_preamble:false_carrier_dv
 TB_TOP_TESTS += rx_eye_setup rx_eye_hold
 TB_TOP_FAULTS_SHORT += rx_eye_setup:outside_eye rx_eye_hold:outside_eye
 TB_TOP_TESTS += fwd_loss_64 fwd_loss_mixed double_loss_64 double_loss_mixed
@@ -87,6 +87,8 @@ TB_TOP_FAULTS_SHORT += fwd_loss_64:train_rule double_loss_64:host_trains duplex_
 TB_TOP_TESTS += rx_eye_scan tx_trim trim_traffic trim_resets
 TB_TOP_FAULTS_SHORT += rx_eye_scan:rx_window_edge tx_trim:tx_window_edge trim_traffic:txc_unpaused \
   trim_resets:loadn_stuck
+TB_TOP_TESTS += shaper_jumbo rx_fragments
+TB_TOP_FAULTS_SHORT += shaper_jumbo:in_frame_low rx_fragments:return_stall
 TB_TOP_FAULTS := $(TB_TOP_FAULTS_SHORT) shaper:shaper_rate mdio:mdio_late counters:counter_event \
   rx_all_ports:rx_line duplex_64:rx_gap
 TB_SVDPI := $(shell verilator --getenv VERILATOR_ROOT 2>/dev/null)/include/vltstd

@@ -139,7 +139,8 @@ def draw(args):
         if not choices:
             continue
         operator = rng.choice(sorted(choices))
-        rows.append({"id": str(len(rows) + 1), "file": path, "line": stripped,
+        next_id = max((int(row["id"]) for row in rows), default=0) + 1
+        rows.append({"id": str(next_id), "file": path, "line": stripped,
                      "occurrence": str(occurrence), "operator": operator, "check": check})
         taken.add((path, stripped, str(occurrence)))
         added += 1

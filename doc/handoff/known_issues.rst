@@ -45,8 +45,8 @@ For the host software
   count, and in a double loss the frames received before the 250 us
   fallback overrun and count in RET_OVERRUN. A forward retrain alone loses
   none.
-* **Return buffer margin.** With 253-byte frames on all eight ports the
-  return reader needs 115.5 M of its 120 M cycles a second.
+* **Return buffer margin.** With 9,073-byte frames on all eight ports the
+  return reader needs 115.0 M of its 120 M cycles a second.
 * **A TX delay move holds its port** from the end of the frame in flight
   until the line has settled, so the latency bound does not hold during
   it. The taps return to the image's values at every board reset.

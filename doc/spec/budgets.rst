@@ -69,11 +69,22 @@ cycle, 120 M words/s each way (see *Return path*).
 * 60-byte frames need 7 words and one header each, 83.3 M writes/s and
   95.2 M reads/s for eight ports.
 * Inside the buffer, stage E of the reader spends one cycle more than a
-  segment's word count on it, and at least three. The worst is ``L`` =
-  253 (a full segment and one byte), 32 cycles per frame in 2.22 us, 115.5 M
-  of its 120 M cycles per second. The finish queue takes one cycle per
-  close plus one per two bytes of CRC correction, at most 59.5 M cycles
-  per second (frames of one or two bytes).
+  segment's word count on it, and at least two. The worst is ``L`` =
+  9,073, 36 full segments of 29 cycles and one of 2, 1,046 cycles in
+  72.78 us, 115.0 M of its 120 M cycles per second. A frame of 253 bytes
+  (a full segment and one byte) takes 31 cycles in 2.22 us, 111.9 M. The finish pipeline takes one close per
+  cycle whatever its byte count.
+* Fragments load the path per frame rather than per byte. The MAC returns
+  every frame of 5 or more wire bytes, so the shortest it returns has one
+  data byte and arrives every 25 byte times (7 bytes of preamble, the SFD,
+  5 bytes and a 12-byte gap). Eight ports then give 40 M one-word segments
+  a second. Each needs one write, one close, one pick, two cycles of stage
+  E and two link words, so the writer and the finish pipeline run at 33 %,
+  picks and stage E at 67 % and the return link at 67 % plus STATUS words.
+  The unit testbench returns such fragments on all eight ports with no
+  overrun. A PHY that shortens the preamble, SFD and gap below 12 byte
+  times in total can deliver more than the link carries, and the excess is
+  counted in RX_OVERRUN or RET_OVERRUN.
 
 The unit testbench ran eight ports at line rate with 9,073-byte and
 9,208-byte frames, then 60, 253 and 64-byte frames. Segments filled 95.8 %

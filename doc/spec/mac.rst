@@ -273,33 +273,52 @@ Port scheduler
 ~~~~~~~~~~~~~~
 
 ``eligible`` is ``has_work`` and ``out_ready`` and not ``inflight``, and with
-shaping on also a positive token level. It is combinational in ``inflight``,
-so a port granted in one cycle is not granted again in the next.
+shaping on also a positive token level or a frame in progress (``busy`` of
+the reader). It is combinational in ``inflight``, so a port granted in one
+cycle is not granted again in the next.
 
 The shaper counts tokens in 1/256 byte. Every ``core_clk`` cycle it adds
 ``shape_rate`` and takes ``256 * sent_count`` for each word sent, and the
 level never rises above ``256 * shape_burst``. With shaping off the bucket is
-held full, so turning it on allows a full burst at once. A grant is made on a
-positive level and charged in the cycle after its word leaves the reader,
-where the sent word is registered before the bucket. A grant keeps its port
-in flight longer than that, so at most one grant is made on a level that
-misses a charge, and a port can go up to two words (64 bytes) beyond its
-burst. The deficit is carried, and the
-long-term rate is exact. Only frame bytes are counted (no preamble, FCS or
-IFG). A rate of 427 is about 1 Gb/s of frame data at 75 MHz.
+held full, so turning it on allows a full burst at once. Only the first grant
+of a frame waits for a positive level. The rest of the frame is read at the
+reader's pace, because once the MAC has started a frame the TX FIFO must not
+run empty, and its words are charged as they leave the reader. The level
+can therefore fall below zero by up to one frame, and the deficit is carried,
+so the long-term rate is exact. A word is charged in the cycle after it
+leaves the reader, where the sent word is registered before the bucket, so a
+frame can start on a level that still misses the charge of the previous
+frame's last word. Over any interval without a core reset a port sends at
+most its burst, the rate times the interval, one frame and one word
+(32 bytes), counted as the reader passes them. A core reset empties the
+bucket and drops any deficit. With ``shape_burst`` 0 the level is never
+taken as positive, so the port finishes a frame in progress and starts no
+other. Only frame bytes are counted (no preamble, FCS or IFG). A rate of
+427 is about 1 Gb/s of frame data at 75 MHz.
 
 No other tolerance for the rate is specified, so we derive one from these
-rules for verification. A port always has a frame waiting and has spent
-its burst. Between the first preambles of two of its frames at the PHY, the
-frame bytes sent differ from ``SHAPE_RATE * 75e6 / 256`` bytes per second
-times the elapsed time by at most 96 bytes plus 1 us at that rate:
+rules for verification. A port always has a frame waiting and has spent its
+burst, no frame is dropped before its start, and the rate is below the line
+rate of its shortest frame. Between the first preambles of two of its
+frames at the PHY, the bytes of the frames that started in that interval
+differ from ``SHAPE_RATE * 75e6 / 256`` bytes per second times the elapsed
+time by at most 32 bytes plus 1 us at that rate. With frames of different
+lengths the bound grows by the difference between the longest and the
+shortest frame, 24 bytes, and 9.5 us at that rate.
 
-* Three words (96 bytes) cover the two words a grant can overdraw and the
-  last word of a frame, which can be granted up to one word away from the
-  level that would send it exactly.
+* A frame starts on a level between zero and one word below zero, which
+  gives the 32 bytes.
 * The microsecond covers the round robin wait, the reader pipeline, the
-  gearbox and the TX FIFO crossing. They delay the start of a frame of up
-  to 2,000 bytes by an amount that varies by well under 1 us.
+  gearbox and the TX FIFO crossing. For frames of one length the time from
+  a frame's first grant to its first preamble, which also holds the time
+  to read the frame into the TX FIFO, is the same for every frame to well
+  under 1 us.
+* With different lengths that time differs. A port is granted a word every
+  11 cycles, so a frame of up to 2,000 bytes, which starts only when it is
+  whole in the TX FIFO, waits up to 9.5 us (64 reads), and a longer frame,
+  which starts at 1,024 entries, about 4.7 us. A frame can also wait on the
+  line behind a longer one, which the difference in length and the 24 bytes
+  of preamble, FCS and IFG cover.
 
 MAC receive
 -----------

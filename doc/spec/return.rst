@@ -114,13 +114,10 @@ lowered by the reader:
 Each port has eight descriptor slots in LUT RAM. A descriptor holds the
 segment's CRC, the byte count of its last word, its word count and the last
 and bad flags. The writer hands every close and every confirmation of a
-held segment to a 16-entry finish queue, which corrects the CRC (see
-*CRC*), writes the descriptor and only then raises ``ready``. Because all
-of them pass through the one queue in order, a segment is never counted
-ready before its descriptor is written. Each close is registered before it enters the queue, and that register
-counts as an entry. The writer stops picking from the cycle after the
-queue holds 12 entries, which leaves room for the four closes a pick can
-still have on the way.
+held segment to the finish pipeline, which corrects the CRC (see *CRC*),
+writes the descriptor and only then raises ``ready``. It takes one close
+in every cycle and keeps their order, so a segment is never counted ready
+before its descriptor is written, and it never holds the writer.
 
 The reader works out the segment length as ``9 x (words - 1) + count`` and
 the frame length as ``252 x`` (segments of the frame already sent) ``+``
@@ -133,10 +130,14 @@ The reader picks a port with a ready segment, round robin, reads its
 descriptor two cycles later, and passes it to stage E. Stage E reads the
 segment's words from the EBRs, one per cycle, into a 16-word payload FIFO,
 and builds the header into a 16-entry header FIFO. A pick waits until the
-two descriptor stages are empty, so a segment can be picked every third
-cycle. Stage E takes one cycle more than the segment's word count, and at
-least three cycles, which is never more than the link needs to send the
-segment with its header except for one-word segments.
+first descriptor stage is empty and the second is empty or has an empty
+stage E register to move into, so a segment can be picked every second
+cycle. A port's ready flag is dropped in the cycle after its pick, because
+its count is lowered a cycle late, so a port alone is picked at most every
+third cycle (40 M segments a second against its 5 M). Stage E
+takes one cycle more than the segment's word count, and at least two
+cycles, which is never more than the link needs to send the segment with
+its header.
 
 A read reaches the payload FIFO three cycles after it is issued, and reads
 are issued while the FIFO holds fewer than 14 words. Each header carries a
@@ -159,15 +160,16 @@ The payload CRC is the CRC-32 of the link section. The writer runs it over
 whole words, 72 bits a cycle, from the first word of the segment. Because
 the bytes above ``count`` in the last word of a frame are zero, the register
 then holds the CRC run over ``9 - count`` zero bytes too many. The finish
-queue undoes two zero bytes per cycle and inverts the register into the
+pipeline undoes them in four stages of 8, 4, 2 and 1 bytes, each applied or
+passed on its bit of the count, and inverts the register into the
 descriptor, so the reader copies the CRC into the header as it stands. A
 zero-byte step is undone exactly, because the top bit of the stepped
 register is the bit that was shifted out. Segments before the last, and
 segments closed by an overrun or a cut, end in a full word and need no
 correction.
 
-A close takes one cycle in the finish queue, plus up to four for the
-correction.
+A close reaches the descriptor five cycles after the writer hands it over,
+whatever its byte count.
 
 Overrun
 ~~~~~~~
@@ -244,7 +246,7 @@ word as the host does. Each port is modelled as a MAC at line rate
 
 The checks are written from this section, not from the RTL. The testbench
 reaches into the RTL only to hold the reader off one port, to see that the
-buffer has drained, and to see the finish queue hold the writer. For every
+buffer has drained. For every
 segment it checks the header check, the CRC-32 of the payload, the zero
 bytes after the payload, the first and last flags against the frame state
 of the port, 252 bytes and zero length and bad fields before the last
@@ -273,9 +275,12 @@ have exactly one event for every cut or dropped frame.
        register responses competing for the link
    * - one port without pacing
      - a FIFO that never runs empty
+   * - fragments at line rate
+     - frames of one and two bytes on every port, each 25 or 26 byte times
+       after the last (preamble, FCS and a 12-byte gap), no overrun allowed
    * - tiny frames without pacing
-     - frames of one and two bytes on every port with full FIFOs, which
-       must fill the finish queue and hold the writer
+     - frames of one and two bytes on every port with full FIFOs, where
+       overruns must be counted
    * - full load
      - eight ports at line rate with 9,073, 9,208, 60, 253 and 64-byte
        frames, no overrun allowed

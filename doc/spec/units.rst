@@ -304,6 +304,7 @@ each.
 ~~~~~~~~~~~~~~
 
 ``clk``, ``rst``, ``has_work`` (descriptor or frame in progress),
+``in_frame`` (frame in progress),
 ``out_ready`` (the MAC can take a word), ``inflight``, ``shape_enable``,
 ``shape_rate[15:0]`` (bytes per 256 cycles), ``shape_burst[15:0]`` (bytes),
 ``sent_valid``, ``sent_count[5:0]`` (word emitted for this port), and the

@@ -549,8 +549,16 @@ the limits were not changed, that the idle window is 28,160 bytes. Every
        1,000-byte frames, the other seven kept at line rate with 64-byte
        frames after about 6 KB each was queued
      - rate of port 5 between first preambles over about 160 us (1 ms
-       full) within the tolerance of *Port scheduler*, which is 1.6 % here,
+       full) within the tolerance of *Port scheduler*, which is about 1 % here,
        and line use of the others at least 99.5 %
+   * - ``shaper_jumbo``
+     - port 2 shaped to rate 200 with its power-on burst of 9,216 bytes,
+       then three 9,212-byte frames sent back to back with no other traffic
+     - every frame whole and counted in TX_OK, TX_CUT unchanged. Against
+       the first preamble, a later frame starts no earlier than the burst,
+       the rate, one frame and one word allow. It starts within 1 us of
+       the line being free and of the rate having earned the frames before
+       it less the burst plus one word, whichever is later.
    * - ``mdio``
      - three writes and four reads of the registers of the PHY model, a
        command while busy, a read of an address with no PHY
@@ -675,11 +683,19 @@ the limits were not changed, that the idle window is 28,160 bytes. Every
        every receive FIFO closed and open again, the fates and counters of
        *Board events*, later received frames intact
    * - ``rx_fifo_overrun``
-     - 150 runts of 5 bytes back to back on every port (2,000 full), then
-       four frames a port
+     - 150 runts of 5 bytes on every port with a preamble and a gap of one
+       byte each (2,000 full), then four frames a port
      - every runt in RX_LEN_ERR or RX_OVERRUN and returned bad or not at
        all, RX_OVERRUN plus RET_OVERRUN equal to the runts not returned, at
-       least one overrun, later frames intact, counters exact
+       least one overrun of either kind, later frames intact, counters
+       exact
+   * - ``rx_fragments``
+     - 150 fragments of 1 or 2 data bytes (5 or 6 wire bytes, full
+       preamble, 12-byte gap) on every port at once, and a good frame of
+       60 to 200 data bytes after every 50
+     - every fragment returned bad with its data bytes and counted once in
+       RX_LEN_ERR, every good frame intact and in RX_OK, RX_OVERRUN and
+       RET_OVERRUN 0, counters exact
    * - ``rx_preamble``
      - on every port in random order: preambles of 1 to 6 and of 12 bytes,
        RX_ER on a preamble byte, an SFD with no preamble, a preamble byte
@@ -957,11 +973,19 @@ events, and ``tb-top-full`` runs them all:
      - ``pll_b_loss``
      - SCRATCH kept
    * - ``overrun_uncounted``, the overrun events of every MAC held low
-     - ``rx_fifo_overrun``
-     - RX_OVERRUN against the runts not returned
+     - ``pll_b_loss``
+     - RX_OVERRUN against the frames started into a closed receive FIFO
    * - ``false_carrier_dv``, every MAC receiver takes RX_ER with RX_DV low
        as a carrier
      - ``rx_preamble``
+     - fates and receive counters
+   * - ``in_frame_low``, the ``in_frame`` input of the scheduler of port 2
+       held low, so every grant waits for a positive level
+     - ``shaper_jumbo``
+     - scoreboard and TX_CUT, the second frame cut off
+   * - ``return_stall``, the return writer grants nothing in three cycles
+       of four
+     - ``rx_fragments``
      - fates and receive counters
 
 The RAM hook has its own C++ test, run once as is and once with a planted
@@ -1104,8 +1128,12 @@ Not checked
 * An overrun of a receive FIFO while the return link is held off. The
   return writer keeps draining every receive FIFO while the port's share
   of the return buffer is full and drops the frames into RET_OVERRUN, so a
-  hold-off never fills a receive FIFO. ``rx_fifo_overrun`` fills the FIFOs
-  with runts instead, and ``pll_b_loss`` closes them.
+  hold-off never fills a receive FIFO. Runts with a preamble and a gap of
+  one byte come at 15.6 M a second a port, against the 15 M words a
+  second the writer gives each of eight busy ports, so they fill a FIFO
+  only over a burst of several hundred. ``rx_fifo_overrun`` overruns the
+  return buffer with them instead, and ``pll_b_loss`` closes the receive
+  FIFOs, which overruns them.
 * A PLL lock loss with the PLL's outputs still running. Both losses are
   made so that the outputs stop with the lock, ``ref_clk`` held for PLL A
   and the RST input of the PLL B model for PLL B, which has no pin.

@@ -226,6 +226,7 @@ module egress_core
     port_sched u_sched (
       .clk, .rst,
       .has_work(desc_valid[n] || busy[n]),
+      .in_frame(busy[n]),
       .out_ready(ready_seen),
       .inflight(inflight[n]),
       .shape_enable(shape_enable[n]),

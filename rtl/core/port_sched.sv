@@ -3,6 +3,7 @@ module port_sched (
   input  logic        clk,
   input  logic        rst,
   input  logic        has_work,       // descriptor or frame in progress
+  input  logic        in_frame,       // frame in progress
   input  logic        out_ready,      // the MAC can take a word
   input  logic        inflight,       // a grant of this port is in the reader
   input  logic        shape_enable,
@@ -15,12 +16,14 @@ module port_sched (
 
   // TOKEN BUCKET
   // Tokens count in 1/256 byte, so the rate is added every cycle without a
-  // remainder. The bucket may go negative by one word, because a grant is
-  // made on a positive level and charged after its word leaves the reader.
-  // The sent word is registered here first, because the reader's output
-  // register drives all eight schedulers. A grant keeps its port in flight
-  // for longer than the charge is late, so still at most one grant is made
-  // on a level that misses a charge.
+  // remainder. Only the start of a frame waits for a positive level. The
+  // rest of the frame is read at the reader's pace and charged word by
+  // word, because the MAC may already be sending it and a reader held to
+  // the shaped rate would underrun the TX FIFO. The level can therefore go
+  // negative by a whole frame, and the deficit is carried. The sent word is
+  // registered here first, because the reader's output register drives all
+  // eight schedulers, so a frame can start on a level that still misses the
+  // charge of the previous frame's last word.
   logic signed [26:0] tokens;
   logic signed [26:0] ceiling;
   logic signed [26:0] level;
@@ -56,6 +59,6 @@ module port_sched (
   // ELIGIBILITY
   // Combinational in inflight, so a port granted in this cycle is not
   // granted again in the next.
-  assign eligible = has_work && out_ready && !inflight && (!shape_enable || allowed);
+  assign eligible = has_work && out_ready && !inflight && (!shape_enable || allowed || in_frame);
 
 endmodule

@@ -2,7 +2,6 @@
 module return_arbiter (
   input  logic       clk,
   input  logic       rst,
-  input  logic       enable,
   input  logic [7:0] request,
   output logic [7:0] grant              // one-hot, same cycle as the request
 );
@@ -21,7 +20,7 @@ module return_arbiter (
 
   always_comb
     for (int i = 0; i < 8; i++) begin
-      grant[i] = enable && request[i];
+      grant[i] = request[i];
       for (int j = 0; j < 8; j++)
         if (j != i) grant[i] = grant[i] && (!request[j] || beats[i][j]);
     end

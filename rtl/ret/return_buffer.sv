@@ -66,12 +66,12 @@ module return_buffer
     assign slots_full[n]  = slots[n][3];
   end
 
-  // The reader picks at most every third cycle, so a flag a cycle late
-  // never lets it pick a segment twice.
+  // The count of a picked port is lowered a cycle late, so its flag is
+  // dropped for that cycle, and the reader never picks a segment twice.
   always_ff @(posedge clk or posedge rst)
     if (rst) ready_any <= '0;
     else
-      for (int n = 0; n < NPORTS; n++) ready_any[n] <= ready[n] != '0;
+      for (int n = 0; n < NPORTS; n++) ready_any[n] <= ready[n] != '0 && !picked[n];
 
 `ifndef SYNTHESIS
   // High-water mark of used per port, read by testbenches
@@ -92,7 +92,6 @@ module return_buffer
   logic [71:0] ram_wdata;
   logic        close_valid;
   logic [55:0] close_entry;
-  logic        close_hold;
   logic        desc_we;
   logic [5:0]  desc_waddr;
   logic [42:0] desc_wdata;
@@ -121,14 +120,14 @@ module return_buffer
     .port_valid, .port_open, .port_done, .port_word, .port_grant, .port_pop,
     .region_full, .slots_full,
     .ram_we, .ram_addr(ram_waddr), .ram_data(ram_wdata),
-    .close_valid, .close_entry, .close_hold,
+    .close_valid, .close_entry,
     .count_port, .word_added, .segment_begun,
     .ev_overrun, .ev_cut
   );
 
   return_finish u_finish (
     .clk, .rst,
-    .close_valid, .close_entry, .hold(close_hold),
+    .close_valid, .close_entry,
     .desc_we, .desc_addr(desc_waddr), .desc_data(desc_wdata), .ready_port, .ready_add
   );
 

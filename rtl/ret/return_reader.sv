@@ -32,16 +32,19 @@ module return_reader
   logic [5:0] seg_index [NPORTS];       // segments of the open frame already taken
 
   // STAGE P0, PICK
-  // The next port is chosen round robin a cycle ahead and picked once
-  // stages P1 and P2 are empty, so picks are at least three cycles apart.
-  // A choice a cycle old is still good, because only a pick lowers a count
-  // and the counts reach ready_any a cycle late. Stage E spends a cycle
-  // more than the segment's word count on it, and at least three.
+  // The next port is chosen round robin a cycle ahead and picked while
+  // stage P1 is empty and stage P2 or the stage E register is empty, so
+  // picks are at least two cycles apart. A choice a cycle old is still good, because only a pick
+  // lowers a count, and ready_any drops the picked port for the cycle in
+  // which its count is still the old one. Stage E spends a cycle more than
+  // the segment's word count on it, and at least two, so a segment of one
+  // word takes two cycles, as on the link.
   logic       p1_valid;
   logic [2:0] p1_port;
   logic       p2_valid;
   logic [2:0] p2_port;
   logic       p2_move;
+  logic       st_valid;
   logic [7:0] upper;                    // ports after the last pick
   logic [7:0] masked;
   logic [7:0] masked_below;
@@ -93,7 +96,9 @@ module return_reader
       if (|picked) upper <= upper_after_q;
     end
 
-  assign picked = choice_q & {8{!p1_valid && !p2_valid}};
+  // P2 is free for a pick's descriptor two cycles on if it is empty now or
+  // moves on now, which it does whenever stage E's register is empty.
+  assign picked = choice_q & {8{!p1_valid && !(p2_valid && st_valid)}};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) p1_valid <= 1'b0;
@@ -121,7 +126,6 @@ module return_reader
     end
 
   // STAGE P2, DESCRIPTOR
-  logic        st_valid;
   logic [2:0]  st_port;
   logic [4:0]  st_words;
   logic [3:0]  st_count;
@@ -166,7 +170,9 @@ module return_reader
   logic [4:0]  pay_count;
   logic [4:0]  hdr_count;
 
-  assign e_take      = st_valid && (!e_busy || (e_empty && e_pushed));
+  // The next segment is loaded in the cycle in which the header of the
+  // last one is pushed, once all its reads are issued.
+  assign e_take      = st_valid && (!e_busy || (e_empty && (e_pushed || header_push)));
   assign issue       = e_busy && !e_empty && pay_count < 5'(ISSUE_BELOW);
   assign header_push = e_busy && !e_fresh && !e_pushed && !hdr_count[4];
 

@@ -21,7 +21,6 @@ module return_writer
 
   output logic        close_valid,      // to return_finish
   output logic [55:0] close_entry,
-  input  logic        close_hold,
 
   output logic [2:0]  count_port,       // port of the two counts below
   output logic        word_added,
@@ -129,7 +128,7 @@ module return_writer
       grant_cut   <= |cut_grant;
     end
 
-  return_arbiter u_arbiter (.clk, .rst, .enable(!close_hold), .request, .grant);
+  return_arbiter u_arbiter (.clk, .rst, .request, .grant);
 
   assign port_grant = grant_q;
   assign port_pop   = grant_q & port_valid & ~{8{grant_cut}};

@@ -7,6 +7,7 @@ module tb_port_sched;
   logic        clk = 1'b0;
   logic        rst = 1'b1;
   logic        has_work = 1'b0;
+  logic        in_frame = 1'b0;
   logic        out_ready = 1'b0;
   logic        inflight = 1'b0;
   logic        shape_enable = 1'b0;
@@ -40,11 +41,16 @@ module tb_port_sched;
 
   // READER MODEL
   // A grant in a cycle where eligible is high sends one word of 32 bytes
-  // READER_LATENCY cycles later, and the port is in flight until then.
+  // READER_LATENCY cycles later, and the port is in flight until then. With
+  // frame_words set, words are grouped into frames and in_frame is high
+  // from the first grant of a frame to its last.
   bit      run_reader = 0;
   longint  cycle = 0;
   longint  due = -1;
   longint  bytes_sent = 0;
+  int      frame_words = 0;
+  int      word_in_frame = 0;
+  int      held_in_frame = 0;
 
   always @(posedge clk) begin
     cycle++;
@@ -59,6 +65,12 @@ module tb_port_sched;
       end else if (eligible && !inflight) begin
         inflight <= 1'b1;
         due = cycle + READER_LATENCY;
+        if (frame_words > 0) begin
+          word_in_frame = word_in_frame + 1 == frame_words ? 0 : word_in_frame + 1;
+          in_frame <= word_in_frame != 0;
+        end
+      end else if (in_frame && has_work && out_ready && !inflight) begin
+        held_in_frame++;
       end
     end
   end
@@ -109,6 +121,36 @@ module tb_port_sched;
     measure(427, 2000, 256 * 400, "1 Gb/s rate at 75 MHz with a 2,000-byte burst");
     measure(100, 64, 256 * 400, "slow rate with a small burst");
     measure(5, 9216, 256 * 1000, "very slow rate with a jumbo burst");
+
+    // Frames of 9,216 bytes at a rate under half the line: the words of a
+    // started frame are never held, and the long-term rate stays exact
+    // within one frame and one word.
+    begin
+      longint start_bytes;
+      longint got;
+      longint expected;
+      frame_words   = 288;
+      word_in_frame = 0;
+      held_in_frame = 0;
+      shape_rate   <= 16'd200;
+      shape_burst  <= 16'd9216;
+      shape_enable <= 1'b0;
+      repeat (4) @(posedge clk);
+      shape_enable <= 1'b1;
+      start_bytes = bytes_sent;
+      repeat (256 * 4000) @(posedge clk);
+      got = bytes_sent - start_bytes;
+      expected = 200 * 4000 + 9216;
+      if (got > expected + 9216 + 32 || got < expected - 9216 - 32)
+        error($sformatf("%0d bytes of jumbo frames, expected %0d +- 9,248", got, expected));
+      if (held_in_frame != 0)
+        error($sformatf("a started frame was held in %0d cycles", held_in_frame));
+      $display("  jumbo frames at rate 200: %0d bytes in %0d cycles, expected %0d", got, 256 * 4000,
+               expected);
+      while (in_frame) @(posedge clk);
+      frame_words = 0;
+      finish("a started frame is never held by the shaper");
+    end
 
     // After a long idle time the port sends no more than its burst.
     begin

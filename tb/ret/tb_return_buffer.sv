@@ -180,7 +180,7 @@ module tb_return_buffer;
           error($sformatf("port %0d: receive FIFO over %0d entries at line rate", n, FIFO_ENTRIES));
         next_word[n]++;
         if (9 * next_word[n] >= f.len) begin
-          int wire_bytes = (f.len + 4 > 64 ? f.len + 4 : 64) + 20;
+          int wire_bytes = f.len + 4 + 20;
           next_start[n] = frame_start[n] + longint'(wire_bytes + $urandom_range(gap_max[n])) * BYTE_PS;
           current[n] = null;
         end
@@ -461,9 +461,6 @@ module tb_return_buffer;
     end while (left);
   endtask
 
-  bit hold_seen = 0;                    // the writer was held by a full finish queue
-  always @(posedge clk) if (dut.u_finish.hold) hold_seen = 1;
-
   function automatic bit buffer_idle();
     for (int n = 0; n < NPORTS; n++)
       if (dut.used[n] != 0 || dut.slots[n] != 0 || dut.ready[n] != 0) return 0;
@@ -634,11 +631,22 @@ module tb_return_buffer;
     expect_clean("one port at full speed", none, 0);
     finish_test("one port without pacing", first_error);
 
-    // Frames of one and two bytes on every port without pacing, which fill
-    // the finish queue. Overruns may happen and must be counted.
+    // Fragments of one and two data bytes on every port at the closest
+    // spacing of the PHY pins, 25 and 26 byte times with a full preamble and
+    // gap. Each is a segment of one word, and none may be lost.
     first_error = errors;
     clear_counts();
-    hold_seen = 0;
+    set_gaps(0);
+    for (int n = 0; n < NPORTS; n++)
+      for (int i = 0; i < 300; i++) queue_frame(n, $urandom_range(2, 1), $urandom_range(5) == 0);
+    drain("fragments");
+    expect_clean("fragments", none, 0);
+    report("fragments");
+    finish_test("fragments at line rate, no overrun", first_error);
+
+    // The same without pacing. Overruns may happen and must be counted.
+    first_error = errors;
+    clear_counts();
     for (int n = 0; n < NPORTS; n++) begin
       backlog[n] = 1;
       for (int i = 0; i < 300; i++) queue_frame(n, $urandom_range(2, 1), $urandom_range(5) == 0);
@@ -648,7 +656,6 @@ module tb_return_buffer;
     for (int n = 0; n < NPORTS; n++) backlog[n] = 0;
     foreach (only[n]) only[n] = 1;
     expect_clean("tiny frames", only, 0);
-    if (!hold_seen) error("the finish queue never held the writer");
     report("tiny frames");
     finish_test("tiny frames without pacing", first_error);
 

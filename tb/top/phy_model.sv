@@ -74,7 +74,7 @@ module phy_model #(
     job.error_at = error_at;
     job.stop_at = stop_at;
     job.stop_for = stop_for;
-    job.gap = gap < 12 ? 12 : gap;
+    job.gap = gap < 1 ? 1 : gap;
     job.preamble = next_preamble;
     job.preamble_bad_at = next_preamble_bad_at;
     job.preamble_error_at = next_preamble_error_at;

@@ -503,11 +503,13 @@ task automatic test_pll_b_loss();
            started_closed.sum(), rx_lost.sum(), u_host.ctrl_repeats);
 endtask
 
-// Runts of 5 bytes on every port, back to back. Each carries one data
-// byte and needs one close of five ltx_clk cycles in the return writer's
-// finish queue, against one runt per port every 200 ns, so the receive
-// FIFOs fill and the MACs overrun. Every runt is counted exactly once, as
-// a length error or an overrun, and comes back bad or not at all.
+// Runts of 5 bytes on every port with a preamble and a gap of one byte
+// each, one every 8 byte times. Each carries one data byte and takes two
+// return link words, so eight ports need twice what the link carries and
+// the return buffer overruns. The writer drains each receive FIFO at
+// nearly the rate runts arrive, so the MACs overrun only in a long burst.
+// Every runt is counted exactly once, as a length error or an overrun, and
+// comes back bad or not at all.
 task automatic test_rx_fifo_overrun();
   int      runts = full_length ? 2000 : 150;
   longint  counts_before[NPORTS][RXC_COUNT];
@@ -516,6 +518,7 @@ task automatic test_rx_fifo_overrun();
   int      bad_before[NPORTS];
   int      lost_before[NPORTS];
   longint  overruns = 0;
+  longint  return_overruns = 0;
 
   rx_read_counters(counts_before);
   for (int p = 0; p < NPORTS; p++) begin
@@ -525,7 +528,9 @@ task automatic test_rx_fifo_overrun();
   end
   for (int i = 0; i < runts; i++)
     for (int p = 0; p < NPORTS; p++) begin
-      int id = rx_frame(p, 5);
+      int id;
+      phy_shape(p, 1, -1, -1, 0, 0);
+      id = rx_frame(p, 5, 0, 0, 1);
       foreach (rx_expected[p][k])
         if (rx_expected[p][k].id == id) begin
           rx_counted[p][RXC_LEN]--;
@@ -544,6 +549,7 @@ task automatic test_rx_fifo_overrun();
     int     lost = rx_lost[p] - lost_before[p];
     foreach (steps[k]) steps[k] = (counts_after[p][k] - counts_before[p][k]) & 32'hFFFF_FFFF;
     overruns += steps[RXC_OVERRUN];
+    return_overruns += steps[RXC_RET_OVERRUN];
     $display("port %0d: %0d runts, %0d returned bad, %0d not returned; RX_LEN_ERR %0d, RX_OVERRUN %0d, RET_OVERRUN %0d",
              p, runts, returned, lost, steps[RXC_LEN], steps[RXC_OVERRUN], steps[RXC_RET_OVERRUN]);
     if (rx_clean[p] != clean_before[p]) sb.error($sformatf("port %0d: a runt came back clean", p));
@@ -559,7 +565,7 @@ task automatic test_rx_fifo_overrun();
       if (k inside {RXC_OK, RXC_BYTES, RXC_FCS, RXC_ERR, RXC_RET_CUT} && steps[k] != 0)
         sb.error($sformatf("port %0d: receive counter %0d stepped by %0d with runts only", p, k, steps[k]));
   end
-  if (overruns == 0) sb.error("no receive FIFO overran");
+  if (overruns + return_overruns == 0) sb.error("no runt overran");
   report_high_water("runts");
 
   // Ordinary frames afterwards
@@ -568,7 +574,8 @@ task automatic test_rx_fifo_overrun();
   rx_drain();
   rx_settle();
   rx_check_counters(counts_after, "after the runts");
-  $display("rx_fifo_overrun: %0d runts a port, %0d overruns in all", runts, overruns);
+  $display("rx_fifo_overrun: %0d runts a port, %0d receive and %0d return overruns in all", runts, overruns,
+           return_overruns);
 endtask
 
 // Preambles of 1 to 12 bytes are taken, as is one with RX_ER before the

@@ -336,7 +336,7 @@ task automatic test_shaper();
   u_host.shaping_held = 0;
 endtask
 
-// The bytes between two first preambles may differ from rate x time by 96
+// The bytes between two first preambles may differ from rate x time by 32
 // bytes plus 1 us of the rate (the shaper paragraph of the specification).
 function automatic void check_shaped_rate(real expected_rate);
   int  intervals = shaped_starts.size() - 1;
@@ -349,7 +349,7 @@ function automatic void check_shaped_rate(real expected_rate);
   end
   span_us = (shaped_starts[intervals] - shaped_starts[0]) / 1.0e6;
   bytes = real'(intervals) * SHAPED_LENGTH;
-  bound = 96.0 + expected_rate;
+  bound = 32.0 + expected_rate;
   $display("shaped port %0d: %0d frames of %0d bytes in %0.2f us, %0.3f bytes/us against %0.3f (%0.2f%%), bound %0.1f bytes",
            SHAPED_PORT, intervals, SHAPED_LENGTH, span_us, bytes / span_us, expected_rate,
            100.0 * (bytes / span_us / expected_rate - 1.0), bound);
@@ -357,6 +357,97 @@ function automatic void check_shaped_rate(real expected_rate);
     sb.error($sformatf("shaped port %0d: %0.0f bytes sent where the rate allows %0.0f +- %0.0f",
                        SHAPED_PORT, bytes, expected_rate * span_us, bound));
 endfunction
+
+// SHAPED JUMBO FRAMES
+// Three frames of 9,212 bytes on one port, within its power-on burst and
+// its credit. The first two find a positive level and leave back to back,
+// and the third waits for the bucket. Each must leave whole, because only
+// the first grant of a frame waits for the level.
+localparam int JUMBO_PORT  = 2;
+localparam int JUMBO_RATE  = 200;          // bytes per 256 core_clk cycles, 58.6 MB/s
+localparam int JUMBO_BURST = 9216;         // power-on SHAPE_BURST
+localparam int JUMBO_COUNT = 3;
+
+task automatic test_shaper_jumbo();
+  real     rate = JUMBO_RATE * 75.0 / 256.0;          // bytes per us
+  real     line_us = (8 + FRAME_MAX + 4 + 12) * 8.0e-3;  // a frame and its gap on the line
+  realtime starts[$];
+  int      ok_before;
+  int      cut_before;
+  int      ok_after;
+  int      cut_after;
+  bit      refused;
+
+  u_host.interleave = 0;
+  u_host.seg_min = SEG_MAX;
+  u_host.seg_max = SEG_MAX;
+
+  // SHAPER ON
+  reg_expect(port_reg(JUMBO_PORT, PREG_SHAPE_BURST), JUMBO_BURST, "power-on shaper burst");
+  u_host.reg_write(port_reg(JUMBO_PORT, PREG_SHAPE_RATE), JUMBO_RATE, refused);
+  u_host.reg_write(port_reg(JUMBO_PORT, PREG_SHAPE_CTRL), 1, refused);
+  reg_expect(port_reg(JUMBO_PORT, PREG_SHAPE_RATE), JUMBO_RATE, "shaper rate");
+  reg_expect(port_reg(JUMBO_PORT, PREG_SHAPE_CTRL), 1, "shaper enable");
+  plant_frame_gate();
+  read_counter(JUMBO_PORT, PREG_TX_OK, ok_before);
+  read_counter(JUMBO_PORT, PREG_TX_CUT, cut_before);
+
+  // FRAMES
+  fork
+    begin
+      fork
+        forever @(g_phy[JUMBO_PORT].u_phy.frames) starts.push_back(g_phy[JUMBO_PORT].u_phy.t_start);
+      join_none
+      repeat (JUMBO_COUNT) void'(u_host.send(JUMBO_PORT, FRAME_MAX));
+      wait_port_idle(JUMBO_PORT, 1.0e9);
+      disable fork;
+    end
+  join
+  u_host.reg_write(port_reg(JUMBO_PORT, PREG_SHAPE_CTRL), 0, refused);
+
+  // COUNTERS
+  read_counter(JUMBO_PORT, PREG_TX_OK, ok_after);
+  read_counter(JUMBO_PORT, PREG_TX_CUT, cut_after);
+  $display("shaper_jumbo: port %0d TX_OK stepped by %0d, TX_CUT by %0d", JUMBO_PORT, ok_after - ok_before,
+           cut_after - cut_before);
+  if (ok_after - ok_before != JUMBO_COUNT || cut_after != cut_before)
+    sb.error($sformatf("port %0d: TX_OK stepped by %0d and TX_CUT by %0d for %0d shaped jumbo frames",
+                       JUMBO_PORT, ok_after - ok_before, cut_after - cut_before, JUMBO_COUNT));
+
+  // START TIMES
+  // Bounds from the port scheduler section of the MAC chapter. The bucket
+  // is full at the first start, so by the start of frame k the port may
+  // have sent the burst, the rate times the time, one frame and one word.
+  // Frame k is late if it starts more than 1 us after both the line is
+  // free and the rate has earned the frames before it, less the burst,
+  // plus one word.
+  if (starts.size() != JUMBO_COUNT) begin
+    sb.error($sformatf("port %0d: %0d frames on the line, %0d sent", JUMBO_PORT, starts.size(), JUMBO_COUNT));
+    return;
+  end
+  for (int k = 1; k < JUMBO_COUNT; k++) begin
+    real span = (starts[k] - starts[0]) / 1.0e6;
+    real earliest = (k * FRAME_MAX - JUMBO_BURST - 32) / rate;
+    real due = (k * FRAME_MAX - JUMBO_BURST + 32) / rate;
+    real latest = (starts[k - 1] - starts[0]) / 1.0e6 + line_us;
+    if (due > latest) latest = due;
+    latest += 1.0;
+    $display("shaper_jumbo: frame %0d starts %0.2f us after the first, allowed %0.2f to %0.2f us", k + 1, span,
+             earliest, latest);
+    if (span < earliest)
+      sb.error($sformatf("port %0d: frame %0d started %0.2f us after the first, %0d bytes where the shaper allows %0.0f",
+                         JUMBO_PORT, k + 1, span, (k + 1) * FRAME_MAX, JUMBO_BURST + rate * span + FRAME_MAX + 32));
+    if (span > latest)
+      sb.error($sformatf("port %0d: frame %0d started %0.2f us after the first, the shaper allows it by %0.2f us",
+                         JUMBO_PORT, k + 1, span, latest));
+  end
+endtask
+
+// Planted fault, the scheduler never sees a frame in progress, so every
+// grant waits for a positive level.
+task automatic plant_frame_gate();
+  if ($test$plusargs("fault=in_frame_low")) force u_dut.u_core.g_port[JUMBO_PORT].u_sched.in_frame = 1'b0;
+endtask
 
 // MDIO
 // Register reads and writes through MDIO_CMD against the PHY model. The

@@ -678,6 +678,65 @@ task automatic test_rx_overrun();
            rx_lost[0], rx_maybe_bad[0]);
 endtask
 
+// FRAGMENTS ON EVERY PORT
+// Every PHY sends fragments of one or two data bytes with a full preamble
+// and the shortest gap, one every 25 or 26 byte times, and a good frame
+// of 60 to 200 data bytes after every 50 of them. All eight ports run at
+// once. Each fragment must come back flagged bad with its data bytes and
+// count once in RX_LEN_ERR, and no frame may be lost to an overrun.
+localparam int FRAGMENT_COUNT = 150;
+localparam int FRAGMENT_RUN   = 50;
+
+task automatic test_rx_fragments();
+  longint counts_before[NPORTS][RXC_COUNT];
+  longint counts_after[NPORTS][RXC_COUNT];
+  int     clean_before = rx_clean.sum();
+  int     bad_before = rx_bad.sum();
+
+  rx_read_counters(counts_before);
+`ifdef HNIC_DUT
+  if ($test$plusargs("fault=return_stall"))
+    fork
+      plant_return_stall();
+    join_none
+`endif
+  for (int i = 0; i < FRAGMENT_COUNT; i++)
+    for (int p = 0; p < NPORTS; p++) begin
+      void'(rx_frame(p, $urandom_range(6, 5)));
+      if (i % FRAGMENT_RUN == FRAGMENT_RUN - 1) void'(rx_frame(p, $urandom_range(204, 64)));
+    end
+  random_traffic(16);
+  rx_drain(200.0e6);
+  rx_settle();
+
+  // COUNTERS
+  rx_read_counters(counts_after);
+  for (int p = 0; p < NPORTS; p++) begin
+    longint step[RXC_COUNT];
+    foreach (step[k]) step[k] = (counts_after[p][k] - counts_before[p][k]) & 32'hFFFF_FFFF;
+    $display("port %0d: RX_OK %0d, RX_LEN_ERR %0d, RX_OVERRUN %0d, RET_OVERRUN %0d", p, step[RXC_OK],
+             step[RXC_LEN], step[RXC_OVERRUN], step[RXC_RET_OVERRUN]);
+  end
+  rx_check_counters(counts_before, "fragments");
+  report_high_water("fragments");
+  $display("rx_fragments: %0d frames returned clean, %0d bad, %0d fragments and %0d good frames sent per port",
+           rx_clean.sum() - clean_before, rx_bad.sum() - bad_before, FRAGMENT_COUNT, FRAGMENT_COUNT / FRAGMENT_RUN);
+endtask
+
+`ifdef HNIC_DUT
+// Planted fault, the return writer grants nothing in three cycles of four.
+// That leaves 30 M writes per second against the 39 M fragments per second
+// of eight ports, however fast the rest of the return path is.
+task automatic plant_return_stall();
+  forever begin
+    force u_dut.u_ret.u_writer.grant = '0;
+    repeat (3) @(posedge u_dut.u_ret.clk);
+    release u_dut.u_ret.u_writer.grant;
+    @(posedge u_dut.u_ret.clk);
+  end
+endtask
+`endif
+
 // BOTH DIRECTIONS AT LINE RATE
 realtime fwd_latency[$];
 bit      fwd_latency_on;
