@@ -34,11 +34,12 @@ module return_reader
   // STAGE P0, PICK
   // The next port is chosen round robin a cycle ahead and picked while
   // stage P1 is empty and stage P2 or the stage E register is empty, so
-  // picks are at least two cycles apart. A choice a cycle old is still good, because only a pick
-  // lowers a count, and ready_any drops the picked port for the cycle in
-  // which its count is still the old one. Stage E spends a cycle more than
-  // the segment's word count on it, and at least two, so a segment of one
-  // word takes two cycles, as on the link.
+  // picks are at least two cycles apart. A choice a cycle old is still
+  // good, because only a pick lowers a count, and ready_any drops the
+  // picked port for the cycle in which its count is still the old one.
+  // Stage E spends a cycle more than the segment's word count on it, and
+  // at least two, so a segment of one word takes two cycles, as on the
+  // link.
   logic       p1_valid;
   logic [2:0] p1_port;
   logic       p2_valid;

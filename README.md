@@ -233,8 +233,8 @@ build, which decided the receive and reader fixes, are in
   such frames through a receiver on the return pins. In a double loss the
   return link trains after the 250 us fallback, and the frames received
   meanwhile overrun and count in RET_OVERRUN.
-- **Return buffer margin.** With 253-byte frames on all eight ports the
-  reader's payload stage needs 115.5 M of its 120 M cycles a second.
+- **Return buffer margin.** With 9,073-byte frames on all eight ports the
+  reader's payload stage needs 115.0 M of its 120 M cycles a second.
 - **Frames already in a receive FIFO at a link transmitter reset** stay
   counted in RX_OK and are lost with the FIFO without a RET_CUT. A frame
   still arriving at the reset counts in RX_OVERRUN.

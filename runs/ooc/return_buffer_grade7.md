@@ -62,3 +62,30 @@ All three seeds now meet the 160 MHz aim, with 3,390 TRELLIS_COMB and
 4 EBRs. The writer's state write still limits (seed 2, 6.24 ns, 1.50 ns of
 logic and 4.74 ns of routing from `u_writer.s2_begin` into
 `u_writer.state_ram`), with less than 0.1 % to spare on two seeds.
+
+## Finish pipeline and two-cycle segments
+
+Fragments of one or two data bytes on eight ports overran the return path:
+the finish queue undid two zero bytes of the CRC per cycle, so a close took
+up to five cycles, and the reader took a segment at most every third cycle.
+The finish queue became a pipeline of a register and four rewind stages (8,
+4, 2 and 1 bytes), which takes a close every cycle and never holds the
+writer, and the reader picks every second cycle and loads stage E in the
+cycle in which the previous header is pushed. Same command and seeds as
+above, the committed tree before the change against the working tree with
+it, run side by side.
+
+| Seed | Before | Finish pipeline, two-cycle segments |
+|---|---|---|
+| 1 | 161.11 MHz | 168.98 MHz |
+| 2 | 157.41 MHz | 159.01 MHz |
+| 3 | 163.88 MHz | 159.64 MHz |
+
+The unit grows from 3,378 to 3,586 TRELLIS_COMB (6.2 %), because the four
+rewind trees are larger than the two of the old loop, less the 16-entry LUT
+RAM queue. On the slowest seed the worst path is still the writer's state
+write, from `u_writer.s2_begin` into `u_writer.state_ram` (6.19 ns), which
+neither change touched.
+Before the change seed 2 missed the 160 MHz aim by 1.6 %. After it seeds 2
+and 3 miss it by 0.6 % and 0.2 %, so the unit is recorded short of its aim,
+and the full design decides.
