@@ -8,8 +8,12 @@ and rows T1 to T6 come from a review of the receive capture with the PHY's
 receive delay and the RXD taps, given only the requirements, the budgets
 and the code of that change. Rows H1 to H5 come from a review of the plan
 of release 1.2 (the return link through a forward retrain, and the RGMII
-delay trim) on the same basis. Each row gives the failing case, its severity, the fix now in the
-specification, and the test or run that covers it. A row stays open until
+delay trim) on the same basis. Rows S1 to S6 come from a review of the
+shaper rule that never holds a started frame and of the return path that
+takes a fragment every two cycles, given the requirements, the changed
+sections and the RTL change. Each row gives the failing case, its
+severity, the fix now in the specification, and the test or run that
+covers it. A row stays open until
 that test or run exists and passes.
 
 Row R1 is closed as an unmet board constraint with its arithmetic in the
@@ -323,3 +327,57 @@ placement.
      - ``fwd_loss_64`` and ``fwd_loss_mixed`` with a 300 us stop, no
        return training and RET_OVERRUN 0; ``make test-linkrx`` (the timer
        holds through a stop twice its limit)
+   * - S1
+     - ``rx_fifo_overrun`` sent runts of 5 bytes at the standard spacing,
+       which the faster return path now carries, so no receive FIFO
+       overran and the test failed. The PHY model also raised every gap
+       below 12 bytes to 12.
+     - high
+     - The PHY model takes gaps down to one byte. The test sends runts
+       with a one-byte preamble and gap, which overrun the return buffer,
+       and accepts either overrun. ``overrun_uncounted`` is caught by
+       ``pll_b_loss``, which counts frames started into a closed FIFO.
+     - ``rx_fifo_overrun``, ``pll_b_loss:overrun_uncounted``
+   * - S2
+     - SHAPE_RATE 300 with frames of 2,000 and 2,001 bytes. The shorter
+       frame starts only when whole in the TX FIFO (about 9.2 us after its
+       first grant), the longer at 1,024 entries (4.7 us), so the bytes
+       between preambles miss the rate by about 400 against a stated
+       bound of 145.
+     - medium
+     - The mixed-length tolerance of *Port scheduler* adds 9.5 us at the
+       rate, the longest time to fill the TX FIFO.
+     - Arithmetic in *Port scheduler*. No top-level test runs mixed
+       lengths on a shaped port.
+   * - S3
+     - The return buffer misses its out-of-context aim of 160 MHz on two
+       of three grade-7 seeds (159.0 and 159.6 MHz).
+     - medium
+     - None in this change. The writer's state write limits, as before it,
+       and the full design meets ``ltx_sclk`` on every seed of both grades.
+     - ``runs/ooc/return_buffer_grade7.md``, ``runs/pnr-1.2-fixes``
+   * - S4
+     - A core reset empties the bucket of a port one frame in deficit, so
+       across the reset the port can send a frame more than the stated
+       bound.
+     - low
+     - *Port scheduler* states that a core reset drops the deficit and
+       bounds only intervals without one.
+     - Text only.
+   * - S5
+     - A frame dropped whole for a double-bit error is charged but never
+       starts at the PHY, which breaks the tolerance between preambles.
+     - low
+     - The tolerance holds while no frame is dropped before its start.
+     - Text only.
+   * - S6
+     - The budget kept the three-cycle minimum of stage E, the interface
+       document did not say what a shaper write does to a frame in
+       progress, and *Read side* did not say that a port alone is picked
+       at most every third cycle.
+     - low
+     - The budget gives 9,073 bytes as the worst case (115.0 M of 120 M
+       cycles), the interface document a row of *Requests that meet* and
+       the SHAPE_BURST behaviour, and *Read side* the single-port rate.
+     - Text only; ``rx_fragments`` and ``fragments at line rate`` in
+       ``make test-ret`` run the fragment rate.

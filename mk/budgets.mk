@@ -2,7 +2,7 @@
 
 BUDGETS_OUT     := $(BUILD)/budgets
 BUDGETS_DOC     := doc/spec/budgets.rst
-BUDGETS_RELEASE := runs/release-1.1/grade7/io_delays_seed1_g7.json
+BUDGETS_RELEASE := runs/release-1.2/grade7/io_delays_seed1_g7.json
 BUDGETS_CASES   := tests/cases/budgets
 
 .PHONY: budgets test-budgets

@@ -121,7 +121,7 @@ That routing delays the clock by 1.9 to 2.4 ns in nextpnr's model, against
 the data of PHY 6 and 101 on that of PHY 7 takes it back, and with the
 PHY's receive clock delay on their budget closes on the release placement
 with both the grade-8 and the grade-7 delays, with at least 0.14 ns of
-setup and hold margin for PHY 6 and 0.07 ns for PHY 7 (release 1.1). The budget and its
+setup and hold margin for PHY 6 and 0.07 ns for PHY 7 (release 1.2). The budget and its
 assumed figures are in the specification's *Receive timing budget*. The
 figures come from nextpnr's timing model, not from Lattice's timing
 analyser, so the board bring-up must confirm the eye of these two ports

@@ -82,8 +82,8 @@ Each tap takes the 64 frames, 0.79 ms at line rate, plus a move of one tap
 delay lines, so all eight can be scanned together, while the stepper moves
 one line at a time.
 
-The static budget predicts these clean windows, from the release 1.1
-routed delays over both grades' models (the trim table of
+The static budget predicts these clean windows, from the release 1.2
+routed delays of all four seeds over both grades' models (the trim table of
 ``scripts/io_budget.py``). The first column takes the tap at its assumed
 spread of 20 to 30 ps and the second at its nominal 25 ps. A scan that
 finds its window well away from these taps points to the board or the
@@ -114,14 +114,14 @@ PHY figures rather than to the FPGA.
      - RXD
      - 57
      - 57 and 70
-     - 37 to 69
-     - 30 to 83
+     - 37 to 70
+     - 30 to 84
    * - 5
      - RXD
      - 63
      - 63 and 64
-     - 46 to 74
-     - 37 to 89
+     - 54 to 74
+     - 43 to 89
    * - 6
      - RXD
      - 96

@@ -11,7 +11,7 @@ interface document holds the register map and the link protocol, and the
 specification holds the design.
 
 Every measured figure names the run and commit it comes from. The released
-image is release 1.1, commit 295f827 (``runs/release-1.1``).
+image is release 1.2, commit 5729ddc (``runs/release-1.2``).
 
 One image serves both speed grades. ``hornfels_top.bit`` of the committed
 seed of the grade-7 placement goes on every part, grade 7 or grade 8,

@@ -1,19 +1,19 @@
 Known issues
 ------------
 
-These are the open items of release 1.1, with the changes of the release
-1.2 RTL, that reach the board or the host
+These are the open items of release 1.2 that reach the board or the host
 software. None of them is a failing CI test, and
 ``tests/known_misses.txt`` is empty.
 
 For the board
 ~~~~~~~~~~~~~
 
-* **Grade 7 closes with small margins.** All four grade-7 seeds of the
-  release build meet every clock, hold, the crossing bounds and every pin
-  budget, but with 2.0 % to spare on ``core_clk`` and about 3 % on the link
-  clocks at worst (*Timing and budgets*). A rebuild from other RTL places
-  differently and can miss on a seed. Both grades use the same pins.
+* **Grade 7 closes with small margins on the bottom ports.** The committed
+  seed and two others of the release build meet every clock, hold, the
+  crossing bounds and every pin budget. Seed 3 misses ``rx_clk[7]`` by
+  0.2 %, and the smallest margin of a passing seed is 2.3 % on
+  ``rx_clk[7]`` (*Timing and budgets*). A rebuild places differently and
+  can miss on a seed. Both grades use the same pins.
 * **Every PHY needs its receive clock delay on.** The RXD taps of the FPGA
   assume the PHY's receive clock delay on and its transmit delay off
   (RGMII-RXID), set by strap or over MDIO (*Reset and

@@ -55,7 +55,8 @@ words.
 Grade 7
 ~~~~~~~
 
-Release 1.1 places the same way on both grades, still without a floorplan.
+Release 1.1 placed the same way on both grades, without a floorplan, and
+release 1.2 adds only the EBR rows below.
 The grade-7 misses of release 1.0 were again routing across the die, and
 each was fixed where the long route lands, so that it meets a flop or one
 LUT:
@@ -83,22 +84,25 @@ reset nets up without end on about one seed in three
 (``runs/unrouted-seeds``). It moved 96 to 234 flip-flops a seed, at most 29
 tiles, and every seed of the release build routed.
 
-The queue manager counts a page take a cycle late, so the packer's page
-decision, which limited ``core_clk`` on grade 7 in the first build, reaches
-only flip-flops beside the queue manager and its free-page head. What now
-limits ``core_clk`` on grade 7 (76.5 to 82.7 MHz) is that head and the
-queue manager's effective-limit sums into the reader, about three quarters
+The queue manager counts a page take a cycle late and registers its
+free-page head and page checks, so neither limits any more. In the release
+1.2 build, ``core_clk`` on grade 7 (82.9 to 88.4 MHz) is limited on two
+seeds by the packer's segment entry into its ready flag and on two by the
+register read of the delay-trim registers, each about three quarters
 routing:
 
 .. code-block:: text
 
-   core_clk, grade 7 seed 2: u_core.u_packer entry -> offset sum carry chain
-     -> u_qm ram_read (free-page head), 12.86 ns, 9.47 routing
-   core_clk, grade 7 seed 1: u_qm grow -> effective_next
-     -> u_core.u_reader fetch, 12.66 ns, 8.26 routing
+   core_clk, grade 7 seed 4: u_regs cmd_address -> u_trim rd_word,
+     12.06 ns, 9.31 routing
+   core_clk, grade 7 seed 2: u_core.u_packer entry -> in_ready,
+     11.77 ns, 9.02 routing
 
-A floorplan that keeps the queue manager beside the packer and the reader
-is a candidate and has not been tried.
+Port 7's receiver is still placed freely, and on seed 3 of grade 7 one of
+its LUTs landed across the die, so ``rx_clk[7]`` missed by 0.2 %. Regions
+that hold the receivers of ports 6 and 7 at their pins fixed that seed in a
+trial but pulled the delay-trim stepper apart and took ``core_clk`` down to
+75.4 MHz (``runs/rx-region-trial``), so they are not in the flow.
 
 EBR rows of the packet buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -115,7 +119,7 @@ tiles on ``por`` that an older trace had pointed at took under 8 % of the
 search. On the same netlist the floorplan routed that seed in 516 s of
 router1 against 1,800 s, with every check passing on all four seeds.
 
-.. figure:: ../../runs/release-1.1/grade7/placement.png
+.. figure:: ../../runs/release-1.2/grade7/placement.png
 
-   Release 1.1 on grade 7, seed 1, the product image
-   (``runs/release-1.1/grade7/placement.png``).
+   Release 1.2 on grade 7, seed 1, the product image
+   (``runs/release-1.2/grade7/placement.png``).

@@ -1,12 +1,13 @@
 Timing and budgets
 ------------------
 
-The figures below come from the release build of commit 295f827, placed
+The figures below come from the release build of commit 5729ddc, placed
 with ``scripts/release_pnr.sh`` on seeds 1 to 4 of each grade from one
-netlist (``runs/release-1.1``). nextpnr-ecp5 0.11 ran with the committed
-LPF, router1 with ``--tmg-ripup``, the pre-route move of
-``scripts/ram_tile_resets.py``, and without ``--timing-allow-fail`` or
-``--lpf-allow-unconstrained``. Every seed of both grades finished.
+netlist (``runs/release-1.2``). nextpnr-ecp5 0.11 ran with the committed
+LPF, the static placer after the EBR floorplan, router1 with
+``--tmg-ripup``, the pre-route move of ``scripts/ram_tile_resets.py``, and
+without ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. Every
+seed of both grades finished.
 
 Resources
 ~~~~~~~~~
@@ -20,13 +21,13 @@ Both grades place the same netlist.
      - Used
      - Of
    * - LUT4 (TRELLIS_COMB)
-     - 45,387 (54.3 %)
+     - 46,184 (55.2 %)
      - 83,640
    * - Flip-flops
-     - 29,909 (35.8 %)
+     - 30,289 (36.2 %)
      - 83,640
    * - LUT RAM (TRELLIS_RAMW)
-     - 1,232
+     - 1,226
      - 10,455
    * - EBR
      - 147
@@ -47,8 +48,9 @@ Both grades place the same netlist.
 The EBRs are the 112 of the packet buffer, 16 for the descriptor rings, 2
 for the link table and the free page FIFO, 8 TX FIFOs, 5 for the segment
 FIFO and 4 for the return buffer. Cells per unit against release 1.0 are
-in ``runs/release-1.1/record.md``: no unit grew by more than 2.1 % in LUTs,
-and none added an EBR.
+in ``runs/release-1.2/record.md``: the link transmitter with the return
+buffer grew most, by 8.4 % in LUTs, the queue manager by 7.9 %, and no
+unit added an EBR.
 
 Clocks
 ~~~~~~
@@ -65,69 +67,73 @@ committed seed 1 in brackets.
      - Grade 7
    * - ``core_clk``
      - 75
-     - 93.2 to 96.2 (94.6)
-     - 76.5 to 82.7 (79.0)
+     - 96.0 to 104.8 (104.3)
+     - 82.9 to 88.4 (86.4)
    * - ``lrx_sclk``
      - 120
-     - 139.3 to 164.0 (147.1)
-     - 123.8 to 141.3 (123.8)
+     - 157.0 to 170.8 (157.0)
+     - 133.5 to 145.7 (133.5)
    * - ``ltx_sclk``
      - 120
-     - 154.8 to 163.3 (156.2)
-     - 124.4 to 138.2 (135.7)
+     - 147.6 to 171.6 (149.8)
+     - 130.1 to 145.1 (145.1)
    * - ``tx_clk``
      - 125
-     - 152.6 to 164.1 (152.6)
-     - 137.1 to 146.8 (137.1)
+     - 158.3 to 168.7 (158.3)
+     - 137.1 to 151.9 (151.9)
    * - ``rx_clk[0]``
      - 125
-     - 177.9 to 202.0 (177.9)
-     - 136.8 to 161.3 (136.8)
+     - 156.7 to 181.5 (173.5)
+     - 148.8 to 153.8 (148.8)
    * - ``rx_clk[1]``
      - 125
-     - 170.0 to 189.7 (173.1)
-     - 140.6 to 171.2 (171.2)
+     - 181.2 to 204.2 (199.7)
+     - 155.4 to 174.1 (159.2)
    * - ``rx_clk[2]``
      - 125
-     - 185.5 to 203.3 (194.8)
-     - 166.0 to 171.2 (171.2)
+     - 181.8 to 192.5 (183.3)
+     - 160.4 to 172.5 (167.9)
    * - ``rx_clk[3]``
      - 125
-     - 189.9 to 207.7 (205.0)
-     - 158.5 to 172.7 (172.7)
+     - 196.6 to 208.2 (208.2)
+     - 156.9 to 170.6 (170.6)
    * - ``rx_clk[4]``
      - 125
-     - 180.0 to 204.8 (204.8)
-     - 155.6 to 182.8 (173.0)
+     - 190.9 to 200.8 (191.7)
+     - 157.2 to 172.4 (172.4)
    * - ``rx_clk[5]``
      - 125
-     - 186.3 to 213.8 (213.8)
-     - 168.2 to 174.3 (173.0)
+     - 184.1 to 207.4 (186.7)
+     - 160.5 to 165.4 (165.4)
    * - ``rx_clk[6]``
      - 125
-     - 190.6 to 212.1 (207.8)
-     - 165.5 to 175.5 (167.3)
+     - 189.3 to 204.3 (190.1)
+     - 167.3 to 173.3 (167.3)
    * - ``rx_clk[7]``
      - 125
-     - 181.8 to 188.9 (188.2)
-     - 147.9 to 159.5 (147.9)
+     - 153.5 to 177.5 (156.5)
+     - 124.8 to 144.9 (144.9)
 
-The link clocks are constrained at 120.02 MHz. Every seed of both grades
-meets every clock, so both grades meet the release rule of the committed
-seed and one other. Hold is clean on every seed, and every bitstream packs.
-The smallest grade-7 margins are 2.0 % on ``core_clk`` (seed 4), 3.1 % on
-``lrx_sclk`` (seed 1) and 3.6 % on ``ltx_sclk`` (seed 2).
+The link clocks are constrained at 120.02 MHz. Every seed of grade 8
+meets every clock. On grade 7 the committed seed and seeds 2 and 4 meet
+every clock, and seed 3 misses ``rx_clk[7]`` at 124.8 MHz (0.2 %), on two
+routes inside port 7's receiver with one LUT placed across the die
+(``runs/rx-region-trial``). Both grades meet the release rule of the
+committed seed and one other. Hold is clean on every seed, and every
+bitstream packs. The smallest grade-7 margins of the passing seeds are
+2.3 % on ``rx_clk[7]`` (seed 2), 8.4 % on the link clocks and 10.5 % on
+``core_clk``.
 
 The tightest paths of grade 7, seed 1:
 
 .. code-block:: text
 
-   core_clk: 12.66 ns (4.40 logic, 8.26 routing)
-     u_core.u_qm grow -> effective_next -> u_core.u_reader fetch
-   ltx_sclk:  7.37 ns (2.33 logic, 5.04 routing)
-     u_ret.u_finish ready -> u_ret.u_reader choice
-   lrx_sclk:  8.08 ns (2.33 logic, 5.75 routing)
-     u_lrx.u_core.u_train locked -> align_same
+   core_clk: 11.58 ns (2.75 logic, 8.83 routing)
+     u_core.u_packer entry -> in_ready
+   ltx_sclk:  6.89 ns (1.92 logic, 4.98 routing)
+     u_ret.u_reader hdr_pop -> u_resp_fifo memory
+   lrx_sclk:  7.49 ns (1.92 logic, 5.57 routing)
+     u_lrx.u_core.u_train word_fold -> u_frame keep
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -139,10 +145,10 @@ false. ``scripts/cdc_bounds.py`` takes every crossing of the table, one
 for each instance and port of a row, and compares the worst routed path
 that nextpnr reports between its two clocks with the row's bound. It fails
 on a routed pair of clocks that no row covers and on a timed row with no
-routed path. In ``runs/release-1.1`` the 39 pairs of clocks were within
-bound on every seed of both grades. The largest on seed 1 were 6.86 ns on
-grade 8 and 7.08 ns on grade 7, both ``core_clk`` to ``lrx_sclk`` against
-a bound of 8.33 ns. The
+routed path. In ``runs/release-1.2`` the 130 crossings of 39 pairs of
+clocks were within bound on every seed of both grades. The largest on seed
+1 were 4.41 ns on grade 8 (``core_clk`` to ``rx_clk[0]``) and 4.61 ns on
+grade 7 (``tx_clk`` to ``core_clk``), both against a bound of 8.00 ns. The
 crossings are also checked structurally on the netlist by
 ``scripts/cdc_check.py`` in CI.
 
@@ -165,7 +171,7 @@ These are not figures of Lattice's timing analyser, which was not run.
    * - RGMII transmit, every port, at the PHY pins
      - 0.30 ns
      - 0.30 ns
-     - ``runs/release-1.1``, both grades
+     - ``runs/release-1.2``, both grades
    * - RGMII receive, ports 0 to 2, at the IDDRX1F
      - 0.69 ns
      - 0.69 ns
@@ -225,7 +231,7 @@ specification, and on four planted inputs that it must refuse.
      - 26.2 ns (read data hold at the synchronizer)
      - *MDIO timing*
 
-The figures are from seed 1 of both grades in ``runs/release-1.1``, with
+The figures are from seed 1 of both grades in ``runs/release-1.2``, with
 the grade-7 placement timed with both models, and give the same tables as
 release 1.0, because nextpnr gives every link pin path the same delay. The
 release build runs the script on those three delay files, and

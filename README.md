@@ -53,89 +53,72 @@ Outside CI:
 | `make model` | both Murphi models (Debian package `rumur`) |
 | `make units` | cells of every unit from a synthesis that keeps the hierarchy (`scripts/unit_area.sh`), checked against the release 1.0 baseline for 10 % growth |
 
-The last CI run, `.ci/run` on a fresh clone of commit 841418c with an empty
-`HOME`, took 23 min 21 s and passed 776 checks with none failed. It ran
-beside a release build that held eight nextpnr runs and the release's
-simulations, so the machine was loaded far past its 15 cores. The run of
-d4f3392 on an idle machine took 9 min 20 s for 687 checks. The short
-top-level suite grew by 15 runs (the forward-loss, double-loss and trim
-tests and their planted faults), and `test-ebr-floorplan` (about 100 s)
-places a small design of 112 EBRs twice. Commit e3a7c91, which followed,
-changes only the delay-control copies and the training request, and its
-unit benches, `make pack` and the short top-level suite were run again on
-their own.
+The last CI run, `.ci/run` on a fresh clone of commit 09e6267 with an
+empty `HOME`, took 18 min 40 s and passed 784 checks with none failed. For
+part of it the machine also ran a testbench build and four simulations of
+another checkout. Commit 5729ddc, which followed, adds run records and
+rewraps one comment of the RTL.
 
 The packer bench is compiled at -O0, because gcc took about 8 minutes at
 -Os on the one coroutine into which Verilator inlines its test sequence.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 keeps received frames flowing through a forward retrain and
-makes every RGMII delay trimmable. Its RTL is complete at commit e3a7c91
-and VERSION reads 1.2 (0x00010002), but `make release` has not run to its
-end on that commit, so release 1.1 below is still the released image. The
-build of 841418c was stopped after grade 7 failed the crossing bounds
-(`runs/release-1.2-841418c`).
-
-| Target | Figure | Run | Result |
-|---|---|---|---|
-| No return training and RET_OVERRUN 0 through a bad header, clock stops of 2, 10 and 300 us and a core reset, full duplex load | 3,024 frames a port returned clean over the five losses, relock 70.6 to 75.2 us | `fwd_loss_64` and `fwd_loss_mixed` at full length on e3a7c91 (`runs/full-length/release-1.2-losses.md`) | met |
-| Double loss and return-only loss relock within 1 ms | return link 250.7 us, forward 310.8 us; return-only 5.1 us | `double_loss_64`, `double_loss_mixed`, as above | met |
-| Link model with the new rule, planted host rejected | 6,605,018 states in 164 s, 2,165,763 limited; four planted copies rejected | `runs/model/link.md` | met |
-| Delay trim, eye scan, trim under traffic, H4 resets | receive window of port 7 taps 24 to 87, transmit window of port 5 taps 12 to 67 | `rx_eye_scan`, `tx_trim`, `trim_traffic`, `trim_resets` at full length on the RTL of 07:10, short runs on e3a7c91 | met |
-| Grade 8, committed seed and one more | all four seeds, `core_clk` 93.5 to 100.8 MHz | `runs/pnr-1.2-e3a7c91` | met |
-| Grade 7, committed seed and one more | seeds 1 to 3 pass, seed 4 unfinished when recorded | same | met |
-| Grade 7 at 5 % above every clock on all four seeds | `core_clk` 83.3, `lrx_sclk` 134.9, `ltx_sclk` 125.0 (4.2 %, seed 2), `tx_clk` 139.3, `rx_clk` 139.5 at worst of three seeds | same, and three rounds in `runs/grade7-margin` | open on `ltx_sclk` |
-| Slow seeds | cause found (EBR row crowding, not the register bus), floorplan in the flow | `runs/slow-seed` | met |
-| New function under 1 % of the LUTs | return training rule 39 LUTs, delay trim 126 LUTs, 0.42 % together | `make units` at db8c764 | met |
-| Release build: second bitstream, coverage, smoke test, every full-length run | not run on e3a7c91 | | open |
-
-## Release 1.1
-
-Release 1.1 is commit 295f827, built by `make release` from a clean clone
-into an empty build folder (record in `runs/release-1.1`). The product image
-is the committed seed 1 of the grade-7 placement. It goes on grade-7 and
-grade-8 parts alike, reads VERSION 1.1 (0x00010001) and BUILD_ID 295F827A,
-and a second build of the same commit gave the same bitstream, SHA-256
-136d5ce84507762ed2853556f238cc549d29a80a152539ba9298f6c24fa4d893. The
-grade-8 placement of the same netlist is reported beside it, and all four
-seeds of each grade meet every clock, hold, crossing bound and pin budget.
-A first build of release 1.1 (commit 015fb79) failed on grade 7 and is kept
-in `runs/release-1.1-015fb79`. Release 1.0 (commit f1c62a5, grade 8 only)
-is recorded in `runs/release-1.0`.
+Release 1.2 is commit 5729ddc, built by `make release` from a clean clone
+into an empty build folder (record in `runs/release-1.2`). It keeps received
+frames flowing through a forward retrain, makes every RGMII delay
+trimmable, never holds a shaped frame that has started, and returns eight
+ports of receive fragments without loss. The product image is the committed
+seed 1 of the grade-7 placement. It goes on grade-7 and grade-8 parts
+alike, reads VERSION 1.2 (0x00010002) and BUILD_ID 5729DDCF, and a second
+build of the same commit gave the same bitstream, SHA-256
+526f6812ce3782dacf0b4f9420924d6610ebd1545ef2de964b555f25fac82f1f. The
+grade-8 placement of the same netlist is reported beside it. The two
+defects fixed in this release changed RTL after earlier placements, and
+they went through a new place and route, not an ECO, so the tree has no
+ECO script or patch. Release 1.1 (commit 295f827, `runs/release-1.1`) and
+release 1.0 (commit f1c62a5, `runs/release-1.0`) are recorded, and the
+stopped build of 841418c is in `runs/release-1.2-841418c`.
 
 Every target of the specification, with the run that gave its figure. All
-figures are from `runs/release-1.1` (commit 295f827) unless another run is
+figures are from `runs/release-1.2` (commit 5729ddc) unless another run is
 named.
 
 | Target | Grade 8 | Grade 7 | Result |
 |---|---|---|---|
-| Every clock with real pins and I/O cells, committed seed and one more, all four reported | met | met | all four seeds of each grade meet every clock |
-| `core_clk` 75 MHz | met, 93.2 to 96.2 | met, 76.5 to 82.7, 79.0 on the committed seed | 74.35 on a grade-7 seed of the first build |
-| Link clocks 120 MHz | met, `lrx_sclk` 139.3 to 164.0, `ltx_sclk` 154.8 to 163.3 | met, `lrx_sclk` 123.8 to 141.3, `ltx_sclk` 124.4 to 138.2 | `ltx_sclk` was 110.4 to 113.3 on grade 7 at release 1.0 |
-| `tx_clk` and every `rx_clk` 125 MHz | met, 152.6 to 164.1 and 170.0 or more | met, 137.1 to 146.8 and 136.8 or more | |
+| Every clock with real pins and I/O cells, committed seed and one more, all four reported | met, 4 of 4 seeds | met, committed seed and seeds 2 and 4 | seed 3 of grade 7 misses `rx_clk[7]` at 124.8 MHz (0.2 %), see known issues |
+| `core_clk` 75 MHz | met, 96.0 to 104.8 | met, 82.9 to 88.4, 86.4 on the committed seed | |
+| Link clocks 120 MHz | met, `lrx_sclk` 157.0 to 170.8, `ltx_sclk` 147.6 to 171.6 | met, `lrx_sclk` 133.5 to 145.7, `ltx_sclk` 130.1 to 145.1 | |
+| `tx_clk` and every `rx_clk` 125 MHz | met, 158.3 to 168.7 and 153.5 or more | met on three seeds, 137.1 to 151.9 and 127.9 or more | `rx_clk[7]` 124.8 on grade-7 seed 3 |
 | Hold | clean | clean | every seed |
 | Every port with its pin and I/O standard | met | met | 138 ports, LPF and pin plan agree |
-| Every crossing listed, synchronized and bounded in routed delays | met | met | 39 of 39 clock pairs within bound on every seed, `make pack` in CI |
+| Every crossing listed, synchronized and bounded in routed delays | met | met | 130 crossings of 39 clock pairs within bound on every seed, `make pack` in CI |
 | RGMII pin budgets over the range of both grades | met | met | every port closes with the grade-7 and grade-8 delays of the grade-7 placement, worst receive margin 0.07 ns (port 7), transmit 0.30 ns |
-| Link and MDIO budgets, assumed figures marked | met | met | `scripts/link_budget.py` on the committed seed's delays, *Link and MDIO budgets* of the specification |
-| No unit, and not the remainder, grown by more than 10 % in LUTs or EBRs | met | | largest growth 2.1 % (page allocator and descriptor queues), no EBR added, 38,972 LUTs against 38,628 |
+| Link and MDIO budgets, assumed figures marked | met | met | `scripts/link_budget.py` on the committed seed's delays gives the specification's tables unchanged |
+| No unit, and not the remainder, grown by more than 10 % in LUTs or EBRs | met | | largest growth 8.4 % (link transmitter with the return buffer), then 7.9 % (queue manager), no EBR added, 39,810 LUTs against 38,628 |
+| New function under 1 % of the LUTs | met | | return training rule 39 LUTs, delay trim 121 LUTs, 0.40 % together |
 | Receive clocks on clock-capable inputs (board constraint) | not met for PHYs 6 and 7 | same | bank 4 and 8 general pins, closed by 96 and 101 taps of RXD delay (review row R1) |
-| Eight ports at line rate in both directions, 64-byte, 9,216-byte and mixed frames, full length | met | | 1,488 frames a port per ms to the PHYs, returned 99.93 to 100.06 % (`duplex_64`); mixed 100.00 % to the PHYs, 99.87 to 100.17 % returned; 9,216-byte frames 100.00 % both ways, 99.95 to 100.15 % returned (`duplex_jumbo`, `runs/full-length/duplex_jumbo.md`, run on the release RTL after the build) |
+| Eight ports at line rate in both directions, 64-byte, 9,216-byte and mixed frames, full length | met | | 1,488 frames a port per ms to the PHYs, 99.93 to 100.06 % returned (`duplex_64`); mixed 100.00 % to the PHYs, 99.96 to 100.18 % returned; 9,216-byte frames 100.00 % both ways, 99.95 to 100.15 % returned (`duplex_jumbo`) |
 | 64-byte frame to an idle port within 2 us | met | | 750.6 to 941.3 ns over 2,000 frames (`latency`) |
 | Retrain within 1 ms, registers and buffered frames kept, cut frames bad | met | | 93.2 us from a stop of the forward clock (`link_loss`) |
+| No received frame lost in a forward loss (bad header, clock stops of 2, 10 and 300 us, core reset) | met | | 3,024 frames a port returned clean, RET_OVERRUN 0, relock 70.6 to 75.2 us (`fwd_loss_64`, `fwd_loss_mixed`) |
+| Double loss and return-only loss relock within 1 ms | met | | return link 250.7 us, forward 310.8 us; return-only 5.1 us (`double_loss_64`, `double_loss_mixed`) |
+| Delay trim, eye scan, trim under traffic, resets | met | | receive window of port 7 taps 24 to 87, transmit window of port 5 taps 12 to 67 (`rx_eye_scan`, `tx_trim`, `trim_traffic`, `trim_resets`) |
+| Every frame whole behind a shaper | met | | three 9,212-byte frames at SHAPE_RATE 200 whole, starts within *Port scheduler* (`shaper_jumbo`); 1,000-byte frames at -0.01 % of the rate (`shaper`) |
+| Receive fragments at the closest PHY spacing on eight ports, good frames among them | met | | 1,200 fragments in RX_LEN_ERR, 24 good frames clean, no overrun (`rx_fragments`); both this and `shaper_jumbo` fail on 04ec951 (`runs/shaper-fragments`) |
 | Frames intact and in order against the bit-exact model | met | | `random` at full length in eight parts, 20,000 of 20,000 frames checked; page crossing, full queues, limits, the three case files |
 | Single-bit errors corrected and counted, double-bit errors drop and flag | met | | `ecc_single`, `ecc_double` |
 | Each domain reset alone in mid-traffic, an access in its first cycle after | met | | `domain_resets` at full length reaches the first-cycle transfer of all 12 domains and fails if one is not reached |
-| Line coverage of the RTL 90 % | met | | 98.2 % of 2,812 lines |
+| Line coverage of the RTL 90 % | met | | 97.7 % of 2,958 lines |
 | Smoke test on the synthesized netlist | met | | passes, with its planted fault caught |
 | Four-state run shows no unknown control output after reset | met | | `xcheck` |
 | Bitstream packs, and a second build gives the same bitstream | met | met | the grade-7 product image, built twice |
-| Murphi models of the link and the buffer pipeline | met | | `runs/model`, earlier commits |
-| Planted faults in CI, one in constraints | met | | 7 rows, every one caught |
+| Murphi models of the link and the buffer pipeline | met | | `runs/model`, earlier commits; not run again on 5729ddc |
+| Planted faults in CI, one in constraints | met | | 7 rows, every one caught (row 4 left with the line it named, row 8 drawn on the new finish pipeline) |
 | Hand-off: pins and banks, clock and reset plan, floorplan, interface | met | | `doc/handoff/`, `doc/interface.rst` |
-| About 48,300 LUTs and 144 RAMs | 45,387 LUT4 and 147 EBRs | same | three EBRs over, see known issues |
-| CI within twenty minutes | met | | 9 min 20 s, 687 checks, `.ci/run` at d4f3392 |
+| About 48,300 LUTs and 144 RAMs | 46,184 LUT4 and 147 EBRs | same | three EBRs over, see known issues |
+| CI within twenty minutes | met | | 18 min 40 s, 784 checks, `.ci/run` at 09e6267 |
+| Grade 7 at 5 % above every clock on all four seeds (release 1.2 aim) | | not met | passing seeds keep 5 % on every clock but `rx_clk[7]` on seed 2 (127.9 MHz, 2.3 %); seed 3 misses `rx_clk[7]` |
 
 ## Status
 
@@ -150,21 +133,21 @@ nextpnr's TRELLIS_COMB count out of context.
 |---|---|---|---|---|---|
 | link receiver (fabric part) | 160 MHz | 183.2, 192.5 | 156.7, 167.7 | 3,012 | 3,000 |
 | link transmitter word logic | 160 MHz | 200.8, 201.6 | | 698 | 2,000 with the return buffer |
-| return buffer | 160 MHz | 173.6, 170.3, 172.4 before the registered writer | 169.0, 160.2, 160.3 at 015fb79 | 3,390, 4 EBRs | (in the transmitter) |
+| return buffer | 160 MHz | 173.6, 170.3, 172.4 before the registered writer | 169.0, 159.0, 159.6 at 09e6267 | 3,586, 4 EBRs | (in the transmitter) |
 | return buffer with the transmitter | 160 MHz | 158.2, 166.2 | | 3,992, 4 EBRs | 2,000, 2 RAMs |
 | segment packer | 100 MHz | 129.6, 132.4 | 113.4, 110.5 | 4,380 | 6,000 |
 | packet buffer | 100 MHz | 120.8 | | 3,081 | 2,500 |
 | queue manager | 100 MHz | 106.5, 108.2 | 117.2, 116.8 before `page_ok` was registered | 4,764 | 4,500 |
 | realigning reader | 100 MHz | 135.5, 140.0 | 123.2, 122.8 | 3,365 | 7,000 |
-| port scheduler | 100 MHz | 145.0 | | 143 | 600 |
+| port scheduler | 100 MHz | 147.3 at 5729ddc | 134.1 at 5729ddc | 143 | 600 |
 | MAC transmit, `tx_clk` | 190 MHz | 220.1, 235.2 | 198.1, 203.5 | 1,480 | 2,000 a port with receive |
 | MAC receive, `rx_clk` | 166 MHz | 258.5 | 204.4, 215.6 with its receive FIFO at 015fb79 | 559 with the FIFO | (in the MAC) |
 | register bus | 100 MHz | 128.2, 130.2 | 112.1, 110.5 | 3,439 LUT4 | 2,500 |
 
 Unit growth is measured against the release 1.0 baseline
 (`runs/units/f1c62a5-baseline.txt`), in which every cell is assigned to a
-unit of the requirements' table or to the remainder. The release 1.1 table
-is in `runs/release-1.1/record.md`. The placements taken before the release
+unit of the requirements' table or to the remainder. The release 1.2 table
+is in `runs/release-1.2/unit_growth.txt`. The placements taken before the release
 build, which decided the receive and reader fixes, are in
 `runs/grade7-registered-return`.
 
@@ -172,26 +155,21 @@ build, which decided the receive and reader fixes, are in
 
 `tests/known_misses.txt` is empty: every test of the CI run passes.
 
-- **Release 1.2 is not built.** `make release` did not run to its end on
-  e3a7c91. Its place and route on both grades is recorded, but the second
-  build, coverage, the smoke test and most full-length runs of that commit
-  were not run. The four loss tests, `duplex_64` and `trim_traffic` ran at
-  full length on it; the other trim tests and `duplex_jumbo` ran at full
-  length on earlier RTL of the same work.
-- **Grade 7 misses 5 % on `ltx_sclk` on one seed**: 125.0 MHz on seed 2 of
-  e3a7c91 against 126.0. The other clocks have 5 % on every finished seed.
-  Three rounds of fixes are recorded in `runs/grade7-margin`, and the
-  training request was registered after the build of 841418c.
+- **Grade-7 seed 3 misses `rx_clk[7]` by 0.2 %** (124.77 MHz) in the
+  release build. The release rule (committed seed and one more) holds, but
+  not every seed passes as in release 1.1. Two routes inside port 7's
+  receiver with one LUT placed across the die make the path. Regions at the
+  pins of ports 6 and 7 fixed it in a trial and took `core_clk` down to
+  75.4 MHz through the delay-trim stepper, so they were not adopted
+  (`runs/rx-region-trial`). Registering the stepper's line select is the
+  next step and was not tried.
+- **Grade 7 at 5 % is not met on `rx_clk[7]`.** On the passing seeds every
+  other clock keeps 5 %, and `rx_clk[7]` has 2.3 % on seed 2. The earlier
+  shortfall on `ltx_sclk` is gone (130.1 MHz at worst).
 - **A seed can still route slowly.** The slow grade-7 seed of release 1.1
   came from the placer crowding the middle EBR row (`runs/slow-seed`), and
   the buffer's rows of banks are now held to EBR rows of their own. The
-  first full builds with it took 840 to 1,887 s of nextpnr a seed on a
-  loaded machine.
-- **`duplex_jumbo` is not in the release build's record.** The test came in
-  after the build and ran at full length on the same RTL on its own
-  (`runs/full-length/duplex_jumbo.md`). Its frames are 9,216 bytes on the
-  wire, the largest the MAC passes, which is also the return writer's worst
-  case in the specification.
+  release 1.2 build took 906 to 1,160 s of nextpnr a seed.
 - **The return writer writes a port alone every seventh cycle** (17.1 M
   words a second against the 13.9 M of a port at line rate, not the 30 M of
   the design plan), because a port is held off until its done bit comes
@@ -217,14 +195,15 @@ build, which decided the receive and reader fixes, are in
   routed clock path is 1.9 to 2.4 ns against 0.25 ns from a PCLK pin, and
   96 and 101 taps of RXD delay take it back.
 - **Link and MDIO budgets rest on assumed figures.** `scripts/link_budget.py`
-  closes all three on the release 1.1 delays of both grades (the release
+  closes all three on the release 1.2 delays of both grades (the release
   build runs it), but the host's allowance on the forward link is only 0.25 ns with
   20 ps taps, training can lock on an eye as narrow as 8 taps, and nextpnr
   gives the return link's pins no skew, so its window rests on the assumed
   edge-clock spread.
 - **Units over their estimates**: the packet buffer (3,081 LUTs against
   2,500), the register bus (3,439 against 2,500), the link transmitter with
-  the return buffer (3,992 LUTs and 4 EBRs against 2,000 and 2), the link
+  the return buffer (3,992 LUTs and 4 EBRs against 2,000 and 2, out of
+  context before the finish pipeline), the link
   receiver (3,012 against 3,000) and the queue manager (4,764 against
   4,500). The design uses 147 EBRs against the 144 of the estimate.
 - **A return link loss loses frames that no counter sees.** A frame that
@@ -246,8 +225,25 @@ build, which decided the receive and reader fixes, are in
   intra-assignment delay as a blocking wait. It is harmless on RGMII, but a
   link lane would lose bits above about 83 taps, so the link receiver's
   tests do not use large taps.
-- **The queue manager is at +8.0 %** against release 1.0, 85 LUTs from the
-  growth limit.
+- **Two units are near the growth limit**: the link transmitter with the
+  return buffer at +8.4 % against release 1.0 (the finish pipeline's four
+  rewind stages) and the queue manager at +7.9 %.
+- **The return buffer misses its out-of-context aim** of 160 MHz on grade 7
+  on two of three seeds (159.0 and 159.6 MHz), on the writer's state write,
+  which this release did not change (`runs/ooc/return_buffer_grade7.md`).
+  The full design meets `ltx_sclk` on every seed.
+- **A shaped port can go beyond its burst by one frame.** Only the first
+  grant of a frame waits for tokens, so a port sends a started frame whole
+  and carries the deficit. The mixed-length rate tolerance of *Port
+  scheduler* was worked by hand (review row S2) and no top-level test runs
+  mixed lengths on a shaped port.
+- **A receive FIFO overruns on rate only in a long burst.** Runts with a
+  one-byte preamble and gap come a little faster than the writer serves
+  eight busy ports. The short `rx_fifo_overrun` therefore overruns only the
+  return buffer; at full length it also overran the receive FIFOs (538
+  times). `overrun_uncounted` is caught by `pll_b_loss`.
+- **`rx_fragments` ran on one seed**, in its short form, which is also its
+  full-length form.
 - **The crossing check is structural.** It does not check handshake logic,
   the PLL control inputs, or which clock a DDR input pin belongs
   to, and it finds snapshot destination registers by their source file
