@@ -53,11 +53,9 @@ Outside CI:
 | `make model` | both Murphi models (Debian package `rumur`) |
 | `make units` | cells of every unit from a synthesis that keeps the hierarchy (`scripts/unit_area.sh`), checked against the release 1.0 baseline for 10 % growth |
 
-The last CI run, `.ci/run` on a fresh clone of commit 09e6267 with an
-empty `HOME`, took 18 min 40 s and passed 784 checks with none failed. For
-part of it the machine also ran a testbench build and four simulations of
-another checkout. Commit 5729ddc, which followed, adds run records and
-rewraps one comment of the RTL.
+The last CI run, `.ci/run` on a fresh clone of commit db88f85 with an
+empty `HOME` on an otherwise idle machine, took 14 min 50 s and passed 784
+checks with none failed. The commit after it changes only this paragraph.
 
 The packer bench is compiled at -O0, because gcc took about 8 minutes at
 -Os on the one coroutine into which Verilator inlines its test sequence.
@@ -117,7 +115,7 @@ named.
 | Planted faults in CI, one in constraints | met | | 7 rows, every one caught (row 4 left with the line it named, row 8 drawn on the new finish pipeline) |
 | Hand-off: pins and banks, clock and reset plan, floorplan, interface | met | | `doc/handoff/`, `doc/interface.rst` |
 | About 48,300 LUTs and 144 RAMs | 46,184 LUT4 and 147 EBRs | same | three EBRs over, see known issues |
-| CI within twenty minutes | met | | 18 min 40 s, 784 checks, `.ci/run` at 09e6267 |
+| CI within twenty minutes | met | | 14 min 50 s, 784 checks, `.ci/run` at db88f85 |
 | Grade 7 at 5 % above every clock on all four seeds (release 1.2 aim) | | not met | passing seeds keep 5 % on every clock but `rx_clk[7]` on seed 2 (127.9 MHz, 2.3 %); seed 3 misses `rx_clk[7]` |
 
 ## Status
